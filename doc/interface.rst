@@ -426,7 +426,7 @@ Credit conservation
 ~~~~~~~~~~~~~~~~~~~
 
 No credit is created or lost. Inside the block, in every cycle and for every
-destination,
+destination::
 
   granted = copied + returned + held
 
@@ -439,7 +439,7 @@ registers between the partitions and in the return registers. The RTL checks
 this every cycle.
 
 At the ports, with *copied* and *returned* counted at the pins, this becomes
-for every destination *d* and in every cycle
+for every destination *d* and in every cycle::
 
   0 <= granted(d) - copied(d) - returned(d) <= HIGH_WATER + 256
 
