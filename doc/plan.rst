@@ -1,0 +1,732 @@
+Lichinga-MCS plan
+=================
+
+Lichinga-MCS is the multicast credit scheduler of the fabric-interface chip.
+It holds all 128 multicast queues, collects credits for 64 destinations from
+four grant streams, and issues copy records on four replication lanes at up
+to four a cycle. It is built in ASAP7 at 900 MHz (SS, 0.63 V, 100 C) as a
+hierarchy of three levels, with about 116,000 cells and 12 SRAM macros as
+placed. What the block does at its ports is specified in the interface
+document, *Lichinga-MCS interface*. This plan gives its structure, its clocks
+and budgets, and the floorplan, and derives the main sizes and margins.
+
+Every size here is a first estimate, and the first synthesis replaces it.
+
+Levels
+------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 18 16 10 16 14 26
+
+   * - Level
+     - Module
+     - Placed
+     - Cells (estimate)
+     - Cells (first synthesis)
+     - Contents
+   * - top
+     - ``mcs_top``
+     - once
+     - 12,000 own
+     - not yet measured
+     - ``u_slice0`` to ``u_slice3``, ``u_collector``, enqueue steering,
+       pipeline registers, copy output buffers, ring node and registers
+   * - slice partition
+     - ``mcs_slice``
+     - 4 times
+     - 21,000
+     - not yet measured
+     - 32 queues, three SRAM macros
+   * - collector partition
+     - ``mcs_collector``
+     - once
+     - 20,000
+     - not yet measured
+     - 64 credit counters and arbiters
+
+The integrator enters the measured cell counts of the first synthesis in the
+column for them above, and the measured cell areas in the table under Sizes.
+The sizes of this plan are then recomputed from those figures. The unique logic is
+about 53,000 cells. The sizing parameter is ``QUEUES`` in ``mcs_pkg``
+(queues per slice, planned at 32, allowed from 24 to 48), and partitions are
+instantiated with no parameter override.
+
+The slice holds its queue table (head, tail, count and age of each queue) in
+flops, the linked lists in its descriptor RAM, and the pending masks in two
+banks. Its candidate stage presents four queue heads, each with its
+prefetched next entry, and its decision loop issues at most one copy a
+cycle. The collector keeps a counter for each destination and awards credits
+against the slices' open requests. The top steers enqueues by queue ID,
+registers every boundary between the partitions, buffers each copy lane and
+holds the register-ring node with the register block. Synchronizers, clock
+gates and SRAMs stand behind the wrappers ``mcs_sync``, ``mcs_reset_sync``,
+``mcs_clock_gate``, ``mcs_ram_pending`` and ``mcs_ram_desc``.
+
+Clocks, modes and resets
+------------------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 14 14 14 58
+
+   * - Clock
+     - ``func``
+     - ``shift``
+     - Users
+   * - ``core_clk``
+     - 1.111 ns
+     - 10 ns
+     - every register but the ring side of the ring node
+   * - ``ring_clk``
+     - 10 ns
+     - 10 ns
+     - the ring side of the ring node, asynchronous to ``core_clk``
+
+Mode ``func`` runs the block, and mode ``shift`` (``scan_en`` at 1) shifts
+the scan chains at 100 MHz on both clocks. The two clocks are never timed
+against each other. Every crossing goes through ``mcs_sync`` (request,
+acknowledge and ``core_ready``) or is data held stable by a synchronized
+request or acknowledge, and each crossing path is bounded to one core period
+so that held data settles before the synchronized control can see it.
+
+``core_rst_n`` and ``ring_rst_n`` are asynchronous at the pins. Each goes
+through ``mcs_reset_sync`` in its own domain and then acts as a synchronous
+reset, because no ASAP7 scan flop has an asynchronous reset. In the core the
+synchronized reset drives one pipeline register, and that register drives the
+``core_rst_n`` input of every partition. The top's port logic is reset by the
+OR of the synchronizer output and the pipeline register, so the ports are held
+first and freed last, and no port accepts a transfer while the logic behind
+it is in reset. The ring side and the core side reset alone without
+disturbing each other, and the interface document gives what each reset does
+at the ports.
+
+Pipeline
+--------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 10 14 76
+
+   * - Stage
+     - Level
+     - Register
+   * - 1
+     - top
+     - grant input register at the north edge
+   * - 2
+     - collector
+     - counter update and award
+   * - 3
+     - top
+     - award pipeline register
+   * - 4
+     - slice
+     - credit count and bitmap
+   * - 5
+     - slice
+     - decision register, holding the copy record
+   * - 6
+     - slice
+     - copy output register
+   * - 7
+     - top
+     - output buffer entry at the south edge
+
+Grant to copy
+~~~~~~~~~~~~~
+
+A grant reaches copy issue in 7 cycles without contention, against the
+fabric's limit of 11. The 4 spare cycles are kept for registers that
+placement may call for. A register added on the grant, award or copy path
+costs one cycle of the spare. The stages are fixed so that each crosses at
+most one level boundary, and every boundary has a register on each side.
+
+Credit counts
+~~~~~~~~~~~~~
+
+A slice's credits for one destination go round a loop. A credit taken by the
+decision at edge t lowers the count, the request register asks for a
+replacement at t+1, the top's pipeline register carries it at t+2, the
+collector awards at t+3, the top's award register carries the award at t+4,
+and the count rises at t+5. The round trip is therefore 4 to 5 cycles, and a
+slice whose every entry needs one destination issues one copy a cycle only if
+it keeps at least 5 credits for that destination in the loop, held or asked
+for.
+
+A 2-bit count of open requests with at most four held credits caps that slice
+at 4 credits in 5 cycles, 0.8 copies a cycle. Both the slice's counts and the
+collector's counts of open requests are therefore 3 bits (0 to 7), and a slice
+asks for at most 7. The two spare credits also cover two registers that
+placement may add on the request or award path. A third would need a fourth
+bit.
+
+Copy-lane output buffer
+~~~~~~~~~~~~~~~~~~~~~~~
+
+Each lane uses credits for its output buffer. A record that leaves the buffer
+at edge T pulses ``copy_credit`` through the top's pipeline register, the
+slice counts the credit at T+1, spends it at the decision at T+2, the record
+reaches the copy output register at T+3 and the buffer at T+4, and it can
+leave at T+5. Each credit therefore returns after 5 cycles, and a lane needs
+5 credits to carry a record every cycle. ``OUTPUT_DEPTH`` is 6, which leaves
+one spare. Because the slice spends credits at the decision, the buffer never
+receives more records than it has room for, however long the back-pressure
+lasts. A register added on the copy or credit path needs one more entry.
+
+Enqueue intake
+~~~~~~~~~~~~~~
+
+The top holds ``INTAKE_DEPTH`` (8) credits for each slice. From the top's
+steering register to the slice's intake, the write into the descriptor RAM,
+``enq_credit`` and the top's pipeline register, a credit returns after about
+5 cycles, so 5 credits keep one slice at an entry a cycle. The other 3 absorb
+writes held back by prefetch reads, which win the descriptor RAM for up to 4
+cycles. Each entry costs one write and one prefetch read, so a slice that is
+enqueued and drained at once sustains half an entry a cycle, and the block's
+enqueue port, at one a cycle, is the limit of the sustained rate.
+
+Timing budgets
+--------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 60
+
+   * - Budget
+     - Value
+   * - setup at SS, 0.63 V, 100 C
+     - 1.111 ns period, 33 ps uncertainty, 5% OCV early and late
+   * - hold at SS and FF
+     - 8 ps uncertainty
+   * - static IR drop
+     - 2.0% at the top plus 1.0% inside a partition, 3% in all
+   * - SLVT share
+     - at most 35% of the cells at each level
+   * - throughput
+     - 4 copy records a cycle while credits last (``copies_per_cycle``)
+   * - grant to copy issue
+     - 7 cycles, at most 11 (``grant_to_copy_cycles``)
+   * - decision loop
+     - at least 60 ps of setup slack at SS after routing, in the base
+       revision
+
+Slack is graph-based, with clock reconvergence pessimism removal (CRPR). The
+flow has no path-based recalculation, so no path passes on one. CRPR takes
+out the pessimism of the clock path that launch and capture share. What
+graph-based analysis keeps comes from merged arrival times and merged slews
+at reconvergent nodes, typically tens of picoseconds a path (*Path-Based
+Analysis Flow: Where GBA Pessimism Comes From*, section 1, and *Static Timing
+Analysis Overview*, section "Path-based versus graph-based"). That remainder
+stays in the design as margin. Path-based analysis would not remove the OCV
+derate either, which is a physical margin (*Path-Based Analysis Flow*,
+section 1), so the 5% derates count in full. The SRAM macros have only a typical timing view, so they
+carry a 10% derate, and every figure through them is an estimate.
+
+Decision loop
+~~~~~~~~~~~~~
+
+The decision loop runs in one cycle from the slice's credit counts through
+the 64-bit credit bitmap, four intersections and comparisons with the heads'
+pending masks, the rotating pick and the credit update, and back to the
+counts. Its budget at SS is as follows. The flop figures are those of the
+LVT scan flop in the kit's slow library at a moderate load.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 62 14 24
+
+   * - Item
+     - ps
+     - Left (ps)
+   * - clock period
+     - 1111
+     - 1111
+   * - setup uncertainty
+     - 33
+     - 1078
+   * - capture flop setup
+     - 30
+     - 1048
+   * - reserve for the aged-first pick of the ECO
+     - 60
+     - 988
+   * - OCV on about 100 ps of clock tree that launch and capture do not
+       share (5% late plus 5% early)
+     - 10
+     - 978
+   * - OCV on the data path (978 / 1.05)
+     - 47
+     - 931
+   * - launch clock to output
+     - 75
+     - 856
+
+About 855 ps is left for logic and wire at library delay. The loop has about
+20 levels: the bitmap (one OR), the 64-bit intersection and its reduction
+(four levels), eligibility (two), the rotating pick (three), buffering of the
+pick to 64 destinations (two), the select of the consumed mask (two), and the
+3-bit count update with its reset (five). At 30 to 35 ps a level at SS that
+is about 650 ps, plus some 20 ps of wire in a region about 50 um across. The
+estimate leaves about 190 ps beyond the reserve, which is what placement,
+SLVT cells on the loop alone, and restructuring have to protect. Each margin
+in the table has its own cause, so that one can be cut later only where its
+cause is better known (*Overview of a 40LL Sign-off Guide*, section 6).
+
+The loop is closed by placement and by RTL restructuring that keeps every
+register's value cycle for cycle. The plain decision logic stays in the
+repository as the reference, and each restructured version is proven
+equivalent to it with the same registers, with a record of what changed.
+
+Top ports
+~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 18 18 34
+
+   * - Ports
+     - External delay
+     - Left inside
+     - Use
+   * - ``enq_*`` inputs
+     - 450 ps
+     - 598 ps
+     - pin to the port buffer, with setup
+   * - ``enq_ready``
+     - 450 ps
+     - 628 ps
+     - flop to pin
+   * - ``grant_*``
+     - 600 ps
+     - 448 ps
+     - pin to the grant input register, with setup
+   * - ``credit_return_*``
+     - 560 ps
+     - 518 ps
+     - flop to pin
+   * - ``copy_*`` outputs
+     - 500 ps
+     - 578 ps
+     - flop to pin
+   * - ``copy_ready``
+     - 500 ps
+     - 548 ps
+     - pin to the buffer's read logic, with setup
+   * - ``ring_in``, ``ring_out``
+     - 4 ns of 10 ns
+     - 5.97 ns
+     - on ``ring_clk``
+   * - clocks, resets and scan
+     - 40% of the period
+     - 60% less uncertainty
+     - in both modes
+
+Every functional port has its flop next to its pin, where flop and wire take
+about 100 ps, so each port keeps at least 340 ps. That margin is for the
+clock arrival at the port registers, from which the budgets count, and the
+port registers are clocked from one balanced branch along each edge to stay
+within the port-skew window.
+
+Partition ports
+~~~~~~~~~~~~~~~
+
+Every partition port is registered on at least one side. Every partition
+input comes from a flop of the top, and every partition output leaves a flop
+of the partition and is captured again by a flop of the top. A partition's
+budget gives it 40% of the period (444 ps) and the top the rest (667 ps). The
+partitions are therefore constrained with an input delay and an output delay
+of 667 ps on every functional port, against ``core_clk``.
+
+The top needs far less than its share. Its part of a boundary path is the
+flop's clock to output (75 ps), at most 30 um of wire across a 9 or 10 um
+channel (about 10 ps on M4 or M5, from the kit's 19 to 20 ohm/um and
+0.17 to 0.19 fF/um), up to 60 ps of clock latency difference between the
+partitions' trees and the top's, and the 33 ps of uncertainty, with the 30 ps
+setup of the capturing flop where the top captures. That is at most about
+210 ps of its 667 ps. The rest is the allowance for a partition whose clock
+latency, once routed, differs from its early timing view.
+
+The partition's 444 ps is tightest in the collector. A request bit from the
+farthest slice travels up to about 220 um inside the collector to its
+destination's arbiter, about 100 ps on M5 with one repeater. After 33 ps of
+uncertainty, 30 ps of setup and the 5% derate, about 260 ps is left for the
+request and award logic, some seven levels. If the first placement shows that
+the collector's request and release inputs miss, their split moves towards
+the partition, since the top uses under half of its share. The minimum input
+delay is 25 ps, the top's fastest clock to output at FF, and the minimum
+output delay is 0. Each partition closes hold with 6 ps more than the 8 ps
+uncertainty, because flat timing across the hierarchy reads hold inside a
+block a few picoseconds worse than the block alone.
+
+Floorplan
+---------
+
+The floorplan, with north at the top, is as follows::
+
+    +--------------------------------------------------------------+
+    |                north strip: grants in, credit return out     |
+    |  +--------------------------------------------------------+  |
+    |  |              u_collector  (about 284 x 15 um)          |  |
+    |  +--------------------------------------------------------+  |
+    | west    channel (9 um): request, award and release     east  |
+    |  +-----------+  +-----------+  +-----------+  +-----------+  |
+    |  |           |  |           |  |           |  |           |  |
+    |  | u_slice0  |  | u_slice1  |  | u_slice2  |  | u_slice3  |  |
+    |  | 63.6x110  |  |           |  |           |  |           |  |
+    |  +-----------+  +-----------+  +-----------+  +-----------+  |
+    |          south strip: copy lanes 0 to 3, output buffers      |
+    +--------------------------------------------------------------+
+
+The die is a 2:1 rectangle of about 304 x 152 um, long east-west. The four
+slices stand in a row along the south, with 10 um channels between them. The
+collector is a strip that spans the whole slice row along the north, with
+the grant and credit-return pins above it. Each slice's request, award and
+release pins face the collector across a 9 um channel, where the top's
+pipeline registers for them sit, so those bitmaps cross the top straight
+north and spread out inside the collector. The enqueue steering sits in the
+west strip near the enqueue pins, and the ring node and registers in the east
+strip near the ring pins. Each copy lane leaves from the south strip under its
+own slice.
+
+Sizes
+~~~~~
+
+A partition's area is its cell area plus its macro area, divided by its
+utilization (52% in the slice, 50% in the collector), which is how sign-off
+reports utilization. The estimate takes the ASAP7 scan flop (SDFHx1,
+0.365 um2) for every flop and 0.05 um2 for the mean of the other cells (an
+INVx1 is 0.044 um2, a NAND2xp5 0.058 um2).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 28 20 20 32
+
+   * - Item
+     - Slice
+     - Collector
+     - Note
+   * - cells (estimate)
+     - 21,000
+     - 20,000
+     -
+   * - flops, share (estimate)
+     - a fifth
+     - about 2,600, 13%
+     - counters, open-request counts and idle timers in the collector
+   * - mean cell area
+     - 0.113 um2
+     - 0.091 um2
+     -
+   * - cell area
+     - 2,373 um2
+     - 1,820 um2
+     -
+   * - cell area (first synthesis)
+     - not yet measured
+     - not yet measured
+     - entered by the integrator
+   * - macro area
+     - 1,264 um2
+     - 0
+     - two 8.36 x 33.6 um banks and one 16.72 x 42 um RAM
+   * - area at the utilization
+     - 6,994 um2
+     - 3,640 um2
+     -
+   * - outline
+     - 63.6 x 110 um
+     - 284 x 15 um
+     - rows are 0.27 um, so heights snap to whole rows
+
+The collector's length is set by the slice row (4 x 63.6 + 3 x 10 =
+284.4 um), and 15 um of height gives it 4,266 um2, 17% over the estimate.
+That spare is kept because the collector is wire-bound.
+
+The slice's own register count is the first figure for the synthesis to
+check. Its queue table (32 x 37 bits), free list (256 x 8 bits), slot
+registers (8 x 120 bits), intake (8 x 110 bits) and credit counts come to
+about 6,000 flops, nearer 29% than a fifth. At that share the mean is
+0.141 um2 and the slice needs about 8,100 um2. The die keeps its 2:1 shape
+when the slice grows, since its width is 4w + 49.6 um and its height
+h + 42 um. With 2(h + 42) = 4w + 49.6, an area of 8,100 um2 gives a slice of
+68.2 x 119 um and a die of 322 x 161 um. A free list kept as a bitmap of 256
+flops, in place of a list of 256 entry numbers, would recover most of the
+difference.
+
+Die and channels
+~~~~~~~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 20 40
+
+   * - Region
+     - Width (um)
+     - Holds
+   * - west strip
+     - 9.8
+     - enqueue port buffer and steering registers
+   * - east strip
+     - 9.8
+     - ring node, register block and counters
+   * - channels between slices
+     - 10
+     - slice-side wiring, intake and credit pipeline registers
+   * - channel between slices and collector
+     - 9
+     - request, release and award registers (768 flops, about 11% of it)
+   * - north strip
+     - 9
+     - grant input and credit-return output registers
+   * - south strip
+     - 9
+     - copy output buffers (about 2,640 flops, about 40% of it)
+
+The width is 4 x 63.6 + 3 x 10 + 2 x 9.8 = 304 um and the height
+110 + 9 + 15 + 9 + 9 = 152 um. No channel or strip is wider than 12 um. The
+top's 12,000 cells, of which about 5,000 are flops, take about 2,200 um2 of
+the 13,960 um2 outside the partitions. At trial global routing, check the
+collector's midline, which at least 384 nets cross each way, and the channel
+between the slices and the collector.
+
+Memories
+~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 22 14 12 32
+
+   * - Memory
+     - Macro
+     - Size (um)
+     - Ports
+     - Place in each slice
+   * - pending masks, even entries
+     - ``fakeregfile_128x64``
+     - 8.36 x 33.6
+     - 1R, 1W
+     - west edge of the upper half, mirrored so that its pins face east
+   * - pending masks, odd entries
+     - ``fakeregfile_128x64``
+     - 8.36 x 33.6
+     - 1R, 1W
+     - east edge of the upper half, R0 so that its pins face west
+   * - descriptors and next pointers
+     - ``fakeram_256x64``
+     - 16.72 x 42
+     - 1R or 1W
+     - lower half, east of the centre line, R0 so that its pin edge faces
+       the centre
+
+The block has 12 macros, three in each slice. Every macro has its signal pins
+on one long edge on M4, under a full blockage of M1 to M4, so each is placed
+with that edge towards the logic that uses it and never turned by 90
+degrees. The decision logic sits between the two banks, whose read registers
+crowd the same region, and the enqueue path and request and release
+registers sit along the slice's north edge, with the copy output registers
+along its south edge. Each macro keeps a 2 um halo, which leaves room for the
+hold buffers that its inputs need. Each macro is taken to draw 3 mW at full
+rate for IR analysis.
+
+Pins
+~~~~
+
+.. list-table::
+   :header-rows: 1
+   :widths: 12 48 12 28
+
+   * - Edge
+     - Ports
+     - Pins
+     - Layer and spacing
+   * - north
+     - ``grant_*``, ``credit_return_*``, with ``core_clk`` and
+       ``core_rst_n`` near the middle
+     - 104
+     - M5, about 2.9 um
+   * - west
+     - ``enq_*``
+     - 114
+     - M6, about 1.3 um
+   * - south
+     - ``copy_*``, lane *s* under slice *s*
+     - 456
+     - M5, 114 in each 63.6 um span
+   * - east
+     - ``ring_*``, ``ring_clk``, ``ring_rst_n``, ``scan_en``, ``scan_in``,
+       ``scan_out``
+     - 35
+     - M4, about 4 um
+
+A slice has 454 ports. Its request, award and release pins (192) and its
+enqueue pins (112) stand on its north edge, on M5 and M3 at 0.19 um or more.
+Its copy pins and ``copy_credit`` (112) stand on its south edge on M5. Its
+``cfg_``, ``stat_``, reset and scan pins (37) stand on its west edge on M4.
+The collector has 896 ports. Its request, release and award pins (768) stand
+on its south edge in four spans, each above the slice it serves, on M5 at
+about 0.33 um. Its grant and credit-return pins (102) stand on its north edge,
+and its ``cfg_``, reset and scan pins on its west edge. Each partition's
+``core_clk`` pin sits at the middle of the edge that faces the channel
+between the slices and the collector.
+
+Routing layers
+~~~~~~~~~~~~~~
+
+Partitions route on M1 to M6. The top routes on M1 to M7, and M8 and M9
+carry only power. A third of the M7 tracks over the whole outline are
+reserved for the chip's link-to-traffic-manager buses that cross the block.
+They are 13 vertical bands of routing blockage, 8 um wide on a 24 um pitch
+from the west edge (0 to 8 um, 24 to 32 um, and so on to 288 to 296 um), which
+take 104 um of the 304 um (34%). The top's M7 supply straps, its clock trunk
+and its few signals over the partitions use the 16 um gaps between the bands.
+The four 64-bit demand bitmaps and the awards cross only the 9 um channel
+between the slices and the collector, on M1 to M6, so the reservation takes
+none of their room. They spread out inside the collector on its own layers.
+
+Power grid and IR drop
+----------------------
+
+The 3% static IR limit is shared out between the levels, because a cell in a
+partition sees the top's drop and the partition's drop added. The top takes
+2.0% (12.6 mV of 630 mV) and each partition 1.0% (6.3 mV). The top's share is
+the larger because it carries the current of the whole block from the feed
+points down through M9, M8 and M7, while a partition's current only spreads
+from its own M6 straps, which the top's M7 straps reach every 24 um.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 14 16 70
+
+   * - Level
+     - Layers
+     - Plan
+   * - partition
+     - M1 to M6
+     - rails on M1 and M2, VDD and VSS straps on M5 and M6, supply pins on
+       the M6 straps, M5 straps over the macros joined to their M4 supply
+       pins
+   * - top
+     - M1 to M9
+     - rails and M5 and M6 straps in the channels, one VDD and VSS pair of
+       M7 straps in each gap between the reserved bands, M8 straps east-west
+       and M9 straps north-south
+   * - analysis
+     -
+     - the top is fed on M9 at a 40 um grid of feed points, and each
+       partition is fed where the top's M7 straps land on its M6 pins
+
+The reserved bands decide the partitions' drop. An M6 strap under a band
+runs unfed for at most 8 um. A strap's drop under a distributed load grows
+with the square of its unfed length, so the 10 mV that a 34 um band would
+cause falls to about 0.6 mV (0.1%) at 8 um, well inside the partition's 1.0%.
+The vias between M6 and M7, and those in the upper grid, use the cut pitches
+that the kit's via spacing rules need. A voltage drop slows the cells it
+feeds, and a design either keeps a budget for it in its timing corner or
+feeds the drop back into timing (*Overview of a 40LL Sign-off Guide*, section
+4.1). Here the timing corner is the library's 0.63 V, and the 3% limit bounds
+the drop that it leaves out.
+
+Clocking
+--------
+
+``core_clk`` enters at the middle of the north edge, in the gap between two
+reserved bands at about x = 160 um. The top's trunk drops on M7 in that gap
+over the collector to the channel between the slices and the collector, and
+branches along it to the partitions' clock pins with matched wire. Each
+partition has its own tree, built and timed alone. The top balances its own
+registers against the partitions' internal latency as their timing views
+give it, and the port registers along each edge hang on one branch.
+
+``ring_clk`` enters on the east edge and clocks only the ring side of the
+ring node in the east strip. Clock gates are ``mcs_clock_gate`` instances in
+the RTL (for example on the slot and output-buffer registers), with their
+test enable on ``scan_en``.
+
+Scan
+----
+
+Every flop is a scan flop except the first stage of each synchronizer, and
+every clock gate is held open by ``scan_en`` during shift. The ASAP7 scan
+flop has only an inverted output, so a chain inverts at every stage, which
+the shift simulation allows for.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 12 58 30
+
+   * - Chain
+     - Registers
+     - Flops (estimate)
+   * - 0 to 3
+     - slice 0 to 3, with the top's registers of that slice's lane and
+       steering path
+     - about 7,000 each
+   * - 4
+     - collector
+     - about 2,600
+   * - 5, 6
+     - the rest of the top's ``core_clk`` registers
+     - about 1,000 each
+   * - 7
+     - ``ring_clk`` registers only
+     - about 150
+
+Each partition declares ``scan_en``, ``scan_in`` and ``scan_out`` in its RTL
+and carries one chain, and the top joins them into its eight chains. No chain
+crosses a clock domain, and no chain ends on a synchronizer's first stage.
+Shifting the longest chain at 100 MHz takes about 70 us.
+
+Functional ECO
+--------------
+
+The aged-first pick is taken as a functional ECO after the netlist is frozen.
+Among the four presented heads, those whose age has reached ``AGE_LIMIT``
+win over the rotating order, and a 2-bit rotating pointer of their own
+chooses among them. The change lies in the slice master's decision loop, and
+it is delivered as a second revision, ``eco``, beside the base revision, which
+goes without it until the fairness change is approved.
+
+Frozen are the clock tree, the partition outlines and pins, and the whole top.
+The base RTL and scripts stay as they are, so that the base database can be
+rebuilt, and the change is a patch applied to a copy of the RTL with a script
+that works on the frozen slice database. The revision has its own sign-off
+configuration with the same limits and a table of the frozen items.
+
+At most 150 cells may be added or moved in the slice. The change needs the
+aged flags (already present for partial copies), a second pick over the aged
+heads, a select between the two picks, and the pointer with its update, which
+is about 60 cells with the two new flops, so about 90 remain for resizing and
+buffering on the loop. The two flops join existing clock leaves of the
+decision logic and the slice's scan chain. The 60 ps kept on the loop in the
+base revision pays for the added priority level.
+
+Each ECO round reports setup at SS and hold at FF together, because a change
+that speeds the loop for setup can break hold at the fast corner (*Sign-off
+Timing ECO Methodology*, section 7, first scenario). Early rounds aim for
+positive setup slack with some margin rather than exactly zero, and the
+margin narrows as the ECO closes (same document, section 3).
+
+Checks
+------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 38 62
+
+   * - Plan item
+     - Covered by
+   * - utilization, keep-outs, channel widths, pin sides, macro orientation,
+       scan chains, routing layers
+     - the floorplan check script in CI, on the placed design and the flow's
+       settings
+   * - collector midline and channel congestion
+     - trial global route of the top
+   * - IR split and feed points
+     - the ``ir`` checks of each partition and of the top
+   * - flat timing across the hierarchy
+     - the project's flat timing script, on the routed levels
+   * - throughput and grant-to-copy latency
+     - the testbench's workload and latency runs
+   * - restructured decision loop
+     - the equivalence proof against the plain decision logic
