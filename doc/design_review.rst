@@ -1,0 +1,177 @@
+Lichinga-MCS design review
+==========================
+
+The plan was reviewed before any design work by reviewers who had no part in
+it and were given only the requirements and the plan. Their task was to break
+it. They worked concrete cases through it step by step (area and pin counts
+against the floorplan, timing budgets across boundaries and corners, the
+clock and power plans, and the design's own hazards), recomputed its budgets,
+and reported only faults that they could show, each with its failing case.
+One followed ordinary traffic, one pushed limits, errors and mode changes, and
+one recomputed the budgets. The plan and the interface document were then
+fixed, and no requirement was eased.
+
+Findings from DR-14 on came up later, while the plan and the interface were
+written out in full, and each went through the same steps. Every row names
+the run or check that covers it. Runs are those of the top-level testbench,
+named by their ``+test`` argument.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 7 37 9 27 20
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - DR-1
+     - A slice waits on destinations 5 and 9 while the collector holds 6
+       credits for 5. Its demand bit stays set for the four cycles an award
+       takes to come back, so five awards are made and four land on a bit
+       that is already set, and those credits are lost.
+     - high
+     - The slice asks for credits one at a time and counts those still
+       open, the collector awards only against open requests, and the slice
+       counts the credits it holds for each destination.
+     - credit conservation checked every cycle in every run, and
+       ``+test=lost_credit``
+   * - DR-2
+     - Every entry of a slice needs destination 5 alone. With a 1-bit
+       bitmap and a round trip of five registers the bit is set five cycles
+       and clear five, so the slice issues half a copy a cycle, and a
+       refilled slot only starts asking eight cycles after its last copy.
+     - high
+     - Each slot prefetches its queue's next entry, requests cover head and
+       next entries, and the per-destination count lets a slice bank
+       credits.
+     - ``+test=workload`` (drain phase at 4 copies a cycle) and
+       ``+test=shared_destination`` (one copy a cycle)
+   * - DR-3
+     - Reading the descriptor RAM once for the copy and again to refill the
+       slot needs two reads a cycle from a one-port macro. A slice issues
+       half a copy a cycle, and an enqueue can wait about 500 cycles.
+     - high
+     - The copy record is built from the slot, each entry costs one write
+       and one prefetch read, and a write that has waited 4 cycles takes the
+       port in the next.
+     - ``+test=workload`` (drain phase at full rate) and
+       ``+test=drain_enqueue`` (enqueues into draining slices)
+   * - DR-4
+     - Destination 17 stops granting. Entries with 17 stay pending after
+       their partial copies, one slice's slots fill with them, its 256
+       entries run out after about 1,000 enqueues, and the shared enqueue
+       port stops all four slices for good.
+     - high
+     - An aged head with no usable credit gives its turn to the next queue
+       of its set, and an entry past the drop limit gives up its remaining
+       destinations, which are counted as dropped.
+     - ``+test=dead_destination`` (other traffic keeps flowing and the drop
+       count matches)
+   * - DR-5
+     - With the reset delayed through a register, a slice enters reset at one
+       edge while ``enq_ready`` stays 1 until the next, so an enqueue is
+       accepted into a slice that is already in reset.
+     - high
+     - The ports are reset by the OR of every tap of the reset pipeline, so
+       they are held first and freed last.
+     - ``+test=reset_core`` (enqueues and grants offered through the
+       assertion and release, and an access in the first cycle after)
+   * - DR-6
+     - ``copy_ready`` falls while four records are past the decision, and
+       the stop reaches the decision two cycles late. About six records
+       arrive at a two-entry skid buffer with one free entry.
+     - medium
+     - Credit-based flow control (``copy_credit``) with a 6-entry output
+       buffer on each lane, sized to the 5-cycle credit round trip.
+     - ``+test=backpressure`` (random and long back-pressure on every lane,
+       no loss) and ``+test=workload`` (full rate with ``copy_ready`` high)
+   * - DR-7
+     - Destination *d* is granted every cycle while one slice takes a
+       credit every 200 cycles, which restarts the return timeout. The
+       10-bit counter passes 1,023 after about 1,030 cycles, and a grant
+       cannot be refused.
+     - medium
+     - A counter above the high-water mark returns its credits whatever the
+       requests, and is served within 32 cycles.
+     - ``+test=high_water``, and the bound on credits held inside checked
+       every cycle in every run
+   * - DR-8
+     - All four slices hold broadcast entries and every counter holds 100
+       credits. One award per destination a cycle delivers 64 credits a
+       cycle, one broadcast copy for the block instead of four.
+     - medium
+     - A counter that covers every asking slice awards them all in one
+       cycle.
+     - ``+test=broadcast``
+   * - DR-9
+     - A 195 um collector centred on the 304 um die leaves top corners
+       54.5 um wide, beyond the 12 um channel limit, and the outer slices
+       face it over only 18.9 um.
+     - medium
+     - The collector spans the slice row at about 284 x 15 um.
+     - floorplan check (``flow/check_place.tcl``: channel widths, pin
+       sides), and trial global route of the top with the collector's
+       midline cut and congestion map recorded
+   * - DR-10
+     - Partitions are fed only through M6, reached from M7 straps outside
+       the reserved bands. Under a 34 um band over a pending bank, 0.6 mA in
+       an M6 strap over 13 um drops about 10 mV (1.6%), counted in neither
+       level's budget.
+     - medium
+     - Bands at most 8 um wide on a 24 um pitch, and each partition's IR
+       analysis fed where the top's M7 straps land on its M6 pins.
+     - the ``ir`` checks of each partition and of the top, with those feed
+       points
+   * - DR-11
+     - The enqueue port admits one entry a cycle, so a sustained workload
+       averages about one copy a cycle, and ``copies_per_cycle`` would read
+       1.
+     - low
+     - The figure is the drain-phase rate with preloaded slices and
+       credits available, and the sustained rate is reported beside it.
+     - ``+test=workload``, which prints both
+   * - DR-12
+     - ``fakeram_256x64`` has all its pins on its 42 um west edge on M4,
+       under a full M4 blockage. Facing them south needs a 90 degree turn
+       and wrong-way pin access.
+     - low
+     - The macro is placed R0 or mirrored, with its pin edge towards the
+       slice's centre.
+     - floorplan check (macro orientation), and routing with no pin-access
+       error
+   * - DR-13
+     - A ring read that arrives during a core reset waits as long as the
+       reset lasts, and one whose acknowledge was lost to the reset can run
+       twice.
+     - low
+     - The ring node answers busy while the core is in reset, and every
+       register write is idempotent.
+     - ``+test=reset_core`` (ring access during the reset and in the first
+       cycle after) and ``+test=reset_ring`` (core access in flight when
+       the ring alone is reset)
+   * - DR-14
+     - With a 2-bit count of open requests and at most four credits held, a
+       slice whose every entry needs one destination keeps at most 4
+       credits in a round trip of 4 to 5 cycles, so it issues below one copy
+       a cycle.
+     - high
+     - Both the slice's counts and the collector's counts of open requests
+       are 3 bits (0 to 7).
+     - ``+test=shared_destination``
+   * - DR-15
+     - The slice computes its need a cycle late. A head that has just been
+       loaded uses the one credit of its destination in the same cycle as
+       the stale need releases it, and the 3-bit count wraps from 0 to 7,
+       creating credits.
+     - high
+     - The decision takes its credits first, and a release takes only a
+       credit left over.
+     - credit conservation checked every cycle in every run, with
+       ``+test=workload``
+   * - DR-16
+     - A partition port named ``release`` does not compile, because
+       ``release`` is a reserved word of SystemVerilog.
+     - low
+     - The release ports of both partitions are named ``credit_release``.
+     - the design check, which reads the RTL
