@@ -668,8 +668,8 @@ The counts wrap at 2^32 and are never cleared by a read. A read returns all
 when its slice issues it, so under back-pressure it can run up to 6 records
 per lane ahead of the transfers at the port. Once the block is quiet and
 every copy has transferred, the counts equal the events at the ports, and
-``DROP_COUNT`` equals the destinations of accepted entries that no copy
-served.
+the sum of the four ``DROP_COUNT`` registers equals the destinations of
+good entries (those not counted in ``BAD_COUNT``) that no copy served.
 
 A new limit applies to every comparison from some cycle between the write
 reaching the core and its response leaving the node. Ages and counters are
