@@ -320,8 +320,11 @@ Queues and copies
 Each slice holds 32 queues as linked lists of entries. An accepted entry
 joins the tail of its queue, and only the head entry of a queue can issue
 copies. The slice presents the heads of up to four queues to its decision
-logic, one from each set of queues whose local index is equal modulo 4. Each
-cycle at most one of those heads issues a copy or is dropped.
+logic, one from each set of queues whose local index is equal modulo 4. A
+set's place stays with one queue until that queue is empty or its head gives
+the turn, and then passes to the next non-empty queue of the set in rotating
+order. Each cycle at most one of the presented heads issues a copy or is
+dropped.
 
 An entry keeps a pending set, which starts as its ``enq_dest``. The slice
 holds a small number of credits for each destination, and a credit is usable
