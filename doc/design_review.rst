@@ -35,7 +35,7 @@ named by their ``+test`` argument.
        open, the collector awards only against open requests, and the slice
        counts the credits it holds for each destination.
      - credit conservation checked every cycle in every run, and
-       ``+test=lost_credit``
+       ``+test=credits`` (this case, played as a script)
    * - DR-2
      - Every entry of a slice needs destination 5 alone. With a 1-bit
        bitmap and a round trip of five registers the bit is set five cycles
@@ -46,7 +46,8 @@ named by their ``+test`` argument.
        next entries, and the per-destination count lets a slice bank
        credits.
      - ``+test=workload`` (drain phase at 4 copies a cycle) and
-       ``+test=shared_destination`` (one copy a cycle)
+       ``+test=broadcast`` (one destination shared by a slice, one copy a
+       cycle)
    * - DR-3
      - Reading the descriptor RAM once for the copy and again to refill the
        slot needs two reads a cycle from a one-port macro. A slice issues
@@ -55,8 +56,8 @@ named by their ``+test`` argument.
      - The copy record is built from the slot, each entry costs one write
        and one prefetch read, and a write that has waited 4 cycles takes the
        port in the next.
-     - ``+test=workload`` (drain phase at full rate) and
-       ``+test=drain_enqueue`` (enqueues into draining slices)
+     - ``+test=workload`` (drain phase at full rate) and ``+test=aging``
+       (enqueues into a slice that drains at full rate)
    * - DR-4
      - Destination 17 stops granting. Entries with 17 stay pending after
        their partial copies, one slice's slots fill with them, its 256
@@ -75,8 +76,8 @@ named by their ``+test`` argument.
      - high
      - The ports are reset by the OR of every tap of the reset pipeline, so
        they are held first and freed last.
-     - ``+test=reset_core`` (enqueues and grants offered through the
-       assertion and release, and an access in the first cycle after)
+     - ``+test=core_reset`` (reset in mid-traffic with enqueues and grants
+       offered throughout, and an access in the first cycle after)
    * - DR-6
      - ``copy_ready`` falls while four records are past the decision, and
        the stop reaches the decision two cycles late. About six records
@@ -94,8 +95,8 @@ named by their ``+test`` argument.
      - medium
      - A counter above the high-water mark returns its credits whatever the
        requests, and is served within 32 cycles.
-     - ``+test=high_water``, and the bound on credits held inside checked
-       every cycle in every run
+     - ``+test=credits`` (this case), and the bound on credits held inside
+       checked every cycle in every run
    * - DR-8
      - All four slices hold broadcast entries and every counter holds 100
        credits. One award per destination a cycle delivers 64 credits a
@@ -103,7 +104,8 @@ named by their ``+test`` argument.
      - medium
      - A counter that covers every asking slice awards them all in one
        cycle.
-     - ``+test=broadcast``
+     - ``+test=broadcast`` (broadcast entries in every slice, banked
+       credits)
    * - DR-9
      - A 195 um collector centred on the 304 um die leaves top corners
        54.5 um wide, beyond the 12 um channel limit, and the outer slices
@@ -147,9 +149,9 @@ named by their ``+test`` argument.
      - low
      - The ring node answers busy while the core is in reset, and every
        register write is idempotent.
-     - ``+test=reset_core`` (ring access during the reset and in the first
-       cycle after) and ``+test=reset_ring`` (core access in flight when
-       the ring alone is reset)
+     - ``+test=registers`` and ``+test=core_reset`` (ring access during a
+       core reset and in the first cycle after), and ``+test=ring_reset``
+       (core access in flight when the ring alone is reset)
    * - DR-14
      - With a 2-bit count of open requests and at most four credits held, a
        slice whose every entry needs one destination keeps at most 4
@@ -158,7 +160,7 @@ named by their ``+test`` argument.
      - high
      - Both the slice's counts and the collector's counts of open requests
        are 3 bits (0 to 7).
-     - ``+test=shared_destination``
+     - ``+test=broadcast`` (one destination shared by a slice)
    * - DR-15
      - The slice computes its need a cycle late. A head that has just been
        loaded uses the one credit of its destination in the same cycle as
