@@ -484,7 +484,12 @@ Die and channels
      - copy output buffers (about 2,640 flops, about 40% of it)
 
 The width is 4 x 63.6 + 3 x 10 + 2 x 9.8 = 304 um and the height
-110 + 9 + 15 + 9 + 9 = 152 um. No channel or strip is wider than 12 um. The
+110 + 9 + 15 + 9 + 9 = 152 um. On the placement grid the side strips and the
+channels between slices become 9.94 um (23 steps of 0.432 um, which line up
+sites and M5 tracks) and the channel under the collector 8.64 um (4 steps of
+2.16 um, which line up rows and M4 tracks). The north and south strips take
+what the 2:1 outline leaves, about 19 um together. No channel or strip is
+wider than 12 um. The
 top's 12,000 cells, of which about 5,000 are flops, take about 2,200 um2 of
 the 13,960 um2 outside the partitions. At trial global routing, check the
 collector's midline, which at least 384 nets cross each way, and the channel
@@ -525,8 +530,10 @@ with that edge towards the logic that uses it and never turned by 90
 degrees. The decision logic sits between the two banks, whose read registers
 crowd the same region, and the enqueue path and request and release
 registers sit along the slice's north edge, with the copy output registers
-along its south edge. Each macro keeps a 2 um halo, which leaves room for the
-hold buffers that its inputs need. Each macro is taken to draw 3 mW at full
+along its south edge. Each macro keeps a halo of 3.24 um in front of its pins,
+which leaves room for the hold buffers that its inputs need, and 1.08 um on
+the sides away from its pins, except where it stands flush with the slice's
+edge. Each macro is taken to draw 3 mW at full
 rate for IR analysis.
 
 Pins
@@ -541,34 +548,37 @@ Pins
      - Pins
      - Layer and spacing
    * - north
-     - ``grant_*``, ``credit_return_*``, with ``core_clk`` and
-       ``core_rst_n`` near the middle
-     - 104
+     - ``grant_*`` over the western part, ``credit_return_*`` over the
+       eastern part
+     - 102
      - M5, about 2.9 um
    * - west
-     - ``enq_*``
-     - 114
-     - M6, about 1.3 um
+     - ``enq_*``, with ``scan_en``, ``scan_in`` and ``scan_out`` near the
+       south end
+     - 131
+     - M4, about 1.1 um
    * - south
-     - ``copy_*``, lane *s* under slice *s*
-     - 456
+     - ``copy_*``, lane *s* under slice *s*, and ``core_clk`` and
+       ``core_rst_n`` in the middle channel
+     - 458
      - M5, 114 in each 63.6 um span
    * - east
-     - ``ring_*``, ``ring_clk``, ``ring_rst_n``, ``scan_en``, ``scan_in``,
-       ``scan_out``
-     - 35
-     - M4, about 4 um
+     - ``ring_in``, ``ring_out``, ``ring_clk``, ``ring_rst_n``
+     - 18
+     - M4, near the middle
 
-A slice has 454 ports. Its request, award and release pins (192) and its
-enqueue pins (112) stand on its north edge, on M5 and M3 at 0.19 um or more.
-Its copy pins and ``copy_credit`` (112) stand on its south edge on M5. Its
-``cfg_``, ``stat_``, reset and scan pins (37) stand on its west edge on M4.
-The collector has 896 ports. Its request, release and award pins (768) stand
-on its south edge in four spans, each above the slice it serves, on M5 at
-about 0.33 um. Its grant and credit-return pins (102) stand on its north edge,
-and its ``cfg_``, reset and scan pins on its west edge. Each partition's
-``core_clk`` pin sits at the middle of the edge that faces the channel
-between the slices and the collector.
+A slice has 454 ports. Its enqueue pins with ``enq_credit`` (112) stand on
+the western part of its north edge, and its request, award and release pins
+(192), interleaved by destination, on the rest, all on M5 at 0.19 um or more
+(every fourth track). Its copy pins with ``copy_credit`` (112) stand on its
+south edge over the lane's output buffer, and its ``cfg_`` and ``stat_`` pins
+(33) on the eastern end of that edge, all on M5. Its clock, reset and scan
+pins stand on its west edge on M4. The collector has 896 ports. Its request,
+award and release pins (768) stand on its south edge in four spans, each right
+above the pins of the slice it serves, on M5 at about 0.3 um. Its grant and
+credit-return pins (102) stand on its north edge under the top's, its
+``cfg_`` pins on its east edge, and its clock, reset and scan pins on its
+west edge.
 
 Routing layers
 ~~~~~~~~~~~~~~
@@ -576,10 +586,12 @@ Routing layers
 Partitions route on M1 to M6. The top routes on M1 to M7, and M8 and M9
 carry only power. A third of the M7 tracks over the whole outline are
 reserved for the chip's link-to-traffic-manager buses that cross the block.
-They are 13 vertical bands of routing blockage, 8 um wide on a 24 um pitch
-from the west edge (0 to 8 um, 24 to 32 um, and so on to 288 to 296 um), which
-take 104 um of the 304 um (34%). The top's M7 supply straps, its clock trunk
-and its few signals over the partitions use the 16 um gaps between the bands.
+They are vertical bands of routing blockage, 8 um wide on a 24 um pitch, laid
+so that they cover at least a third of the die's width. A 304 um die needs 13
+of them, with a band at each end of the pattern (for example 0 to 8 um, 24 to
+32 um, and so on to 288 to 296 um, 104 um in all or 34%). Twelve bands would
+cover only 96 um (31.6%). The top's M7 supply straps and its few signals over
+the partitions use the 16 um gaps between the bands.
 The four 64-bit demand bitmaps and the awards cross only the 9 um channel
 between the slices and the collector, on M1 to M6, so the reservation takes
 none of their room. They spread out inside the collector on its own layers.
@@ -630,11 +642,11 @@ the drop that it leaves out.
 Clocking
 --------
 
-``core_clk`` enters at the middle of the north edge, in the gap between two
-reserved bands at about x = 160 um. The top's trunk drops on M7 in that gap
-over the collector to the channel between the slices and the collector, and
-branches along it to the partitions' clock pins with matched wire. Each
-partition has its own tree, built and timed alone. The top balances its own
+``core_clk`` enters on the south edge in the middle channel, between slice 1
+and slice 2, so that the tree starts at the centre of the die. From there the
+top's tree runs north up that channel and branches along the channels to the
+partitions' clock pins on their west edges and to the top's own registers.
+Each partition has its own tree, built and timed alone. The top balances its own
 registers against the partitions' internal latency as their timing views
 give it, and the port registers along each edge hang on one branch.
 
