@@ -1,0 +1,10 @@
+# Slice partition, for the flow
+
+# Time at the functional clock and leave scan_en free, so that repair
+# also sees the scan paths, whose hold matters in shift
+set core_period 1111
+
+# Name the macros that have only a typical view
+set typical_macros {fakeram_256x64 fakeregfile_128x64}
+
+source [file join [file dirname [info script]] mcs_partition.sdc]

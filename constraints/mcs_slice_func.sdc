@@ -1,0 +1,10 @@
+# Slice partition, functional mode
+
+# Set the clock and the scan enable
+set core_period 1111
+set scan_en_value 0
+
+# Name the macros that have only a typical view
+set typical_macros {fakeram_256x64 fakeregfile_128x64}
+
+source [file join [file dirname [info script]] mcs_partition.sdc]

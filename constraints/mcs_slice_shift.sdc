@@ -1,0 +1,10 @@
+# Slice partition, scan shift
+
+# Set the clock and the scan enable
+set core_period 10000
+set scan_en_value 1
+
+# Name the macros that have only a typical view
+set typical_macros {fakeram_256x64 fakeregfile_128x64}
+
+source [file join [file dirname [info script]] mcs_partition.sdc]
