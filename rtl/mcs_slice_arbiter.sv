@@ -1,0 +1,125 @@
+// Slice memory port arbiter
+module mcs_slice_arbiter
+  import mcs_pkg::*;
+(
+  input  logic                                core_clk,
+  input  logic                                core_rst_n,
+
+  // slot reads
+  input  logic [SLOTS-1:0]                    read_request,
+  input  logic [SLOTS-1:0][ENTRY_BITS-1:0]    read_entry,
+  output logic [SLOTS-1:0]                    read_grant,
+
+  // slots giving their turn
+  input  logic [SLOTS-1:0]                    yield_request,
+  input  logic [SLOTS-1:0][ENTRY_BITS-1:0]    yield_entry,
+  input  logic [SLOTS-1:0][DESTS-1:0]         yield_pending,
+  output logic [SLOTS-1:0]                    yield_grant,
+
+  // enqueue
+  input  logic                                enqueue_ready,
+  input  logic [ENTRY_BITS-1:0]               enqueue_tail,
+  output logic                                enqueue,
+
+  // memory ports
+  output logic                                desc_enable,
+  output logic                                desc_write,
+  output logic [ENTRY_BITS-1:0]               desc_entry,
+  output logic                                pending_read,
+  output logic [ENTRY_BITS-1:0]               pending_read_entry,
+  output logic                                restore_enable,
+  output logic [ENTRY_BITS-1:0]               restore_entry,
+  output logic [DESTS-1:0]                    restore_data
+);
+
+  localparam int SLOT_BITS = $clog2(SLOTS);
+  localparam int WAIT_BITS = 3;
+  localparam logic [WAIT_BITS-1:0] WRITE_WAIT = WAIT_BITS'(4);
+
+  logic [SLOT_BITS-1:0]   pointer;
+  logic [WAIT_BITS-1:0]   write_wait;
+  logic                   write_first;
+  logic                   bank_busy;
+  logic                   any_read;
+  logic [SLOTS-1:0][SLOTS-1:0] ahead;
+  logic [SLOT_BITS-1:0]   grant_index;
+  logic [ENTRY_BITS-1:0]  grant_entry;
+
+  // hand back one slot's mask a cycle, lowest slot first
+  always_comb begin
+    yield_grant = '0;
+    restore_entry = '0;
+    restore_data = '0;
+    for (int slot = SLOTS - 1; slot >= 0; slot--) begin
+      if (yield_request[slot]) begin
+        yield_grant = SLOTS'(1) << slot;
+        restore_entry = yield_entry[slot];
+        restore_data = yield_pending[slot];
+      end
+    end
+  end
+
+  assign restore_enable = yield_request != '0;
+
+  // A read wins the descriptor port, and an enqueue write that has waited for it
+  // WRITE_WAIT cycles takes it next. A restore in the tail's bank holds the enqueue back.
+  assign write_first = write_wait == WRITE_WAIT;
+  assign bank_busy = restore_enable & (restore_entry[0] == enqueue_tail[0]);
+  assign any_read = read_request != '0;
+  assign enqueue = enqueue_ready & ~bank_busy & (write_first | ~any_read);
+
+  // rank the slots from the rotating pointer
+  always_comb begin
+    for (int first = 0; first < SLOTS; first++) begin
+      for (int second = 0; second < SLOTS; second++) begin
+        ahead[first][second] = SLOT_BITS'(first - int'(pointer)) < SLOT_BITS'(second - int'(pointer));
+      end
+    end
+  end
+
+  // grant the first requesting slot when the enqueue leaves the port free
+  always_comb begin
+    read_grant = '0;
+    grant_index = '0;
+    grant_entry = '0;
+    for (int slot = 0; slot < SLOTS; slot++) begin
+      logic blocked;
+      blocked = enqueue;
+      for (int other = 0; other < SLOTS; other++) begin
+        if (other != slot) begin
+          blocked = blocked | (read_request[other] & ahead[other][slot]);
+        end
+      end
+      if (read_request[slot] && !blocked) begin
+        read_grant[slot] = 1'b1;
+        grant_index = SLOT_BITS'(slot);
+        grant_entry = read_entry[slot];
+      end
+    end
+  end
+
+  // drive the memory ports
+  assign pending_read = read_grant != '0;
+  assign pending_read_entry = grant_entry;
+  assign desc_enable = pending_read | enqueue;
+  assign desc_write = enqueue;
+  assign desc_entry = enqueue ? enqueue_tail : grant_entry;
+
+  // rotating pointer and enqueue wait
+  always_ff @(posedge core_clk) begin
+    if (!core_rst_n) begin
+      pointer <= '0;
+      write_wait <= '0;
+    end else begin
+      if (pending_read) begin
+        pointer <= grant_index + 1'b1;
+      end
+      if (enqueue || !enqueue_ready) begin
+        write_wait <= '0;
+      end else if (!write_first) begin
+        write_wait <= write_wait + 1'b1;
+      end
+    end
+  end
+
+endmodule

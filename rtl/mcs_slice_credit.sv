@@ -1,0 +1,77 @@
+// Slice credit requests
+module mcs_slice_credit
+  import mcs_pkg::*;
+(
+  input  logic                               core_clk,
+  input  logic                               core_rst_n,
+
+  // entries held by the slots
+  input  logic [SLOTS-1:0]                   head_valid,
+  input  logic [SLOTS-1:0][DESTS-1:0]        head_pending,
+  input  logic [SLOTS-1:0]                   next_valid,
+  input  logic [SLOTS-1:0][DESTS-1:0]        next_pending,
+
+  // credit state
+  input  logic [DESTS-1:0][CREDIT_BITS-1:0]  credit_count,
+  input  logic [DESTS-1:0]                   award,
+  output logic [DESTS-1:0][CREDIT_BITS-1:0]  need,
+  output logic [DESTS-1:0]                   request
+);
+
+  localparam int SUM_BITS = $clog2(2 * SLOTS + 1);
+  localparam logic [CREDIT_BITS-1:0] CREDIT_MAX = '1;
+  localparam logic [OUTSTANDING_BITS-1:0] OUTSTANDING_MAX = '1;
+
+  logic [DESTS-1:0][OUTSTANDING_BITS-1:0] outstanding;
+
+  for (genvar dest = 0; dest < DESTS; dest++) begin : g_dest
+    logic [SUM_BITS-1:0]      users;
+    logic [CREDIT_BITS-1:0]   need_now;
+    logic [CREDIT_BITS:0]     held;
+    logic                     request_due;
+
+    // count the heads and next entries that want this destination
+    always_comb begin
+      users = '0;
+      for (int slot = 0; slot < SLOTS; slot++) begin
+        users = users + SUM_BITS'(head_valid[slot] & head_pending[slot][dest]);
+        users = users + SUM_BITS'(next_valid[slot] & next_pending[slot][dest]);
+      end
+    end
+
+    assign need_now = (users > SUM_BITS'(CREDIT_MAX)) ? CREDIT_MAX : CREDIT_BITS'(users);
+
+    // Ask for one more credit while held and outstanding credits fall short of the need.
+    // Requests follow this cycle's need, because a need a cycle old still counts the entry
+    // just copied and would ask for a credit that is given straight back.
+    assign held = (CREDIT_BITS + 1)'(credit_count[dest]) + (CREDIT_BITS + 1)'(outstanding[dest]);
+    assign request_due = held < (CREDIT_BITS + 1)'(need_now) && outstanding[dest] != OUTSTANDING_MAX;
+
+    always_ff @(posedge core_clk) begin
+      if (!core_rst_n) begin
+        need[dest] <= '0;
+        outstanding[dest] <= '0;
+        request[dest] <= 1'b0;
+      end else begin
+        need[dest] <= need_now;
+        request[dest] <= request_due;
+        case ({request_due, award[dest]})
+          2'b10: outstanding[dest] <= outstanding[dest] + 1'b1;
+          2'b01: outstanding[dest] <= outstanding[dest] - 1'b1;
+          default: outstanding[dest] <= outstanding[dest];
+        endcase
+      end
+    end
+
+    // check the credit bound
+    always_ff @(posedge core_clk) begin
+      if (core_rst_n) begin
+        assert (!(award[dest] && outstanding[dest] == '0))
+          else $error("award for destination %0d without a request", dest);
+        assert (held <= (CREDIT_BITS + 1)'(CREDIT_MAX))
+          else $error("destination %0d holds more than the count allows", dest);
+      end
+    end
+  end
+
+endmodule

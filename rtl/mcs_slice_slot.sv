@@ -1,0 +1,290 @@
+// Slice candidate slot
+module mcs_slice_slot
+  import mcs_pkg::*;
+#(
+  parameter int SLOT = 0,
+  localparam int SET_SIZE = QUEUES / SLOTS,
+  localparam int SET_BITS = $clog2(SET_SIZE)
+) (
+  input  logic                                 core_clk,
+  input  logic                                 core_rst_n,
+  input  logic                                 scan_en,
+
+  // limits
+  input  logic [AGE_BITS-1:0]                  cfg_age_limit,
+  input  logic [AGE_BITS-1:0]                  cfg_drop_limit,
+
+  // queues of this slot's set
+  input  logic [SET_SIZE-1:0]                  queue_nonempty,
+  input  logic [SET_SIZE-1:0]                  queue_several,
+  input  logic [SET_SIZE-1:0][ENTRY_BITS-1:0]  queue_head,
+  input  logic [SET_SIZE-1:0][AGE_BITS-1:0]    queue_age,
+
+  // memory reads
+  output logic                                 read_request,
+  output logic [ENTRY_BITS-1:0]                read_entry,
+  input  logic                                 read_grant,
+  input  logic [DESTS-1:0]                     read_pending,
+  input  logic [DESC_BITS-1:0]                 read_desc,
+  input  logic [ENTRY_BITS-1:0]                read_next,
+
+  // turn given to the next queue
+  output logic                                 yield_request,
+  input  logic                                 yield_grant,
+
+  // decision
+  input  logic [DESTS-1:0]                     credit_bitmap,
+  input  logic                                 any_usable,
+  input  logic                                 entry_done,
+  input  logic                                 partial_taken,
+
+  // slot state
+  output logic [SET_BITS-1:0]                  queue_index,
+  output logic                                 head_valid,
+  output logic [DESTS-1:0]                     head_pending,
+  output logic [DESC_BITS-1:0]                 head_desc,
+  output logic [ENTRY_BITS-1:0]                head_entry,
+  output logic [ENTRY_BITS-1:0]                head_next,
+  output logic                                 head_aged,
+  output logic                                 head_drop,
+  output logic                                 next_valid,
+  output logic [DESTS-1:0]                     next_pending
+);
+
+  // An aged head that has found no usable credit for this many cycles gives its turn. The
+  // wait covers the request round trip, so credits already asked for can still arrive.
+  localparam int WAIT_BITS = 4;
+  localparam logic [WAIT_BITS-1:0] WAIT_LIMIT = WAIT_BITS'(12);
+
+  logic                   active;
+  logic                   in_flight;
+  logic                   flight_other;
+  logic [SET_BITS-1:0]    flight_queue;
+  logic [ENTRY_BITS-1:0]  flight_entry;
+  logic [WAIT_BITS-1:0]   wait_count;
+  logic                   found_other;
+  logic [SET_BITS-1:0]    choice_other;
+  logic                   found;
+  logic [SET_BITS-1:0]    choice;
+  logic                   current_nonempty;
+  logic                   current_several;
+  logic                   current_last;
+  logic [AGE_BITS-1:0]    current_age;
+  logic                   own_prefetch;
+  logic                   other_prefetch;
+  logic                   head_fetch;
+  logic                   switch_now;
+  logic [SET_BITS-1:0]    switch_queue;
+  logic [AGE_BITS-1:0]    switch_age;
+  logic                   stuck;
+  logic                   read_into_head;
+  logic                   read_into_next;
+  logic                   head_load;
+  logic                   head_clk;
+  logic                   next_clk;
+  logic                   next_other;
+  logic [SET_BITS-1:0]    next_queue;
+  logic [ENTRY_BITS-1:0]  next_entry;
+  logic [DESC_BITS-1:0]   next_desc;
+  logic [ENTRY_BITS-1:0]  next_next;
+
+  assign current_nonempty = queue_nonempty[queue_index];
+  assign current_several = queue_several[queue_index];
+  assign current_last = current_nonempty & ~current_several;
+  assign current_age = queue_age[queue_index];
+
+  // find the next other queue of the set that holds entries
+  always_comb begin
+    found_other = 1'b0;
+    choice_other = queue_index;
+    for (int step = 1; step < SET_SIZE; step++) begin
+      int candidate;
+      candidate = int'(queue_index) + step;
+      if (candidate >= SET_SIZE) begin
+        candidate = candidate - SET_SIZE;
+      end
+      if (!found_other && queue_nonempty[candidate]) begin
+        found_other = 1'b1;
+        choice_other = SET_BITS'(candidate);
+      end
+    end
+  end
+
+  assign found = found_other | current_nonempty;
+  assign choice = found_other ? choice_other : queue_index;
+
+  // Fetch the head, or prefetch the entry behind it. Behind the last entry of its queue
+  // the slot prefetches the head of the next queue of its set, so it moves on without a gap.
+  assign head_fetch = ~head_valid & current_nonempty;
+  assign own_prefetch = head_valid & ~next_valid & current_several;
+  assign other_prefetch = head_valid & ~next_valid & current_last & found_other;
+  assign read_request = active & ~in_flight & ~yield_request & (head_fetch | own_prefetch | other_prefetch);
+
+  always_comb begin
+    if (!head_valid) begin
+      read_entry = head_entry;
+    end else if (current_several) begin
+      read_entry = head_next;
+    end else begin
+      read_entry = queue_head[choice_other];
+    end
+  end
+
+  assign read_into_head = in_flight & ~head_valid;
+  assign read_into_next = in_flight & head_valid;
+
+  // a finished head hands over to an entry of another queue
+  assign switch_now = next_valid ? next_other : (in_flight & flight_other);
+  assign switch_queue = next_valid ? next_queue : flight_queue;
+  assign switch_age = queue_age[switch_queue];
+
+  // give the turn away after a long wait without usable credit
+  assign stuck = head_valid & head_aged & ~head_drop & ~any_usable;
+  assign yield_request = head_valid & ~in_flight & ~head_drop & (wait_count == WAIT_LIMIT);
+
+  // queue ownership and entry state
+  always_ff @(posedge core_clk) begin
+    if (!core_rst_n) begin
+      active <= 1'b0;
+      queue_index <= SET_BITS'(SET_SIZE - 1);
+      head_entry <= '0;
+      head_valid <= 1'b0;
+      next_valid <= 1'b0;
+      in_flight <= 1'b0;
+      wait_count <= '0;
+      head_aged <= 1'b0;
+      head_drop <= 1'b0;
+    end else begin
+      in_flight <= read_grant;
+
+      if (yield_grant) begin
+        active <= 1'b0;
+      end else if (entry_done && !next_valid && !in_flight && current_last) begin
+        active <= 1'b0;
+      end else if (!active && found) begin
+        active <= 1'b1;
+      end
+
+      if (!active && found) begin
+        queue_index <= choice;
+      end else if (entry_done && switch_now) begin
+        queue_index <= switch_queue;
+      end
+
+      if (!active && found) begin
+        head_entry <= queue_head[choice];
+      end else if (entry_done) begin
+        if (next_valid) begin
+          head_entry <= next_entry;
+        end else if (in_flight) begin
+          head_entry <= flight_entry;
+        end else begin
+          head_entry <= head_next;
+        end
+      end
+
+      if (yield_grant) begin
+        head_valid <= 1'b0;
+      end else if (entry_done) begin
+        head_valid <= next_valid | in_flight;
+      end else if (read_into_head) begin
+        head_valid <= 1'b1;
+      end
+
+      if (yield_grant || entry_done) begin
+        next_valid <= 1'b0;
+      end else if (read_into_next) begin
+        next_valid <= 1'b1;
+      end
+
+      if (yield_grant || !stuck) begin
+        wait_count <= '0;
+      end else if (wait_count != WAIT_LIMIT) begin
+        wait_count <= wait_count + 1'b1;
+      end
+
+      // A new head of the same queue restarts its age, and a head of another queue keeps
+      // that queue's age, so the flags are set from the age the head will have.
+      if (entry_done && switch_now) begin
+        head_aged <= switch_age >= cfg_age_limit;
+        head_drop <= switch_age >= cfg_drop_limit;
+      end else if (entry_done) begin
+        head_aged <= cfg_age_limit == '0;
+        head_drop <= cfg_drop_limit == '0;
+      end else begin
+        head_aged <= current_age >= cfg_age_limit;
+        head_drop <= current_age >= cfg_drop_limit;
+      end
+    end
+  end
+
+  // note where the read in flight goes
+  always_ff @(posedge core_clk) begin
+    if (read_grant) begin
+      flight_other <= other_prefetch;
+      flight_queue <= choice_other;
+      flight_entry <= read_entry;
+    end
+  end
+
+  // head pending mask, cut down by partial copies
+  always_ff @(posedge core_clk) begin
+    if (entry_done) begin
+      head_pending <= next_valid ? next_pending : read_pending;
+    end else if (partial_taken) begin
+      head_pending <= head_pending & ~credit_bitmap;
+    end else if (read_into_head) begin
+      head_pending <= read_pending;
+    end
+  end
+
+  // head descriptor and pointer, clocked only when the head changes
+  assign head_load = entry_done | read_into_head;
+
+  mcs_clock_gate u_head_gate (
+    .clk(core_clk),
+    .enable(head_load),
+    .scan_en(scan_en),
+    .gated_clk(head_clk)
+  );
+
+  always_ff @(posedge head_clk) begin
+    if (next_valid) begin
+      head_desc <= next_desc;
+      head_next <= next_next;
+    end else begin
+      head_desc <= read_desc;
+      head_next <= read_next;
+    end
+  end
+
+  // prefetched entry, clocked only when it arrives
+  mcs_clock_gate u_next_gate (
+    .clk(core_clk),
+    .enable(read_into_next),
+    .scan_en(scan_en),
+    .gated_clk(next_clk)
+  );
+
+  always_ff @(posedge next_clk) begin
+    next_pending <= read_pending;
+    next_desc <= read_desc;
+    next_next <= read_next;
+    next_other <= flight_other;
+    next_queue <= flight_queue;
+    next_entry <= flight_entry;
+  end
+
+  // check the read handshake
+  always_ff @(posedge core_clk) begin
+    if (core_rst_n) begin
+      assert (!(read_grant && !read_request))
+        else $error("slot %0d read granted without a request", SLOT);
+      assert (!(entry_done && !head_valid))
+        else $error("slot %0d finished an entry it does not hold", SLOT);
+      assert (!(yield_grant && !yield_request))
+        else $error("slot %0d yielded without a request", SLOT);
+    end
+  end
+
+endmodule
