@@ -3,7 +3,10 @@
 # Clock
 create_clock -name core_clk -period $core_period [get_ports core_clk]
 set_clock_uncertainty -setup 33 [get_clocks core_clk]
-set_clock_uncertainty -hold 8 [get_clocks core_clk]
+
+# Close hold with 6 ps over the 8 ps uncertainty, because flat timing across
+# the hierarchy reads hold inside a partition a few ps worse than alone
+set_clock_uncertainty -hold 14 [get_clocks core_clk]
 
 # Modes hold scan_en, and the flow leaves it free so that it repairs both kinds of path
 if {[info exists scan_en_value]} {
@@ -22,12 +25,13 @@ foreach macro $typical_macros {
 
 # Budget the ports
 # Every partition port is registered at the top, so the top's flop and wire
-# take 60% of the period and the partition keeps 40% on its side.
+# take 60% of the period and the partition keeps 40% on its side. Inputs
+# change no sooner than the top's fastest clock to output at FF (25 ps).
 source /opt/signoff/sdc.tcl
 set outside [at_mean_arrival core_clk]
 set top_share [expr {ceil(0.6 * $core_period)}]
 set data_inputs [all_inputs -no_clocks]
 set_input_delay {*}$outside -max $top_share $data_inputs
-set_input_delay {*}$outside -min 0 $data_inputs
+set_input_delay {*}$outside -min 25 $data_inputs
 set_output_delay {*}$outside -max $top_share [all_outputs]
 set_output_delay {*}$outside -min 0 [all_outputs]

@@ -1,0 +1,103 @@
+# Multicast credit scheduler, top level
+include = "signoff/mcs_top.limits.toml"
+design = "designs/mcs_top.json"
+
+[files]
+synth = "build/mcs_top/synth.v"
+def = "build/mcs_top/final.def"
+gds = "build/mcs_top/final.gds"
+
+# Modes
+[[mode]]
+name = "func"
+sdc = ["constraints/mcs_top_func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/mcs_top_shift.sdc"]
+
+# Hardened partitions, with the views that their own runs write
+[[macro]]
+name = "mcs_slice"
+lef = "build/mcs_slice/views/mcs_slice.lef"
+gds = "build/mcs_slice/final.gds"
+lib = { slow = "build/mcs_slice/views/mcs_slice_slow.lib", typical = "build/mcs_slice/views/mcs_slice_typical.lib", fast = "build/mcs_slice/views/mcs_slice_fast.lib" }
+
+[[macro]]
+name = "mcs_collector"
+lef = "build/mcs_collector/views/mcs_collector.lef"
+gds = "build/mcs_collector/final.gds"
+lib = { slow = "build/mcs_collector/views/mcs_collector_slow.lib", typical = "build/mcs_collector/views/mcs_collector_typical.lib", fast = "build/mcs_collector/views/mcs_collector_fast.lib" }
+
+# SRAM macros inside the slices
+[[macro]]
+name = "fakeregfile_128x64"
+model = ["models/fakeregfile_128x64.sv"]
+
+[[macro]]
+name = "fakeram_256x64"
+model = ["models/fakeram_256x64.sv"]
+
+# Scan
+[[inserted]]
+hold = { scan_en = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "flops are swapped for scan flops after the floorplan and stitched after global placement"
+
+# Crossings between core_clk and ring_clk
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_ring_node.request_reg"]
+reason = "ring request into the core, two flops in u_registers.u_request_sync"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_ring_node.write_reg", "u_ring_node.address_reg", "u_ring_node.data_reg"]
+reason = "held in ring flops while the request is up, and sampled by the core only once the synchronized request shows"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_registers.acknowledge", "u_registers.core_ready"]
+reason = "acknowledge and core ready into the ring node, two flops each"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_registers.response_data", "u_registers.response_bad_address"]
+reason = "held in core flops while acknowledge is up, and sampled by the ring node only once the synchronized acknowledge shows"
+
+# Resets
+[[crossing]]
+scheme = "reset"
+from = ["core_rst_n", "ring_rst_n"]
+modes = ["func"]
+reason = "asynchronous pins, each into a two-flop synchronizer in its own domain"
+
+[[crossing]]
+scheme = "other"
+from = ["core_rst_n", "ring_rst_n"]
+modes = ["shift"]
+reason = "in shift the second synchronizer stage takes its scan input, so the reset pins reach no chain; shift starts with both resets released"
+
+# Power and IR drop
+[power]
+workload = "test=workload,seed=1"
+sources.VDD = [
+  ["M9", 20.0, 20.0], ["M9", 20.0, 60.0], ["M9", 20.0, 100.0], ["M9", 20.0, 140.0],
+  ["M9", 60.0, 20.0], ["M9", 60.0, 60.0], ["M9", 60.0, 100.0], ["M9", 60.0, 140.0],
+  ["M9", 100.0, 20.0], ["M9", 100.0, 60.0], ["M9", 100.0, 100.0], ["M9", 100.0, 140.0],
+  ["M9", 140.0, 20.0], ["M9", 140.0, 60.0], ["M9", 140.0, 100.0], ["M9", 140.0, 140.0],
+  ["M9", 180.0, 20.0], ["M9", 180.0, 60.0], ["M9", 180.0, 100.0], ["M9", 180.0, 140.0],
+  ["M9", 220.0, 20.0], ["M9", 220.0, 60.0], ["M9", 220.0, 100.0], ["M9", 220.0, 140.0],
+  ["M9", 260.0, 20.0], ["M9", 260.0, 60.0], ["M9", 260.0, 100.0], ["M9", 260.0, 140.0],
+  ["M9", 300.0, 20.0], ["M9", 300.0, 60.0], ["M9", 300.0, 100.0], ["M9", 300.0, 140.0],
+]
+sources.VSS = [
+  ["M9", 40.0, 20.0], ["M9", 40.0, 60.0], ["M9", 40.0, 100.0], ["M9", 40.0, 140.0],
+  ["M9", 80.0, 20.0], ["M9", 80.0, 60.0], ["M9", 80.0, 100.0], ["M9", 80.0, 140.0],
+  ["M9", 120.0, 20.0], ["M9", 120.0, 60.0], ["M9", 120.0, 100.0], ["M9", 120.0, 140.0],
+  ["M9", 160.0, 20.0], ["M9", 160.0, 60.0], ["M9", 160.0, 100.0], ["M9", 160.0, 140.0],
+  ["M9", 200.0, 20.0], ["M9", 200.0, 60.0], ["M9", 200.0, 100.0], ["M9", 200.0, 140.0],
+  ["M9", 240.0, 20.0], ["M9", 240.0, 60.0], ["M9", 240.0, 100.0], ["M9", 240.0, 140.0],
+  ["M9", 280.0, 20.0], ["M9", 280.0, 60.0], ["M9", 280.0, 100.0], ["M9", 280.0, 140.0],
+]
