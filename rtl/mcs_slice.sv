@@ -87,9 +87,17 @@ module mcs_slice
   logic                                 pending_read;
   logic [ENTRY_BITS-1:0]                pending_read_entry;
   logic [DESTS-1:0]                     read_pending;
-  logic                                 restore_enable;
-  logic [ENTRY_BITS-1:0]                restore_entry;
-  logic [DESTS-1:0]                     restore_data;
+  logic                                 pending_write;
+  logic [ENTRY_BITS-1:0]                pending_write_entry;
+  logic [DESTS-1:0]                     pending_write_data;
+
+  // settings
+  logic [AGE_BITS-1:0]                  age_limit;
+  logic [AGE_BITS-1:0]                  drop_limit;
+  logic                                 age_zero;
+  logic [AGE_BITS-1:0]                  age_early;
+  logic                                 drop_zero;
+  logic [AGE_BITS-1:0]                  drop_early;
 
   // decision
   logic [DESTS-1:0][CREDIT_BITS-1:0]    credit_count;
@@ -109,6 +117,27 @@ module mcs_slice
 
   // tie the scan output until the chains are stitched
   assign scan_out = 1'b0;
+
+  // Register the limits, then the limits less one, because the slots compare the age a
+  // head has now with the limit it must reach next cycle. The limits are static, so the
+  // second register only keeps the subtraction off the port budget and the compares.
+  always_ff @(posedge core_clk) begin
+    if (!core_rst_n) begin
+      age_limit <= '1;
+      drop_limit <= '1;
+      age_zero <= 1'b0;
+      age_early <= '1;
+      drop_zero <= 1'b0;
+      drop_early <= '1;
+    end else begin
+      age_limit <= cfg_age_limit;
+      drop_limit <= cfg_drop_limit;
+      age_zero <= age_limit == '0;
+      age_early <= age_limit - 1'b1;
+      drop_zero <= drop_limit == '0;
+      drop_early <= drop_limit - 1'b1;
+    end
+  end
 
   mcs_slice_intake u_intake (
     .core_clk(core_clk),
@@ -178,8 +207,10 @@ module mcs_slice
       .core_clk(core_clk),
       .core_rst_n(core_rst_n),
       .scan_en(scan_en),
-      .cfg_age_limit(cfg_age_limit),
-      .cfg_drop_limit(cfg_drop_limit),
+      .age_zero(age_zero),
+      .age_early(age_early),
+      .drop_zero(drop_zero),
+      .drop_early(drop_early),
       .queue_nonempty(set_nonempty),
       .queue_several(set_several),
       .queue_head(set_head),
@@ -221,15 +252,16 @@ module mcs_slice
     .yield_grant(yield_grant),
     .enqueue_ready(intake_valid & free_valid),
     .enqueue_tail(enqueue_tail),
+    .enqueue_dest(intake_dest),
     .enqueue(enqueue),
     .desc_enable(desc_enable),
     .desc_write(desc_write),
     .desc_entry(desc_entry),
     .pending_read(pending_read),
     .pending_read_entry(pending_read_entry),
-    .restore_enable(restore_enable),
-    .restore_entry(restore_entry),
-    .restore_data(restore_data)
+    .pending_write(pending_write),
+    .pending_write_entry(pending_write_entry),
+    .pending_write_data(pending_write_data)
   );
 
   mcs_ram_pending u_ram_pending (
@@ -237,12 +269,9 @@ module mcs_slice
     .read_enable(pending_read),
     .read_entry(pending_read_entry),
     .read_data(read_pending),
-    .write_enable(enqueue),
-    .write_entry(enqueue_tail),
-    .write_data(intake_dest),
-    .restore_enable(restore_enable),
-    .restore_entry(restore_entry),
-    .restore_data(restore_data)
+    .write_enable(pending_write),
+    .write_entry(pending_write_entry),
+    .write_data(pending_write_data)
   );
 
   mcs_ram_desc u_ram_desc (

@@ -19,6 +19,7 @@ module mcs_slice_arbiter
   // enqueue
   input  logic                                enqueue_ready,
   input  logic [ENTRY_BITS-1:0]               enqueue_tail,
+  input  logic [DESTS-1:0]                    enqueue_dest,
   output logic                                enqueue,
 
   // memory ports
@@ -27,9 +28,9 @@ module mcs_slice_arbiter
   output logic [ENTRY_BITS-1:0]               desc_entry,
   output logic                                pending_read,
   output logic [ENTRY_BITS-1:0]               pending_read_entry,
-  output logic                                restore_enable,
-  output logic [ENTRY_BITS-1:0]               restore_entry,
-  output logic [DESTS-1:0]                    restore_data
+  output logic                                pending_write,
+  output logic [ENTRY_BITS-1:0]               pending_write_entry,
+  output logic [DESTS-1:0]                    pending_write_data
 );
 
   localparam int SLOT_BITS = $clog2(SLOTS);
@@ -39,7 +40,9 @@ module mcs_slice_arbiter
   logic [SLOT_BITS-1:0]   pointer;
   logic [WAIT_BITS-1:0]   write_wait;
   logic                   write_first;
-  logic                   bank_busy;
+  logic                   restore;
+  logic [ENTRY_BITS-1:0]  restore_entry;
+  logic [DESTS-1:0]       restore_data;
   logic                   any_read;
   logic [SLOTS-1:0][SLOTS-1:0] ahead;
   logic [SLOT_BITS-1:0]   grant_index;
@@ -59,14 +62,14 @@ module mcs_slice_arbiter
     end
   end
 
-  assign restore_enable = yield_request != '0;
+  assign restore = yield_request != '0;
 
   // A read wins the descriptor port, and an enqueue write that has waited for it
-  // WRITE_WAIT cycles takes it next. A restore in the tail's bank holds the enqueue back.
+  // WRITE_WAIT cycles takes it next. A restore, which is rare, holds the enqueue back
+  // because both write the pending mask memory.
   assign write_first = write_wait == WRITE_WAIT;
-  assign bank_busy = restore_enable & (restore_entry[0] == enqueue_tail[0]);
   assign any_read = read_request != '0;
-  assign enqueue = enqueue_ready & ~bank_busy & (write_first | ~any_read);
+  assign enqueue = enqueue_ready & ~restore & (write_first | ~any_read);
 
   // rank the slots from the rotating pointer
   always_comb begin
@@ -104,6 +107,9 @@ module mcs_slice_arbiter
   assign desc_enable = pending_read | enqueue;
   assign desc_write = enqueue;
   assign desc_entry = enqueue ? enqueue_tail : grant_entry;
+  assign pending_write = restore | enqueue;
+  assign pending_write_entry = restore ? restore_entry : enqueue_tail;
+  assign pending_write_data = restore ? restore_data : enqueue_dest;
 
   // rotating pointer and enqueue wait
   always_ff @(posedge core_clk) begin

@@ -34,38 +34,55 @@ module mcs_slice_queue_table
   logic [QUEUES-1:0][COUNT_BITS-1:0] count;
   logic [QUEUES-1:0][AGE_BITS-1:0]   age;
 
-  assign enqueue_tail = tail[enqueue_queue];
+  assign queue_age = age;
+
   assign queue_head = head;
+
+  // select the tail of the enqueued queue
+  always_comb begin
+    enqueue_tail = '0;
+    for (int queue = 0; queue < QUEUES; queue++) begin
+      if (enqueue_queue == LOCAL_BITS'(queue)) begin
+        enqueue_tail = tail[queue];
+      end
+    end
+  end
 
   for (genvar queue = 0; queue < QUEUES; queue++) begin : g_queue
     localparam int SLOT = queue % SLOTS;
     localparam int INDEX = queue / SLOTS;
 
-    logic added;
-    logic removed;
+    logic                  added;
+    logic                  removed;
+    logic                  nonempty;
+    logic                  several;
+    logic                  many;
+    logic [COUNT_BITS-1:0] count_up;
+    logic [COUNT_BITS-1:0] count_down;
+    logic [COUNT_BITS-1:0] count_kept;
+    logic [AGE_BITS-1:0]   age_step;
 
     assign added = enqueue && enqueue_queue == LOCAL_BITS'(queue);
     assign removed = entry_done[SLOT] && slot_queue[SLOT] == SET_BITS'(INDEX);
-    assign queue_nonempty[queue] = count[queue] != '0;
-    assign queue_several[queue] = count[queue] > COUNT_BITS'(1);
+    assign queue_nonempty[queue] = nonempty;
+    assign queue_several[queue] = several;
+    assign many = count[queue] > COUNT_BITS'(2);
 
-    // Age the queue while it holds entries and restart on the first entry. The slot
-    // restarts it when its head changes, so it is given out before that step.
-    always_comb begin
-      if (added && count[queue] == '0) begin
-        queue_age[queue] = '0;
-      end else if (count[queue] != '0 && age[queue] != AGE_MAX) begin
-        queue_age[queue] = age[queue] + 1'b1;
-      end else begin
-        queue_age[queue] = age[queue];
-      end
-    end
+    // Form the count for both outcomes of the decision, which settles late in the cycle
+    assign count_up = count[queue] + 1'b1;
+    assign count_down = count[queue] - 1'b1;
+    assign count_kept = added ? count_up : count[queue];
+
+    // age the queue while it holds entries
+    assign age_step = (nonempty && age[queue] != AGE_MAX) ? age[queue] + 1'b1 : age[queue];
 
     always_ff @(posedge core_clk) begin
       if (!core_rst_n) begin
         head[queue] <= ENTRY_BITS'(queue);
         tail[queue] <= ENTRY_BITS'(queue);
         count[queue] <= '0;
+        nonempty <= 1'b0;
+        several <= 1'b0;
         age[queue] <= '0;
       end else begin
         if (added) begin
@@ -74,8 +91,26 @@ module mcs_slice_queue_table
         if (removed) begin
           head[queue] <= slot_next[SLOT];
         end
-        count[queue] <= count[queue] + COUNT_BITS'(added) - COUNT_BITS'(removed);
-        age[queue] <= removed ? '0 : queue_age[queue];
+        if (removed) begin
+          count[queue] <= added ? count[queue] : count_down;
+        end else begin
+          count[queue] <= count_kept;
+        end
+
+        // keep the count flags beside the count
+        if (removed && !added) begin
+          nonempty <= several;
+          several <= many;
+        end else if (added && !removed) begin
+          nonempty <= 1'b1;
+          several <= nonempty;
+        end
+
+        if (removed || (added && !nonempty)) begin
+          age[queue] <= '0;
+        end else begin
+          age[queue] <= age_step;
+        end
       end
     end
 
@@ -84,6 +119,8 @@ module mcs_slice_queue_table
       if (core_rst_n) begin
         assert ((count[queue] == '0) == (head[queue] == tail[queue]))
           else $error("queue %0d count and list disagree", queue);
+        assert (nonempty == (count[queue] != '0) && several == (count[queue] > COUNT_BITS'(1)))
+          else $error("queue %0d count flags disagree with the count", queue);
         assert (!(removed && count[queue] == '0))
           else $error("queue %0d removed while empty", queue);
       end

@@ -11,8 +11,10 @@ module mcs_slice_slot
   input  logic                                 scan_en,
 
   // limits
-  input  logic [AGE_BITS-1:0]                  cfg_age_limit,
-  input  logic [AGE_BITS-1:0]                  cfg_drop_limit,
+  input  logic                                 age_zero,
+  input  logic [AGE_BITS-1:0]                  age_early,
+  input  logic                                 drop_zero,
+  input  logic [AGE_BITS-1:0]                  drop_early,
 
   // queues of this slot's set
   input  logic [SET_SIZE-1:0]                  queue_nonempty,
@@ -64,6 +66,9 @@ module mcs_slice_slot
   logic [WAIT_BITS-1:0]   wait_count;
   logic                   found_other;
   logic [SET_BITS-1:0]    choice_other;
+  logic                   other_found;
+  logic [SET_BITS-1:0]    other_queue;
+  logic [ENTRY_BITS-1:0]  other_head;
   logic                   found;
   logic [SET_BITS-1:0]    choice;
   logic                   current_nonempty;
@@ -93,31 +98,49 @@ module mcs_slice_slot
   assign current_last = current_nonempty & ~current_several;
   assign current_age = queue_age[queue_index];
 
-  // find the next other queue of the set that holds entries
+  // find the next other queue of the set that holds entries, first above the current one
   always_comb begin
     found_other = 1'b0;
     choice_other = queue_index;
-    for (int step = 1; step < SET_SIZE; step++) begin
-      int candidate;
-      candidate = int'(queue_index) + step;
-      if (candidate >= SET_SIZE) begin
-        candidate = candidate - SET_SIZE;
-      end
-      if (!found_other && queue_nonempty[candidate]) begin
+    for (int member = 0; member < SET_SIZE; member++) begin
+      if (!found_other && SET_BITS'(member) > queue_index && queue_nonempty[member]) begin
         found_other = 1'b1;
-        choice_other = SET_BITS'(candidate);
+        choice_other = SET_BITS'(member);
+      end
+    end
+    for (int member = 0; member < SET_SIZE; member++) begin
+      if (!found_other && SET_BITS'(member) < queue_index && queue_nonempty[member]) begin
+        found_other = 1'b1;
+        choice_other = SET_BITS'(member);
       end
     end
   end
 
-  assign found = found_other | current_nonempty;
-  assign choice = found_other ? choice_other : queue_index;
+  // an idle slot takes the next other queue, or its own queue again
+  assign found = (other_found & (other_queue != queue_index)) | current_nonempty;
+  assign choice = (other_found & (other_queue != queue_index)) ? other_queue : queue_index;
+
+  // Keep the next other queue in a register, off the path to the memories. Only this slot
+  // takes entries from its set, so that queue stays filled; it is not taken once it has
+  // become the slot's own queue.
+  always_ff @(posedge core_clk) begin
+    if (!core_rst_n) begin
+      other_found <= 1'b0;
+    end else begin
+      other_found <= found_other;
+    end
+  end
+
+  always_ff @(posedge core_clk) begin
+    other_queue <= choice_other;
+    other_head <= queue_head[choice_other];
+  end
 
   // Fetch the head, or prefetch the entry behind it. Behind the last entry of its queue
   // the slot prefetches the head of the next queue of its set, so it moves on without a gap.
   assign head_fetch = ~head_valid & current_nonempty;
   assign own_prefetch = head_valid & ~next_valid & current_several;
-  assign other_prefetch = head_valid & ~next_valid & current_last & found_other;
+  assign other_prefetch = head_valid & ~next_valid & current_last & other_found & (other_queue != queue_index);
   assign read_request = active & ~in_flight & ~yield_request & (head_fetch | own_prefetch | other_prefetch);
 
   always_comb begin
@@ -126,16 +149,18 @@ module mcs_slice_slot
     end else if (current_several) begin
       read_entry = head_next;
     end else begin
-      read_entry = queue_head[choice_other];
+      read_entry = other_head;
     end
   end
 
   assign read_into_head = in_flight & ~head_valid;
   assign read_into_next = in_flight & head_valid;
 
-  // a finished head hands over to an entry of another queue
-  assign switch_now = next_valid ? next_other : (in_flight & flight_other);
+  // The slot moves to another queue when a finished head hands over to that queue's head,
+  // or when that head arrives after the slot's own queue has run empty.
   assign switch_queue = next_valid ? next_queue : flight_queue;
+  assign switch_now = (entry_done & (next_valid ? next_other : (in_flight & flight_other)))
+                    | (read_into_head & flight_other);
   assign switch_age = queue_age[switch_queue];
 
   // give the turn away after a long wait without usable credit
@@ -159,7 +184,7 @@ module mcs_slice_slot
 
       if (yield_grant) begin
         active <= 1'b0;
-      end else if (entry_done && !next_valid && !in_flight && current_last) begin
+      end else if (entry_done && !next_valid && !in_flight && !read_grant && current_last) begin
         active <= 1'b0;
       end else if (!active && found) begin
         active <= 1'b1;
@@ -167,12 +192,12 @@ module mcs_slice_slot
 
       if (!active && found) begin
         queue_index <= choice;
-      end else if (entry_done && switch_now) begin
+      end else if (switch_now) begin
         queue_index <= switch_queue;
       end
 
       if (!active && found) begin
-        head_entry <= queue_head[choice];
+        head_entry <= (other_found && other_queue != queue_index) ? other_head : queue_head[queue_index];
       end else if (entry_done) begin
         if (next_valid) begin
           head_entry <= next_entry;
@@ -181,6 +206,8 @@ module mcs_slice_slot
         end else begin
           head_entry <= head_next;
         end
+      end else if (switch_now) begin
+        head_entry <= flight_entry;
       end
 
       if (yield_grant) begin
@@ -203,17 +230,18 @@ module mcs_slice_slot
         wait_count <= wait_count + 1'b1;
       end
 
-      // A new head of the same queue restarts its age, and a head of another queue keeps
-      // that queue's age, so the flags are set from the age the head will have.
-      if (entry_done && switch_now) begin
-        head_aged <= switch_age >= cfg_age_limit;
-        head_drop <= switch_age >= cfg_drop_limit;
+      // Set the flags from the age the head will have. A new head of the same queue restarts
+      // the age, and a head of another queue keeps that queue's age. A queue with a head is
+      // never empty, so its age steps by one unless saturated, where the compare holds anyway.
+      if (switch_now) begin
+        head_aged <= age_zero | (switch_age >= age_early);
+        head_drop <= drop_zero | (switch_age >= drop_early);
       end else if (entry_done) begin
-        head_aged <= cfg_age_limit == '0;
-        head_drop <= cfg_drop_limit == '0;
+        head_aged <= age_zero;
+        head_drop <= drop_zero;
       end else begin
-        head_aged <= current_age >= cfg_age_limit;
-        head_drop <= current_age >= cfg_drop_limit;
+        head_aged <= age_zero | (current_age >= age_early);
+        head_drop <= drop_zero | (current_age >= drop_early);
       end
     end
   end
@@ -222,7 +250,7 @@ module mcs_slice_slot
   always_ff @(posedge core_clk) begin
     if (read_grant) begin
       flight_other <= other_prefetch;
-      flight_queue <= choice_other;
+      flight_queue <= other_queue;
       flight_entry <= read_entry;
     end
   end
