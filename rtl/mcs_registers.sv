@@ -1,0 +1,201 @@
+// Core register block
+module mcs_registers
+  import mcs_pkg::*;
+(
+  input  logic                         clk,
+  input  logic                         reset,
+  input  logic                         ring_request,
+  input  logic                         ring_write,
+  input  logic [7:0]                   ring_address,
+  input  logic [REGISTER_BITS-1:0]     ring_data,
+  output logic                         acknowledge,
+  output logic [REGISTER_BITS-1:0]     response_data,
+  output logic                         response_bad_address,
+  output logic                         core_ready,
+  input  logic                         enq_accepted,
+  input  logic                         enq_dropped,
+  input  logic [DESTS-1:0]             grant_bits,
+  input  logic [RETURN_STREAMS-1:0]    return_valid,
+  input  logic [RETURN_STREAMS*16-1:0] return_data,
+  input  logic [SLICES-1:0]            stat_copy,
+  input  logic [SLICES-1:0]            stat_partial,
+  input  logic [SLICES*7-1:0]          stat_drop,
+  output logic [AGE_BITS-1:0]          cfg_age_limit,
+  output logic [AGE_BITS-1:0]          cfg_drop_limit,
+  output logic [TIMEOUT_BITS-1:0]      cfg_return_timeout,
+  output logic [HIGH_WATER_BITS-1:0]   cfg_high_water
+);
+
+  localparam logic [REGISTER_BITS-1:0] ID_VALUE = 32'h4D43_5301;
+  localparam int GRANT_SUM_BITS = $clog2(DESTS + 1);
+  localparam int RETURN_SUM_BITS = COUNTER_BITS + 1;
+
+  logic                         request_sync;
+  logic                         access;
+  logic                         bad_seen;
+  logic [GRANT_SUM_BITS-1:0]    grant_sum;
+  logic [RETURN_SUM_BITS-1:0]   return_sum;
+  logic [GRANT_SUM_BITS-1:0]    grant_increment;
+  logic [RETURN_SUM_BITS-1:0]   return_increment;
+  logic [REGISTER_BITS-1:0]     bad_count;
+  logic [REGISTER_BITS-1:0]     enq_count;
+  logic [REGISTER_BITS-1:0]     copy_count [SLICES];
+  logic [REGISTER_BITS-1:0]     partial_count [SLICES];
+  logic [REGISTER_BITS-1:0]     drop_count [SLICES];
+  logic [REGISTER_BITS-1:0]     grant_count;
+  logic [REGISTER_BITS-1:0]     return_count;
+  logic [REGISTER_BITS-1:0]     read_value;
+  logic                         known_address;
+
+  // synchronize the ring request
+  mcs_sync u_request_sync (
+    .clk(clk),
+    .d(ring_request),
+    .q(request_sync)
+  );
+
+  // Address and data come from ring flops that hold still while the request is up,
+  // so they are sampled only on the cycle that the synchronized request first shows.
+  assign access = request_sync & ~acknowledge;
+
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      acknowledge <= 1'b0;
+      core_ready <= 1'b0;
+    end else begin
+      acknowledge <= request_sync;
+      core_ready <= 1'b1;
+    end
+  end
+
+  // decode the read
+  always_comb begin
+    read_value = '0;
+    known_address = 1'b1;
+    case (ring_address)
+      8'h00: read_value = ID_VALUE;
+      8'h01: read_value = REGISTER_BITS'(cfg_age_limit);
+      8'h02: read_value = REGISTER_BITS'(cfg_drop_limit);
+      8'h03: read_value = REGISTER_BITS'(cfg_return_timeout);
+      8'h04: read_value = REGISTER_BITS'(cfg_high_water);
+      8'h05: read_value = REGISTER_BITS'(bad_seen);
+      8'h06: read_value = bad_count;
+      8'h07: read_value = enq_count;
+      8'h08: read_value = copy_count[0];
+      8'h09: read_value = copy_count[1];
+      8'h0A: read_value = copy_count[2];
+      8'h0B: read_value = copy_count[3];
+      8'h0C: read_value = partial_count[0];
+      8'h0D: read_value = partial_count[1];
+      8'h0E: read_value = partial_count[2];
+      8'h0F: read_value = partial_count[3];
+      8'h10: read_value = drop_count[0];
+      8'h11: read_value = drop_count[1];
+      8'h12: read_value = drop_count[2];
+      8'h13: read_value = drop_count[3];
+      8'h14: read_value = grant_count;
+      8'h15: read_value = return_count;
+      default: known_address = 1'b0;
+    endcase
+  end
+
+  // answer the access
+  always_ff @(posedge clk) begin
+    if (access) begin
+      response_bad_address <= ~known_address;
+      if (!known_address) begin
+        response_data <= '0;
+      end else if (ring_write) begin
+        response_data <= ring_data;
+      end else begin
+        response_data <= read_value;
+      end
+    end
+  end
+
+  // write the settings
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      cfg_age_limit <= AGE_BITS'(64);
+      cfg_drop_limit <= AGE_BITS'(2048);
+      cfg_return_timeout <= TIMEOUT_BITS'(256);
+      cfg_high_water <= HIGH_WATER_BITS'(384);
+    end else if (access && ring_write) begin
+      case (ring_address)
+        8'h01: cfg_age_limit <= ring_data[AGE_BITS-1:0];
+        8'h02: cfg_drop_limit <= ring_data[AGE_BITS-1:0];
+        8'h03: cfg_return_timeout <= ring_data[TIMEOUT_BITS-1:0];
+        8'h04: cfg_high_water <= ring_data[HIGH_WATER_BITS-1:0];
+        default: ;
+      endcase
+    end
+  end
+
+  // A bad enqueue in the same cycle as a clear keeps the bit set, so no event is lost.
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      bad_seen <= 1'b0;
+    end else if (enq_dropped) begin
+      bad_seen <= 1'b1;
+    end else if (access && ring_write && ring_address == 8'h05 && ring_data[0]) begin
+      bad_seen <= 1'b0;
+    end
+  end
+
+  // sum the credit events
+  always_comb begin
+    grant_sum = '0;
+    for (int d = 0; d < DESTS; d++) begin
+      grant_sum = grant_sum + GRANT_SUM_BITS'(grant_bits[d]);
+    end
+  end
+
+  always_comb begin
+    return_sum = '0;
+    for (int r = 0; r < RETURN_STREAMS; r++) begin
+      if (return_valid[r]) begin
+        return_sum = return_sum + RETURN_SUM_BITS'(return_data[16*r+6 +: COUNTER_BITS]);
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      grant_increment <= '0;
+      return_increment <= '0;
+    end else begin
+      grant_increment <= grant_sum;
+      return_increment <= return_sum;
+    end
+  end
+
+  // count events
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      bad_count <= '0;
+      enq_count <= '0;
+      grant_count <= '0;
+      return_count <= '0;
+    end else begin
+      bad_count <= bad_count + REGISTER_BITS'(enq_dropped);
+      enq_count <= enq_count + REGISTER_BITS'(enq_accepted);
+      grant_count <= grant_count + REGISTER_BITS'(grant_increment);
+      return_count <= return_count + REGISTER_BITS'(return_increment);
+    end
+  end
+
+  for (genvar s = 0; s < SLICES; s++) begin : g_slice
+    always_ff @(posedge clk) begin
+      if (reset) begin
+        copy_count[s] <= '0;
+        partial_count[s] <= '0;
+        drop_count[s] <= '0;
+      end else begin
+        copy_count[s] <= copy_count[s] + REGISTER_BITS'(stat_copy[s]);
+        partial_count[s] <= partial_count[s] + REGISTER_BITS'(stat_partial[s]);
+        drop_count[s] <= drop_count[s] + REGISTER_BITS'(stat_drop[7*s +: 7]);
+      end
+    end
+  end
+
+endmodule
