@@ -41,6 +41,7 @@ module mcs_slice
   localparam int SET_SIZE = QUEUES / SLOTS;
   localparam int SET_BITS = $clog2(SET_SIZE);
   localparam int SLOT_BITS = $clog2(SLOTS);
+  localparam int QUEUE_BITS = $clog2(QUEUES);
 
   // intake
   logic                                 intake_valid;
@@ -72,7 +73,7 @@ module mcs_slice
   logic [SLOTS-1:0][DESC_BITS-1:0]      head_desc;
   logic [SLOTS-1:0][ENTRY_BITS-1:0]     head_entry;
   logic [SLOTS-1:0][ENTRY_BITS-1:0]     head_next;
-  logic [SLOTS-1:0][LOCAL_BITS-1:0]     head_queue;
+  logic [SLOTS-1:0][QUEUE_BITS-1:0]     head_queue;
   logic [SLOTS-1:0]                     head_aged;
   logic [SLOTS-1:0]                     head_drop;
   logic [SLOTS-1:0]                     next_valid;
@@ -112,7 +113,7 @@ module mcs_slice
   logic [ENTRY_BITS-1:0]                decision_entry;
   logic [DESTS-1:0]                     decision_dest;
   logic [DESC_BITS-1:0]                 decision_desc;
-  logic [LOCAL_BITS-1:0]                decision_queue;
+  logic [QUEUE_BITS-1:0]                decision_queue;
   logic                                 decision_free;
 
   // tie the scan output until the chains are stitched
@@ -199,7 +200,7 @@ module mcs_slice
       assign set_age[index] = queue_age[index * SLOTS + slot];
     end
 
-    assign head_queue[slot] = LOCAL_BITS'({slot_queue[slot], SLOT_BITS'(slot)});
+    assign head_queue[slot] = {slot_queue[slot], SLOT_BITS'(slot)};
 
     mcs_slice_slot #(
       .SLOT(slot)

@@ -1,7 +1,9 @@
 // Slice decision loop
 module mcs_slice_decision
   import mcs_pkg::*;
-(
+#(
+  localparam int QUEUE_BITS = $clog2(QUEUES)
+) (
   input  logic                                core_clk,
   input  logic                                core_rst_n,
   input  logic                                scan_en,
@@ -13,7 +15,7 @@ module mcs_slice_decision
   input  logic [SLOTS-1:0]                    head_drop,
   input  logic [SLOTS-1:0][DESC_BITS-1:0]     head_desc,
   input  logic [SLOTS-1:0][ENTRY_BITS-1:0]    head_entry,
-  input  logic [SLOTS-1:0][LOCAL_BITS-1:0]    head_queue,
+  input  logic [SLOTS-1:0][QUEUE_BITS-1:0]    head_queue,
 
   // credits
   input  logic [DESTS-1:0]                    award,
@@ -35,7 +37,7 @@ module mcs_slice_decision
   output logic [ENTRY_BITS-1:0]               decision_entry,
   output logic [DESTS-1:0]                    decision_dest,
   output logic [DESC_BITS-1:0]                decision_desc,
-  output logic [LOCAL_BITS-1:0]               decision_queue
+  output logic [QUEUE_BITS-1:0]               decision_queue
 );
 
   localparam int SLOT_BITS = $clog2(SLOTS);
@@ -61,7 +63,7 @@ module mcs_slice_decision
   logic [DESTS-1:0]                 pick_dest;
   logic [DESC_BITS-1:0]             pick_desc;
   logic [ENTRY_BITS-1:0]            pick_entry;
-  logic [LOCAL_BITS-1:0]            pick_queue;
+  logic [QUEUE_BITS-1:0]            pick_queue;
   logic                             record_clk;
 
   // credit bitmap

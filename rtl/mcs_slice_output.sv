@@ -2,6 +2,7 @@
 module mcs_slice_output
   import mcs_pkg::*;
 #(
+  localparam int QUEUE_BITS = $clog2(QUEUES),
   localparam int DROP_BITS = $clog2(DESTS + 1)
 ) (
   input  logic                  core_clk,
@@ -14,7 +15,7 @@ module mcs_slice_output
   input  logic                  decision_drop,
   input  logic [DESTS-1:0]      decision_dest,
   input  logic [DESC_BITS-1:0]  decision_desc,
-  input  logic [LOCAL_BITS-1:0] decision_queue,
+  input  logic [QUEUE_BITS-1:0] decision_queue,
 
   // copy record
   output logic                  copy_valid,
@@ -28,8 +29,9 @@ module mcs_slice_output
   output logic [DROP_BITS-1:0]    stat_drop
 );
 
-  logic                 record_clk;
-  logic [DROP_BITS-1:0] dropped;
+  logic                  record_clk;
+  logic [DROP_BITS-1:0]  dropped;
+  logic [QUEUE_BITS-1:0] copy_index;
 
   // count the destinations given up
   always_comb begin
@@ -42,12 +44,10 @@ module mcs_slice_output
   always_ff @(posedge core_clk) begin
     if (!core_rst_n) begin
       copy_valid <= 1'b0;
-      stat_copy <= 1'b0;
       stat_partial <= 1'b0;
       stat_drop <= '0;
     end else begin
       copy_valid <= decision_copy;
-      stat_copy <= decision_copy;
       stat_partial <= decision_copy & decision_partial;
       stat_drop <= decision_drop ? dropped : '0;
     end
@@ -64,7 +64,11 @@ module mcs_slice_output
   always_ff @(posedge record_clk) begin
     copy_dest <= decision_dest;
     copy_desc <= decision_desc;
-    copy_queue <= decision_queue;
+    copy_index <= decision_queue;
   end
+
+  // widen the queue index to the port and count each copy from the copy valid register
+  assign copy_queue = LOCAL_BITS'(copy_index);
+  assign stat_copy = copy_valid;
 
 endmodule

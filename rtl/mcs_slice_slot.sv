@@ -69,6 +69,7 @@ module mcs_slice_slot
   logic                   other_found;
   logic [SET_BITS-1:0]    other_queue;
   logic [ENTRY_BITS-1:0]  other_head;
+  logic                   other_ready;
   logic                   found;
   logic [SET_BITS-1:0]    choice;
   logic                   current_nonempty;
@@ -116,12 +117,8 @@ module mcs_slice_slot
     end
   end
 
-  // an idle slot takes the next other queue, or its own queue again
-  assign found = (other_found & (other_queue != queue_index)) | current_nonempty;
-  assign choice = (other_found & (other_queue != queue_index)) ? other_queue : queue_index;
-
   // Keep the next other queue in a register, off the path to the memories. Only this slot
-  // takes entries from its set, so that queue stays filled; it is not taken once it has
+  // takes entries from its set, so that queue stays filled, but it is not used once it has
   // become the slot's own queue.
   always_ff @(posedge core_clk) begin
     if (!core_rst_n) begin
@@ -136,11 +133,17 @@ module mcs_slice_slot
     other_head <= queue_head[choice_other];
   end
 
+  assign other_ready = other_found & (other_queue != queue_index);
+
+  // an idle slot takes the next other queue, or its own queue again
+  assign found = other_ready | current_nonempty;
+  assign choice = other_ready ? other_queue : queue_index;
+
   // Fetch the head, or prefetch the entry behind it. Behind the last entry of its queue
   // the slot prefetches the head of the next queue of its set, so it moves on without a gap.
   assign head_fetch = ~head_valid & current_nonempty;
   assign own_prefetch = head_valid & ~next_valid & current_several;
-  assign other_prefetch = head_valid & ~next_valid & current_last & other_found & (other_queue != queue_index);
+  assign other_prefetch = head_valid & ~next_valid & current_last & other_ready;
   assign read_request = active & ~in_flight & ~yield_request & (head_fetch | own_prefetch | other_prefetch);
 
   always_comb begin
@@ -197,7 +200,7 @@ module mcs_slice_slot
       end
 
       if (!active && found) begin
-        head_entry <= (other_found && other_queue != queue_index) ? other_head : queue_head[queue_index];
+        head_entry <= other_ready ? other_head : queue_head[queue_index];
       end else if (entry_done) begin
         if (next_valid) begin
           head_entry <= next_entry;
