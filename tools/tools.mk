@@ -1,0 +1,23 @@
+# Tool commands
+
+# synthesis
+SYNTH_EXE := gatesyn
+SYNTH_SCRIPT := tools/synth.tcl
+SYNTH_CMD = $(SYNTH_EXE) $(SYNTH_SCRIPT)
+SYNTH_REF_CMD = $(SYNTH_EXE) ref
+
+# place and route, also behind OpenROAD-flow-scripts
+PNR_EXE := /usr/local/bin/laypnr
+PNR_CMD = $(PNR_EXE) -exit -no_init -threads $(NUM_CORES)
+
+# pictures and anything the router can't draw
+OPENROAD_DRAW_EXE := openroad
+
+# simulation
+SIM_EXE := poppy
+SIM_CMD = $(SIM_EXE) sim
+
+# equivalence
+EQ_EXE := eqcheck
+EQ_CMD = $(EQ_EXE) --config
+EQ_JOB_SCRIPT := tools/eq_job.py
