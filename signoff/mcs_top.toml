@@ -80,24 +80,33 @@ modes = ["shift"]
 reason = "in shift the second synchronizer stage takes its scan input, so the reset pins reach no chain; shift starts with both resets released"
 
 # Power and IR drop
+# The block is fed on M9 at a 40 um grid of feed points, on every other VDD
+# and VSS strap (VDD straps at 6.88 + 20k um, VSS at 10.08 + 20k).
 [power]
 workload = "test=workload,seed=1"
 sources.VDD = [
-  ["M9", 20.0, 20.0], ["M9", 20.0, 60.0], ["M9", 20.0, 100.0], ["M9", 20.0, 140.0],
-  ["M9", 60.0, 20.0], ["M9", 60.0, 60.0], ["M9", 60.0, 100.0], ["M9", 60.0, 140.0],
-  ["M9", 100.0, 20.0], ["M9", 100.0, 60.0], ["M9", 100.0, 100.0], ["M9", 100.0, 140.0],
-  ["M9", 140.0, 20.0], ["M9", 140.0, 60.0], ["M9", 140.0, 100.0], ["M9", 140.0, 140.0],
-  ["M9", 180.0, 20.0], ["M9", 180.0, 60.0], ["M9", 180.0, 100.0], ["M9", 180.0, 140.0],
-  ["M9", 220.0, 20.0], ["M9", 220.0, 60.0], ["M9", 220.0, 100.0], ["M9", 220.0, 140.0],
-  ["M9", 260.0, 20.0], ["M9", 260.0, 60.0], ["M9", 260.0, 100.0], ["M9", 260.0, 140.0],
-  ["M9", 300.0, 20.0], ["M9", 300.0, 60.0], ["M9", 300.0, 100.0], ["M9", 300.0, 140.0],
+  ["M9", 6.880, 21.080], ["M9", 6.880, 61.080], ["M9", 6.880, 101.080], ["M9", 6.880, 141.080],
+  ["M9", 6.880, 181.080], ["M9", 46.880, 21.080], ["M9", 46.880, 61.080], ["M9", 46.880, 101.080],
+  ["M9", 46.880, 141.080], ["M9", 46.880, 181.080], ["M9", 86.880, 21.080], ["M9", 86.880, 61.080],
+  ["M9", 86.880, 101.080], ["M9", 86.880, 141.080], ["M9", 86.880, 181.080], ["M9", 126.880, 21.080],
+  ["M9", 126.880, 61.080], ["M9", 126.880, 101.080], ["M9", 126.880, 141.080], ["M9", 126.880, 181.080],
+  ["M9", 166.880, 21.080], ["M9", 166.880, 61.080], ["M9", 166.880, 101.080], ["M9", 166.880, 141.080],
+  ["M9", 166.880, 181.080], ["M9", 206.880, 21.080], ["M9", 206.880, 61.080], ["M9", 206.880, 101.080],
+  ["M9", 206.880, 141.080], ["M9", 206.880, 181.080], ["M9", 246.880, 21.080], ["M9", 246.880, 61.080],
+  ["M9", 246.880, 101.080], ["M9", 246.880, 141.080], ["M9", 246.880, 181.080], ["M9", 286.880, 21.080],
+  ["M9", 286.880, 61.080], ["M9", 286.880, 101.080], ["M9", 286.880, 141.080], ["M9", 286.880, 181.080],
+  ["M9", 326.880, 21.080], ["M9", 326.880, 61.080], ["M9", 326.880, 101.080], ["M9", 326.880, 141.080],
+  ["M9", 326.880, 181.080], ["M9", 366.880, 21.080], ["M9", 366.880, 61.080], ["M9", 366.880, 101.080],
+  ["M9", 366.880, 141.080], ["M9", 366.880, 181.080],
 ]
 sources.VSS = [
-  ["M9", 40.0, 20.0], ["M9", 40.0, 60.0], ["M9", 40.0, 100.0], ["M9", 40.0, 140.0],
-  ["M9", 80.0, 20.0], ["M9", 80.0, 60.0], ["M9", 80.0, 100.0], ["M9", 80.0, 140.0],
-  ["M9", 120.0, 20.0], ["M9", 120.0, 60.0], ["M9", 120.0, 100.0], ["M9", 120.0, 140.0],
-  ["M9", 160.0, 20.0], ["M9", 160.0, 60.0], ["M9", 160.0, 100.0], ["M9", 160.0, 140.0],
-  ["M9", 200.0, 20.0], ["M9", 200.0, 60.0], ["M9", 200.0, 100.0], ["M9", 200.0, 140.0],
-  ["M9", 240.0, 20.0], ["M9", 240.0, 60.0], ["M9", 240.0, 100.0], ["M9", 240.0, 140.0],
-  ["M9", 280.0, 20.0], ["M9", 280.0, 60.0], ["M9", 280.0, 100.0], ["M9", 280.0, 140.0],
+  ["M9", 30.080, 41.080], ["M9", 30.080, 81.080], ["M9", 30.080, 121.080], ["M9", 30.080, 161.080],
+  ["M9", 70.080, 41.080], ["M9", 70.080, 81.080], ["M9", 70.080, 121.080], ["M9", 70.080, 161.080],
+  ["M9", 110.080, 41.080], ["M9", 110.080, 81.080], ["M9", 110.080, 121.080], ["M9", 110.080, 161.080],
+  ["M9", 150.080, 41.080], ["M9", 150.080, 81.080], ["M9", 150.080, 121.080], ["M9", 150.080, 161.080],
+  ["M9", 190.080, 41.080], ["M9", 190.080, 81.080], ["M9", 190.080, 121.080], ["M9", 190.080, 161.080],
+  ["M9", 230.080, 41.080], ["M9", 230.080, 81.080], ["M9", 230.080, 121.080], ["M9", 230.080, 161.080],
+  ["M9", 270.080, 41.080], ["M9", 270.080, 81.080], ["M9", 270.080, 121.080], ["M9", 270.080, 161.080],
+  ["M9", 310.080, 41.080], ["M9", 310.080, 81.080], ["M9", 310.080, 121.080], ["M9", 310.080, 161.080],
+  ["M9", 350.080, 41.080], ["M9", 350.080, 81.080], ["M9", 350.080, 121.080], ["M9", 350.080, 161.080],
 ]
