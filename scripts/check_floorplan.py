@@ -1,13 +1,9 @@
 #!/usr/bin/env python3
 # Floorplan and scan check
-"""Holds a placed level and the flow's settings to the plan's floorplan and
-scan targets: utilization, keep-outs, pin sides, macro orientation, scan
-chains, routing layers, and at the top the channel widths and M7 bands."""
 
 import argparse
 import fnmatch
 import json
-import math
 import os
 import re
 import sys
@@ -526,6 +522,9 @@ def check_scan(level, design, masters, report):
     stray = [name for name in plain if "sync_first" not in name]
     report.result("scan", bool(scan_flops) and not stray, f"{len(scan_flops)} scan flops; {len(plain)} plain flops, "
                   f"{len(stray)} of them not a synchronizer's first stage" + (f", such as {stray[0]}" if stray else ""))
+    scanned_first = sorted(name for name in scan_flops if "sync_first" in name)
+    report.result("scan", not scanned_first, f"{len(scanned_first)} synchronizer first stages are scan flops"
+                  + (f", such as {scanned_first[0]}" if scanned_first else ""))
 
     if CHAINS[level] == 1:
         starts = [("scan_in", "scan_out")]
@@ -636,6 +635,8 @@ def check_layers(level, design, settings, report):
     signal_top, supply_top = ROUTING_LAYERS[level]
     value = settings.get("MAX_ROUTING_LAYER")
     report.result("layers", value == signal_top, f"the flow routes signals up to {value}, the plan up to {signal_top}")
+    if design is None:
+        return
     high_pins = sorted({layer for pin in design["pins"].values() if pin["use"] not in ("POWER", "GROUND")
                         for port in pin["ports"] for layer, _ in port["shapes"] if layer_rank(layer) > layer_rank(signal_top)})
     report.result("layers", not high_pins, f"signal pins above {signal_top}: {', '.join(high_pins) or 'none'}")
@@ -735,7 +736,7 @@ def check_feeds(level, design, config, report):
 
 
 def main():
-    parser = argparse.ArgumentParser(description=__doc__)
+    parser = argparse.ArgumentParser(description="Holds a placed level and the flow's settings to the floorplan and scan targets.")
     parser.add_argument("level", choices=sorted(CHAINS))
     parser.add_argument("--def", dest="def_file", help="the placed level")
     parser.add_argument("--lef", nargs="+", default=[], help="LEF files of the cells and macros")
@@ -757,7 +758,7 @@ def main():
         print(f"reading {arguments.def_file}")
         design = read_def(arguments.def_file)
         print(f"read {len(design['components'])} components, {len(design['pins'])} pins, {len(design['nets'])} nets")
-    needs_def = {"utilization", "keepouts", "pins", "macros", "scan", "layers", "feeds"}
+    needs_def = {"utilization", "keepouts", "pins", "macros", "scan", "feeds"}
     for check in checks:
         if check in needs_def and design is None:
             report.result(check, False, "no placed DEF was given")
