@@ -49,7 +49,7 @@ SLICE_MACRO_HALVES = {"fakeregfile_128x64": "upper", "fakeram_256x64": "lower"}
 
 LAYER_ORDER = ["M1", "M2", "M3", "M4", "M5", "M6", "M7", "M8", "M9", "Pad"]
 
-CHECKS = ["utilization", "keepouts", "pins", "macros", "scan", "layers", "channels", "bands", "feeds"]
+CHECKS = ["utilization", "keepouts", "pins", "macros", "scan", "layers", "channels", "bands", "feeds", "landings"]
 
 
 class Report:
@@ -735,6 +735,74 @@ def check_feeds(level, design, config, report):
                       + (f"; {off[0][0]} ({off[0][1]}, {off[0][2]}) does not" if off else ""))
 
 
+def check_landings(level, config, floorplan_path, grid_path, pdn_path, report):
+    """Every M7 strap of the top that crosses this partition has feed points, and every feed point sits under one."""
+    with open(config, "rb") as handle:
+        sources = tomllib.load(handle).get("power", {}).get("sources", {})
+    with open(floorplan_path) as handle:
+        plan = json.load(handle)
+    with open(grid_path) as handle:
+        grid = handle.read()
+    with open(pdn_path) as handle:
+        pdn = handle.read()
+    pitch = float(re.search(r"set m7_band_pitch\s+([\d.]+)", grid).group(1))
+    offsets = [float(value) for value in re.search(r"set m7_strap_offsets\s+\{([^}]*)\}", grid).group(1).split()]
+    width, spacing = (float(value) for value in re.search(r"-layer M7 -width ([\d.]+) -spacing ([\d.]+)", pdn).groups())
+    core_x0 = plan["floorplan"]["core"]["x0"]
+    if level == "mcs_slice":
+        origin = plan["plan"]["slice"]["places"][0]["x"]
+        span = plan["plan"]["slice"]["width"]
+        where = "slice 0"
+    else:
+        origin = plan["plan"]["collector"]["place"]["x"]
+        span = plan["plan"]["collector"]["width"]
+        where = "the collector"
+    die_width = plan["plan"]["die"]["width"]
+    for index, net in enumerate(("VDD", "VSS")):
+        straps = []
+        for offset in offsets:
+            left = core_x0 + offset + index * (width + spacing)
+            while left < die_width:
+                local = left - origin
+                if 0 <= local and local + width <= span:
+                    straps.append((local, local + width))
+                left += pitch
+        points = sources.get(net, [])
+        stray = [point for point in points if not any(a <= point[1] <= b for a, b in straps)]
+        unfed = [strap for strap in straps if not any(strap[0] <= point[1] <= strap[1] for point in points)]
+        report.result("landings", not stray and not unfed and bool(straps),
+                      f"{len(straps)} M7 {net} straps of the top land on {where}; {len(stray)} feed points lie under none, "
+                      f"{len(unfed)} straps have no feed point" + (f", such as x {stray[0][1]}" if stray else "")
+                      + (f", such as x {unfed[0][0]:.3f} to {unfed[0][1]:.3f}" if unfed else ""))
+
+
+def check_top_feeds(config, floorplan_path, pdn_path, report):
+    """Every M9 feed point of the top lies on a strap of its net, on a grid no coarser than 40 um."""
+    with open(config, "rb") as handle:
+        sources = tomllib.load(handle).get("power", {}).get("sources", {})
+    with open(floorplan_path) as handle:
+        plan = json.load(handle)
+    with open(pdn_path) as handle:
+        pdn = handle.read()
+    match = re.search(r"-layer M9 -width ([\d.]+) -spacing ([\d.]+) -pitch ([\d.]+) -offset ([\d.]+)", pdn)
+    width, spacing, pitch, offset = (float(value) for value in match.groups())
+    core = plan["floorplan"]["core"]
+    for index, net in enumerate(("VDD", "VSS")):
+        points = sources.get(net, [])
+        first = core["x0"] + offset + index * (width + spacing)
+        off = [point for point in points if point[0] != "M9"
+               or not -1e-6 <= (point[1] - first) % pitch <= width + 1e-6
+               or not core["y0"] <= point[2] <= core["y1"] or not core["x0"] <= point[1] <= core["x1"]]
+        xs = sorted({point[1] for point in points})
+        ys = sorted({point[2] for point in points})
+        gaps = [b - a for a, b in zip([core["x0"]] + xs, xs + [core["x1"]])] + \
+               [b - a for a, b in zip([core["y0"]] + ys, ys + [core["y1"]])]
+        coarse = [gap for gap in gaps if gap > 40.0 + 1e-6]
+        report.result("landings", bool(points) and not off and not coarse,
+                      f"{len(points) - len(off)} of {len(points)} {net} feed points lie on M9 {net} straps; "
+                      f"the widest gap between them or to the core's edge is {max(gaps) if gaps else 0:.2f} um (at most 40)")
+
+
 def main():
     parser = argparse.ArgumentParser(description="Holds a placed level and the flow's settings to the floorplan and scan targets.")
     parser.add_argument("level", choices=sorted(CHAINS))
@@ -743,6 +811,8 @@ def main():
     parser.add_argument("--settings", nargs="+", default=[], help="the flow's make settings for this level")
     parser.add_argument("--floorplan", help="the flow's floorplan.json, for the top's channels and bands")
     parser.add_argument("--config", help="the sign-off configuration, for its IR feed points")
+    parser.add_argument("--top-grid", nargs=3, metavar=("FLOORPLAN", "GRID", "PDN"),
+                        help="the top's floorplan.json, floorplan_grid.tcl and grid script, for where its M7 straps land")
     parser.add_argument("--checks", default=",".join(CHECKS), help="checks to run, with commas between them")
     arguments = parser.parse_args()
     checks = arguments.checks.split(",")
@@ -798,6 +868,17 @@ def main():
                 report.result("feeds", False, "no sign-off configuration was given")
                 continue
             check_feeds(arguments.level, design, arguments.config, report)
+        elif check == "landings":
+            if arguments.level == "mcs_top":
+                if not arguments.config or not arguments.top_grid:
+                    report.result("landings", False, "the configuration, or the top's floorplan and grid, were not given")
+                    continue
+                check_top_feeds(arguments.config, arguments.top_grid[0], arguments.top_grid[2], report)
+                continue
+            if not arguments.config or not arguments.top_grid:
+                report.result("landings", False, "the configuration, or the top's floorplan and grid, were not given")
+                continue
+            check_landings(arguments.level, arguments.config, *arguments.top_grid, report)
 
     print(f"floorplan check of {arguments.level}: {report.passes} passed, {report.failures} failed")
     return 1 if report.failures or not report.passes else 0

@@ -69,7 +69,6 @@ sources.VDD = [
   ["M6", 309.016, 1.977], ["M6", 309.016, 7.377], ["M6", 309.016, 12.777], ["M6", 309.016, 18.177],
   ["M6", 326.016, 1.977], ["M6", 326.016, 7.377], ["M6", 326.016, 12.777], ["M6", 326.016, 18.177],
   ["M6", 333.016, 1.977], ["M6", 333.016, 7.377], ["M6", 333.016, 12.777], ["M6", 333.016, 18.177],
-  ["M6", 350.016, 1.977], ["M6", 350.016, 7.377], ["M6", 350.016, 12.777], ["M6", 350.016, 18.177],
 ]
 sources.VSS = [
   ["M6", 15.040, 1.593], ["M6", 15.040, 6.993], ["M6", 15.040, 12.393], ["M6", 15.040, 17.793],
