@@ -46,6 +46,8 @@ module mcs_registers
   logic [REGISTER_BITS-1:0]     return_count;
   logic [REGISTER_BITS-1:0]     read_value;
   logic                         known_address;
+  logic                         writable_address;
+  logic                         refused;
 
   // synchronize the ring request
   mcs_sync u_request_sync (
@@ -99,11 +101,15 @@ module mcs_registers
     endcase
   end
 
+  // refuse writes to read-only and unknown addresses
+  assign writable_address = ring_address >= 8'h01 && ring_address <= 8'h05;
+  assign refused = ring_write ? ~writable_address : ~known_address;
+
   // answer the access
   always_ff @(posedge clk) begin
     if (access) begin
-      response_bad_address <= ~known_address;
-      if (!known_address) begin
+      response_bad_address <= refused;
+      if (refused) begin
         response_data <= '0;
       end else if (ring_write) begin
         response_data <= ring_data;

@@ -56,6 +56,8 @@ module mcs_ring_node
   frame_action_t            current_action;
   logic                     in_frame;
   logic                     request_done;
+  logic                     core_answer;
+  logic                     busy_answer;
   logic [2:0]               response_byte;
   logic [7:0]               response;
 
@@ -84,6 +86,10 @@ module mcs_ring_node
   assign sending = start_send || state == SEND;
   assign in_frame = is_header || frame_byte != 3'd0;
   assign request_done = frame_action == ABSORB && frame_byte == 3'd6;
+
+  // decide how the access ends
+  assign core_answer = state == HANDSHAKE && acknowledge_sync;
+  assign busy_answer = (state == WAIT_ACK_LOW || state == HANDSHAKE) && !core_ready_sync && !core_answer;
 
   always_comb begin
     if (sending) begin
@@ -127,8 +133,11 @@ module mcs_ring_node
         data_reg[REGISTER_BITS-1-8*k -: 8] <= byte_in;
       end
     end
-    if (state == HANDSHAKE && acknowledge_sync) begin
+    if (core_answer) begin
       data_reg <= response_data;
+    end
+    if (busy_answer) begin
+      data_reg <= '0;
     end
   end
 
@@ -146,7 +155,7 @@ module mcs_ring_node
           end
         end
         WAIT_ACK_LOW: begin
-          if (!core_ready_sync) begin
+          if (busy_answer) begin
             state <= RESPOND;
           end else if (!acknowledge_sync) begin
             state <= HANDSHAKE;
@@ -154,7 +163,7 @@ module mcs_ring_node
           end
         end
         HANDSHAKE: begin
-          if (acknowledge_sync || !core_ready_sync) begin
+          if (core_answer || busy_answer) begin
             state <= RESPOND;
             request_reg <= 1'b0;
           end
@@ -180,11 +189,9 @@ module mcs_ring_node
 
   // set the response status
   always_ff @(posedge ring_clk) begin
-    if (state == WAIT_ACK_LOW && !core_ready_sync) begin
-      status_reg <= STATUS_BUSY;
-    end else if (state == HANDSHAKE && acknowledge_sync) begin
+    if (core_answer) begin
       status_reg <= response_bad_address ? STATUS_NO_REGISTER : STATUS_OK;
-    end else if (state == HANDSHAKE && !core_ready_sync) begin
+    end else if (busy_answer) begin
       status_reg <= STATUS_BUSY;
     end
   end

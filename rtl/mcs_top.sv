@@ -37,6 +37,7 @@ module mcs_top
   logic                            rst_sync;
   logic                            rst_pipe_n;
   logic                            port_reset;
+  logic                            ports_open;
   logic                            ring_reset;
 
   logic [GRANT_STREAMS-1:0]        grant_valid_reg;
@@ -111,6 +112,12 @@ module mcs_top
 
   assign port_reset = rst_sync | ~rst_pipe_n;
 
+  // Grants open one edge after the port reset ends, which is the first edge that
+  // enq_ready can show 1, so every port starts at the same edge.
+  always_ff @(posedge core_clk) begin
+    ports_open <= ~port_reset;
+  end
+
   // take enqueues at the west pins
   mcs_enqueue_steer u_enqueue_steer (
     .clk(core_clk),
@@ -133,8 +140,8 @@ module mcs_top
   // register grants at the north pins
   always_ff @(posedge core_clk) begin
     for (int g = 0; g < GRANT_STREAMS; g++) begin
-      grant_valid_reg[g] <= grant_valid[g] & ~port_reset;
-      grant_mask_reg[g*STREAM_DESTS +: STREAM_DESTS] <= grant_mask[g*STREAM_DESTS +: STREAM_DESTS] & {STREAM_DESTS{grant_valid[g] & ~port_reset}};
+      grant_valid_reg[g] <= grant_valid[g] & ports_open & ~port_reset;
+      grant_mask_reg[g*STREAM_DESTS +: STREAM_DESTS] <= grant_mask[g*STREAM_DESTS +: STREAM_DESTS] & {STREAM_DESTS{grant_valid[g] & ports_open & ~port_reset}};
     end
   end
 
