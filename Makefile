@@ -1,0 +1,222 @@
+# Lichinga-MCS build
+
+include tools/tools.mk
+
+SHELL := /bin/bash
+.SHELLFLAGS := -o pipefail -ec
+.DEFAULT_GOAL := all
+.DELETE_ON_ERROR:
+.SECONDEXPANSION:
+MAKEFLAGS += --no-builtin-rules
+
+PROJECT_DIR := $(CURDIR)
+BUILD := build
+LEVELS := mcs_slice mcs_collector mcs_top
+PARTITIONS := mcs_slice mcs_collector
+
+# Eight threads for one level at a time; give NUM_CORES=4 to run two side by side.
+NUM_CORES ?= 8
+FLOW_HOME ?= /opt/orfs/flow
+KIT_DIR := $(FLOW_HOME)/platforms/asap7
+KIT_LIBS := $(KIT_DIR)/lib/NLDM
+
+# sources, the package first
+RTL := rtl/mcs_pkg.sv $(filter-out rtl/mcs_pkg.sv,$(sort $(wildcard rtl/*.sv)))
+
+# functional constraints of each level
+SDC_mcs_slice ?= constraints/mcs_slice_func.sdc
+SDC_mcs_collector ?= constraints/mcs_collector_func.sdc
+SDC_mcs_top ?= constraints/mcs_top_func.sdc
+
+# slow-corner cells of all three thresholds, and the SRAM views
+THRESHOLDS := LVT RVT SLVT
+SLOW_CELL_LIBS := $(foreach vt,$(THRESHOLDS), \
+  $(KIT_LIBS)/asap7sc7p5t_AO_$(vt)_SS_nldm_211120.lib.gz \
+  $(KIT_LIBS)/asap7sc7p5t_INVBUF_$(vt)_SS_nldm_220122.lib.gz \
+  $(KIT_LIBS)/asap7sc7p5t_OA_$(vt)_SS_nldm_211120.lib.gz \
+  $(KIT_LIBS)/asap7sc7p5t_SEQ_$(vt)_SS_nldm_220123.lib \
+  $(KIT_LIBS)/asap7sc7p5t_SIMPLE_$(vt)_SS_nldm_211120.lib.gz)
+MEMORY_LIBS := $(KIT_LIBS)/fakeregfile_128x64.lib $(KIT_LIBS)/fakeram_256x64.lib
+MEMORY_LEFS := $(KIT_DIR)/lef/fakeregfile_128x64.lef $(KIT_DIR)/lef/fakeram_256x64.lef
+
+# The kit's barred cells, DFFHQx4 (no scan twin), falling-edge and
+# asynchronous-reset flops (no scan twin either).
+DONT_USE := *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4* DFFLQ* DFFASRHQN*
+
+# partitions are black boxes at the top, timed by their placed views
+SYNTH_BOXES_mcs_top := $(PARTITIONS)
+SYNTH_MACRO_LIBS_mcs_slice := $(MEMORY_LIBS)
+SYNTH_MACRO_LIBS_mcs_top = $(foreach level,$(PARTITIONS),$(BUILD)/$(level)/views/$(level)_slow.lib)
+BLOCK_LEFS_mcs_slice := $(MEMORY_LEFS)
+BLOCK_LEFS_mcs_top = $(foreach level,$(PARTITIONS),$(BUILD)/$(level)/views/$(level).lef)
+SYNTH_DEPS_mcs_top = $(foreach level,$(PARTITIONS),$(BUILD)/$(level)/views.done)
+
+.PHONY: all FORCE clean pictures ci-place \
+  $(addprefix synth-,$(LEVELS)) $(addprefix floorplan-,$(LEVELS)) $(addprefix place-,$(LEVELS)) \
+  $(addprefix views-,$(PARTITIONS))
+
+all: $(addprefix place-,$(LEVELS)) pictures
+
+$(BUILD):
+	mkdir -p $@
+
+# Rewrite a stamp only when the sha256 of its inputs and settings changes,
+# so that a stage is redone on new content and not on new dates.
+define hash_stamp
+	@mkdir -p $(@D)
+	@{ sha256sum $(1) | sed 's/  .*\// /'; echo '$(2)'; } | sha256sum > $@.new
+	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; echo "stamp: $@ changed"; fi
+endef
+
+# ---------------------------------------------------------------- synthesis
+
+$(addprefix synth-,$(LEVELS)): synth-%: $(BUILD)/%/synth_stats.json
+
+$(BUILD)/%/synth.stamp: FORCE $$(SYNTH_DEPS_$$*) | $(BUILD)
+	$(call hash_stamp,$(RTL) $(SDC_$*) $(SYNTH_SCRIPT) $(SYNTH_MACRO_LIBS_$*), \
+	  $(SYNTH_EXE) $(DONT_USE) $(SYNTH_BOXES_$*) $(notdir $(SLOW_CELL_LIBS)))
+
+$(BUILD)/%/synth.v: $(BUILD)/%/synth.stamp
+	@echo "synthesis: $* on $(NUM_CORES) threads"
+	rm -rf $(BUILD)/$*/stages
+	@SYNTH_TOP=$* SYNTH_OUT=$(BUILD)/$* SYNTH_SDC=$(SDC_$*) NUM_CORES=$(NUM_CORES) \
+	SYNTH_SOURCES="$(RTL)" SYNTH_LIBS="$(SLOW_CELL_LIBS)" SYNTH_MACRO_LIBS="$(SYNTH_MACRO_LIBS_$*)" \
+	SYNTH_DONT_USE="$(DONT_USE)" SYNTH_BLACKBOXES="$(SYNTH_BOXES_$*)" \
+	  $(SYNTH_CMD) > $(BUILD)/$*/synth.log 2>&1 || { tail -20 $(BUILD)/$*/synth.log; exit 1; }
+	grep -h "FLOW-040" $(BUILD)/$*/synth.log || true
+
+$(BUILD)/%/synth_stats.json: $(BUILD)/%/synth.v scripts/synth_stats.py
+	@python3 scripts/synth_stats.py $< $* $@ --lib $(SLOW_CELL_LIBS) $(SYNTH_MACRO_LIBS_$*) \
+	  --lef $(BLOCK_LEFS_$*)
+
+# ---------------------------------------------------------------- floorplan
+
+# Every floorplan needs both partitions' areas: the slice width sets the die.
+FLOORPLAN_STATS := $(BUILD)/mcs_slice/synth_stats.json $(BUILD)/mcs_collector/synth_stats.json
+FLOORPLAN_STATS_mcs_top := $(BUILD)/mcs_top/synth_stats.json
+
+$(BUILD)/%/floorplan.mk: $(FLOORPLAN_STATS) $$(FLOORPLAN_STATS_$$*) flow/floorplan.py
+	python3 flow/floorplan.py $* --slice-stats $(word 1,$(FLOORPLAN_STATS)) \
+	  --collector-stats $(word 2,$(FLOORPLAN_STATS)) \
+	  $(if $(FLOORPLAN_STATS_$*),--top-stats $(FLOORPLAN_STATS_$*)) --output $(BUILD)/$*
+
+# The router runs OpenROAD-flow-scripts on our netlist. The -o flags keep its
+# own synthesis from running, and the SDC is read where it lies, so that it
+# finds the files it sources.
+ORFS_RESULTS = $(PROJECT_DIR)/$(BUILD)/$*/orfs/results/asap7/$*/base
+ORFS_LOGS = $(PROJECT_DIR)/$(BUILD)/$*/orfs/logs/asap7/$*/base
+ORFS = $(MAKE) -j1 --no-print-directory -f $(FLOW_HOME)/Makefile \
+  DESIGN_CONFIG=$(PROJECT_DIR)/flow/$*/config.mk PROJECT_DIR=$(PROJECT_DIR) \
+  WORK_HOME=$(PROJECT_DIR)/$(BUILD)/$*/orfs OPENROAD_EXE=$(PNR_EXE) NUM_CORES=$(NUM_CORES) \
+  LEVEL_SDC=$(PROJECT_DIR)/$(SDC_$*) DONT_USE_CELLS='$(DONT_USE)' \
+  -o $(ORFS_RESULTS)/1_2_yosys.v -o $(ORFS_RESULTS)/1_2_yosys.sdc
+
+FLOORPLAN_FLOW := flow/common.mk flow/tapcell.tcl flow/pdn_partition.tcl flow/pdn_top.tcl \
+  flow/scan_swap.tcl flow/hooks/floorplan.tcl flow/hooks/macro_place.tcl \
+  flow/hooks/tapcell.tcl flow/hooks/pdn.tcl
+PLACE_FLOW := flow/scan_stitch.tcl flow/hooks/global_place.tcl flow/hooks/resize.tcl \
+  flow/hooks/detail_place.tcl flow/report_place.tcl
+
+$(addprefix floorplan-,$(LEVELS)): floorplan-%: $(BUILD)/%/floorplan.done
+
+$(BUILD)/%/floorplan.stamp: FORCE $(BUILD)/%/floorplan.mk $(BUILD)/%/synth.v $$(SYNTH_DEPS_$$*)
+	$(call hash_stamp,$(BUILD)/$*/synth.v $(BUILD)/$*/floorplan.mk $(BUILD)/$*/floorplan.tcl \
+	  $(SDC_$*) flow/$*/config.mk $(FLOORPLAN_FLOW) $(BLOCK_LEFS_$*), \
+	  $(PNR_EXE) $(DONT_USE) $(NUM_CORES))
+
+$(BUILD)/%/floorplan.done: $(BUILD)/%/floorplan.stamp
+	@echo "floorplan: $* on $(NUM_CORES) threads"
+	rm -rf $(BUILD)/$*/orfs $(BUILD)/$*/def $(BUILD)/$*/placed.def
+	mkdir -p $(ORFS_RESULTS)
+	cp $(BUILD)/$*/synth.v $(ORFS_RESULTS)/1_2_yosys.v
+	echo "source $(PROJECT_DIR)/$(SDC_$*)" > $(ORFS_RESULTS)/1_2_yosys.sdc
+	$(ORFS) floorplan > $(BUILD)/$*/floorplan.log 2>&1 || { tail -30 $(BUILD)/$*/floorplan.log; exit 1; }
+	cp $< $@
+
+# ---------------------------------------------------------------- placement
+
+$(addprefix place-,$(LEVELS)): place-%: $(BUILD)/%/place.done
+
+$(BUILD)/%/place.stamp: FORCE $(BUILD)/%/floorplan.done
+	$(call hash_stamp,$(BUILD)/$*/floorplan.done $(PLACE_FLOW) flow/$*/config.mk, $(NUM_CORES))
+
+$(BUILD)/%/place.done: $(BUILD)/%/place.stamp
+	@echo "placement: $* on $(NUM_CORES) threads"
+	rm -f $(ORFS_RESULTS)/3_* $(BUILD)/$*/placed.def
+	$(ORFS) place > $(BUILD)/$*/place.log 2>&1 || { tail -30 $(BUILD)/$*/place.log; exit 1; }
+	$(MAKE) --no-print-directory report-$*
+	cp $< $@
+
+# Report timing at the slow corner, utilization and cells, and log the run
+report-%:
+	LEVEL_DIR=$(PROJECT_DIR)/$(BUILD)/$* DESIGN_NAME=$* ODB=$(ORFS_RESULTS)/3_place.odb \
+	SDC=$(ORFS_RESULTS)/3_place.sdc LIBS="$(SLOW_CELL_LIBS) $(SYNTH_MACRO_LIBS_$*)" \
+	  $(PNR_CMD) flow/report_place.tcl > $(BUILD)/$*/report_place.log 2>&1 || { tail -20 $(BUILD)/$*/report_place.log; exit 1; }
+	python3 scripts/flow_runs.py $(BUILD)/$*/place_report.json $(ORFS_LOGS) $(BUILD)/flow_runs.txt
+
+# Views of a placed partition for the top: abstract LEF, and Liberty written
+# one corner to a session, from constraints without the driving cells.
+$(addprefix views-,$(PARTITIONS)): views-%: $(BUILD)/%/views.done
+
+$(BUILD)/%/views.done: $(BUILD)/%/place.done flow/write_views.tcl
+	mkdir -p $(BUILD)/$*/views
+	grep -v set_driving_cell $(ORFS_RESULTS)/3_place.sdc > $(BUILD)/$*/views/views.sdc
+	@for view in lef slow fast; do \
+	  VIEW=$$view DESIGN_NAME=$* ODB=$(ORFS_RESULTS)/3_place.odb SDC=$(BUILD)/$*/views/views.sdc \
+	  SLOW_LIBS="$(SLOW_CELL_LIBS) $(SYNTH_MACRO_LIBS_$*)" FAST_LIBS="$(subst _SS_,_FF_,$(SLOW_CELL_LIBS)) $(SYNTH_MACRO_LIBS_$*)" \
+	  OUT=$(BUILD)/$*/views $(PNR_CMD) flow/write_views.tcl > $(BUILD)/$*/views/$$view.log 2>&1 \
+	    || { tail -20 $(BUILD)/$*/views/$$view.log; exit 1; }; \
+	  grep "^views:" $(BUILD)/$*/views/$$view.log; \
+	done
+	sha256sum $(BUILD)/$*/views/$*.lef $(BUILD)/$*/views/$*_*.lib > $@
+
+# ---------------------------------------------------------------- pictures
+
+pictures: $(foreach level,$(LEVELS),$(BUILD)/$(level)/$(level).png)
+
+$(BUILD)/%.png: $$(dir $$@)place.done flow/picture.tcl
+	QT_QPA_PLATFORM=offscreen DEF=$(dir $@)placed.def PNG=$@ \
+	LEFS="$(KIT_DIR)/lef/asap7_tech_1x_201209.lef $(foreach vt,L R SL,$(KIT_DIR)/lef/asap7sc7p5t_28_$(vt)_1x_220121a.lef) $(BLOCK_LEFS_$(notdir $(@D)))" \
+	  $(OPENROAD_DRAW_EXE) -exit -no_init flow/picture.tcl > $(@D)/picture.log 2>&1 || { tail -20 $(@D)/picture.log; exit 1; }
+
+# ---------------------------------------------------------------- CI
+
+# Synthesis, floorplan, grid, scan swap and global placement of the slice,
+# held to its constraints and supplies, then proved equal to the RTL.
+CI_LEVEL := mcs_slice
+ci-place: $(BUILD)/$(CI_LEVEL)/floorplan.done
+	$(MAKE) --no-print-directory ci-place-$(CI_LEVEL)
+
+ci-place-%:
+	rm -f $(ORFS_RESULTS)/3_* $(BUILD)/$*/place.done
+	$(ORFS) $(ORFS_RESULTS)/3_3_place_gp.odb > $(BUILD)/$*/ci_place.log 2>&1 || { tail -30 $(BUILD)/$*/ci_place.log; exit 1; }
+	LEVEL_DIR=$(PROJECT_DIR)/$(BUILD)/$* ODB=$(ORFS_RESULTS)/3_3_place_gp.odb SDC=$(PROJECT_DIR)/$(SDC_$*) \
+	LIBS="$(SLOW_CELL_LIBS) $(SYNTH_MACRO_LIBS_$*)" \
+	  $(PNR_CMD) flow/check_place.tcl 2>&1 | tee $(BUILD)/$*/check_place.log
+	$(MAKE) --no-print-directory equivalence-$*
+
+# Prove the stitched netlist equal to the RTL, with scan_en held at 0 and
+# scan_out taken off both sides.
+EQ_DIR = $(realpath $(BUILD))/$*/equivalence
+equivalence-%:
+	rm -rf $(EQ_DIR) && mkdir -p $(EQ_DIR)/inputs
+	@$(SYNTH_REF_CMD) --top $* $(addprefix --lib ,$(SLOW_CELL_LIBS) $(SYNTH_MACRO_LIBS_$*)) --remove-port scan_out \
+	  -o $(EQ_DIR)/inputs/reference.v $(RTL) > $(EQ_DIR)/reference.log 2>&1 || { tail -20 $(EQ_DIR)/reference.log; exit 1; }
+	python3 scripts/drop_ports.py $(BUILD)/$*/placed_gp.v $* scan_out $(EQ_DIR)/inputs/netlist.v
+	cp -r $(BUILD)/$*/stages $(EQ_DIR)/inputs/stages
+	@python3 $(EQ_JOB_SCRIPT) --top $* --reference inputs/reference.v --netlist inputs/netlist.v \
+	  --hints inputs/stages --clock core_clk --constant scan_en=0 --libs $(SLOW_CELL_LIBS) $(SYNTH_MACRO_LIBS_$*) \
+	  --wall 1500 --threads $(NUM_CORES) > $(EQ_DIR)/job.yaml
+	status=0; cd $(EQ_DIR) && $(EQ_CMD) job.yaml > check.log 2>&1 || status=$$?; tail -5 $(EQ_DIR)/check.log; \
+	  if [ $$status -ne 0 ]; then echo "equivalence: $* failed with exit $$status"; exit 1; fi
+	@echo "equivalence: $* proved equal to the RTL"
+
+# ---------------------------------------------------------------- clean
+
+clean:
+	rm -rf $(addprefix $(BUILD)/,$(LEVELS)) $(BUILD)/flow_runs.txt
+
+FORCE:
+
+# keep intermediate results
+.SECONDARY:

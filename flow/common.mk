@@ -1,0 +1,44 @@
+# Flow settings shared by every level
+
+export PLATFORM = asap7
+export LEVEL_DIR ?= $(abspath $(PROJECT_DIR)/build/$(DESIGN_NAME))
+export FLOW_DIR = $(abspath $(PROJECT_DIR)/flow)
+
+# gate netlist from our own synthesis
+export SYNTH_NETLIST_FILES = $(LEVEL_DIR)/synth.v
+export VERILOG_FILES = $(SYNTH_NETLIST_FILES)
+export SDC_FILE = $(LEVEL_SDC)
+
+# Three thresholds; LVT first, so taps, fill and hold buffers are LVT and
+# every flavour's LEF is read.
+export ASAP7_USE_VT = LVT RVT SLVT
+
+# two corners, the SRAM views in both (they are typical-only)
+export CORNER = WC
+export CORNERS = slow fast
+export SLOW_LIB_FILES = $(WC_NLDM_LIB_FILES) $(LEVEL_LIBS_SLOW)
+export FAST_LIB_FILES = $(BC_NLDM_LIB_FILES) $(LEVEL_LIBS_FAST)
+export ADDITIONAL_LIBS = $(LEVEL_LIBS_SLOW)
+export ADDITIONAL_LEFS += $(LEVEL_LEFS)
+
+# floorplan from floorplan.py
+include $(LEVEL_DIR)/floorplan.mk
+export FOOTPRINT_TCL = $(LEVEL_DIR)/floorplan.tcl
+export TAPCELL_TCL = $(FLOW_DIR)/tapcell.tcl
+
+# stage hooks
+export POST_FLOORPLAN_TCL = $(FLOW_DIR)/hooks/floorplan.tcl
+export POST_MACRO_PLACE_TCL = $(FLOW_DIR)/hooks/macro_place.tcl
+export POST_TAPCELL_TCL = $(FLOW_DIR)/hooks/tapcell.tcl
+export POST_PDN_TCL = $(FLOW_DIR)/hooks/pdn.tcl
+export POST_GLOBAL_PLACE_TCL = $(FLOW_DIR)/hooks/global_place.tcl
+export POST_RESIZE_TCL = $(FLOW_DIR)/hooks/resize.tcl
+export POST_DETAIL_PLACE_TCL = $(FLOW_DIR)/hooks/detail_place.tcl
+
+# placement
+export PLACE_DENSITY ?= 0.62
+export GPL_TIMING_DRIVEN = 1
+export GPL_ROUTABILITY_DRIVEN = 1
+export TNS_END_PERCENT = 100
+export SKIP_REPORT_METRICS = 1
+export HOLD_SLACK_MARGIN = 0.010

@@ -1,0 +1,15 @@
+# Slice partition
+export DESIGN_NAME = mcs_slice
+export LEVEL_SDC ?= $(PROJECT_DIR)/constraints/mcs_slice_func.sdc
+
+# memories
+MEMORY_DIR = $(FLOW_HOME)/platforms/asap7
+export LEVEL_LEFS = $(MEMORY_DIR)/lef/fakeregfile_128x64.lef $(MEMORY_DIR)/lef/fakeram_256x64.lef
+export LEVEL_LIBS_SLOW = $(MEMORY_DIR)/lib/NLDM/fakeregfile_128x64.lib $(MEMORY_DIR)/lib/NLDM/fakeram_256x64.lib
+export LEVEL_LIBS_FAST = $(LEVEL_LIBS_SLOW)
+
+# partitions route on M1 to M6, with supply pins on M6
+export MAX_ROUTING_LAYER = M6
+export PDN_TCL = $(PROJECT_DIR)/flow/pdn_partition.tcl
+
+include $(PROJECT_DIR)/flow/common.mk

@@ -1,0 +1,17 @@
+# Top level
+export DESIGN_NAME = mcs_top
+export LEVEL_SDC ?= $(PROJECT_DIR)/constraints/mcs_top_func.sdc
+
+# partitions as blocks, by the views of their placed layouts
+VIEWS = $(PROJECT_DIR)/build
+export LEVEL_LEFS = $(VIEWS)/mcs_slice/views/mcs_slice.lef $(VIEWS)/mcs_collector/views/mcs_collector.lef
+export LEVEL_LIBS_SLOW = $(VIEWS)/mcs_slice/views/mcs_slice_slow.lib $(VIEWS)/mcs_collector/views/mcs_collector_slow.lib
+export LEVEL_LIBS_FAST = $(VIEWS)/mcs_slice/views/mcs_slice_fast.lib $(VIEWS)/mcs_collector/views/mcs_collector_fast.lib
+export MACRO_ROWS_HALO_X = 0.54
+export MACRO_ROWS_HALO_Y = 0.54
+
+# the top routes on M1 to M7, under its M7 reservation
+export MAX_ROUTING_LAYER = M7
+export PDN_TCL = $(PROJECT_DIR)/flow/pdn_top.tcl
+
+include $(PROJECT_DIR)/flow/common.mk

@@ -1,0 +1,16 @@
+# Picture of a placed level
+
+foreach lef $::env(LEFS) {
+  read_lef $lef
+}
+read_def $::env(DEF)
+
+# Hide the supply grid; display settings take effect only inside the viewer.
+gui::show {
+  gui::fit
+  gui::set_display_controls "Nets/Power" visible false
+  gui::set_display_controls "Nets/Ground" visible false
+  gui::set_display_controls "Misc/Scale bar" visible true
+  save_image -width 1200 $::env(PNG)
+} false
+puts "picture: $::env(PNG)"
