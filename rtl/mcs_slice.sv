@@ -65,6 +65,7 @@ module mcs_slice
   logic [SLOTS-1:0]                     read_request;
   logic [SLOTS-1:0][ENTRY_BITS-1:0]     read_entry;
   logic [SLOTS-1:0]                     read_grant;
+  logic [SLOTS-1:0]                     in_flight;
   logic [SLOTS-1:0]                     yield_request;
   logic [SLOTS-1:0]                     yield_grant;
   logic [SLOTS-1:0][SET_BITS-1:0]       slot_queue;
@@ -219,6 +220,7 @@ module mcs_slice
       .read_request(read_request[slot]),
       .read_entry(read_entry[slot]),
       .read_grant(read_grant[slot]),
+      .in_flight(in_flight[slot]),
       .read_pending(read_pending),
       .read_desc(read_desc),
       .read_next(read_next),
@@ -293,6 +295,8 @@ module mcs_slice
     .head_pending(head_pending),
     .next_valid(next_valid),
     .next_pending(next_pending),
+    .read_valid(in_flight != '0),
+    .read_pending(read_pending),
     .credit_count(credit_count),
     .award(award),
     .need(need),

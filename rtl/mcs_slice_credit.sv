@@ -10,6 +10,8 @@ module mcs_slice_credit
   input  logic [SLOTS-1:0][DESTS-1:0]        head_pending,
   input  logic [SLOTS-1:0]                   next_valid,
   input  logic [SLOTS-1:0][DESTS-1:0]        next_pending,
+  input  logic                               read_valid,
+  input  logic [DESTS-1:0]                   read_pending,
 
   // credit state
   input  logic [DESTS-1:0][CREDIT_BITS-1:0]  credit_count,
@@ -18,7 +20,7 @@ module mcs_slice_credit
   output logic [DESTS-1:0]                   request
 );
 
-  localparam int SUM_BITS = $clog2(2 * SLOTS + 1);
+  localparam int SUM_BITS = $clog2(2 * SLOTS + 2);
   localparam logic [CREDIT_BITS-1:0] CREDIT_MAX = '1;
   localparam logic [OUTSTANDING_BITS-1:0] OUTSTANDING_MAX = '1;
 
@@ -30,9 +32,10 @@ module mcs_slice_credit
     logic [CREDIT_BITS:0]     held;
     logic                     request_due;
 
-    // count the heads and next entries that want this destination
+    // Count the heads and next entries that want this destination, and the entry being
+    // read into a slot, which is counted a cycle before it lands to ask for credit sooner.
     always_comb begin
-      users = '0;
+      users = SUM_BITS'(read_valid & read_pending[dest]);
       for (int slot = 0; slot < SLOTS; slot++) begin
         users = users + SUM_BITS'(head_valid[slot] & head_pending[slot][dest]);
         users = users + SUM_BITS'(next_valid[slot] & next_pending[slot][dest]);

@@ -26,6 +26,7 @@ module mcs_slice_slot
   output logic                                 read_request,
   output logic [ENTRY_BITS-1:0]                read_entry,
   input  logic                                 read_grant,
+  output logic                                 in_flight,
   input  logic [DESTS-1:0]                     read_pending,
   input  logic [DESC_BITS-1:0]                 read_desc,
   input  logic [ENTRY_BITS-1:0]                read_next,
@@ -59,7 +60,6 @@ module mcs_slice_slot
   localparam logic [WAIT_BITS-1:0] WAIT_LIMIT = WAIT_BITS'(12);
 
   logic                   active;
-  logic                   in_flight;
   logic                   flight_other;
   logic [SET_BITS-1:0]    flight_queue;
   logic [ENTRY_BITS-1:0]  flight_entry;
