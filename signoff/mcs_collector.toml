@@ -27,6 +27,15 @@ output_ns = [0.0, 0.667]
 driver = "BUFx4_ASAP7_75t_R"
 load_ff = 10
 
+# SRAM macros of the slices, which the bench holds around the collector
+[[macro]]
+name = "fakeregfile_128x64"
+model = ["models/fakeregfile_128x64.sv"]
+
+[[macro]]
+name = "fakeram_256x64"
+model = ["models/fakeram_256x64.sv"]
+
 # Scan
 [[inserted]]
 hold = { scan_en = 0 }
