@@ -21,13 +21,23 @@ module mcs_collector
   localparam int STREAM_DESTS = DESTS / GRANT_STREAMS;
 
   logic [DESTS-1:0]                   grant;
-  logic [DESTS-1:0]                   want_high;
-  logic [DESTS-1:0]                   want_timeout;
-  logic [DESTS-1:0]                   take;
+  logic [HIGH_WATER_BITS-1:0]         high_water;
+  logic [TIMEOUT_BITS-1:0]            return_timeout;
+  logic [DESTS-1:0]                   offer_high;
+  logic [DESTS-1:0]                   offer_timeout;
+  logic [DESTS-1:0]                   can_return;
+  logic [DESTS-1:0]                   serving;
   logic [DESTS-1:0][COUNTER_BITS-1:0] residual;
 
   // leave the chain to the flow
   assign scan_out = 1'b0;
+
+  // Capture the settings here, a cycle after the top's own register, because they fan out to every
+  // destination and would else start the return selection late.
+  always_ff @(posedge core_clk) begin
+    high_water <= cfg_high_water;
+    return_timeout <= cfg_return_timeout;
+  end
 
   // qualify grants by stream
   always_comb begin
@@ -55,12 +65,13 @@ module mcs_collector
       .grant              (grant[d]),
       .request            (dest_request),
       .credit_release     (dest_release),
-      .cfg_high_water     (cfg_high_water),
-      .cfg_return_timeout (cfg_return_timeout),
-      .take               (take[d]),
+      .cfg_high_water     (high_water),
+      .cfg_return_timeout (return_timeout),
+      .serving            (serving[d]),
       .award              (dest_award),
-      .want_high          (want_high[d]),
-      .want_timeout       (want_timeout[d]),
+      .offer_high         (offer_high[d]),
+      .offer_timeout      (offer_timeout[d]),
+      .can_return         (can_return[d]),
       .residual           (residual[d])
     );
   end
@@ -69,10 +80,11 @@ module mcs_collector
   mcs_collector_return u_return (
     .core_clk            (core_clk),
     .core_rst_n          (core_rst_n),
-    .want_high           (want_high),
-    .want_timeout        (want_timeout),
+    .offer_high          (offer_high),
+    .offer_timeout       (offer_timeout),
+    .can_return          (can_return),
     .residual            (residual),
-    .take                (take),
+    .serving             (serving),
     .credit_return_valid (credit_return_valid),
     .credit_return_data  (credit_return_data)
   );

@@ -10,10 +10,11 @@ module mcs_collector_destination
   input  logic [SLICES-1:0]          credit_release,
   input  logic [HIGH_WATER_BITS-1:0] cfg_high_water,
   input  logic [TIMEOUT_BITS-1:0]    cfg_return_timeout,
-  input  logic                       take,
+  input  logic                       serving,
   output logic [SLICES-1:0]          award,
-  output logic                       want_high,
-  output logic                       want_timeout,
+  output logic                       offer_high,
+  output logic                       offer_timeout,
+  output logic                       can_return,
   output logic [COUNTER_BITS-1:0]    residual
 );
 
@@ -53,7 +54,10 @@ module mcs_collector_destination
   logic [WIDE_BITS-1:0]        counter_sum;
   logic [OUTSTANDING_BITS:0]   outstanding_sum [SLICES];
   logic                        above_high;
+  logic                        idle;
   logic                        expired;
+  logic                        leaves_some;
+  logic                        take;
   logic                        timer_enable;
   logic                        timer_clock;
 
@@ -255,18 +259,31 @@ module mcs_collector_destination
     end
   end
 
-  // decide whether to return
+  // Offer the destination for return from registered state alone, so that the pick in the return
+  // selection does not wait for this cycle's inputs. The return cycle confirms the offer with them.
   assign above_high = counter > COUNTER_BITS'(cfg_high_water);
   assign expired = idle_timer >= cfg_return_timeout;
 
   always_comb begin
-    want_high = above_high & available_reach[1];
-    for (int k = 1; k <= SLICES; k++) begin
-      want_high = want_high & (!pending_reach[k] | available_reach[k + 1]);
+    idle = 1'b1;
+    for (int s = 0; s < SLICES; s++) begin
+      idle = idle & (outstanding[s] == '0);
     end
   end
 
-  assign want_timeout = !above_high && counter_reach[1] && !pending_reach[1] && expired;
+  assign offer_high = above_high;
+  assign offer_timeout = !above_high && counter_reach[1] && idle && expired;
+
+  // confirm that a return leaves one or more credits and meets no request
+  always_comb begin
+    leaves_some = available_reach[1];
+    for (int k = 1; k <= SLICES; k++) begin
+      leaves_some = leaves_some & (!pending_reach[k] | available_reach[k + 1]);
+    end
+  end
+
+  assign can_return = above_high ? leaves_some : offer_timeout && !pending_reach[1];
+  assign take = serving & can_return;
   assign residual = COUNTER_BITS'(left_over);
 
   // check counter and outstanding ranges
@@ -277,7 +294,7 @@ module mcs_collector_destination
       for (int s = 0; s < SLICES; s++) begin
         assert (outstanding_sum[s] <= (OUTSTANDING_BITS + 1)'((1 << OUTSTANDING_BITS) - 1));
       end
-      assert (!take || want_high || want_timeout);
+      assert (!take || offer_high || (offer_timeout && !pending_reach[1]));
       assert (!take || (left_over != '0 && left_over <= WIDE_BITS'(counter) + WIDE_BITS'(grant)));
     end
   end

@@ -2,18 +2,31 @@
 module mcs_collector_return
   import mcs_pkg::*;
 (
-  input  logic                                  core_clk,
-  input  logic                                  core_rst_n,
-  input  logic [DESTS-1:0]                      want_high,
-  input  logic [DESTS-1:0]                      want_timeout,
-  input  logic [DESTS-1:0][COUNTER_BITS-1:0]    residual,
-  output logic [DESTS-1:0]                      take,
-  output logic [RETURN_STREAMS-1:0]             credit_return_valid,
+  input  logic                                               core_clk,
+  input  logic                                               core_rst_n,
+  input  logic [DESTS-1:0]                                   offer_high,
+  input  logic [DESTS-1:0]                                   offer_timeout,
+  input  logic [DESTS-1:0]                                   can_return,
+  input  logic [DESTS-1:0][COUNTER_BITS-1:0]                 residual,
+  output logic [DESTS-1:0]                                   serving,
+  output logic [RETURN_STREAMS-1:0]                          credit_return_valid,
   output logic [RETURN_STREAMS*(COUNTER_BITS+DEST_BITS)-1:0] credit_return_data
 );
 
   logic [DEST_BITS-1:0]    last_high;
   logic [DEST_BITS-1:0]    last_timeout;
+  logic [DESTS-1:0]        free_high;
+  logic [DESTS-1:0]        free_timeout;
+  logic [DEST_BITS-1:0]    index_first;
+  logic [DEST_BITS-1:0]    index_second;
+  logic                    chosen_first;
+  logic                    chosen_second;
+  logic [DEST_BITS-1:0]    serve_index_first;
+  logic [DEST_BITS-1:0]    serve_index_second;
+  logic                    serve_chosen_first;
+  logic                    serve_chosen_second;
+  logic [DESTS-1:0]        serve_first;
+  logic [DESTS-1:0]        serve_second;
   logic [DESTS-1:0]        high_first;
   logic [DESTS-1:0]        high_second;
   logic                    high_any;
@@ -22,18 +35,21 @@ module mcs_collector_return
   logic [DESTS-1:0]        timeout_second;
   logic                    timeout_any;
   logic                    timeout_several;
-  logic [DESTS-1:0]        take_first;
-  logic [DESTS-1:0]        take_second;
+  logic [DESTS-1:0]        pick_first;
+  logic [DESTS-1:0]        pick_second;
   logic                    valid_first;
   logic                    valid_second;
-  logic [DEST_BITS-1:0]    index_first;
-  logic [DEST_BITS-1:0]    index_second;
   logic [COUNTER_BITS-1:0] count_first;
   logic [COUNTER_BITS-1:0] count_second;
 
+  // The pick is made a cycle ahead of the return, from registered state, and the return cycle confirms
+  // it. Destinations served this cycle are left out of the pick, to avoid choosing them twice.
+  assign free_high = offer_high & ~serving;
+  assign free_timeout = offer_timeout & ~serving;
+
   // pick within each class
   mcs_collector_pick u_pick_high (
-    .want    (want_high),
+    .want    (free_high),
     .last    (last_high),
     .first   (high_first),
     .second  (high_second),
@@ -42,7 +58,7 @@ module mcs_collector_return
   );
 
   mcs_collector_pick u_pick_timeout (
-    .want    (want_timeout),
+    .want    (free_timeout),
     .last    (last_timeout),
     .first   (timeout_first),
     .second  (timeout_second),
@@ -53,41 +69,75 @@ module mcs_collector_return
   // serve high-water destinations first
   always_comb begin
     if (high_any) begin
-      take_first = high_first;
+      pick_first = high_first;
     end
     else begin
-      take_first = timeout_first;
+      pick_first = timeout_first;
     end
     if (high_several) begin
-      take_second = high_second;
+      pick_second = high_second;
     end
     else if (high_any) begin
-      take_second = timeout_first;
+      pick_second = timeout_first;
     end
     else begin
-      take_second = timeout_second;
+      pick_second = timeout_second;
     end
   end
-
-  assign valid_first = high_any | timeout_any;
-  assign valid_second = high_several | (high_any & timeout_any) | timeout_several;
-  assign take = take_first | take_second;
 
   // encode both picks
   always_comb begin
     index_first = '0;
     index_second = '0;
-    count_first = '0;
-    count_second = '0;
     for (int d = 0; d < DESTS; d++) begin
-      index_first = index_first | (take_first[d] ? DEST_BITS'(d) : '0);
-      index_second = index_second | (take_second[d] ? DEST_BITS'(d) : '0);
-      count_first = count_first | (take_first[d] ? residual[d] : '0);
-      count_second = count_second | (take_second[d] ? residual[d] : '0);
+      index_first = index_first | (pick_first[d] ? DEST_BITS'(d) : '0);
+      index_second = index_second | (pick_second[d] ? DEST_BITS'(d) : '0);
     end
   end
 
-  // remember the last pick of each class
+  assign chosen_first = high_any | timeout_any;
+  assign chosen_second = high_several | (high_any & timeout_any) | timeout_several;
+
+  // hold the picks for the return cycle
+  always_ff @(posedge core_clk) begin
+    if (!core_rst_n) begin
+      serve_chosen_first <= 1'b0;
+      serve_chosen_second <= 1'b0;
+      serve_index_first <= '0;
+      serve_index_second <= '0;
+    end
+    else begin
+      serve_chosen_first <= chosen_first;
+      serve_chosen_second <= chosen_second;
+      serve_index_first <= index_first;
+      serve_index_second <= index_second;
+    end
+  end
+
+  always_comb begin
+    for (int d = 0; d < DESTS; d++) begin
+      serve_first[d] = serve_chosen_first && serve_index_first == DEST_BITS'(d);
+      serve_second[d] = serve_chosen_second && serve_index_second == DEST_BITS'(d);
+    end
+  end
+
+  assign serving = serve_first | serve_second;
+
+  // send a held pick only if this cycle's state confirms it
+  always_comb begin
+    valid_first = 1'b0;
+    valid_second = 1'b0;
+    count_first = '0;
+    count_second = '0;
+    for (int d = 0; d < DESTS; d++) begin
+      valid_first = valid_first | (serve_first[d] & can_return[d]);
+      valid_second = valid_second | (serve_second[d] & can_return[d]);
+      count_first = count_first | (serve_first[d] & can_return[d] ? residual[d] : '0);
+      count_second = count_second | (serve_second[d] & can_return[d] ? residual[d] : '0);
+    end
+  end
+
+  // move each class pointer to its last pick, confirmed or not
   always_ff @(posedge core_clk) begin
     if (!core_rst_n) begin
       last_high <= '1;
@@ -123,19 +173,21 @@ module mcs_collector_return
     end
     else begin
       credit_return_valid <= {valid_second, valid_first};
-      credit_return_data <= {count_second, index_second, count_first, index_first};
+      credit_return_data <= {count_second, valid_second ? serve_index_second : '0, count_first, valid_first ? serve_index_first : '0};
     end
   end
 
-  // check that picks are distinct and wanted
+  // check that picks are distinct and offered
   always @(posedge core_clk) begin
     if (core_rst_n) begin
-      assert ((take_first & take_second) == '0);
-      assert ((take & ~(want_high | want_timeout)) == '0);
-      assert ((take_first & (take_first - DESTS'(1))) == '0);
-      assert ((take_second & (take_second - DESTS'(1))) == '0);
-      assert (valid_first == (take_first != '0));
-      assert (valid_second == (take_second != '0));
+      assert ((pick_first & pick_second) == '0);
+      assert (((pick_first | pick_second) & ~(free_high | free_timeout)) == '0);
+      assert ((serve_first & serve_second) == '0);
+      assert ((pick_first & (pick_first - DESTS'(1))) == '0);
+      assert ((pick_second & (pick_second - DESTS'(1))) == '0);
+      assert (!valid_first || count_first != '0);
+      assert (!valid_second || count_second != '0);
+      assert (pick_second == '0 || pick_first != '0);
     end
   end
 
