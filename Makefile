@@ -145,14 +145,15 @@ $(BUILD)/%/place.done: $(BUILD)/%/place.stamp
 	rm -f $(ORFS_RESULTS)/3_* $(BUILD)/$*/placed.def
 	$(ORFS) place > $(BUILD)/$*/place.log 2>&1 || { tail -30 $(BUILD)/$*/place.log; exit 1; }
 	$(MAKE) --no-print-directory report-$*
+	python3 scripts/flow_runs.py $(BUILD)/$*/place_report.json $(ORFS_LOGS) $(BUILD)/flow_runs.txt
 	cp $< $@
 
-# Report timing at the slow corner, utilization and cells, and log the run
+# Report timing at the slow corner, utilization and cells
 report-%:
-	LEVEL_DIR=$(PROJECT_DIR)/$(BUILD)/$* DESIGN_NAME=$* ODB=$(ORFS_RESULTS)/3_place.odb \
+	@LEVEL_DIR=$(PROJECT_DIR)/$(BUILD)/$* DESIGN_NAME=$* ODB=$(ORFS_RESULTS)/3_place.odb \
 	SDC=$(ORFS_RESULTS)/3_place.sdc LIBS="$(SLOW_CELL_LIBS) $(SYNTH_MACRO_LIBS_$*)" \
 	  $(PNR_CMD) flow/report_place.tcl > $(BUILD)/$*/report_place.log 2>&1 || { tail -20 $(BUILD)/$*/report_place.log; exit 1; }
-	python3 scripts/flow_runs.py $(BUILD)/$*/place_report.json $(ORFS_LOGS) $(BUILD)/flow_runs.txt
+	@grep "^report:" $(BUILD)/$*/report_place.log
 
 # Views of a placed partition for the top: abstract LEF, and Liberty written
 # one corner to a session, from constraints without the driving cells.

@@ -24,6 +24,11 @@ export ADDITIONAL_LEFS += $(LEVEL_LEFS)
 # floorplan from floorplan.py
 include $(LEVEL_DIR)/floorplan.mk
 export FOOTPRINT_TCL = $(LEVEL_DIR)/floorplan.tcl
+
+# Macros are placed by the floorplan and their keep-outs are the rows cut
+# around them, so the macro placer adds no halo of its own: at the top its
+# soft halos covered every channel.
+export MACRO_PLACE_HALO = 0 0
 export TAPCELL_TCL = $(FLOW_DIR)/tapcell.tcl
 
 # stage hooks
@@ -34,6 +39,7 @@ export POST_PDN_TCL = $(FLOW_DIR)/hooks/pdn.tcl
 export POST_GLOBAL_PLACE_TCL = $(FLOW_DIR)/hooks/global_place.tcl
 export POST_RESIZE_TCL = $(FLOW_DIR)/hooks/resize.tcl
 export POST_DETAIL_PLACE_TCL = $(FLOW_DIR)/hooks/detail_place.tcl
+export PRE_FINAL_REPORT_TCL = $(FLOW_DIR)/hooks/final_report.tcl
 
 # placement
 export PLACE_DENSITY ?= 0.62
@@ -41,4 +47,3 @@ export GPL_TIMING_DRIVEN = 1
 export GPL_ROUTABILITY_DRIVEN = 1
 export TNS_END_PERCENT = 100
 export SKIP_REPORT_METRICS = 1
-export HOLD_SLACK_MARGIN = 0.010

@@ -21,7 +21,12 @@ COLLECTOR_UTILIZATION = 0.50
 SLICE_CHANNEL = 23 * X_GRID        # 9.936 um between slices
 COLLECTOR_CHANNEL = 4 * Y_GRID     # 8.64 um from the slices to the collector
 SIDE_STRIP = 23 * X_GRID           # west (enqueue) and east (ring) strips, 9.936 um
-STRIP_TARGET = 19.0                # south plus north strip, each under 12 um
+# South plus north strip: the south strip holds the four copy lanes' output
+# buffers (about 660 flops a lane) and gets 10.8 um, the north strip the grant
+# and credit-return registers.
+STRIP_TARGET = 22.0
+SOUTH_STRIP = 5 * Y_GRID
+NORTH_STRIP_LEAST = 8.0
 CHANNEL_LIMIT = 12.0
 CORE_MARGIN = 1.08                 # 20 sites, 4 rows: pin access at a partition's edge
 
@@ -91,10 +96,11 @@ def plan(slice_stats, collector_stats):
     die_width = round(row + 2 * SIDE_STRIP, 4)
     die_height = snap_near(die_width / 2, Y_GRID)
 
-    # split what is left over between the south and north strips
+    # The south strip gets its full height first, for the copy lanes; the
+    # collector then sits on the row grid above the slices, and the north
+    # strip keeps what is left.
     spare = die_height - slice_height - COLLECTOR_CHANNEL - collector_height
-    south = snap_down(spare * 0.5, Y_GRID)
-
+    south = min(SOUTH_STRIP, snap_down(spare - NORTH_STRIP_LEAST, Y_GRID))
     slices = []
     for index in range(SLICES):
         slices.append({
@@ -280,7 +286,8 @@ def slice_floorplan(geometry, tcl):
     tcl.blank()
     enqueue = (round(0.03 * width, 3), round(0.30 * width, 3))
     crossing = (round(0.32 * width, 3), round(0.97 * width, 3))
-    copy = (round(0.03 * width, 3), round(0.76 * width, 3))
+    chain = (round(0.01 * width, 3), round(0.04 * width, 3))
+    copy = (round(0.05 * width, 3), round(0.76 * width, 3))
     settings = (round(0.79 * width, 3), round(0.97 * width, 3))
     control = (round(0.40 * height, 3), round(0.60 * height, 3))
 
@@ -296,8 +303,11 @@ def slice_floorplan(geometry, tcl):
     tcl.comment("Place settings and counter pulses south-east, towards the register block")
     tcl.line(f"spread_pins [ports_of {{cfg_* stat_*}}] {layers['south']} south {settings[0]} {settings[1]}")
     tcl.blank()
-    tcl.comment("Place clock, reset and scan on the west edge")
-    tcl.line(f"spread_pins [ports_of {{core_clk core_rst_n scan_en scan_in scan_out}}] {layers['west']} west {control[0]} {control[1]}")
+    tcl.comment("Place the chain's ends south-west, next to the top's scan pins under the slice")
+    tcl.line(f"spread_pins [ports_of {{scan_in scan_out}}] {layers['south']} south {chain[0]} {chain[1]}")
+    tcl.blank()
+    tcl.comment("Place clock, reset and scan enable on the west edge")
+    tcl.line(f"spread_pins [ports_of {{core_clk core_rst_n scan_en}}] {layers['west']} west {control[0]} {control[1]}")
 
     cells, blocks = placed_area_of(geometry, "slice")
     return {
@@ -398,17 +408,26 @@ def top_floorplan(geometry, top_stats, tcl):
     tcl.blank()
 
     tcl.comment("Place the enqueue pins west, by the steering logic")
-    tcl.line(f"spread_pins [ports_of {{enq_valid enq_ready enq_queue* enq_desc* enq_dest*}}] {layers['west']} west {round(0.22 * height, 3)} {round(0.96 * height, 3)}")
-    tcl.line(f"spread_pins [ports_of {{scan_en scan_in* scan_out*}}] {layers['west']} west {round(0.04 * height, 3)} {round(0.18 * height, 3)}")
+    tcl.line(f"spread_pins [ports_of {{enq_valid enq_ready enq_queue* enq_desc* enq_dest*}}] {layers['west']} west {round(0.16 * height, 3)} {round(0.78 * height, 3)}")
+    tcl.blank()
+    tcl.comment("Place each chain's scan pins by the flops it runs through: 0 to 3 under the slices,")
+    tcl.comment("4 by the collector's own pins, 5 west, 6 east and 7 by the ring node")
+    collector_middle = round(collector["place"]["y"] + collector["height"] / 2, 3)
+    tcl.line(f"spread_pins [ports_of {{scan_en}}] {layers['west']} west {round(0.10 * height, 3)} {round(0.12 * height, 3)}")
+    tcl.line(f"spread_pins [list [port_bit scan_in 5] [port_bit scan_out 5]] {layers['west']} west {round(0.04 * height, 3)} {round(0.08 * height, 3)}")
+    tcl.line(f"spread_pins [list [port_bit scan_in 4] [port_bit scan_out 4]] {layers['west']} west {round(collector_middle - 1.0, 3)} {round(collector_middle + 1.0, 3)}")
+    tcl.line(f"spread_pins [list [port_bit scan_in 6] [port_bit scan_out 6]] {layers['east']} east {round(0.04 * height, 3)} {round(0.08 * height, 3)}")
+    tcl.line(f"spread_pins [list [port_bit scan_in 7] [port_bit scan_out 7]] {layers['east']} east {round(0.62 * height, 3)} {round(0.66 * height, 3)}")
     tcl.blank()
     tcl.comment("Place grants and credit return north, over the collector")
     tcl.line(f"spread_pins [ports_of {{grant_valid* grant_mask*}}] {layers['north']} north {round(0.06 * width, 3)} {round(0.60 * width, 3)}")
     tcl.line(f"spread_pins [ports_of {{credit_return_valid* credit_return_data*}}] {layers['north']} north {round(0.64 * width, 3)} {round(0.90 * width, 3)}")
     tcl.blank()
-    tcl.comment("Place each copy lane south, under its own slice")
+    tcl.comment("Place each copy lane south, under its own slice, with its chain's scan pins")
     for index, place in enumerate(geometry["slice"]["places"]):
-        left = round(place["x"] + 0.03 * slice_width, 3)
+        left = round(place["x"] + 0.05 * slice_width, 3)
         right = round(place["x"] + 0.97 * slice_width, 3)
+        tcl.line(f"spread_pins [list [port_bit scan_in {index}] [port_bit scan_out {index}]] {layers['south']} south {place['x']} {round(place['x'] + 0.04 * slice_width, 3)}")
         tcl.line(f"spread_pins [lane_ports {index}] {layers['south']} south {left} {right}")
     tcl.blank()
     tcl.comment("Place the core clock and reset south, in the middle channel, so the tree starts at the centre")

@@ -17,6 +17,29 @@ close $timing
 report_checks -path_delay max -group_path_count 10 -fields {slew cap fanout} -digits 1 >> $::env(LEVEL_DIR)/place_timing.txt
 report_checks -path_delay max -format end -group_path_count 50 -digits 1 >> $::env(LEVEL_DIR)/place_timing.txt
 
+# Group the failing endpoints by register, bits folded together
+with_output_to_variable ends {
+  report_checks -path_delay max -format end -group_path_count 100000 -slack_max 0 -digits 1
+}
+set groups [dict create]
+foreach line [split $ends "\n"] {
+  if {[regexp {^(\S+)\s.*\s(-[0-9.]+)\s+\(VIOLATED\)} $line -> endpoint slack]} {
+    regsub -all {\[[0-9]+\]} $endpoint {[*]} name
+    if {[dict exists $groups $name]} {
+      lassign [dict get $groups $name] count worst
+      dict set groups $name [list [incr count] [expr {min($worst, $slack)}]]
+    } else {
+      dict set groups $name [list 1 $slack]
+    }
+  }
+}
+set summary [open $::env(LEVEL_DIR)/place_violations.txt w]
+puts $summary "# Failing endpoints at SS after placement, by register: count, worst slack in ps"
+foreach entry [lsort -real -index 2 [lmap {name value} $groups {concat [list $name] $value}]] {
+  puts $summary [format "%6d %9.1f  %s" [lindex $entry 1] [lindex $entry 2] [lindex $entry 0]]
+}
+close $summary
+
 # cells, area and thresholds
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]

@@ -1,7 +1,9 @@
 # Scan stitch by placement
 
 # Chains run from scan_in to scan_out through the scan flops in serpentine
-# order over bands of rows. A partition has one chain. The top has eight:
+# order over bands of rows, starting with the flop nearest the chain's input
+# and ending with the one nearest its output, so that the port paths stay
+# short. A partition has one chain. The top has eight:
 # 0 to 3 through the top's own flops under slice s and then the slice's
 # chain, 4 through the collector, 5 and 6 through the rest of the top's
 # core flops, west and east, and 7 through the ring_clk flops alone.
@@ -59,6 +61,40 @@ proc serpentine {insts} {
     lappend ordered [lindex $entry 3]
   }
   return $ordered
+}
+
+# The centre of a port or an instance pin.
+proc centre {term} {
+  set box [$term getBBox]
+  return [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
+}
+
+# The flop nearest a point.
+proc nearest {flops point} {
+  lassign $point px py
+  set best ""
+  set distance 0
+  foreach flop $flops {
+    lassign [$flop getLocation] x y
+    set here [expr {abs($x - $px) + abs($y - $py)}]
+    if {$best eq "" || $here < $distance} {
+      set best $flop
+      set distance $here
+    }
+  }
+  return $best
+}
+
+# Order a chain's flops between its input and its output.
+proc chain_order {flops start end} {
+  if {[llength $flops] < 3} {
+    return [serpentine $flops]
+  }
+  set first [nearest $flops $start]
+  set rest [lsearch -all -inline -not -exact $flops $first]
+  set last [nearest $rest $end]
+  set rest [lsearch -all -inline -not -exact $rest $last]
+  return [concat [list $first] [serpentine $rest] [list $last]]
 }
 
 # The net on an output pin, made if the pin drives nothing yet.
@@ -135,7 +171,7 @@ foreach inst [$block getInsts] {
 
 # Partition: one chain
 if {![llength $partitions]} {
-  set ordered [serpentine $flops]
+  set ordered [chain_order $flops [centre [$block findBTerm scan_in]] [centre [$block findBTerm scan_out]]]
   set scan_in [[$block findBTerm scan_in] getNet]
   set last [stitch 0 $scan_in $ordered]
   drive_port scan_out $last [lindex $ordered end]
@@ -178,7 +214,7 @@ if {[llength $partitions]} {
   set chains {}
   foreach slice_name $slices index {0 1 2 3} {
     set slice [$block findInst $slice_name]
-    set ordered [serpentine $members($index)]
+    set ordered [chain_order $members($index) [centre [$block findBTerm "scan_in\[$index\]"]] [centre [$slice findITerm scan_in]]]
     set scan_in [[$block findBTerm "scan_in\[$index\]"] getNet]
     set last [stitch $index $scan_in $ordered]
     set slice_in [$slice findITerm scan_in]
@@ -198,7 +234,7 @@ if {[llength $partitions]} {
 
   # chains 5 to 7: the top's own flops
   foreach chain {5 6 7} {
-    set ordered [serpentine $members($chain)]
+    set ordered [chain_order $members($chain) [centre [$block findBTerm "scan_in\[$chain\]"]] [centre [$block findBTerm "scan_out\[$chain\]"]]]
     if {![llength $ordered]} {
       error "scan stitch: chain $chain has no flops"
     }
