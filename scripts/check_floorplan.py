@@ -44,6 +44,8 @@ PIN_SIDES = {
     ],
 }
 
+PARTITIONS = ("mcs_slice", "mcs_collector")
+
 # Where each memory of the slice stands, by the half of the core it is in
 SLICE_MACRO_HALVES = {"fakeregfile_128x64": "upper", "fakeram_256x64": "lower"}
 
@@ -231,7 +233,7 @@ def read_pin(design, words):
 def read_blockage(design, words):
     units = design["units"]
     kind = words[1]
-    layer = words[3] if kind == "LAYER" else None
+    layer = words[2] if kind == "LAYER" else None
     numbers = [float(word) / units for word in words if re.fullmatch(r"-?\d+", word)]
     for start in range(0, len(numbers) - 3, 4):
         design["blockages"].append((kind, layer, numbers[start:start + 4]))
@@ -354,6 +356,11 @@ def check_macros(level, design, masters, report):
         report.result("macros", False, f"the slice holds {len(macros)} macros, not 3")
     for name, component, master in macros:
         orientation = component["place"][2]
+        if component["master"] in PARTITIONS:
+            # Partitions keep the orientation that their pin edges were planned in
+            report.result("macros", orientation == "N", f"{name} ({component['master']}) stands in orientation {orientation}"
+                          + ("" if orientation == "N" else ", not N, so its pins leave their planned edges"))
+            continue
         if orientation not in TURNS:
             report.result("macros", False, f"{name} is turned by 90 degrees ({orientation}); its pins would need a turn")
             continue
@@ -398,7 +405,7 @@ def overlaps(a, b):
 
 def check_keepouts(level, design, masters, report):
     core = core_area(design)
-    macros = macros_of(design, masters)
+    macros = [macro for macro in macros_of(design, masters) if macro[1]["master"] not in PARTITIONS]
     if not macros:
         report.result("keepouts", True, f"{level} places no memory macro")
         return
