@@ -1,6 +1,6 @@
 # Partition constraints
 
-# Clock
+# Define the clock
 create_clock -name core_clk -period $core_period [get_ports core_clk]
 set_clock_uncertainty -setup 33 [get_clocks core_clk]
 

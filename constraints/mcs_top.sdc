@@ -1,6 +1,6 @@
 # Top constraints
 
-# Clocks
+# Define the clocks
 create_clock -name core_clk -period $core_period [get_ports core_clk]
 create_clock -name ring_clk -period $ring_period [get_ports ring_clk]
 set_clock_uncertainty -setup 33 [get_clocks {core_clk ring_clk}]
@@ -15,7 +15,7 @@ if {[info exists scan_en_value]} {
 
 source [file join [file dirname [info script]] mcs_boundary.sdc]
 
-# Port budgets
+# Count port delays from the mean clock arrival at the registers
 source /opt/signoff/sdc.tcl
 set core_outside [at_mean_arrival core_clk]
 set ring_outside [at_mean_arrival ring_clk]
