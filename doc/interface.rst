@@ -273,8 +273,9 @@ entries go to have room.
 The slice is taken from ``enq_queue[1:0]``. Entries leave the port in the
 order they were accepted, so an entry whose slice has no room holds back the
 entries behind it, whatever their slice. A slice holds at most 224 queued
-entries. Further entries for it wait in its intake buffer of 8, then in the
-top's steering register and two-entry port buffer, and then the port stops.
+entries. Further entries for it wait in its intake buffer and the top's
+steering register, which share 8 intake credits, then in the two-entry port
+buffer, and then the port stops (234 entries in all).
 
 An entry with a local index of ``QUEUES`` or more, or with an all-zero
 ``enq_dest``, is accepted and dropped. It produces no copy, it counts in
