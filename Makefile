@@ -96,7 +96,7 @@ FLOORPLAN_STATS := $(BUILD)/mcs_slice/synth_stats.json $(BUILD)/mcs_collector/sy
 FLOORPLAN_STATS_mcs_top := $(BUILD)/mcs_top/synth_stats.json
 
 $(BUILD)/%/floorplan.mk: $(FLOORPLAN_STATS) $$(FLOORPLAN_STATS_$$*) flow/floorplan.py
-	python3 flow/floorplan.py $* --slice-stats $(word 1,$(FLOORPLAN_STATS)) \
+	@python3 flow/floorplan.py $* --slice-stats $(word 1,$(FLOORPLAN_STATS)) \
 	  --collector-stats $(word 2,$(FLOORPLAN_STATS)) \
 	  $(if $(FLOORPLAN_STATS_$*),--top-stats $(FLOORPLAN_STATS_$*)) --output $(BUILD)/$*
 
@@ -130,7 +130,7 @@ $(BUILD)/%/floorplan.done: $(BUILD)/%/floorplan.stamp
 	mkdir -p $(ORFS_RESULTS)
 	cp $(BUILD)/$*/synth.v $(ORFS_RESULTS)/1_2_yosys.v
 	echo "source $(PROJECT_DIR)/$(SDC_$*)" > $(ORFS_RESULTS)/1_2_yosys.sdc
-	$(ORFS) floorplan > $(BUILD)/$*/floorplan.log 2>&1 || { tail -30 $(BUILD)/$*/floorplan.log; exit 1; }
+	@$(ORFS) floorplan > $(BUILD)/$*/floorplan.log 2>&1 || { tail -30 $(BUILD)/$*/floorplan.log; exit 1; }
 	cp $< $@
 
 # ---------------------------------------------------------------- placement
@@ -143,9 +143,9 @@ $(BUILD)/%/place.stamp: FORCE $(BUILD)/%/floorplan.done
 $(BUILD)/%/place.done: $(BUILD)/%/place.stamp
 	@echo "placement: $* on $(NUM_CORES) threads"
 	rm -f $(ORFS_RESULTS)/3_* $(BUILD)/$*/placed.def
-	$(ORFS) place > $(BUILD)/$*/place.log 2>&1 || { tail -30 $(BUILD)/$*/place.log; exit 1; }
-	$(MAKE) --no-print-directory report-$*
-	python3 scripts/flow_runs.py $(BUILD)/$*/place_report.json $(ORFS_LOGS) $(BUILD)/flow_runs.txt
+	@$(ORFS) place > $(BUILD)/$*/place.log 2>&1 || { tail -30 $(BUILD)/$*/place.log; exit 1; }
+	@$(MAKE) --no-print-directory report-$*
+	@python3 scripts/flow_runs.py $(BUILD)/$*/place_report.json $(ORFS_LOGS) $(BUILD)/flow_runs.txt
 	cp $< $@
 
 # Report timing at the slow corner, utilization and cells
@@ -176,9 +176,10 @@ $(BUILD)/%/views.done: $(BUILD)/%/place.done flow/write_views.tcl
 pictures: $(foreach level,$(LEVELS),$(BUILD)/$(level)/$(level).png)
 
 $(BUILD)/%.png: $$(dir $$@)place.done flow/picture.tcl
-	QT_QPA_PLATFORM=offscreen DEF=$(dir $@)placed.def PNG=$@ \
+	@QT_QPA_PLATFORM=offscreen DEF=$(dir $@)placed.def PNG=$@ \
 	LEFS="$(KIT_DIR)/lef/asap7_tech_1x_201209.lef $(foreach vt,L R SL,$(KIT_DIR)/lef/asap7sc7p5t_28_$(vt)_1x_220121a.lef) $(BLOCK_LEFS_$(notdir $(@D)))" \
 	  $(OPENROAD_DRAW_EXE) -exit -no_init flow/picture.tcl > $(@D)/picture.log 2>&1 || { tail -20 $(@D)/picture.log; exit 1; }
+	@grep "^picture:" $(@D)/picture.log
 
 # ---------------------------------------------------------------- CI
 
@@ -190,8 +191,9 @@ ci-place: $(BUILD)/$(CI_LEVEL)/floorplan.done
 
 ci-place-%:
 	rm -f $(ORFS_RESULTS)/3_* $(BUILD)/$*/place.done
-	$(ORFS) $(ORFS_RESULTS)/3_3_place_gp.odb > $(BUILD)/$*/ci_place.log 2>&1 || { tail -30 $(BUILD)/$*/ci_place.log; exit 1; }
-	LEVEL_DIR=$(PROJECT_DIR)/$(BUILD)/$* ODB=$(ORFS_RESULTS)/3_3_place_gp.odb SDC=$(PROJECT_DIR)/$(SDC_$*) \
+	@echo "global placement: $* on $(NUM_CORES) threads"
+	@$(ORFS) $(ORFS_RESULTS)/3_3_place_gp.odb > $(BUILD)/$*/ci_place.log 2>&1 || { tail -30 $(BUILD)/$*/ci_place.log; exit 1; }
+	@LEVEL_DIR=$(PROJECT_DIR)/$(BUILD)/$* ODB=$(ORFS_RESULTS)/3_3_place_gp.odb SDC=$(PROJECT_DIR)/$(SDC_$*) \
 	LIBS="$(SLOW_CELL_LIBS) $(SYNTH_MACRO_LIBS_$*)" \
 	  $(PNR_CMD) flow/check_place.tcl 2>&1 | tee $(BUILD)/$*/check_place.log
 	$(MAKE) --no-print-directory equivalence-$*
@@ -200,15 +202,16 @@ ci-place-%:
 # scan_out taken off both sides.
 EQ_DIR = $(realpath $(BUILD))/$*/equivalence
 equivalence-%:
-	rm -rf $(EQ_DIR) && mkdir -p $(EQ_DIR)/inputs
+	@rm -rf $(EQ_DIR) && mkdir -p $(EQ_DIR)/inputs
 	@$(SYNTH_REF_CMD) --top $* $(addprefix --lib ,$(SLOW_CELL_LIBS) $(SYNTH_MACRO_LIBS_$*)) --remove-port scan_out \
 	  -o $(EQ_DIR)/inputs/reference.v $(RTL) > $(EQ_DIR)/reference.log 2>&1 || { tail -20 $(EQ_DIR)/reference.log; exit 1; }
-	python3 scripts/drop_ports.py $(BUILD)/$*/placed_gp.v $* scan_out $(EQ_DIR)/inputs/netlist.v
-	cp -r $(BUILD)/$*/stages $(EQ_DIR)/inputs/stages
+	@python3 scripts/drop_ports.py $(BUILD)/$*/placed_gp.v $* scan_out $(EQ_DIR)/inputs/netlist.v
+	@cp -r $(BUILD)/$*/stages $(EQ_DIR)/inputs/stages
 	@python3 $(EQ_JOB_SCRIPT) --top $* --reference inputs/reference.v --netlist inputs/netlist.v \
 	  --hints inputs/stages --clock core_clk --constant scan_en=0 --libs $(SLOW_CELL_LIBS) $(SYNTH_MACRO_LIBS_$*) \
 	  --wall 1500 --threads $(NUM_CORES) > $(EQ_DIR)/job.yaml
-	status=0; cd $(EQ_DIR) && $(EQ_CMD) job.yaml > check.log 2>&1 || status=$$?; tail -5 $(EQ_DIR)/check.log; \
+	@echo "equivalence: $* against the RTL"
+	@status=0; cd $(EQ_DIR) && $(EQ_CMD) job.yaml > check.log 2>&1 || status=$$?; tail -5 $(EQ_DIR)/check.log; \
 	  if [ $$status -ne 0 ]; then echo "equivalence: $* failed with exit $$status"; exit 1; fi
 	@echo "equivalence: $* proved equal to the RTL"
 
