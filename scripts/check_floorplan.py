@@ -23,23 +23,26 @@ PIN_LAYERS = {"north": "M5", "south": "M5", "west": "M4", "east": "M4"}
 CHAINS = {"mcs_slice": 1, "mcs_collector": 1, "mcs_top": 8}
 RING_CHAIN = 7
 
-# Each port goes to one edge; the first pattern that matches decides.
+# Each port goes to one edge; the first pattern that matches decides. Clocks,
+# resets and scan may stand on any edge, as the specification's port table says.
+ANY_EDGE = ["core_clk", "ring_clk", "core_rst_n", "ring_rst_n", "scan_*"]
 PIN_SIDES = {
     "mcs_slice": [
+        ("any", ANY_EDGE),
         ("north", ["enq_*", "request*", "award*", "credit_release*"]),
         ("south", ["copy_*", "cfg_*", "stat_*"]),
-        ("west", ["core_clk", "core_rst_n", "scan_*"]),
     ],
     "mcs_collector": [
+        ("any", ANY_EDGE),
         ("south", ["request*", "award*", "credit_release*"]),
         ("north", ["grant_*", "credit_return_*"]),
         ("east", ["cfg_*"]),
-        ("west", ["core_clk", "core_rst_n", "scan_*"]),
     ],
     "mcs_top": [
+        ("any", ANY_EDGE),
         ("north", ["grant_*", "credit_return_*"]),
-        ("west", ["enq_*", "scan_*"]),
-        ("south", ["copy_*", "core_clk", "core_rst_n"]),
+        ("west", ["enq_*"]),
+        ("south", ["copy_*"]),
         ("east", ["ring_*"]),
     ],
 }
@@ -421,7 +424,8 @@ def check_keepouts(level, design, masters, report):
         area = f"{needed[0]:.2f} {needed[1]:.2f} {needed[2]:.2f} {needed[3]:.2f}"
         if not legal:
             blocked = any(covers(rect, needed) for rect in placement)
-            rowless = not any(overlaps(row, needed) for row in row_boxes(design))
+            inner = [needed[0] + 0.001, needed[1] + 0.001, needed[2] - 0.001, needed[3] - 0.001]
+            rowless = not any(overlaps(row, inner) for row in row_boxes(design))
             report.result("keepouts", blocked or rowless,
                           f"{'a placement blockage' if blocked else 'the lack of rows'} keeps {area} clear around {name}"
                           if blocked or rowless else f"neither a placement blockage nor cut rows keep {area} clear around {name}")
@@ -492,10 +496,10 @@ def check_pins(level, design, report):
             side = pin_side(port["place"], die)
             layers = {layer for layer, _ in port["shapes"]}
             checked += 1
-            if side != expected:
+            if side == "inside" or (expected != "any" and side != expected):
                 wrong.append(f"{name} is on the {side} edge, not the {expected}")
-            elif layers != {PIN_LAYERS[expected]}:
-                wrong.append(f"{name} is on {'/'.join(sorted(layers))}, not {PIN_LAYERS[expected]}")
+            elif layers != {PIN_LAYERS[side]}:
+                wrong.append(f"{name} is on {'/'.join(sorted(layers))}, not {PIN_LAYERS[side]}")
     for text in wrong[:20]:
         report.result("pins", False, text)
     if len(wrong) > 20:
@@ -781,6 +785,14 @@ def check_landings(level, config, floorplan_path, grid_path, pdn_path, report):
                       f"{len(straps)} M7 {net} straps of the top land on {where}; {len(stray)} feed points lie under none, "
                       f"{len(unfed)} straps have no feed point" + (f", such as x {stray[0][1]}" if stray else "")
                       + (f", such as x {unfed[0][0]:.3f} to {unfed[0][1]:.3f}" if unfed else ""))
+        if stray or unfed:
+            # Print the points for this outline: the same M6 straps, under today's M7 straps
+            rows = sorted({point[2] for point in points})
+            print(f"sources.{net} = [")
+            fixed = [(round((a + b) / 2, 3), y) for a, b in sorted(straps) for y in rows]
+            for start in range(0, len(fixed), 4):
+                print("  " + ", ".join(f'["M6", {x:.3f}, {y:.3f}]' for x, y in fixed[start:start + 4]) + ",")
+            print("]")
 
 
 def check_top_feeds(config, floorplan_path, pdn_path, report):

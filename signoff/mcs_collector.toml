@@ -50,62 +50,63 @@ reason = "flops are swapped for scan flops after the floorplan and stitched afte
 [power]
 workload = "test=workload,seed=1"
 sources.VDD = [
-  ["M6", 14.016, 1.977], ["M6", 14.016, 7.377], ["M6", 14.016, 12.777], ["M6", 14.016, 18.177],
-  ["M6", 21.016, 1.977], ["M6", 21.016, 7.377], ["M6", 21.016, 12.777], ["M6", 21.016, 18.177],
-  ["M6", 38.016, 1.977], ["M6", 38.016, 7.377], ["M6", 38.016, 12.777], ["M6", 38.016, 18.177],
-  ["M6", 45.016, 1.977], ["M6", 45.016, 7.377], ["M6", 45.016, 12.777], ["M6", 45.016, 18.177],
-  ["M6", 62.016, 1.977], ["M6", 62.016, 7.377], ["M6", 62.016, 12.777], ["M6", 62.016, 18.177],
-  ["M6", 69.016, 1.977], ["M6", 69.016, 7.377], ["M6", 69.016, 12.777], ["M6", 69.016, 18.177],
-  ["M6", 86.016, 1.977], ["M6", 86.016, 7.377], ["M6", 86.016, 12.777], ["M6", 86.016, 18.177],
-  ["M6", 93.016, 1.977], ["M6", 93.016, 7.377], ["M6", 93.016, 12.777], ["M6", 93.016, 18.177],
-  ["M6", 110.016, 1.977], ["M6", 110.016, 7.377], ["M6", 110.016, 12.777], ["M6", 110.016, 18.177],
-  ["M6", 117.016, 1.977], ["M6", 117.016, 7.377], ["M6", 117.016, 12.777], ["M6", 117.016, 18.177],
-  ["M6", 134.016, 1.977], ["M6", 134.016, 7.377], ["M6", 134.016, 12.777], ["M6", 134.016, 18.177],
-  ["M6", 141.016, 1.977], ["M6", 141.016, 7.377], ["M6", 141.016, 12.777], ["M6", 141.016, 18.177],
-  ["M6", 158.016, 1.977], ["M6", 158.016, 7.377], ["M6", 158.016, 12.777], ["M6", 158.016, 18.177],
-  ["M6", 165.016, 1.977], ["M6", 165.016, 7.377], ["M6", 165.016, 12.777], ["M6", 165.016, 18.177],
-  ["M6", 182.016, 1.977], ["M6", 182.016, 7.377], ["M6", 182.016, 12.777], ["M6", 182.016, 18.177],
-  ["M6", 189.016, 1.977], ["M6", 189.016, 7.377], ["M6", 189.016, 12.777], ["M6", 189.016, 18.177],
-  ["M6", 206.016, 1.977], ["M6", 206.016, 7.377], ["M6", 206.016, 12.777], ["M6", 206.016, 18.177],
-  ["M6", 213.016, 1.977], ["M6", 213.016, 7.377], ["M6", 213.016, 12.777], ["M6", 213.016, 18.177],
-  ["M6", 230.016, 1.977], ["M6", 230.016, 7.377], ["M6", 230.016, 12.777], ["M6", 230.016, 18.177],
-  ["M6", 237.016, 1.977], ["M6", 237.016, 7.377], ["M6", 237.016, 12.777], ["M6", 237.016, 18.177],
-  ["M6", 254.016, 1.977], ["M6", 254.016, 7.377], ["M6", 254.016, 12.777], ["M6", 254.016, 18.177],
-  ["M6", 261.016, 1.977], ["M6", 261.016, 7.377], ["M6", 261.016, 12.777], ["M6", 261.016, 18.177],
-  ["M6", 278.016, 1.977], ["M6", 278.016, 7.377], ["M6", 278.016, 12.777], ["M6", 278.016, 18.177],
-  ["M6", 285.016, 1.977], ["M6", 285.016, 7.377], ["M6", 285.016, 12.777], ["M6", 285.016, 18.177],
-  ["M6", 302.016, 1.977], ["M6", 302.016, 7.377], ["M6", 302.016, 12.777], ["M6", 302.016, 18.177],
-  ["M6", 309.016, 1.977], ["M6", 309.016, 7.377], ["M6", 309.016, 12.777], ["M6", 309.016, 18.177],
-  ["M6", 326.016, 1.977], ["M6", 326.016, 7.377], ["M6", 326.016, 12.777], ["M6", 326.016, 18.177],
-  ["M6", 333.016, 1.977], ["M6", 333.016, 7.377], ["M6", 333.016, 12.777], ["M6", 333.016, 18.177],
+  ["M6", 14.880, 1.977], ["M6", 14.880, 7.377], ["M6", 14.880, 12.777], ["M6", 14.880, 18.177],
+  ["M6", 21.880, 1.977], ["M6", 21.880, 7.377], ["M6", 21.880, 12.777], ["M6", 21.880, 18.177],
+  ["M6", 38.880, 1.977], ["M6", 38.880, 7.377], ["M6", 38.880, 12.777], ["M6", 38.880, 18.177],
+  ["M6", 45.880, 1.977], ["M6", 45.880, 7.377], ["M6", 45.880, 12.777], ["M6", 45.880, 18.177],
+  ["M6", 62.880, 1.977], ["M6", 62.880, 7.377], ["M6", 62.880, 12.777], ["M6", 62.880, 18.177],
+  ["M6", 69.880, 1.977], ["M6", 69.880, 7.377], ["M6", 69.880, 12.777], ["M6", 69.880, 18.177],
+  ["M6", 86.880, 1.977], ["M6", 86.880, 7.377], ["M6", 86.880, 12.777], ["M6", 86.880, 18.177],
+  ["M6", 93.880, 1.977], ["M6", 93.880, 7.377], ["M6", 93.880, 12.777], ["M6", 93.880, 18.177],
+  ["M6", 110.880, 1.977], ["M6", 110.880, 7.377], ["M6", 110.880, 12.777], ["M6", 110.880, 18.177],
+  ["M6", 117.880, 1.977], ["M6", 117.880, 7.377], ["M6", 117.880, 12.777], ["M6", 117.880, 18.177],
+  ["M6", 134.880, 1.977], ["M6", 134.880, 7.377], ["M6", 134.880, 12.777], ["M6", 134.880, 18.177],
+  ["M6", 141.880, 1.977], ["M6", 141.880, 7.377], ["M6", 141.880, 12.777], ["M6", 141.880, 18.177],
+  ["M6", 158.880, 1.977], ["M6", 158.880, 7.377], ["M6", 158.880, 12.777], ["M6", 158.880, 18.177],
+  ["M6", 165.880, 1.977], ["M6", 165.880, 7.377], ["M6", 165.880, 12.777], ["M6", 165.880, 18.177],
+  ["M6", 182.880, 1.977], ["M6", 182.880, 7.377], ["M6", 182.880, 12.777], ["M6", 182.880, 18.177],
+  ["M6", 189.880, 1.977], ["M6", 189.880, 7.377], ["M6", 189.880, 12.777], ["M6", 189.880, 18.177],
+  ["M6", 206.880, 1.977], ["M6", 206.880, 7.377], ["M6", 206.880, 12.777], ["M6", 206.880, 18.177],
+  ["M6", 213.880, 1.977], ["M6", 213.880, 7.377], ["M6", 213.880, 12.777], ["M6", 213.880, 18.177],
+  ["M6", 230.880, 1.977], ["M6", 230.880, 7.377], ["M6", 230.880, 12.777], ["M6", 230.880, 18.177],
+  ["M6", 237.880, 1.977], ["M6", 237.880, 7.377], ["M6", 237.880, 12.777], ["M6", 237.880, 18.177],
+  ["M6", 254.880, 1.977], ["M6", 254.880, 7.377], ["M6", 254.880, 12.777], ["M6", 254.880, 18.177],
+  ["M6", 261.880, 1.977], ["M6", 261.880, 7.377], ["M6", 261.880, 12.777], ["M6", 261.880, 18.177],
+  ["M6", 278.880, 1.977], ["M6", 278.880, 7.377], ["M6", 278.880, 12.777], ["M6", 278.880, 18.177],
+  ["M6", 285.880, 1.977], ["M6", 285.880, 7.377], ["M6", 285.880, 12.777], ["M6", 285.880, 18.177],
+  ["M6", 302.880, 1.977], ["M6", 302.880, 7.377], ["M6", 302.880, 12.777], ["M6", 302.880, 18.177],
+  ["M6", 309.880, 1.977], ["M6", 309.880, 7.377], ["M6", 309.880, 12.777], ["M6", 309.880, 18.177],
+  ["M6", 326.880, 1.977], ["M6", 326.880, 7.377], ["M6", 326.880, 12.777], ["M6", 326.880, 18.177],
+  ["M6", 333.880, 1.977], ["M6", 333.880, 7.377], ["M6", 333.880, 12.777], ["M6", 333.880, 18.177],
+  ["M6", 350.880, 1.977], ["M6", 350.880, 7.377], ["M6", 350.880, 12.777], ["M6", 350.880, 18.177],
 ]
 sources.VSS = [
-  ["M6", 15.040, 1.593], ["M6", 15.040, 6.993], ["M6", 15.040, 12.393], ["M6", 15.040, 17.793],
-  ["M6", 22.040, 1.593], ["M6", 22.040, 6.993], ["M6", 22.040, 12.393], ["M6", 22.040, 17.793],
-  ["M6", 39.040, 1.593], ["M6", 39.040, 6.993], ["M6", 39.040, 12.393], ["M6", 39.040, 17.793],
-  ["M6", 46.040, 1.593], ["M6", 46.040, 6.993], ["M6", 46.040, 12.393], ["M6", 46.040, 17.793],
-  ["M6", 63.040, 1.593], ["M6", 63.040, 6.993], ["M6", 63.040, 12.393], ["M6", 63.040, 17.793],
-  ["M6", 70.040, 1.593], ["M6", 70.040, 6.993], ["M6", 70.040, 12.393], ["M6", 70.040, 17.793],
-  ["M6", 87.040, 1.593], ["M6", 87.040, 6.993], ["M6", 87.040, 12.393], ["M6", 87.040, 17.793],
-  ["M6", 94.040, 1.593], ["M6", 94.040, 6.993], ["M6", 94.040, 12.393], ["M6", 94.040, 17.793],
-  ["M6", 111.040, 1.593], ["M6", 111.040, 6.993], ["M6", 111.040, 12.393], ["M6", 111.040, 17.793],
-  ["M6", 118.040, 1.593], ["M6", 118.040, 6.993], ["M6", 118.040, 12.393], ["M6", 118.040, 17.793],
-  ["M6", 135.040, 1.593], ["M6", 135.040, 6.993], ["M6", 135.040, 12.393], ["M6", 135.040, 17.793],
-  ["M6", 142.040, 1.593], ["M6", 142.040, 6.993], ["M6", 142.040, 12.393], ["M6", 142.040, 17.793],
-  ["M6", 159.040, 1.593], ["M6", 159.040, 6.993], ["M6", 159.040, 12.393], ["M6", 159.040, 17.793],
-  ["M6", 166.040, 1.593], ["M6", 166.040, 6.993], ["M6", 166.040, 12.393], ["M6", 166.040, 17.793],
-  ["M6", 183.040, 1.593], ["M6", 183.040, 6.993], ["M6", 183.040, 12.393], ["M6", 183.040, 17.793],
-  ["M6", 190.040, 1.593], ["M6", 190.040, 6.993], ["M6", 190.040, 12.393], ["M6", 190.040, 17.793],
-  ["M6", 207.040, 1.593], ["M6", 207.040, 6.993], ["M6", 207.040, 12.393], ["M6", 207.040, 17.793],
-  ["M6", 214.040, 1.593], ["M6", 214.040, 6.993], ["M6", 214.040, 12.393], ["M6", 214.040, 17.793],
-  ["M6", 231.040, 1.593], ["M6", 231.040, 6.993], ["M6", 231.040, 12.393], ["M6", 231.040, 17.793],
-  ["M6", 238.040, 1.593], ["M6", 238.040, 6.993], ["M6", 238.040, 12.393], ["M6", 238.040, 17.793],
-  ["M6", 255.040, 1.593], ["M6", 255.040, 6.993], ["M6", 255.040, 12.393], ["M6", 255.040, 17.793],
-  ["M6", 262.040, 1.593], ["M6", 262.040, 6.993], ["M6", 262.040, 12.393], ["M6", 262.040, 17.793],
-  ["M6", 279.040, 1.593], ["M6", 279.040, 6.993], ["M6", 279.040, 12.393], ["M6", 279.040, 17.793],
-  ["M6", 286.040, 1.593], ["M6", 286.040, 6.993], ["M6", 286.040, 12.393], ["M6", 286.040, 17.793],
-  ["M6", 303.040, 1.593], ["M6", 303.040, 6.993], ["M6", 303.040, 12.393], ["M6", 303.040, 17.793],
-  ["M6", 310.040, 1.593], ["M6", 310.040, 6.993], ["M6", 310.040, 12.393], ["M6", 310.040, 17.793],
-  ["M6", 327.040, 1.593], ["M6", 327.040, 6.993], ["M6", 327.040, 12.393], ["M6", 327.040, 17.793],
-  ["M6", 334.040, 1.593], ["M6", 334.040, 6.993], ["M6", 334.040, 12.393], ["M6", 334.040, 17.793],
+  ["M6", 15.904, 1.593], ["M6", 15.904, 6.993], ["M6", 15.904, 12.393], ["M6", 15.904, 17.793],
+  ["M6", 22.904, 1.593], ["M6", 22.904, 6.993], ["M6", 22.904, 12.393], ["M6", 22.904, 17.793],
+  ["M6", 39.904, 1.593], ["M6", 39.904, 6.993], ["M6", 39.904, 12.393], ["M6", 39.904, 17.793],
+  ["M6", 46.904, 1.593], ["M6", 46.904, 6.993], ["M6", 46.904, 12.393], ["M6", 46.904, 17.793],
+  ["M6", 63.904, 1.593], ["M6", 63.904, 6.993], ["M6", 63.904, 12.393], ["M6", 63.904, 17.793],
+  ["M6", 70.904, 1.593], ["M6", 70.904, 6.993], ["M6", 70.904, 12.393], ["M6", 70.904, 17.793],
+  ["M6", 87.904, 1.593], ["M6", 87.904, 6.993], ["M6", 87.904, 12.393], ["M6", 87.904, 17.793],
+  ["M6", 94.904, 1.593], ["M6", 94.904, 6.993], ["M6", 94.904, 12.393], ["M6", 94.904, 17.793],
+  ["M6", 111.904, 1.593], ["M6", 111.904, 6.993], ["M6", 111.904, 12.393], ["M6", 111.904, 17.793],
+  ["M6", 118.904, 1.593], ["M6", 118.904, 6.993], ["M6", 118.904, 12.393], ["M6", 118.904, 17.793],
+  ["M6", 135.904, 1.593], ["M6", 135.904, 6.993], ["M6", 135.904, 12.393], ["M6", 135.904, 17.793],
+  ["M6", 142.904, 1.593], ["M6", 142.904, 6.993], ["M6", 142.904, 12.393], ["M6", 142.904, 17.793],
+  ["M6", 159.904, 1.593], ["M6", 159.904, 6.993], ["M6", 159.904, 12.393], ["M6", 159.904, 17.793],
+  ["M6", 166.904, 1.593], ["M6", 166.904, 6.993], ["M6", 166.904, 12.393], ["M6", 166.904, 17.793],
+  ["M6", 183.904, 1.593], ["M6", 183.904, 6.993], ["M6", 183.904, 12.393], ["M6", 183.904, 17.793],
+  ["M6", 190.904, 1.593], ["M6", 190.904, 6.993], ["M6", 190.904, 12.393], ["M6", 190.904, 17.793],
+  ["M6", 207.904, 1.593], ["M6", 207.904, 6.993], ["M6", 207.904, 12.393], ["M6", 207.904, 17.793],
+  ["M6", 214.904, 1.593], ["M6", 214.904, 6.993], ["M6", 214.904, 12.393], ["M6", 214.904, 17.793],
+  ["M6", 231.904, 1.593], ["M6", 231.904, 6.993], ["M6", 231.904, 12.393], ["M6", 231.904, 17.793],
+  ["M6", 238.904, 1.593], ["M6", 238.904, 6.993], ["M6", 238.904, 12.393], ["M6", 238.904, 17.793],
+  ["M6", 255.904, 1.593], ["M6", 255.904, 6.993], ["M6", 255.904, 12.393], ["M6", 255.904, 17.793],
+  ["M6", 262.904, 1.593], ["M6", 262.904, 6.993], ["M6", 262.904, 12.393], ["M6", 262.904, 17.793],
+  ["M6", 279.904, 1.593], ["M6", 279.904, 6.993], ["M6", 279.904, 12.393], ["M6", 279.904, 17.793],
+  ["M6", 286.904, 1.593], ["M6", 286.904, 6.993], ["M6", 286.904, 12.393], ["M6", 286.904, 17.793],
+  ["M6", 303.904, 1.593], ["M6", 303.904, 6.993], ["M6", 303.904, 12.393], ["M6", 303.904, 17.793],
+  ["M6", 310.904, 1.593], ["M6", 310.904, 6.993], ["M6", 310.904, 12.393], ["M6", 310.904, 17.793],
+  ["M6", 327.904, 1.593], ["M6", 327.904, 6.993], ["M6", 327.904, 12.393], ["M6", 327.904, 17.793],
+  ["M6", 334.904, 1.593], ["M6", 334.904, 6.993], ["M6", 334.904, 12.393], ["M6", 334.904, 17.793],
 ]

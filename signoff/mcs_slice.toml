@@ -50,82 +50,82 @@ reason = "flops are swapped for scan flops after the floorplan and stitched afte
 [power]
 workload = "test=workload,seed=1"
 sources.VDD = [
-  ["M6", 14.016, 1.977], ["M6", 14.016, 7.377], ["M6", 14.016, 12.777], ["M6", 14.016, 18.177],
-  ["M6", 14.016, 23.577], ["M6", 14.016, 28.977], ["M6", 14.016, 34.377], ["M6", 14.016, 39.777],
-  ["M6", 14.016, 45.177], ["M6", 14.016, 50.577], ["M6", 14.016, 55.977], ["M6", 14.016, 61.377],
-  ["M6", 14.016, 66.777], ["M6", 14.016, 72.177], ["M6", 14.016, 77.577], ["M6", 14.016, 82.977],
-  ["M6", 14.016, 88.377], ["M6", 14.016, 93.777], ["M6", 14.016, 99.177], ["M6", 14.016, 104.577],
-  ["M6", 14.016, 109.977], ["M6", 14.016, 115.377], ["M6", 14.016, 120.777], ["M6", 14.016, 126.177],
-  ["M6", 14.016, 131.577], ["M6", 21.016, 1.977], ["M6", 21.016, 7.377], ["M6", 21.016, 12.777],
-  ["M6", 21.016, 18.177], ["M6", 21.016, 23.577], ["M6", 21.016, 28.977], ["M6", 21.016, 34.377],
-  ["M6", 21.016, 39.777], ["M6", 21.016, 45.177], ["M6", 21.016, 50.577], ["M6", 21.016, 55.977],
-  ["M6", 21.016, 61.377], ["M6", 21.016, 66.777], ["M6", 21.016, 72.177], ["M6", 21.016, 77.577],
-  ["M6", 21.016, 82.977], ["M6", 21.016, 88.377], ["M6", 21.016, 93.777], ["M6", 21.016, 99.177],
-  ["M6", 21.016, 104.577], ["M6", 21.016, 109.977], ["M6", 21.016, 115.377], ["M6", 21.016, 120.777],
-  ["M6", 21.016, 126.177], ["M6", 21.016, 131.577], ["M6", 38.016, 1.977], ["M6", 38.016, 7.377],
-  ["M6", 38.016, 12.777], ["M6", 38.016, 18.177], ["M6", 38.016, 23.577], ["M6", 38.016, 28.977],
-  ["M6", 38.016, 34.377], ["M6", 38.016, 39.777], ["M6", 38.016, 45.177], ["M6", 38.016, 50.577],
-  ["M6", 38.016, 55.977], ["M6", 38.016, 61.377], ["M6", 38.016, 66.777], ["M6", 38.016, 72.177],
-  ["M6", 38.016, 77.577], ["M6", 38.016, 82.977], ["M6", 38.016, 88.377], ["M6", 38.016, 93.777],
-  ["M6", 38.016, 99.177], ["M6", 38.016, 104.577], ["M6", 38.016, 109.977], ["M6", 38.016, 115.377],
-  ["M6", 38.016, 120.777], ["M6", 38.016, 126.177], ["M6", 38.016, 131.577], ["M6", 45.016, 1.977],
-  ["M6", 45.016, 7.377], ["M6", 45.016, 12.777], ["M6", 45.016, 18.177], ["M6", 45.016, 23.577],
-  ["M6", 45.016, 28.977], ["M6", 45.016, 34.377], ["M6", 45.016, 39.777], ["M6", 45.016, 45.177],
-  ["M6", 45.016, 50.577], ["M6", 45.016, 55.977], ["M6", 45.016, 61.377], ["M6", 45.016, 66.777],
-  ["M6", 45.016, 72.177], ["M6", 45.016, 77.577], ["M6", 45.016, 82.977], ["M6", 45.016, 88.377],
-  ["M6", 45.016, 93.777], ["M6", 45.016, 99.177], ["M6", 45.016, 104.577], ["M6", 45.016, 109.977],
-  ["M6", 45.016, 115.377], ["M6", 45.016, 120.777], ["M6", 45.016, 126.177], ["M6", 45.016, 131.577],
-  ["M6", 62.016, 1.977], ["M6", 62.016, 7.377], ["M6", 62.016, 12.777], ["M6", 62.016, 18.177],
-  ["M6", 62.016, 23.577], ["M6", 62.016, 28.977], ["M6", 62.016, 34.377], ["M6", 62.016, 39.777],
-  ["M6", 62.016, 45.177], ["M6", 62.016, 50.577], ["M6", 62.016, 55.977], ["M6", 62.016, 61.377],
-  ["M6", 62.016, 66.777], ["M6", 62.016, 72.177], ["M6", 62.016, 77.577], ["M6", 62.016, 82.977],
-  ["M6", 62.016, 88.377], ["M6", 62.016, 93.777], ["M6", 62.016, 99.177], ["M6", 62.016, 104.577],
-  ["M6", 62.016, 109.977], ["M6", 62.016, 115.377], ["M6", 62.016, 120.777], ["M6", 62.016, 126.177],
-  ["M6", 62.016, 131.577], ["M6", 69.016, 1.977], ["M6", 69.016, 7.377], ["M6", 69.016, 12.777],
-  ["M6", 69.016, 18.177], ["M6", 69.016, 23.577], ["M6", 69.016, 28.977], ["M6", 69.016, 34.377],
-  ["M6", 69.016, 39.777], ["M6", 69.016, 45.177], ["M6", 69.016, 50.577], ["M6", 69.016, 55.977],
-  ["M6", 69.016, 61.377], ["M6", 69.016, 66.777], ["M6", 69.016, 72.177], ["M6", 69.016, 77.577],
-  ["M6", 69.016, 82.977], ["M6", 69.016, 88.377], ["M6", 69.016, 93.777], ["M6", 69.016, 99.177],
-  ["M6", 69.016, 104.577], ["M6", 69.016, 109.977], ["M6", 69.016, 115.377], ["M6", 69.016, 120.777],
-  ["M6", 69.016, 126.177], ["M6", 69.016, 131.577],
+  ["M6", 14.880, 1.977], ["M6", 14.880, 7.377], ["M6", 14.880, 12.777], ["M6", 14.880, 18.177],
+  ["M6", 14.880, 23.577], ["M6", 14.880, 28.977], ["M6", 14.880, 34.377], ["M6", 14.880, 39.777],
+  ["M6", 14.880, 45.177], ["M6", 14.880, 50.577], ["M6", 14.880, 55.977], ["M6", 14.880, 61.377],
+  ["M6", 14.880, 66.777], ["M6", 14.880, 72.177], ["M6", 14.880, 77.577], ["M6", 14.880, 82.977],
+  ["M6", 14.880, 88.377], ["M6", 14.880, 93.777], ["M6", 14.880, 99.177], ["M6", 14.880, 104.577],
+  ["M6", 14.880, 109.977], ["M6", 14.880, 115.377], ["M6", 14.880, 120.777], ["M6", 14.880, 126.177],
+  ["M6", 14.880, 131.577], ["M6", 21.880, 1.977], ["M6", 21.880, 7.377], ["M6", 21.880, 12.777],
+  ["M6", 21.880, 18.177], ["M6", 21.880, 23.577], ["M6", 21.880, 28.977], ["M6", 21.880, 34.377],
+  ["M6", 21.880, 39.777], ["M6", 21.880, 45.177], ["M6", 21.880, 50.577], ["M6", 21.880, 55.977],
+  ["M6", 21.880, 61.377], ["M6", 21.880, 66.777], ["M6", 21.880, 72.177], ["M6", 21.880, 77.577],
+  ["M6", 21.880, 82.977], ["M6", 21.880, 88.377], ["M6", 21.880, 93.777], ["M6", 21.880, 99.177],
+  ["M6", 21.880, 104.577], ["M6", 21.880, 109.977], ["M6", 21.880, 115.377], ["M6", 21.880, 120.777],
+  ["M6", 21.880, 126.177], ["M6", 21.880, 131.577], ["M6", 38.880, 1.977], ["M6", 38.880, 7.377],
+  ["M6", 38.880, 12.777], ["M6", 38.880, 18.177], ["M6", 38.880, 23.577], ["M6", 38.880, 28.977],
+  ["M6", 38.880, 34.377], ["M6", 38.880, 39.777], ["M6", 38.880, 45.177], ["M6", 38.880, 50.577],
+  ["M6", 38.880, 55.977], ["M6", 38.880, 61.377], ["M6", 38.880, 66.777], ["M6", 38.880, 72.177],
+  ["M6", 38.880, 77.577], ["M6", 38.880, 82.977], ["M6", 38.880, 88.377], ["M6", 38.880, 93.777],
+  ["M6", 38.880, 99.177], ["M6", 38.880, 104.577], ["M6", 38.880, 109.977], ["M6", 38.880, 115.377],
+  ["M6", 38.880, 120.777], ["M6", 38.880, 126.177], ["M6", 38.880, 131.577], ["M6", 45.880, 1.977],
+  ["M6", 45.880, 7.377], ["M6", 45.880, 12.777], ["M6", 45.880, 18.177], ["M6", 45.880, 23.577],
+  ["M6", 45.880, 28.977], ["M6", 45.880, 34.377], ["M6", 45.880, 39.777], ["M6", 45.880, 45.177],
+  ["M6", 45.880, 50.577], ["M6", 45.880, 55.977], ["M6", 45.880, 61.377], ["M6", 45.880, 66.777],
+  ["M6", 45.880, 72.177], ["M6", 45.880, 77.577], ["M6", 45.880, 82.977], ["M6", 45.880, 88.377],
+  ["M6", 45.880, 93.777], ["M6", 45.880, 99.177], ["M6", 45.880, 104.577], ["M6", 45.880, 109.977],
+  ["M6", 45.880, 115.377], ["M6", 45.880, 120.777], ["M6", 45.880, 126.177], ["M6", 45.880, 131.577],
+  ["M6", 62.880, 1.977], ["M6", 62.880, 7.377], ["M6", 62.880, 12.777], ["M6", 62.880, 18.177],
+  ["M6", 62.880, 23.577], ["M6", 62.880, 28.977], ["M6", 62.880, 34.377], ["M6", 62.880, 39.777],
+  ["M6", 62.880, 45.177], ["M6", 62.880, 50.577], ["M6", 62.880, 55.977], ["M6", 62.880, 61.377],
+  ["M6", 62.880, 66.777], ["M6", 62.880, 72.177], ["M6", 62.880, 77.577], ["M6", 62.880, 82.977],
+  ["M6", 62.880, 88.377], ["M6", 62.880, 93.777], ["M6", 62.880, 99.177], ["M6", 62.880, 104.577],
+  ["M6", 62.880, 109.977], ["M6", 62.880, 115.377], ["M6", 62.880, 120.777], ["M6", 62.880, 126.177],
+  ["M6", 62.880, 131.577], ["M6", 69.880, 1.977], ["M6", 69.880, 7.377], ["M6", 69.880, 12.777],
+  ["M6", 69.880, 18.177], ["M6", 69.880, 23.577], ["M6", 69.880, 28.977], ["M6", 69.880, 34.377],
+  ["M6", 69.880, 39.777], ["M6", 69.880, 45.177], ["M6", 69.880, 50.577], ["M6", 69.880, 55.977],
+  ["M6", 69.880, 61.377], ["M6", 69.880, 66.777], ["M6", 69.880, 72.177], ["M6", 69.880, 77.577],
+  ["M6", 69.880, 82.977], ["M6", 69.880, 88.377], ["M6", 69.880, 93.777], ["M6", 69.880, 99.177],
+  ["M6", 69.880, 104.577], ["M6", 69.880, 109.977], ["M6", 69.880, 115.377], ["M6", 69.880, 120.777],
+  ["M6", 69.880, 126.177], ["M6", 69.880, 131.577],
 ]
 sources.VSS = [
-  ["M6", 15.040, 1.593], ["M6", 15.040, 6.993], ["M6", 15.040, 12.393], ["M6", 15.040, 17.793],
-  ["M6", 15.040, 23.193], ["M6", 15.040, 28.593], ["M6", 15.040, 33.993], ["M6", 15.040, 39.393],
-  ["M6", 15.040, 44.793], ["M6", 15.040, 50.193], ["M6", 15.040, 55.593], ["M6", 15.040, 60.993],
-  ["M6", 15.040, 66.393], ["M6", 15.040, 71.793], ["M6", 15.040, 77.193], ["M6", 15.040, 82.593],
-  ["M6", 15.040, 87.993], ["M6", 15.040, 93.393], ["M6", 15.040, 98.793], ["M6", 15.040, 104.193],
-  ["M6", 15.040, 109.593], ["M6", 15.040, 114.993], ["M6", 15.040, 120.393], ["M6", 15.040, 125.793],
-  ["M6", 15.040, 131.193], ["M6", 22.040, 1.593], ["M6", 22.040, 6.993], ["M6", 22.040, 12.393],
-  ["M6", 22.040, 17.793], ["M6", 22.040, 23.193], ["M6", 22.040, 28.593], ["M6", 22.040, 33.993],
-  ["M6", 22.040, 39.393], ["M6", 22.040, 44.793], ["M6", 22.040, 50.193], ["M6", 22.040, 55.593],
-  ["M6", 22.040, 60.993], ["M6", 22.040, 66.393], ["M6", 22.040, 71.793], ["M6", 22.040, 77.193],
-  ["M6", 22.040, 82.593], ["M6", 22.040, 87.993], ["M6", 22.040, 93.393], ["M6", 22.040, 98.793],
-  ["M6", 22.040, 104.193], ["M6", 22.040, 109.593], ["M6", 22.040, 114.993], ["M6", 22.040, 120.393],
-  ["M6", 22.040, 125.793], ["M6", 22.040, 131.193], ["M6", 39.040, 1.593], ["M6", 39.040, 6.993],
-  ["M6", 39.040, 12.393], ["M6", 39.040, 17.793], ["M6", 39.040, 23.193], ["M6", 39.040, 28.593],
-  ["M6", 39.040, 33.993], ["M6", 39.040, 39.393], ["M6", 39.040, 44.793], ["M6", 39.040, 50.193],
-  ["M6", 39.040, 55.593], ["M6", 39.040, 60.993], ["M6", 39.040, 66.393], ["M6", 39.040, 71.793],
-  ["M6", 39.040, 77.193], ["M6", 39.040, 82.593], ["M6", 39.040, 87.993], ["M6", 39.040, 93.393],
-  ["M6", 39.040, 98.793], ["M6", 39.040, 104.193], ["M6", 39.040, 109.593], ["M6", 39.040, 114.993],
-  ["M6", 39.040, 120.393], ["M6", 39.040, 125.793], ["M6", 39.040, 131.193], ["M6", 46.040, 1.593],
-  ["M6", 46.040, 6.993], ["M6", 46.040, 12.393], ["M6", 46.040, 17.793], ["M6", 46.040, 23.193],
-  ["M6", 46.040, 28.593], ["M6", 46.040, 33.993], ["M6", 46.040, 39.393], ["M6", 46.040, 44.793],
-  ["M6", 46.040, 50.193], ["M6", 46.040, 55.593], ["M6", 46.040, 60.993], ["M6", 46.040, 66.393],
-  ["M6", 46.040, 71.793], ["M6", 46.040, 77.193], ["M6", 46.040, 82.593], ["M6", 46.040, 87.993],
-  ["M6", 46.040, 93.393], ["M6", 46.040, 98.793], ["M6", 46.040, 104.193], ["M6", 46.040, 109.593],
-  ["M6", 46.040, 114.993], ["M6", 46.040, 120.393], ["M6", 46.040, 125.793], ["M6", 46.040, 131.193],
-  ["M6", 63.040, 1.593], ["M6", 63.040, 6.993], ["M6", 63.040, 12.393], ["M6", 63.040, 17.793],
-  ["M6", 63.040, 23.193], ["M6", 63.040, 28.593], ["M6", 63.040, 33.993], ["M6", 63.040, 39.393],
-  ["M6", 63.040, 44.793], ["M6", 63.040, 50.193], ["M6", 63.040, 55.593], ["M6", 63.040, 60.993],
-  ["M6", 63.040, 66.393], ["M6", 63.040, 71.793], ["M6", 63.040, 77.193], ["M6", 63.040, 82.593],
-  ["M6", 63.040, 87.993], ["M6", 63.040, 93.393], ["M6", 63.040, 98.793], ["M6", 63.040, 104.193],
-  ["M6", 63.040, 109.593], ["M6", 63.040, 114.993], ["M6", 63.040, 120.393], ["M6", 63.040, 125.793],
-  ["M6", 63.040, 131.193], ["M6", 70.040, 1.593], ["M6", 70.040, 6.993], ["M6", 70.040, 12.393],
-  ["M6", 70.040, 17.793], ["M6", 70.040, 23.193], ["M6", 70.040, 28.593], ["M6", 70.040, 33.993],
-  ["M6", 70.040, 39.393], ["M6", 70.040, 44.793], ["M6", 70.040, 50.193], ["M6", 70.040, 55.593],
-  ["M6", 70.040, 60.993], ["M6", 70.040, 66.393], ["M6", 70.040, 71.793], ["M6", 70.040, 77.193],
-  ["M6", 70.040, 82.593], ["M6", 70.040, 87.993], ["M6", 70.040, 93.393], ["M6", 70.040, 98.793],
-  ["M6", 70.040, 104.193], ["M6", 70.040, 109.593], ["M6", 70.040, 114.993], ["M6", 70.040, 120.393],
-  ["M6", 70.040, 125.793], ["M6", 70.040, 131.193],
+  ["M6", 15.904, 1.593], ["M6", 15.904, 6.993], ["M6", 15.904, 12.393], ["M6", 15.904, 17.793],
+  ["M6", 15.904, 23.193], ["M6", 15.904, 28.593], ["M6", 15.904, 33.993], ["M6", 15.904, 39.393],
+  ["M6", 15.904, 44.793], ["M6", 15.904, 50.193], ["M6", 15.904, 55.593], ["M6", 15.904, 60.993],
+  ["M6", 15.904, 66.393], ["M6", 15.904, 71.793], ["M6", 15.904, 77.193], ["M6", 15.904, 82.593],
+  ["M6", 15.904, 87.993], ["M6", 15.904, 93.393], ["M6", 15.904, 98.793], ["M6", 15.904, 104.193],
+  ["M6", 15.904, 109.593], ["M6", 15.904, 114.993], ["M6", 15.904, 120.393], ["M6", 15.904, 125.793],
+  ["M6", 15.904, 131.193], ["M6", 22.904, 1.593], ["M6", 22.904, 6.993], ["M6", 22.904, 12.393],
+  ["M6", 22.904, 17.793], ["M6", 22.904, 23.193], ["M6", 22.904, 28.593], ["M6", 22.904, 33.993],
+  ["M6", 22.904, 39.393], ["M6", 22.904, 44.793], ["M6", 22.904, 50.193], ["M6", 22.904, 55.593],
+  ["M6", 22.904, 60.993], ["M6", 22.904, 66.393], ["M6", 22.904, 71.793], ["M6", 22.904, 77.193],
+  ["M6", 22.904, 82.593], ["M6", 22.904, 87.993], ["M6", 22.904, 93.393], ["M6", 22.904, 98.793],
+  ["M6", 22.904, 104.193], ["M6", 22.904, 109.593], ["M6", 22.904, 114.993], ["M6", 22.904, 120.393],
+  ["M6", 22.904, 125.793], ["M6", 22.904, 131.193], ["M6", 39.904, 1.593], ["M6", 39.904, 6.993],
+  ["M6", 39.904, 12.393], ["M6", 39.904, 17.793], ["M6", 39.904, 23.193], ["M6", 39.904, 28.593],
+  ["M6", 39.904, 33.993], ["M6", 39.904, 39.393], ["M6", 39.904, 44.793], ["M6", 39.904, 50.193],
+  ["M6", 39.904, 55.593], ["M6", 39.904, 60.993], ["M6", 39.904, 66.393], ["M6", 39.904, 71.793],
+  ["M6", 39.904, 77.193], ["M6", 39.904, 82.593], ["M6", 39.904, 87.993], ["M6", 39.904, 93.393],
+  ["M6", 39.904, 98.793], ["M6", 39.904, 104.193], ["M6", 39.904, 109.593], ["M6", 39.904, 114.993],
+  ["M6", 39.904, 120.393], ["M6", 39.904, 125.793], ["M6", 39.904, 131.193], ["M6", 46.904, 1.593],
+  ["M6", 46.904, 6.993], ["M6", 46.904, 12.393], ["M6", 46.904, 17.793], ["M6", 46.904, 23.193],
+  ["M6", 46.904, 28.593], ["M6", 46.904, 33.993], ["M6", 46.904, 39.393], ["M6", 46.904, 44.793],
+  ["M6", 46.904, 50.193], ["M6", 46.904, 55.593], ["M6", 46.904, 60.993], ["M6", 46.904, 66.393],
+  ["M6", 46.904, 71.793], ["M6", 46.904, 77.193], ["M6", 46.904, 82.593], ["M6", 46.904, 87.993],
+  ["M6", 46.904, 93.393], ["M6", 46.904, 98.793], ["M6", 46.904, 104.193], ["M6", 46.904, 109.593],
+  ["M6", 46.904, 114.993], ["M6", 46.904, 120.393], ["M6", 46.904, 125.793], ["M6", 46.904, 131.193],
+  ["M6", 63.904, 1.593], ["M6", 63.904, 6.993], ["M6", 63.904, 12.393], ["M6", 63.904, 17.793],
+  ["M6", 63.904, 23.193], ["M6", 63.904, 28.593], ["M6", 63.904, 33.993], ["M6", 63.904, 39.393],
+  ["M6", 63.904, 44.793], ["M6", 63.904, 50.193], ["M6", 63.904, 55.593], ["M6", 63.904, 60.993],
+  ["M6", 63.904, 66.393], ["M6", 63.904, 71.793], ["M6", 63.904, 77.193], ["M6", 63.904, 82.593],
+  ["M6", 63.904, 87.993], ["M6", 63.904, 93.393], ["M6", 63.904, 98.793], ["M6", 63.904, 104.193],
+  ["M6", 63.904, 109.593], ["M6", 63.904, 114.993], ["M6", 63.904, 120.393], ["M6", 63.904, 125.793],
+  ["M6", 63.904, 131.193], ["M6", 70.904, 1.593], ["M6", 70.904, 6.993], ["M6", 70.904, 12.393],
+  ["M6", 70.904, 17.793], ["M6", 70.904, 23.193], ["M6", 70.904, 28.593], ["M6", 70.904, 33.993],
+  ["M6", 70.904, 39.393], ["M6", 70.904, 44.793], ["M6", 70.904, 50.193], ["M6", 70.904, 55.593],
+  ["M6", 70.904, 60.993], ["M6", 70.904, 66.393], ["M6", 70.904, 71.793], ["M6", 70.904, 77.193],
+  ["M6", 70.904, 82.593], ["M6", 70.904, 87.993], ["M6", 70.904, 93.393], ["M6", 70.904, 98.793],
+  ["M6", 70.904, 104.193], ["M6", 70.904, 109.593], ["M6", 70.904, 114.993], ["M6", 70.904, 120.393],
+  ["M6", 70.904, 125.793], ["M6", 70.904, 131.193],
 ]
