@@ -7,9 +7,10 @@ global_connect
 set_voltage_domain -name CORE -power VDD -ground VSS
 
 # Rails and channel straps for the top's own cells, then M7 between the
-# reserved bands, M8 and M9. The band geometry comes from floorplan.py.
+# reserved bands, M8 and M9, whose straps are the block's supply pins for the
+# chip. The band geometry comes from floorplan.py.
 source $::env(LEVEL_DIR)/floorplan_grid.tcl
-define_pdn_grid -name core -voltage_domains CORE
+define_pdn_grid -name core -voltage_domains CORE -pins M9
 add_pdn_stripe -grid core -layer M1 -width 0.018 -pitch 0.54 -offset 0 -followpins
 add_pdn_stripe -grid core -layer M2 -width 0.018 -pitch 0.54 -offset 0 -followpins
 add_pdn_stripe -grid core -layer M5 -width 0.12 -spacing 0.072 -pitch 5.4 -offset 0.3
