@@ -24,14 +24,19 @@ foreach macro $typical_macros {
 }
 
 # Budget the ports
-# Every partition port is registered at the top, so the top's flop and wire
-# take 60% of the period and the partition keeps 40% on its side. Inputs
-# change no sooner than the top's fastest clock to output at FF (25 ps).
+# Every partition port is registered at the top. An input comes from a top
+# flop at the pin, whose clock to output and channel wire fit in 30% of the
+# period, so the partition keeps 70% for the logic behind its inputs (the
+# collector's request to award and return paths). An output leaves a partition
+# flop and the top captures it next to the pin, so the top takes 60% and the
+# partition keeps 40% for its clock to output and buffering. Inputs change no
+# sooner than the top's fastest clock to output at FF (25 ps).
 source /opt/signoff/sdc.tcl
 set outside [at_mean_arrival core_clk]
-set top_share [expr {ceil(0.6 * $core_period)}]
+set input_share [expr {ceil(0.3 * $core_period)}]
+set output_share [expr {ceil(0.6 * $core_period)}]
 set data_inputs [all_inputs -no_clocks]
-set_input_delay {*}$outside -max $top_share $data_inputs
+set_input_delay {*}$outside -max $input_share $data_inputs
 set_input_delay {*}$outside -min 25 $data_inputs
-set_output_delay {*}$outside -max $top_share [all_outputs]
+set_output_delay {*}$outside -max $output_share [all_outputs]
 set_output_delay {*}$outside -min 0 [all_outputs]

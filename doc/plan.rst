@@ -332,32 +332,35 @@ Partition ports
 ~~~~~~~~~~~~~~~
 
 Every partition port is registered on at least one side. Every partition
-input comes from a flop of the top, and every partition output leaves a flop
-of the partition and is captured again by a flop of the top. A partition's
-budget gives it 40% of the period (444 ps) and the top the rest (667 ps). The
-partitions are therefore constrained with an input delay and an output delay
-of 667 ps on every functional port, against ``core_clk``.
+input comes from a flop of the top at the pin, and every partition output
+leaves a flop of the partition and is captured again by a flop of the top
+next to the pin. The split therefore follows where the logic is. An input
+gives the top 30% of the period (334 ps) and the partition 70% (777 ps),
+because the logic behind an input (the collector's request to award and
+return paths) lies inside the partition. An output gives the partition 40%
+(444 ps) for its clock to output and buffering, and the top 60% (667 ps).
+The partitions are constrained with these input and output delays on every
+functional port, against ``core_clk``.
 
-The top needs far less than its share. Its part of a boundary path is the
+The top needs little of either share. Its part of an input path is the
 flop's clock to output (75 ps), at most 30 um of wire across a 9 or 10 um
 channel (about 10 ps on M4 or M5, from the kit's 19 to 20 ohm/um and
 0.17 to 0.19 fF/um), up to 60 ps of clock latency difference between the
-partitions' trees and the top's, and the 33 ps of uncertainty, with the 30 ps
-setup of the capturing flop where the top captures. That is at most about
-210 ps of its 667 ps. The rest is the allowance for a partition whose clock
-latency, once routed, differs from its early timing view.
+partitions' trees and the top's, and the 33 ps of uncertainty, about 180 ps
+of its 334 ps. Its part of an output path adds the 30 ps setup of the
+capturing flop, about 210 ps of its 667 ps. The rest is the allowance for a
+partition whose clock latency, once routed, differs from its early timing
+view.
 
-The partition's 444 ps is tightest in the collector. A request bit from the
-farthest slice travels up to about 220 um inside the collector to its
-destination's arbiter, about 100 ps on M5 with one repeater. After 33 ps of
-uncertainty, 30 ps of setup and the 5% derate, about 260 ps is left for the
-request and award logic, some seven levels. If the first placement shows that
-the collector's request and release inputs miss, their split moves towards
-the partition, since the top uses under half of its share. The minimum input
-delay is 25 ps, the top's fastest clock to output at FF, and the minimum
-output delay is 0. Each partition closes hold with 6 ps more than the 8 ps
-uncertainty, because flat timing across the hierarchy reads hold inside a
-block a few picoseconds worse than the block alone.
+The first placement used an even 40% for the partition on every port, and
+the collector missed by 485 ps on its request inputs, which feed the award
+and return logic of every destination. The 70% input share gives that logic
+about 630 ps after the 33 ps of uncertainty, 30 ps of setup and the 5%
+derate. The minimum input delay is 25 ps, the top's fastest clock to output
+at FF, and the minimum output delay is 0. Each partition closes hold with
+6 ps more than the 8 ps uncertainty, because flat timing across the
+hierarchy reads hold inside a block a few picoseconds worse than the block
+alone.
 
 Floorplan
 ---------

@@ -22,7 +22,7 @@ sdc = ["constraints/mcs_collector_shift.sdc"]
 # its side. Inputs change no sooner than the top's fastest clock to output.
 [[timing.port]]
 name = ["*"]
-input_ns = [0.025, 0.667]
+input_ns = [0.025, 0.334]
 output_ns = [0.0, 0.667]
 driver = "BUFx4_ASAP7_75t_R"
 load_ff = 10
