@@ -112,7 +112,7 @@ ORFS = $(MAKE) -j1 --no-print-directory -f $(FLOW_HOME)/Makefile \
   -o $(ORFS_RESULTS)/1_2_yosys.v -o $(ORFS_RESULTS)/1_2_yosys.sdc
 
 FLOORPLAN_FLOW := flow/common.mk flow/tapcell.tcl flow/pdn_partition.tcl flow/pdn_top.tcl \
-  flow/scan_swap.tcl flow/hooks/floorplan.tcl flow/hooks/macro_place.tcl \
+  flow/scan_swap.tcl flow/hooks/floorplan_start.tcl flow/hooks/floorplan.tcl flow/hooks/macro_place.tcl \
   flow/hooks/tapcell.tcl flow/hooks/pdn.tcl
 PLACE_FLOW := flow/scan_stitch.tcl flow/hooks/global_place.tcl flow/hooks/resize.tcl \
   flow/hooks/detail_place.tcl flow/report_place.tcl

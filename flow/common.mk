@@ -32,6 +32,7 @@ export MACRO_PLACE_HALO = 0 0
 export TAPCELL_TCL = $(FLOW_DIR)/tapcell.tcl
 
 # stage hooks
+export PRE_FLOORPLAN_TCL = $(FLOW_DIR)/hooks/floorplan_start.tcl
 export POST_FLOORPLAN_TCL = $(FLOW_DIR)/hooks/floorplan.tcl
 export POST_MACRO_PLACE_TCL = $(FLOW_DIR)/hooks/macro_place.tcl
 export POST_TAPCELL_TCL = $(FLOW_DIR)/hooks/tapcell.tcl
