@@ -83,7 +83,7 @@ $(BUILD)/%/synth.v: $(BUILD)/%/synth.stamp
 	SYNTH_SOURCES="$(RTL)" SYNTH_LIBS="$(SLOW_CELL_LIBS)" SYNTH_MACRO_LIBS="$(SYNTH_MACRO_LIBS_$*)" \
 	SYNTH_DONT_USE="$(DONT_USE)" SYNTH_BLACKBOXES="$(SYNTH_BOXES_$*)" \
 	  $(SYNTH_CMD) > $(BUILD)/$*/synth.log 2>&1 || { tail -20 $(BUILD)/$*/synth.log; exit 1; }
-	grep -h "FLOW-040" $(BUILD)/$*/synth.log || true
+	@grep -h "FLOW-040" $(BUILD)/$*/synth.log || true
 
 $(BUILD)/%/synth_stats.json: $(BUILD)/%/synth.v scripts/synth_stats.py
 	@python3 scripts/synth_stats.py $< $* $@ --lib $(SLOW_CELL_LIBS) $(SYNTH_MACRO_LIBS_$*) \
