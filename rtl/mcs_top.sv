@@ -35,8 +35,14 @@ module mcs_top
   localparam int RETURN_BITS = RETURN_STREAMS * 16;
 
   logic                            rst_sync;
-  logic                            rst_pipe_n;
-  logic                            port_reset;
+  logic                            reset_tap1;
+  logic                            reset_tap2;
+  logic                            reset_any_tap;
+  logic [SLICES:0]                 partition_rst_n;
+  logic                            port_reset_west;
+  logic                            port_reset_north;
+  logic                            port_reset_east;
+  logic [SLICES-1:0]               port_reset_slice;
   logic                            ports_open;
   logic                            ring_reset;
 
@@ -104,24 +110,46 @@ module mcs_top
     .rst_out(ring_reset)
   );
 
-  // Port logic takes the OR of both reset taps, so it enters reset a cycle before the
-  // partitions and leaves it together with them.
+  // Pipe the core reset twice on its way to the partitions, with one flop at each
+  // partition's pin. Each region's port logic takes a registered copy of the OR of every
+  // tap, so it enters reset a cycle before the partitions and leaves it a cycle after
+  // them, and no reset net has to cross the die and fan out in the same cycle.
   always_ff @(posedge core_clk) begin
-    rst_pipe_n <= ~rst_sync;
+    reset_tap1 <= rst_sync;
+    reset_tap2 <= reset_tap1;
   end
 
-  assign port_reset = rst_sync | ~rst_pipe_n;
+  for (genvar p = 0; p <= SLICES; p++) begin : g_partition_reset
+    always_ff @(posedge core_clk) begin
+      partition_rst_n[p] <= ~reset_tap1;
+    end
+  end
+
+  assign reset_any_tap = rst_sync | reset_tap1 | reset_tap2;
+
+  // copy the port reset into each region
+  always_ff @(posedge core_clk) begin
+    port_reset_west <= reset_any_tap;
+    port_reset_north <= reset_any_tap;
+    port_reset_east <= reset_any_tap;
+  end
+
+  for (genvar s = 0; s < SLICES; s++) begin : g_port_reset
+    always_ff @(posedge core_clk) begin
+      port_reset_slice[s] <= reset_any_tap;
+    end
+  end
 
   // Grants open one edge after the port reset ends, which is the first edge that
   // enq_ready can show 1, so every port starts at the same edge.
   always_ff @(posedge core_clk) begin
-    ports_open <= ~port_reset;
+    ports_open <= ~port_reset_north;
   end
 
   // take enqueues at the west pins
   mcs_enqueue_steer u_enqueue_steer (
     .clk(core_clk),
-    .reset(port_reset),
+    .reset(port_reset_west),
     .scan_en(scan_en),
     .enq_valid(enq_valid),
     .enq_ready(enq_ready),
@@ -140,27 +168,29 @@ module mcs_top
   // register grants at the north pins
   always_ff @(posedge core_clk) begin
     for (int g = 0; g < GRANT_STREAMS; g++) begin
-      grant_valid_reg[g] <= grant_valid[g] & ports_open & ~port_reset;
-      grant_mask_reg[g*STREAM_DESTS +: STREAM_DESTS] <= grant_mask[g*STREAM_DESTS +: STREAM_DESTS] & {STREAM_DESTS{grant_valid[g] & ports_open & ~port_reset}};
+      grant_valid_reg[g] <= grant_valid[g] & ports_open & ~port_reset_north;
+      grant_mask_reg[g*STREAM_DESTS +: STREAM_DESTS] <= grant_mask[g*STREAM_DESTS +: STREAM_DESTS] & {STREAM_DESTS{grant_valid[g] & ports_open & ~port_reset_north}};
     end
   end
 
   // pipeline the credit bitmaps
-  always_ff @(posedge core_clk) begin
-    if (port_reset) begin
-      request_reg <= '0;
-      release_reg <= '0;
-      award_reg <= '0;
-    end else begin
-      request_reg <= slice_request;
-      release_reg <= slice_release;
-      award_reg <= collector_award;
+  for (genvar s = 0; s < SLICES; s++) begin : g_credit_pipe
+    always_ff @(posedge core_clk) begin
+      if (port_reset_slice[s]) begin
+        request_reg[s*DESTS +: DESTS] <= '0;
+        release_reg[s*DESTS +: DESTS] <= '0;
+        award_reg[s*DESTS +: DESTS] <= '0;
+      end else begin
+        request_reg[s*DESTS +: DESTS] <= slice_request[s*DESTS +: DESTS];
+        release_reg[s*DESTS +: DESTS] <= slice_release[s*DESTS +: DESTS];
+        award_reg[s*DESTS +: DESTS] <= collector_award[s*DESTS +: DESTS];
+      end
     end
   end
 
   // register credit returns at the north pins
   always_ff @(posedge core_clk) begin
-    if (port_reset) begin
+    if (port_reset_north) begin
       return_valid_reg <= '0;
       return_data_reg <= '0;
     end else begin
@@ -173,15 +203,17 @@ module mcs_top
   assign credit_return_data = return_data_reg;
 
   // pipeline the slice statistics
-  always_ff @(posedge core_clk) begin
-    if (port_reset) begin
-      stat_copy_reg <= '0;
-      stat_partial_reg <= '0;
-      stat_drop_reg <= '0;
-    end else begin
-      stat_copy_reg <= slice_stat_copy;
-      stat_partial_reg <= slice_stat_partial;
-      stat_drop_reg <= slice_stat_drop;
+  for (genvar s = 0; s < SLICES; s++) begin : g_stat_pipe
+    always_ff @(posedge core_clk) begin
+      if (port_reset_slice[s]) begin
+        stat_copy_reg[s] <= 1'b0;
+        stat_partial_reg[s] <= 1'b0;
+        stat_drop_reg[s*7 +: 7] <= '0;
+      end else begin
+        stat_copy_reg[s] <= slice_stat_copy[s];
+        stat_partial_reg[s] <= slice_stat_partial[s];
+        stat_drop_reg[s*7 +: 7] <= slice_stat_drop[s*7 +: 7];
+      end
     end
   end
 
@@ -196,7 +228,7 @@ module mcs_top
   // place the partitions
   mcs_slice u_slice0 (
     .core_clk(core_clk),
-    .core_rst_n(rst_pipe_n),
+    .core_rst_n(partition_rst_n[0]),
     .scan_en(scan_en),
     .scan_in(scan_in[0]),
     .scan_out(scan_out[0]),
@@ -222,7 +254,7 @@ module mcs_top
 
   mcs_slice u_slice1 (
     .core_clk(core_clk),
-    .core_rst_n(rst_pipe_n),
+    .core_rst_n(partition_rst_n[1]),
     .scan_en(scan_en),
     .scan_in(scan_in[1]),
     .scan_out(scan_out[1]),
@@ -248,7 +280,7 @@ module mcs_top
 
   mcs_slice u_slice2 (
     .core_clk(core_clk),
-    .core_rst_n(rst_pipe_n),
+    .core_rst_n(partition_rst_n[2]),
     .scan_en(scan_en),
     .scan_in(scan_in[2]),
     .scan_out(scan_out[2]),
@@ -274,7 +306,7 @@ module mcs_top
 
   mcs_slice u_slice3 (
     .core_clk(core_clk),
-    .core_rst_n(rst_pipe_n),
+    .core_rst_n(partition_rst_n[3]),
     .scan_en(scan_en),
     .scan_in(scan_in[3]),
     .scan_out(scan_out[3]),
@@ -300,7 +332,7 @@ module mcs_top
 
   mcs_collector u_collector (
     .core_clk(core_clk),
-    .core_rst_n(rst_pipe_n),
+    .core_rst_n(partition_rst_n[SLICES]),
     .scan_en(scan_en),
     .scan_in(scan_in[4]),
     .scan_out(scan_out[4]),
@@ -324,7 +356,7 @@ module mcs_top
 
     mcs_copy_buffer u_buffer (
       .clk(core_clk),
-      .reset(port_reset),
+      .reset(port_reset_slice[s]),
       .scan_en(scan_en),
       .write_valid(slice_copy_valid[s]),
       .write_data({slice_copy_dest[s*DESTS +: DESTS], slice_copy_desc[s*DESC_BITS +: DESC_BITS], slice_copy_queue[s*LOCAL_BITS +: LOCAL_BITS]}),
@@ -357,7 +389,7 @@ module mcs_top
 
   mcs_registers u_registers (
     .clk(core_clk),
-    .reset(port_reset),
+    .reset(port_reset_east),
     .ring_request(ring_request),
     .ring_write(ring_write),
     .ring_address(ring_address),
