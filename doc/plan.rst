@@ -93,11 +93,14 @@ so that held data settles before the synchronized control can see it.
 ``core_rst_n`` and ``ring_rst_n`` are asynchronous at the pins. Each goes
 through ``mcs_reset_sync`` in its own domain and then acts as a synchronous
 reset, because no ASAP7 scan flop has an asynchronous reset. In the core the
-synchronized reset drives one pipeline register, and that register drives the
-``core_rst_n`` input of every partition. The top's port logic is reset by the
-OR of the synchronizer output and the pipeline register, so the ports are held
-first and freed last, and no port accepts a transfer while the logic behind
-it is in reset. The ring side and the core side reset alone without
+synchronized reset passes through two pipeline taps, and the second is a flop
+at each partition's ``core_rst_n`` pin. Each region of the top's port logic
+(west, north, east and the part beside each slice) is reset by its own
+registered copy of the OR of every tap, so the ports are held a cycle before
+the partitions and freed a cycle after them, and no port accepts a transfer
+while the logic behind it is in reset. The first placement used a single
+pipeline register and an unregistered OR that reached every port across the
+die, and that net missed the clock by 1.4 ns. The ring side and the core side reset alone without
 disturbing each other, and the interface document gives what each reset does
 at the ports.
 
