@@ -76,10 +76,10 @@ set_max_delay $crossing_bound -ignore_clock_latency -from [get_ports ring_rst_n]
 set_false_path -hold -from [get_ports ring_rst_n] -to [get_cells {u_ring_reset_sync.sync_first*}]
 
 # Ring to core: the request is synchronized, and write, address and data are held
-# in ring flops while it is up, so the core flops that take them sample a steady
+# in ring flops while it is up, so the core flops that copy them sample a steady
 # value. Bound these paths and drop their hold checks, which the handshake covers.
 set ring_held [get_cells {u_ring_node.request_reg* u_ring_node.write_reg* u_ring_node.address_reg* u_ring_node.data_reg*}]
-set core_takers [get_cells {u_registers.u_request_sync.sync_first* u_registers.response_data* u_registers.response_bad_address* u_registers.cfg_* u_registers.bad_seen*}]
+set core_takers [get_cells {u_registers.u_request_sync.sync_first* u_registers.held_write* u_registers.held_address* u_registers.held_data*}]
 set_max_delay $crossing_bound -ignore_clock_latency -from $ring_held -to $core_takers
 set_false_path -hold -from $ring_held -to $core_takers
 

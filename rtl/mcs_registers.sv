@@ -31,7 +31,16 @@ module mcs_registers
   localparam int RETURN_SUM_BITS = COUNTER_BITS + 1;
 
   logic                         request_sync;
+  logic                         captured;
   logic                         access;
+  logic                         held_write;
+  logic [7:0]                   held_address;
+  logic [REGISTER_BITS-1:0]     held_data;
+  logic                         enq_accepted_reg;
+  logic                         enq_dropped_reg;
+  logic [SLICES-1:0]            stat_copy_reg;
+  logic [SLICES-1:0]            stat_partial_reg;
+  logic [SLICES*7-1:0]          stat_drop_reg;
   logic                         bad_seen;
   logic [GRANT_SUM_BITS-1:0]    grant_sum;
   logic [RETURN_SUM_BITS-1:0]   return_sum;
@@ -56,16 +65,34 @@ module mcs_registers
     .q(request_sync)
   );
 
-  // Address and data come from ring flops that hold still while the request is up,
-  // so they are sampled only on the cycle that the synchronized request first shows.
-  assign access = request_sync & ~acknowledge;
+  // Address and data come from ring flops that hold still while the request is up.
+  // They are copied into core flops on the cycle that the synchronized request first
+  // shows, and the access runs a cycle later from the copies, so that only plain
+  // flop-to-flop paths cross between the clocks.
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      captured <= 1'b0;
+    end else begin
+      captured <= request_sync & ~captured & ~acknowledge;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (request_sync && !captured && !acknowledge) begin
+      held_write <= ring_write;
+      held_address <= ring_address;
+      held_data <= ring_data;
+    end
+  end
+
+  assign access = captured;
 
   always_ff @(posedge clk) begin
     if (reset) begin
       acknowledge <= 1'b0;
       core_ready <= 1'b0;
     end else begin
-      acknowledge <= request_sync;
+      acknowledge <= captured | (acknowledge & request_sync);
       core_ready <= 1'b1;
     end
   end
@@ -74,7 +101,7 @@ module mcs_registers
   always_comb begin
     read_value = '0;
     known_address = 1'b1;
-    case (ring_address)
+    case (held_address)
       8'h00: read_value = ID_VALUE;
       8'h01: read_value = REGISTER_BITS'(cfg_age_limit);
       8'h02: read_value = REGISTER_BITS'(cfg_drop_limit);
@@ -102,8 +129,8 @@ module mcs_registers
   end
 
   // refuse writes to read-only and unknown addresses
-  assign writable_address = ring_address >= 8'h01 && ring_address <= 8'h05;
-  assign refused = ring_write ? ~writable_address : ~known_address;
+  assign writable_address = held_address >= 8'h01 && held_address <= 8'h05;
+  assign refused = held_write ? ~writable_address : ~known_address;
 
   // answer the access
   always_ff @(posedge clk) begin
@@ -111,8 +138,8 @@ module mcs_registers
       response_bad_address <= refused;
       if (refused) begin
         response_data <= '0;
-      end else if (ring_write) begin
-        response_data <= ring_data;
+      end else if (held_write) begin
+        response_data <= held_data;
       end else begin
         response_data <= read_value;
       end
@@ -126,12 +153,12 @@ module mcs_registers
       cfg_drop_limit <= AGE_BITS'(2048);
       cfg_return_timeout <= TIMEOUT_BITS'(256);
       cfg_high_water <= HIGH_WATER_BITS'(384);
-    end else if (access && ring_write) begin
-      case (ring_address)
-        8'h01: cfg_age_limit <= ring_data[AGE_BITS-1:0];
-        8'h02: cfg_drop_limit <= ring_data[AGE_BITS-1:0];
-        8'h03: cfg_return_timeout <= ring_data[TIMEOUT_BITS-1:0];
-        8'h04: cfg_high_water <= ring_data[HIGH_WATER_BITS-1:0];
+    end else if (access && held_write) begin
+      case (held_address)
+        8'h01: cfg_age_limit <= held_data[AGE_BITS-1:0];
+        8'h02: cfg_drop_limit <= held_data[AGE_BITS-1:0];
+        8'h03: cfg_return_timeout <= held_data[TIMEOUT_BITS-1:0];
+        8'h04: cfg_high_water <= held_data[HIGH_WATER_BITS-1:0];
         default: ;
       endcase
     end
@@ -141,10 +168,28 @@ module mcs_registers
   always_ff @(posedge clk) begin
     if (reset) begin
       bad_seen <= 1'b0;
-    end else if (enq_dropped) begin
+    end else if (enq_dropped_reg) begin
       bad_seen <= 1'b1;
-    end else if (access && ring_write && ring_address == 8'h05 && ring_data[0]) begin
+    end else if (access && held_write && held_address == 8'h05 && held_data[0]) begin
       bad_seen <= 1'b0;
+    end
+  end
+
+  // Register the events where they arrive, because they come from the far edges and
+  // slices of the die and the counters' adders sit here.
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      enq_accepted_reg <= 1'b0;
+      enq_dropped_reg <= 1'b0;
+      stat_copy_reg <= '0;
+      stat_partial_reg <= '0;
+      stat_drop_reg <= '0;
+    end else begin
+      enq_accepted_reg <= enq_accepted;
+      enq_dropped_reg <= enq_dropped;
+      stat_copy_reg <= stat_copy;
+      stat_partial_reg <= stat_partial;
+      stat_drop_reg <= stat_drop;
     end
   end
 
@@ -183,8 +228,8 @@ module mcs_registers
       grant_count <= '0;
       return_count <= '0;
     end else begin
-      bad_count <= bad_count + REGISTER_BITS'(enq_dropped);
-      enq_count <= enq_count + REGISTER_BITS'(enq_accepted);
+      bad_count <= bad_count + REGISTER_BITS'(enq_dropped_reg);
+      enq_count <= enq_count + REGISTER_BITS'(enq_accepted_reg);
       grant_count <= grant_count + REGISTER_BITS'(grant_increment);
       return_count <= return_count + REGISTER_BITS'(return_increment);
     end
@@ -197,9 +242,9 @@ module mcs_registers
         partial_count[s] <= '0;
         drop_count[s] <= '0;
       end else begin
-        copy_count[s] <= copy_count[s] + REGISTER_BITS'(stat_copy[s]);
-        partial_count[s] <= partial_count[s] + REGISTER_BITS'(stat_partial[s]);
-        drop_count[s] <= drop_count[s] + REGISTER_BITS'(stat_drop[7*s +: 7]);
+        copy_count[s] <= copy_count[s] + REGISTER_BITS'(stat_copy_reg[s]);
+        partial_count[s] <= partial_count[s] + REGISTER_BITS'(stat_partial_reg[s]);
+        drop_count[s] <= drop_count[s] + REGISTER_BITS'(stat_drop_reg[7*s +: 7]);
       end
     end
   end

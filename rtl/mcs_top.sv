@@ -31,7 +31,9 @@ module mcs_top
 );
 
   localparam int STREAM_DESTS = DESTS / GRANT_STREAMS;
-  localparam int RECORD_BITS = DESTS + DESC_BITS + LOCAL_BITS;
+  // Queue index bits above what QUEUES needs are always 0, so the lanes do not store them.
+  localparam int USED_LOCAL_BITS = $clog2(QUEUES);
+  localparam int RECORD_BITS = DESTS + DESC_BITS + USED_LOCAL_BITS;
   localparam int RETURN_BITS = RETURN_STREAMS * 16;
 
   logic                            rst_sync;
@@ -354,12 +356,14 @@ module mcs_top
   for (genvar s = 0; s < SLICES; s++) begin : g_lane
     logic [RECORD_BITS-1:0] lane_record;
 
-    mcs_copy_buffer u_buffer (
+    mcs_copy_buffer #(
+      .WIDTH(RECORD_BITS)
+    ) u_buffer (
       .clk(core_clk),
       .reset(port_reset_slice[s]),
       .scan_en(scan_en),
       .write_valid(slice_copy_valid[s]),
-      .write_data({slice_copy_dest[s*DESTS +: DESTS], slice_copy_desc[s*DESC_BITS +: DESC_BITS], slice_copy_queue[s*LOCAL_BITS +: LOCAL_BITS]}),
+      .write_data({slice_copy_dest[s*DESTS +: DESTS], slice_copy_desc[s*DESC_BITS +: DESC_BITS], slice_copy_queue[s*LOCAL_BITS +: USED_LOCAL_BITS]}),
       .out_valid(copy_valid[s]),
       .out_ready(copy_ready[s]),
       .out_data(lane_record),
@@ -367,8 +371,8 @@ module mcs_top
     );
 
     assign copy_dest[s*DESTS +: DESTS] = lane_record[RECORD_BITS-1 -: DESTS];
-    assign copy_desc[s*DESC_BITS +: DESC_BITS] = lane_record[LOCAL_BITS +: DESC_BITS];
-    assign copy_queue[s*QUEUE_ID_BITS +: QUEUE_ID_BITS] = {lane_record[LOCAL_BITS-1:0], 2'(s)};
+    assign copy_desc[s*DESC_BITS +: DESC_BITS] = lane_record[USED_LOCAL_BITS +: DESC_BITS];
+    assign copy_queue[s*QUEUE_ID_BITS +: QUEUE_ID_BITS] = {LOCAL_BITS'(lane_record[USED_LOCAL_BITS-1:0]), 2'(s)};
   end
 
   // serve the register ring
