@@ -324,8 +324,11 @@ copies. The slice presents the heads of up to four queues to its decision
 logic, one from each set of queues whose local index is equal modulo 4. A
 set's place stays with one queue until that queue is empty or its head gives
 the turn, and then passes to the next non-empty queue of the set in rotating
-order. Each cycle at most one of the presented heads issues a copy or is
-dropped.
+order. When a head finishes while another queue of the set has a head whose
+age is at least ``DROP_LIMIT``, the place passes to the next such queue in
+rotating order instead, so that no queue waits long past the drop limit behind
+a queue that never runs empty. Each cycle at most one of the presented heads
+issues a copy or is dropped.
 
 An entry keeps a pending set, which starts as its ``enq_dest``. The slice
 holds a small number of credits for each destination, and a credit is usable
@@ -355,8 +358,8 @@ entry finished, or when it entered an empty queue). The age saturates at 4095.
      - one copy record for the destinations with usable credits, which
        leave the pending set, one credit of each taken
    * - Give the turn
-     - age is at least ``AGE_LIMIT`` and no pending destination has a usable
-       credit
+     - age is at least ``AGE_LIMIT``, and no pending destination has had a
+       usable credit for 12 cycles in a row
      - the head stays in its queue, and the slice presents the next
        non-empty queue of the same set in its place
    * - Wait
@@ -390,6 +393,10 @@ At the ports this gives these checks, which hold whatever the traffic:
   cycles after the entry was accepted.
 * A destination of an entry is dropped no earlier than ``DROP_LIMIT`` cycles
   after the entry was accepted.
+* While the queues of a set hold entries, a head whose age has reached
+  ``DROP_LIMIT`` is dropped or finished within ``AGE_LIMIT`` + 64 cycles
+  after the next entry of its set finishes, whatever the traffic to the
+  other queues of the set.
 
 Credits
 -------
