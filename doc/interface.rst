@@ -394,7 +394,7 @@ At the ports this gives these checks, which hold whatever the traffic:
 * A destination of an entry is dropped no earlier than ``DROP_LIMIT`` cycles
   after the entry was accepted.
 * While the queues of a set hold entries, a head whose age has reached
-  ``DROP_LIMIT`` is dropped or finished within ``AGE_LIMIT`` + 64 cycles
+  ``DROP_LIMIT`` is dropped or finished within 32 cycles
   after the next entry of its set finishes, whatever the traffic to the
   other queues of the set.
 
