@@ -387,10 +387,11 @@ def top_floorplan(geometry, top_stats, tcl):
     tcl.blank()
 
     # M7 bands for the chip's buses over the whole outline
+    # Start the bands at the west edge, which fits a band into the last part pitch
+    # whenever that part is at least a band wide, so the bands reach a third.
     band_width, band_pitch = 8.0, 24.0
-    offset = (width - band_pitch * math.floor(width / band_pitch)) / 2 + (band_pitch - band_width) / 2
     bands = []
-    x = offset - band_pitch * math.ceil(offset / band_pitch)
+    x = 0.0
     while x < width:
         left = max(0.0, x)
         right = min(width, x + band_width)
