@@ -60,6 +60,8 @@ module mcs_slice
   logic [QUEUES-1:0]                    queue_several;
   logic [QUEUES-1:0][ENTRY_BITS-1:0]    queue_head;
   logic [QUEUES-1:0][AGE_BITS-1:0]      queue_age;
+  logic [QUEUES-1:0]                    queue_drop_next;
+  logic [QUEUES-1:0]                    queue_overdue;
 
   // slots
   logic [SLOTS-1:0]                     read_request;
@@ -174,6 +176,8 @@ module mcs_slice
   mcs_slice_queue_table u_queue_table (
     .core_clk(core_clk),
     .core_rst_n(core_rst_n),
+    .drop_zero(drop_zero),
+    .drop_early(drop_early),
     .enqueue(enqueue),
     .enqueue_queue(intake_queue),
     .enqueue_entry(free_entry),
@@ -184,7 +188,9 @@ module mcs_slice
     .queue_nonempty(queue_nonempty),
     .queue_several(queue_several),
     .queue_head(queue_head),
-    .queue_age(queue_age)
+    .queue_age(queue_age),
+    .queue_drop_next(queue_drop_next),
+    .queue_overdue(queue_overdue)
   );
 
   // slot k serves the queues whose local index is k modulo SLOTS
@@ -193,12 +199,16 @@ module mcs_slice
     logic [SET_SIZE-1:0]                  set_several;
     logic [SET_SIZE-1:0][ENTRY_BITS-1:0]  set_head;
     logic [SET_SIZE-1:0][AGE_BITS-1:0]    set_age;
+    logic [SET_SIZE-1:0]                  set_drop_next;
+    logic [SET_SIZE-1:0]                  set_overdue;
 
     for (genvar index = 0; index < SET_SIZE; index++) begin : g_member
       assign set_nonempty[index] = queue_nonempty[index * SLOTS + slot];
       assign set_several[index] = queue_several[index * SLOTS + slot];
       assign set_head[index] = queue_head[index * SLOTS + slot];
       assign set_age[index] = queue_age[index * SLOTS + slot];
+      assign set_drop_next[index] = queue_drop_next[index * SLOTS + slot];
+      assign set_overdue[index] = queue_overdue[index * SLOTS + slot];
     end
 
     assign head_queue[slot] = {slot_queue[slot], SLOT_BITS'(slot)};
@@ -212,11 +222,12 @@ module mcs_slice
       .age_zero(age_zero),
       .age_early(age_early),
       .drop_zero(drop_zero),
-      .drop_early(drop_early),
       .queue_nonempty(set_nonempty),
       .queue_several(set_several),
       .queue_head(set_head),
       .queue_age(set_age),
+      .queue_drop_next(set_drop_next),
+      .queue_overdue(set_overdue),
       .read_request(read_request[slot]),
       .read_entry(read_entry[slot]),
       .read_grant(read_grant[slot]),

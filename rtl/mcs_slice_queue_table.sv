@@ -8,6 +8,10 @@ module mcs_slice_queue_table
   input  logic                                 core_clk,
   input  logic                                 core_rst_n,
 
+  // drop limit
+  input  logic                                 drop_zero,
+  input  logic [AGE_BITS-1:0]                  drop_early,
+
   // enqueue onto the tail
   input  logic                                 enqueue,
   input  logic [LOCAL_BITS-1:0]                enqueue_queue,
@@ -23,7 +27,9 @@ module mcs_slice_queue_table
   output logic [QUEUES-1:0]                    queue_nonempty,
   output logic [QUEUES-1:0]                    queue_several,
   output logic [QUEUES-1:0][ENTRY_BITS-1:0]    queue_head,
-  output logic [QUEUES-1:0][AGE_BITS-1:0]      queue_age
+  output logic [QUEUES-1:0][AGE_BITS-1:0]      queue_age,
+  output logic [QUEUES-1:0]                    queue_drop_next,
+  output logic [QUEUES-1:0]                    queue_overdue
 );
 
   localparam int COUNT_BITS = ENTRY_BITS + 1;
@@ -55,8 +61,11 @@ module mcs_slice_queue_table
     logic                  added;
     logic                  removed;
     logic                  nonempty;
+    logic                  nonempty_next;
     logic                  several;
     logic                  many;
+    logic                  drop_next;
+    logic                  overdue;
     logic [COUNT_BITS-1:0] count_up;
     logic [COUNT_BITS-1:0] count_down;
     logic [COUNT_BITS-1:0] count_kept;
@@ -66,12 +75,28 @@ module mcs_slice_queue_table
     assign removed = entry_done[SLOT] && slot_queue[SLOT] == SET_BITS'(INDEX);
     assign queue_nonempty[queue] = nonempty;
     assign queue_several[queue] = several;
+    assign queue_drop_next[queue] = drop_next;
+    assign queue_overdue[queue] = overdue;
     assign many = count[queue] > COUNT_BITS'(2);
 
     // Form the count for both outcomes of the decision, which settles late in the cycle
     assign count_up = count[queue] + 1'b1;
     assign count_down = count[queue] - 1'b1;
     assign count_kept = added ? count_up : count[queue];
+
+    // track whether the queue will hold entries after this cycle
+    always_comb begin
+      if (removed && !added) begin
+        nonempty_next = several;
+      end else if (added && !removed) begin
+        nonempty_next = 1'b1;
+      end else begin
+        nonempty_next = nonempty;
+      end
+    end
+
+    // compare the age with the drop limit it must reach next cycle
+    assign drop_next = age[queue] >= drop_early;
 
     // age the queue while it holds entries
     assign age_step = (nonempty && age[queue] != AGE_MAX) ? age[queue] + 1'b1 : age[queue];
@@ -83,6 +108,7 @@ module mcs_slice_queue_table
         count[queue] <= '0;
         nonempty <= 1'b0;
         several <= 1'b0;
+        overdue <= 1'b0;
         age[queue] <= '0;
       end else begin
         if (added) begin
@@ -98,12 +124,19 @@ module mcs_slice_queue_table
         end
 
         // keep the count flags beside the count
+        nonempty <= nonempty_next;
         if (removed && !added) begin
-          nonempty <= several;
           several <= many;
         end else if (added && !removed) begin
-          nonempty <= 1'b1;
           several <= nonempty;
+        end
+
+        // Flag a head that has reached the drop limit, from the age it will have after this
+        // cycle. A new head starts at age 0, so only a limit of 0 flags it at once.
+        if (drop_zero) begin
+          overdue <= nonempty_next;
+        end else begin
+          overdue <= nonempty && !removed && drop_next;
         end
 
         if (removed || (added && !nonempty)) begin

@@ -14,13 +14,14 @@ module mcs_slice_slot
   input  logic                                 age_zero,
   input  logic [AGE_BITS-1:0]                  age_early,
   input  logic                                 drop_zero,
-  input  logic [AGE_BITS-1:0]                  drop_early,
 
   // queues of this slot's set
   input  logic [SET_SIZE-1:0]                  queue_nonempty,
   input  logic [SET_SIZE-1:0]                  queue_several,
   input  logic [SET_SIZE-1:0][ENTRY_BITS-1:0]  queue_head,
   input  logic [SET_SIZE-1:0][AGE_BITS-1:0]    queue_age,
+  input  logic [SET_SIZE-1:0]                  queue_drop_next,
+  input  logic [SET_SIZE-1:0]                  queue_overdue,
 
   // memory reads
   output logic                                 read_request,
@@ -70,6 +71,12 @@ module mcs_slice_slot
   logic [SET_BITS-1:0]    other_queue;
   logic [ENTRY_BITS-1:0]  other_head;
   logic                   other_ready;
+  logic                   found_overdue;
+  logic [SET_BITS-1:0]    choice_overdue;
+  logic                   overdue_found;
+  logic [SET_BITS-1:0]    overdue_queue;
+  logic [ENTRY_BITS-1:0]  overdue_head;
+  logic                   overdue_ready;
   logic                   found;
   logic [SET_BITS-1:0]    choice;
   logic                   current_nonempty;
@@ -78,6 +85,15 @@ module mcs_slice_slot
   logic [AGE_BITS-1:0]    current_age;
   logic                   own_prefetch;
   logic                   other_prefetch;
+  logic                   overdue_prefetch;
+  logic                   flight_void;
+  logic                   move;
+  logic                   next_match;
+  logic                   flight_match;
+  logic                   grant_match;
+  logic                   take_next;
+  logic                   take_flight;
+  logic                   done_switch;
   logic                   head_fetch;
   logic                   switch_now;
   logic [SET_BITS-1:0]    switch_queue;
@@ -135,20 +151,61 @@ module mcs_slice_slot
 
   assign other_ready = other_found & (other_queue != queue_index);
 
+  // find the next other queue of the set whose head has reached the drop limit
+  always_comb begin
+    found_overdue = 1'b0;
+    choice_overdue = queue_index;
+    for (int member = 0; member < SET_SIZE; member++) begin
+      if (!found_overdue && SET_BITS'(member) > queue_index && queue_overdue[member]) begin
+        found_overdue = 1'b1;
+        choice_overdue = SET_BITS'(member);
+      end
+    end
+    for (int member = 0; member < SET_SIZE; member++) begin
+      if (!found_overdue && SET_BITS'(member) < queue_index && queue_overdue[member]) begin
+        found_overdue = 1'b1;
+        choice_overdue = SET_BITS'(member);
+      end
+    end
+  end
+
+  // Register the same choice for the prefetch address, as for the next other queue. It
+  // lags the slot's own queue by a cycle, so a finished head takes the fresh choice.
+  always_ff @(posedge core_clk) begin
+    if (!core_rst_n) begin
+      overdue_found <= 1'b0;
+    end else begin
+      overdue_found <= found_overdue;
+    end
+  end
+
+  always_ff @(posedge core_clk) begin
+    overdue_queue <= choice_overdue;
+    overdue_head <= queue_head[choice_overdue];
+  end
+
+  assign overdue_ready = overdue_found & (overdue_queue != queue_index);
+
   // an idle slot takes the next other queue, or its own queue again
   assign found = other_ready | current_nonempty;
   assign choice = other_ready ? other_queue : queue_index;
 
   // Fetch the head, or prefetch the entry behind it. Behind the last entry of its queue
   // the slot prefetches the head of the next queue of its set, so it moves on without a gap.
+  // While a head of the set has reached the drop limit, the slot prefetches that head
+  // instead, and drops an entry already prefetched when the read is granted.
   assign head_fetch = ~head_valid & current_nonempty;
-  assign own_prefetch = head_valid & ~next_valid & current_several;
-  assign other_prefetch = head_valid & ~next_valid & current_last & other_ready;
-  assign read_request = active & ~in_flight & ~yield_request & (head_fetch | own_prefetch | other_prefetch);
+  assign own_prefetch = head_valid & ~next_valid & current_several & ~found_overdue & ~overdue_ready;
+  assign other_prefetch = head_valid & ~next_valid & current_last & other_ready & ~found_overdue & ~overdue_ready;
+  assign overdue_prefetch = head_valid & overdue_ready & ~(next_valid & next_other & (next_queue == overdue_queue));
+  assign read_request = active & ~in_flight & ~yield_request
+                      & (head_fetch | own_prefetch | other_prefetch | overdue_prefetch);
 
   always_comb begin
     if (!head_valid) begin
       read_entry = head_entry;
+    end else if (overdue_ready) begin
+      read_entry = overdue_head;
     end else if (current_several) begin
       read_entry = head_next;
     end else begin
@@ -156,14 +213,23 @@ module mcs_slice_slot
     end
   end
 
-  assign read_into_head = in_flight & ~head_valid;
+  assign read_into_head = in_flight & ~head_valid & ~flight_void;
   assign read_into_next = in_flight & head_valid;
+
+  // A finished head hands over to a head that has reached the drop limit, taken from the
+  // prefetched entry or the read in flight when they hold it, or else fetched afresh.
+  assign move = found_overdue;
+  assign next_match = next_valid & next_other & (next_queue == choice_overdue);
+  assign flight_match = in_flight & flight_other & (flight_queue == choice_overdue);
+  assign grant_match = read_grant & overdue_prefetch & (overdue_queue == choice_overdue);
+  assign take_next = move ? next_match : next_valid;
+  assign take_flight = move ? flight_match : (~next_valid & in_flight);
+  assign done_switch = move ? (next_match | flight_match) : (next_valid ? next_other : (in_flight & flight_other));
 
   // The slot moves to another queue when a finished head hands over to that queue's head,
   // or when that head arrives after the slot's own queue has run empty.
   assign switch_queue = next_valid ? next_queue : flight_queue;
-  assign switch_now = (entry_done & (next_valid ? next_other : (in_flight & flight_other)))
-                    | (read_into_head & flight_other);
+  assign switch_now = (entry_done & done_switch) | (read_into_head & flight_other);
   assign switch_age = queue_age[switch_queue];
 
   // give the turn away after a long wait without usable credit
@@ -179,15 +245,19 @@ module mcs_slice_slot
       head_valid <= 1'b0;
       next_valid <= 1'b0;
       in_flight <= 1'b0;
+      flight_void <= 1'b0;
       wait_count <= '0;
       head_aged <= 1'b0;
       head_drop <= 1'b0;
     end else begin
       in_flight <= read_grant;
 
+      // drop a read that a move to another queue has left behind
+      flight_void <= entry_done & move & read_grant & ~grant_match & ~next_match;
+
       if (yield_grant) begin
         active <= 1'b0;
-      end else if (entry_done && !next_valid && !in_flight && !read_grant && current_last) begin
+      end else if (entry_done && !move && !next_valid && !in_flight && !read_grant && current_last) begin
         active <= 1'b0;
       end else if (!active && found) begin
         active <= 1'b1;
@@ -195,6 +265,8 @@ module mcs_slice_slot
 
       if (!active && found) begin
         queue_index <= choice;
+      end else if (entry_done && move) begin
+        queue_index <= choice_overdue;
       end else if (switch_now) begin
         queue_index <= switch_queue;
       end
@@ -202,10 +274,12 @@ module mcs_slice_slot
       if (!active && found) begin
         head_entry <= other_ready ? other_head : queue_head[queue_index];
       end else if (entry_done) begin
-        if (next_valid) begin
+        if (take_next) begin
           head_entry <= next_entry;
-        end else if (in_flight) begin
+        end else if (take_flight) begin
           head_entry <= flight_entry;
+        end else if (move) begin
+          head_entry <= queue_head[choice_overdue];
         end else begin
           head_entry <= head_next;
         end
@@ -216,12 +290,12 @@ module mcs_slice_slot
       if (yield_grant) begin
         head_valid <= 1'b0;
       end else if (entry_done) begin
-        head_valid <= next_valid | in_flight;
+        head_valid <= take_next | take_flight;
       end else if (read_into_head) begin
         head_valid <= 1'b1;
       end
 
-      if (yield_grant || entry_done) begin
+      if (yield_grant || entry_done || (read_grant && overdue_prefetch)) begin
         next_valid <= 1'b0;
       end else if (read_into_next) begin
         next_valid <= 1'b1;
@@ -238,13 +312,13 @@ module mcs_slice_slot
       // never empty, so its age steps by one unless saturated, where the compare holds anyway.
       if (switch_now) begin
         head_aged <= age_zero | (switch_age >= age_early);
-        head_drop <= drop_zero | (switch_age >= drop_early);
+        head_drop <= drop_zero | queue_drop_next[switch_queue];
       end else if (entry_done) begin
         head_aged <= age_zero;
         head_drop <= drop_zero;
       end else begin
         head_aged <= age_zero | (current_age >= age_early);
-        head_drop <= drop_zero | (current_age >= drop_early);
+        head_drop <= drop_zero | queue_drop_next[queue_index];
       end
     end
   end
@@ -252,8 +326,8 @@ module mcs_slice_slot
   // note where the read in flight goes
   always_ff @(posedge core_clk) begin
     if (read_grant) begin
-      flight_other <= other_prefetch;
-      flight_queue <= other_queue;
+      flight_other <= other_prefetch | overdue_prefetch;
+      flight_queue <= overdue_ready ? overdue_queue : other_queue;
       flight_entry <= read_entry;
     end
   end
@@ -261,7 +335,7 @@ module mcs_slice_slot
   // head pending mask, cut down by partial copies
   always_ff @(posedge core_clk) begin
     if (entry_done) begin
-      head_pending <= next_valid ? next_pending : read_pending;
+      head_pending <= take_next ? next_pending : read_pending;
     end else if (partial_taken) begin
       head_pending <= head_pending & ~credit_bitmap;
     end else if (read_into_head) begin
@@ -280,7 +354,7 @@ module mcs_slice_slot
   );
 
   always_ff @(posedge head_clk) begin
-    if (next_valid) begin
+    if (take_next) begin
       head_desc <= next_desc;
       head_next <= next_next;
     end else begin
@@ -315,6 +389,8 @@ module mcs_slice_slot
         else $error("slot %0d finished an entry it does not hold", SLOT);
       assert (!(yield_grant && !yield_request))
         else $error("slot %0d yielded without a request", SLOT);
+      assert (!(next_valid && in_flight))
+        else $error("slot %0d reads into a prefetched entry it still holds", SLOT);
     end
   end
 
