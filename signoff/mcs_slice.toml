@@ -17,9 +17,10 @@ name = "shift"
 sdc = ["constraints/mcs_slice_shift.sdc"]
 
 # Port budgets
-# Every port is registered at the top, which keeps 667 ps (60% of the period)
-# for its flop and the wire across the channel, so the partition has 444 ps on
-# its side. Inputs change no sooner than the top's fastest clock to output.
+# Every port is registered at the top. An input comes from a top flop by the
+# pin, whose clock to output and channel wire fit in 334 ps (30% of the
+# period), and an output is captured by a top flop by the pin, which takes
+# 667 ps (60%). Inputs change no sooner than the top's fastest clock to output.
 [[timing.port]]
 name = ["*"]
 input_ns = [0.025, 0.334]
