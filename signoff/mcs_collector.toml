@@ -51,63 +51,66 @@ reason = "flops are swapped for scan flops after the floorplan and stitched afte
 [power]
 workload = "test=workload,seed=1"
 sources.VDD = [
-  ["M6", 14.880, 1.977], ["M6", 14.880, 7.377], ["M6", 14.880, 12.777], ["M6", 14.880, 18.177],
-  ["M6", 21.880, 1.977], ["M6", 21.880, 7.377], ["M6", 21.880, 12.777], ["M6", 21.880, 18.177],
-  ["M6", 38.880, 1.977], ["M6", 38.880, 7.377], ["M6", 38.880, 12.777], ["M6", 38.880, 18.177],
-  ["M6", 45.880, 1.977], ["M6", 45.880, 7.377], ["M6", 45.880, 12.777], ["M6", 45.880, 18.177],
-  ["M6", 62.880, 1.977], ["M6", 62.880, 7.377], ["M6", 62.880, 12.777], ["M6", 62.880, 18.177],
-  ["M6", 69.880, 1.977], ["M6", 69.880, 7.377], ["M6", 69.880, 12.777], ["M6", 69.880, 18.177],
-  ["M6", 86.880, 1.977], ["M6", 86.880, 7.377], ["M6", 86.880, 12.777], ["M6", 86.880, 18.177],
-  ["M6", 93.880, 1.977], ["M6", 93.880, 7.377], ["M6", 93.880, 12.777], ["M6", 93.880, 18.177],
-  ["M6", 110.880, 1.977], ["M6", 110.880, 7.377], ["M6", 110.880, 12.777], ["M6", 110.880, 18.177],
-  ["M6", 117.880, 1.977], ["M6", 117.880, 7.377], ["M6", 117.880, 12.777], ["M6", 117.880, 18.177],
-  ["M6", 134.880, 1.977], ["M6", 134.880, 7.377], ["M6", 134.880, 12.777], ["M6", 134.880, 18.177],
-  ["M6", 141.880, 1.977], ["M6", 141.880, 7.377], ["M6", 141.880, 12.777], ["M6", 141.880, 18.177],
-  ["M6", 158.880, 1.977], ["M6", 158.880, 7.377], ["M6", 158.880, 12.777], ["M6", 158.880, 18.177],
-  ["M6", 165.880, 1.977], ["M6", 165.880, 7.377], ["M6", 165.880, 12.777], ["M6", 165.880, 18.177],
-  ["M6", 182.880, 1.977], ["M6", 182.880, 7.377], ["M6", 182.880, 12.777], ["M6", 182.880, 18.177],
-  ["M6", 189.880, 1.977], ["M6", 189.880, 7.377], ["M6", 189.880, 12.777], ["M6", 189.880, 18.177],
-  ["M6", 206.880, 1.977], ["M6", 206.880, 7.377], ["M6", 206.880, 12.777], ["M6", 206.880, 18.177],
-  ["M6", 213.880, 1.977], ["M6", 213.880, 7.377], ["M6", 213.880, 12.777], ["M6", 213.880, 18.177],
-  ["M6", 230.880, 1.977], ["M6", 230.880, 7.377], ["M6", 230.880, 12.777], ["M6", 230.880, 18.177],
-  ["M6", 237.880, 1.977], ["M6", 237.880, 7.377], ["M6", 237.880, 12.777], ["M6", 237.880, 18.177],
-  ["M6", 254.880, 1.977], ["M6", 254.880, 7.377], ["M6", 254.880, 12.777], ["M6", 254.880, 18.177],
-  ["M6", 261.880, 1.977], ["M6", 261.880, 7.377], ["M6", 261.880, 12.777], ["M6", 261.880, 18.177],
-  ["M6", 278.880, 1.977], ["M6", 278.880, 7.377], ["M6", 278.880, 12.777], ["M6", 278.880, 18.177],
-  ["M6", 285.880, 1.977], ["M6", 285.880, 7.377], ["M6", 285.880, 12.777], ["M6", 285.880, 18.177],
-  ["M6", 302.880, 1.977], ["M6", 302.880, 7.377], ["M6", 302.880, 12.777], ["M6", 302.880, 18.177],
-  ["M6", 309.880, 1.977], ["M6", 309.880, 7.377], ["M6", 309.880, 12.777], ["M6", 309.880, 18.177],
-  ["M6", 326.880, 1.977], ["M6", 326.880, 7.377], ["M6", 326.880, 12.777], ["M6", 326.880, 18.177],
-  ["M6", 333.880, 1.977], ["M6", 333.880, 7.377], ["M6", 333.880, 12.777], ["M6", 333.880, 18.177],
-  ["M6", 350.880, 1.977], ["M6", 350.880, 7.377], ["M6", 350.880, 12.777], ["M6", 350.880, 18.177],
+  ["M6", 1.336, 1.977], ["M6", 1.336, 7.377], ["M6", 1.336, 12.777], ["M6", 1.336, 18.177],
+  ["M6", 8.336, 1.977], ["M6", 8.336, 7.377], ["M6", 8.336, 12.777], ["M6", 8.336, 18.177],
+  ["M6", 25.336, 1.977], ["M6", 25.336, 7.377], ["M6", 25.336, 12.777], ["M6", 25.336, 18.177],
+  ["M6", 32.336, 1.977], ["M6", 32.336, 7.377], ["M6", 32.336, 12.777], ["M6", 32.336, 18.177],
+  ["M6", 49.336, 1.977], ["M6", 49.336, 7.377], ["M6", 49.336, 12.777], ["M6", 49.336, 18.177],
+  ["M6", 56.336, 1.977], ["M6", 56.336, 7.377], ["M6", 56.336, 12.777], ["M6", 56.336, 18.177],
+  ["M6", 73.336, 1.977], ["M6", 73.336, 7.377], ["M6", 73.336, 12.777], ["M6", 73.336, 18.177],
+  ["M6", 80.336, 1.977], ["M6", 80.336, 7.377], ["M6", 80.336, 12.777], ["M6", 80.336, 18.177],
+  ["M6", 97.336, 1.977], ["M6", 97.336, 7.377], ["M6", 97.336, 12.777], ["M6", 97.336, 18.177],
+  ["M6", 104.336, 1.977], ["M6", 104.336, 7.377], ["M6", 104.336, 12.777], ["M6", 104.336, 18.177],
+  ["M6", 121.336, 1.977], ["M6", 121.336, 7.377], ["M6", 121.336, 12.777], ["M6", 121.336, 18.177],
+  ["M6", 128.336, 1.977], ["M6", 128.336, 7.377], ["M6", 128.336, 12.777], ["M6", 128.336, 18.177],
+  ["M6", 145.336, 1.977], ["M6", 145.336, 7.377], ["M6", 145.336, 12.777], ["M6", 145.336, 18.177],
+  ["M6", 152.336, 1.977], ["M6", 152.336, 7.377], ["M6", 152.336, 12.777], ["M6", 152.336, 18.177],
+  ["M6", 169.336, 1.977], ["M6", 169.336, 7.377], ["M6", 169.336, 12.777], ["M6", 169.336, 18.177],
+  ["M6", 176.336, 1.977], ["M6", 176.336, 7.377], ["M6", 176.336, 12.777], ["M6", 176.336, 18.177],
+  ["M6", 193.336, 1.977], ["M6", 193.336, 7.377], ["M6", 193.336, 12.777], ["M6", 193.336, 18.177],
+  ["M6", 200.336, 1.977], ["M6", 200.336, 7.377], ["M6", 200.336, 12.777], ["M6", 200.336, 18.177],
+  ["M6", 217.336, 1.977], ["M6", 217.336, 7.377], ["M6", 217.336, 12.777], ["M6", 217.336, 18.177],
+  ["M6", 224.336, 1.977], ["M6", 224.336, 7.377], ["M6", 224.336, 12.777], ["M6", 224.336, 18.177],
+  ["M6", 241.336, 1.977], ["M6", 241.336, 7.377], ["M6", 241.336, 12.777], ["M6", 241.336, 18.177],
+  ["M6", 248.336, 1.977], ["M6", 248.336, 7.377], ["M6", 248.336, 12.777], ["M6", 248.336, 18.177],
+  ["M6", 265.336, 1.977], ["M6", 265.336, 7.377], ["M6", 265.336, 12.777], ["M6", 265.336, 18.177],
+  ["M6", 272.336, 1.977], ["M6", 272.336, 7.377], ["M6", 272.336, 12.777], ["M6", 272.336, 18.177],
+  ["M6", 289.336, 1.977], ["M6", 289.336, 7.377], ["M6", 289.336, 12.777], ["M6", 289.336, 18.177],
+  ["M6", 296.336, 1.977], ["M6", 296.336, 7.377], ["M6", 296.336, 12.777], ["M6", 296.336, 18.177],
+  ["M6", 313.336, 1.977], ["M6", 313.336, 7.377], ["M6", 313.336, 12.777], ["M6", 313.336, 18.177],
+  ["M6", 320.336, 1.977], ["M6", 320.336, 7.377], ["M6", 320.336, 12.777], ["M6", 320.336, 18.177],
+  ["M6", 337.336, 1.977], ["M6", 337.336, 7.377], ["M6", 337.336, 12.777], ["M6", 337.336, 18.177],
+  ["M6", 344.336, 1.977], ["M6", 344.336, 7.377], ["M6", 344.336, 12.777], ["M6", 344.336, 18.177],
 ]
 sources.VSS = [
-  ["M6", 15.904, 1.593], ["M6", 15.904, 6.993], ["M6", 15.904, 12.393], ["M6", 15.904, 17.793],
-  ["M6", 22.904, 1.593], ["M6", 22.904, 6.993], ["M6", 22.904, 12.393], ["M6", 22.904, 17.793],
-  ["M6", 39.904, 1.593], ["M6", 39.904, 6.993], ["M6", 39.904, 12.393], ["M6", 39.904, 17.793],
-  ["M6", 46.904, 1.593], ["M6", 46.904, 6.993], ["M6", 46.904, 12.393], ["M6", 46.904, 17.793],
-  ["M6", 63.904, 1.593], ["M6", 63.904, 6.993], ["M6", 63.904, 12.393], ["M6", 63.904, 17.793],
-  ["M6", 70.904, 1.593], ["M6", 70.904, 6.993], ["M6", 70.904, 12.393], ["M6", 70.904, 17.793],
-  ["M6", 87.904, 1.593], ["M6", 87.904, 6.993], ["M6", 87.904, 12.393], ["M6", 87.904, 17.793],
-  ["M6", 94.904, 1.593], ["M6", 94.904, 6.993], ["M6", 94.904, 12.393], ["M6", 94.904, 17.793],
-  ["M6", 111.904, 1.593], ["M6", 111.904, 6.993], ["M6", 111.904, 12.393], ["M6", 111.904, 17.793],
-  ["M6", 118.904, 1.593], ["M6", 118.904, 6.993], ["M6", 118.904, 12.393], ["M6", 118.904, 17.793],
-  ["M6", 135.904, 1.593], ["M6", 135.904, 6.993], ["M6", 135.904, 12.393], ["M6", 135.904, 17.793],
-  ["M6", 142.904, 1.593], ["M6", 142.904, 6.993], ["M6", 142.904, 12.393], ["M6", 142.904, 17.793],
-  ["M6", 159.904, 1.593], ["M6", 159.904, 6.993], ["M6", 159.904, 12.393], ["M6", 159.904, 17.793],
-  ["M6", 166.904, 1.593], ["M6", 166.904, 6.993], ["M6", 166.904, 12.393], ["M6", 166.904, 17.793],
-  ["M6", 183.904, 1.593], ["M6", 183.904, 6.993], ["M6", 183.904, 12.393], ["M6", 183.904, 17.793],
-  ["M6", 190.904, 1.593], ["M6", 190.904, 6.993], ["M6", 190.904, 12.393], ["M6", 190.904, 17.793],
-  ["M6", 207.904, 1.593], ["M6", 207.904, 6.993], ["M6", 207.904, 12.393], ["M6", 207.904, 17.793],
-  ["M6", 214.904, 1.593], ["M6", 214.904, 6.993], ["M6", 214.904, 12.393], ["M6", 214.904, 17.793],
-  ["M6", 231.904, 1.593], ["M6", 231.904, 6.993], ["M6", 231.904, 12.393], ["M6", 231.904, 17.793],
-  ["M6", 238.904, 1.593], ["M6", 238.904, 6.993], ["M6", 238.904, 12.393], ["M6", 238.904, 17.793],
-  ["M6", 255.904, 1.593], ["M6", 255.904, 6.993], ["M6", 255.904, 12.393], ["M6", 255.904, 17.793],
-  ["M6", 262.904, 1.593], ["M6", 262.904, 6.993], ["M6", 262.904, 12.393], ["M6", 262.904, 17.793],
-  ["M6", 279.904, 1.593], ["M6", 279.904, 6.993], ["M6", 279.904, 12.393], ["M6", 279.904, 17.793],
-  ["M6", 286.904, 1.593], ["M6", 286.904, 6.993], ["M6", 286.904, 12.393], ["M6", 286.904, 17.793],
-  ["M6", 303.904, 1.593], ["M6", 303.904, 6.993], ["M6", 303.904, 12.393], ["M6", 303.904, 17.793],
-  ["M6", 310.904, 1.593], ["M6", 310.904, 6.993], ["M6", 310.904, 12.393], ["M6", 310.904, 17.793],
-  ["M6", 327.904, 1.593], ["M6", 327.904, 6.993], ["M6", 327.904, 12.393], ["M6", 327.904, 17.793],
-  ["M6", 334.904, 1.593], ["M6", 334.904, 6.993], ["M6", 334.904, 12.393], ["M6", 334.904, 17.793],
+  ["M6", 2.360, 1.593], ["M6", 2.360, 6.993], ["M6", 2.360, 12.393], ["M6", 2.360, 17.793],
+  ["M6", 9.360, 1.593], ["M6", 9.360, 6.993], ["M6", 9.360, 12.393], ["M6", 9.360, 17.793],
+  ["M6", 26.360, 1.593], ["M6", 26.360, 6.993], ["M6", 26.360, 12.393], ["M6", 26.360, 17.793],
+  ["M6", 33.360, 1.593], ["M6", 33.360, 6.993], ["M6", 33.360, 12.393], ["M6", 33.360, 17.793],
+  ["M6", 50.360, 1.593], ["M6", 50.360, 6.993], ["M6", 50.360, 12.393], ["M6", 50.360, 17.793],
+  ["M6", 57.360, 1.593], ["M6", 57.360, 6.993], ["M6", 57.360, 12.393], ["M6", 57.360, 17.793],
+  ["M6", 74.360, 1.593], ["M6", 74.360, 6.993], ["M6", 74.360, 12.393], ["M6", 74.360, 17.793],
+  ["M6", 81.360, 1.593], ["M6", 81.360, 6.993], ["M6", 81.360, 12.393], ["M6", 81.360, 17.793],
+  ["M6", 98.360, 1.593], ["M6", 98.360, 6.993], ["M6", 98.360, 12.393], ["M6", 98.360, 17.793],
+  ["M6", 105.360, 1.593], ["M6", 105.360, 6.993], ["M6", 105.360, 12.393], ["M6", 105.360, 17.793],
+  ["M6", 122.360, 1.593], ["M6", 122.360, 6.993], ["M6", 122.360, 12.393], ["M6", 122.360, 17.793],
+  ["M6", 129.360, 1.593], ["M6", 129.360, 6.993], ["M6", 129.360, 12.393], ["M6", 129.360, 17.793],
+  ["M6", 146.360, 1.593], ["M6", 146.360, 6.993], ["M6", 146.360, 12.393], ["M6", 146.360, 17.793],
+  ["M6", 153.360, 1.593], ["M6", 153.360, 6.993], ["M6", 153.360, 12.393], ["M6", 153.360, 17.793],
+  ["M6", 170.360, 1.593], ["M6", 170.360, 6.993], ["M6", 170.360, 12.393], ["M6", 170.360, 17.793],
+  ["M6", 177.360, 1.593], ["M6", 177.360, 6.993], ["M6", 177.360, 12.393], ["M6", 177.360, 17.793],
+  ["M6", 194.360, 1.593], ["M6", 194.360, 6.993], ["M6", 194.360, 12.393], ["M6", 194.360, 17.793],
+  ["M6", 201.360, 1.593], ["M6", 201.360, 6.993], ["M6", 201.360, 12.393], ["M6", 201.360, 17.793],
+  ["M6", 218.360, 1.593], ["M6", 218.360, 6.993], ["M6", 218.360, 12.393], ["M6", 218.360, 17.793],
+  ["M6", 225.360, 1.593], ["M6", 225.360, 6.993], ["M6", 225.360, 12.393], ["M6", 225.360, 17.793],
+  ["M6", 242.360, 1.593], ["M6", 242.360, 6.993], ["M6", 242.360, 12.393], ["M6", 242.360, 17.793],
+  ["M6", 249.360, 1.593], ["M6", 249.360, 6.993], ["M6", 249.360, 12.393], ["M6", 249.360, 17.793],
+  ["M6", 266.360, 1.593], ["M6", 266.360, 6.993], ["M6", 266.360, 12.393], ["M6", 266.360, 17.793],
+  ["M6", 273.360, 1.593], ["M6", 273.360, 6.993], ["M6", 273.360, 12.393], ["M6", 273.360, 17.793],
+  ["M6", 290.360, 1.593], ["M6", 290.360, 6.993], ["M6", 290.360, 12.393], ["M6", 290.360, 17.793],
+  ["M6", 297.360, 1.593], ["M6", 297.360, 6.993], ["M6", 297.360, 12.393], ["M6", 297.360, 17.793],
+  ["M6", 314.360, 1.593], ["M6", 314.360, 6.993], ["M6", 314.360, 12.393], ["M6", 314.360, 17.793],
+  ["M6", 321.360, 1.593], ["M6", 321.360, 6.993], ["M6", 321.360, 12.393], ["M6", 321.360, 17.793],
+  ["M6", 338.360, 1.593], ["M6", 338.360, 6.993], ["M6", 338.360, 12.393], ["M6", 338.360, 17.793],
+  ["M6", 345.360, 1.593], ["M6", 345.360, 6.993], ["M6", 345.360, 12.393], ["M6", 345.360, 17.793],
 ]

@@ -51,82 +51,94 @@ reason = "flops are swapped for scan flops after the floorplan and stitched afte
 [power]
 workload = "test=workload,seed=1"
 sources.VDD = [
-  ["M6", 14.880, 1.977], ["M6", 14.880, 7.377], ["M6", 14.880, 12.777], ["M6", 14.880, 18.177],
-  ["M6", 14.880, 23.577], ["M6", 14.880, 28.977], ["M6", 14.880, 34.377], ["M6", 14.880, 39.777],
-  ["M6", 14.880, 45.177], ["M6", 14.880, 50.577], ["M6", 14.880, 55.977], ["M6", 14.880, 61.377],
-  ["M6", 14.880, 66.777], ["M6", 14.880, 72.177], ["M6", 14.880, 77.577], ["M6", 14.880, 82.977],
-  ["M6", 14.880, 88.377], ["M6", 14.880, 93.777], ["M6", 14.880, 99.177], ["M6", 14.880, 104.577],
-  ["M6", 14.880, 109.977], ["M6", 14.880, 115.377], ["M6", 14.880, 120.777], ["M6", 14.880, 126.177],
-  ["M6", 14.880, 131.577], ["M6", 21.880, 1.977], ["M6", 21.880, 7.377], ["M6", 21.880, 12.777],
-  ["M6", 21.880, 18.177], ["M6", 21.880, 23.577], ["M6", 21.880, 28.977], ["M6", 21.880, 34.377],
-  ["M6", 21.880, 39.777], ["M6", 21.880, 45.177], ["M6", 21.880, 50.577], ["M6", 21.880, 55.977],
-  ["M6", 21.880, 61.377], ["M6", 21.880, 66.777], ["M6", 21.880, 72.177], ["M6", 21.880, 77.577],
-  ["M6", 21.880, 82.977], ["M6", 21.880, 88.377], ["M6", 21.880, 93.777], ["M6", 21.880, 99.177],
-  ["M6", 21.880, 104.577], ["M6", 21.880, 109.977], ["M6", 21.880, 115.377], ["M6", 21.880, 120.777],
-  ["M6", 21.880, 126.177], ["M6", 21.880, 131.577], ["M6", 38.880, 1.977], ["M6", 38.880, 7.377],
-  ["M6", 38.880, 12.777], ["M6", 38.880, 18.177], ["M6", 38.880, 23.577], ["M6", 38.880, 28.977],
-  ["M6", 38.880, 34.377], ["M6", 38.880, 39.777], ["M6", 38.880, 45.177], ["M6", 38.880, 50.577],
-  ["M6", 38.880, 55.977], ["M6", 38.880, 61.377], ["M6", 38.880, 66.777], ["M6", 38.880, 72.177],
-  ["M6", 38.880, 77.577], ["M6", 38.880, 82.977], ["M6", 38.880, 88.377], ["M6", 38.880, 93.777],
-  ["M6", 38.880, 99.177], ["M6", 38.880, 104.577], ["M6", 38.880, 109.977], ["M6", 38.880, 115.377],
-  ["M6", 38.880, 120.777], ["M6", 38.880, 126.177], ["M6", 38.880, 131.577], ["M6", 45.880, 1.977],
-  ["M6", 45.880, 7.377], ["M6", 45.880, 12.777], ["M6", 45.880, 18.177], ["M6", 45.880, 23.577],
-  ["M6", 45.880, 28.977], ["M6", 45.880, 34.377], ["M6", 45.880, 39.777], ["M6", 45.880, 45.177],
-  ["M6", 45.880, 50.577], ["M6", 45.880, 55.977], ["M6", 45.880, 61.377], ["M6", 45.880, 66.777],
-  ["M6", 45.880, 72.177], ["M6", 45.880, 77.577], ["M6", 45.880, 82.977], ["M6", 45.880, 88.377],
-  ["M6", 45.880, 93.777], ["M6", 45.880, 99.177], ["M6", 45.880, 104.577], ["M6", 45.880, 109.977],
-  ["M6", 45.880, 115.377], ["M6", 45.880, 120.777], ["M6", 45.880, 126.177], ["M6", 45.880, 131.577],
-  ["M6", 62.880, 1.977], ["M6", 62.880, 7.377], ["M6", 62.880, 12.777], ["M6", 62.880, 18.177],
-  ["M6", 62.880, 23.577], ["M6", 62.880, 28.977], ["M6", 62.880, 34.377], ["M6", 62.880, 39.777],
-  ["M6", 62.880, 45.177], ["M6", 62.880, 50.577], ["M6", 62.880, 55.977], ["M6", 62.880, 61.377],
-  ["M6", 62.880, 66.777], ["M6", 62.880, 72.177], ["M6", 62.880, 77.577], ["M6", 62.880, 82.977],
-  ["M6", 62.880, 88.377], ["M6", 62.880, 93.777], ["M6", 62.880, 99.177], ["M6", 62.880, 104.577],
-  ["M6", 62.880, 109.977], ["M6", 62.880, 115.377], ["M6", 62.880, 120.777], ["M6", 62.880, 126.177],
-  ["M6", 62.880, 131.577], ["M6", 69.880, 1.977], ["M6", 69.880, 7.377], ["M6", 69.880, 12.777],
-  ["M6", 69.880, 18.177], ["M6", 69.880, 23.577], ["M6", 69.880, 28.977], ["M6", 69.880, 34.377],
-  ["M6", 69.880, 39.777], ["M6", 69.880, 45.177], ["M6", 69.880, 50.577], ["M6", 69.880, 55.977],
-  ["M6", 69.880, 61.377], ["M6", 69.880, 66.777], ["M6", 69.880, 72.177], ["M6", 69.880, 77.577],
-  ["M6", 69.880, 82.977], ["M6", 69.880, 88.377], ["M6", 69.880, 93.777], ["M6", 69.880, 99.177],
-  ["M6", 69.880, 104.577], ["M6", 69.880, 109.977], ["M6", 69.880, 115.377], ["M6", 69.880, 120.777],
-  ["M6", 69.880, 126.177], ["M6", 69.880, 131.577],
+  ["M6", 1.336, 1.977], ["M6", 1.336, 7.377], ["M6", 1.336, 12.777], ["M6", 1.336, 18.177],
+  ["M6", 1.336, 23.577], ["M6", 1.336, 28.977], ["M6", 1.336, 34.377], ["M6", 1.336, 39.777],
+  ["M6", 1.336, 45.177], ["M6", 1.336, 50.577], ["M6", 1.336, 55.977], ["M6", 1.336, 61.377],
+  ["M6", 1.336, 66.777], ["M6", 1.336, 72.177], ["M6", 1.336, 77.577], ["M6", 1.336, 82.977],
+  ["M6", 1.336, 88.377], ["M6", 1.336, 93.777], ["M6", 1.336, 99.177], ["M6", 1.336, 104.577],
+  ["M6", 1.336, 109.977], ["M6", 1.336, 115.377], ["M6", 1.336, 120.777], ["M6", 1.336, 126.177],
+  ["M6", 1.336, 131.577], ["M6", 8.336, 1.977], ["M6", 8.336, 7.377], ["M6", 8.336, 12.777],
+  ["M6", 8.336, 18.177], ["M6", 8.336, 23.577], ["M6", 8.336, 28.977], ["M6", 8.336, 34.377],
+  ["M6", 8.336, 39.777], ["M6", 8.336, 45.177], ["M6", 8.336, 50.577], ["M6", 8.336, 55.977],
+  ["M6", 8.336, 61.377], ["M6", 8.336, 66.777], ["M6", 8.336, 72.177], ["M6", 8.336, 77.577],
+  ["M6", 8.336, 82.977], ["M6", 8.336, 88.377], ["M6", 8.336, 93.777], ["M6", 8.336, 99.177],
+  ["M6", 8.336, 104.577], ["M6", 8.336, 109.977], ["M6", 8.336, 115.377], ["M6", 8.336, 120.777],
+  ["M6", 8.336, 126.177], ["M6", 8.336, 131.577], ["M6", 25.336, 1.977], ["M6", 25.336, 7.377],
+  ["M6", 25.336, 12.777], ["M6", 25.336, 18.177], ["M6", 25.336, 23.577], ["M6", 25.336, 28.977],
+  ["M6", 25.336, 34.377], ["M6", 25.336, 39.777], ["M6", 25.336, 45.177], ["M6", 25.336, 50.577],
+  ["M6", 25.336, 55.977], ["M6", 25.336, 61.377], ["M6", 25.336, 66.777], ["M6", 25.336, 72.177],
+  ["M6", 25.336, 77.577], ["M6", 25.336, 82.977], ["M6", 25.336, 88.377], ["M6", 25.336, 93.777],
+  ["M6", 25.336, 99.177], ["M6", 25.336, 104.577], ["M6", 25.336, 109.977], ["M6", 25.336, 115.377],
+  ["M6", 25.336, 120.777], ["M6", 25.336, 126.177], ["M6", 25.336, 131.577], ["M6", 32.336, 1.977],
+  ["M6", 32.336, 7.377], ["M6", 32.336, 12.777], ["M6", 32.336, 18.177], ["M6", 32.336, 23.577],
+  ["M6", 32.336, 28.977], ["M6", 32.336, 34.377], ["M6", 32.336, 39.777], ["M6", 32.336, 45.177],
+  ["M6", 32.336, 50.577], ["M6", 32.336, 55.977], ["M6", 32.336, 61.377], ["M6", 32.336, 66.777],
+  ["M6", 32.336, 72.177], ["M6", 32.336, 77.577], ["M6", 32.336, 82.977], ["M6", 32.336, 88.377],
+  ["M6", 32.336, 93.777], ["M6", 32.336, 99.177], ["M6", 32.336, 104.577], ["M6", 32.336, 109.977],
+  ["M6", 32.336, 115.377], ["M6", 32.336, 120.777], ["M6", 32.336, 126.177], ["M6", 32.336, 131.577],
+  ["M6", 49.336, 1.977], ["M6", 49.336, 7.377], ["M6", 49.336, 12.777], ["M6", 49.336, 18.177],
+  ["M6", 49.336, 23.577], ["M6", 49.336, 28.977], ["M6", 49.336, 34.377], ["M6", 49.336, 39.777],
+  ["M6", 49.336, 45.177], ["M6", 49.336, 50.577], ["M6", 49.336, 55.977], ["M6", 49.336, 61.377],
+  ["M6", 49.336, 66.777], ["M6", 49.336, 72.177], ["M6", 49.336, 77.577], ["M6", 49.336, 82.977],
+  ["M6", 49.336, 88.377], ["M6", 49.336, 93.777], ["M6", 49.336, 99.177], ["M6", 49.336, 104.577],
+  ["M6", 49.336, 109.977], ["M6", 49.336, 115.377], ["M6", 49.336, 120.777], ["M6", 49.336, 126.177],
+  ["M6", 49.336, 131.577], ["M6", 56.336, 1.977], ["M6", 56.336, 7.377], ["M6", 56.336, 12.777],
+  ["M6", 56.336, 18.177], ["M6", 56.336, 23.577], ["M6", 56.336, 28.977], ["M6", 56.336, 34.377],
+  ["M6", 56.336, 39.777], ["M6", 56.336, 45.177], ["M6", 56.336, 50.577], ["M6", 56.336, 55.977],
+  ["M6", 56.336, 61.377], ["M6", 56.336, 66.777], ["M6", 56.336, 72.177], ["M6", 56.336, 77.577],
+  ["M6", 56.336, 82.977], ["M6", 56.336, 88.377], ["M6", 56.336, 93.777], ["M6", 56.336, 99.177],
+  ["M6", 56.336, 104.577], ["M6", 56.336, 109.977], ["M6", 56.336, 115.377], ["M6", 56.336, 120.777],
+  ["M6", 56.336, 126.177], ["M6", 56.336, 131.577], ["M6", 73.336, 1.977], ["M6", 73.336, 7.377],
+  ["M6", 73.336, 12.777], ["M6", 73.336, 18.177], ["M6", 73.336, 23.577], ["M6", 73.336, 28.977],
+  ["M6", 73.336, 34.377], ["M6", 73.336, 39.777], ["M6", 73.336, 45.177], ["M6", 73.336, 50.577],
+  ["M6", 73.336, 55.977], ["M6", 73.336, 61.377], ["M6", 73.336, 66.777], ["M6", 73.336, 72.177],
+  ["M6", 73.336, 77.577], ["M6", 73.336, 82.977], ["M6", 73.336, 88.377], ["M6", 73.336, 93.777],
+  ["M6", 73.336, 99.177], ["M6", 73.336, 104.577], ["M6", 73.336, 109.977], ["M6", 73.336, 115.377],
+  ["M6", 73.336, 120.777], ["M6", 73.336, 126.177], ["M6", 73.336, 131.577],
 ]
 sources.VSS = [
-  ["M6", 15.904, 1.593], ["M6", 15.904, 6.993], ["M6", 15.904, 12.393], ["M6", 15.904, 17.793],
-  ["M6", 15.904, 23.193], ["M6", 15.904, 28.593], ["M6", 15.904, 33.993], ["M6", 15.904, 39.393],
-  ["M6", 15.904, 44.793], ["M6", 15.904, 50.193], ["M6", 15.904, 55.593], ["M6", 15.904, 60.993],
-  ["M6", 15.904, 66.393], ["M6", 15.904, 71.793], ["M6", 15.904, 77.193], ["M6", 15.904, 82.593],
-  ["M6", 15.904, 87.993], ["M6", 15.904, 93.393], ["M6", 15.904, 98.793], ["M6", 15.904, 104.193],
-  ["M6", 15.904, 109.593], ["M6", 15.904, 114.993], ["M6", 15.904, 120.393], ["M6", 15.904, 125.793],
-  ["M6", 15.904, 131.193], ["M6", 22.904, 1.593], ["M6", 22.904, 6.993], ["M6", 22.904, 12.393],
-  ["M6", 22.904, 17.793], ["M6", 22.904, 23.193], ["M6", 22.904, 28.593], ["M6", 22.904, 33.993],
-  ["M6", 22.904, 39.393], ["M6", 22.904, 44.793], ["M6", 22.904, 50.193], ["M6", 22.904, 55.593],
-  ["M6", 22.904, 60.993], ["M6", 22.904, 66.393], ["M6", 22.904, 71.793], ["M6", 22.904, 77.193],
-  ["M6", 22.904, 82.593], ["M6", 22.904, 87.993], ["M6", 22.904, 93.393], ["M6", 22.904, 98.793],
-  ["M6", 22.904, 104.193], ["M6", 22.904, 109.593], ["M6", 22.904, 114.993], ["M6", 22.904, 120.393],
-  ["M6", 22.904, 125.793], ["M6", 22.904, 131.193], ["M6", 39.904, 1.593], ["M6", 39.904, 6.993],
-  ["M6", 39.904, 12.393], ["M6", 39.904, 17.793], ["M6", 39.904, 23.193], ["M6", 39.904, 28.593],
-  ["M6", 39.904, 33.993], ["M6", 39.904, 39.393], ["M6", 39.904, 44.793], ["M6", 39.904, 50.193],
-  ["M6", 39.904, 55.593], ["M6", 39.904, 60.993], ["M6", 39.904, 66.393], ["M6", 39.904, 71.793],
-  ["M6", 39.904, 77.193], ["M6", 39.904, 82.593], ["M6", 39.904, 87.993], ["M6", 39.904, 93.393],
-  ["M6", 39.904, 98.793], ["M6", 39.904, 104.193], ["M6", 39.904, 109.593], ["M6", 39.904, 114.993],
-  ["M6", 39.904, 120.393], ["M6", 39.904, 125.793], ["M6", 39.904, 131.193], ["M6", 46.904, 1.593],
-  ["M6", 46.904, 6.993], ["M6", 46.904, 12.393], ["M6", 46.904, 17.793], ["M6", 46.904, 23.193],
-  ["M6", 46.904, 28.593], ["M6", 46.904, 33.993], ["M6", 46.904, 39.393], ["M6", 46.904, 44.793],
-  ["M6", 46.904, 50.193], ["M6", 46.904, 55.593], ["M6", 46.904, 60.993], ["M6", 46.904, 66.393],
-  ["M6", 46.904, 71.793], ["M6", 46.904, 77.193], ["M6", 46.904, 82.593], ["M6", 46.904, 87.993],
-  ["M6", 46.904, 93.393], ["M6", 46.904, 98.793], ["M6", 46.904, 104.193], ["M6", 46.904, 109.593],
-  ["M6", 46.904, 114.993], ["M6", 46.904, 120.393], ["M6", 46.904, 125.793], ["M6", 46.904, 131.193],
-  ["M6", 63.904, 1.593], ["M6", 63.904, 6.993], ["M6", 63.904, 12.393], ["M6", 63.904, 17.793],
-  ["M6", 63.904, 23.193], ["M6", 63.904, 28.593], ["M6", 63.904, 33.993], ["M6", 63.904, 39.393],
-  ["M6", 63.904, 44.793], ["M6", 63.904, 50.193], ["M6", 63.904, 55.593], ["M6", 63.904, 60.993],
-  ["M6", 63.904, 66.393], ["M6", 63.904, 71.793], ["M6", 63.904, 77.193], ["M6", 63.904, 82.593],
-  ["M6", 63.904, 87.993], ["M6", 63.904, 93.393], ["M6", 63.904, 98.793], ["M6", 63.904, 104.193],
-  ["M6", 63.904, 109.593], ["M6", 63.904, 114.993], ["M6", 63.904, 120.393], ["M6", 63.904, 125.793],
-  ["M6", 63.904, 131.193], ["M6", 70.904, 1.593], ["M6", 70.904, 6.993], ["M6", 70.904, 12.393],
-  ["M6", 70.904, 17.793], ["M6", 70.904, 23.193], ["M6", 70.904, 28.593], ["M6", 70.904, 33.993],
-  ["M6", 70.904, 39.393], ["M6", 70.904, 44.793], ["M6", 70.904, 50.193], ["M6", 70.904, 55.593],
-  ["M6", 70.904, 60.993], ["M6", 70.904, 66.393], ["M6", 70.904, 71.793], ["M6", 70.904, 77.193],
-  ["M6", 70.904, 82.593], ["M6", 70.904, 87.993], ["M6", 70.904, 93.393], ["M6", 70.904, 98.793],
-  ["M6", 70.904, 104.193], ["M6", 70.904, 109.593], ["M6", 70.904, 114.993], ["M6", 70.904, 120.393],
-  ["M6", 70.904, 125.793], ["M6", 70.904, 131.193],
+  ["M6", 2.360, 1.593], ["M6", 2.360, 6.993], ["M6", 2.360, 12.393], ["M6", 2.360, 17.793],
+  ["M6", 2.360, 23.193], ["M6", 2.360, 28.593], ["M6", 2.360, 33.993], ["M6", 2.360, 39.393],
+  ["M6", 2.360, 44.793], ["M6", 2.360, 50.193], ["M6", 2.360, 55.593], ["M6", 2.360, 60.993],
+  ["M6", 2.360, 66.393], ["M6", 2.360, 71.793], ["M6", 2.360, 77.193], ["M6", 2.360, 82.593],
+  ["M6", 2.360, 87.993], ["M6", 2.360, 93.393], ["M6", 2.360, 98.793], ["M6", 2.360, 104.193],
+  ["M6", 2.360, 109.593], ["M6", 2.360, 114.993], ["M6", 2.360, 120.393], ["M6", 2.360, 125.793],
+  ["M6", 2.360, 131.193], ["M6", 9.360, 1.593], ["M6", 9.360, 6.993], ["M6", 9.360, 12.393],
+  ["M6", 9.360, 17.793], ["M6", 9.360, 23.193], ["M6", 9.360, 28.593], ["M6", 9.360, 33.993],
+  ["M6", 9.360, 39.393], ["M6", 9.360, 44.793], ["M6", 9.360, 50.193], ["M6", 9.360, 55.593],
+  ["M6", 9.360, 60.993], ["M6", 9.360, 66.393], ["M6", 9.360, 71.793], ["M6", 9.360, 77.193],
+  ["M6", 9.360, 82.593], ["M6", 9.360, 87.993], ["M6", 9.360, 93.393], ["M6", 9.360, 98.793],
+  ["M6", 9.360, 104.193], ["M6", 9.360, 109.593], ["M6", 9.360, 114.993], ["M6", 9.360, 120.393],
+  ["M6", 9.360, 125.793], ["M6", 9.360, 131.193], ["M6", 26.360, 1.593], ["M6", 26.360, 6.993],
+  ["M6", 26.360, 12.393], ["M6", 26.360, 17.793], ["M6", 26.360, 23.193], ["M6", 26.360, 28.593],
+  ["M6", 26.360, 33.993], ["M6", 26.360, 39.393], ["M6", 26.360, 44.793], ["M6", 26.360, 50.193],
+  ["M6", 26.360, 55.593], ["M6", 26.360, 60.993], ["M6", 26.360, 66.393], ["M6", 26.360, 71.793],
+  ["M6", 26.360, 77.193], ["M6", 26.360, 82.593], ["M6", 26.360, 87.993], ["M6", 26.360, 93.393],
+  ["M6", 26.360, 98.793], ["M6", 26.360, 104.193], ["M6", 26.360, 109.593], ["M6", 26.360, 114.993],
+  ["M6", 26.360, 120.393], ["M6", 26.360, 125.793], ["M6", 26.360, 131.193], ["M6", 33.360, 1.593],
+  ["M6", 33.360, 6.993], ["M6", 33.360, 12.393], ["M6", 33.360, 17.793], ["M6", 33.360, 23.193],
+  ["M6", 33.360, 28.593], ["M6", 33.360, 33.993], ["M6", 33.360, 39.393], ["M6", 33.360, 44.793],
+  ["M6", 33.360, 50.193], ["M6", 33.360, 55.593], ["M6", 33.360, 60.993], ["M6", 33.360, 66.393],
+  ["M6", 33.360, 71.793], ["M6", 33.360, 77.193], ["M6", 33.360, 82.593], ["M6", 33.360, 87.993],
+  ["M6", 33.360, 93.393], ["M6", 33.360, 98.793], ["M6", 33.360, 104.193], ["M6", 33.360, 109.593],
+  ["M6", 33.360, 114.993], ["M6", 33.360, 120.393], ["M6", 33.360, 125.793], ["M6", 33.360, 131.193],
+  ["M6", 50.360, 1.593], ["M6", 50.360, 6.993], ["M6", 50.360, 12.393], ["M6", 50.360, 17.793],
+  ["M6", 50.360, 23.193], ["M6", 50.360, 28.593], ["M6", 50.360, 33.993], ["M6", 50.360, 39.393],
+  ["M6", 50.360, 44.793], ["M6", 50.360, 50.193], ["M6", 50.360, 55.593], ["M6", 50.360, 60.993],
+  ["M6", 50.360, 66.393], ["M6", 50.360, 71.793], ["M6", 50.360, 77.193], ["M6", 50.360, 82.593],
+  ["M6", 50.360, 87.993], ["M6", 50.360, 93.393], ["M6", 50.360, 98.793], ["M6", 50.360, 104.193],
+  ["M6", 50.360, 109.593], ["M6", 50.360, 114.993], ["M6", 50.360, 120.393], ["M6", 50.360, 125.793],
+  ["M6", 50.360, 131.193], ["M6", 57.360, 1.593], ["M6", 57.360, 6.993], ["M6", 57.360, 12.393],
+  ["M6", 57.360, 17.793], ["M6", 57.360, 23.193], ["M6", 57.360, 28.593], ["M6", 57.360, 33.993],
+  ["M6", 57.360, 39.393], ["M6", 57.360, 44.793], ["M6", 57.360, 50.193], ["M6", 57.360, 55.593],
+  ["M6", 57.360, 60.993], ["M6", 57.360, 66.393], ["M6", 57.360, 71.793], ["M6", 57.360, 77.193],
+  ["M6", 57.360, 82.593], ["M6", 57.360, 87.993], ["M6", 57.360, 93.393], ["M6", 57.360, 98.793],
+  ["M6", 57.360, 104.193], ["M6", 57.360, 109.593], ["M6", 57.360, 114.993], ["M6", 57.360, 120.393],
+  ["M6", 57.360, 125.793], ["M6", 57.360, 131.193], ["M6", 74.360, 1.593], ["M6", 74.360, 6.993],
+  ["M6", 74.360, 12.393], ["M6", 74.360, 17.793], ["M6", 74.360, 23.193], ["M6", 74.360, 28.593],
+  ["M6", 74.360, 33.993], ["M6", 74.360, 39.393], ["M6", 74.360, 44.793], ["M6", 74.360, 50.193],
+  ["M6", 74.360, 55.593], ["M6", 74.360, 60.993], ["M6", 74.360, 66.393], ["M6", 74.360, 71.793],
+  ["M6", 74.360, 77.193], ["M6", 74.360, 82.593], ["M6", 74.360, 87.993], ["M6", 74.360, 93.393],
+  ["M6", 74.360, 98.793], ["M6", 74.360, 104.193], ["M6", 74.360, 109.593], ["M6", 74.360, 114.993],
+  ["M6", 74.360, 120.393], ["M6", 74.360, 125.793], ["M6", 74.360, 131.193],
 ]
