@@ -221,32 +221,61 @@ module mcs_registers
   end
 
   // count events
-  always_ff @(posedge clk) begin
-    if (reset) begin
-      bad_count <= '0;
-      enq_count <= '0;
-      grant_count <= '0;
-      return_count <= '0;
-    end else begin
-      bad_count <= bad_count + REGISTER_BITS'(enq_dropped_reg);
-      enq_count <= enq_count + REGISTER_BITS'(enq_accepted_reg);
-      grant_count <= grant_count + REGISTER_BITS'(grant_increment);
-      return_count <= return_count + REGISTER_BITS'(return_increment);
-    end
-  end
+  mcs_event_counter u_bad_count (
+    .clk(clk),
+    .reset(reset),
+    .step(enq_dropped_reg),
+    .count(bad_count)
+  );
+
+  mcs_event_counter u_enq_count (
+    .clk(clk),
+    .reset(reset),
+    .step(enq_accepted_reg),
+    .count(enq_count)
+  );
+
+  mcs_event_counter #(
+    .STEP_BITS(GRANT_SUM_BITS)
+  ) u_grant_count (
+    .clk(clk),
+    .reset(reset),
+    .step(grant_increment),
+    .count(grant_count)
+  );
+
+  mcs_event_counter #(
+    .STEP_BITS(RETURN_SUM_BITS)
+  ) u_return_count (
+    .clk(clk),
+    .reset(reset),
+    .step(return_increment),
+    .count(return_count)
+  );
 
   for (genvar s = 0; s < SLICES; s++) begin : g_slice
-    always_ff @(posedge clk) begin
-      if (reset) begin
-        copy_count[s] <= '0;
-        partial_count[s] <= '0;
-        drop_count[s] <= '0;
-      end else begin
-        copy_count[s] <= copy_count[s] + REGISTER_BITS'(stat_copy_reg[s]);
-        partial_count[s] <= partial_count[s] + REGISTER_BITS'(stat_partial_reg[s]);
-        drop_count[s] <= drop_count[s] + REGISTER_BITS'(stat_drop_reg[7*s +: 7]);
-      end
-    end
+    mcs_event_counter u_copy_count (
+      .clk(clk),
+      .reset(reset),
+      .step(stat_copy_reg[s]),
+      .count(copy_count[s])
+    );
+
+    mcs_event_counter u_partial_count (
+      .clk(clk),
+      .reset(reset),
+      .step(stat_partial_reg[s]),
+      .count(partial_count[s])
+    );
+
+    mcs_event_counter #(
+      .STEP_BITS(7)
+    ) u_drop_count (
+      .clk(clk),
+      .reset(reset),
+      .step(stat_drop_reg[7*s +: 7]),
+      .count(drop_count[s])
+    );
   end
 
 endmodule
