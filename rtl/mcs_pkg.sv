@@ -2,7 +2,7 @@
 package mcs_pkg;
 
   // queues and entries
-  localparam int QUEUES = 32;
+  localparam int QUEUES = 24;
   localparam int SLOTS = 4;
   localparam int ENTRIES = 256;
   localparam int ENTRY_BITS = 8;
