@@ -23,11 +23,11 @@ verify the block from it. The sizes come from the package ``mcs_pkg``.
      - 4
      - slices, one copy lane each
    * - ``QUEUES``
-     - 32
-     - queues in each slice (128 in the block)
+     - 24
+     - queues in each slice (96 in the block)
    * - ``ENTRIES``
      - 256
-     - entries in each slice, of which 224 can hold queued descriptors
+     - entries in each slice, of which 232 can hold queued descriptors
    * - ``DESTS``
      - 64
      - destinations
@@ -272,10 +272,10 @@ entries go to have room.
 
 The slice is taken from ``enq_queue[1:0]``. Entries leave the port in the
 order they were accepted, so an entry whose slice has no room holds back the
-entries behind it, whatever their slice. A slice holds at most 224 queued
+entries behind it, whatever their slice. A slice holds at most 232 queued
 entries. Further entries for it wait in its intake buffer and the top's
 steering register, which share 8 intake credits, then in the two-entry port
-buffer, and then the port stops (234 entries in all).
+buffer, and then the port stops (242 entries in all).
 
 An entry with a local index of ``QUEUES`` or more, or with an all-zero
 ``enq_dest``, is accepted and dropped. It produces no copy, it counts in
@@ -318,7 +318,7 @@ the other slices go on as credits for their destinations arrive.
 Queues and copies
 -----------------
 
-Each slice holds 32 queues as linked lists of entries. An accepted entry
+Each slice holds 24 queues as linked lists of entries. An accepted entry
 joins the tail of its queue, and only the head entry of a queue can issue
 copies. The slice presents the heads of up to four queues to its decision
 logic, one from each set of queues whose local index is equal modulo 4. A
@@ -485,7 +485,7 @@ queues. You measure it as follows:
 
 1. Write 4095 to ``AGE_LIMIT`` and ``DROP_LIMIT``, so that no entry ages.
 2. With no grants, enqueue at least 200 entries into each slice, on queues
-   spread over its 32 queues, each naming 1 to 8 destinations.
+   spread over its 24 queues, each naming 1 to 8 destinations.
 3. Hold ``copy_ready`` at 1 on every lane, and from one cycle on grant every
    destination in every cycle, so that credits remain available.
 4. Count the transfers on all four lanes over the 128 cycles that start 32
