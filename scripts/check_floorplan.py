@@ -774,9 +774,11 @@ def check_landings(level, config, floorplan_path, grid_path, pdn_path, report):
         for offset in offsets:
             left = core_x0 + offset + index * (width + spacing)
             while left < die_width:
-                local = left - origin
-                if 0 <= local and local + width <= span:
-                    straps.append((local, local + width))
+                # Only the part of the strap over the partition's core meets its M6 pins
+                low = max(left - origin, core_x0)
+                high = min(left - origin + width, span - core_x0)
+                if high - low >= width / 2:
+                    straps.append((low, high))
                 left += pitch
         points = sources.get(net, [])
         stray = [point for point in points if not any(a <= point[1] <= b for a, b in straps)]
