@@ -746,7 +746,22 @@ def check_feeds(level, design, config, report):
                       + (f"; {off[0][0]} ({off[0][1]}, {off[0][2]}) does not" if off else ""))
 
 
-def check_landings(level, config, floorplan_path, grid_path, pdn_path, report):
+def supply_rows(design, net, layer):
+    """Centre lines of a net's horizontal supply pins on one layer."""
+    rows = set()
+    for pin in design["pins"].values():
+        if pin["net"] != net:
+            continue
+        for port in pin["ports"]:
+            if port["place"] is None:
+                continue
+            for shape_layer, rect in port["shapes"]:
+                if shape_layer == layer:
+                    rows.add(round(port["place"][1] + (rect[1] + rect[3]) / 2, 3))
+    return sorted(rows)
+
+
+def check_landings(level, config, floorplan_path, grid_path, pdn_path, report, design=None):
     """Every M7 strap of the top that crosses this partition has feed points, and every feed point sits under one."""
     with open(config, "rb") as handle:
         sources = tomllib.load(handle).get("power", {}).get("sources", {})
@@ -781,15 +796,16 @@ def check_landings(level, config, floorplan_path, grid_path, pdn_path, report):
                     straps.append((low, high))
                 left += pitch
         points = sources.get(net, [])
-        stray = [point for point in points if not any(a <= point[1] <= b for a, b in straps)]
+        rows = supply_rows(design, net, "M6") if design else sorted({point[2] for point in points})
+        stray = [point for point in points if not any(a <= point[1] <= b for a, b in straps)
+                 or not any(abs(point[2] - row) < 0.01 for row in rows)]
         unfed = [strap for strap in straps if not any(strap[0] <= point[1] <= strap[1] for point in points)]
         report.result("landings", not stray and not unfed and bool(straps),
-                      f"{len(straps)} M7 {net} straps of the top land on {where}; {len(stray)} feed points lie under none, "
+                      f"{len(straps)} M7 {net} straps of the top land on {where}; {len(stray)} feed points lie under none or off the M6 pins, "
                       f"{len(unfed)} straps have no feed point" + (f", such as x {stray[0][1]}" if stray else "")
                       + (f", such as x {unfed[0][0]:.3f} to {unfed[0][1]:.3f}" if unfed else ""))
         if stray or unfed:
             # Print the points for this outline: the same M6 straps, under today's M7 straps
-            rows = sorted({point[2] for point in points})
             print(f"sources.{net} = [")
             fixed = [(round((a + b) / 2, 3), y) for a, b in sorted(straps) for y in rows]
             for start in range(0, len(fixed), 4):
@@ -822,6 +838,21 @@ def check_top_feeds(config, floorplan_path, pdn_path, report):
         report.result("landings", bool(points) and not off and not coarse,
                       f"{len(points) - len(off)} of {len(points)} {net} feed points lie on M9 {net} straps; "
                       f"the widest gap between them or to the core's edge is {max(gaps) if gaps else 0:.2f} um (at most 40)")
+        if off or coarse:
+            # Print a 40 um grid on every other strap, VSS set off by half a step from VDD
+            centre = first + width / 2 + index * 20.0
+            fixed = []
+            x = centre
+            while x <= core["x1"]:
+                y = core["y0"] + 20.0 + index * 20.0
+                while y <= core["y1"]:
+                    fixed.append((x, y))
+                    y += 40.0
+                x += 40.0
+            print(f"sources.{net} = [")
+            for start in range(0, len(fixed), 4):
+                print("  " + ", ".join(f'["M9", {x:.3f}, {y:.3f}]' for x, y in fixed[start:start + 4]) + ",")
+            print("]")
 
 
 def main():
@@ -899,7 +930,7 @@ def main():
             if not arguments.config or not arguments.top_grid:
                 report.result("landings", False, "the configuration, or the top's floorplan and grid, were not given")
                 continue
-            check_landings(arguments.level, arguments.config, *arguments.top_grid, report)
+            check_landings(arguments.level, arguments.config, *arguments.top_grid, report, design)
 
     print(f"floorplan check of {arguments.level}: {report.passes} passed, {report.failures} failed")
     return 1 if report.failures or not report.passes else 0

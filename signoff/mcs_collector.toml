@@ -47,7 +47,8 @@ reason = "flops are swapped for scan flops after the floorplan and stitched afte
 # Power and IR drop
 # The partition is fed where the top's M7 straps cross its M6 supply pins: two
 # VDD and VSS pairs in each gap between the reserved M7 bands, as they land on
-# the collector in the current top floorplan.
+# the collector. The points follow the outline, so renew them when it changes with
+# the lines that scripts/check_floorplan.py prints (checks feeds and landings).
 [power]
 workload = "test=workload,seed=1"
 sources.VDD = [

@@ -47,54 +47,53 @@ reason = "flops are swapped for scan flops after the floorplan and stitched afte
 # Power and IR drop
 # The partition is fed where the top's M7 straps cross its M6 supply pins: two
 # VDD and VSS pairs in each gap between the reserved M7 bands, as they land on
-# slice 0 in the current top floorplan.
+# slice 0. The points follow the outline, so renew them when it changes with
+# the lines that scripts/check_floorplan.py prints (checks feeds and landings).
 [power]
 workload = "test=workload,seed=1"
 sources.VDD = [
-  ["M6", 1.336, 1.977], ["M6", 1.336, 7.377], ["M6", 1.336, 12.777], ["M6", 1.336, 18.177],
-  ["M6", 1.336, 23.577], ["M6", 1.336, 28.977], ["M6", 1.336, 34.377], ["M6", 1.336, 39.777],
-  ["M6", 1.336, 45.177], ["M6", 1.336, 50.577], ["M6", 1.336, 55.977], ["M6", 1.336, 61.377],
-  ["M6", 1.336, 66.777], ["M6", 1.336, 72.177], ["M6", 1.336, 77.577], ["M6", 1.336, 82.977],
-  ["M6", 1.336, 88.377], ["M6", 1.336, 93.777], ["M6", 1.336, 99.177], ["M6", 1.336, 104.577],
-  ["M6", 1.336, 109.977], ["M6", 1.336, 115.377], ["M6", 1.336, 120.777], ["M6", 1.336, 126.177],
-  ["M6", 1.336, 131.577], ["M6", 8.336, 1.977], ["M6", 8.336, 7.377], ["M6", 8.336, 12.777],
-  ["M6", 8.336, 18.177], ["M6", 8.336, 23.577], ["M6", 8.336, 28.977], ["M6", 8.336, 34.377],
-  ["M6", 8.336, 39.777], ["M6", 8.336, 45.177], ["M6", 8.336, 50.577], ["M6", 8.336, 55.977],
-  ["M6", 8.336, 61.377], ["M6", 8.336, 66.777], ["M6", 8.336, 72.177], ["M6", 8.336, 77.577],
-  ["M6", 8.336, 82.977], ["M6", 8.336, 88.377], ["M6", 8.336, 93.777], ["M6", 8.336, 99.177],
-  ["M6", 8.336, 104.577], ["M6", 8.336, 109.977], ["M6", 8.336, 115.377], ["M6", 8.336, 120.777],
-  ["M6", 8.336, 126.177], ["M6", 8.336, 131.577], ["M6", 25.336, 1.977], ["M6", 25.336, 7.377],
-  ["M6", 25.336, 12.777], ["M6", 25.336, 18.177], ["M6", 25.336, 23.577], ["M6", 25.336, 28.977],
-  ["M6", 25.336, 34.377], ["M6", 25.336, 39.777], ["M6", 25.336, 45.177], ["M6", 25.336, 50.577],
-  ["M6", 25.336, 55.977], ["M6", 25.336, 61.377], ["M6", 25.336, 66.777], ["M6", 25.336, 72.177],
-  ["M6", 25.336, 77.577], ["M6", 25.336, 82.977], ["M6", 25.336, 88.377], ["M6", 25.336, 93.777],
-  ["M6", 25.336, 99.177], ["M6", 25.336, 104.577], ["M6", 25.336, 109.977], ["M6", 25.336, 115.377],
-  ["M6", 25.336, 120.777], ["M6", 25.336, 126.177], ["M6", 25.336, 131.577], ["M6", 32.336, 1.977],
-  ["M6", 32.336, 7.377], ["M6", 32.336, 12.777], ["M6", 32.336, 18.177], ["M6", 32.336, 23.577],
-  ["M6", 32.336, 28.977], ["M6", 32.336, 34.377], ["M6", 32.336, 39.777], ["M6", 32.336, 45.177],
-  ["M6", 32.336, 50.577], ["M6", 32.336, 55.977], ["M6", 32.336, 61.377], ["M6", 32.336, 66.777],
-  ["M6", 32.336, 72.177], ["M6", 32.336, 77.577], ["M6", 32.336, 82.977], ["M6", 32.336, 88.377],
-  ["M6", 32.336, 93.777], ["M6", 32.336, 99.177], ["M6", 32.336, 104.577], ["M6", 32.336, 109.977],
-  ["M6", 32.336, 115.377], ["M6", 32.336, 120.777], ["M6", 32.336, 126.177], ["M6", 32.336, 131.577],
+  ["M6", 1.344, 1.977], ["M6", 1.344, 7.377], ["M6", 1.344, 12.777], ["M6", 1.344, 18.177],
+  ["M6", 1.344, 23.577], ["M6", 1.344, 28.977], ["M6", 1.344, 34.377], ["M6", 1.344, 39.777],
+  ["M6", 1.344, 45.177], ["M6", 1.344, 50.577], ["M6", 1.344, 55.977], ["M6", 1.344, 61.377],
+  ["M6", 1.344, 66.777], ["M6", 1.344, 72.177], ["M6", 1.344, 77.577], ["M6", 1.344, 82.977],
+  ["M6", 1.344, 88.377], ["M6", 1.344, 93.777], ["M6", 1.344, 99.177], ["M6", 1.344, 104.577],
+  ["M6", 1.344, 109.977], ["M6", 1.344, 115.377], ["M6", 1.344, 120.777], ["M6", 1.344, 126.177],
+  ["M6", 8.336, 1.977], ["M6", 8.336, 7.377], ["M6", 8.336, 12.777], ["M6", 8.336, 18.177],
+  ["M6", 8.336, 23.577], ["M6", 8.336, 28.977], ["M6", 8.336, 34.377], ["M6", 8.336, 39.777],
+  ["M6", 8.336, 45.177], ["M6", 8.336, 50.577], ["M6", 8.336, 55.977], ["M6", 8.336, 61.377],
+  ["M6", 8.336, 66.777], ["M6", 8.336, 72.177], ["M6", 8.336, 77.577], ["M6", 8.336, 82.977],
+  ["M6", 8.336, 88.377], ["M6", 8.336, 93.777], ["M6", 8.336, 99.177], ["M6", 8.336, 104.577],
+  ["M6", 8.336, 109.977], ["M6", 8.336, 115.377], ["M6", 8.336, 120.777], ["M6", 8.336, 126.177],
+  ["M6", 25.336, 1.977], ["M6", 25.336, 7.377], ["M6", 25.336, 12.777], ["M6", 25.336, 18.177],
+  ["M6", 25.336, 23.577], ["M6", 25.336, 28.977], ["M6", 25.336, 34.377], ["M6", 25.336, 39.777],
+  ["M6", 25.336, 45.177], ["M6", 25.336, 50.577], ["M6", 25.336, 55.977], ["M6", 25.336, 61.377],
+  ["M6", 25.336, 66.777], ["M6", 25.336, 72.177], ["M6", 25.336, 77.577], ["M6", 25.336, 82.977],
+  ["M6", 25.336, 88.377], ["M6", 25.336, 93.777], ["M6", 25.336, 99.177], ["M6", 25.336, 104.577],
+  ["M6", 25.336, 109.977], ["M6", 25.336, 115.377], ["M6", 25.336, 120.777], ["M6", 25.336, 126.177],
+  ["M6", 32.336, 1.977], ["M6", 32.336, 7.377], ["M6", 32.336, 12.777], ["M6", 32.336, 18.177],
+  ["M6", 32.336, 23.577], ["M6", 32.336, 28.977], ["M6", 32.336, 34.377], ["M6", 32.336, 39.777],
+  ["M6", 32.336, 45.177], ["M6", 32.336, 50.577], ["M6", 32.336, 55.977], ["M6", 32.336, 61.377],
+  ["M6", 32.336, 66.777], ["M6", 32.336, 72.177], ["M6", 32.336, 77.577], ["M6", 32.336, 82.977],
+  ["M6", 32.336, 88.377], ["M6", 32.336, 93.777], ["M6", 32.336, 99.177], ["M6", 32.336, 104.577],
+  ["M6", 32.336, 109.977], ["M6", 32.336, 115.377], ["M6", 32.336, 120.777], ["M6", 32.336, 126.177],
   ["M6", 49.336, 1.977], ["M6", 49.336, 7.377], ["M6", 49.336, 12.777], ["M6", 49.336, 18.177],
   ["M6", 49.336, 23.577], ["M6", 49.336, 28.977], ["M6", 49.336, 34.377], ["M6", 49.336, 39.777],
   ["M6", 49.336, 45.177], ["M6", 49.336, 50.577], ["M6", 49.336, 55.977], ["M6", 49.336, 61.377],
   ["M6", 49.336, 66.777], ["M6", 49.336, 72.177], ["M6", 49.336, 77.577], ["M6", 49.336, 82.977],
   ["M6", 49.336, 88.377], ["M6", 49.336, 93.777], ["M6", 49.336, 99.177], ["M6", 49.336, 104.577],
   ["M6", 49.336, 109.977], ["M6", 49.336, 115.377], ["M6", 49.336, 120.777], ["M6", 49.336, 126.177],
-  ["M6", 49.336, 131.577], ["M6", 56.336, 1.977], ["M6", 56.336, 7.377], ["M6", 56.336, 12.777],
-  ["M6", 56.336, 18.177], ["M6", 56.336, 23.577], ["M6", 56.336, 28.977], ["M6", 56.336, 34.377],
-  ["M6", 56.336, 39.777], ["M6", 56.336, 45.177], ["M6", 56.336, 50.577], ["M6", 56.336, 55.977],
-  ["M6", 56.336, 61.377], ["M6", 56.336, 66.777], ["M6", 56.336, 72.177], ["M6", 56.336, 77.577],
-  ["M6", 56.336, 82.977], ["M6", 56.336, 88.377], ["M6", 56.336, 93.777], ["M6", 56.336, 99.177],
-  ["M6", 56.336, 104.577], ["M6", 56.336, 109.977], ["M6", 56.336, 115.377], ["M6", 56.336, 120.777],
-  ["M6", 56.336, 126.177], ["M6", 56.336, 131.577], ["M6", 73.336, 1.977], ["M6", 73.336, 7.377],
-  ["M6", 73.336, 12.777], ["M6", 73.336, 18.177], ["M6", 73.336, 23.577], ["M6", 73.336, 28.977],
-  ["M6", 73.336, 34.377], ["M6", 73.336, 39.777], ["M6", 73.336, 45.177], ["M6", 73.336, 50.577],
-  ["M6", 73.336, 55.977], ["M6", 73.336, 61.377], ["M6", 73.336, 66.777], ["M6", 73.336, 72.177],
-  ["M6", 73.336, 77.577], ["M6", 73.336, 82.977], ["M6", 73.336, 88.377], ["M6", 73.336, 93.777],
-  ["M6", 73.336, 99.177], ["M6", 73.336, 104.577], ["M6", 73.336, 109.977], ["M6", 73.336, 115.377],
-  ["M6", 73.336, 120.777], ["M6", 73.336, 126.177], ["M6", 73.336, 131.577],
+  ["M6", 56.336, 1.977], ["M6", 56.336, 7.377], ["M6", 56.336, 12.777], ["M6", 56.336, 18.177],
+  ["M6", 56.336, 23.577], ["M6", 56.336, 28.977], ["M6", 56.336, 34.377], ["M6", 56.336, 39.777],
+  ["M6", 56.336, 45.177], ["M6", 56.336, 50.577], ["M6", 56.336, 55.977], ["M6", 56.336, 61.377],
+  ["M6", 56.336, 66.777], ["M6", 56.336, 72.177], ["M6", 56.336, 77.577], ["M6", 56.336, 82.977],
+  ["M6", 56.336, 88.377], ["M6", 56.336, 93.777], ["M6", 56.336, 99.177], ["M6", 56.336, 104.577],
+  ["M6", 56.336, 109.977], ["M6", 56.336, 115.377], ["M6", 56.336, 120.777], ["M6", 56.336, 126.177],
+  ["M6", 73.336, 1.977], ["M6", 73.336, 7.377], ["M6", 73.336, 12.777], ["M6", 73.336, 18.177],
+  ["M6", 73.336, 23.577], ["M6", 73.336, 28.977], ["M6", 73.336, 34.377], ["M6", 73.336, 39.777],
+  ["M6", 73.336, 45.177], ["M6", 73.336, 50.577], ["M6", 73.336, 55.977], ["M6", 73.336, 61.377],
+  ["M6", 73.336, 66.777], ["M6", 73.336, 72.177], ["M6", 73.336, 77.577], ["M6", 73.336, 82.977],
+  ["M6", 73.336, 88.377], ["M6", 73.336, 93.777], ["M6", 73.336, 99.177], ["M6", 73.336, 104.577],
+  ["M6", 73.336, 109.977], ["M6", 73.336, 115.377], ["M6", 73.336, 120.777], ["M6", 73.336, 126.177],
 ]
 sources.VSS = [
   ["M6", 2.360, 1.593], ["M6", 2.360, 6.993], ["M6", 2.360, 12.393], ["M6", 2.360, 17.793],

@@ -81,7 +81,9 @@ reason = "in shift the second synchronizer stage takes its scan input, so the re
 
 # Power and IR drop
 # The block is fed on M9 at a 40 um grid of feed points, on every other VDD
-# and VSS strap (VDD straps at 6.88 + 20k um, VSS at 10.08 + 20k).
+# and VSS strap (VDD straps at 6.88 + 20k um, VSS at 10.08 + 20k), up to the
+# core's edge. Renew them when the die changes with the lines that
+# scripts/check_floorplan.py prints (check landings).
 [power]
 workload = "test=workload,seed=1"
 sources.VDD = [
@@ -96,8 +98,7 @@ sources.VDD = [
   ["M9", 246.880, 101.080], ["M9", 246.880, 141.080], ["M9", 246.880, 181.080], ["M9", 286.880, 21.080],
   ["M9", 286.880, 61.080], ["M9", 286.880, 101.080], ["M9", 286.880, 141.080], ["M9", 286.880, 181.080],
   ["M9", 326.880, 21.080], ["M9", 326.880, 61.080], ["M9", 326.880, 101.080], ["M9", 326.880, 141.080],
-  ["M9", 326.880, 181.080], ["M9", 366.880, 21.080], ["M9", 366.880, 61.080], ["M9", 366.880, 101.080],
-  ["M9", 366.880, 141.080], ["M9", 366.880, 181.080],
+  ["M9", 326.880, 181.080],
 ]
 sources.VSS = [
   ["M9", 30.080, 41.080], ["M9", 30.080, 81.080], ["M9", 30.080, 121.080], ["M9", 30.080, 161.080],
