@@ -21,3 +21,7 @@ SIM_CMD = $(SIM_EXE) sim
 EQ_EXE := eqcheck
 EQ_CMD = $(EQ_EXE) --config
 EQ_JOB_SCRIPT := tools/eq_job.py
+
+# Clock tree options of the router. Its tree builder spends skew on timing
+# unless -max_skew bounds it (time units of the libraries, ps).
+PNR_CTS_ARGS := -sink_clustering_enable -repair_clock_nets -max_skew 30
