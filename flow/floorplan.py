@@ -12,6 +12,8 @@ SITE_WIDTH = 0.054
 ROW_HEIGHT = 0.27
 X_GRID = 0.432          # sites and M5 tracks (0.048) line up
 Y_GRID = 2.16           # rows and M4 tracks (0.048) line up
+M5_TRACK_OFFSET_NM = 12
+M5_PITCH_NM = 48
 PIN_LENGTH = 0.2
 
 # specification and architecture
@@ -248,6 +250,19 @@ proc instances_of {master} {
 """
 
 
+def west_facing_x(x):
+    """Step a macro whose pins face west back by whole sites until the M5
+    track over its 24 nm pins lies 4 to 6 nm from their inner end, as it
+    does on the mirrored bank. With the track at the outer end the router's
+    via patch reached into the bank's M4 supply bars (330 violations)."""
+    for steps in range(8):
+        place = round(x - steps * SITE_WIDTH, 4)
+        into_pin = (M5_TRACK_OFFSET_NM - round(place * 1000)) % M5_PITCH_NM
+        if 18 <= into_pin <= 20:
+            return place
+    raise SystemExit(f"floorplan: no site near {x} puts an M5 track at the pins' inner end")
+
+
 def pin_layers():
     return {"north": "M5", "south": "M5", "west": "M4", "east": "M4"}
 
@@ -261,13 +276,15 @@ def slice_floorplan(geometry, tcl):
     # memories: banks high on the west and east edges, descriptor RAM low on the east edge
     bank_width, bank_height = 8.36, 33.6
     ram_width, ram_height = 16.72, 42.0
+    # Macro heights snap to rows and M4 tracks at once: every signal pin is
+    # on M4, and off its tracks the router finds no way into it (DRT-0073).
     bank_top = core["y1"] - NORTH_BAND
-    bank_y = snap_down(bank_top - bank_height - core["y0"], ROW_HEIGHT) + core["y0"]
+    bank_y = round(snap_down(bank_top - bank_height, Y_GRID), 4)
     west_bank_x = core["x0"]
     # flush east, within a site, so that the macros stay on the site grid
-    east_bank_x = round(snap_down(core["x1"] - bank_width - core["x0"], SITE_WIDTH) + core["x0"], 4)
+    east_bank_x = west_facing_x(round(snap_down(core["x1"] - bank_width - core["x0"], SITE_WIDTH) + core["x0"], 4))
     ram_x = round(snap_down(core["x1"] - ram_width - core["x0"], SITE_WIDTH) + core["x0"], 4)
-    ram_y = round(snap_up(SOUTH_BAND, ROW_HEIGHT) + core["y0"], 4)
+    ram_y = round(snap_up(SOUTH_BAND + core["y0"], Y_GRID), 4)
     if ram_y + ram_height > bank_y:
         raise SystemExit("floorplan: the slice is too short for its memories")
 

@@ -17,7 +17,10 @@ add_pdn_connect -grid core -layers {M1 M2}
 add_pdn_connect -grid core -layers {M2 M5}
 add_pdn_connect -grid core -layers {M5 M6}
 
-# M5 straps across each memory's M4 supply bars, joined to the M6 straps
+# M5 straps across each memory's M4 supply bars, joined to the M6 straps.
+# The three pairs of a bank stand 1.32 um in from either edge: with the
+# first pair 0.5 um from the pin edge, the router found no clean way into
+# the east bank's pins.
 set memories {}
 foreach inst [[ord::get_db_block] getInsts] {
   if {[[$inst getMaster] isBlock]} {
@@ -27,7 +30,7 @@ foreach inst [[ord::get_db_block] getInsts] {
 set memories [lsort -unique $memories]
 if {[llength $memories]} {
   define_pdn_grid -name memories -voltage_domains CORE -macro -cells $memories -halo {1.0 0.5 1.0 0.5}
-  add_pdn_stripe -grid memories -layer M5 -width 0.12 -spacing 0.072 -pitch 2.7 -offset 0.5
+  add_pdn_stripe -grid memories -layer M5 -width 0.12 -spacing 0.072 -pitch 2.7 -offset 1.32
   add_pdn_connect -grid memories -layers {M4 M5}
   add_pdn_connect -grid memories -layers {M5 M6}
 }
