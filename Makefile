@@ -10,11 +10,14 @@ SHELL := /bin/bash
 MAKEFLAGS += --no-builtin-rules
 
 PROJECT_DIR := $(CURDIR)
-BUILD := build
+
+# Give BUILD=build/NAME to try settings apart from the levels in build/.
+BUILD ?= build
 LEVELS := mcs_slice mcs_collector mcs_top
 PARTITIONS := mcs_slice mcs_collector
 
 # Eight threads for one level at a time; give NUM_CORES=4 to run two side by side.
+# Each count gives its own repair results, so runs that are compared share one.
 NUM_CORES ?= 8
 FLOW_HOME ?= /opt/orfs/flow
 KIT_DIR := $(FLOW_HOME)/platforms/asap7
@@ -27,6 +30,12 @@ RTL := rtl/mcs_pkg.sv $(filter-out rtl/mcs_pkg.sv,$(sort $(wildcard rtl/*.sv)))
 SDC_mcs_slice ?= constraints/mcs_slice_func.sdc
 SDC_mcs_collector ?= constraints/mcs_collector_func.sdc
 SDC_mcs_top ?= constraints/mcs_top_func.sdc
+
+# Layout constraints leave scan_en free, so that repair also sees the shift
+# paths, whose hold the functional mode hides.
+LAYOUT_SDC_mcs_slice ?= constraints/mcs_slice_flow.sdc
+LAYOUT_SDC_mcs_collector ?= constraints/mcs_collector_flow.sdc
+LAYOUT_SDC_mcs_top ?= constraints/mcs_top_flow.sdc
 
 # slow-corner cells of all three thresholds, and the SRAM views
 THRESHOLDS := LVT RVT SLVT
@@ -51,9 +60,10 @@ BLOCK_LEFS_mcs_slice := $(MEMORY_LEFS)
 BLOCK_LEFS_mcs_top = $(foreach level,$(PARTITIONS),$(BUILD)/$(level)/views/$(level).lef)
 SYNTH_DEPS_mcs_top = $(foreach level,$(PARTITIONS),$(BUILD)/$(level)/views.done)
 
-.PHONY: all FORCE clean pictures ci-place \
+.PHONY: all FORCE clean pictures ci-place signoff \
   $(addprefix synth-,$(LEVELS)) $(addprefix floorplan-,$(LEVELS)) $(addprefix place-,$(LEVELS)) \
-  $(addprefix views-,$(PARTITIONS))
+  $(addprefix views-,$(PARTITIONS)) $(addprefix cts-,$(LEVELS)) $(addprefix grt-,$(LEVELS)) \
+  $(addprefix route-,$(LEVELS)) $(addprefix final-,$(LEVELS))
 
 all: $(addprefix place-,$(LEVELS)) pictures
 
@@ -105,10 +115,12 @@ $(BUILD)/%/floorplan.mk: $(FLOORPLAN_STATS) $$(FLOORPLAN_STATS_$$*) flow/floorpl
 # finds the files it sources.
 ORFS_RESULTS = $(PROJECT_DIR)/$(BUILD)/$*/orfs/results/asap7/$*/base
 ORFS_LOGS = $(PROJECT_DIR)/$(BUILD)/$*/orfs/logs/asap7/$*/base
+ORFS_REPORTS = $(PROJECT_DIR)/$(BUILD)/$*/orfs/reports/asap7/$*/base
 ORFS = $(MAKE) -j1 --no-print-directory -f $(FLOW_HOME)/Makefile \
   DESIGN_CONFIG=$(PROJECT_DIR)/flow/$*/config.mk PROJECT_DIR=$(PROJECT_DIR) \
   WORK_HOME=$(PROJECT_DIR)/$(BUILD)/$*/orfs OPENROAD_EXE=$(PNR_EXE) NUM_CORES=$(NUM_CORES) \
-  LEVEL_SDC=$(PROJECT_DIR)/$(SDC_$*) DONT_USE_CELLS='$(DONT_USE)' \
+  LEVEL_DIR=$(PROJECT_DIR)/$(BUILD)/$* VIEWS_DIR=$(PROJECT_DIR)/$(BUILD) \
+  LEVEL_SDC=$(PROJECT_DIR)/$(LAYOUT_SDC_$*) DONT_USE_CELLS='$(DONT_USE)' CTS_ARGS='$(PNR_CTS_ARGS)' \
   -o $(ORFS_RESULTS)/1_2_yosys.v -o $(ORFS_RESULTS)/1_2_yosys.sdc
 
 FLOORPLAN_FLOW := flow/common.mk flow/tapcell.tcl flow/pdn_partition.tcl flow/pdn_top.tcl \
@@ -121,7 +133,7 @@ $(addprefix floorplan-,$(LEVELS)): floorplan-%: $(BUILD)/%/floorplan.done
 
 $(BUILD)/%/floorplan.stamp: FORCE $(BUILD)/%/floorplan.mk $(BUILD)/%/synth.v $$(SYNTH_DEPS_$$*)
 	$(call hash_stamp,$(BUILD)/$*/synth.v $(BUILD)/$*/floorplan.mk $(BUILD)/$*/floorplan.tcl \
-	  $(SDC_$*) flow/$*/config.mk $(FLOORPLAN_FLOW) $(BLOCK_LEFS_$*), \
+	  $(LAYOUT_SDC_$*) flow/$*/config.mk $(FLOORPLAN_FLOW) $(BLOCK_LEFS_$*), \
 	  $(PNR_EXE) $(DONT_USE) $(NUM_CORES))
 
 $(BUILD)/%/floorplan.done: $(BUILD)/%/floorplan.stamp
@@ -129,7 +141,7 @@ $(BUILD)/%/floorplan.done: $(BUILD)/%/floorplan.stamp
 	rm -rf $(BUILD)/$*/orfs $(BUILD)/$*/def $(BUILD)/$*/placed.def
 	mkdir -p $(ORFS_RESULTS)
 	cp $(BUILD)/$*/synth.v $(ORFS_RESULTS)/1_2_yosys.v
-	echo "source $(PROJECT_DIR)/$(SDC_$*)" > $(ORFS_RESULTS)/1_2_yosys.sdc
+	echo "source $(PROJECT_DIR)/$(LAYOUT_SDC_$*)" > $(ORFS_RESULTS)/1_2_yosys.sdc
 	@$(ORFS) floorplan > $(BUILD)/$*/floorplan.log 2>&1 || { tail -30 $(BUILD)/$*/floorplan.log; exit 1; }
 	cp $< $@
 
@@ -155,21 +167,151 @@ report-%:
 	  $(PNR_CMD) flow/report_place.tcl > $(BUILD)/$*/report_place.log 2>&1 || { tail -20 $(BUILD)/$*/report_place.log; exit 1; }
 	@grep "^report:" $(BUILD)/$*/report_place.log
 
-# Views of a placed partition for the top: abstract LEF, and Liberty written
-# one corner to a session, from constraints without the driving cells.
+# ---------------------------------------------------------------- clock tree
+
+CTS_FLOW := flow/clock_tree.tcl flow/report_stage.tcl flow/hooks/cts_start.tcl flow/hooks/cts.tcl
+
+# Registers of one clock may spread over 5% of the period, as sign-off allows
+# those at the ports on ASAP7.
+CLOCK_SKEW_LIMIT := 55
+
+# SRAM clock pins stay within 30 ps of their registers' mean arrival, so that
+# neither their read paths nor the hold of their inputs pays for the tree.
+MACRO_CLOCK_LIMIT := 30
+
+$(addprefix cts-,$(LEVELS)): cts-%: $(BUILD)/%/cts.done
+
+$(BUILD)/%/cts.stamp: FORCE $(BUILD)/%/place.done
+	$(call hash_stamp,$(BUILD)/$*/place.done $(CTS_FLOW) flow/common.mk flow/$*/config.mk, \
+	  $(NUM_CORES) $(PNR_CTS_ARGS))
+
+$(BUILD)/%/cts.done: $(BUILD)/%/cts.stamp scripts/clock_report.py
+	@echo "clock tree: $* on $(NUM_CORES) threads"
+	rm -f $(ORFS_RESULTS)/[456]_* $(BUILD)/$*/final.*
+	@$(ORFS) cts > $(BUILD)/$*/cts.log 2>&1 || { tail -30 $(BUILD)/$*/cts.log; exit 1; }
+	@grep "^report:\|^clock tree:" $(BUILD)/$*/cts.log
+	@python3 scripts/clock_report.py $(BUILD)/$*/cts_clock.tsv --max-skew $(CLOCK_SKEW_LIMIT) --max-macro-offset $(MACRO_CLOCK_LIMIT) \
+	  --output $(BUILD)/$*/cts_clock.json
+	@python3 scripts/flow_runs.py $(BUILD)/$*/cts_report.json $(ORFS_LOGS) $(BUILD)/flow_runs.txt
+	cp $< $@
+
+# ---------------------------------------------------------------- routing
+
+ROUTE_FLOW := flow/hooks/global_route_start.tcl flow/hooks/global_route.tcl flow/hooks/detail_route.tcl
+
+$(addprefix grt-,$(LEVELS)): grt-%: $(BUILD)/%/grt.done
+$(addprefix route-,$(LEVELS)): route-%: $(BUILD)/%/route.done
+
+$(BUILD)/%/grt.stamp: FORCE $(BUILD)/%/cts.done
+	$(call hash_stamp,$(BUILD)/$*/cts.done $(ROUTE_FLOW) flow/common.mk flow/$*/config.mk, $(NUM_CORES))
+
+$(BUILD)/%/grt.done: $(BUILD)/%/grt.stamp
+	@echo "global route: $* on $(NUM_CORES) threads"
+	rm -f $(ORFS_RESULTS)/[56]_* $(BUILD)/$*/final.*
+	@$(ORFS) $(ORFS_RESULTS)/5_1_grt.odb > $(BUILD)/$*/grt.log 2>&1 || { tail -30 $(BUILD)/$*/grt.log; exit 1; }
+	@grep "^report:" $(BUILD)/$*/grt.log
+	@python3 scripts/flow_runs.py $(BUILD)/$*/global_route_report.json $(ORFS_LOGS) $(BUILD)/flow_runs.txt
+	cp $< $@
+
+# Detailed routing starts only from a global route without overflow whose
+# setup at SS is within ROUTE_SLACK_FLOOR ps of met, since the router does not
+# mend timing and takes most of the run.
+ROUTE_SLACK_FLOOR := -30
+
+$(BUILD)/%/route.done: $(BUILD)/%/grt.done scripts/route_ready.py
+	@python3 scripts/route_ready.py $(BUILD)/$*/global_route_report.json $(ORFS_LOGS)/5_1_grt.log \
+	  --slack-floor $(ROUTE_SLACK_FLOOR)
+	@echo "detailed route: $* on $(NUM_CORES) threads"
+	rm -f $(ORFS_RESULTS)/5_2_* $(ORFS_RESULTS)/5_3_* $(ORFS_RESULTS)/5_route.* $(ORFS_RESULTS)/6_* $(BUILD)/$*/final.*
+	@$(ORFS) route > $(BUILD)/$*/route.log 2>&1 || { tail -30 $(BUILD)/$*/route.log; exit 1; }
+	@violations=$$(grep -c "^violation type" $(ORFS_REPORTS)/5_route_drc.rpt || true); \
+	  echo "detailed route: $* left $$violations violations"; \
+	  if [ "$$violations" -ne 0 ]; then grep -A3 "^violation type" $(ORFS_REPORTS)/5_route_drc.rpt | head -20; exit 1; fi
+	cp $< $@
+
+# ---------------------------------------------------------------- final
+
+# The final report extracts the wires, times every corner on them and writes
+# the DEF that sign-off reads; the GDS merge then streams it with the cells.
+# ASAP7's streams carry pins on their own datatype (251), which sign-off and
+# the top's merge read as metal, so the GDS needs no copy of them.
+FINAL_FILES := def gds v spef sdc
+
+$(addprefix final-,$(LEVELS)): final-%: $(BUILD)/%/final.done
+
+$(BUILD)/%/final.done: $(BUILD)/%/route.done flow/hooks/final_report.tcl flow/hooks/final_report_end.tcl \
+  scripts/clock_report.py
+	@echo "final report and GDS: $* on $(NUM_CORES) threads"
+	rm -f $(ORFS_RESULTS)/6_* $(BUILD)/$*/final.*
+	@$(ORFS) finish > $(BUILD)/$*/final.log 2>&1 || { tail -30 $(BUILD)/$*/final.log; exit 1; }
+	@grep "^report:" $(BUILD)/$*/final.log
+	@python3 scripts/clock_report.py $(BUILD)/$*/final_clock.tsv --max-skew $(CLOCK_SKEW_LIMIT) --max-macro-offset $(MACRO_CLOCK_LIMIT) \
+	  --output $(BUILD)/$*/final_clock.json
+	@for kind in $(FINAL_FILES); do cp $(ORFS_RESULTS)/6_final.$$kind $(BUILD)/$*/final.$$kind; done
+	@python3 scripts/flow_runs.py $(BUILD)/$*/final_report.json $(ORFS_LOGS) $(BUILD)/flow_runs.txt
+	sha256sum $(addprefix $(BUILD)/$*/final.,$(FINAL_FILES)) > $@
+
+# ---------------------------------------------------------------- views
+
+# Views of a routed partition for the top: abstract LEF, and Liberty written
+# one corner to a session, from the final constraints without the driving
+# cells, on the extracted wires.
+VIEW_CORNERS := slow typical fast
+CELL_LIBS_slow := $(SLOW_CELL_LIBS)
+CELL_LIBS_typical := $(subst _SS_,_TT_,$(SLOW_CELL_LIBS))
+CELL_LIBS_fast := $(subst _SS_,_FF_,$(SLOW_CELL_LIBS))
+
 $(addprefix views-,$(PARTITIONS)): views-%: $(BUILD)/%/views.done
 
-$(BUILD)/%/views.done: $(BUILD)/%/place.done flow/write_views.tcl
+$(BUILD)/%/views.done: $(BUILD)/%/final.done flow/write_views.tcl
 	mkdir -p $(BUILD)/$*/views
-	grep -v set_driving_cell $(ORFS_RESULTS)/3_place.sdc > $(BUILD)/$*/views/views.sdc
-	@for view in lef slow fast; do \
-	  VIEW=$$view DESIGN_NAME=$* ODB=$(ORFS_RESULTS)/3_place.odb SDC=$(BUILD)/$*/views/views.sdc \
-	  SLOW_LIBS="$(SLOW_CELL_LIBS) $(SYNTH_MACRO_LIBS_$*)" FAST_LIBS="$(subst _SS_,_FF_,$(SLOW_CELL_LIBS)) $(SYNTH_MACRO_LIBS_$*)" \
-	  OUT=$(BUILD)/$*/views $(PNR_CMD) flow/write_views.tcl > $(BUILD)/$*/views/$$view.log 2>&1 \
+	grep -v set_driving_cell $(BUILD)/$*/final.sdc > $(BUILD)/$*/views/views.sdc
+	@for view in lef $(VIEW_CORNERS); do \
+	  VIEW=$$view DESIGN_NAME=$* ODB=$(ORFS_RESULTS)/6_final.odb SDC=$(BUILD)/$*/views/views.sdc \
+	  SPEF=$(BUILD)/$*/final.spef OUT=$(BUILD)/$*/views \
+	  slow_LIBS="$(CELL_LIBS_slow) $(SYNTH_MACRO_LIBS_$*)" typical_LIBS="$(CELL_LIBS_typical) $(SYNTH_MACRO_LIBS_$*)" \
+	  fast_LIBS="$(CELL_LIBS_fast) $(SYNTH_MACRO_LIBS_$*)" \
+	  $(PNR_CMD) flow/write_views.tcl > $(BUILD)/$*/views/$$view.log 2>&1 \
 	    || { tail -20 $(BUILD)/$*/views/$$view.log; exit 1; }; \
 	  grep "^views:" $(BUILD)/$*/views/$$view.log; \
 	done
 	sha256sum $(BUILD)/$*/views/$*.lef $(BUILD)/$*/views/$*_*.lib > $@
+
+# ---------------------------------------------------------------- sign-off
+
+# Rebuild every level to GDS, then judge the levels one at a time, the
+# partitions first (a whole run takes up to 36 GB), each into its own folder.
+# Every level is judged even after one fails, and the target fails at the end.
+SIGNOFF_RUNS := $(BUILD)/signoff_runs
+SIGNOFF_JOBS ?= 4
+
+# the floorplan and scan targets, held on each placed level as in CI
+CELL_LEFS := $(foreach vt,L R SL,$(KIT_DIR)/lef/asap7sc7p5t_28_$(vt)_1x_220121a.lef)
+FLOORPLAN_CHECK_mcs_slice = --def $(BUILD)/mcs_slice/placed.def --lef $(CELL_LEFS) $(MEMORY_LEFS) \
+  --settings flow/mcs_slice/config.mk flow/common.mk --config signoff/mcs_slice.toml \
+  --checks utilization,keepouts,pins,macros,scan,layers,feeds
+FLOORPLAN_CHECK_mcs_collector = --def $(BUILD)/mcs_collector/placed.def --lef $(CELL_LEFS) \
+  --settings flow/mcs_collector/config.mk flow/common.mk --config signoff/mcs_collector.toml \
+  --checks utilization,pins,scan,layers,feeds
+FLOORPLAN_CHECK_mcs_top = --floorplan $(BUILD)/mcs_top/floorplan.json --settings flow/mcs_top/config.mk flow/common.mk \
+  --config signoff/mcs_top.toml --top-grid $(BUILD)/mcs_top/floorplan.json $(BUILD)/mcs_top/floorplan_grid.tcl \
+  flow/pdn_top.tcl --checks channels,layers,landings,bands
+
+signoff: $(addprefix final-,$(LEVELS)) $(addprefix views-,$(PARTITIONS))
+	@mkdir -p $(SIGNOFF_RUNS)
+	@failed=""; \
+	for level in $(LEVELS); do \
+	  echo "sign-off: $$level"; \
+	  signoff run signoff/$$level.toml -j $(SIGNOFF_JOBS) --out $(SIGNOFF_RUNS)/$$level \
+	    > $(SIGNOFF_RUNS)/$$level.log 2>&1 || failed="$$failed $$level"; \
+	  tail -1 $(SIGNOFF_RUNS)/$$level.log; \
+	  echo "floorplan check: $$level"; \
+	  python3 scripts/check_floorplan.py $$level $(FLOORPLAN_CHECK_$$level) \
+	    > $(SIGNOFF_RUNS)/$$level.floorplan.log 2>&1 || failed="$$failed $$level:floorplan"; \
+	  tail -1 $(SIGNOFF_RUNS)/$$level.floorplan.log; \
+	done; \
+	if [ -n "$$failed" ]; then echo "sign-off: failed at$$failed"; exit 1; fi; \
+	echo "sign-off: every level passed"
 
 # ---------------------------------------------------------------- pictures
 

@@ -48,3 +48,25 @@ export GPL_TIMING_DRIVEN = 1
 export GPL_ROUTABILITY_DRIVEN = 1
 export TNS_END_PERCENT = 100
 export SKIP_REPORT_METRICS = 1
+
+# clock tree, repaired in the hook once the constraints are read again
+export SKIP_CTS_REPAIR_TIMING = 1
+export CLOCK_DETACHED_MACROS ?=
+export PRE_CTS_TCL = $(FLOW_DIR)/hooks/cts_start.tcl
+export POST_CTS_TCL = $(FLOW_DIR)/hooks/cts.tcl
+
+# Aim hold 5 ps past the constraints' uncertainty, for the wires that
+# extraction finds after routing.
+export HOLD_SLACK_MARGIN = 5
+
+# routing
+export PRE_GLOBAL_ROUTE_TCL = $(FLOW_DIR)/hooks/global_route_start.tcl
+export POST_GLOBAL_ROUTE_TCL = $(FLOW_DIR)/hooks/global_route.tcl
+export POST_DETAIL_ROUTE_TCL = $(FLOW_DIR)/hooks/detail_route.tcl
+
+# final report and GDS; the drop analysis is left to sign-off, which feeds
+# the grid where the level above does
+export POST_FINAL_REPORT_TCL = $(FLOW_DIR)/hooks/final_report_end.tcl
+export PWR_NETS_VOLTAGES =
+export GND_NETS_VOLTAGES =
+export GDS_ALLOW_EMPTY = fake.*

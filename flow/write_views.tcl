@@ -1,4 +1,4 @@
-# Views of a placed partition
+# Views of a routed partition
 
 # One corner to a session, so that each view holds its own corner's delays.
 set view $::env(VIEW)
@@ -10,12 +10,13 @@ if {$view eq "lef"} {
   exit 0
 }
 
-foreach lib $::env([string toupper $view]_LIBS) {
+foreach lib $::env(${view}_LIBS) {
   read_liberty $lib
 }
 read_db $::env(ODB)
 read_sdc $::env(SDC)
+set_propagated_clock [all_clocks]
 source $::env(FLOW_HOME)/platforms/asap7/setRC.tcl
-estimate_parasitics -placement
+read_spef $::env(SPEF)
 write_timing_model -library_name ${name}_$view $::env(OUT)/${name}_$view.lib
 puts "views: ${name}_$view.lib written"

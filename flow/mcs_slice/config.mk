@@ -7,6 +7,7 @@ MEMORY_DIR = $(FLOW_HOME)/platforms/asap7
 export LEVEL_LEFS = $(MEMORY_DIR)/lef/fakeregfile_128x64.lef $(MEMORY_DIR)/lef/fakeram_256x64.lef
 export LEVEL_LIBS_SLOW = $(MEMORY_DIR)/lib/NLDM/fakeregfile_128x64.lib $(MEMORY_DIR)/lib/NLDM/fakeram_256x64.lib
 export LEVEL_LIBS_FAST = $(LEVEL_LIBS_SLOW)
+export CLOCK_DETACHED_MACROS = fakeregfile_128x64 fakeram_256x64
 
 # partitions route on M1 to M6, with supply pins on M6
 export MAX_ROUTING_LAYER = M6
