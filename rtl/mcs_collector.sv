@@ -19,24 +19,43 @@ module mcs_collector
 );
 
   localparam int STREAM_DESTS = DESTS / GRANT_STREAMS;
+  localparam int GROUP_DESTS = 16;
+  localparam int GROUPS = DESTS / GROUP_DESTS;
 
-  logic [DESTS-1:0]                   grant;
-  logic [HIGH_WATER_BITS-1:0]         high_water;
-  logic [TIMEOUT_BITS-1:0]            return_timeout;
-  logic [DESTS-1:0]                   offer_high;
-  logic [DESTS-1:0]                   offer_timeout;
-  logic [DESTS-1:0]                   can_return;
-  logic [DESTS-1:0]                   serving;
-  logic [DESTS-1:0][COUNTER_BITS-1:0] residual;
+  logic [DESTS-1:0]                        grant;
+  logic [COUNTER_BITS-1:0]                 above_level;
+  logic [COUNTER_BITS-1:0]                 below_level;
+  logic [GROUPS-1:0][HIGH_WATER_BITS-1:0]  high_water;
+  logic [GROUPS-1:0][COUNTER_BITS-1:0]     high_water_above;
+  logic [GROUPS-1:0][COUNTER_BITS-1:0]     high_water_below;
+  logic [GROUPS-1:0][TIMEOUT_BITS-1:0]     timeout_less;
+  logic [GROUPS-1:0]                       timeout_zero;
+  logic [DESTS-1:0]                        offer_high;
+  logic [DESTS-1:0]                        offer_timeout;
+  logic [DESTS-1:0][COUNTER_BITS-1:0]      counter;
+  logic [DESTS-1:0]                        serve_first;
+  logic [DESTS-1:0]                        serve_second;
+  logic [DESTS-1:0]                        took_first;
+  logic [DESTS-1:0]                        took_second;
+  logic [DESTS-1:0][$clog2(SLICES):0]      change;
 
   // leave the chain to the flow
   assign scan_out = 1'b0;
 
-  // Capture the settings here, a cycle after the top's own register, because they fan out to every
-  // destination and would else start the return selection late.
+  // find the levels that a counter base cannot cross in two steps
+  assign above_level = COUNTER_BITS'(cfg_high_water) + COUNTER_BITS'(2 * SLICES + 1);
+  assign below_level = cfg_high_water > HIGH_WATER_BITS'(2 * SLICES + 1) ? COUNTER_BITS'(cfg_high_water - HIGH_WATER_BITS'(2 * SLICES + 1)) : '0;
+
+  // Capture the settings, in the forms that the destinations compare with, once for each group of
+  // neighbouring destinations. A single copy fanned out over the whole strip started the offers late.
   always_ff @(posedge core_clk) begin
-    high_water <= cfg_high_water;
-    return_timeout <= cfg_return_timeout;
+    for (int group = 0; group < GROUPS; group++) begin
+      high_water[group] <= cfg_high_water;
+      high_water_above[group] <= above_level;
+      high_water_below[group] <= below_level;
+      timeout_less[group] <= cfg_return_timeout - TIMEOUT_BITS'(1);
+      timeout_zero[group] <= cfg_return_timeout == '0;
+    end
   end
 
   // qualify grants by stream
@@ -65,14 +84,20 @@ module mcs_collector
       .grant              (grant[d]),
       .request            (dest_request),
       .credit_release     (dest_release),
-      .cfg_high_water     (high_water),
-      .cfg_return_timeout (return_timeout),
-      .serving            (serving[d]),
+      .cfg_high_water     (high_water[d / GROUP_DESTS]),
+      .high_water_above   (high_water_above[d / GROUP_DESTS]),
+      .high_water_below   (high_water_below[d / GROUP_DESTS]),
+      .timeout_less       (timeout_less[d / GROUP_DESTS]),
+      .timeout_zero       (timeout_zero[d / GROUP_DESTS]),
+      .serve_first        (serve_first[d]),
+      .serve_second       (serve_second[d]),
       .award              (dest_award),
       .offer_high         (offer_high[d]),
       .offer_timeout      (offer_timeout[d]),
-      .can_return         (can_return[d]),
-      .residual           (residual[d])
+      .counter            (counter[d]),
+      .took_first         (took_first[d]),
+      .took_second        (took_second[d]),
+      .change             (change[d])
     );
   end
 
@@ -82,9 +107,12 @@ module mcs_collector
     .core_rst_n          (core_rst_n),
     .offer_high          (offer_high),
     .offer_timeout       (offer_timeout),
-    .can_return          (can_return),
-    .residual            (residual),
-    .serving             (serving),
+    .counter             (counter),
+    .took_first          (took_first),
+    .took_second         (took_second),
+    .change              (change),
+    .serve_first         (serve_first),
+    .serve_second        (serve_second),
     .credit_return_valid (credit_return_valid),
     .credit_return_data  (credit_return_data)
   );

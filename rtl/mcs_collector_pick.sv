@@ -2,12 +2,14 @@
 module mcs_collector_pick
   import mcs_pkg::*;
 (
-  input  logic [DESTS-1:0]     want,
-  input  logic [DEST_BITS-1:0] last,
-  output logic [DESTS-1:0]     first,
-  output logic [DESTS-1:0]     second,
-  output logic                 any,
-  output logic                 several
+  input  logic [DESTS-1:0] want,
+  input  logic [DESTS-1:0] after_last,
+  output logic [DESTS-1:0] first,
+  output logic [DESTS-1:0] second,
+  output logic             any,
+  output logic             several,
+  output logic [DESTS-1:0] after_first,
+  output logic [DESTS-1:0] after_second
 );
 
   localparam int LEVELS = $clog2(DESTS);
@@ -22,6 +24,8 @@ module mcs_collector_pick
   logic [DESTS-1:0] upper_second;
   logic [DESTS-1:0] lower_first;
   logic [DESTS-1:0] lower_second;
+  logic             upper_any;
+  logic             upper_several;
 
   // Count set bits up to each place, saturating at two, in a log-depth prefix tree. Bit i of one and two
   // says that bits 0 to i hold at least one and at least two set bits.
@@ -43,13 +47,9 @@ module mcs_collector_pick
     return {two, one};
   endfunction
 
-  // split after the last one served
-  always_comb begin
-    for (int d = 0; d < DESTS; d++) begin
-      upper[d] = want[d] & (DEST_BITS'(d) > last);
-      lower[d] = want[d] & (DEST_BITS'(d) <= last);
-    end
-  end
+  // split at the last one served, by the caller's registered mask
+  assign upper = want & after_last;
+  assign lower = want & ~after_last;
 
   // find first and second of each part
   assign {upper_two, upper_one} = count_up_to(upper);
@@ -60,18 +60,21 @@ module mcs_collector_pick
   assign lower_first = lower & ~(lower_one << 1);
   assign lower_second = lower & (lower_one << 1) & ~(lower_two << 1);
 
+  assign upper_any = upper_one[DESTS-1];
+  assign upper_several = upper_two[DESTS-1];
+
   // take the upper part before the lower
   always_comb begin
-    if (upper_one[DESTS-1]) begin
+    if (upper_any) begin
       first = upper_first;
     end
     else begin
       first = lower_first;
     end
-    if (upper_two[DESTS-1]) begin
+    if (upper_several) begin
       second = upper_second;
     end
-    else if (upper_one[DESTS-1]) begin
+    else if (upper_any) begin
       second = lower_first;
     end
     else begin
@@ -79,7 +82,26 @@ module mcs_collector_pick
     end
   end
 
-  assign any = upper_one[DESTS-1] | lower_one[DESTS-1];
-  assign several = upper_two[DESTS-1] | (upper_one[DESTS-1] & lower_one[DESTS-1]) | lower_two[DESTS-1];
+  assign any = upper_any | lower_one[DESTS-1];
+  assign several = upper_several | (upper_any & lower_one[DESTS-1]) | lower_two[DESTS-1];
+
+  // A place lies after a pick when the bits below it already hold that pick.
+  always_comb begin
+    if (upper_any) begin
+      after_first = upper_one << 1;
+    end
+    else begin
+      after_first = lower_one << 1;
+    end
+    if (upper_several) begin
+      after_second = upper_two << 1;
+    end
+    else if (upper_any) begin
+      after_second = lower_one << 1;
+    end
+    else begin
+      after_second = lower_two << 1;
+    end
+  end
 
 endmodule
