@@ -179,6 +179,11 @@ CLOCK_SKEW_LIMIT := 55
 # neither their read paths nor the hold of their inputs pays for the tree.
 MACRO_CLOCK_LIMIT := 30
 
+# At the top, each partition's pin arrival plus its own insertion delay must
+# land within the skew bound of the top's registers.
+CLOCK_BLOCKS_mcs_top = $(foreach level,$(PARTITIONS),--block $(level)=$(BUILD)/$(level)/final_clock.json) \
+  --max-block-offset $(CLOCK_SKEW_LIMIT)
+
 $(addprefix cts-,$(LEVELS)): cts-%: $(BUILD)/%/cts.done
 
 $(BUILD)/%/cts.stamp: FORCE $(BUILD)/%/place.done
@@ -191,7 +196,7 @@ $(BUILD)/%/cts.done: $(BUILD)/%/cts.stamp scripts/clock_report.py
 	@$(ORFS) cts > $(BUILD)/$*/cts.log 2>&1 || { tail -30 $(BUILD)/$*/cts.log; exit 1; }
 	@grep "^report:\|^clock tree:" $(BUILD)/$*/cts.log
 	@python3 scripts/clock_report.py $(BUILD)/$*/cts_clock.tsv --max-skew $(CLOCK_SKEW_LIMIT) --max-macro-offset $(MACRO_CLOCK_LIMIT) \
-	  --output $(BUILD)/$*/cts_clock.json
+	  $(CLOCK_BLOCKS_$*) --output $(BUILD)/$*/cts_clock.json
 	@python3 scripts/flow_runs.py $(BUILD)/$*/cts_report.json $(ORFS_LOGS) $(BUILD)/flow_runs.txt
 	cp $< $@
 
@@ -246,7 +251,7 @@ $(BUILD)/%/final.done: $(BUILD)/%/route.done flow/hooks/final_report.tcl flow/ho
 	@$(ORFS) finish > $(BUILD)/$*/final.log 2>&1 || { tail -30 $(BUILD)/$*/final.log; exit 1; }
 	@grep "^report:" $(BUILD)/$*/final.log
 	@python3 scripts/clock_report.py $(BUILD)/$*/final_clock.tsv --max-skew $(CLOCK_SKEW_LIMIT) --max-macro-offset $(MACRO_CLOCK_LIMIT) \
-	  --output $(BUILD)/$*/final_clock.json
+	  $(CLOCK_BLOCKS_$*) --output $(BUILD)/$*/final_clock.json
 	@for kind in $(FINAL_FILES); do cp $(ORFS_RESULTS)/6_final.$$kind $(BUILD)/$*/final.$$kind; done
 	@python3 scripts/flow_runs.py $(BUILD)/$*/final_report.json $(ORFS_LOGS) $(BUILD)/flow_runs.txt
 	sha256sum $(addprefix $(BUILD)/$*/final.,$(FINAL_FILES)) > $@

@@ -59,7 +59,9 @@ export POST_CTS_TCL = $(FLOW_DIR)/hooks/cts.tcl
 # extraction finds after routing.
 export HOLD_SLACK_MARGIN = 5
 
-# routing
+# routing: most tracks are kept back on M2, where every pin is reached, and
+# fewer going up
+export ROUTE_LAYER_ADJUSTMENTS ?= M2 0.5 M3 0.35 M4 0.2 M5 0.15 M6 0.15
 export PRE_GLOBAL_ROUTE_TCL = $(FLOW_DIR)/hooks/global_route_start.tcl
 export POST_GLOBAL_ROUTE_TCL = $(FLOW_DIR)/hooks/global_route.tcl
 export POST_DETAIL_ROUTE_TCL = $(FLOW_DIR)/hooks/detail_route.tcl

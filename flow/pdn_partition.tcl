@@ -18,9 +18,8 @@ add_pdn_connect -grid core -layers {M2 M5}
 add_pdn_connect -grid core -layers {M5 M6}
 
 # M5 straps across each memory's M4 supply bars, joined to the M6 straps.
-# The three pairs of a bank stand 1.32 um in from either edge: with the
-# first pair 0.5 um from the pin edge, the router found no clean way into
-# the east bank's pins.
+# The three pairs of a bank stand 1.32 um in from either edge, so that they
+# keep clear of the pin edge whichever way the bank faces.
 set memories {}
 foreach inst [[ord::get_db_block] getInsts] {
   if {[[$inst getMaster] isBlock]} {

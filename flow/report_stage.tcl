@@ -73,13 +73,15 @@ proc report_stage {stage} {
   puts "report: $stage $cells cells, [format %.1f $cell_area] um2, [format %.1f [expr {100 * ($cell_area + $block_area) / $core_area}]]% of the core"
 }
 
-# Write the clock arrival at every register, clock gate and macro clock pin,
-# early and late at each corner, to a file of tab-separated columns.
+# Write the clock arrival at every register, clock gate, macro and hardened
+# partition clock pin, early and late at each corner, to a file of
+# tab-separated columns. A partition's own insertion delay is not in it.
 proc write_clock_arrivals {file} {
+  set block [ord::get_db_block]
   set handle [open $file w]
-  puts $handle "pin\tkind\tclock\tcorner\tearly_ps\tlate_ps"
+  puts $handle "pin\tkind\tmaster\tclock\tcorner\tearly_ps\tlate_ps"
   set pins [all_registers -edge_triggered -clock_pins]
-  foreach inst [[ord::get_db_block] getInsts] {
+  foreach inst [$block getInsts] {
     set master [[$inst getMaster] getName]
     if {[[$inst getMaster] isBlock] || [string match ICG* $master]} {
       foreach pin [get_pins -quiet "[$inst getName]/*"] {
@@ -91,9 +93,11 @@ proc write_clock_arrivals {file} {
   }
   set rows 0
   foreach pin [lsort -unique $pins] {
-    set inst [[ord::get_db_block] findInst [get_full_name [get_property $pin instance]]]
+    set inst [$block findInst [get_full_name [get_property $pin instance]]]
     set master [$inst getMaster]
-    if {[$master isBlock]} {
+    if {[$master isBlock] && [$master getName] in {mcs_slice mcs_collector}} {
+      set kind block
+    } elseif {[$master isBlock]} {
       set kind macro
     } elseif {[string match ICG* [$master getName]]} {
       set kind gate
@@ -105,7 +109,7 @@ proc write_clock_arrivals {file} {
     foreach scene [sta::scenes] {
       with_output_to_variable text {report_arrival -scene [$scene name] -digits 2 $pin}
       if {[regexp {\((\S+) \^\) r (-?[0-9.]+):(-?[0-9.]+)} $text -> clock early late]} {
-        puts $handle "[get_full_name $pin]\t$kind\t$clock\t[$scene name]\t$early\t$late"
+        puts $handle "[get_full_name $pin]\t$kind\t[$master getName]\t$clock\t[$scene name]\t$early\t$late"
         incr rows
       }
     }

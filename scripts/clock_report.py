@@ -6,8 +6,8 @@ import json
 import statistics
 import sys
 
-COLUMNS = ["pin", "kind", "clock", "corner", "early_ps", "late_ps"]
-KINDS = {"register", "gated", "gate", "macro"}
+COLUMNS = ["pin", "kind", "master", "clock", "corner", "early_ps", "late_ps"]
+KINDS = {"register", "gated", "gate", "macro", "block"}
 
 
 class BadInput(Exception):
@@ -24,22 +24,38 @@ def read_arrivals(path):
             fields = line.rstrip("\n").split("\t")
             if len(fields) != len(COLUMNS):
                 raise BadInput(f"{path}:{number}: {len(fields)} columns, expected {len(COLUMNS)}")
-            pin, kind, clock, corner, early, late = fields
+            pin, kind, master, clock, corner, early, late = fields
             if kind not in KINDS:
                 raise BadInput(f"{path}:{number}: unknown kind '{kind}'")
             try:
                 early, late = float(early), float(late)
             except ValueError:
-                raise BadInput(f"{path}:{number}: arrival '{fields[4]}:{fields[5]}' is not a number")
+                raise BadInput(f"{path}:{number}: arrival '{early}:{late}' is not a number")
             if late < early:
                 raise BadInput(f"{path}:{number}: late arrival {late} before early {early}")
-            rows.append({"pin": pin, "kind": kind, "clock": clock, "corner": corner, "latency": (early + late) / 2})
+            rows.append({"pin": pin, "kind": kind, "master": master, "clock": clock, "corner": corner,
+                         "latency": (early + late) / 2})
     if not any(row["kind"] in ("register", "gated") for row in rows):
         raise BadInput(f"{path}: no register clock pin")
     return rows
 
 
-def summarize(rows):
+def read_insertions(entries):
+    """{master: {clock: {corner: mean insertion}}} from NAME=SUMMARY pairs,
+    each the JSON summary of a hardened partition's own clock report."""
+    insertions = {}
+    for entry in entries:
+        master, _, path = entry.partition("=")
+        if not path:
+            raise BadInput(f"--block wants NAME=SUMMARY, not '{entry}'")
+        with open(path) as handle:
+            summary = json.load(handle)
+        insertions[master] = {clock: {corner: values["insertion_mean_ps"] for corner, values in corners.items()}
+                              for clock, corners in summary.items()}
+    return insertions
+
+
+def summarize(rows, insertions):
     summary = {}
     for clock in sorted({row["clock"] for row in rows}):
         for corner in sorted({row["corner"] for row in rows if row["clock"] == clock}):
@@ -63,6 +79,16 @@ def summarize(rows):
             macros = {row["pin"]: round(row["latency"] - mean, 1) for row in group if row["kind"] == "macro"}
             if macros:
                 entry["macro_offsets_ps"] = macros
+            blocks = {}
+            for row in group:
+                if row["kind"] != "block":
+                    continue
+                inside = insertions.get(row["master"], {}).get(clock, {}).get(corner)
+                if inside is None:
+                    raise BadInput(f"no insertion delay of {row['master']} for {clock} at {corner}; give --block")
+                blocks[row["pin"]] = round(row["latency"] + inside - mean, 1)
+            if blocks:
+                entry["block_offsets_ps"] = blocks
             summary.setdefault(clock, {})[corner] = entry
     return summary
 
@@ -72,17 +98,19 @@ def main():
     parser.add_argument("arrivals", help="tab-separated clock arrivals of one stage")
     parser.add_argument("--max-skew", type=float, help="fail where the registers of one clock spread wider, in ps")
     parser.add_argument("--max-macro-offset", type=float, help="fail where a macro's clock pin is this far from its registers' mean, in ps")
+    parser.add_argument("--block", action="append", default=[], help="NAME=SUMMARY: a hardened partition's own clock summary, whose insertion delay is added at its clock pin")
+    parser.add_argument("--max-block-offset", type=float, help="fail where a partition's registers are this far from the level's mean, in ps")
     parser.add_argument("--output", help="JSON summary to write")
     arguments = parser.parse_args()
 
     print(f"clock report: reading {arguments.arrivals}")
     try:
         rows = read_arrivals(arguments.arrivals)
-    except (OSError, BadInput) as error:
+        summary = summarize(rows, read_insertions(arguments.block))
+    except (OSError, ValueError, BadInput) as error:
         print(f"clock report: failed, {error}")
         return 1
 
-    summary = summarize(rows)
     faults = []
     for clock, corners in summary.items():
         for corner, entry in corners.items():
@@ -96,6 +124,10 @@ def main():
                 print(f"clock report:   macro pin {pin} {offset:+} ps from the mean")
                 if arguments.max_macro_offset is not None and abs(offset) > arguments.max_macro_offset:
                     faults.append(f"{pin} at {corner} is {offset:+} ps from the mean, over {arguments.max_macro_offset}")
+            for pin, offset in entry.get("block_offsets_ps", {}).items():
+                print(f"clock report:   partition registers behind {pin} {offset:+} ps from the mean")
+                if arguments.max_block_offset is not None and abs(offset) > arguments.max_block_offset:
+                    faults.append(f"{pin} at {corner} reaches its registers {offset:+} ps from the mean, over {arguments.max_block_offset}")
             if arguments.max_skew is not None and entry["skew_ps"] > arguments.max_skew:
                 faults.append(f"{clock} at {corner} has {entry['skew_ps']} ps of skew, over {arguments.max_skew}")
 

@@ -12,4 +12,9 @@ export MACRO_ROWS_HALO_Y = 0.54
 export MAX_ROUTING_LAYER = M6
 export PDN_TCL = $(PROJECT_DIR)/flow/pdn_partition.tcl
 
+# The strip's wires run east and west: give the detailed router less room
+# on the horizontal layers M2, M4 and M6, which overflowed by 2,330 tracks
+# under the slice's shares.
+export ROUTE_LAYER_ADJUSTMENTS = M2 0.25 M3 0.25 M4 0.05 M5 0.05 M6 0
+
 include $(PROJECT_DIR)/flow/common.mk

@@ -2,12 +2,14 @@
 export DESIGN_NAME = mcs_top
 export LEVEL_SDC ?= $(PROJECT_DIR)/constraints/mcs_top_func.sdc
 
-# partitions as blocks, by the views of their placed layouts
+# partitions as blocks, by the views of their routed layouts, and their
+# GDS merged into the top's
 VIEWS_DIR ?= $(PROJECT_DIR)/build
 VIEWS = $(VIEWS_DIR)
 export LEVEL_LEFS = $(VIEWS)/mcs_slice/views/mcs_slice.lef $(VIEWS)/mcs_collector/views/mcs_collector.lef
 export LEVEL_LIBS_SLOW = $(VIEWS)/mcs_slice/views/mcs_slice_slow.lib $(VIEWS)/mcs_collector/views/mcs_collector_slow.lib
 export LEVEL_LIBS_FAST = $(VIEWS)/mcs_slice/views/mcs_slice_fast.lib $(VIEWS)/mcs_collector/views/mcs_collector_fast.lib
+export ADDITIONAL_GDS = $(VIEWS)/mcs_slice/final.gds $(VIEWS)/mcs_collector/final.gds
 export MACRO_ROWS_HALO_X = 0.54
 export MACRO_ROWS_HALO_Y = 0.54
 
