@@ -25,7 +25,8 @@
     "top": "mcs_tb",
     "files": [
       "rtl/mcs_copy_buffer.sv",
-      "rtl/mcs_enqueue_steer.sv", "rtl/mcs_event_counter.sv",
+      "rtl/mcs_enqueue_steer.sv",
+      "rtl/mcs_event_counter.sv",
       "rtl/mcs_free_list.sv",
       "rtl/mcs_ram_desc.sv",
       "rtl/mcs_ram_pending.sv",

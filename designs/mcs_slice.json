@@ -36,7 +36,8 @@
       "rtl/mcs_collector_pick.sv",
       "rtl/mcs_collector_return.sv",
       "rtl/mcs_copy_buffer.sv",
-      "rtl/mcs_enqueue_steer.sv", "rtl/mcs_event_counter.sv",
+      "rtl/mcs_enqueue_steer.sv",
+      "rtl/mcs_event_counter.sv",
       "rtl/mcs_registers.sv",
       "rtl/mcs_reset_sync.sv",
       "rtl/mcs_ring_node.sv",

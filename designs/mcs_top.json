@@ -8,7 +8,8 @@
     "rtl/mcs_collector_pick.sv",
     "rtl/mcs_collector_return.sv",
     "rtl/mcs_copy_buffer.sv",
-    "rtl/mcs_enqueue_steer.sv", "rtl/mcs_event_counter.sv",
+    "rtl/mcs_enqueue_steer.sv",
+    "rtl/mcs_event_counter.sv",
     "rtl/mcs_free_list.sv",
     "rtl/mcs_ram_desc.sv",
     "rtl/mcs_ram_pending.sv",
