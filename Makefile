@@ -31,11 +31,13 @@ SDC_mcs_slice ?= constraints/mcs_slice_func.sdc
 SDC_mcs_collector ?= constraints/mcs_collector_func.sdc
 SDC_mcs_top ?= constraints/mcs_top_func.sdc
 
-# Layout constraints leave scan_en free, so that repair also sees the shift
-# paths, whose hold the functional mode hides.
+# A partition's layout constraints leave scan_en free, so that repair also
+# sees the paths from it. The top's hold it at 0: free, it was timed at the
+# core clock into the partitions' enable trees (-355 ps) and across to the
+# ring clock's registers (-1.4 ns).
 LAYOUT_SDC_mcs_slice ?= constraints/mcs_slice_flow.sdc
 LAYOUT_SDC_mcs_collector ?= constraints/mcs_collector_flow.sdc
-LAYOUT_SDC_mcs_top ?= constraints/mcs_top_flow.sdc
+LAYOUT_SDC_mcs_top ?= constraints/mcs_top_func.sdc
 
 # slow-corner cells of all three thresholds, and the SRAM views
 THRESHOLDS := LVT RVT SLVT
