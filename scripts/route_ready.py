@@ -23,6 +23,7 @@ def main():
     parser.add_argument("report", help="global_route_report.json of the level")
     parser.add_argument("log", help="the global route's log")
     parser.add_argument("--slack-floor", type=float, required=True, help="least setup slack at the slow corner, in ps")
+    parser.add_argument("--overflow-limit", type=int, default=0, help="most tracks of overflow allowed")
     arguments = parser.parse_args()
 
     print(f"route ready: reading {arguments.report} and {arguments.log}")
@@ -39,8 +40,8 @@ def main():
         return 1
 
     faults = []
-    if overflow > 0:
-        faults.append(f"global route overflows by {overflow}")
+    if overflow > arguments.overflow_limit:
+        faults.append(f"global route overflows by {overflow}, over {arguments.overflow_limit}")
     if slack < arguments.slack_floor:
         faults.append(f"setup at the slow corner is {slack} ps, under {arguments.slack_floor}")
     for fault in faults:
@@ -48,7 +49,7 @@ def main():
     if faults:
         print("route ready: failed, mend the global route before routing in detail")
         return 1
-    print(f"route ready: passed, overflow 0 and setup {slack} ps at the slow corner")
+    print(f"route ready: passed, overflow {overflow} and setup {slack} ps at the slow corner")
     return 0
 
 

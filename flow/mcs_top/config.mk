@@ -15,8 +15,9 @@ export MACRO_ROWS_HALO_Y = 0.54
 
 # the top routes on M1 to M7, under its M7 reservation
 export MAX_ROUTING_LAYER = M7
-# The west strip's enqueue wiring overflowed M4 by one track at 0.2.
-export ROUTE_LAYER_ADJUSTMENTS = M2 0.5 M3 0.35 M4 0.15 M5 0.15 M6 0.15 M7 0.1
+# The enqueue wiring round slice 0's north-west corner overflowed M4 by one
+# track at 0.2, and then M2 by one at 0.5.
+export ROUTE_LAYER_ADJUSTMENTS = M2 0.4 M3 0.35 M4 0.15 M5 0.15 M6 0.15 M7 0.1
 export PDN_TCL = $(PROJECT_DIR)/flow/pdn_top.tcl
 
 include $(PROJECT_DIR)/flow/common.mk
