@@ -125,7 +125,7 @@ ORFS = $(MAKE) -j1 --no-print-directory -f $(FLOW_HOME)/Makefile \
   LEVEL_SDC=$(PROJECT_DIR)/$(LAYOUT_SDC_$*) DONT_USE_CELLS='$(DONT_USE)' CTS_ARGS='$(PNR_CTS_ARGS)' \
   -o $(ORFS_RESULTS)/1_2_yosys.v -o $(ORFS_RESULTS)/1_2_yosys.sdc
 
-FLOORPLAN_FLOW := flow/common.mk flow/tapcell.tcl flow/pdn_partition.tcl flow/pdn_top.tcl \
+FLOORPLAN_FLOW := flow/common.mk flow/port_slew.tcl flow/tapcell.tcl flow/pdn_partition.tcl flow/pdn_top.tcl \
   flow/scan_swap.tcl flow/hooks/floorplan_start.tcl flow/hooks/floorplan.tcl flow/hooks/macro_place.tcl \
   flow/hooks/tapcell.tcl flow/hooks/pdn.tcl
 PLACE_FLOW := flow/scan_stitch.tcl flow/hooks/global_place.tcl flow/hooks/resize.tcl \
@@ -171,7 +171,7 @@ report-%:
 
 # ---------------------------------------------------------------- clock tree
 
-CTS_FLOW := flow/clock_tree.tcl flow/report_stage.tcl flow/hooks/cts_start.tcl flow/hooks/cts.tcl
+CTS_FLOW := flow/clock_tree.tcl flow/port_slew.tcl flow/report_stage.tcl flow/hooks/cts_start.tcl flow/hooks/cts.tcl
 
 # Registers of one clock may spread over 5% of the period, as sign-off allows
 # those at the ports on ASAP7.

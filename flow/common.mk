@@ -31,6 +31,9 @@ export FOOTPRINT_TCL = $(LEVEL_DIR)/floorplan.tcl
 export MACRO_PLACE_HALO = 0 0
 export TAPCELL_TCL = $(FLOW_DIR)/tapcell.tcl
 
+# Slew limit in ps on a partition's outputs; empty at the top
+export PORT_SLEW_LIMIT ?=
+
 # stage hooks
 export PRE_FLOORPLAN_TCL = $(FLOW_DIR)/hooks/floorplan_start.tcl
 export POST_FLOORPLAN_TCL = $(FLOW_DIR)/hooks/floorplan.tcl

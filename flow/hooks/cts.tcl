@@ -12,6 +12,7 @@ buffer_bare_clock_ports BUFx4_ASAP7_75t_L
 # budgets count from the registers' mean clock arrival.
 set ::clock_tree_built 1
 read_sdc $::env(LEVEL_SDC)
+source $::env(FLOW_DIR)/port_slew.tcl
 set_propagated_clock [all_clocks]
 estimate_parasitics -placement
 report_stage cts_built

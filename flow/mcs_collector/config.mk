@@ -11,6 +11,7 @@ export MACRO_ROWS_HALO_Y = 0.54
 # partitions route on M1 to M6, with supply pins on M6
 export MAX_ROUTING_LAYER = M6
 export PDN_TCL = $(PROJECT_DIR)/flow/pdn_partition.tcl
+export PORT_SLEW_LIMIT = 150
 
 # The strip's wires run east and west: give the detailed router less room
 # on the horizontal layers M2, M4 and M6, which overflowed by 2,330 tracks

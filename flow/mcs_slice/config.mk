@@ -12,5 +12,6 @@ export CLOCK_DETACHED_MACROS = fakeregfile_128x64 fakeram_256x64
 # partitions route on M1 to M6, with supply pins on M6
 export MAX_ROUTING_LAYER = M6
 export PDN_TCL = $(PROJECT_DIR)/flow/pdn_partition.tcl
+export PORT_SLEW_LIMIT = 150
 
 include $(PROJECT_DIR)/flow/common.mk
