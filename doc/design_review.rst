@@ -177,3 +177,40 @@ named by their ``+test`` argument.
      - low
      - The release ports of both partitions are named ``credit_release``.
      - the design check, which reads the RTL
+   * - DR-17
+     - A queue's head gives the turn because one of its destinations never
+       grants, and another queue of its set is kept non-empty by new
+       entries. The slot never comes back, the head waits far past the drop
+       limit, and the queue's entries use up the slice's free list, which
+       stops the enqueue port for every slice.
+     - high
+     - When a head finishes while another queue of the set has a head past
+       the drop limit, the slot moves to that queue, whose head is then
+       dropped within 32 cycles.
+     - ``+test=aging`` (a starved queue beside a set-mate that never runs
+       empty)
+   * - DR-18
+     - The first placement of the top gave the port logic an unregistered
+       OR of the two reset taps. That net reached about 5,000 flops at all
+       four edges of a 371 um die in one cycle and missed the clock by
+       1.4 ns, so the ports could not both hold and leave reset in the
+       required order at 900 MHz.
+     - high
+     - The core reset passes through two taps, the second a flop at each
+       partition's pin, and each region's port logic takes a registered
+       copy of the OR of every tap. The ports still enter reset a cycle
+       before the partitions and leave it a cycle after them.
+     - ``+test=core_reset`` (enqueues and grants offered in every cycle of
+       both reset windows), and the placement of ``mcs_top``
+   * - DR-19
+     - Under an even port budget that gave the top 60% of the period on
+       every partition port, the collector's request inputs had 444 ps for
+       the award and return logic of 64 destinations and missed by 485 ps
+       at placement, although the top's flop at the pin needs about
+       180 ps.
+     - medium
+     - Partition inputs give the partition 70% of the period and outputs
+       40%, since every partition input comes from a top flop at its pin
+       and every output leaves a partition flop.
+     - the partitions' ``sdc`` and ``slack`` checks, and the placement of
+       ``mcs_collector``
