@@ -6,12 +6,9 @@ create_clock -name ring_clk -period $ring_period [get_ports ring_clk]
 set_clock_uncertainty -setup 33 [get_clocks {core_clk ring_clk}]
 set_clock_uncertainty -hold 8 [get_clocks {core_clk ring_clk}]
 
-# Modes hold scan_en, and the flow leaves it free so that it repairs both kinds of path
-if {[info exists scan_en_value]} {
-  # Hold scan_en at the mode's value: 0 in func, so that the flops' functional
-  # inputs are timed at speed, and 1 in shift, so that the chains are timed.
-  set_case_analysis $scan_en_value [get_ports scan_en]
-}
+# Hold scan_en at the mode's value: 0 in func, so that the flops' functional
+# inputs are timed at speed, and 1 in shift, so that the chains are timed.
+set_case_analysis $scan_en_value [get_ports scan_en]
 
 source [file join [file dirname [info script]] mcs_boundary.sdc]
 

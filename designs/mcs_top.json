@@ -98,7 +98,7 @@
   "flow": {
     "config": "flow/mcs_top/config.mk",
     "sdc": [
-      "constraints/mcs_top_flow.sdc"
+      "constraints/mcs_top_func.sdc"
     ]
   },
   "goal": {
