@@ -149,7 +149,7 @@ def unescape(name):
 def read_def(path):
     """Die, rows, components, pins, blockages, supply shapes and nets of a DEF."""
     design = {"units": 1000.0, "die": None, "rows": [], "components": {}, "pins": {},
-              "blockages": [], "supply": {}, "nets": {}, "routing_layers": set()}
+              "blockages": [], "supply": {}, "nets": {}, "routing_layers": set(), "m7_spans": []}
     with open(path) as handle:
         text = re.sub(r"(?m)^\s*#.*$", "", handle.read())
     statements = text.split(";")
@@ -285,9 +285,26 @@ def read_net(design, words):
         pins.append((unescape(words[index + 1]), words[index + 2]))
         index += 4
     design["nets"][name] = pins
+    units = design["units"]
     for index, word in enumerate(words):
-        if word in ("ROUTED", "NEW") and index + 1 < len(words):
-            design["routing_layers"].add(words[index + 1])
+        if word in ("ROUTED", "FIXED", "NEW") and index + 1 < len(words):
+            layer = words[index + 1]
+            design["routing_layers"].add(layer)
+            if layer != "M7":
+                continue
+            # Keep the x extent of M7 wiring, for the reserved bands
+            xs = []
+            cursor = index + 2
+            while cursor < len(words) and words[cursor] not in ("NEW", "+"):
+                if words[cursor] in ("RECT", "VIRTUAL"):
+                    # patches and virtual points are offsets, not places
+                    cursor = words.index(")", cursor) + 1
+                    continue
+                if words[cursor] == "(" and words[cursor + 1] != "*":
+                    xs.append(float(words[cursor + 1]) / units)
+                cursor += 1
+            if xs:
+                design["m7_spans"].append((name, min(xs), max(xs)))
 
 
 def core_area(design):
@@ -550,19 +567,13 @@ def check_scan(level, design, masters, report):
         chain = []
         ended = False
         while net is not None and len(chain) < 200000:
-            pins = design["nets"].get(net, [])
-            if ("PIN", last) in pins:
+            stages = next_stages(net, design, masters, net_of, scan_flops, blocks, last)
+            if stages == [("PIN", last)]:
                 ended = True
                 break
-            hops = [(component, pin) for component, pin in pins if component in scan_flops and pin == "SI"]
-            hops += [(component, pin) for component, pin in pins if component in blocks and pin == "scan_in"]
-            if not hops:
-                hops = [(component, pin) for component, pin in pins
-                        if component in components and re.match(r"(BUF|INV|HB)", components[component]["master"])
-                        and leads_on(component, design, masters, net_of, scan_flops, blocks, last)]
-            if len(hops) != 1:
+            if len(stages) != 1:
                 break
-            component, pin = hops[0]
+            component = stages[0][0]
             if component in seen:
                 break
             seen.add(component)
@@ -585,23 +596,30 @@ def check_scan(level, design, masters, report):
                   + (f", such as {unchained[0]}" if unchained else ""))
 
 
-def leads_on(buffer, design, masters, net_of, scan_flops, blocks, last):
-    """Whether a buffer's output reaches the chain's next stage or its end, through more buffers."""
-    for _ in range(8):
-        master = masters.get(design["components"][buffer]["master"])
-        net = net_of.get((buffer, output_pin(master))) if master else None
-        if net is None:
-            return False
-        pins = design["nets"].get(net, [])
-        if ("PIN", last) in pins or any((component in scan_flops and pin == "SI") or (component in blocks and pin == "scan_in")
-                                        for component, pin in pins):
-            return True
-        onward = [component for component, pin in pins
-                  if component in design["components"] and re.match(r"(BUF|HB)", design["components"][component]["master"])]
-        if len(onward) != 1:
-            return False
-        buffer = onward[0]
-    return False
+def next_stages(net, design, masters, net_of, scan_flops, blocks, last):
+    """The chain stages that a net reaches, through any tree of buffers and inverters."""
+    components = design["components"]
+    stages = []
+    frontier = [net]
+    visited = set()
+    while frontier and len(visited) < 2000:
+        current = frontier.pop()
+        if current in visited:
+            continue
+        visited.add(current)
+        for component, pin in design["nets"].get(current, []):
+            if component == "PIN":
+                if pin == last:
+                    stages.append(("PIN", last))
+            elif (component in scan_flops and pin == "SI") or (component in blocks and pin == "scan_in"):
+                stages.append((component, pin))
+            elif component in components and re.match(r"(BUF|INV|HB)", components[component]["master"]):
+                master = masters[components[component]["master"]]
+                if master["pins"].get(pin, {}).get("direction") == "INPUT":
+                    onward = net_of.get((component, output_pin(master)))
+                    if onward:
+                        frontier.append(onward)
+    return stages
 
 
 def clock_of(name, design, masters, net_of):
@@ -683,6 +701,14 @@ def top_geometry(design, masters, floorplan):
     die = [0.0, 0.0, plan["die"]["width"], plan["die"]["height"]]
     bands = [tuple(band) for band in floorplan["floorplan"].get("bands_m7", [])]
     return die, boxes, bands, "the flow's top floorplan"
+
+
+def check_band_wires(design, bands, report):
+    """No signal wire of the routed top runs on M7 inside a reserved band."""
+    inside = [name for name, low, high in design["m7_spans"]
+              if any(low < right - 0.001 and high > left + 0.001 for left, right in bands)]
+    report.result("bands", not inside, f"{len(design['m7_spans'])} M7 signal wires, {len(inside)} of them inside a reserved band"
+                  + (f", such as on {inside[0]}" if inside else ""))
 
 
 def check_channels(die, boxes, source, report):
@@ -784,17 +810,18 @@ def check_landings(level, config, floorplan_path, grid_path, pdn_path, report, d
         span = plan["plan"]["collector"]["width"]
         where = "the collector"
     die_width = plan["plan"]["die"]["width"]
-    for index, net in enumerate(("VDD", "VSS")):
+    for net in ("VDD", "VSS"):
         straps = []
         for offset in offsets:
-            left = core_x0 + offset + index * (width + spacing)
-            while left < die_width:
+            # The grid lays each pair ground first, with the offset to the strap's centre
+            centre = core_x0 + offset + (width + spacing if net == "VDD" else 0.0)
+            while centre < die_width:
                 # Only the part of the strap over the partition's core meets its M6 pins
-                low = max(left - origin, core_x0)
-                high = min(left - origin + width, span - core_x0)
+                low = max(centre - width / 2 - origin, core_x0)
+                high = min(centre + width / 2 - origin, span - core_x0)
                 if high - low >= width / 2:
                     straps.append((low, high))
-                left += pitch
+                centre += pitch
         points = sources.get(net, [])
         rows = supply_rows(design, net, "M6") if design else sorted({point[2] for point in points})
         stray = [point for point in points if not any(a <= point[1] <= b for a, b in straps)
@@ -826,7 +853,8 @@ def check_top_feeds(config, floorplan_path, pdn_path, report):
     core = plan["floorplan"]["core"]
     for index, net in enumerate(("VDD", "VSS")):
         points = sources.get(net, [])
-        first = core["x0"] + offset + index * (width + spacing)
+        # The grid lays each pair ground first, with the offset to the strap's centre
+        first = core["x0"] + offset + (width + spacing if net == "VDD" else 0.0) - width / 2
         off = [point for point in points if point[0] != "M9"
                or not -1e-6 <= (point[1] - first) % pitch <= width + 1e-6
                or not core["y0"] <= point[2] <= core["y1"] or not core["x0"] <= point[1] <= core["x1"]]
@@ -904,17 +932,22 @@ def main():
             if arguments.level != "mcs_top":
                 continue
             floorplan = None
-            if design is None:
-                if not arguments.floorplan or not os.path.exists(arguments.floorplan):
-                    report.result(check, False, "neither a placed top nor the flow's top floorplan was given")
-                    continue
+            if arguments.floorplan and os.path.exists(arguments.floorplan):
                 with open(arguments.floorplan) as handle:
                     floorplan = json.load(handle)
+            if design is None and floorplan is None:
+                report.result(check, False, "neither a placed top nor the flow's top floorplan was given")
+                continue
             die, boxes, bands, source = top_geometry(design, masters, floorplan)
             if check == "channels":
                 check_channels(die, boxes, source, report)
-            else:
-                check_bands(die, bands, source, report)
+                continue
+            if design is not None and not bands and floorplan is not None:
+                # A routed database keeps no blockages, so hold its M7 wiring to the planned bands
+                bands = [tuple(band) for band in floorplan["floorplan"].get("bands_m7", [])]
+                source = "the flow's top floorplan"
+                check_band_wires(design, bands, report)
+            check_bands(die, bands, source, report)
         elif check == "feeds":
             if not arguments.config:
                 report.result("feeds", False, "no sign-off configuration was given")

@@ -52,92 +52,90 @@ reason = "flops are swapped for scan flops after the floorplan and stitched afte
 [power]
 workload = "test=workload,seed=1"
 sources.VDD = [
-  ["M6", 1.344, 1.977], ["M6", 1.344, 7.377], ["M6", 1.344, 12.777], ["M6", 1.344, 18.177],
-  ["M6", 1.344, 23.577], ["M6", 1.344, 28.977], ["M6", 1.344, 34.377], ["M6", 1.344, 39.777],
-  ["M6", 1.344, 45.177], ["M6", 1.344, 50.577], ["M6", 1.344, 55.977], ["M6", 1.344, 61.377],
-  ["M6", 1.344, 66.777], ["M6", 1.344, 72.177], ["M6", 1.344, 77.577], ["M6", 1.344, 82.977],
-  ["M6", 1.344, 88.377], ["M6", 1.344, 93.777], ["M6", 1.344, 99.177], ["M6", 1.344, 104.577],
-  ["M6", 1.344, 109.977], ["M6", 1.344, 115.377], ["M6", 1.344, 120.777], ["M6", 1.344, 126.177],
-  ["M6", 8.336, 1.977], ["M6", 8.336, 7.377], ["M6", 8.336, 12.777], ["M6", 8.336, 18.177],
-  ["M6", 8.336, 23.577], ["M6", 8.336, 28.977], ["M6", 8.336, 34.377], ["M6", 8.336, 39.777],
-  ["M6", 8.336, 45.177], ["M6", 8.336, 50.577], ["M6", 8.336, 55.977], ["M6", 8.336, 61.377],
-  ["M6", 8.336, 66.777], ["M6", 8.336, 72.177], ["M6", 8.336, 77.577], ["M6", 8.336, 82.977],
-  ["M6", 8.336, 88.377], ["M6", 8.336, 93.777], ["M6", 8.336, 99.177], ["M6", 8.336, 104.577],
-  ["M6", 8.336, 109.977], ["M6", 8.336, 115.377], ["M6", 8.336, 120.777], ["M6", 8.336, 126.177],
-  ["M6", 25.336, 1.977], ["M6", 25.336, 7.377], ["M6", 25.336, 12.777], ["M6", 25.336, 18.177],
-  ["M6", 25.336, 23.577], ["M6", 25.336, 28.977], ["M6", 25.336, 34.377], ["M6", 25.336, 39.777],
-  ["M6", 25.336, 45.177], ["M6", 25.336, 50.577], ["M6", 25.336, 55.977], ["M6", 25.336, 61.377],
-  ["M6", 25.336, 66.777], ["M6", 25.336, 72.177], ["M6", 25.336, 77.577], ["M6", 25.336, 82.977],
-  ["M6", 25.336, 88.377], ["M6", 25.336, 93.777], ["M6", 25.336, 99.177], ["M6", 25.336, 104.577],
-  ["M6", 25.336, 109.977], ["M6", 25.336, 115.377], ["M6", 25.336, 120.777], ["M6", 25.336, 126.177],
-  ["M6", 32.336, 1.977], ["M6", 32.336, 7.377], ["M6", 32.336, 12.777], ["M6", 32.336, 18.177],
-  ["M6", 32.336, 23.577], ["M6", 32.336, 28.977], ["M6", 32.336, 34.377], ["M6", 32.336, 39.777],
-  ["M6", 32.336, 45.177], ["M6", 32.336, 50.577], ["M6", 32.336, 55.977], ["M6", 32.336, 61.377],
-  ["M6", 32.336, 66.777], ["M6", 32.336, 72.177], ["M6", 32.336, 77.577], ["M6", 32.336, 82.977],
-  ["M6", 32.336, 88.377], ["M6", 32.336, 93.777], ["M6", 32.336, 99.177], ["M6", 32.336, 104.577],
-  ["M6", 32.336, 109.977], ["M6", 32.336, 115.377], ["M6", 32.336, 120.777], ["M6", 32.336, 126.177],
-  ["M6", 49.336, 1.977], ["M6", 49.336, 7.377], ["M6", 49.336, 12.777], ["M6", 49.336, 18.177],
-  ["M6", 49.336, 23.577], ["M6", 49.336, 28.977], ["M6", 49.336, 34.377], ["M6", 49.336, 39.777],
-  ["M6", 49.336, 45.177], ["M6", 49.336, 50.577], ["M6", 49.336, 55.977], ["M6", 49.336, 61.377],
-  ["M6", 49.336, 66.777], ["M6", 49.336, 72.177], ["M6", 49.336, 77.577], ["M6", 49.336, 82.977],
-  ["M6", 49.336, 88.377], ["M6", 49.336, 93.777], ["M6", 49.336, 99.177], ["M6", 49.336, 104.577],
-  ["M6", 49.336, 109.977], ["M6", 49.336, 115.377], ["M6", 49.336, 120.777], ["M6", 49.336, 126.177],
-  ["M6", 56.336, 1.977], ["M6", 56.336, 7.377], ["M6", 56.336, 12.777], ["M6", 56.336, 18.177],
-  ["M6", 56.336, 23.577], ["M6", 56.336, 28.977], ["M6", 56.336, 34.377], ["M6", 56.336, 39.777],
-  ["M6", 56.336, 45.177], ["M6", 56.336, 50.577], ["M6", 56.336, 55.977], ["M6", 56.336, 61.377],
-  ["M6", 56.336, 66.777], ["M6", 56.336, 72.177], ["M6", 56.336, 77.577], ["M6", 56.336, 82.977],
-  ["M6", 56.336, 88.377], ["M6", 56.336, 93.777], ["M6", 56.336, 99.177], ["M6", 56.336, 104.577],
-  ["M6", 56.336, 109.977], ["M6", 56.336, 115.377], ["M6", 56.336, 120.777], ["M6", 56.336, 126.177],
-  ["M6", 73.336, 1.977], ["M6", 73.336, 7.377], ["M6", 73.336, 12.777], ["M6", 73.336, 18.177],
-  ["M6", 73.336, 23.577], ["M6", 73.336, 28.977], ["M6", 73.336, 34.377], ["M6", 73.336, 39.777],
-  ["M6", 73.336, 45.177], ["M6", 73.336, 50.577], ["M6", 73.336, 55.977], ["M6", 73.336, 61.377],
-  ["M6", 73.336, 66.777], ["M6", 73.336, 72.177], ["M6", 73.336, 77.577], ["M6", 73.336, 82.977],
-  ["M6", 73.336, 88.377], ["M6", 73.336, 93.777], ["M6", 73.336, 99.177], ["M6", 73.336, 104.577],
-  ["M6", 73.336, 109.977], ["M6", 73.336, 115.377], ["M6", 73.336, 120.777], ["M6", 73.336, 126.177],
+  ["M6", 2.088, 1.977], ["M6", 2.088, 7.377], ["M6", 2.088, 12.777], ["M6", 2.088, 18.177],
+  ["M6", 2.088, 23.577], ["M6", 2.088, 28.977], ["M6", 2.088, 34.377], ["M6", 2.088, 39.777],
+  ["M6", 2.088, 45.177], ["M6", 2.088, 50.577], ["M6", 2.088, 55.977], ["M6", 2.088, 61.377],
+  ["M6", 2.088, 66.777], ["M6", 2.088, 72.177], ["M6", 2.088, 77.577], ["M6", 2.088, 82.977],
+  ["M6", 2.088, 88.377], ["M6", 2.088, 93.777], ["M6", 2.088, 99.177], ["M6", 2.088, 104.577],
+  ["M6", 2.088, 109.977], ["M6", 2.088, 115.377], ["M6", 2.088, 120.777], ["M6", 2.088, 126.177],
+  ["M6", 9.088, 1.977], ["M6", 9.088, 7.377], ["M6", 9.088, 12.777], ["M6", 9.088, 18.177],
+  ["M6", 9.088, 23.577], ["M6", 9.088, 28.977], ["M6", 9.088, 34.377], ["M6", 9.088, 39.777],
+  ["M6", 9.088, 45.177], ["M6", 9.088, 50.577], ["M6", 9.088, 55.977], ["M6", 9.088, 61.377],
+  ["M6", 9.088, 66.777], ["M6", 9.088, 72.177], ["M6", 9.088, 77.577], ["M6", 9.088, 82.977],
+  ["M6", 9.088, 88.377], ["M6", 9.088, 93.777], ["M6", 9.088, 99.177], ["M6", 9.088, 104.577],
+  ["M6", 9.088, 109.977], ["M6", 9.088, 115.377], ["M6", 9.088, 120.777], ["M6", 9.088, 126.177],
+  ["M6", 26.088, 1.977], ["M6", 26.088, 7.377], ["M6", 26.088, 12.777], ["M6", 26.088, 18.177],
+  ["M6", 26.088, 23.577], ["M6", 26.088, 28.977], ["M6", 26.088, 34.377], ["M6", 26.088, 39.777],
+  ["M6", 26.088, 45.177], ["M6", 26.088, 50.577], ["M6", 26.088, 55.977], ["M6", 26.088, 61.377],
+  ["M6", 26.088, 66.777], ["M6", 26.088, 72.177], ["M6", 26.088, 77.577], ["M6", 26.088, 82.977],
+  ["M6", 26.088, 88.377], ["M6", 26.088, 93.777], ["M6", 26.088, 99.177], ["M6", 26.088, 104.577],
+  ["M6", 26.088, 109.977], ["M6", 26.088, 115.377], ["M6", 26.088, 120.777], ["M6", 26.088, 126.177],
+  ["M6", 33.088, 1.977], ["M6", 33.088, 7.377], ["M6", 33.088, 12.777], ["M6", 33.088, 18.177],
+  ["M6", 33.088, 23.577], ["M6", 33.088, 28.977], ["M6", 33.088, 34.377], ["M6", 33.088, 39.777],
+  ["M6", 33.088, 45.177], ["M6", 33.088, 50.577], ["M6", 33.088, 55.977], ["M6", 33.088, 61.377],
+  ["M6", 33.088, 66.777], ["M6", 33.088, 72.177], ["M6", 33.088, 77.577], ["M6", 33.088, 82.977],
+  ["M6", 33.088, 88.377], ["M6", 33.088, 93.777], ["M6", 33.088, 99.177], ["M6", 33.088, 104.577],
+  ["M6", 33.088, 109.977], ["M6", 33.088, 115.377], ["M6", 33.088, 120.777], ["M6", 33.088, 126.177],
+  ["M6", 50.088, 1.977], ["M6", 50.088, 7.377], ["M6", 50.088, 12.777], ["M6", 50.088, 18.177],
+  ["M6", 50.088, 23.577], ["M6", 50.088, 28.977], ["M6", 50.088, 34.377], ["M6", 50.088, 39.777],
+  ["M6", 50.088, 45.177], ["M6", 50.088, 50.577], ["M6", 50.088, 55.977], ["M6", 50.088, 61.377],
+  ["M6", 50.088, 66.777], ["M6", 50.088, 72.177], ["M6", 50.088, 77.577], ["M6", 50.088, 82.977],
+  ["M6", 50.088, 88.377], ["M6", 50.088, 93.777], ["M6", 50.088, 99.177], ["M6", 50.088, 104.577],
+  ["M6", 50.088, 109.977], ["M6", 50.088, 115.377], ["M6", 50.088, 120.777], ["M6", 50.088, 126.177],
+  ["M6", 57.088, 1.977], ["M6", 57.088, 7.377], ["M6", 57.088, 12.777], ["M6", 57.088, 18.177],
+  ["M6", 57.088, 23.577], ["M6", 57.088, 28.977], ["M6", 57.088, 34.377], ["M6", 57.088, 39.777],
+  ["M6", 57.088, 45.177], ["M6", 57.088, 50.577], ["M6", 57.088, 55.977], ["M6", 57.088, 61.377],
+  ["M6", 57.088, 66.777], ["M6", 57.088, 72.177], ["M6", 57.088, 77.577], ["M6", 57.088, 82.977],
+  ["M6", 57.088, 88.377], ["M6", 57.088, 93.777], ["M6", 57.088, 99.177], ["M6", 57.088, 104.577],
+  ["M6", 57.088, 109.977], ["M6", 57.088, 115.377], ["M6", 57.088, 120.777], ["M6", 57.088, 126.177],
+  ["M6", 74.088, 1.977], ["M6", 74.088, 7.377], ["M6", 74.088, 12.777], ["M6", 74.088, 18.177],
+  ["M6", 74.088, 23.577], ["M6", 74.088, 28.977], ["M6", 74.088, 34.377], ["M6", 74.088, 39.777],
+  ["M6", 74.088, 45.177], ["M6", 74.088, 50.577], ["M6", 74.088, 55.977], ["M6", 74.088, 61.377],
+  ["M6", 74.088, 66.777], ["M6", 74.088, 72.177], ["M6", 74.088, 77.577], ["M6", 74.088, 82.977],
+  ["M6", 74.088, 88.377], ["M6", 74.088, 93.777], ["M6", 74.088, 99.177], ["M6", 74.088, 104.577],
+  ["M6", 74.088, 109.977], ["M6", 74.088, 115.377], ["M6", 74.088, 120.777], ["M6", 74.088, 126.177],
 ]
 sources.VSS = [
-  ["M6", 2.360, 1.593], ["M6", 2.360, 6.993], ["M6", 2.360, 12.393], ["M6", 2.360, 17.793],
-  ["M6", 2.360, 23.193], ["M6", 2.360, 28.593], ["M6", 2.360, 33.993], ["M6", 2.360, 39.393],
-  ["M6", 2.360, 44.793], ["M6", 2.360, 50.193], ["M6", 2.360, 55.593], ["M6", 2.360, 60.993],
-  ["M6", 2.360, 66.393], ["M6", 2.360, 71.793], ["M6", 2.360, 77.193], ["M6", 2.360, 82.593],
-  ["M6", 2.360, 87.993], ["M6", 2.360, 93.393], ["M6", 2.360, 98.793], ["M6", 2.360, 104.193],
-  ["M6", 2.360, 109.593], ["M6", 2.360, 114.993], ["M6", 2.360, 120.393], ["M6", 2.360, 125.793],
-  ["M6", 2.360, 131.193], ["M6", 9.360, 1.593], ["M6", 9.360, 6.993], ["M6", 9.360, 12.393],
-  ["M6", 9.360, 17.793], ["M6", 9.360, 23.193], ["M6", 9.360, 28.593], ["M6", 9.360, 33.993],
-  ["M6", 9.360, 39.393], ["M6", 9.360, 44.793], ["M6", 9.360, 50.193], ["M6", 9.360, 55.593],
-  ["M6", 9.360, 60.993], ["M6", 9.360, 66.393], ["M6", 9.360, 71.793], ["M6", 9.360, 77.193],
-  ["M6", 9.360, 82.593], ["M6", 9.360, 87.993], ["M6", 9.360, 93.393], ["M6", 9.360, 98.793],
-  ["M6", 9.360, 104.193], ["M6", 9.360, 109.593], ["M6", 9.360, 114.993], ["M6", 9.360, 120.393],
-  ["M6", 9.360, 125.793], ["M6", 9.360, 131.193], ["M6", 26.360, 1.593], ["M6", 26.360, 6.993],
-  ["M6", 26.360, 12.393], ["M6", 26.360, 17.793], ["M6", 26.360, 23.193], ["M6", 26.360, 28.593],
-  ["M6", 26.360, 33.993], ["M6", 26.360, 39.393], ["M6", 26.360, 44.793], ["M6", 26.360, 50.193],
-  ["M6", 26.360, 55.593], ["M6", 26.360, 60.993], ["M6", 26.360, 66.393], ["M6", 26.360, 71.793],
-  ["M6", 26.360, 77.193], ["M6", 26.360, 82.593], ["M6", 26.360, 87.993], ["M6", 26.360, 93.393],
-  ["M6", 26.360, 98.793], ["M6", 26.360, 104.193], ["M6", 26.360, 109.593], ["M6", 26.360, 114.993],
-  ["M6", 26.360, 120.393], ["M6", 26.360, 125.793], ["M6", 26.360, 131.193], ["M6", 33.360, 1.593],
-  ["M6", 33.360, 6.993], ["M6", 33.360, 12.393], ["M6", 33.360, 17.793], ["M6", 33.360, 23.193],
-  ["M6", 33.360, 28.593], ["M6", 33.360, 33.993], ["M6", 33.360, 39.393], ["M6", 33.360, 44.793],
-  ["M6", 33.360, 50.193], ["M6", 33.360, 55.593], ["M6", 33.360, 60.993], ["M6", 33.360, 66.393],
-  ["M6", 33.360, 71.793], ["M6", 33.360, 77.193], ["M6", 33.360, 82.593], ["M6", 33.360, 87.993],
-  ["M6", 33.360, 93.393], ["M6", 33.360, 98.793], ["M6", 33.360, 104.193], ["M6", 33.360, 109.593],
-  ["M6", 33.360, 114.993], ["M6", 33.360, 120.393], ["M6", 33.360, 125.793], ["M6", 33.360, 131.193],
-  ["M6", 50.360, 1.593], ["M6", 50.360, 6.993], ["M6", 50.360, 12.393], ["M6", 50.360, 17.793],
-  ["M6", 50.360, 23.193], ["M6", 50.360, 28.593], ["M6", 50.360, 33.993], ["M6", 50.360, 39.393],
-  ["M6", 50.360, 44.793], ["M6", 50.360, 50.193], ["M6", 50.360, 55.593], ["M6", 50.360, 60.993],
-  ["M6", 50.360, 66.393], ["M6", 50.360, 71.793], ["M6", 50.360, 77.193], ["M6", 50.360, 82.593],
-  ["M6", 50.360, 87.993], ["M6", 50.360, 93.393], ["M6", 50.360, 98.793], ["M6", 50.360, 104.193],
-  ["M6", 50.360, 109.593], ["M6", 50.360, 114.993], ["M6", 50.360, 120.393], ["M6", 50.360, 125.793],
-  ["M6", 50.360, 131.193], ["M6", 57.360, 1.593], ["M6", 57.360, 6.993], ["M6", 57.360, 12.393],
-  ["M6", 57.360, 17.793], ["M6", 57.360, 23.193], ["M6", 57.360, 28.593], ["M6", 57.360, 33.993],
-  ["M6", 57.360, 39.393], ["M6", 57.360, 44.793], ["M6", 57.360, 50.193], ["M6", 57.360, 55.593],
-  ["M6", 57.360, 60.993], ["M6", 57.360, 66.393], ["M6", 57.360, 71.793], ["M6", 57.360, 77.193],
-  ["M6", 57.360, 82.593], ["M6", 57.360, 87.993], ["M6", 57.360, 93.393], ["M6", 57.360, 98.793],
-  ["M6", 57.360, 104.193], ["M6", 57.360, 109.593], ["M6", 57.360, 114.993], ["M6", 57.360, 120.393],
-  ["M6", 57.360, 125.793], ["M6", 57.360, 131.193], ["M6", 74.360, 1.593], ["M6", 74.360, 6.993],
-  ["M6", 74.360, 12.393], ["M6", 74.360, 17.793], ["M6", 74.360, 23.193], ["M6", 74.360, 28.593],
-  ["M6", 74.360, 33.993], ["M6", 74.360, 39.393], ["M6", 74.360, 44.793], ["M6", 74.360, 50.193],
-  ["M6", 74.360, 55.593], ["M6", 74.360, 60.993], ["M6", 74.360, 66.393], ["M6", 74.360, 71.793],
-  ["M6", 74.360, 77.193], ["M6", 74.360, 82.593], ["M6", 74.360, 87.993], ["M6", 74.360, 93.393],
-  ["M6", 74.360, 98.793], ["M6", 74.360, 104.193], ["M6", 74.360, 109.593], ["M6", 74.360, 114.993],
-  ["M6", 74.360, 120.393], ["M6", 74.360, 125.793], ["M6", 74.360, 131.193],
+  ["M6", 8.064, 1.593], ["M6", 8.064, 6.993], ["M6", 8.064, 12.393], ["M6", 8.064, 17.793],
+  ["M6", 8.064, 23.193], ["M6", 8.064, 28.593], ["M6", 8.064, 33.993], ["M6", 8.064, 39.393],
+  ["M6", 8.064, 44.793], ["M6", 8.064, 50.193], ["M6", 8.064, 55.593], ["M6", 8.064, 60.993],
+  ["M6", 8.064, 66.393], ["M6", 8.064, 71.793], ["M6", 8.064, 77.193], ["M6", 8.064, 82.593],
+  ["M6", 8.064, 87.993], ["M6", 8.064, 93.393], ["M6", 8.064, 98.793], ["M6", 8.064, 104.193],
+  ["M6", 8.064, 109.593], ["M6", 8.064, 114.993], ["M6", 8.064, 120.393], ["M6", 8.064, 125.793],
+  ["M6", 25.064, 1.593], ["M6", 25.064, 6.993], ["M6", 25.064, 12.393], ["M6", 25.064, 17.793],
+  ["M6", 25.064, 23.193], ["M6", 25.064, 28.593], ["M6", 25.064, 33.993], ["M6", 25.064, 39.393],
+  ["M6", 25.064, 44.793], ["M6", 25.064, 50.193], ["M6", 25.064, 55.593], ["M6", 25.064, 60.993],
+  ["M6", 25.064, 66.393], ["M6", 25.064, 71.793], ["M6", 25.064, 77.193], ["M6", 25.064, 82.593],
+  ["M6", 25.064, 87.993], ["M6", 25.064, 93.393], ["M6", 25.064, 98.793], ["M6", 25.064, 104.193],
+  ["M6", 25.064, 109.593], ["M6", 25.064, 114.993], ["M6", 25.064, 120.393], ["M6", 25.064, 125.793],
+  ["M6", 32.064, 1.593], ["M6", 32.064, 6.993], ["M6", 32.064, 12.393], ["M6", 32.064, 17.793],
+  ["M6", 32.064, 23.193], ["M6", 32.064, 28.593], ["M6", 32.064, 33.993], ["M6", 32.064, 39.393],
+  ["M6", 32.064, 44.793], ["M6", 32.064, 50.193], ["M6", 32.064, 55.593], ["M6", 32.064, 60.993],
+  ["M6", 32.064, 66.393], ["M6", 32.064, 71.793], ["M6", 32.064, 77.193], ["M6", 32.064, 82.593],
+  ["M6", 32.064, 87.993], ["M6", 32.064, 93.393], ["M6", 32.064, 98.793], ["M6", 32.064, 104.193],
+  ["M6", 32.064, 109.593], ["M6", 32.064, 114.993], ["M6", 32.064, 120.393], ["M6", 32.064, 125.793],
+  ["M6", 49.064, 1.593], ["M6", 49.064, 6.993], ["M6", 49.064, 12.393], ["M6", 49.064, 17.793],
+  ["M6", 49.064, 23.193], ["M6", 49.064, 28.593], ["M6", 49.064, 33.993], ["M6", 49.064, 39.393],
+  ["M6", 49.064, 44.793], ["M6", 49.064, 50.193], ["M6", 49.064, 55.593], ["M6", 49.064, 60.993],
+  ["M6", 49.064, 66.393], ["M6", 49.064, 71.793], ["M6", 49.064, 77.193], ["M6", 49.064, 82.593],
+  ["M6", 49.064, 87.993], ["M6", 49.064, 93.393], ["M6", 49.064, 98.793], ["M6", 49.064, 104.193],
+  ["M6", 49.064, 109.593], ["M6", 49.064, 114.993], ["M6", 49.064, 120.393], ["M6", 49.064, 125.793],
+  ["M6", 56.064, 1.593], ["M6", 56.064, 6.993], ["M6", 56.064, 12.393], ["M6", 56.064, 17.793],
+  ["M6", 56.064, 23.193], ["M6", 56.064, 28.593], ["M6", 56.064, 33.993], ["M6", 56.064, 39.393],
+  ["M6", 56.064, 44.793], ["M6", 56.064, 50.193], ["M6", 56.064, 55.593], ["M6", 56.064, 60.993],
+  ["M6", 56.064, 66.393], ["M6", 56.064, 71.793], ["M6", 56.064, 77.193], ["M6", 56.064, 82.593],
+  ["M6", 56.064, 87.993], ["M6", 56.064, 93.393], ["M6", 56.064, 98.793], ["M6", 56.064, 104.193],
+  ["M6", 56.064, 109.593], ["M6", 56.064, 114.993], ["M6", 56.064, 120.393], ["M6", 56.064, 125.793],
+  ["M6", 73.064, 1.593], ["M6", 73.064, 6.993], ["M6", 73.064, 12.393], ["M6", 73.064, 17.793],
+  ["M6", 73.064, 23.193], ["M6", 73.064, 28.593], ["M6", 73.064, 33.993], ["M6", 73.064, 39.393],
+  ["M6", 73.064, 44.793], ["M6", 73.064, 50.193], ["M6", 73.064, 55.593], ["M6", 73.064, 60.993],
+  ["M6", 73.064, 66.393], ["M6", 73.064, 71.793], ["M6", 73.064, 77.193], ["M6", 73.064, 82.593],
+  ["M6", 73.064, 87.993], ["M6", 73.064, 93.393], ["M6", 73.064, 98.793], ["M6", 73.064, 104.193],
+  ["M6", 73.064, 109.593], ["M6", 73.064, 114.993], ["M6", 73.064, 120.393], ["M6", 73.064, 125.793],
+  ["M6", 80.064, 1.593], ["M6", 80.064, 6.993], ["M6", 80.064, 12.393], ["M6", 80.064, 17.793],
+  ["M6", 80.064, 23.193], ["M6", 80.064, 28.593], ["M6", 80.064, 33.993], ["M6", 80.064, 39.393],
+  ["M6", 80.064, 44.793], ["M6", 80.064, 50.193], ["M6", 80.064, 55.593], ["M6", 80.064, 60.993],
+  ["M6", 80.064, 66.393], ["M6", 80.064, 71.793], ["M6", 80.064, 77.193], ["M6", 80.064, 82.593],
+  ["M6", 80.064, 87.993], ["M6", 80.064, 93.393], ["M6", 80.064, 98.793], ["M6", 80.064, 104.193],
+  ["M6", 80.064, 109.593], ["M6", 80.064, 114.993], ["M6", 80.064, 120.393], ["M6", 80.064, 125.793],
 ]

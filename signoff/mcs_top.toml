@@ -87,27 +87,28 @@ reason = "in shift the second synchronizer stage takes its scan input, so the re
 [power]
 workload = "test=workload,seed=1"
 sources.VDD = [
-  ["M9", 6.880, 21.080], ["M9", 6.880, 61.080], ["M9", 6.880, 101.080], ["M9", 6.880, 141.080],
-  ["M9", 6.880, 181.080], ["M9", 46.880, 21.080], ["M9", 46.880, 61.080], ["M9", 46.880, 101.080],
-  ["M9", 46.880, 141.080], ["M9", 46.880, 181.080], ["M9", 86.880, 21.080], ["M9", 86.880, 61.080],
-  ["M9", 86.880, 101.080], ["M9", 86.880, 141.080], ["M9", 86.880, 181.080], ["M9", 126.880, 21.080],
-  ["M9", 126.880, 61.080], ["M9", 126.880, 101.080], ["M9", 126.880, 141.080], ["M9", 126.880, 181.080],
-  ["M9", 166.880, 21.080], ["M9", 166.880, 61.080], ["M9", 166.880, 101.080], ["M9", 166.880, 141.080],
-  ["M9", 166.880, 181.080], ["M9", 206.880, 21.080], ["M9", 206.880, 61.080], ["M9", 206.880, 101.080],
-  ["M9", 206.880, 141.080], ["M9", 206.880, 181.080], ["M9", 246.880, 21.080], ["M9", 246.880, 61.080],
-  ["M9", 246.880, 101.080], ["M9", 246.880, 141.080], ["M9", 246.880, 181.080], ["M9", 286.880, 21.080],
-  ["M9", 286.880, 61.080], ["M9", 286.880, 101.080], ["M9", 286.880, 141.080], ["M9", 286.880, 181.080],
-  ["M9", 326.880, 21.080], ["M9", 326.880, 61.080], ["M9", 326.880, 101.080], ["M9", 326.880, 141.080],
-  ["M9", 326.880, 181.080],
+  ["M9", 9.280, 21.080], ["M9", 9.280, 61.080], ["M9", 9.280, 101.080], ["M9", 9.280, 141.080],
+  ["M9", 9.280, 181.080], ["M9", 49.280, 21.080], ["M9", 49.280, 61.080], ["M9", 49.280, 101.080],
+  ["M9", 49.280, 141.080], ["M9", 49.280, 181.080], ["M9", 89.280, 21.080], ["M9", 89.280, 61.080],
+  ["M9", 89.280, 101.080], ["M9", 89.280, 141.080], ["M9", 89.280, 181.080], ["M9", 129.280, 21.080],
+  ["M9", 129.280, 61.080], ["M9", 129.280, 101.080], ["M9", 129.280, 141.080], ["M9", 129.280, 181.080],
+  ["M9", 169.280, 21.080], ["M9", 169.280, 61.080], ["M9", 169.280, 101.080], ["M9", 169.280, 141.080],
+  ["M9", 169.280, 181.080], ["M9", 209.280, 21.080], ["M9", 209.280, 61.080], ["M9", 209.280, 101.080],
+  ["M9", 209.280, 141.080], ["M9", 209.280, 181.080], ["M9", 249.280, 21.080], ["M9", 249.280, 61.080],
+  ["M9", 249.280, 101.080], ["M9", 249.280, 141.080], ["M9", 249.280, 181.080], ["M9", 289.280, 21.080],
+  ["M9", 289.280, 61.080], ["M9", 289.280, 101.080], ["M9", 289.280, 141.080], ["M9", 289.280, 181.080],
+  ["M9", 329.280, 21.080], ["M9", 329.280, 61.080], ["M9", 329.280, 101.080], ["M9", 329.280, 141.080],
+  ["M9", 329.280, 181.080], ["M9", 369.280, 21.080], ["M9", 369.280, 61.080], ["M9", 369.280, 101.080],
+  ["M9", 369.280, 141.080], ["M9", 369.280, 181.080],
 ]
 sources.VSS = [
-  ["M9", 30.080, 41.080], ["M9", 30.080, 81.080], ["M9", 30.080, 121.080], ["M9", 30.080, 161.080],
-  ["M9", 70.080, 41.080], ["M9", 70.080, 81.080], ["M9", 70.080, 121.080], ["M9", 70.080, 161.080],
-  ["M9", 110.080, 41.080], ["M9", 110.080, 81.080], ["M9", 110.080, 121.080], ["M9", 110.080, 161.080],
-  ["M9", 150.080, 41.080], ["M9", 150.080, 81.080], ["M9", 150.080, 121.080], ["M9", 150.080, 161.080],
-  ["M9", 190.080, 41.080], ["M9", 190.080, 81.080], ["M9", 190.080, 121.080], ["M9", 190.080, 161.080],
-  ["M9", 230.080, 41.080], ["M9", 230.080, 81.080], ["M9", 230.080, 121.080], ["M9", 230.080, 161.080],
-  ["M9", 270.080, 41.080], ["M9", 270.080, 81.080], ["M9", 270.080, 121.080], ["M9", 270.080, 161.080],
-  ["M9", 310.080, 41.080], ["M9", 310.080, 81.080], ["M9", 310.080, 121.080], ["M9", 310.080, 161.080],
-  ["M9", 350.080, 41.080], ["M9", 350.080, 81.080], ["M9", 350.080, 121.080], ["M9", 350.080, 161.080],
+  ["M9", 26.080, 41.080], ["M9", 26.080, 81.080], ["M9", 26.080, 121.080], ["M9", 26.080, 161.080],
+  ["M9", 66.080, 41.080], ["M9", 66.080, 81.080], ["M9", 66.080, 121.080], ["M9", 66.080, 161.080],
+  ["M9", 106.080, 41.080], ["M9", 106.080, 81.080], ["M9", 106.080, 121.080], ["M9", 106.080, 161.080],
+  ["M9", 146.080, 41.080], ["M9", 146.080, 81.080], ["M9", 146.080, 121.080], ["M9", 146.080, 161.080],
+  ["M9", 186.080, 41.080], ["M9", 186.080, 81.080], ["M9", 186.080, 121.080], ["M9", 186.080, 161.080],
+  ["M9", 226.080, 41.080], ["M9", 226.080, 81.080], ["M9", 226.080, 121.080], ["M9", 226.080, 161.080],
+  ["M9", 266.080, 41.080], ["M9", 266.080, 81.080], ["M9", 266.080, 121.080], ["M9", 266.080, 161.080],
+  ["M9", 306.080, 41.080], ["M9", 306.080, 81.080], ["M9", 306.080, 121.080], ["M9", 306.080, 161.080],
+  ["M9", 346.080, 41.080], ["M9", 346.080, 81.080], ["M9", 346.080, 121.080], ["M9", 346.080, 161.080],
 ]
