@@ -1,8 +1,21 @@
 # Multicast credit scheduler reference model
 
+import re
 from collections import deque
+from pathlib import Path
 
-QUEUES = 32
+PACKAGE = Path(__file__).resolve().parent.parent / "rtl" / "mcs_pkg.sv"
+
+
+def package_size(name):
+    match = re.search(rf"localparam\s+int\s+{name}\s*=\s*(\d+)\s*;", PACKAGE.read_text())
+    if match is None:
+        raise ValueError(f"{PACKAGE} has no size {name}")
+    return int(match.group(1))
+
+
+# Queues per slice follow the design's package, so the cases track a resize.
+QUEUES = package_size("QUEUES")
 SLICES = 4
 DESTS = 64
 DESC_BITS = 40
