@@ -23,34 +23,37 @@ Levels
      - Module
      - Placed
      - Cells (estimate)
-     - Cells (first synthesis)
+     - Cells (synthesis)
      - Contents
    * - top
      - ``mcs_top``
      - once
      - 12,000 own
-     - not yet measured
+     - 12,935 own
      - ``u_slice0`` to ``u_slice3``, ``u_collector``, enqueue steering,
        pipeline registers, copy output buffers, ring node and registers
    * - slice partition
      - ``mcs_slice``
      - 4 times
      - 21,000
-     - not yet measured
-     - 32 queues, three SRAM macros
+     - 22,626
+     - 24 queues, three SRAM macros
    * - collector partition
      - ``mcs_collector``
      - once
      - 20,000
-     - not yet measured
+     - 37,642
      - 64 credit counters and arbiters
 
-The integrator enters the measured cell counts of the first synthesis in the
-column for them above, and the measured cell areas in the table under Sizes.
-The sizes of this plan are then recomputed from those figures. The unique logic is
-about 53,000 cells. The sizing parameter is ``QUEUES`` in ``mcs_pkg``
-(queues per slice, planned at 32, allowed from 24 to 48), and partitions are
-instantiated with no parameter override.
+The synthesis column gives the current RTL at the slow corner, before scan
+and repair, which add about 8% to each level. The first synthesis, with 32
+queues a slice, gave 23,750 cells for the slice, and 24 queues gave 22,153,
+which came nearer the planned size, so the sizing parameter ``QUEUES`` in
+``mcs_pkg`` is 24 (queues per slice, allowed from 24 to 48). The collector
+was 25,712 cells at its first synthesis and grew to 37,642 when its award
+and return logic was rebuilt to meet the clock. Partitions are instantiated
+with no parameter override. The run records give the figures and their
+runs.
 
 The slice holds its queue table (head, tail, count and age of each queue) in
 flops, the linked lists in its descriptor RAM, and the pending masks in two
@@ -428,10 +431,10 @@ INVx1 is 0.044 um2, a NAND2xp5 0.058 um2).
      - 2,373 um2
      - 1,820 um2
      -
-   * - cell area (first synthesis)
-     - not yet measured
-     - not yet measured
-     - entered by the integrator
+   * - cell area (synthesis, current RTL)
+     - 3,525 um2
+     - 4,387 um2
+     - before scan and repair
    * - macro area
      - 1,264 um2
      - 0
@@ -440,10 +443,14 @@ INVx1 is 0.044 um2, a NAND2xp5 0.058 um2).
      - 6,994 um2
      - 3,640 um2
      -
-   * - outline
+   * - outline (estimate)
      - 63.6 x 110 um
      - 284 x 15 um
      - rows are 0.27 um, so heights snap to whole rows
+   * - outline (floorplan of the current RTL)
+     - 81.6 x 129.1 um
+     - 356.4 x 28.6 um
+     - from the synthesized area with scan, at 52% and 50%
 
 The collector's length is set by the slice row (4 x 63.6 + 3 x 10 =
 284.4 um), and 15 um of height gives it 4,266 um2, 17% over the estimate.
@@ -459,6 +466,13 @@ h + 42 um. With 2(h + 42) = 4w + 49.6, an area of 8,100 um2 gives a slice of
 68.2 x 119 um and a die of 322 x 161 um. A free list kept as a bitmap of 256
 flops, in place of a list of 256 entry numbers, would recover most of the
 difference.
+
+The floorplan script (``flow/floorplan.py``) applies these rules to the
+synthesized cell area, grown by the scan flops, and snaps the result to the
+row and track grids. For the current RTL it gives a slice of
+81.6 x 129.1 um, a collector strip of 356.4 x 28.6 um and a die of
+376.3 x 187.9 um, still 2:1. Placement and repair then bring the slice to
+55% and the collector to 54%, the figures that the run table reports.
 
 Die and channels
 ~~~~~~~~~~~~~~~~
