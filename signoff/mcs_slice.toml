@@ -28,6 +28,12 @@ output_ns = [0.0, 0.667]
 driver = "BUFx4_ASAP7_75t_R"
 load_ff = 10
 
+# Netlist structure
+[[allow]]
+what = "constant_output"
+names = ["copy_queue[5]"]
+reason = "a local queue index stays below QUEUES (24), so the top bit of the 6-bit port is always 0"
+
 # SRAM macros
 [[macro]]
 name = "fakeregfile_128x64"
