@@ -62,7 +62,7 @@ BLOCK_LEFS_mcs_slice := $(MEMORY_LEFS)
 BLOCK_LEFS_mcs_top = $(foreach level,$(PARTITIONS),$(BUILD)/$(level)/views/$(level).lef)
 SYNTH_DEPS_mcs_top = $(foreach level,$(PARTITIONS),$(BUILD)/$(level)/views.done)
 
-.PHONY: all FORCE clean pictures ci-place signoff \
+.PHONY: all FORCE clean pictures ci-place ci-equivalence signoff \
   $(addprefix synth-,$(LEVELS)) $(addprefix floorplan-,$(LEVELS)) $(addprefix place-,$(LEVELS)) \
   $(addprefix views-,$(PARTITIONS)) $(addprefix cts-,$(LEVELS)) $(addprefix grt-,$(LEVELS)) \
   $(addprefix route-,$(LEVELS)) $(addprefix final-,$(LEVELS))
@@ -339,10 +339,14 @@ $(BUILD)/%.png: $$(dir $$@)place.done flow/picture.tcl
 # ---------------------------------------------------------------- CI
 
 # Synthesis, floorplan, grid, scan swap and global placement of the slice,
-# held to its constraints and supplies, then proved equal to the RTL.
+# held to its constraints and supplies. ci-equivalence then proves the
+# placed netlist equal to the RTL.
 CI_LEVEL := mcs_slice
 ci-place: $(BUILD)/$(CI_LEVEL)/floorplan.done
 	$(MAKE) --no-print-directory ci-place-$(CI_LEVEL)
+
+ci-equivalence:
+	$(MAKE) --no-print-directory equivalence-$(CI_LEVEL)
 
 ci-place-%:
 	rm -f $(ORFS_RESULTS)/3_* $(BUILD)/$*/place.done
@@ -351,7 +355,6 @@ ci-place-%:
 	@LEVEL_DIR=$(PROJECT_DIR)/$(BUILD)/$* ODB=$(ORFS_RESULTS)/3_3_place_gp.odb SDC=$(PROJECT_DIR)/$(SDC_$*) \
 	LIBS="$(SLOW_CELL_LIBS) $(SYNTH_MACRO_LIBS_$*)" \
 	  $(PNR_CMD) flow/check_place.tcl 2>&1 | tee $(BUILD)/$*/check_place.log
-	$(MAKE) --no-print-directory equivalence-$*
 
 # Prove the stitched netlist equal to the RTL, with scan_en held at 0 and
 # scan_out taken off both sides.
