@@ -144,7 +144,9 @@ Records
 * ``2026-12-20_collector_restructuring.rst``: the collector's award and
   return logic rebuilt for timing.
 * ``2026-12-20_first_routing.rst``: the first clock trees, routes and GDS.
+* ``2026-12-20_slice_first_signoff.rst``: the slice's first full sign-off
+  run, 23 checks passed and 5 failed.
 
-Not run yet at any level: the full ``signoff run``, static IR drop, flat
-timing across the hierarchy, and the project's scan shift and four-state
-reset simulations.
+Not run yet: the full ``signoff run`` of the collector and the top, a
+judged static IR drop at any level, flat timing across the hierarchy, and
+the project's scan shift and four-state reset simulations.

@@ -21,8 +21,10 @@ The figures come from the layout runs of 02:09 to 02:24 UTC on 20 December
 `runs/README.rst`), and from the testbench run through `signoff` on commit
 `037aa90`. Timing is the flow's own report after routing, at SS with 5% OCV
 and 33 ps of setup uncertainty and at FF with 8 ps of hold uncertainty. None
-of it is signed off: the full `signoff run` has not yet been made at any
-level.
+of it is signed off. The slice's one full `signoff run` passed 23 checks,
+among them slack, clocks, electrical, equivalence, routing, DRC and LVS, and
+failed 5 (`runs/2026-12-20_slice_first_signoff.rst`); the collector and the
+top have not had one.
 
 | Target | Limit | `mcs_slice` | `mcs_collector` | `mcs_top` |
 |---|---|---|---|---|
@@ -37,7 +39,7 @@ level.
 | Cells as placed | about 21,000, 20,000 and 12,000 | 26,588 | 42,138 | 26,903 (13,927 of them buffers) |
 | Copy records a cycle, drain phase (`copies_per_cycle`) | at least 4 | | | 4.000 |
 | Grant to copy issue (`grant_to_copy_cycles`) | at most 11 cycles | | | 7 |
-| Sign-off (`signoff run`) | SIGNOFF PASS | not yet run | not yet run | not yet run |
+| Sign-off (`signoff run`) | SIGNOFF PASS | FAIL: 23 checks pass, 5 fail | not yet run | not yet run |
 
 The die is 376.3 x 187.9 um (2:1), each slice 81.6 x 129.1 um, and the
 collector 356.4 x 28.6 um. The channels and strips are 9.2 to 10.8 um wide,
@@ -59,10 +61,18 @@ Closed:
   clock tree and routed to GDS at 1.111 ns, with positive setup and hold
   slack in the flow's own reports.
 - CI (`bash .ci/run`): locked limits, model tests, testbench, mutants,
-  synthesis, the slice through global placement with its equivalence proof,
-  the early sign-off checks of every level and the floorplan and scan checks.
+  synthesis, the slice through global placement, the early sign-off checks
+  of every level and the floorplan and scan checks.
 
 Open, with the figures in `signoff/pending`:
+- The equivalence proof of the placed slice against its RTL ends undecided
+  at its 1,500 s budget on the 24-queue slice, which CI counts as open, not
+  passed. The 32-queue slice before it was proved in 11 s, and sign-off's own
+  equivalence and RTL checks pass on the routed slice.
+- The slice's sign-off fails gate-level simulation, because the collector's
+  RTL assertions fire on the random start state before the reset acts, and
+  mutants (22 of 30 caught in that run), structure, IR feed points and the
+  record.
 - Control mutants: 11 of 20 are caught, against 14. The survivors sit in the
   collector's high-water margin and return-offer logic, restructured for
   timing; no bench run reaches them yet.
