@@ -116,8 +116,9 @@ targets. It ends with a line `N passed, N failed`.
 |---|---|
 | `make` | synthesis, floorplan, power grid, scan and placement of every level, and their pictures |
 | `make place-mcs_slice` (or `mcs_collector`, `mcs_top`) | one level through detailed placement |
+| `make final-mcs_slice` (or `mcs_collector`, `mcs_top`) | one level through its clock tree, routing and GDS |
 | `make signoff` | every level from a clean checkout to GDS and its views, then `signoff run` on each |
-| `make ci-place` | the slice through global placement and the equivalence proof, as CI runs it |
+| `make ci-place`, `make ci-equivalence` | the slice through global placement, then its equivalence proof, as CI runs them |
 
 `build/` holds every result and is never committed. Point it at a cache
 folder (`ln -s /var/cache/lichinga/build build`) to keep results between
