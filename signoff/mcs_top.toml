@@ -16,17 +16,19 @@ sdc = ["constraints/mcs_top_func.sdc"]
 name = "shift"
 sdc = ["constraints/mcs_top_shift.sdc"]
 
-# Hardened partitions, with the views that their own runs write
+# Hardened partitions, with the views and the sign-off runs of their own levels
 [[macro]]
 name = "mcs_slice"
 lef = "build/mcs_slice/views/mcs_slice.lef"
 gds = "build/mcs_slice/final.gds"
+report = "build/signoff_runs/mcs_slice/report.json"
 lib = { slow = "build/mcs_slice/views/mcs_slice_slow.lib", typical = "build/mcs_slice/views/mcs_slice_typical.lib", fast = "build/mcs_slice/views/mcs_slice_fast.lib" }
 
 [[macro]]
 name = "mcs_collector"
 lef = "build/mcs_collector/views/mcs_collector.lef"
 gds = "build/mcs_collector/final.gds"
+report = "build/signoff_runs/mcs_collector/report.json"
 lib = { slow = "build/mcs_collector/views/mcs_collector_slow.lib", typical = "build/mcs_collector/views/mcs_collector_typical.lib", fast = "build/mcs_collector/views/mcs_collector_fast.lib" }
 
 # SRAM macros inside the slices
