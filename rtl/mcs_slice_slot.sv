@@ -58,6 +58,13 @@ module mcs_slice_slot
   // An aged head that has found no usable credit for this many cycles gives its turn. The
   // wait covers the request round trip, so credits already asked for can still arrive.
   localparam int WAIT_BITS = 4;
+  localparam int SET_SPAN = 2 ** SET_BITS;
+
+  logic [SET_SPAN-1:0]                  nonempty_span;
+  logic [SET_SPAN-1:0]                  several_span;
+  logic [SET_SPAN-1:0][ENTRY_BITS-1:0]  head_span;
+  logic [SET_SPAN-1:0][AGE_BITS-1:0]    age_span;
+  logic [SET_SPAN-1:0]                  drop_next_span;
   localparam logic [WAIT_BITS-1:0] WAIT_LIMIT = WAIT_BITS'(12);
 
   logic                   active;
@@ -110,10 +117,19 @@ module mcs_slice_slot
   logic [DESC_BITS-1:0]   next_desc;
   logic [ENTRY_BITS-1:0]  next_next;
 
-  assign current_nonempty = queue_nonempty[queue_index];
-  assign current_several = queue_several[queue_index];
+  // Widen the set to a power of two, so that an index beyond the set reads 0 and not X.
+  // The slot's index never leaves the set; this keeps the logic equal to the RTL in every
+  // state, which the equivalence proof needs.
+  assign nonempty_span = SET_SPAN'(queue_nonempty);
+  assign several_span = SET_SPAN'(queue_several);
+  assign head_span = (SET_SPAN * ENTRY_BITS)'(queue_head);
+  assign age_span = (SET_SPAN * AGE_BITS)'(queue_age);
+  assign drop_next_span = SET_SPAN'(queue_drop_next);
+
+  assign current_nonempty = nonempty_span[queue_index];
+  assign current_several = several_span[queue_index];
   assign current_last = current_nonempty & ~current_several;
-  assign current_age = queue_age[queue_index];
+  assign current_age = age_span[queue_index];
 
   // find the next other queue of the set that holds entries, first above the current one
   always_comb begin
@@ -146,7 +162,7 @@ module mcs_slice_slot
 
   always_ff @(posedge core_clk) begin
     other_queue <= choice_other;
-    other_head <= queue_head[choice_other];
+    other_head <= head_span[choice_other];
   end
 
   assign other_ready = other_found & (other_queue != queue_index);
@@ -181,7 +197,7 @@ module mcs_slice_slot
 
   always_ff @(posedge core_clk) begin
     overdue_queue <= choice_overdue;
-    overdue_head <= queue_head[choice_overdue];
+    overdue_head <= head_span[choice_overdue];
   end
 
   assign overdue_ready = overdue_found & (overdue_queue != queue_index);
@@ -230,7 +246,7 @@ module mcs_slice_slot
   // or when that head arrives after the slot's own queue has run empty.
   assign switch_queue = next_valid ? next_queue : flight_queue;
   assign switch_now = (entry_done & done_switch) | (read_into_head & flight_other);
-  assign switch_age = queue_age[switch_queue];
+  assign switch_age = age_span[switch_queue];
 
   // give the turn away after a long wait without usable credit
   assign stuck = head_valid & head_aged & ~head_drop & ~any_usable;
@@ -272,14 +288,14 @@ module mcs_slice_slot
       end
 
       if (!active && found) begin
-        head_entry <= other_ready ? other_head : queue_head[queue_index];
+        head_entry <= other_ready ? other_head : head_span[queue_index];
       end else if (entry_done) begin
         if (take_next) begin
           head_entry <= next_entry;
         end else if (take_flight) begin
           head_entry <= flight_entry;
         end else if (move) begin
-          head_entry <= queue_head[choice_overdue];
+          head_entry <= head_span[choice_overdue];
         end else begin
           head_entry <= head_next;
         end
@@ -312,13 +328,13 @@ module mcs_slice_slot
       // never empty, so its age steps by one unless saturated, where the compare holds anyway.
       if (switch_now) begin
         head_aged <= age_zero | (switch_age >= age_early);
-        head_drop <= drop_zero | queue_drop_next[switch_queue];
+        head_drop <= drop_zero | drop_next_span[switch_queue];
       end else if (entry_done) begin
         head_aged <= age_zero;
         head_drop <= drop_zero;
       end else begin
         head_aged <= age_zero | (current_age >= age_early);
-        head_drop <= drop_zero | queue_drop_next[queue_index];
+        head_drop <= drop_zero | drop_next_span[queue_index];
       end
     end
   end
