@@ -10,6 +10,9 @@ SYNTH_REF_CMD = $(SYNTH_EXE) ref
 PNR_EXE := /usr/local/bin/laypnr
 PNR_CMD = $(PNR_EXE) -exit -no_init -threads $(NUM_CORES)
 
+# flat timing across the levels, in the router's own timer
+FLAT_TIMING_CMD = $(PNR_CMD)
+
 # pictures and anything the router can't draw
 OPENROAD_DRAW_EXE := openroad
 
