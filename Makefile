@@ -62,10 +62,10 @@ BLOCK_LEFS_mcs_slice := $(MEMORY_LEFS)
 BLOCK_LEFS_mcs_top = $(foreach level,$(PARTITIONS),$(BUILD)/$(level)/views/$(level).lef)
 SYNTH_DEPS_mcs_top = $(foreach level,$(PARTITIONS),$(BUILD)/$(level)/views.done)
 
-.PHONY: all FORCE clean pictures ci-place ci-equivalence signoff \
+.PHONY: all FORCE clean pictures ci-place ci-equivalence signoff flat-timing slvt-share utilization check-bad-inputs \
   $(addprefix synth-,$(LEVELS)) $(addprefix floorplan-,$(LEVELS)) $(addprefix place-,$(LEVELS)) \
   $(addprefix views-,$(PARTITIONS)) $(addprefix cts-,$(LEVELS)) $(addprefix grt-,$(LEVELS)) \
-  $(addprefix route-,$(LEVELS)) $(addprefix final-,$(LEVELS))
+  $(addprefix route-,$(LEVELS)) $(addprefix final-,$(LEVELS)) $(addprefix flat-timing-,slow fast)
 
 all: $(addprefix place-,$(LEVELS)) pictures
 
@@ -292,8 +292,9 @@ $(BUILD)/%/views.done: $(BUILD)/%/final.done flow/write_views.tcl
 # ---------------------------------------------------------------- sign-off
 
 # Rebuild every level to GDS, then judge the levels one at a time, the
-# partitions first (a whole run takes up to 36 GB), each into its own folder.
-# Every level is judged even after one fails, and the target fails at the end.
+# partitions first (a whole run takes up to 36 GB), each into its own folder,
+# and then run the project's own checks on the routed levels. Every level and
+# check is judged even after one fails, and the target fails at the end.
 SIGNOFF_RUNS := $(BUILD)/signoff_runs
 SIGNOFF_JOBS ?= 4
 
@@ -309,22 +310,94 @@ FLOORPLAN_CHECK_mcs_top = --floorplan $(BUILD)/mcs_top/floorplan.json --settings
   --config signoff/mcs_top.toml --top-grid $(BUILD)/mcs_top/floorplan.json $(BUILD)/mcs_top/floorplan_grid.tcl \
   flow/pdn_top.tcl --checks channels,layers,landings,bands
 
+# Flat timing across the levels, one corner to a session: every level's
+# final netlist, each partition's parasitics on its own instances, and the
+# top's functional constraints. The memories have only a typical view, which
+# stands in at both corners.
+FLAT_TIMING := $(BUILD)/flat_timing
+FLAT_CORNERS := slow fast
+FLAT_TIMING_RUN = CORNER=$(1) LIBS="$(CELL_LIBS_$(1))" TYPICAL_LIBS="$(MEMORY_LIBS)" TOP=mcs_top \
+  LEVEL_DIRS="$(addprefix $(BUILD)/,$(LEVELS))" SDC=$(SDC_mcs_top) OUT=$(FLAT_TIMING)/$(1) \
+  $(FLAT_TIMING_CMD) scripts/flat_timing.tcl
+
+# SLVT share, at most the specification's 35% of the cells at each level
+SLVT_LIMIT := 35
+LEVEL_LEFS = $(CELL_LEFS) $(MEMORY_LEFS) $(BLOCK_LEFS_mcs_top)
+SLVT_SHARE_RUN = python3 scripts/slvt_share.py --limit $(SLVT_LIMIT) --lef $(LEVEL_LEFS) \
+  --level $(foreach level,$(LEVELS),$(level)=$(BUILD)/$(level)/final.def)
+
+# each partition's utilization and the top's channels, held to the plan
+UTILIZATION_RUN = python3 scripts/utilization.py --lef $(LEVEL_LEFS) \
+  --partition $(foreach level,$(PARTITIONS),$(level)=$(BUILD)/$(level)/final.def) --top $(BUILD)/mcs_top/final.def
+
+# The own checks that follow the levels' runs, each with its command
+OWN_CHECKS := $(addprefix flat_timing_,$(FLAT_CORNERS)) slvt_share utilization
+OWN_CHECK_flat_timing_slow = $(call FLAT_TIMING_RUN,slow)
+OWN_CHECK_flat_timing_fast = $(call FLAT_TIMING_RUN,fast)
+OWN_CHECK_slvt_share = $(SLVT_SHARE_RUN)
+OWN_CHECK_utilization = $(UTILIZATION_RUN)
+
 signoff: $(addprefix final-,$(LEVELS)) $(addprefix views-,$(PARTITIONS))
 	@if [ "$(BUILD)" != build ]; then echo "sign-off: the configurations read build/, not $(BUILD)"; exit 1; fi
 	@mkdir -p $(SIGNOFF_RUNS)
 	@failed=""; \
-	for level in $(LEVELS); do \
-	  echo "sign-off: $$level"; \
-	  signoff run signoff/$$level.toml -j $(SIGNOFF_JOBS) --out $(SIGNOFF_RUNS)/$$level \
-	    > $(SIGNOFF_RUNS)/$$level.log 2>&1 || failed="$$failed $$level"; \
-	  tail -1 $(SIGNOFF_RUNS)/$$level.log; \
-	  echo "floorplan check: $$level"; \
-	  python3 scripts/check_floorplan.py $$level $(FLOORPLAN_CHECK_$$level) \
-	    > $(SIGNOFF_RUNS)/$$level.floorplan.log 2>&1 || failed="$$failed $$level:floorplan"; \
-	  tail -1 $(SIGNOFF_RUNS)/$$level.floorplan.log; \
-	done; \
+	$(foreach level,$(LEVELS), \
+	  echo "sign-off: $(level)"; \
+	  signoff run signoff/$(level).toml -j $(SIGNOFF_JOBS) --out $(SIGNOFF_RUNS)/$(level) \
+	    > $(SIGNOFF_RUNS)/$(level).log 2>&1 || failed="$$failed $(level)"; \
+	  tail -1 $(SIGNOFF_RUNS)/$(level).log; \
+	  echo "floorplan check: $(level)"; \
+	  python3 scripts/check_floorplan.py $(level) $(FLOORPLAN_CHECK_$(level)) \
+	    > $(SIGNOFF_RUNS)/$(level).floorplan.log 2>&1 || failed="$$failed floorplan_$(level)"; \
+	  tail -1 $(SIGNOFF_RUNS)/$(level).floorplan.log;) \
+	$(foreach check,$(OWN_CHECKS), \
+	  echo "own check: $(check)"; \
+	  $(OWN_CHECK_$(check)) > $(SIGNOFF_RUNS)/$(check).log 2>&1 || failed="$$failed $(check)"; \
+	  tail -1 $(SIGNOFF_RUNS)/$(check).log;) \
 	if [ -n "$$failed" ]; then echo "sign-off: failed at$$failed"; exit 1; fi; \
-	echo "sign-off: every level passed"
+	echo "sign-off: every level and every own check passed"
+
+# Run the own checks alone, on the levels as they stand
+flat-timing: $(addprefix flat-timing-,$(FLAT_CORNERS))
+
+$(addprefix flat-timing-,$(FLAT_CORNERS)): flat-timing-%:
+	@mkdir -p $(FLAT_TIMING)
+	@$(call FLAT_TIMING_RUN,$*) 2>&1 | grep -v "^read \|^wrote " | tee $(FLAT_TIMING)/$*.log
+
+slvt-share:
+	@mkdir -p $(BUILD)/slvt_share
+	@$(SLVT_SHARE_RUN) 2>&1 | tee $(BUILD)/slvt_share/report.txt
+
+utilization:
+	@mkdir -p $(BUILD)/utilization
+	@$(UTILIZATION_RUN) 2>&1 | tee $(BUILD)/utilization/report.txt
+
+# Each own check must fail on its bad input in tests/cases and print every
+# expected message. A message is part of a line, and | parts the messages.
+BAD_INPUTS := $(BUILD)/bad_inputs
+define expect_failure
+	@echo "bad input: $(1)"
+	@if $(2) > $(BAD_INPUTS)/$(1).log 2>&1; then cat $(BAD_INPUTS)/$(1).log; echo "bad input: $(1) passed"; exit 1; fi
+	@grep "^FAIL" $(BAD_INPUTS)/$(1).log; missing=0; IFS='|' read -ra lines <<< '$(3)'; \
+	  for line in "$${lines[@]}"; do grep -qF -- "$$line" $(BAD_INPUTS)/$(1).log \
+	    || { echo "bad input: $(1) failed without saying: $$line"; missing=1; }; done; \
+	  [ $$missing -eq 0 ] && echo "bad input: $(1) failed for the expected reasons"
+endef
+
+FLAT_TIMING_CASE := tests/cases/flat_timing
+BAD_FLAT_TIMING = CORNER=slow LIBS="$(CELL_LIBS_slow)" TYPICAL_LIBS= TOP=late_top \
+  LEVEL_DIRS="$(FLAT_TIMING_CASE)/late_top $(FLAT_TIMING_CASE)/late_part" SDC=$(FLAT_TIMING_CASE)/late_top.sdc \
+  OUT=$(BAD_INPUTS)/flat_timing $(FLAT_TIMING_CMD) scripts/flat_timing.tcl
+BAD_SLVT_SHARE = python3 scripts/slvt_share.py --limit $(SLVT_LIMIT) --lef $(CELL_LEFS) \
+  --level mcs_collector=tests/cases/slvt_share/slvt_heavy.def
+BAD_UTILIZATION = python3 scripts/utilization.py --lef $(CELL_LEFS) tests/cases/utilization/partitions.lef \
+  --partition mcs_slice=tests/cases/utilization/crowded_slice.def --top tests/cases/utilization/narrow_channel_top.def
+
+check-bad-inputs:
+	@mkdir -p $(BAD_INPUTS)
+	$(call expect_failure,flat_timing,$(BAD_FLAT_TIMING),FAIL  the net driven by u_part/u_inv2/Y has loads but no parasitics|FAIL  setup through the inputs of u_part at slow)
+	$(call expect_failure,slvt_share,$(BAD_SLVT_SHARE),FAIL  mcs_collector: 40.0% of its cells are SLVT)
+	$(call expect_failure,utilization,$(BAD_UTILIZATION),FAIL  utilization: mcs_slice fills 55.0% of its|FAIL  channels: east strip is 13.000 um wide in the final top (at most 12)|FAIL  channels: slice 1 to 2 is 8.640 um wide in the final top)
 
 # ---------------------------------------------------------------- pictures
 
