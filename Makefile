@@ -1,6 +1,7 @@
 # Lichinga-MCS build
 
 include tools/tools.mk
+include tools/sim.mk
 
 SHELL := /bin/bash
 .SHELLFLAGS := -o pipefail -ec
@@ -455,3 +456,5 @@ FORCE:
 
 # keep intermediate results
 .SECONDARY:
+
+include flow/checks.mk
