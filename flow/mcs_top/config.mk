@@ -21,3 +21,9 @@ export ROUTE_LAYER_ADJUSTMENTS = M2 0.4 M3 0.35 M4 0.15 M5 0.15 M6 0.15 M7 0.1
 export PDN_TCL = $(PROJECT_DIR)/flow/pdn_top.tcl
 
 include $(PROJECT_DIR)/flow/common.mk
+
+# Global routing repairs setup with 30 ps in hand, for the difference between
+# its estimates and extraction, and hold on placement estimates (see the
+# global route hook).
+export SETUP_SLACK_MARGIN = 30
+export SKIP_INCREMENTAL_REPAIR = 1
