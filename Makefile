@@ -327,8 +327,11 @@ LEVEL_LEFS = $(CELL_LEFS) $(MEMORY_LEFS) $(BLOCK_LEFS_mcs_top)
 SLVT_SHARE_RUN = python3 scripts/slvt_share.py --limit $(SLVT_LIMIT) --lef $(LEVEL_LEFS) \
   --level $(foreach level,$(LEVELS),$(level)=$(BUILD)/$(level)/final.def)
 
-# each partition's utilization and the top's channels, held to the plan
-UTILIZATION_RUN = python3 scripts/utilization.py --lef $(LEVEL_LEFS) \
+# Each partition's utilization and the top's channels, held to the plan. The
+# clock tree, hold buffers and repairs add up to 6 points to the outline's
+# 52% and 50% (3.7 and 3.8 in the routed runs of 12-20).
+ROUTED_UTILIZATION_ALLOWANCE := 6
+UTILIZATION_RUN = python3 scripts/utilization.py --lef $(LEVEL_LEFS) --allowance $(ROUTED_UTILIZATION_ALLOWANCE) \
   --partition $(foreach level,$(PARTITIONS),$(level)=$(BUILD)/$(level)/final.def) --top $(BUILD)/mcs_top/final.def
 
 # The own checks that follow the levels' runs, each with its command
@@ -391,14 +394,14 @@ BAD_FLAT_TIMING = CORNER=slow LIBS="$(CELL_LIBS_slow)" TYPICAL_LIBS= TOP=late_to
   OUT=$(BAD_INPUTS)/flat_timing $(FLAT_TIMING_CMD) scripts/flat_timing.tcl
 BAD_SLVT_SHARE = python3 scripts/slvt_share.py --limit $(SLVT_LIMIT) --lef $(CELL_LEFS) \
   --level mcs_collector=tests/cases/slvt_share/slvt_heavy.def
-BAD_UTILIZATION = python3 scripts/utilization.py --lef $(CELL_LEFS) tests/cases/utilization/partitions.lef \
+BAD_UTILIZATION = python3 scripts/utilization.py --lef $(CELL_LEFS) tests/cases/utilization/partitions.lef --allowance $(ROUTED_UTILIZATION_ALLOWANCE) \
   --partition mcs_slice=tests/cases/utilization/crowded_slice.def --top tests/cases/utilization/narrow_channel_top.def
 
 check-bad-inputs:
 	@mkdir -p $(BAD_INPUTS)
 	$(call expect_failure,flat_timing,$(BAD_FLAT_TIMING),FAIL  the net driven by u_part/u_inv2/Y has loads but no parasitics|FAIL  setup through the inputs of u_part at slow)
 	$(call expect_failure,slvt_share,$(BAD_SLVT_SHARE),FAIL  mcs_collector: 40.0% of its cells are SLVT)
-	$(call expect_failure,utilization,$(BAD_UTILIZATION),FAIL  utilization: mcs_slice fills 55.0% of its|FAIL  channels: east strip is 13.000 um wide in the final top (at most 12)|FAIL  channels: slice 1 to 2 is 8.640 um wide in the final top)
+	$(call expect_failure,utilization,$(BAD_UTILIZATION),FAIL  utilization: mcs_slice fills 61.1% of its|FAIL  channels: east strip is 13.000 um wide in the final top (at most 12)|FAIL  channels: slice 1 to 2 is 8.640 um wide in the final top)
 
 # ---------------------------------------------------------------- pictures
 

@@ -456,6 +456,11 @@ The collector's length is set by the slice row (4 x 63.6 + 3 x 10 =
 284.4 um), and 15 um of height gives it 4,266 um2, 17% over the estimate.
 That spare is kept because the collector is wire-bound.
 
+The clock tree, hold buffers and timing repair add cells to the placed
+netlist, so the routed partitions may fill up to 6 points more than their
+sizing figure (58% in the slice, 56% in the collector). The routed runs of
+12-20 added 3.7 points in the slice and 3.8 in the collector.
+
 The slice's own register count is the first figure for the synthesis to
 check. Its queue table (32 x 37 bits), free list (256 x 8 bits), slot
 registers (8 x 120 bits), intake (8 x 110 bits) and credit counts come to

@@ -53,6 +53,8 @@ def main():
     parser.add_argument("--lef", nargs="+", required=True, help="LEF files of the cells, the memories and the partitions")
     parser.add_argument("--partition", nargs="+", default=[], metavar="NAME=DEF", help="each partition's final DEF")
     parser.add_argument("--top", help="the top's final DEF")
+    parser.add_argument("--allowance", type=float, default=0.0,
+                        help="points over the plan's utilization that the clock tree and repairs may add")
     arguments = parser.parse_args()
 
     report = check_floorplan.Report()
@@ -71,10 +73,12 @@ def main():
             report.result("utilization", False, f"{name}: no LEF for {', '.join(sorted(missing)[:5])}")
             continue
         measured = 100.0 * (cells + macros) / core_um2
-        limit = check_floorplan.UTILIZATION[name]
+        planned = check_floorplan.UTILIZATION[name]
+        limit = planned + arguments.allowance
         report.result("utilization", measured <= limit,
                       f"{name} fills {measured:.1f}% of its {core[2] - core[0]:.3f} x {core[3] - core[1]:.3f} um core "
-                      f"({cells:.1f} um2 of cells and taps, {macros:.1f} um2 of macros), the plan's {limit:.0f}% at most")
+                      f"({cells:.1f} um2 of cells and taps, {macros:.1f} um2 of macros), at most the plan's "
+                      f"{planned:.0f}% and {arguments.allowance:.0f} points for the tree and repairs")
 
     if arguments.top:
         if not os.path.isfile(arguments.top):

@@ -1,12 +1,12 @@
-# Slice whose flops and taps fill 55% of its core; the fill and decap beside them must not count
+# Slice whose flops and taps fill 61% of its core; the fill and decap beside them must not count
 VERSION 5.8 ;
 DIVIDERCHAR "/" ;
 BUSBITCHARS "[]" ;
 DESIGN mcs_slice ;
 UNITS DISTANCE MICRONS 1000 ;
 DIEAREA ( 0 0 ) ( 4320 2700 ) ;
-ROW ROW_0 asap7sc7p5t 1080 1080 N DO 40 BY 1 STEP 54 0 ;
-ROW ROW_1 asap7sc7p5t 1080 1350 FS DO 40 BY 1 STEP 54 0 ;
+ROW ROW_0 asap7sc7p5t 1080 1080 N DO 36 BY 1 STEP 54 0 ;
+ROW ROW_1 asap7sc7p5t 1080 1350 FS DO 36 BY 1 STEP 54 0 ;
 COMPONENTS 14 ;
     - tap_0 TAPCELL_ASAP7_75t_L + FIXED ( 1080 1080 ) N ;
     - r_state0 DFFHQNx1_ASAP7_75t_R + PLACED ( 1188 1080 ) N ;
