@@ -448,6 +448,17 @@ module mcs_collector_destination
     change <= change_next;
   end
 
+  // Check nothing until a reset has been held for 4 cycles, the shortest that the
+  // interface allows. A simulation may start from random register states, and the reset
+  // pipeline can then pass a shorter random pulse before the real reset arrives.
+  logic [1:0] reset_cycles = '0;
+  logic       reset_acted = 1'b0;
+
+  always @(posedge core_clk) begin
+    reset_cycles <= core_rst_n ? '0 : reset_cycles + 1'b1;
+    reset_acted <= reset_acted | (!core_rst_n && reset_cycles == '1);
+  end
+
   // check the counter arithmetic, the registered flags and the ranges
   always @(posedge core_clk) begin
     int awards;
@@ -459,7 +470,7 @@ module mcs_collector_destination
     for (int s = 0; s < SLICES; s++) begin
       none_open = none_open && outstanding[s] == '0;
     end
-    if (core_rst_n) begin
+    if (reset_acted && core_rst_n) begin
       assert ((drain ? int'(release_count) : int'(counter) + int'(added_count) - int'(pending_count)) == expected);
       assert (expected < (1 << COUNTER_BITS));
       assert (above_next == (expected > int'(cfg_high_water)));

@@ -110,6 +110,17 @@ module mcs_enqueue_steer
     end
   end
 
+  // Check nothing until a reset has been held for 4 cycles, the shortest that the
+  // interface allows. A simulation may start from random register states, and the reset
+  // pipeline can then pass a shorter random pulse before the real reset arrives.
+  logic [1:0] reset_cycles = '0;
+  logic       reset_acted = 1'b0;
+
+  always @(posedge clk) begin
+    reset_cycles <= reset ? reset_cycles + 1'b1 : '0;
+    reset_acted <= reset_acted | (reset && reset_cycles == '1);
+  end
+
   for (genvar s = 0; s < SLICES; s++) begin : g_slice
     logic                         steer_clock;
     logic [DESTS-1:0]             steer_dest;
@@ -148,7 +159,7 @@ module mcs_enqueue_steer
 
     // check the credit count
     always_ff @(posedge clk) begin
-      if (!reset) begin
+      if (reset_acted && !reset) begin
         assert (intake_credit[s] <= INTAKE_BITS'(INTAKE_DEPTH))
           else $error("intake credits of slice %0d above the intake depth", s);
       end

@@ -73,9 +73,20 @@ module mcs_free_list
     assign rows[row] = row_data;
   end
 
+  // Check nothing until a reset has been held for 4 cycles, the shortest that the
+  // interface allows. A simulation may start from random register states, and the reset
+  // pipeline can then pass a shorter random pulse before the real reset arrives.
+  logic [1:0] reset_cycles = '0;
+  logic       reset_acted = 1'b0;
+
+  always @(posedge core_clk) begin
+    reset_cycles <= core_rst_n ? '0 : reset_cycles + 1'b1;
+    reset_acted <= reset_acted | (!core_rst_n && reset_cycles == '1);
+  end
+
   // check the bounds
   always_ff @(posedge core_clk) begin
-    if (core_rst_n) begin
+    if (reset_acted && core_rst_n) begin
       assert (!(pop && !pop_valid))
         else $error("free list popped while empty");
       assert (!(push && !pop && count + COUNT_BITS'(ENTRIES) - fresh >= COUNT_BITS'(ENTRIES - QUEUES)))

@@ -26,6 +26,17 @@ module mcs_slice_credit
 
   logic [DESTS-1:0][OUTSTANDING_BITS-1:0] outstanding;
 
+  // Check nothing until a reset has been held for 4 cycles, the shortest that the
+  // interface allows. A simulation may start from random register states, and the reset
+  // pipeline can then pass a shorter random pulse before the real reset arrives.
+  logic [1:0] reset_cycles = '0;
+  logic       reset_acted = 1'b0;
+
+  always @(posedge core_clk) begin
+    reset_cycles <= core_rst_n ? '0 : reset_cycles + 1'b1;
+    reset_acted <= reset_acted | (!core_rst_n && reset_cycles == '1);
+  end
+
   for (genvar dest = 0; dest < DESTS; dest++) begin : g_dest
     logic [SUM_BITS-1:0]      users;
     logic [CREDIT_BITS-1:0]   need_now;
@@ -68,7 +79,7 @@ module mcs_slice_credit
 
     // check the credit bound
     always_ff @(posedge core_clk) begin
-      if (core_rst_n) begin
+      if (reset_acted && core_rst_n) begin
         assert (!(award[dest] && outstanding[dest] == '0))
           else $error("award for destination %0d without a request", dest);
         assert (held <= (CREDIT_BITS + 1)'(CREDIT_MAX))

@@ -136,6 +136,17 @@ module mcs_slice_decision
     end
   end
 
+  // Check nothing until a reset has been held for 4 cycles, the shortest that the
+  // interface allows. A simulation may start from random register states, and the reset
+  // pipeline can then pass a shorter random pulse before the real reset arrives.
+  logic [1:0] reset_cycles = '0;
+  logic       reset_acted = 1'b0;
+
+  always @(posedge core_clk) begin
+    reset_cycles <= core_rst_n ? '0 : reset_cycles + 1'b1;
+    reset_acted <= reset_acted | (!core_rst_n && reset_cycles == '1);
+  end
+
   // Give back a credit that no head or next entry needs. A credit consumed in the same
   // cycle is not also given back, so a count never goes below zero.
   for (genvar dest = 0; dest < DESTS; dest++) begin : g_count
@@ -156,7 +167,7 @@ module mcs_slice_decision
     end
 
     always_ff @(posedge core_clk) begin
-      if (core_rst_n) begin
+      if (reset_acted && core_rst_n) begin
         assert (!(award[dest] && credit_count[dest] == '1 && !consumed[dest] && !release_due[dest]))
           else $error("credit count of destination %0d overflows", dest);
       end
@@ -199,7 +210,7 @@ module mcs_slice_decision
 
   // check the output credits
   always_ff @(posedge core_clk) begin
-    if (core_rst_n) begin
+    if (reset_acted && core_rst_n) begin
       assert (!(copy_credit && !copy_issue && output_credits == OUTPUT_BITS'(OUTPUT_DEPTH)))
         else $error("more output credits returned than issued");
       assert ((pick & (pick - 1'b1)) == '0)

@@ -54,6 +54,17 @@ module mcs_slice_queue_table
     end
   end
 
+  // Check nothing until a reset has been held for 4 cycles, the shortest that the
+  // interface allows. A simulation may start from random register states, and the reset
+  // pipeline can then pass a shorter random pulse before the real reset arrives.
+  logic [1:0] reset_cycles = '0;
+  logic       reset_acted = 1'b0;
+
+  always @(posedge core_clk) begin
+    reset_cycles <= core_rst_n ? '0 : reset_cycles + 1'b1;
+    reset_acted <= reset_acted | (!core_rst_n && reset_cycles == '1);
+  end
+
   for (genvar queue = 0; queue < QUEUES; queue++) begin : g_queue
     localparam int SLOT = queue % SLOTS;
     localparam int INDEX = queue / SLOTS;
@@ -149,7 +160,7 @@ module mcs_slice_queue_table
 
     // check that the list and its count agree
     always_ff @(posedge core_clk) begin
-      if (core_rst_n) begin
+      if (reset_acted && core_rst_n) begin
         assert ((count[queue] == '0) == (head[queue] == tail[queue]))
           else $error("queue %0d count and list disagree", queue);
         assert (nonempty == (count[queue] != '0) && several == (count[queue] > COUNT_BITS'(1)))
