@@ -63,7 +63,7 @@ BLOCK_LEFS_mcs_slice := $(MEMORY_LEFS)
 BLOCK_LEFS_mcs_top = $(foreach level,$(PARTITIONS),$(BUILD)/$(level)/views/$(level).lef)
 SYNTH_DEPS_mcs_top = $(foreach level,$(PARTITIONS),$(BUILD)/$(level)/views.done)
 
-.PHONY: all FORCE clean pictures ci-place ci-equivalence signoff flat-timing slvt-share utilization check-bad-inputs \
+.PHONY: all FORCE clean pictures ci-place ci-equivalence equivalence-top bad-input-equivalence-top signoff flat-timing slvt-share utilization check-bad-inputs \
   $(addprefix synth-,$(LEVELS)) $(addprefix floorplan-,$(LEVELS)) $(addprefix place-,$(LEVELS)) \
   $(addprefix views-,$(PARTITIONS)) $(addprefix cts-,$(LEVELS)) $(addprefix grt-,$(LEVELS)) \
   $(addprefix route-,$(LEVELS)) $(addprefix final-,$(LEVELS)) $(addprefix flat-timing-,slow fast)
@@ -449,6 +449,43 @@ equivalence-%:
 	@status=0; cd $(EQ_DIR) && $(EQ_CMD) job.yaml > check.log 2>&1 || status=$$?; tail -5 $(EQ_DIR)/check.log; \
 	  if [ $$status -ne 0 ]; then echo "equivalence: $* failed with exit $$status"; exit 1; fi
 	@echo "equivalence: $* proved equal to the RTL"
+
+# Prove the routed top equal to the RTL, its partitions compared at their
+# pins. The stitched chains feed each partition's scan input from the top's
+# own flops, so a copy of the netlist gives it back the RTL's port first.
+TOP_EQ_DIR = $(realpath $(BUILD))/mcs_top/equivalence
+TOP_SCAN_PINS := u_slice0/scan_in=scan_in[0] u_slice1/scan_in=scan_in[1] u_slice2/scan_in=scan_in[2] \
+  u_slice3/scan_in=scan_in[3] u_collector/scan_in=scan_in[4]
+TOP_EQ_NETLIST ?= $(BUILD)/mcs_top/final.v
+equivalence-top:
+	@rm -rf $(TOP_EQ_DIR) && mkdir -p $(TOP_EQ_DIR)/inputs
+	@$(SYNTH_REF_CMD) --top mcs_top $(addprefix --lib ,$(SLOW_CELL_LIBS) $(SYNTH_MACRO_LIBS_mcs_top)) --remove-port scan_out \
+	  -o $(TOP_EQ_DIR)/inputs/reference.v $(RTL) > $(TOP_EQ_DIR)/reference.log 2>&1 || { tail -20 $(TOP_EQ_DIR)/reference.log; exit 1; }
+	@python3 scripts/rewire_pins.py $(TOP_EQ_NETLIST) $(TOP_EQ_DIR)/rewired.v --pin $(TOP_SCAN_PINS)
+	@python3 scripts/drop_ports.py $(TOP_EQ_DIR)/rewired.v mcs_top scan_out $(TOP_EQ_DIR)/inputs/netlist.v
+	@cp -r $(BUILD)/mcs_top/stages $(TOP_EQ_DIR)/inputs/stages
+	@python3 $(EQ_JOB_SCRIPT) --top mcs_top --reference inputs/reference.v --netlist inputs/netlist.v \
+	  --hints inputs/stages --clock core_clk --clock ring_clk --constant scan_en=0 \
+	  --libs $(SLOW_CELL_LIBS) $(abspath $(SYNTH_MACRO_LIBS_mcs_top)) --wall 1500 --threads $(NUM_CORES) > $(TOP_EQ_DIR)/job.yaml
+	@echo "equivalence: routed mcs_top against the RTL"
+	@status=0; cd $(TOP_EQ_DIR) && $(EQ_CMD) job.yaml > check.log 2>&1 || status=$$?; tail -3 $(TOP_EQ_DIR)/check.log; \
+	  if [ $$status -ne 0 ]; then echo "equivalence: mcs_top failed with exit $$status"; exit 1; fi
+	@echo "equivalence: routed mcs_top proved equal to the RTL"
+
+# The same proof must fail on a routed top with one flop's data input tied low.
+bad-input-equivalence-top:
+	@mkdir -p $(BAD_INPUTS)
+	@python3 scripts/netlist_fault.py $(BUILD)/mcs_top/final.v $(BAD_INPUTS)/top_tied.v --cell 'SDFH*' --pin D
+	@echo "bad input: top_equivalence"
+	@if $(MAKE) --no-print-directory equivalence-top TOP_EQ_NETLIST=$(BAD_INPUTS)/top_tied.v \
+	  TOP_EQ_DIR=$(realpath $(BUILD))/bad_inputs/top_equivalence > $(BAD_INPUTS)/top_equivalence.log 2>&1; then \
+	  echo "bad input: top_equivalence passed"; exit 1; fi
+	@grep -q "Verdict: NOT-EQUIVALENT (exit 1)" $(BAD_INPUTS)/top_equivalence.log \
+	  || { tail -5 $(BAD_INPUTS)/top_equivalence.log; echo "bad input: top_equivalence failed without a difference"; exit 1; }
+	@echo "bad input: top_equivalence found the tied flop"
+
+OWN_CHECKS += top_equivalence
+OWN_CHECK_top_equivalence = $(MAKE) --no-print-directory equivalence-top
 
 # ---------------------------------------------------------------- clean
 

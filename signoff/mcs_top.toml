@@ -42,10 +42,10 @@ model = ["models/fakeram_256x64.sv"]
 
 # Scan
 [[inserted]]
-hold = { scan_en = 0 }
+hold = { scan_en = 0, "mcs_slice/scan_in" = 0, "mcs_collector/scan_in" = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
-reason = "flops are swapped for scan flops after the floorplan and stitched after global placement"
+reason = "flops are swapped for scan flops after the floorplan and stitched after global placement; a partition's scan input then follows the top's own flops of its chain, and with scan_en at 0 the partition reads it nowhere"
 
 # Crossings between core_clk and ring_clk
 [[crossing]]
