@@ -133,6 +133,96 @@ area without the SRAM macros or the partitions.
      - 0
      - 26,903
      - 3,772
+   * - 12-20 05:51
+     - top
+     - placement
+     - +32
+     - 0
+     - 
+     - 
+     - 
+     - 15,409
+     - 2,948
+   * - 12-20 05:52
+     - top
+     - routed
+     - +98
+     - 0
+     - -5 / -21
+     - 0
+     - 0
+     - 25,800
+     - 3,683
+   * - 12-20 06:13
+     - top
+     - routed
+     - +62
+     - 0
+     - +13 / +4
+     - 0
+     - 0
+     - 22,112
+     - 3,369
+   * - 12-20 06:28
+     - slice
+     - placement
+     - +73
+     - 0
+     - 
+     - 
+     - 
+     - 24,491
+     - 4,161
+   * - 12-20 06:29
+     - slice
+     - routed
+     - +64
+     - 0
+     - +18 / +9
+     - 0
+     - 0
+     - 27,865
+     - 4,413
+   * - 12-20 06:30
+     - collector
+     - placement
+     - +25
+     - 0
+     - 
+     - 
+     - 
+     - 41,347
+     - 5,014
+   * - 12-20 06:32
+     - collector
+     - routed
+     - +13
+     - 0
+     - +7 / +2
+     - 1
+     - 0
+     - 41,606
+     - 5,035
+   * - 12-20 06:34
+     - top
+     - placement
+     - +55
+     - 0
+     - 
+     - 
+     - 
+     - 15,335
+     - 2,945
+   * - 12-20 06:35
+     - top
+     - routed
+     - +72
+     - 0
+     - +22 / +1
+     - 1
+     - 0
+     - 20,754
+     - 3,260
 
 Records
 -------
@@ -146,7 +236,8 @@ Records
 * ``2026-12-20_first_routing.rst``: the first clock trees, routes and GDS.
 * ``2026-12-20_slice_first_signoff.rst``: the slice's first full sign-off
   run, 23 checks passed and 5 failed.
-
-Not run yet: the full ``signoff run`` of the collector and the top, a
-judged static IR drop at any level, flat timing across the hierarchy, and
-the project's scan shift and four-state reset simulations.
+* ``2026-12-20_slice_equivalence.rst``: the slice's equivalence proof,
+  undecided with 24 queues until the slot's indexed reads were defined.
+* ``2026-12-20_top_repair.rst``: the top's setup repair after placement
+  and its hold repair after global routing. The runs of 05:51 and 06:13
+  were trials in a build folder of their own.
