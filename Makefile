@@ -63,7 +63,7 @@ BLOCK_LEFS_mcs_slice := $(MEMORY_LEFS)
 BLOCK_LEFS_mcs_top = $(foreach level,$(PARTITIONS),$(BUILD)/$(level)/views/$(level).lef)
 SYNTH_DEPS_mcs_top = $(foreach level,$(PARTITIONS),$(BUILD)/$(level)/views.done)
 
-.PHONY: all FORCE clean pictures ci-place ci-equivalence equivalence-top bad-input-equivalence-top signoff flat-timing slvt-share utilization check-bad-inputs \
+.PHONY: all FORCE clean pictures routed-pictures ci-place ci-equivalence equivalence-top bad-input-equivalence-top signoff flat-timing slvt-share utilization check-bad-inputs \
   $(addprefix synth-,$(LEVELS)) $(addprefix floorplan-,$(LEVELS)) $(addprefix place-,$(LEVELS)) \
   $(addprefix views-,$(PARTITIONS)) $(addprefix cts-,$(LEVELS)) $(addprefix grt-,$(LEVELS)) \
   $(addprefix route-,$(LEVELS)) $(addprefix final-,$(LEVELS)) $(addprefix flat-timing-,slow fast)
@@ -407,8 +407,18 @@ check-bad-inputs:
 
 pictures: $(foreach level,$(LEVELS),$(BUILD)/$(level)/$(level).png)
 
+# Pictures of the routed levels for the documents, small enough to commit
+routed-pictures: $(foreach level,$(LEVELS),doc/images/$(level).png)
+
+doc/images/%.png: $(BUILD)/%/final.done flow/picture.tcl
+	@QT_QPA_PLATFORM=offscreen DEF=$(BUILD)/$*/final.def PNG=$@ PICTURE_WIDTH=700 \
+	LEFS="$(KIT_DIR)/lef/asap7_tech_1x_201209.lef $(foreach vt,L R SL,$(KIT_DIR)/lef/asap7sc7p5t_28_$(vt)_1x_220121a.lef) $(BLOCK_LEFS_$*)" \
+	  $(OPENROAD_DRAW_EXE) -exit -no_init flow/picture.tcl > $(BUILD)/$*/routed_picture.log 2>&1 || { tail -20 $(BUILD)/$*/routed_picture.log; exit 1; }
+	@grep "^picture:" $(BUILD)/$*/routed_picture.log
+	@convert $@ -colors 32 $@
+
 $(BUILD)/%.png: $$(dir $$@)place.done flow/picture.tcl
-	@QT_QPA_PLATFORM=offscreen DEF=$(dir $@)placed.def PNG=$@ \
+	@QT_QPA_PLATFORM=offscreen DEF=$(dir $@)placed.def PNG=$@ PICTURE_WIDTH=1200 \
 	LEFS="$(KIT_DIR)/lef/asap7_tech_1x_201209.lef $(foreach vt,L R SL,$(KIT_DIR)/lef/asap7sc7p5t_28_$(vt)_1x_220121a.lef) $(BLOCK_LEFS_$(notdir $(@D)))" \
 	  $(OPENROAD_DRAW_EXE) -exit -no_init flow/picture.tcl > $(@D)/picture.log 2>&1 || { tail -20 $(@D)/picture.log; exit 1; }
 	@grep "^picture:" $(@D)/picture.log

@@ -1,4 +1,4 @@
-# Picture of a placed level
+# Picture of a level
 
 foreach lef $::env(LEFS) {
   read_lef $lef
@@ -13,6 +13,6 @@ gui::show {
   gui::set_display_controls "Nets/Ground" visible false
   gui::set_display_controls "Misc/Scale bar" visible true
   gui::set_display_controls "Misc/Detailed view" visible true
-  save_image -width 1200 $::env(PNG)
+  save_image -width $::env(PICTURE_WIDTH) $::env(PNG)
 } false
 puts "picture: $::env(PNG)"
