@@ -63,7 +63,7 @@ BLOCK_LEFS_mcs_slice := $(MEMORY_LEFS)
 BLOCK_LEFS_mcs_top = $(foreach level,$(PARTITIONS),$(BUILD)/$(level)/views/$(level).lef)
 SYNTH_DEPS_mcs_top = $(foreach level,$(PARTITIONS),$(BUILD)/$(level)/views.done)
 
-.PHONY: all FORCE clean pictures routed-pictures ci-place ci-equivalence equivalence-top bad-input-equivalence-top signoff flat-timing slvt-share utilization check-bad-inputs \
+.PHONY: all FORCE clean pictures routed-pictures ci-place ci-equivalence equivalence-top bad-input-equivalence-top signoff flat-timing slvt-share utilization check-bad-inputs bad-inputs-scripts \
   $(addprefix synth-,$(LEVELS)) $(addprefix floorplan-,$(LEVELS)) $(addprefix place-,$(LEVELS)) \
   $(addprefix views-,$(PARTITIONS)) $(addprefix cts-,$(LEVELS)) $(addprefix grt-,$(LEVELS)) \
   $(addprefix route-,$(LEVELS)) $(addprefix final-,$(LEVELS)) $(addprefix flat-timing-,slow fast)
@@ -397,7 +397,10 @@ BAD_SLVT_SHARE = python3 scripts/slvt_share.py --limit $(SLVT_LIMIT) --lef $(CEL
 BAD_UTILIZATION = python3 scripts/utilization.py --lef $(CELL_LEFS) tests/cases/utilization/partitions.lef --allowance $(ROUTED_UTILIZATION_ALLOWANCE) \
   --partition mcs_slice=tests/cases/utilization/crowded_slice.def --top tests/cases/utilization/narrow_channel_top.def
 
-check-bad-inputs:
+check-bad-inputs: bad-inputs-scripts
+
+# the scripts' own bad inputs, which need no build
+bad-inputs-scripts:
 	@mkdir -p $(BAD_INPUTS)
 	$(call expect_failure,flat_timing,$(BAD_FLAT_TIMING),FAIL  the net driven by u_part/u_inv2/Y has loads but no parasitics|FAIL  setup through the inputs of u_part at slow)
 	$(call expect_failure,slvt_share,$(BAD_SLVT_SHARE),FAIL  mcs_collector: 40.0% of its cells are SLVT)
