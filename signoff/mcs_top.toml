@@ -40,6 +40,13 @@ model = ["models/fakeregfile_128x64.sv"]
 name = "fakeram_256x64"
 model = ["models/fakeram_256x64.sv"]
 
+# Netlist structure
+[[allow]]
+what = "constant_output"
+names = ["copy_queue[0]", "copy_queue[1]", "copy_queue[7]", "copy_queue[8]", "copy_queue[9]", "copy_queue[15]",
+         "copy_queue[16]", "copy_queue[17]", "copy_queue[23]", "copy_queue[24]", "copy_queue[25]", "copy_queue[31]"]
+reason = "each lane's queue ID carries its own slice number in bits 1:0, and a local index below QUEUES (24) leaves bit 7 at 0"
+
 # Scan
 [[inserted]]
 hold = { scan_en = 0, "mcs_slice/scan_in" = 0, "mcs_collector/scan_in" = 0 }
