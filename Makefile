@@ -65,7 +65,7 @@ SYNTH_DEPS_mcs_top = $(foreach level,$(PARTITIONS),$(BUILD)/$(level)/views.done)
 
 .PHONY: all FORCE clean pictures routed-pictures ci-place ci-equivalence equivalence-top bad-input-equivalence-top signoff flat-timing slvt-share utilization check-bad-inputs bad-inputs-scripts \
   $(addprefix synth-,$(LEVELS)) $(addprefix floorplan-,$(LEVELS)) $(addprefix place-,$(LEVELS)) \
-  $(addprefix views-,$(PARTITIONS)) $(addprefix cts-,$(LEVELS)) $(addprefix grt-,$(LEVELS)) \
+  $(addprefix views-,$(LEVELS)) $(addprefix cts-,$(LEVELS)) $(addprefix grt-,$(LEVELS)) \
   $(addprefix route-,$(LEVELS)) $(addprefix final-,$(LEVELS)) $(addprefix flat-timing-,slow fast)
 
 all: $(addprefix place-,$(LEVELS)) pictures
@@ -126,17 +126,22 @@ ORFS = $(MAKE) -j1 --no-print-directory -f $(FLOW_HOME)/Makefile \
   LEVEL_SDC=$(PROJECT_DIR)/$(LAYOUT_SDC_$*) DONT_USE_CELLS='$(DONT_USE)' CTS_ARGS='$(PNR_CTS_ARGS)' \
   -o $(ORFS_RESULTS)/1_2_yosys.v -o $(ORFS_RESULTS)/1_2_yosys.sdc
 
-FLOORPLAN_FLOW := flow/common.mk flow/port_slew.tcl flow/tapcell.tcl flow/pdn_partition.tcl flow/pdn_top.tcl \
+FLOORPLAN_FLOW := flow/common.mk flow/port_slew.tcl flow/tapcell.tcl \
   flow/scan_swap.tcl flow/hooks/floorplan_start.tcl flow/hooks/floorplan.tcl flow/hooks/macro_place.tcl \
   flow/hooks/tapcell.tcl flow/hooks/pdn.tcl
 PLACE_FLOW := flow/scan_stitch.tcl flow/hooks/global_place.tcl flow/hooks/resize.tcl \
   flow/hooks/detail_place.tcl flow/report_place.tcl
 
+# each level's own power grid
+PDN_FLOW_mcs_slice := flow/pdn_partition.tcl
+PDN_FLOW_mcs_collector := flow/pdn_partition.tcl
+PDN_FLOW_mcs_top := flow/pdn_top.tcl
+
 $(addprefix floorplan-,$(LEVELS)): floorplan-%: $(BUILD)/%/floorplan.done
 
 $(BUILD)/%/floorplan.stamp: FORCE $(BUILD)/%/floorplan.mk $(BUILD)/%/synth.v $$(SYNTH_DEPS_$$*)
 	$(call hash_stamp,$(BUILD)/$*/synth.v $(BUILD)/$*/floorplan.mk $(BUILD)/$*/floorplan.tcl \
-	  $(LAYOUT_SDC_$*) flow/$*/config.mk $(FLOORPLAN_FLOW) $(BLOCK_LEFS_$*), \
+	  $(LAYOUT_SDC_$*) flow/$*/config.mk $(FLOORPLAN_FLOW) $(PDN_FLOW_$*) $(BLOCK_LEFS_$*), \
 	  $(PNR_EXE) $(DONT_USE) $(NUM_CORES))
 
 $(BUILD)/%/floorplan.done: $(BUILD)/%/floorplan.stamp
@@ -274,7 +279,14 @@ CELL_LIBS_slow := $(SLOW_CELL_LIBS)
 CELL_LIBS_typical := $(subst _SS_,_TT_,$(SLOW_CELL_LIBS))
 CELL_LIBS_fast := $(subst _SS_,_FF_,$(SLOW_CELL_LIBS))
 
-$(addprefix views-,$(PARTITIONS)): views-%: $(BUILD)/%/views.done
+# the top's views read each partition's view of the same corner
+VIEW_MACRO_LIBS_slow_mcs_top = $(foreach level,$(PARTITIONS),$(BUILD)/$(level)/views/$(level)_slow.lib)
+VIEW_MACRO_LIBS_typical_mcs_top = $(foreach level,$(PARTITIONS),$(BUILD)/$(level)/views/$(level)_typical.lib)
+VIEW_MACRO_LIBS_fast_mcs_top = $(foreach level,$(PARTITIONS),$(BUILD)/$(level)/views/$(level)_fast.lib)
+$(foreach corner,$(VIEW_CORNERS),$(foreach level,$(PARTITIONS),\
+  $(eval VIEW_MACRO_LIBS_$(corner)_$(level) = $(SYNTH_MACRO_LIBS_$(level)))))
+
+$(addprefix views-,$(LEVELS)): views-%: $(BUILD)/%/views.done
 
 $(BUILD)/%/views.done: $(BUILD)/%/final.done flow/write_views.tcl
 	mkdir -p $(BUILD)/$*/views
@@ -282,8 +294,8 @@ $(BUILD)/%/views.done: $(BUILD)/%/final.done flow/write_views.tcl
 	@for view in lef $(VIEW_CORNERS); do \
 	  VIEW=$$view DESIGN_NAME=$* ODB=$(ORFS_RESULTS)/6_final.odb SDC=$(BUILD)/$*/views/views.sdc \
 	  SPEF=$(BUILD)/$*/final.spef OUT=$(BUILD)/$*/views \
-	  slow_LIBS="$(CELL_LIBS_slow) $(SYNTH_MACRO_LIBS_$*)" typical_LIBS="$(CELL_LIBS_typical) $(SYNTH_MACRO_LIBS_$*)" \
-	  fast_LIBS="$(CELL_LIBS_fast) $(SYNTH_MACRO_LIBS_$*)" \
+	  slow_LIBS="$(CELL_LIBS_slow) $(VIEW_MACRO_LIBS_slow_$*)" typical_LIBS="$(CELL_LIBS_typical) $(VIEW_MACRO_LIBS_typical_$*)" \
+	  fast_LIBS="$(CELL_LIBS_fast) $(VIEW_MACRO_LIBS_fast_$*)" \
 	  $(PNR_CMD) flow/write_views.tcl > $(BUILD)/$*/views/$$view.log 2>&1 \
 	    || { tail -20 $(BUILD)/$*/views/$$view.log; exit 1; }; \
 	  grep "^views:" $(BUILD)/$*/views/$$view.log; \
@@ -341,7 +353,7 @@ OWN_CHECK_flat_timing_fast = $(call FLAT_TIMING_RUN,fast)
 OWN_CHECK_slvt_share = $(SLVT_SHARE_RUN)
 OWN_CHECK_utilization = $(UTILIZATION_RUN)
 
-signoff: $(addprefix final-,$(LEVELS)) $(addprefix views-,$(PARTITIONS))
+signoff: $(addprefix final-,$(LEVELS)) $(addprefix views-,$(LEVELS))
 	@if [ "$(BUILD)" != build ]; then echo "sign-off: the configurations read build/, not $(BUILD)"; exit 1; fi
 	@mkdir -p $(SIGNOFF_RUNS)
 	@failed=""; \

@@ -18,8 +18,11 @@ add_pdn_stripe -grid core -layer M6 -width 0.288 -spacing 0.096 -pitch 5.4 -offs
 foreach offset $m7_strap_offsets {
   add_pdn_stripe -grid core -layer M7 -width 0.544 -spacing 0.48 -pitch $m7_band_pitch -offset $offset
 }
-add_pdn_stripe -grid core -layer M8 -width 1.6 -spacing 1.6 -pitch 20.0 -offset 5.0
-add_pdn_stripe -grid core -layer M9 -width 1.6 -spacing 1.6 -pitch 20.0 -offset 5.0
+# M8 and M9 carry the whole block's current at 0.4 ohm a square. Straps of the
+# widest 2 um allowed, at a 10 um pitch, hold 2.5 times the metal of 1.6 um
+# straps at 20 um, which left 3.4% of drop at the slices' pins.
+add_pdn_stripe -grid core -layer M8 -width 2.0 -spacing 3.0 -pitch 10.0 -offset 5.0
+add_pdn_stripe -grid core -layer M9 -width 2.0 -spacing 3.0 -pitch 10.0 -offset 5.0
 add_pdn_connect -grid core -layers {M1 M2}
 add_pdn_connect -grid core -layers {M2 M5}
 add_pdn_connect -grid core -layers {M5 M6}

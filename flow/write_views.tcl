@@ -1,4 +1,4 @@
-# Views of a routed partition
+# Views of a routed level
 
 # One corner to a session, so that each view holds its own corner's delays.
 set view $::env(VIEW)

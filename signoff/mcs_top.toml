@@ -90,25 +90,26 @@ reason = "in shift the second synchronizer stage takes its scan input, so the re
 
 # Power and IR drop
 # The block is fed on M9 at a 40 um grid of feed points, on every other VDD
-# and VSS strap (VDD straps at 6.88 + 20k um, VSS at 10.08 + 20k), up to the
-# core's edge. Renew them when the die changes with the lines that
-# scripts/check_floorplan.py prints (check landings).
+# and VSS strap (2 um straps, VDD centred at 11.08 + 10k um, VSS at
+# 7.08 + 10k), up to the core's edge. Renew them when the die or the grid
+# changes with the lines that scripts/check_floorplan.py prints (check
+# landings).
 [power]
 workload = "test=workload,seed=1"
 sources.VDD = [
-  ["M9", 9.280, 21.080], ["M9", 9.280, 61.080], ["M9", 9.280, 101.080], ["M9", 9.280, 141.080],
-  ["M9", 9.280, 181.080], ["M9", 49.280, 21.080], ["M9", 49.280, 61.080], ["M9", 49.280, 101.080],
-  ["M9", 49.280, 141.080], ["M9", 49.280, 181.080], ["M9", 89.280, 21.080], ["M9", 89.280, 61.080],
-  ["M9", 89.280, 101.080], ["M9", 89.280, 141.080], ["M9", 89.280, 181.080], ["M9", 129.280, 21.080],
-  ["M9", 129.280, 61.080], ["M9", 129.280, 101.080], ["M9", 129.280, 141.080], ["M9", 129.280, 181.080],
-  ["M9", 169.280, 21.080], ["M9", 169.280, 61.080], ["M9", 169.280, 101.080], ["M9", 169.280, 141.080],
-  ["M9", 169.280, 181.080], ["M9", 209.280, 21.080], ["M9", 209.280, 61.080], ["M9", 209.280, 101.080],
-  ["M9", 209.280, 141.080], ["M9", 209.280, 181.080], ["M9", 249.280, 21.080], ["M9", 249.280, 61.080],
-  ["M9", 249.280, 101.080], ["M9", 249.280, 141.080], ["M9", 249.280, 181.080], ["M9", 289.280, 21.080],
-  ["M9", 289.280, 61.080], ["M9", 289.280, 101.080], ["M9", 289.280, 141.080], ["M9", 289.280, 181.080],
-  ["M9", 329.280, 21.080], ["M9", 329.280, 61.080], ["M9", 329.280, 101.080], ["M9", 329.280, 141.080],
-  ["M9", 329.280, 181.080], ["M9", 369.280, 21.080], ["M9", 369.280, 61.080], ["M9", 369.280, 101.080],
-  ["M9", 369.280, 141.080], ["M9", 369.280, 181.080],
+  ["M9", 11.080, 21.080], ["M9", 11.080, 61.080], ["M9", 11.080, 101.080], ["M9", 11.080, 141.080],
+  ["M9", 11.080, 181.080], ["M9", 51.080, 21.080], ["M9", 51.080, 61.080], ["M9", 51.080, 101.080],
+  ["M9", 51.080, 141.080], ["M9", 51.080, 181.080], ["M9", 91.080, 21.080], ["M9", 91.080, 61.080],
+  ["M9", 91.080, 101.080], ["M9", 91.080, 141.080], ["M9", 91.080, 181.080], ["M9", 131.080, 21.080],
+  ["M9", 131.080, 61.080], ["M9", 131.080, 101.080], ["M9", 131.080, 141.080], ["M9", 131.080, 181.080],
+  ["M9", 171.080, 21.080], ["M9", 171.080, 61.080], ["M9", 171.080, 101.080], ["M9", 171.080, 141.080],
+  ["M9", 171.080, 181.080], ["M9", 211.080, 21.080], ["M9", 211.080, 61.080], ["M9", 211.080, 101.080],
+  ["M9", 211.080, 141.080], ["M9", 211.080, 181.080], ["M9", 251.080, 21.080], ["M9", 251.080, 61.080],
+  ["M9", 251.080, 101.080], ["M9", 251.080, 141.080], ["M9", 251.080, 181.080], ["M9", 291.080, 21.080],
+  ["M9", 291.080, 61.080], ["M9", 291.080, 101.080], ["M9", 291.080, 141.080], ["M9", 291.080, 181.080],
+  ["M9", 331.080, 21.080], ["M9", 331.080, 61.080], ["M9", 331.080, 101.080], ["M9", 331.080, 141.080],
+  ["M9", 331.080, 181.080], ["M9", 371.080, 21.080], ["M9", 371.080, 61.080], ["M9", 371.080, 101.080],
+  ["M9", 371.080, 141.080], ["M9", 371.080, 181.080],
 ]
 sources.VSS = [
   ["M9", 26.080, 41.080], ["M9", 26.080, 81.080], ["M9", 26.080, 121.080], ["M9", 26.080, 161.080],

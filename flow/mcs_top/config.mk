@@ -27,3 +27,8 @@ include $(PROJECT_DIR)/flow/common.mk
 # global route hook).
 export SETUP_SLACK_MARGIN = 30
 export SKIP_INCREMENTAL_REPAIR = 1
+
+# Sign-off read hold at FF 3.5 ps worse than the flow on the top's input
+# ports (-2.5 ps from enq_desc into the steering registers, with +1.0 ps in
+# the flow), so the top aims 20 ps past the uncertainty.
+export HOLD_SLACK_MARGIN = 20
