@@ -325,10 +325,11 @@ logic, one from each set of queues whose local index is equal modulo 4. A
 set's place stays with one queue until that queue is empty or its head gives
 the turn, and then passes to the next non-empty queue of the set in rotating
 order. When a head finishes while another queue of the set has a head whose
-age is at least ``DROP_LIMIT``, the place passes to the next such queue in
-rotating order instead, so that no queue waits long past the drop limit behind
-a queue that never runs empty. Each cycle at most one of the presented heads
-issues a copy or is dropped.
+age is at least ``AGE_LIMIT`` or ``DROP_LIMIT``, whichever is less, the place
+passes to the next such queue in rotating order instead. A queue that never
+runs empty therefore keeps the place only until a head of its set has grown
+old, and that head is presented while it can still ask for credits. Each cycle
+at most one of the presented heads issues a copy or is dropped.
 
 An entry keeps a pending set, which starts as its ``enq_dest``. The slice
 holds a small number of credits for each destination, and a credit is usable
@@ -393,10 +394,14 @@ At the ports this gives these checks, which hold whatever the traffic:
   cycles after the entry was accepted.
 * A destination of an entry is dropped no earlier than ``DROP_LIMIT`` cycles
   after the entry was accepted.
-* While the queues of a set hold entries, a head whose age has reached
-  ``DROP_LIMIT`` is dropped or finished within 32 cycles
-  after the next entry of its set finishes, whatever the traffic to the
-  other queues of the set.
+* While the queues of a set hold entries and no other head of the set has
+  reached ``AGE_LIMIT``, a head whose age has reached ``DROP_LIMIT`` is
+  dropped or finished within 32 cycles after the next entry of its set
+  finishes, whatever the traffic to the other queues of the set.
+* A head whose age has reached ``AGE_LIMIT``, and is below ``DROP_LIMIT``,
+  is presented when the next entry of its set finishes, if no other head of
+  the set had reached ``AGE_LIMIT`` before it. It then asks for its credits
+  and can be copied before it reaches ``DROP_LIMIT``.
 
 Credits
 -------

@@ -102,6 +102,8 @@ module mcs_slice
   logic [AGE_BITS-1:0]                  age_early;
   logic                                 drop_zero;
   logic [AGE_BITS-1:0]                  drop_early;
+  logic                                 turn_zero;
+  logic [AGE_BITS-1:0]                  turn_early;
 
   // decision
   logic [DESTS-1:0][CREDIT_BITS-1:0]    credit_count;
@@ -133,6 +135,8 @@ module mcs_slice
       age_early <= '1;
       drop_zero <= 1'b0;
       drop_early <= '1;
+      turn_zero <= 1'b0;
+      turn_early <= '1;
     end else begin
       age_limit <= cfg_age_limit;
       drop_limit <= cfg_drop_limit;
@@ -140,6 +144,8 @@ module mcs_slice
       age_early <= age_limit - 1'b1;
       drop_zero <= drop_limit == '0;
       drop_early <= drop_limit - 1'b1;
+      turn_zero <= age_limit == '0 || drop_limit == '0;
+      turn_early <= (age_limit < drop_limit ? age_limit : drop_limit) - 1'b1;
     end
   end
 
@@ -178,6 +184,8 @@ module mcs_slice
     .core_rst_n(core_rst_n),
     .drop_zero(drop_zero),
     .drop_early(drop_early),
+    .turn_zero(turn_zero),
+    .turn_early(turn_early),
     .enqueue(enqueue),
     .enqueue_queue(intake_queue),
     .enqueue_entry(free_entry),

@@ -8,9 +8,11 @@ module mcs_slice_queue_table
   input  logic                                 core_clk,
   input  logic                                 core_rst_n,
 
-  // drop limit
+  // limits
   input  logic                                 drop_zero,
   input  logic [AGE_BITS-1:0]                  drop_early,
+  input  logic                                 turn_zero,
+  input  logic [AGE_BITS-1:0]                  turn_early,
 
   // enqueue onto the tail
   input  logic                                 enqueue,
@@ -76,6 +78,7 @@ module mcs_slice_queue_table
     logic                  several;
     logic                  many;
     logic                  drop_next;
+    logic                  turn_next;
     logic                  overdue;
     logic [COUNT_BITS-1:0] count_up;
     logic [COUNT_BITS-1:0] count_down;
@@ -108,6 +111,7 @@ module mcs_slice_queue_table
 
     // compare the age with the drop limit it must reach next cycle
     assign drop_next = age[queue] >= drop_early;
+    assign turn_next = age[queue] >= turn_early;
 
     // age the queue while it holds entries
     assign age_step = (nonempty && age[queue] != AGE_MAX) ? age[queue] + 1'b1 : age[queue];
@@ -142,12 +146,13 @@ module mcs_slice_queue_table
           several <= nonempty;
         end
 
-        // Flag a head that has reached the drop limit, from the age it will have after this
-        // cycle. A new head starts at age 0, so only a limit of 0 flags it at once.
-        if (drop_zero) begin
+        // Flag a head that has reached the age or drop limit, whichever is less, from the age
+        // it will have after this cycle. A new head starts at age 0, so only a limit of 0 flags
+        // it at once.
+        if (turn_zero) begin
           overdue <= nonempty_next;
         end else begin
-          overdue <= nonempty && !removed && drop_next;
+          overdue <= nonempty && !removed && turn_next;
         end
 
         if (removed || (added && !nonempty)) begin
