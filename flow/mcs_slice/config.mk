@@ -14,4 +14,8 @@ export MAX_ROUTING_LAYER = M6
 export PDN_TCL = $(PROJECT_DIR)/flow/pdn_partition.tcl
 export PORT_SLEW_LIMIT = 150
 
+# Repair setup to 60 ps at the clock tree and global route, the room that the
+# aged-first revision needs in the decision loop.
+export SETUP_SLACK_MARGIN = 60
+
 include $(PROJECT_DIR)/flow/common.mk
