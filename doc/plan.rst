@@ -650,8 +650,9 @@ from its own M6 straps, which the top's M7 straps reach every 24 um.
        and M9 straps north-south
    * - analysis
      -
-     - the top is fed on M9 at a 40 um grid of feed points, and each
-       partition is fed where the top's M7 straps land on its M6 pins
+     - the top is fed by bumps on a 40 um grid, VDD and VSS set off by half
+       a step, whose 16 um pads each feed 16 um of the M9 strap below, and
+       each partition is fed where the top's M7 straps land on its M6 pins
 
 The reserved bands decide the partitions' drop. An M6 strap under a band
 runs unfed for at most 8 um. A strap's drop under a distributed load grows
