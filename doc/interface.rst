@@ -358,10 +358,12 @@ entry finished, or when it entered an empty queue). The age saturates at 4095.
      - one copy record for the destinations with usable credits, which
        leave the pending set, one credit of each taken
    * - Give the turn
-     - age is at least ``AGE_LIMIT``, and no pending destination has had a
-       usable credit for 12 cycles in a row
-     - the head stays in its queue, and the slice presents the next
-       non-empty queue of the same set in its place
+     - age is at least ``AGE_LIMIT``, and the head has been presented for
+       12 cycles in a row at that age with no usable credit for any pending
+       destination
+     - the head stays in its queue with what is left of its pending set,
+       and the slice presents the next non-empty queue of the same set in
+       its place
    * - Wait
      - none of the above
      - nothing
@@ -371,6 +373,13 @@ which the slice holds credits, and that a drop needs no room on the lane.
 Those credits stay with the slice, which gives them back when no entry needs
 them. ``AGE_LIMIT`` and ``DROP_LIMIT`` may take any value. A limit of 0
 applies from the cycle an entry becomes head.
+
+The 12 cycles of the give-turn rule count only while the slice presents the
+head, and they start again each time the head is presented. The slice holds
+no credits for a head that it does not present, so a head that comes back
+after waiting in its queue asks for them again, and the 12 cycles cover the
+round trip of about 6 cycles that they take. A head that gives the turn is
+therefore not passed over while the collector holds credits for it.
 
 When several heads can copy or drop, a 2-bit rotating pointer picks one. The
 pick is the first such head at or after the pointer, and the pointer then
@@ -492,7 +501,15 @@ queues. You measure it as follows:
    cycles after the first grant, and divide by 128.
 
 The result must be 4.0, which is one copy record on every lane in every
-cycle. Because the enqueue port admits one entry a cycle, a steady stream of
+cycle. A single slice also issues one copy a cycle when all its entries name
+the same destinations, broadcasts included, while the collector holds
+credits for them. It keeps up to 7 credits of a destination held or asked
+for, and a credit goes round the request loop in 5 cycles. The testbench
+checks this with slice 0 full of broadcasts and credits for every
+destination banked in the collector, over 128 cycles that start 32 cycles
+after its lane opens.
+
+Because the enqueue port admits one entry a cycle, a steady stream of
 enqueues yields about one copy a cycle. The sustained rate is therefore
 reported beside it. It is the number of transfers on all lanes divided by the
 cycles of a window of at least 1,000 cycles, taken after the first 200 cycles

@@ -207,6 +207,13 @@ class Scheduler:
 
     Time is in core cycles and pipeline latency is ignored, so a directed case must keep
     every grant and wait well clear of the age and drop limits.
+
+    Every head is served at once, as if each queue had a slot of its own. A case must
+    therefore not leave a queue waiting behind a set-mate until the drop limit, which the
+    interface allows. The interface's give-turn rule has no counterpart here. Its 12 cycles
+    count only while the slice presents a head, which covers the credit round trip, so an
+    aged head whose credits are in the collector is copied, as it is here, and a head that
+    gives the turn keeps the rest of its pending set.
     """
 
     def __init__(self, age_limit=64, drop_limit=2048):

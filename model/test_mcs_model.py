@@ -133,6 +133,18 @@ def test_drop_gives_up_remaining_and_next_entry_starts_its_age():
     assert scheduler.copies[-1] == (3, queue, C, 2, False)
 
 
+def test_aged_heads_of_a_set_are_copied_once_credits_come():
+    scheduler = m.Scheduler(age_limit=16, drop_limit=600)
+    members = [m.queue_id(member * 4, 0) for member in range(m.QUEUES // 4)]
+    for member, queue in enumerate(members):
+        scheduler.enqueue(1 << (2 + member), member, queue)
+    scheduler.advance(150)
+    assert scheduler.copies == []
+    scheduler.grant(sum(1 << (2 + member) for member in range(len(members))), 8)
+    assert sorted(desc for _, _, _, desc, _ in scheduler.copies) == list(range(len(members)))
+    assert scheduler.registers.value("DROP_COUNT0") == 0
+
+
 def test_held_credits_are_returned_not_lost():
     scheduler = m.Scheduler(age_limit=4095, drop_limit=4095)
     scheduler.enqueue(A | B, 1, m.queue_id(3, 0))
