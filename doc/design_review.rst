@@ -12,8 +12,10 @@ one recomputed the budgets. The plan and the interface document were then
 fixed, and no requirement was eased.
 
 Findings from DR-14 on came up later, while the plan and the interface were
-written out in full, and each went through the same steps. Every row names
-the run or check that covers it. Runs are those of the top-level testbench,
+written out in full, and each went through the same steps. Findings from
+DR-20 on came from a second review of the plan, whose cases were run as
+directed tests on the design. Every row names the run or check that covers
+it. Runs are those of the top-level testbench,
 named by their ``+test`` argument.
 
 .. list-table::
@@ -214,3 +216,65 @@ named by their ``+test`` argument.
        and every output leaves a partition flop.
      - the partitions' ``sdc`` and ``slack`` checks, and the placement of
        ``mcs_collector``
+   * - DR-20
+     - Every queue of a set holds an aged head for a destination of its own
+       while no grant arrives. If a head gave the turn as soon as it was
+       presented, it would be gone before its award came back about six
+       cycles later, the award would be released, and the heads would go
+       round the set until the drop limit although the collector held
+       credits for all of them.
+     - high
+     - None needed. A head gives the turn only after 12 presented cycles
+       without a usable credit, counted afresh each time it is presented,
+       which covers the round trip. The interface now says that the count
+       runs only while the head is presented.
+     - ``+test=dead_destination`` (aged heads of a set in every slice, then
+       credits banked: all 48 entries copied within 46 cycles, no drop)
+   * - DR-21
+     - Every slot of a slice holds a head and a next entry for destination
+       5, which has no credits, so the slice keeps asking. A 2-bit count of
+       open requests in the collector wraps at the fourth request, the
+       collector awards nothing when grants come, and the slice, which
+       counts four open, never asks again.
+     - high
+     - None needed. A slice has at most 7 requests open for a destination,
+       and the collector's count is 3 bits like the slice's (DR-14).
+     - ``+test=credits`` (7 open requests in every slice, one grant for
+       each entry: all copied within 20 cycles of the first grant, twice)
+   * - DR-22
+     - Queue 0 of a set has a backlog for a destination that gets a credit
+       every 20 cycles and a new entry every 20 cycles, so its heads never
+       reach ``AGE_LIMIT`` (100) and it never runs empty. Queue 4 of the set
+       is never presented, although its destination has credits, so its
+       head waits until ``DROP_LIMIT`` and is dropped.
+     - medium
+     - Open. With ``DROP_LIMIT`` at 2048 the head of queue 4 was dropped
+       after about 2,060 cycles, and the three entries behind it were
+       copied 2,061 to 2,066 cycles after acceptance, against a bound of
+       300 (3 x ``AGE_LIMIT``).
+     - ``+test=aging`` (a set-mate served steadily beside a waiting queue),
+       which fails
+   * - DR-23
+     - Every entry of a slice names destination 5, as broadcasts do, and
+       the collector holds plenty of credits. With 3 requests open and a
+       round trip of six registers, the slice would get half a credit a
+       cycle and issue half a copy a cycle.
+     - high
+     - None needed. The slice keeps up to 7 credits held or asked for, both
+       counts are 3 bits (DR-14), and a credit goes round the loop in 5
+       cycles.
+     - ``+test=broadcast`` (slice 0 full of broadcasts with credits
+       banked: 128 copies in 128 cycles, and one destination shared by a
+       slice)
+   * - DR-24
+     - An entry pending on destinations 3 and 7 copies 3 at the age limit
+       and gives the turn with 7 left. Unless the rest is written back, the
+       pending-mask bank still holds both when the queue returns and 3 is
+       copied twice. The write-back can meet an enqueue write to the same
+       bank in the same cycle.
+     - high
+     - None needed. A head that gives the turn writes its pending set back,
+       and an enqueue that wants the bank in that cycle takes it later, so
+       both writes are kept (the interface leaves the order free).
+     - ``+test=aging`` (the rest of a partial copy across a turn, with the
+       intake full around it: each destination copied once)
