@@ -248,12 +248,14 @@ named by their ``+test`` argument.
        is never presented, although its destination has credits, so its
        head waits until ``DROP_LIMIT`` and is dropped.
      - medium
-     - Open. With ``DROP_LIMIT`` at 2048 the head of queue 4 was dropped
-       after about 2,060 cycles, and the three entries behind it were
-       copied 2,061 to 2,066 cycles after acceptance, against a bound of
-       300 (3 x ``AGE_LIMIT``).
-     - ``+test=aging`` (a set-mate served steadily beside a waiting queue),
-       which fails
+     - A finish now passes the place to a head of the set that has reached
+       ``AGE_LIMIT`` or ``DROP_LIMIT``, whichever is less, where it passed
+       at ``DROP_LIMIT`` alone. Before the change the head of queue 4 was
+       dropped after about 2,060 cycles and the entries behind it copied
+       2,061 to 2,066 cycles after acceptance, against a bound of 300
+       (3 x ``AGE_LIMIT``). After it they are copied 119 to 129 cycles after
+       acceptance.
+     - ``+test=aging`` (a set-mate served steadily beside a waiting queue)
    * - DR-23
      - Every entry of a slice names destination 5, as broadcasts do, and
        the collector holds plenty of credits. With 3 requests open and a
