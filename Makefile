@@ -310,6 +310,8 @@ $(BUILD)/%/views.done: $(BUILD)/%/final.done flow/write_views.tcl
 # check is judged even after one fails, and the target fails at the end.
 SIGNOFF_RUNS := $(BUILD)/signoff_runs
 SIGNOFF_JOBS ?= 4
+# Give SIGNOFF_FLAGS=--record to renew runs/signoff.csv after a change that moves the figures.
+SIGNOFF_FLAGS ?=
 
 # the floorplan and scan targets, held on each placed level as in CI
 CELL_LEFS := $(foreach vt,L R SL,$(KIT_DIR)/lef/asap7sc7p5t_28_$(vt)_1x_220121a.lef)
@@ -359,7 +361,7 @@ signoff: $(addprefix final-,$(LEVELS)) $(addprefix views-,$(LEVELS))
 	@failed=""; \
 	$(foreach level,$(LEVELS), \
 	  echo "sign-off: $(level)"; \
-	  signoff run signoff/$(level).toml -j $(SIGNOFF_JOBS) --out $(SIGNOFF_RUNS)/$(level) \
+	  signoff run signoff/$(level).toml -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS) --out $(SIGNOFF_RUNS)/$(level) \
 	    > $(SIGNOFF_RUNS)/$(level).log 2>&1 || failed="$$failed $(level)"; \
 	  tail -1 $(SIGNOFF_RUNS)/$(level).log; \
 	  echo "floorplan check: $(level)"; \
