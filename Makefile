@@ -343,7 +343,7 @@ SLVT_SHARE_RUN = python3 scripts/slvt_share.py --limit $(SLVT_LIMIT) --lef $(LEV
 
 # Each partition's utilization and the top's channels, held to the plan. The
 # clock tree, hold buffers and repairs add up to 6 points to the outline's
-# 52% and 50% (3.7 and 3.8 in the routed runs of 12-20).
+# 52% and 50% (4.7 and 4.1 in the routed runs of 12-20 10:02 and 10:04).
 ROUTED_UTILIZATION_ALLOWANCE := 6
 UTILIZATION_RUN = python3 scripts/utilization.py --lef $(LEVEL_LEFS) --allowance $(ROUTED_UTILIZATION_ALLOWANCE) \
   --partition $(foreach level,$(PARTITIONS),$(level)=$(BUILD)/$(level)/final.def) --top $(BUILD)/mcs_top/final.def

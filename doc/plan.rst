@@ -432,7 +432,7 @@ INVx1 is 0.044 um2, a NAND2xp5 0.058 um2).
      - 1,820 um2
      -
    * - cell area (synthesis, current RTL)
-     - 3,525 um2
+     - 3,588 um2
      - 4,387 um2
      - before scan and repair
    * - macro area
@@ -448,8 +448,8 @@ INVx1 is 0.044 um2, a NAND2xp5 0.058 um2).
      - 284 x 15 um
      - rows are 0.27 um, so heights snap to whole rows
    * - outline (floorplan of the current RTL)
-     - 81.6 x 129.1 um
-     - 356.4 x 28.6 um
+     - 82.1 x 129.9 um
+     - 358.1 x 28.6 um
      - from the synthesized area with scan, at 52% and 50%
 
 The collector's length is set by the slice row (4 x 63.6 + 3 x 10 =
@@ -459,7 +459,8 @@ That spare is kept because the collector is wire-bound.
 The clock tree, hold buffers and timing repair add cells to the placed
 netlist, so the routed partitions may fill up to 6 points more than their
 sizing figure (58% in the slice, 56% in the collector). The routed runs of
-12-20 added 3.7 points in the slice and 3.8 in the collector.
+10:02 and 10:04 on 12-20 added 4.7 points in the slice and 4.1 in the
+collector.
 
 The slice's own register count is the first figure for the synthesis to
 check. Its queue table (32 x 37 bits), free list (256 x 8 bits), slot
@@ -475,9 +476,10 @@ difference.
 The floorplan script (``flow/floorplan.py``) applies these rules to the
 synthesized cell area, grown by the scan flops, and snaps the result to the
 row and track grids. For the current RTL it gives a slice of
-81.6 x 129.1 um, a collector strip of 356.4 x 28.6 um and a die of
-376.3 x 187.9 um, still 2:1. Placement and repair then bring the slice to
-55% and the collector to 54%, the figures that the run table reports.
+82.1 x 129.9 um, a collector strip of 358.1 x 28.6 um and a die of
+378.0 x 190.1 um, still 2:1. Placement and repair then bring the slice to
+54% and the collector to 53%, and routing to 56% and 54%, the figures that
+the run table reports.
 
 Die and channels
 ~~~~~~~~~~~~~~~~

@@ -223,6 +223,166 @@ area without the SRAM macros or the partitions.
      - 0
      - 20,754
      - 3,260
+   * - 12-20 08:34
+     - collector
+     - placement
+     - +25
+     - 0
+     - 
+     - 
+     - 
+     - 41,347
+     - 5,014
+   * - 12-20 08:35
+     - collector
+     - routed
+     - +13
+     - 0
+     - +7 / +2
+     - 1
+     - 0
+     - 41,606
+     - 5,035
+   * - 12-20 08:43
+     - slice
+     - placement
+     - +73
+     - 0
+     - 
+     - 
+     - 
+     - 24,491
+     - 4,161
+   * - 12-20 08:44
+     - slice
+     - routed
+     - +64
+     - 0
+     - +18 / +9
+     - 0
+     - 0
+     - 27,865
+     - 4,413
+   * - 12-20 08:47
+     - top
+     - placement
+     - +46
+     - 0
+     - 
+     - 
+     - 
+     - 15,343
+     - 2,946
+   * - 12-20 08:48
+     - top
+     - routed
+     - +40
+     - 0
+     - +29 / +8
+     - 1
+     - 0
+     - 23,700
+     - 3,489
+   * - 12-20 09:11
+     - slice
+     - placement
+     - +60
+     - 0
+     - 
+     - 
+     - 
+     - 24,879
+     - 4,232
+   * - 12-20 09:11
+     - slice
+     - routed
+     - +27
+     - 0
+     - +16 / +9
+     - 0
+     - 0
+     - 27,763
+     - 4,469
+   * - 12-20 09:22
+     - slice
+     - placement
+     - +68
+     - 0
+     - 
+     - 
+     - 
+     - 24,812
+     - 4,227
+   * - 12-20 09:23
+     - slice
+     - routed
+     - +99
+     - 0
+     - +13 / +5
+     - 0
+     - 0
+     - 27,976
+     - 4,465
+   * - 12-20 10:01
+     - slice
+     - placement
+     - +68
+     - 0
+     - 
+     - 
+     - 
+     - 24,812
+     - 4,227
+   * - 12-20 10:02
+     - slice
+     - routed
+     - +99
+     - 0
+     - +13 / +5
+     - 0
+     - 0
+     - 27,976
+     - 4,465
+   * - 12-20 10:03
+     - collector
+     - placement
+     - +24
+     - 0
+     - 
+     - 
+     - 
+     - 41,566
+     - 5,018
+   * - 12-20 10:04
+     - collector
+     - routed
+     - +27
+     - 0
+     - +23 / +9
+     - 0
+     - 0
+     - 41,893
+     - 5,036
+   * - 12-20 10:05
+     - top
+     - placement
+     - +46
+     - 0
+     - 
+     - 
+     - 
+     - 15,285
+     - 2,945
+   * - 12-20 10:06
+     - top
+     - routed
+     - +38
+     - 0
+     - +21 / +6
+     - 0
+     - 0
+     - 22,959
+     - 3,432
 
 Records
 -------
@@ -241,3 +401,9 @@ Records
 * ``2026-12-20_top_repair.rst``: the top's setup repair after placement
   and its hold repair after global routing. The runs of 05:51 and 06:13
   were trials in a build folder of their own.
+* ``2026-12-20_turn_rule.rst``: the turn rule changed after RTL freeze for
+  a review case, and the slice's setup margin that restored the decision
+  loop's room. The runs of 09:11 and 09:23 were trials in a build folder of
+  their own.
+* ``2026-12-20_full_signoff.rst``: the full sign-off runs of every level, on
+  the frozen RTL and after the turn rule.
