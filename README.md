@@ -14,77 +14,88 @@ macros each) and one credit collector partition (`mcs_collector`).
 ![The routed top level: four slices along the south and the collector along
 the north](doc/images/mcs_top.png)
 
+Pictures of the routed slice and collector are in `doc/images/`.
+
 ## Targets and results
 
-The figures come from the layout runs of 02:09 to 02:24 UTC on 20 December
-2026, on the RTL of commit `e63c883` (`build/flow_runs.txt`, summarized in
-`runs/README.rst`), and from the testbench run through `signoff` on commit
-`037aa90`. Timing is the flow's own report after routing, at SS with 5% OCV
-and 33 ps of setup uncertainty and at FF with 8 ps of hold uncertainty. None
-of it is signed off. The slice's one full `signoff run` passed 23 checks,
-among them slack, clocks, electrical, equivalence, routing, DRC and LVS, and
-failed 5 (`runs/2026-12-20_slice_first_signoff.rst`); the collector and the
-top have not had one.
+The figures come from the routed runs of 10:01 to 10:06 UTC on 20 December
+2026, built by `make` from commit `cf4b941` (`build/flow_runs.txt`,
+summarized in `runs/README.rst`), and from the full `signoff run` of each
+level on those layouts (`runs/2026-12-20_full_signoff.rst`). Layout timing is
+the flow's own report after routing, at SS with 5% OCV and 33 ps of setup
+uncertainty and at FF with 8 ps of hold uncertainty. Where the sign-off run
+measures the same figure, its value is given in parentheses.
 
 | Target | Limit | `mcs_slice` | `mcs_collector` | `mcs_top` |
 |---|---|---|---|---|
-| Setup slack at SS after placement | no worse than -55 ps | +43 ps | +4 ps | -168 ps |
-| Setup slack at SS after routing | at least 0 | +35 ps | +23 ps | +85 ps |
-| Hold slack at SS and FF after routing | at least 0 | +13 and +5 ps | +27 and +7 ps | +31 and +6 ps |
-| Setup slack kept on the slice's decision loop | at least 60 ps | +35 ps (whole slice) | | |
+| Setup slack at SS after placement | no worse than -55 ps | +68 ps | +24 ps | +46 ps |
+| Setup slack at SS after routing | at least 0 | +99 ps (+108) | +27 ps (+41) | +38 ps (+44.0) |
+| Hold slack at SS and FF after routing | at least 0 | +13 and +5 ps (+4.7 at FF) | +23 and +9 ps (+9.0 at FF) | +21 and +6 ps (+10.8 at FF) |
+| Setup slack in the slice's decision loop | at least 60 ps | +99 ps (whole slice) | | |
+| Flat timing across the die, setup SS and hold FF | at least 0 | | | +29.5 and +11.4 ps |
 | Router violations | 0 | 0 | 0 | 0 |
-| SLVT share of cells | at most 35% | 2.4% | 9.6% | 4.4% |
-| Utilization | 52% slice, 50% collector | 55.4% | 53.9% | channels at most 12 um wide |
-| Static IR drop | 1% partition, 2% top | not yet run | not yet run | not yet run |
-| Cells as placed | about 21,000, 20,000 and 12,000 | 26,588 | 42,138 | 26,903 (13,927 of them buffers) |
+| SLVT share of cells | at most 35% | 2.3% | 9.3% | 4.1% |
+| Utilization after placement | 52% and 50%, within 3 points | 53.8% | 53.3% (missed) | |
+| Utilization after routing | sizing figure plus 6 points | 56.6% | 53.7% | channels 9.9 to 10.8 um |
+| Static IR drop, VDD and VSS | 1% a partition, 2% the top | 0.74% and 0.72% | 0.28% and 0.27% | 1.72% and 1.74% |
+| Cells as routed | about 21,000, 20,000 and 12,000 | 27,976 | 41,893 | 22,959 |
 | Copy records a cycle, drain phase (`copies_per_cycle`) | at least 4 | | | 4.000 |
 | Grant to copy issue (`grant_to_copy_cycles`) | at most 11 cycles | | | 7 |
-| Sign-off (`signoff run`) | SIGNOFF PASS | FAIL: 23 checks pass, 5 fail | not yet run | not yet run |
+| Coverage of lines and branches | at least 90% | 100% and 99.5% | 100% and 100% | 99.8% and 99.3% |
+| Mutants caught, all and control | at least 85% and 70% | 90% and 80% | 93% and 95% | 97% and 75% |
+| Sign-off (`signoff run`) | SIGNOFF PASS | PASS, 27 checks | PASS, 26 checks | PASS, 29 checks |
 
-The die is 376.3 x 187.9 um (2:1), each slice 81.6 x 129.1 um, and the
-collector 356.4 x 28.6 um. The channels and strips are 9.2 to 10.8 um wide,
-and sixteen 8 um M7 bands on a 24 um pitch reserve 34% of the M7 tracks.
-The SRAM views are typical only, so every path through a memory is an
-estimate, with a 10% derate on the macros.
+The die is 378.0 x 190.08 um (2:1), each slice 82.08 x 129.87 um, and the
+collector 358.128 x 28.62 um. The channels and strips are 9.9 to 10.8 um
+wide, and sixteen 8 um M7 bands on a 24 um pitch reserve 34% of the M7
+tracks. The block holds 176,756 cells as routed (four slices, the collector
+and the top). The SRAM views are typical only, so every path through a
+memory is an estimate, with a 10% derate on the macros.
 
 ## Status
 
+RTL freeze was declared at commit `03d7c73`. One RTL change followed, for a
+case of a second review of the plan (design review DR-22): a set's place now
+passes at a finish to a head that has reached `AGE_LIMIT` or `DROP_LIMIT`,
+whichever is less, so that a queue served steadily no longer keeps a
+set-mate waiting until its head is dropped (commit `769c96c`,
+`runs/2026-12-20_turn_rule.rst`). The frozen RTL had passed sign-off at the
+slice and the collector and failed only the top's IR drop (VSS 2.51%); those
+runs are recorded too.
+
 Closed:
-- The specification (`doc/plan.rst`, `doc/interface.rst`), the review table,
-  the reference model and the full-size RTL of every unit, with 24 queues a
-  slice, the number that trial synthesis showed came nearest the planned size
-  (`runs/2026-12-20_queue_count.rst`).
-- The self-checking testbench: all 12 runs pass on the RTL in the compiled
-  simulator and the four-state simulator, with the throughput and latency
-  figures above.
-- Every level synthesized, floorplanned, gridded, scanned, placed, given a
-  clock tree and routed to GDS at 1.111 ns, with positive setup and hold
-  slack in the flow's own reports.
+- The specification (`doc/plan.rst`, `doc/interface.rst`), the review table
+  with both reviews (DR-1 to DR-24), the reference model and the full-size
+  RTL of every unit, with 24 queues a slice.
+- The self-checking testbench, with the throughput and latency figures above
+  and a directed test for each case of the second review, run in the
+  compiled simulator by sign-off and in the four-state simulator.
+- Every level scanned, given its clock tree, routed to GDS with no router
+  violation and written out as views, one corner a session.
+- SIGNOFF PASS on every level: the slice, the collector and the top, with the
+  partitions' reports read by the top's run.
+- Equivalence: the slice placed in CI and the routed top are proved equal to
+  the RTL (`make ci-equivalence`, `make equivalence-top`).
+- The project's own checks, each seen to fail on a bad input: flat timing at
+  SS and FF, the SLVT share, utilization and channels, a scan shift through
+  all eight chains (33,544 flops), a four-state reset simulation on the RTL
+  and on the routed netlists, the grant-to-copy figure and the top's
+  equivalence proof. All of them pass on the build of 10:06.
 - CI (`bash .ci/run`): locked limits, model tests, testbench, mutants,
-  synthesis, the slice through global placement, the early sign-off checks
-  of every level and the floorplan and scan checks.
+  coverage, synthesis, the slice through global placement and its
+  equivalence proof, the early sign-off checks of every level, the floorplan
+  and scan checks, and the own scripts' bad inputs.
 
 Open, with the figures in `signoff/pending`:
-- The equivalence proof of the placed slice against its RTL ends undecided
-  at its 1,500 s budget on the 24-queue slice, which CI counts as open, not
-  passed. The 32-queue slice before it was proved in 11 s, and sign-off's own
-  equivalence and RTL checks pass on the routed slice.
-- The slice's sign-off fails gate-level simulation, because the collector's
-  RTL assertions fire on the random start state before the reset acts, and
-  mutants (22 of 30 caught in that run), structure, IR feed points and the
-  record.
-- Control mutants: 11 of 20 are caught, against 14. The survivors sit in the
-  collector's high-water margin and return-offer logic, restructured for
-  timing; no bench run reaches them yet.
-- The top misses the placement target (-168 ps) before its clock tree is
-  built, although it routes with +85 ps. The slice keeps 35 ps, not 60 ps, on
-  its worst path after routing.
-- The full `signoff run` at every level, the IR analysis, coverage, the
-  project's own scripts (flat timing, SLVT share, scan shift simulation, the
-  four-state reset simulation), the RTL freeze and the aged-first ECO.
-- The placed cell counts are above the requirements' estimates, most of all
-  in the collector, whose restructuring for timing took it from 29,000 to
-  42,000 cells.
+- The placed collector fills 53.3% of its core, where the floorplan check
+  allows 50% and 3 points. The outline is sized at 49.6% from the
+  synthesized area, and repair at placement adds 3.7 points. Sizing the
+  collector for that growth widens the slices by one grid step and moves
+  every level, so it was left for a run of its own.
+- The cell counts are above the requirements' estimates, most of all in the
+  collector, whose restructuring for timing took it from 29,000 to 42,000
+  cells as routed.
+- Hold at FF is thin in the slice, +4.7 ps at sign-off.
 
 ## Documents
 
@@ -106,19 +117,27 @@ installed sign-off command `signoff`, which judges every level, and
 OpenROAD-flow-scripts with the ASAP7 platform in `$FLOW_HOME`.
 
 The test command is `bash .ci/run`. It checks the locked limits, runs the
-reference model's tests, the testbench, mutants and the design check through
-`signoff`, synthesizes every level, places the slice through global placement
-and proves it equal to the RTL, runs `signoff run --early` on every level, and
-holds the placed slice and the flow's settings to the floorplan and scan
-targets. It ends with a line `N passed, N failed`.
+reference model's tests, the testbench, mutants, coverage and the design
+check through `signoff`, runs the own scripts on their bad inputs, the
+four-state reset run on the RTL and the grant-to-copy figure, synthesizes
+every level, places the slice through global placement and proves it equal
+to the RTL, runs `signoff run --early` on every level, and holds the placed
+slice and the flow's settings to the floorplan and scan targets. It ends
+with a line `N passed, N failed`.
 
 | Command | Result |
 |---|---|
 | `make` | synthesis, floorplan, power grid, scan and placement of every level, and their pictures |
 | `make place-mcs_slice` (or `mcs_collector`, `mcs_top`) | one level through detailed placement |
 | `make final-mcs_slice` (or `mcs_collector`, `mcs_top`) | one level through its clock tree, routing and GDS |
-| `make signoff` | every level from a clean checkout to GDS and its views, then `signoff run` on each |
+| `make views-mcs_slice` (or `mcs_collector`) | a partition's LEF and its Liberty views, one corner a session |
+| `make signoff` | every level from a clean checkout to GDS and views, then `signoff run` on each, the floorplan checks and the own checks below |
+| `make flat-timing`, `make slvt-share`, `make utilization` | flat timing at SS and FF, the SLVT share, utilization and channels, on the routed levels |
+| `make scan-shift`, `make four-state`, `make grant-to-copy` | the scan shift through every chain, the four-state reset run, the grant-to-copy figure |
+| `make equivalence-top` | the proof of the routed top against the RTL |
+| `make check-bad-inputs`, `make bad-input-equivalence-top` | every own check on its bad input, which must fail |
 | `make ci-place`, `make ci-equivalence` | the slice through global placement, then its equivalence proof, as CI runs them |
+| `make routed-pictures` | the pictures in `doc/images/` |
 
 `build/` holds every result and is never committed. Point it at a cache
 folder (`ln -s /var/cache/lichinga/build build`) to keep results between
