@@ -383,6 +383,66 @@ area without the SRAM macros or the partitions.
      - 0
      - 22,959
      - 3,432
+   * - 12-20 11:21
+     - slice
+     - placement
+     - +81
+     - 0
+     - 
+     - 
+     - 
+     - 24,729
+     - 4,224
+   * - 12-20 11:21
+     - slice
+     - routed
+     - +90
+     - 0
+     - +15 / +8
+     - 0
+     - 0
+     - 27,655
+     - 4,443
+   * - 12-20 11:22
+     - collector
+     - placement
+     - +25
+     - 0
+     - 
+     - 
+     - 
+     - 41,405
+     - 5,026
+   * - 12-20 11:23
+     - collector
+     - routed
+     - +33
+     - 0
+     - +24 / +10
+     - 0
+     - 0
+     - 42,041
+     - 5,070
+   * - 12-20 11:24
+     - top
+     - placement
+     - +47
+     - 0
+     - 
+     - 
+     - 
+     - 15,362
+     - 2,948
+   * - 12-20 11:25
+     - top
+     - global route
+     - +24
+     - 0
+     - +5 / -37
+     - 0
+     - 
+     - 23,559
+     - 3,475
 
 Records
 -------
@@ -407,3 +467,6 @@ Records
   their own.
 * ``2026-12-20_full_signoff.rst``: the full sign-off runs of every level, on
   the frozen RTL and after the turn rule.
+* ``2026-12-20_collector_sizing_trial.rst``: the collector sized for its
+  placed area, in a build folder of its own. The collector met its window,
+  and the top missed hold at FF.

@@ -89,9 +89,10 @@ Closed:
 Open, with the figures in `signoff/pending`:
 - The placed collector fills 53.3% of its core, where the floorplan check
   allows 50% and 3 points. The outline is sized at 49.6% from the
-  synthesized area, and repair at placement adds 3.7 points. Sizing the
-  collector for that growth widens the slices by one grid step and moves
-  every level, so it was left for a run of its own.
+  synthesized area, and repair at placement adds 3.7 points. A trial that
+  sized the collector for that growth met the window, but the top's tree
+  then spread its own port registers, and the top missed hold at FF by
+  21 ps (`runs/2026-12-20_collector_sizing_trial.rst`).
 - The cell counts are above the requirements' estimates, most of all in the
   collector, whose restructuring for timing took it from 29,000 to 42,000
   cells as routed.
