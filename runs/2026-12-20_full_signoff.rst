@@ -104,3 +104,33 @@ on the collector::
 
 The layouts of 08:34 failed it too, at 53.5%. It is listed in
 ``signoff/pending``.
+
+From a clean checkout
+---------------------
+
+``make signoff SIGNOFF_FLAGS=--record`` was run in a fresh clone of commit
+``aafffd8``, whose design files equal those of ``cf4b941``, with an empty
+``build/``. It took 112 minutes: the three levels to GDS and views, the
+sign-off runs one level at a time with 4 jobs, the floorplan checks and the
+own checks. The layouts equalled those of 10:06 figure for figure, and its
+``runs/signoff.csv`` equalled the committed one::
+
+   SIGNOFF PASS mcs_slice: 27 passed
+   floorplan check of mcs_slice: 22 passed, 0 failed
+   SIGNOFF PASS mcs_collector: 26 passed
+   floorplan check of mcs_collector: 12 passed, 1 failed
+   SIGNOFF PASS mcs_top: 29 passed
+   floorplan check of mcs_top: 14 passed, 0 failed
+   flat timing: slow passed
+   flat timing: fast passed
+   SLVT share: every level passed
+   utilization and channels: 18 passed, 0 failed
+   equivalence: routed mcs_top proved equal to the RTL
+   SCAN PASS
+   FOUR-STATE PASS
+   grant to copy: PASS, 7 cycles against at most 11
+   sign-off: failed at floorplan_mcs_collector
+
+So the design is not yet signed off by the project's own measure, which asks
+that one such run pass whole. Its one miss is the collector's placed
+utilization, listed in ``signoff/pending``.

@@ -73,7 +73,11 @@ Closed:
 - Every level scanned, given its clock tree, routed to GDS with no router
   violation and written out as views, one corner a session.
 - SIGNOFF PASS on every level: the slice, the collector and the top, with the
-  partitions' reports read by the top's run.
+  partitions' reports read by the top's run. `make signoff` from a clean
+  checkout rebuilt every level and repeated these verdicts and figures in
+  112 minutes, and every own check passed in it. It still ends with a
+  failure, the collector's placed utilization below, so the design is not
+  signed off by the project's measure until that closes.
 - Equivalence: the slice placed in CI and the routed top are proved equal to
   the RTL (`make ci-equivalence`, `make equivalence-top`).
 - The project's own checks, each seen to fail on a bad input: flat timing at
