@@ -304,10 +304,11 @@ $(BUILD)/%/views.done: $(BUILD)/%/final.done flow/write_views.tcl
 
 # ---------------------------------------------------------------- sign-off
 
-# Rebuild every level to GDS, then judge the levels one at a time, the
-# partitions first (a whole run takes up to 36 GB), each into its own folder,
-# and then run the project's own checks on the routed levels. Every level and
-# check is judged even after one fails, and the target fails at the end.
+# Rebuild every level to GDS, then judge the two partitions side by side
+# (about 25 minutes and 12 to 18 GB each at 4 cores), then the top, which
+# reads their reports, each into its own folder, and then run the project's
+# own checks on the routed levels. Every level and check is judged even after
+# one fails, and the target fails at the end.
 SIGNOFF_RUNS := $(BUILD)/signoff_runs
 SIGNOFF_JOBS ?= 4
 # Give SIGNOFF_FLAGS=--record to renew runs/signoff.csv after a change that moves the figures.
@@ -355,24 +356,29 @@ OWN_CHECK_flat_timing_fast = $(call FLAT_TIMING_RUN,fast)
 OWN_CHECK_slvt_share = $(SLVT_SHARE_RUN)
 OWN_CHECK_utilization = $(UTILIZATION_RUN)
 
+SIGNOFF_TOP_JOBS ?= 6
+
+# one level's sign-off run and its floorplan check; $(1) level, $(2) cores
+signoff_level = signoff run signoff/$(1).toml -j $(2) $(SIGNOFF_FLAGS) --out $(SIGNOFF_RUNS)/$(1) \
+  > $(SIGNOFF_RUNS)/$(1).log 2>&1 || echo $(1) >> $(SIGNOFF_RUNS)/failed; \
+  python3 scripts/check_floorplan.py $(1) $(FLOORPLAN_CHECK_$(1)) \
+  > $(SIGNOFF_RUNS)/$(1).floorplan.log 2>&1 || echo floorplan_$(1) >> $(SIGNOFF_RUNS)/failed
+
 signoff: $(addprefix final-,$(LEVELS)) $(addprefix views-,$(LEVELS))
 	@if [ "$(BUILD)" != build ]; then echo "sign-off: the configurations read build/, not $(BUILD)"; exit 1; fi
-	@mkdir -p $(SIGNOFF_RUNS)
-	@failed=""; \
-	$(foreach level,$(LEVELS), \
-	  echo "sign-off: $(level)"; \
-	  signoff run signoff/$(level).toml -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS) --out $(SIGNOFF_RUNS)/$(level) \
-	    > $(SIGNOFF_RUNS)/$(level).log 2>&1 || failed="$$failed $(level)"; \
-	  tail -1 $(SIGNOFF_RUNS)/$(level).log; \
-	  echo "floorplan check: $(level)"; \
-	  python3 scripts/check_floorplan.py $(level) $(FLOORPLAN_CHECK_$(level)) \
-	    > $(SIGNOFF_RUNS)/$(level).floorplan.log 2>&1 || failed="$$failed floorplan_$(level)"; \
-	  tail -1 $(SIGNOFF_RUNS)/$(level).floorplan.log;) \
+	@mkdir -p $(SIGNOFF_RUNS) && rm -f $(SIGNOFF_RUNS)/failed && touch $(SIGNOFF_RUNS)/failed
+	@echo "sign-off: $(PARTITIONS) side by side"
+	@$(foreach level,$(PARTITIONS),( $(call signoff_level,$(level),$(SIGNOFF_JOBS)) ) & ) wait
+	@echo "sign-off: mcs_top"
+	@$(call signoff_level,mcs_top,$(SIGNOFF_TOP_JOBS))
+	@$(foreach level,$(LEVELS),echo "sign-off: $$(tail -1 $(SIGNOFF_RUNS)/$(level).log)"; \
+	  echo "floorplan check: $(level): $$(tail -1 $(SIGNOFF_RUNS)/$(level).floorplan.log)";)
+	@failed="$$(tr '\n' ' ' < $(SIGNOFF_RUNS)/failed)"; \
 	$(foreach check,$(OWN_CHECKS), \
 	  echo "own check: $(check)"; \
 	  $(OWN_CHECK_$(check)) > $(SIGNOFF_RUNS)/$(check).log 2>&1 || failed="$$failed $(check)"; \
 	  tail -1 $(SIGNOFF_RUNS)/$(check).log;) \
-	if [ -n "$$failed" ]; then echo "sign-off: failed at$$failed"; exit 1; fi; \
+	if [ -n "$${failed// }" ]; then echo "sign-off: failed at $$failed"; exit 1; fi; \
 	echo "sign-off: every level and every own check passed"
 
 # Run the own checks alone, on the levels as they stand

@@ -136,7 +136,7 @@ with a line `N passed, N failed`.
 | `make place-mcs_slice` (or `mcs_collector`, `mcs_top`) | one level through detailed placement |
 | `make final-mcs_slice` (or `mcs_collector`, `mcs_top`) | one level through its clock tree, routing and GDS |
 | `make views-mcs_slice` (or `mcs_collector`) | a partition's LEF and its Liberty views, one corner a session |
-| `make signoff` | every level from a clean checkout to GDS and views, then `signoff run` on each, the floorplan checks and the own checks below (add `SIGNOFF_FLAGS=--record` to renew `runs/signoff.csv`) |
+| `make signoff` | every level from a clean checkout to GDS and views, then `signoff run` on the two partitions side by side and then on the top, the floorplan checks and the own checks below (add `SIGNOFF_FLAGS=--record` to renew `runs/signoff.csv`) |
 | `make flat-timing`, `make slvt-share`, `make utilization` | flat timing at SS and FF, the SLVT share, utilization and channels, on the routed levels |
 | `make scan-shift`, `make four-state`, `make grant-to-copy` | the scan shift through every chain, the four-state reset run, the grant-to-copy figure |
 | `make equivalence-top` | the proof of the routed top against the RTL |
