@@ -302,6 +302,54 @@ $(BUILD)/%/views.done: $(BUILD)/%/final.done flow/write_views.tcl
 	done
 	sha256sum $(BUILD)/$*/views/$*.lef $(BUILD)/$*/views/$*_*.lib > $@
 
+# ---------------------------------------------------------------- hand-off
+
+# One revision's views of every level for chip integration: GDS, LEF,
+# Liberty at SS, TT and FF, netlist, SPEF, the flattened final constraints,
+# and each mode's constraints as written with the files they source. The
+# hand-off takes the views as they stand, so run the views stage of every
+# level first. HANDOFF_REVISION=eco takes the ECO's results in build/eco/.
+HANDOFF_REVISION ?= base
+HANDOFF_DIR = $(BUILD)/handoff/$(HANDOFF_REVISION)
+
+# views of level $(1) in each revision, and the flow records they must match
+HANDOFF_LAYOUT_base = $(BUILD)/$(1)/final
+HANDOFF_VIEWS_base = $(BUILD)/$(1)/views/$(1)
+HANDOFF_RECORDS_base = $(BUILD)/$(1)/final.done $(BUILD)/$(1)/views.done
+HANDOFF_SDC_base = constraints
+HANDOFF_LAYOUT_eco = $(BUILD)/eco/$(1)/final
+HANDOFF_VIEWS_eco = $(BUILD)/eco/$(1)/views/$(1)
+HANDOFF_RECORDS_eco = $(BUILD)/eco/$(1)/final.done $(BUILD)/eco/$(1)/views.done
+HANDOFF_SDC_eco = constraints
+
+# the files that each level's mode constraints source beside them
+HANDOFF_SHARED_SDC_mcs_slice := mcs_partition.sdc mcs_boundary.sdc
+HANDOFF_SHARED_SDC_mcs_collector := mcs_partition.sdc mcs_boundary.sdc
+HANDOFF_SHARED_SDC_mcs_top := mcs_top.sdc mcs_boundary.sdc
+
+# source=target pairs of level $(1)
+handoff_layout = $(call HANDOFF_LAYOUT_$(HANDOFF_REVISION),$(1))
+handoff_views = $(call HANDOFF_VIEWS_$(HANDOFF_REVISION),$(1))
+handoff_sdc = $(HANDOFF_SDC_$(HANDOFF_REVISION))
+handoff_pairs = $(foreach kind,gds v spef sdc,$(handoff_layout).$(kind)=$(1).$(kind)) \
+  $(handoff_views).lef=$(1).lef $(foreach corner,$(VIEW_CORNERS),$(handoff_views)_$(corner).lib=$(1)_$(corner).lib) \
+  $(foreach file,$(1)_func.sdc $(1)_shift.sdc $(HANDOFF_SHARED_SDC_$(1)),$(handoff_sdc)/$(file)=constraints/$(file))
+
+.PHONY: handoff
+handoff:
+	@if [ -z "$(call handoff_layout,x)" ]; then echo "handoff: no revision $(HANDOFF_REVISION), only base and eco"; exit 1; fi
+	@echo "handoff: revision $(HANDOFF_REVISION) into $(HANDOFF_DIR)"
+	@rm -rf $(HANDOFF_DIR)
+	@$(foreach level,$(LEVELS), \
+	  mkdir -p $(HANDOFF_DIR)/$(level)/constraints; \
+	  missing=0; for pair in $(call handoff_pairs,$(level)); do \
+	    if [ -f $${pair%%=*} ]; then cp $${pair%%=*} $(HANDOFF_DIR)/$(level)/$${pair#*=}; \
+	    else echo "handoff: $${pair%%=*} is missing"; missing=$$((missing + 1)); fi; \
+	  done; echo "handoff: $(level) copied, $$missing files missing";)
+	@python3 scripts/handoff_manifest.py $(HANDOFF_DIR) --revision $(HANDOFF_REVISION) --level $(LEVELS) \
+	  --record $(foreach level,$(LEVELS),$(addprefix $(level)=,$(call HANDOFF_RECORDS_$(HANDOFF_REVISION),$(level)))) \
+	  --output $(HANDOFF_DIR)/manifest.txt
+
 # ---------------------------------------------------------------- sign-off
 
 # Rebuild every level to GDS, then judge the levels one at a time, the
@@ -411,6 +459,9 @@ BAD_SLVT_SHARE = python3 scripts/slvt_share.py --limit $(SLVT_LIMIT) --lef $(CEL
 BAD_UTILIZATION = python3 scripts/utilization.py --lef $(CELL_LEFS) tests/cases/utilization/partitions.lef --allowance $(ROUTED_UTILIZATION_ALLOWANCE) \
   --partition mcs_slice=tests/cases/utilization/crowded_slice.def --top tests/cases/utilization/narrow_channel_top.def
 
+BAD_HANDOFF = python3 scripts/handoff_manifest.py tests/cases/handoff --revision bad --level mcs_slice \
+  --record mcs_slice=tests/cases/handoff/final.done --output $(BAD_INPUTS)/handoff_manifest.txt
+
 check-bad-inputs: bad-inputs-scripts
 
 # the scripts' own bad inputs, which need no build
@@ -419,6 +470,7 @@ bad-inputs-scripts:
 	$(call expect_failure,flat_timing,$(BAD_FLAT_TIMING),FAIL  the net driven by u_part/u_inv2/Y has loads but no parasitics|FAIL  setup through the inputs of u_part at slow)
 	$(call expect_failure,slvt_share,$(BAD_SLVT_SHARE),FAIL  mcs_collector: 40.0% of its cells are SLVT)
 	$(call expect_failure,utilization,$(BAD_UTILIZATION),FAIL  utilization: mcs_slice fills 61.1% of its|FAIL  channels: east strip is 13.000 um wide in the final top (at most 12)|FAIL  channels: slice 1 to 2 is 8.640 um wide in the final top)
+	$(call expect_failure,handoff,$(BAD_HANDOFF),FAIL  mcs_slice: mcs_slice.lef (lef) is missing|FAIL  mcs_slice: mcs_slice_typical.lib (lib_typical) is empty|FAIL  mcs_slice: mcs_slice_fast.lib is not the library mcs_slice_fast|FAIL  mcs_slice: mcs_slice_fast.lib has nominal voltage 0.63|FAIL  mcs_slice: mcs_slice.gds does not start with a GDS header record|FAIL  mcs_slice: constraints/mcs_slice_func.sdc sources constraints/mcs_partition.sdc|FAIL  mcs_slice: mcs_slice.v differs from the file that|FAIL  mcs_slice: notes.txt is not a view of the hand-off)
 
 # ---------------------------------------------------------------- pictures
 
