@@ -109,6 +109,7 @@ Open, with the figures in `signoff/pending`:
 | `doc/plan.rst` | the specification as a plan: levels, clocks, resets, pipeline, budgets, floorplan, power grid, scan, and the derivation of the sizes and margins |
 | `doc/interface.rst` | what is seen at the ports and registers, enough to verify from |
 | `doc/design_review.rst` | the plan's review findings, their fixes and the tests or runs that cover them |
+| `doc/integration.rst` | the integration notes: ports, budgets, clocks and resets, M7 bands, power, scan chains, the hand-off views and the two revisions |
 | `runs/` | the table of layout runs and a record of each run that decided something |
 | `tests/README.rst` | the testbench's runs and the generated cases |
 | `tools/README.rst` | the tools, their versions and which tool runs each step |
@@ -136,6 +137,7 @@ with a line `N passed, N failed`.
 | `make place-mcs_slice` (or `mcs_collector`, `mcs_top`) | one level through detailed placement |
 | `make final-mcs_slice` (or `mcs_collector`, `mcs_top`) | one level through its clock tree, routing and GDS |
 | `make views-mcs_slice` (or `mcs_collector`) | a partition's LEF and its Liberty views, one corner a session |
+| `make handoff` (add `HANDOFF_REVISION=eco` for the ECO) | every level's GDS, LEF, Liberty at SS, TT and FF, netlist, SPEF and constraints in `build/handoff/<revision>/`, with a checked manifest of sizes and sha256 |
 | `make signoff` | every level from a clean checkout to GDS and views, then `signoff run` on each, the floorplan checks and the own checks below (add `SIGNOFF_FLAGS=--record` to renew `runs/signoff.csv`) |
 | `make flat-timing`, `make slvt-share`, `make utilization` | flat timing at SS and FF, the SLVT share, utilization and channels, on the routed levels |
 | `make scan-shift`, `make four-state`, `make grant-to-copy` | the scan shift through every chain, the four-state reset run, the grant-to-copy figure |
