@@ -287,8 +287,9 @@ Power
 -----
 
 The block has one supply, VDD, and its ground, VSS, with no power gating.
-The figures of the grid come from the top's layout of 10:06. The top's supply pins are vertical M9 straps over the whole height, 2 um
-wide, VDD and VSS alternating every 5 um. The top's grid runs M9 and M8
+The figures of the grid come from the top's layout of 10:06. The top's
+supply pins are vertical M9 straps over the whole height, 2 um wide, VDD and
+VSS alternating every 5 um. The top's grid runs M9 and M8
 straps on a 10 um pitch, two VDD and VSS pairs of 0.544 um M7 straps in each
 gap between the reserved bands (VSS at x = 11.0 and 18.0 um plus a multiple
 of 24, VDD 1.024 um east of each), and rails and straps on M5 and M6 in the
@@ -315,8 +316,8 @@ top's M7 straps reach where they cross them.
    * - ``mcs_slice``
      - 24 VDD and 24 VSS straps, 0.288 um high, 79.92 um long, on a 5.4 um
        pitch, on M6
-     - the top's M7 straps crossing them, 7 VDD and 7 VSS columns in each
-       slice
+     - the top's M7 straps crossing them, 7 VDD and 7 VSS columns as they
+       land on slice 0
      - 0.74% and 0.72%
      - 1%
    * - ``mcs_collector``
@@ -356,7 +357,7 @@ both clocks, with ``scan_en`` at 1, and hold ``scan_en`` at 0 in mode
      - ``scan_in`` and ``scan_out`` pins
      - Runs through
      - Flops, base
-     - Flops, ``eco``
+     - Flops, ``eco`` (to be confirmed)
      - Inverts
    * - 0
      - ``core_clk``
@@ -420,9 +421,9 @@ chain, 3,942 in the collector's and 5,102 in the top's. The lengths come
 from the chain walk of the scan check (``make scan-shift``) on the routed
 netlists of 10:02 to 10:06, walked again at 13:04 UTC, and the shift
 simulation through all eight chains passed on the same netlists (run record
-*Full sign-off of every level*, section "Turn rule"). The ASAP7 scan flop has only an inverted output, so a chain inverts
-when it holds an odd number of flops and inverters, as the last column
-gives. The longest chain, 7,062 flops, takes about 71 us to load at 100 MHz.
+*Full sign-off of every level*, section "Turn rule"). The ASAP7 scan flop
+has only an inverted output, so a chain inverts when its flops and inverters
+add up to an odd number, as the last column gives. The longest chain, 7,062 flops, takes about 71 us to load at 100 MHz.
 
 The ``eco`` column is to be confirmed. The aged-first pick adds two flops to
 the slice master, which join the slice's own chain, and every slice carries
@@ -479,8 +480,9 @@ constraints as written show each mode's settings and the reasons for each
 exception, and they are the only form of mode ``shift``. They source the
 sign-off installation's helper ``/opt/signoff/sdc.tcl`` for
 ``at_mean_arrival``, which the hand-off does not contain. Without it, set
-the clock arguments of the port delays to ``-clock core_clk -reference_pin``
-with the pin that the flattened file gives.
+the clock arguments of the port delays (``core_outside`` and
+``ring_outside`` at the top, ``outside`` in a partition) to ``-clock`` and
+``-reference_pin`` with the clocks and pins that the flattened file gives.
 
 ``build/handoff/<revision>/manifest.txt`` lists every file as its size in
 bytes, its sha256 and its path, after header lines that name the revision,
