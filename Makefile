@@ -286,13 +286,17 @@ VIEW_MACRO_LIBS_fast_mcs_top = $(foreach level,$(PARTITIONS),$(BUILD)/$(level)/v
 $(foreach corner,$(VIEW_CORNERS),$(foreach level,$(PARTITIONS),\
   $(eval VIEW_MACRO_LIBS_$(corner)_$(level) = $(SYNTH_MACRO_LIBS_$(level)))))
 
+# The top's abstract keeps its own M7 shapes, so that the chip's router sees
+# the reservation bands free.
+VIEW_OPEN_LAYERS_mcs_top := M7
+
 $(addprefix views-,$(LEVELS)): views-%: $(BUILD)/%/views.done
 
 $(BUILD)/%/views.done: $(BUILD)/%/final.done flow/write_views.tcl
 	mkdir -p $(BUILD)/$*/views
 	grep -v set_driving_cell $(BUILD)/$*/final.sdc > $(BUILD)/$*/views/views.sdc
 	@for view in lef $(VIEW_CORNERS); do \
-	  VIEW=$$view DESIGN_NAME=$* ODB=$(ORFS_RESULTS)/6_final.odb SDC=$(BUILD)/$*/views/views.sdc \
+	  VIEW=$$view DESIGN_NAME=$* OPEN_LAYERS="$(VIEW_OPEN_LAYERS_$*)" ODB=$(ORFS_RESULTS)/6_final.odb SDC=$(BUILD)/$*/views/views.sdc \
 	  SPEF=$(BUILD)/$*/final.spef OUT=$(BUILD)/$*/views \
 	  slow_LIBS="$(CELL_LIBS_slow) $(VIEW_MACRO_LIBS_slow_$*)" typical_LIBS="$(CELL_LIBS_typical) $(VIEW_MACRO_LIBS_typical_$*)" \
 	  fast_LIBS="$(CELL_LIBS_fast) $(VIEW_MACRO_LIBS_fast_$*)" \
