@@ -66,7 +66,7 @@ SYNTH_DEPS_mcs_top = $(foreach level,$(PARTITIONS),$(BUILD)/$(level)/views.done)
 .PHONY: all FORCE clean pictures routed-pictures ci-place ci-equivalence equivalence-top bad-input-equivalence-top signoff flat-timing slvt-share utilization check-bad-inputs bad-inputs-scripts \
   $(addprefix synth-,$(LEVELS)) $(addprefix floorplan-,$(LEVELS)) $(addprefix place-,$(LEVELS)) \
   $(addprefix views-,$(LEVELS)) $(addprefix cts-,$(LEVELS)) $(addprefix grt-,$(LEVELS)) \
-  $(addprefix route-,$(LEVELS)) $(addprefix final-,$(LEVELS)) $(addprefix flat-timing-,slow fast)
+  $(addprefix route-,$(LEVELS)) $(addprefix final-,$(LEVELS)) $(addprefix flat-timing-,slow fast) $(addprefix flat-timing-shift-,slow fast)
 
 all: $(addprefix place-,$(LEVELS)) pictures
 
@@ -325,14 +325,24 @@ FLOORPLAN_CHECK_mcs_top = --floorplan $(BUILD)/mcs_top/floorplan.json --settings
   --config signoff/mcs_top.toml --top-grid $(BUILD)/mcs_top/floorplan.json $(BUILD)/mcs_top/floorplan_grid.tcl \
   flow/pdn_top.tcl --checks channels,layers,landings,bands
 
-# Flat timing across the levels, one corner to a session: every level's
-# final netlist, each partition's parasitics on its own instances, and the
-# top's functional constraints. The memories have only a typical view, which
-# stands in at both corners.
+# Flat timing across the levels, one mode and corner to a session: every
+# level's final netlist, each partition's parasitics on its own instances, and
+# the top's constraints of the mode. The memories have only a typical view,
+# which stands in at both corners. The scan chains cross the partitions'
+# boundaries, so the shift mode is timed flat too, with its own periods and
+# port budgets, and each mode's scan_en value is checked in the constraints
+# read. Note that the scan flops' check arcs do not depend on scan_en, so
+# the chains' hold is timed in both modes.
 FLAT_TIMING := $(BUILD)/flat_timing
 FLAT_CORNERS := slow fast
-FLAT_TIMING_RUN = CORNER=$(1) LIBS="$(CELL_LIBS_$(1))" TYPICAL_LIBS="$(MEMORY_LIBS)" TOP=mcs_top \
-  LEVEL_DIRS="$(addprefix $(BUILD)/,$(LEVELS))" SDC=$(SDC_mcs_top) OUT=$(FLAT_TIMING)/$(1) \
+FLAT_SDC_func = $(SDC_mcs_top)
+FLAT_SDC_shift = constraints/mcs_top_shift.sdc
+FLAT_CASE_func := scan_en=0
+FLAT_CASE_shift := scan_en=1
+FLAT_CLASSES := register_D register_SI clock_gate_ENA memory_input output_port
+FLAT_TIMING_RUN = MODE=$(2) MODE_CASE="$(FLAT_CASE_$(2))" REQUIRED_CLASSES="$(FLAT_CLASSES)" \
+  CORNER=$(1) LIBS="$(CELL_LIBS_$(1))" TYPICAL_LIBS="$(MEMORY_LIBS)" TOP=mcs_top \
+  LEVEL_DIRS="$(addprefix $(BUILD)/,$(LEVELS))" SDC=$(FLAT_SDC_$(2)) OUT=$(FLAT_TIMING)/$(2)_$(1) \
   $(FLAT_TIMING_CMD) scripts/flat_timing.tcl
 
 # SLVT share, at most the specification's 35% of the cells at each level
@@ -349,9 +359,11 @@ UTILIZATION_RUN = python3 scripts/utilization.py --lef $(LEVEL_LEFS) --allowance
   --partition $(foreach level,$(PARTITIONS),$(level)=$(BUILD)/$(level)/final.def) --top $(BUILD)/mcs_top/final.def
 
 # The own checks that follow the levels' runs, each with its command
-OWN_CHECKS := $(addprefix flat_timing_,$(FLAT_CORNERS)) slvt_share utilization
-OWN_CHECK_flat_timing_slow = $(call FLAT_TIMING_RUN,slow)
-OWN_CHECK_flat_timing_fast = $(call FLAT_TIMING_RUN,fast)
+OWN_CHECKS := $(addprefix flat_timing_,$(FLAT_CORNERS)) $(addprefix flat_timing_shift_,$(FLAT_CORNERS)) slvt_share utilization
+OWN_CHECK_flat_timing_slow = $(call FLAT_TIMING_RUN,slow,func)
+OWN_CHECK_flat_timing_fast = $(call FLAT_TIMING_RUN,fast,func)
+OWN_CHECK_flat_timing_shift_slow = $(call FLAT_TIMING_RUN,slow,shift)
+OWN_CHECK_flat_timing_shift_fast = $(call FLAT_TIMING_RUN,fast,shift)
 OWN_CHECK_slvt_share = $(SLVT_SHARE_RUN)
 OWN_CHECK_utilization = $(UTILIZATION_RUN)
 
@@ -376,11 +388,15 @@ signoff: $(addprefix final-,$(LEVELS)) $(addprefix views-,$(LEVELS))
 	echo "sign-off: every level and every own check passed"
 
 # Run the own checks alone, on the levels as they stand
-flat-timing: $(addprefix flat-timing-,$(FLAT_CORNERS))
+flat-timing: $(addprefix flat-timing-,$(FLAT_CORNERS)) $(addprefix flat-timing-shift-,$(FLAT_CORNERS))
 
 $(addprefix flat-timing-,$(FLAT_CORNERS)): flat-timing-%:
 	@mkdir -p $(FLAT_TIMING)
-	@$(call FLAT_TIMING_RUN,$*) 2>&1 | grep -v "^read \|^wrote " | tee $(FLAT_TIMING)/$*.log
+	@set -o pipefail; $(call FLAT_TIMING_RUN,$*,func) 2>&1 | grep -v "^read \|^wrote " | tee $(FLAT_TIMING)/func_$*.log
+
+$(addprefix flat-timing-shift-,$(FLAT_CORNERS)): flat-timing-shift-%:
+	@mkdir -p $(FLAT_TIMING)
+	@set -o pipefail; $(call FLAT_TIMING_RUN,$*,shift) 2>&1 | grep -v "^read \|^wrote " | tee $(FLAT_TIMING)/shift_$*.log
 
 slvt-share:
 	@mkdir -p $(BUILD)/slvt_share
@@ -403,9 +419,16 @@ define expect_failure
 endef
 
 FLAT_TIMING_CASE := tests/cases/flat_timing
-BAD_FLAT_TIMING = CORNER=slow LIBS="$(CELL_LIBS_slow)" TYPICAL_LIBS= TOP=late_top \
+BAD_FLAT_TIMING = MODE=func MODE_CASE= REQUIRED_CLASSES= CORNER=slow LIBS="$(CELL_LIBS_slow)" TYPICAL_LIBS= TOP=late_top \
   LEVEL_DIRS="$(FLAT_TIMING_CASE)/late_top $(FLAT_TIMING_CASE)/late_part" SDC=$(FLAT_TIMING_CASE)/late_top.sdc \
   OUT=$(BAD_INPUTS)/flat_timing $(FLAT_TIMING_CMD) scripts/flat_timing.tcl
+# a scan chain into a partition whose flop is clocked late, in shift mode
+# with its own constraints, then with the functional ones by mistake and a
+# clock gate asked of a design that has none
+BAD_FLAT_TIMING_SHIFT = MODE=shift MODE_CASE=scan_en=1 REQUIRED_CLASSES="register_SI output_port $(2)" \
+  CORNER=fast LIBS="$(CELL_LIBS_fast)" TYPICAL_LIBS= TOP=skew_top \
+  LEVEL_DIRS="$(FLAT_TIMING_CASE)/skew_top $(FLAT_TIMING_CASE)/skew_part" SDC=$(FLAT_TIMING_CASE)/skew_top_$(1).sdc \
+  OUT=$(BAD_INPUTS)/flat_timing_shift_$(1) $(FLAT_TIMING_CMD) scripts/flat_timing.tcl
 BAD_SLVT_SHARE = python3 scripts/slvt_share.py --limit $(SLVT_LIMIT) --lef $(CELL_LEFS) \
   --level mcs_collector=tests/cases/slvt_share/slvt_heavy.def
 BAD_UTILIZATION = python3 scripts/utilization.py --lef $(CELL_LEFS) tests/cases/utilization/partitions.lef --allowance $(ROUTED_UTILIZATION_ALLOWANCE) \
@@ -417,6 +440,8 @@ check-bad-inputs: bad-inputs-scripts
 bad-inputs-scripts:
 	@mkdir -p $(BAD_INPUTS)
 	$(call expect_failure,flat_timing,$(BAD_FLAT_TIMING),FAIL  the net driven by u_part/u_inv2/Y has loads but no parasitics|FAIL  setup through the inputs of u_part at slow)
+	$(call expect_failure,flat_timing_shift,$(call BAD_FLAT_TIMING_SHIFT,shift),FAIL  hold at fast: worst slack -51.4 ps|FAIL  hold through the inputs of u_part at fast: worst slack -51.4 ps, 1 violating endpoint)
+	$(call expect_failure,flat_timing_shift_mode,$(call BAD_FLAT_TIMING_SHIFT,func,clock_gate_ENA),FAIL  scan_en is held at 0 in the constraints read, where the shift mode holds it at 1|FAIL  hold at fast times no endpoint of the class clock gate ENA)
 	$(call expect_failure,slvt_share,$(BAD_SLVT_SHARE),FAIL  mcs_collector: 40.0% of its cells are SLVT)
 	$(call expect_failure,utilization,$(BAD_UTILIZATION),FAIL  utilization: mcs_slice fills 61.1% of its|FAIL  channels: east strip is 13.000 um wide in the final top (at most 12)|FAIL  channels: slice 1 to 2 is 8.640 um wide in the final top)
 
