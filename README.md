@@ -32,7 +32,7 @@ measures the same figure, its value is given in parentheses.
 | Setup slack at SS after routing | at least 0 | +99 ps (+108) | +27 ps (+41) | +38 ps (+44.0) |
 | Hold slack at SS and FF after routing | at least 0 | +13 and +5 ps (+4.7 at FF) | +23 and +9 ps (+9.0 at FF) | +21 and +6 ps (+10.8 at FF) |
 | Setup slack in the slice's decision loop | at least 60 ps | +99 ps (whole slice) | | |
-| Flat timing across the die, setup SS and hold FF | at least 0 | | | +29.5 and +11.4 ps |
+| Flat timing across the die, setup SS and hold FF, functional and shift modes | at least 0 | | | +29.5 and +11.4 ps, shift +860.9 and +11.4 ps (run of 13:07 from commit `99ecf8c`) |
 | Router violations | 0 | 0 | 0 | 0 |
 | SLVT share of cells | at most 35% | 2.3% | 9.3% | 4.1% |
 | Utilization after placement | 52% and 50%, within 3 points | 53.8% | 53.3% (missed) | |
@@ -137,7 +137,7 @@ with a line `N passed, N failed`.
 | `make final-mcs_slice` (or `mcs_collector`, `mcs_top`) | one level through its clock tree, routing and GDS |
 | `make views-mcs_slice` (or `mcs_collector`) | a partition's LEF and its Liberty views, one corner a session |
 | `make signoff` | every level from a clean checkout to GDS and views, then `signoff run` on each, the floorplan checks and the own checks below (add `SIGNOFF_FLAGS=--record` to renew `runs/signoff.csv`) |
-| `make flat-timing`, `make slvt-share`, `make utilization` | flat timing at SS and FF, the SLVT share, utilization and channels, on the routed levels |
+| `make flat-timing`, `make slvt-share`, `make utilization` | flat timing at SS and FF in the functional and shift modes (`make flat-timing-slow`, `flat-timing-shift-fast` and so on for one run), the SLVT share, utilization and channels, on the routed levels |
 | `make scan-shift`, `make four-state`, `make grant-to-copy` | the scan shift through every chain, the four-state reset run, the grant-to-copy figure |
 | `make equivalence-top` | the proof of the routed top against the RTL |
 | `make check-bad-inputs`, `make bad-input-equivalence-top` | every own check on its bad input, which must fail |
