@@ -63,7 +63,7 @@ BLOCK_LEFS_mcs_slice := $(MEMORY_LEFS)
 BLOCK_LEFS_mcs_top = $(foreach level,$(PARTITIONS),$(BUILD)/$(level)/views/$(level).lef)
 SYNTH_DEPS_mcs_top = $(foreach level,$(PARTITIONS),$(BUILD)/$(level)/views.done)
 
-.PHONY: all FORCE clean pictures routed-pictures ci-place ci-equivalence equivalence-top bad-input-equivalence-top signoff flat-timing slvt-share utilization check-bad-inputs bad-inputs-scripts \
+.PHONY: all FORCE clean pictures routed-pictures ci-place ci-equivalence equivalence-top bad-input-equivalence-top signoff flat-timing slvt-share utilization cell-classes check-bad-inputs bad-inputs-scripts \
   $(addprefix synth-,$(LEVELS)) $(addprefix floorplan-,$(LEVELS)) $(addprefix place-,$(LEVELS)) \
   $(addprefix views-,$(LEVELS)) $(addprefix cts-,$(LEVELS)) $(addprefix grt-,$(LEVELS)) \
   $(addprefix route-,$(LEVELS)) $(addprefix final-,$(LEVELS)) $(addprefix flat-timing-,slow fast) $(addprefix flat-timing-shift-,slow fast)
@@ -406,6 +406,13 @@ utilization:
 	@mkdir -p $(BUILD)/utilization
 	@$(UTILIZATION_RUN) 2>&1 | tee $(BUILD)/utilization/report.txt
 
+# Cells of each routed level by class, against its synthesized netlist
+CELL_CLASSES_RUN = python3 scripts/cell_classes.py --level $(foreach level,$(LEVELS),$(level)=$(BUILD)/$(level)) \
+  --copies mcs_slice=4 --blocks fakeram_256x64 fakeregfile_128x64 $(PARTITIONS) --runs $(BUILD)/flow_runs.txt
+
+cell-classes:
+	$(CELL_CLASSES_RUN) --out runs/cell_classes.rst
+
 # Each own check must fail on its bad input in tests/cases and print every
 # expected message. A message is part of a line, and | parts the messages.
 BAD_INPUTS := $(BUILD)/bad_inputs
@@ -429,6 +436,10 @@ BAD_FLAT_TIMING_SHIFT = MODE=shift MODE_CASE=scan_en=1 REQUIRED_CLASSES="registe
   CORNER=fast LIBS="$(CELL_LIBS_fast)" TYPICAL_LIBS= TOP=skew_top \
   LEVEL_DIRS="$(FLAT_TIMING_CASE)/skew_top $(FLAT_TIMING_CASE)/skew_part" SDC=$(FLAT_TIMING_CASE)/skew_top_$(1).sdc \
   OUT=$(BAD_INPUTS)/flat_timing_shift_$(1) $(FLAT_TIMING_CMD) scripts/flat_timing.tcl
+CELL_CLASSES_CASE := tests/cases/cell_classes
+BAD_CELL_CLASSES_ROLE = python3 scripts/cell_classes.py --level tiny=$(CELL_CLASSES_CASE)/unknown_role
+BAD_CELL_CLASSES_COUNT = python3 scripts/cell_classes.py --level tiny=$(CELL_CLASSES_CASE)/miscounted \
+  --runs $(CELL_CLASSES_CASE)/miscounted/flow_runs.txt
 BAD_SLVT_SHARE = python3 scripts/slvt_share.py --limit $(SLVT_LIMIT) --lef $(CELL_LEFS) \
   --level mcs_collector=tests/cases/slvt_share/slvt_heavy.def
 BAD_UTILIZATION = python3 scripts/utilization.py --lef $(CELL_LEFS) tests/cases/utilization/partitions.lef --allowance $(ROUTED_UTILIZATION_ALLOWANCE) \
@@ -442,6 +453,8 @@ bad-inputs-scripts:
 	$(call expect_failure,flat_timing,$(BAD_FLAT_TIMING),FAIL  the net driven by u_part/u_inv2/Y has loads but no parasitics|FAIL  setup through the inputs of u_part at slow)
 	$(call expect_failure,flat_timing_shift,$(call BAD_FLAT_TIMING_SHIFT,shift),FAIL  hold at fast: worst slack -51.4 ps|FAIL  hold through the inputs of u_part at fast: worst slack -51.4 ps, 1 violating endpoint)
 	$(call expect_failure,flat_timing_shift_mode,$(call BAD_FLAT_TIMING_SHIFT,func,clock_gate_ENA),FAIL  scan_en is held at 0 in the constraints read, where the shift mode holds it at 1|FAIL  hold at fast times no endpoint of the class clock gate ENA)
+	$(call expect_failure,cell_classes_role,$(BAD_CELL_CLASSES_ROLE),FAIL  tiny: unparsed instance name mystery7 (BUFx2_ASAP7_75t_R), in no role)
+	$(call expect_failure,cell_classes_count,$(BAD_CELL_CLASSES_COUNT),FAIL  tiny: 3 cells as routed, where the final run in the run table reports 4)
 	$(call expect_failure,slvt_share,$(BAD_SLVT_SHARE),FAIL  mcs_collector: 40.0% of its cells are SLVT)
 	$(call expect_failure,utilization,$(BAD_UTILIZATION),FAIL  utilization: mcs_slice fills 61.1% of its|FAIL  channels: east strip is 13.000 um wide in the final top (at most 12)|FAIL  channels: slice 1 to 2 is 8.640 um wide in the final top)
 
