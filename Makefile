@@ -408,10 +408,22 @@ utilization:
 
 # Cells of each routed level by class, against its synthesized netlist
 CELL_CLASSES_RUN = python3 scripts/cell_classes.py --level $(foreach level,$(LEVELS),$(level)=$(BUILD)/$(level)) \
-  --copies mcs_slice=4 --blocks fakeram_256x64 fakeregfile_128x64 $(PARTITIONS) --runs $(BUILD)/flow_runs.txt
+  --copies mcs_slice=4 --blocks fakeram_256x64 fakeregfile_128x64 $(PARTITIONS) --runs $(BUILD)/flow_runs.txt --lef $(CELL_LEFS)
 
 cell-classes:
 	$(CELL_CLASSES_RUN) --out runs/cell_classes.rst
+
+# Hold buffers that a level's clock-tree repair takes at a trial margin in
+# ps (make margin-trial-mcs_top MARGIN=0): its hold buffers are taken out of
+# the saved stage and hold is repaired again, in a session that writes
+# nothing back.
+MARGIN ?= 0
+$(addprefix margin-trial-,$(LEVELS)): margin-trial-%:
+	@mkdir -p $(BUILD)/margin_trial
+	@set -o pipefail; LEVEL=$* MARGIN=$(MARGIN) HOLD_BUFFERS='hold*' ODB=$(ORFS_RESULTS)/4_1_cts.odb SDC=$(ORFS_RESULTS)/4_cts.sdc \
+	  SLOW_LIBS="$(CELL_LIBS_slow) $(VIEW_MACRO_LIBS_slow_$*)" FAST_LIBS="$(CELL_LIBS_fast) $(VIEW_MACRO_LIBS_fast_$*)" \
+	  DONT_USE_CELLS="*x1p*_ASAP7* *xp*_ASAP7* SDF* ICG*" RC_TCL=$(KIT_DIR)/setRC.tcl \
+	  $(PNR_CMD) scripts/margin_trial.tcl 2>&1 | tee $(BUILD)/margin_trial/$*_$(MARGIN).log | grep "^margin trial\|^FAIL"
 
 # Each own check must fail on its bad input in tests/cases and print every
 # expected message. A message is part of a line, and | parts the messages.

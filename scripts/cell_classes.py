@@ -37,7 +37,7 @@ LABELS = {
     "clock gates": "Clock gates (RTL)",
     "clock tree": "Clock tree cells",
     "hold buffers": "Hold buffers",
-    "setup buffers": "Setup buffers",
+    "setup buffers": "Rebuffering for timing",
     "setup rebuilt logic": "Logic rebuilt for setup",
     "setup cloned gates": "Gates cloned for setup",
     "slew buffers": "Slew buffers",
@@ -142,11 +142,29 @@ def synthesized_class(master):
     return "logic"
 
 
-def classify(level, components, synthesized, blocks):
+def read_lef_areas(paths):
+    areas = {}
+    for path in paths:
+        macro = None
+        with open(path) as handle:
+            for line in handle:
+                words = line.split()
+                if len(words) >= 2 and words[0] == "MACRO":
+                    macro = words[1]
+                elif macro and len(words) >= 4 and words[0] == "SIZE":
+                    areas[macro] = float(words[1]) * float(words[3])
+                    macro = None
+    return areas
+
+
+def classify(level, components, synthesized, blocks, sizes):
     counts = {key: 0 for key in ROUTED + PHYSICAL}
+    areas = {key: 0.0 for key in ROUTED + PHYSICAL}
     masters = {}
     kept = set()
     for name, master in components:
+        if sizes is not None and master not in blocks and master not in sizes:
+            fail(f"{level}: {name} is of {master}, which no LEF gives a size")
         if master in blocks:
             masters.setdefault(master, 0)
             masters[master] += 1
@@ -154,17 +172,15 @@ def classify(level, components, synthesized, blocks):
         if not is_standard(master):
             fail(f"{level}: {name} is of {master}, neither a standard cell nor a listed block")
         kind = physical_class(name, master)
+        if not kind and master.startswith("TIE"):
+            kind = "ties"
+        elif not kind and name in synthesized:
+            kind = synthesized_class(master)
         if kind:
             counts[kind] += 1
-            continue
-        if master.startswith("TIE"):
-            counts["ties"] += 1
+            areas[kind] += sizes[master] if sizes else 0.0
             if name in synthesized:
                 kept.add(name)
-            continue
-        if name in synthesized:
-            counts[synthesized_class(master)] += 1
-            kept.add(name)
             continue
         roles = [role for role, pattern, _ in ROLES if re.match(pattern, name)]
         if len(roles) != 1:
@@ -175,7 +191,8 @@ def classify(level, components, synthesized, blocks):
         if not re.match(allowed, master):
             fail(f"{level}: {name} takes the role of {role} on a {master}")
         counts[role] += 1
-    return counts, masters, kept
+        areas[role] += sizes[master] if sizes else 0.0
+    return counts, areas, masters, kept
 
 
 def last_final_run(path, level):
@@ -218,11 +235,13 @@ def main():
     parser.add_argument("--copies", nargs="*", default=[], help="NAME=COUNT, how often a level stands in the block")
     parser.add_argument("--blocks", nargs="*", default=[], help="masters that are macros or partitions")
     parser.add_argument("--runs", help="the flow's run table, whose final row must give each level's routed count")
+    parser.add_argument("--lef", nargs="*", default=[], help="cell LEFs, for the area of each class")
     parser.add_argument("--out", help="the reStructuredText file to write")
     arguments = parser.parse_args()
 
     copies = {entry.split("=")[0]: int(entry.split("=")[1]) for entry in arguments.copies}
     blocks = set(arguments.blocks)
+    sizes = read_lef_areas(arguments.lef) if arguments.lef else None
     results = {}
     for entry in arguments.level:
         level, folder = entry.split("=", 1)
@@ -241,7 +260,7 @@ def main():
             fail(f"{level}: synth.v holds instances of {', '.join(unknown)}, neither standard cells nor listed blocks")
 
         components = read_def(f"{folder}/final.def")
-        counts, masters, kept = classify(level, components, synthesized, blocks)
+        counts, areas, masters, kept = classify(level, components, synthesized, blocks, sizes)
         routed = sum(counts[key] for key in ROUTED)
         physical = sum(counts[key] for key in PHYSICAL)
         if routed + physical + sum(masters.values()) != len(components):
@@ -259,9 +278,13 @@ def main():
             run = last_final_run(arguments.runs, level)
             if int(run["cells"]) != routed:
                 fail(f"{level}: {routed} cells as routed, where the final run in the run table reports {run['cells']}")
+            area = sum(areas[key] for key in ROUTED)
+            if sizes and "cell_area_um2" in run and abs(float(run["cell_area_um2"]) - area) > 0.06:
+                fail(f"{level}: {area:.1f} um2 of routed cells, where the final run in the run table reports "
+                     f"{run['cell_area_um2']}")
         print(f"cell classes: {level}: {len(synthesized)} synthesized, {routed} routed "
               f"({removed} removed, {inserted} inserted), {physical} tap, end cap, decap and fill")
-        results[level] = {"synthesized": len(synthesized), "counts": counts, "routed": routed, "physical": physical,
+        results[level] = {"synthesized": len(synthesized), "counts": counts, "areas": areas, "routed": routed, "physical": physical,
                           "removed": removed, "inserted": inserted, "kept": len(kept), "blocks": masters, "run": run,
                           "def": f"{folder}/final.def", "digest": digest(f"{folder}/final.def")}
 
@@ -326,6 +349,17 @@ def main():
         if check[level] != results[level]["routed"]:
             fail(f"{level}: the slices hold {check[level]} of {results[level]['routed']} routed cells")
     slice_rows.append(row("Cells as routed", field("routed")))
+    if sizes:
+        def area_row(label, keys):
+            values = [sum(results[level]["areas"][key] for key in keys) for level in levels]
+            total = sum(value * copies.get(level, 1) for value, level in zip(values, levels))
+            return [label] + [f"{value:,.1f}" for value in values] + [f"{total:,.1f}"]
+        area_rows = [area_row(LABELS[key], [key]) for key in ROUTED]
+        area_rows.append(area_row("Cells as routed", ROUTED))
+        area_rows += [area_row(LABELS[key], [key]) for key in PHYSICAL]
+        lines += ["", "Area", "----", "", "The same classes by cell area in um2, from the cells' LEF sizes.", ""]
+        lines += table(total_headers, area_rows)
+
     lines += ["", "By kind", "-------", "",
               "The routed classes in four kinds, for each level and the block.", ""]
     lines += table(total_headers, slice_rows)
