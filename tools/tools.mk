@@ -24,6 +24,7 @@ SIM_CMD = $(SIM_EXE) sim
 EQ_EXE := eqcheck
 EQ_CMD = $(EQ_EXE) --config
 EQ_JOB_SCRIPT := tools/eq_job.py
+EQ_LOOP_SCRIPT := tools/eq_loop.py
 
 # Clock tree options of the router. Its tree builder spends skew on timing
 # unless -max_skew bounds it (time units of the libraries, ps).
