@@ -43,28 +43,38 @@ module mcs_slice_decision
   localparam int SLOT_BITS = $clog2(SLOTS);
   localparam int OUTPUT_BITS = $clog2(OUTPUT_DEPTH + 1);
 
-  logic [SLOT_BITS-1:0]             pointer;
-  logic [OUTPUT_BITS-1:0]           output_credits;
-  logic                             output_free;
-  logic [SLOTS-1:0][DESTS-1:0]      usable;
-  logic [SLOTS-1:0]                 covered;
-  logic [SLOTS-1:0]                 full_ready;
-  logic [SLOTS-1:0]                 partial_ready;
-  logic [SLOTS-1:0]                 takes_credit;
-  logic [SLOTS-1:0]                 eligible;
-  logic [SLOTS-1:0][SLOTS-1:0]      ahead;
-  logic [SLOTS-1:0]                 pick;
-  logic                             picked;
-  logic [SLOT_BITS-1:0]             pick_index;
-  logic                             copy_issue;
-  logic [DESTS-1:0]                 consumed;
-  logic [DESTS-1:0]                 release_due;
-  logic [SLOTS-1:0][DESTS-1:0]      record_dest;
-  logic [DESTS-1:0]                 pick_dest;
-  logic [DESC_BITS-1:0]             pick_desc;
-  logic [ENTRY_BITS-1:0]            pick_entry;
-  logic [QUEUE_BITS-1:0]            pick_queue;
-  logic                             record_clk;
+  logic [SLOT_BITS-1:0]                     pointer;
+  logic [SLOT_BITS-1:0]                     pointer_next;
+  logic [OUTPUT_BITS-1:0]                   output_credits;
+  logic                                     output_free;
+  logic [SLOTS-1:0][DESTS-1:0]              usable;
+  logic [SLOTS-1:0]                         covered;
+  logic [SLOTS-1:0]                         full_ready;
+  logic [SLOTS-1:0]                         partial_ready;
+  logic [SLOTS-1:0]                         takes_credit;
+  logic [SLOTS-1:0]                         eligible;
+  logic [SLOTS-1:0][SLOTS-1:0]              ahead;
+  logic [SLOTS-1:0]                         pick;
+  logic                                     picked;
+  logic                                     copy_issue;
+  logic [DESTS-1:0]                         release_due;
+  logic [DESTS-1:0]                         release_kept;
+  logic [SLOTS-1:0][DESTS-1:0]              record_dest;
+  logic [DESTS-1:0]                         pick_dest;
+  logic [DESC_BITS-1:0]                     pick_desc;
+  logic [ENTRY_BITS-1:0]                    pick_entry;
+  logic [QUEUE_BITS-1:0]                    pick_queue;
+  logic                                     record_clk;
+
+  // Keep the one-hot pick and the values prepared for the late selects as nets of their
+  // own. Synthesis otherwise merges them back into one count update behind the select,
+  // which left an adder after the pick.
+  (* keep *) logic [SLOTS-1:0]                    pick_credit;
+  (* keep *) logic [DESTS-1:0]                    consumed;
+  (* keep *) logic [DESTS-1:0][CREDIT_BITS-1:0]   count_kept;
+  (* keep *) logic [DESTS-1:0][CREDIT_BITS-1:0]   count_taken;
+  (* keep *) logic [OUTPUT_BITS-1:0]              output_kept;
+  (* keep *) logic [OUTPUT_BITS-1:0]              output_taken;
 
   // credit bitmap
   for (genvar dest = 0; dest < DESTS; dest++) begin : g_bitmap
@@ -86,53 +96,61 @@ module mcs_slice_decision
     assign record_dest[slot] = takes_credit[slot] ? usable[slot] : head_pending[slot];
   end
 
-  // rank the slots from the rotating pointer
-  always_comb begin
-    for (int first = 0; first < SLOTS; first++) begin
-      for (int second = 0; second < SLOTS; second++) begin
-        ahead[first][second] = SLOT_BITS'(first - int'(pointer)) < SLOT_BITS'(second - int'(pointer));
-      end
-    end
-  end
-
-  // pick the first eligible slot
+  // Rank the slots from the pointer alone, so that the matrix is settled long before the
+  // eligible vector arrives. ahead[slot][other] is set where other comes before slot.
+  // The aged-first pick is meant to change only this matrix: an aged slot comes before
+  // every slot that is not aged, and aged slots rank among themselves from a pointer of
+  // their own. Both flags and pointers are early, so the pick below stays one blocking
+  // stage deep and the late path gains no level.
   always_comb begin
     for (int slot = 0; slot < SLOTS; slot++) begin
-      logic blocked;
-      blocked = 1'b0;
       for (int other = 0; other < SLOTS; other++) begin
-        if (other != slot) begin
-          blocked = blocked | (eligible[other] & ahead[other][slot]);
-        end
+        ahead[slot][other] = SLOT_BITS'(other - int'(pointer)) < SLOT_BITS'(slot - int'(pointer));
       end
-      pick[slot] = eligible[slot] & ~blocked;
     end
   end
 
-  assign picked = pick != '0;
+  // pick the first eligible slot, one-hot
+  for (genvar slot = 0; slot < SLOTS; slot++) begin : g_pick
+    assign pick[slot] = eligible[slot] & ((eligible & ahead[slot]) == '0);
+  end
+
+  // Take picked from the eligible vector, which settles one stage before the pick.
+  assign picked = eligible != '0;
+  assign pick_credit = pick & takes_credit;
+  assign copy_issue = pick_credit != '0;
   assign entry_done = pick & (full_ready | head_drop);
   assign partial_taken = pick & ~full_ready & ~head_drop;
-  assign copy_issue = (pick & takes_credit) != '0;
+
+  // Step the pointer past the picked slot from the one-hot pick, with no encoder.
+  always_comb begin
+    pointer_next = '0;
+    for (int slot = 0; slot < SLOTS; slot++) begin
+      pointer_next = pointer_next | ({SLOT_BITS{pick[slot]}} & SLOT_BITS'(slot + 1));
+    end
+  end
+
+  // gather the consumed credits
+  always_comb begin
+    logic [DESTS-1:0] taken;
+    taken = '0;
+    for (int slot = 0; slot < SLOTS; slot++) begin
+      taken = taken | ({DESTS{pick_credit[slot]}} & usable[slot]);
+    end
+    consumed = taken;
+  end
 
   // gather the picked slot's record
   always_comb begin
-    pick_index = '0;
-    consumed = '0;
     pick_dest = '0;
     pick_desc = '0;
     pick_entry = '0;
     pick_queue = '0;
     for (int slot = 0; slot < SLOTS; slot++) begin
-      if (pick[slot]) begin
-        pick_index = pick_index | SLOT_BITS'(slot);
-        pick_dest = pick_dest | record_dest[slot];
-        pick_desc = pick_desc | head_desc[slot];
-        pick_entry = pick_entry | head_entry[slot];
-        pick_queue = pick_queue | head_queue[slot];
-      end
-      if (pick[slot] && takes_credit[slot]) begin
-        consumed = consumed | usable[slot];
-      end
+      pick_dest = pick_dest | ({DESTS{pick[slot]}} & record_dest[slot]);
+      pick_desc = pick_desc | ({DESC_BITS{pick[slot]}} & head_desc[slot]);
+      pick_entry = pick_entry | ({ENTRY_BITS{pick[slot]}} & head_entry[slot]);
+      pick_queue = pick_queue | ({QUEUE_BITS{pick[slot]}} & head_queue[slot]);
     end
   end
 
@@ -152,18 +170,28 @@ module mcs_slice_decision
   for (genvar dest = 0; dest < DESTS; dest++) begin : g_count
     assign release_due[dest] = credit_count[dest] > need[dest];
 
+    // Prepare the next count for either value of consumed, so that the late consumed bit
+    // only selects, beside the reset, in the last gate before the register.
+    always_comb begin
+      count_kept[dest] = credit_count[dest];
+      if (award[dest] && !release_due[dest]) begin
+        count_kept[dest] = credit_count[dest] + 1'b1;
+      end else if (!award[dest] && release_due[dest]) begin
+        count_kept[dest] = credit_count[dest] - 1'b1;
+      end
+      count_taken[dest] = award[dest] ? credit_count[dest] : credit_count[dest] - 1'b1;
+    end
+
+    // release when nothing is consumed, reset included
+    assign release_kept[dest] = core_rst_n & release_due[dest];
+
     always_ff @(posedge core_clk) begin
       if (!core_rst_n) begin
         credit_count[dest] <= '0;
-        credit_release[dest] <= 1'b0;
       end else begin
-        credit_release[dest] <= release_due[dest] & ~consumed[dest];
-        case ({award[dest], consumed[dest] | release_due[dest]})
-          2'b10: credit_count[dest] <= credit_count[dest] + 1'b1;
-          2'b01: credit_count[dest] <= credit_count[dest] - 1'b1;
-          default: credit_count[dest] <= credit_count[dest];
-        endcase
+        credit_count[dest] <= consumed[dest] ? count_taken[dest] : count_kept[dest];
       end
+      credit_release[dest] <= release_kept[dest] & ~consumed[dest];
     end
 
     always_ff @(posedge core_clk) begin
@@ -174,19 +202,25 @@ module mcs_slice_decision
     end
   end
 
-  // rotating pointer, output credits and decision flags
+  // Prepare the output credits for either value of copy_issue, reset included.
+  assign output_kept = core_rst_n ? output_credits + OUTPUT_BITS'(copy_credit) : OUTPUT_BITS'(OUTPUT_DEPTH);
+  assign output_taken = core_rst_n ? output_credits + OUTPUT_BITS'(copy_credit) - 1'b1 : OUTPUT_BITS'(OUTPUT_DEPTH);
+
+  always_ff @(posedge core_clk) begin
+    output_credits <= copy_issue ? output_taken : output_kept;
+  end
+
+  // rotating pointer and decision flags
   always_ff @(posedge core_clk) begin
     if (!core_rst_n) begin
       pointer <= '0;
-      output_credits <= OUTPUT_BITS'(OUTPUT_DEPTH);
       decision_copy <= 1'b0;
       decision_partial <= 1'b0;
       decision_drop <= 1'b0;
     end else begin
       if (picked) begin
-        pointer <= pick_index + 1'b1;
+        pointer <= pointer_next;
       end
-      output_credits <= output_credits + OUTPUT_BITS'(copy_credit) - OUTPUT_BITS'(copy_issue);
       decision_copy <= copy_issue;
       decision_partial <= partial_taken != '0;
       decision_drop <= picked & ~copy_issue;
