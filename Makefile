@@ -63,7 +63,7 @@ BLOCK_LEFS_mcs_slice := $(MEMORY_LEFS)
 BLOCK_LEFS_mcs_top = $(foreach level,$(PARTITIONS),$(BUILD)/$(level)/views/$(level).lef)
 SYNTH_DEPS_mcs_top = $(foreach level,$(PARTITIONS),$(BUILD)/$(level)/views.done)
 
-.PHONY: all FORCE clean pictures routed-pictures ci-place ci-equivalence equivalence-top bad-input-equivalence-top signoff flat-timing slvt-share utilization check-bad-inputs bad-inputs-scripts \
+.PHONY: all FORCE clean pictures routed-pictures ci-place ci-equivalence equivalence-top bad-input-equivalence-top equivalence-loop bad-input-equivalence-loop signoff flat-timing slvt-share utilization check-bad-inputs bad-inputs-scripts \
   $(addprefix synth-,$(LEVELS)) $(addprefix floorplan-,$(LEVELS)) $(addprefix place-,$(LEVELS)) \
   $(addprefix views-,$(LEVELS)) $(addprefix cts-,$(LEVELS)) $(addprefix grt-,$(LEVELS)) \
   $(addprefix route-,$(LEVELS)) $(addprefix final-,$(LEVELS)) $(addprefix flat-timing-,slow fast)
@@ -513,6 +513,32 @@ bad-input-equivalence-top:
 
 OWN_CHECKS += top_equivalence
 OWN_CHECK_top_equivalence = $(MAKE) --no-print-directory equivalence-top
+
+# Prove the restructured decision loop equal to the plain one, register by
+# register, through both synthesized netlists.
+LOOP_EQ_DIR = $(realpath $(BUILD))/equivalence_loop
+LOOP_RESTRUCTURED ?= rtl/mcs_slice_decision.sv
+LOOP_PLAIN := reference/mcs_slice_decision_plain.sv
+equivalence-loop: | $(BUILD)
+	@echo "equivalence: $(LOOP_RESTRUCTURED) against $(LOOP_PLAIN)"
+	@python3 $(EQ_LOOP_SCRIPT) --work $(LOOP_EQ_DIR) \
+	  --plain $(LOOP_PLAIN) --plain-top mcs_slice_decision_plain \
+	  --restructured $(LOOP_RESTRUCTURED) --restructured-top mcs_slice_decision \
+	  --common rtl/mcs_pkg.sv rtl/mcs_clock_gate.sv --sdc $(SDC_mcs_slice) --libs $(SLOW_CELL_LIBS) \
+	  --dont-use "$(DONT_USE)" --synth-cmd "$(SYNTH_CMD)" --ref-cmd "$(SYNTH_REF_CMD)" --check-cmd "$(EQ_CMD)" \
+	  --wall 900 --threads $(NUM_CORES)
+
+# The same proof must fail on a restructured loop whose consumed mask also
+# takes the usable credits of a slot that is picked for a drop.
+bad-input-equivalence-loop: | $(BUILD)
+	@mkdir -p $(BAD_INPUTS)
+	@echo "bad input: loop_equivalence"
+	@if $(MAKE) --no-print-directory equivalence-loop LOOP_RESTRUCTURED=tests/cases/equivalence_loop/mcs_slice_decision.sv \
+	  LOOP_EQ_DIR=$(realpath $(BUILD))/bad_inputs/loop_equivalence > $(BAD_INPUTS)/loop_equivalence.log 2>&1; then \
+	  echo "bad input: loop_equivalence passed"; exit 1; fi
+	@grep -q "registers: Verdict: NOT-EQUIVALENT (exit 1)" $(BAD_INPUTS)/loop_equivalence.log \
+	  || { tail -5 $(BAD_INPUTS)/loop_equivalence.log; echo "bad input: loop_equivalence failed without a difference"; exit 1; }
+	@echo "bad input: loop_equivalence found the changed gate"
 
 # ---------------------------------------------------------------- clean
 
