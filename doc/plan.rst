@@ -281,8 +281,35 @@ cause is better known (*Overview of a 40LL Sign-off Guide*, section 6).
 
 The loop is closed by placement and by RTL restructuring that keeps every
 register's value cycle for cycle. The plain decision logic stays in the
-repository as the reference, and each restructured version is proven
-equivalent to it with the same registers, with a record of what changed.
+repository as the reference (``reference/mcs_slice_decision_plain.sv``,
+module ``mcs_slice_decision_plain``), outside the design's sources, and each
+restructured version is proven equivalent to it with the same registers,
+with a record of what changed.
+
+The restructured loop prepares each destination's next credit count for
+both values of its consumed bit, and the output credit count, with its reset
+folded in, for both values of the copy issue. The late signal then only
+selects, beside the reset, in the last gate before the register, where the
+plain logic ran it through a 3-bit update and, for the output credits, three
+full adders. The
+pick stays one-hot from its blocking stage to the consumed mask and the
+pointer, and the record's clock enable is taken from the eligible vector,
+one stage ahead of the pick. Synthesis would fold the prepared values back
+into one update behind the select, so they, the consumed mask and the
+one-hot pick are kept as nets of their own.
+
+The order of the slots is a matrix computed from the pointer alone. The
+aged-first pick of the ECO changes only that matrix (an aged slot comes
+before every slot that is not aged, and aged slots rank by their own
+pointer), so the late path keeps one blocking stage and gains no level.
+
+``make equivalence-loop`` synthesizes both versions with the flow's
+synthesis script, proves each netlist equal to its own RTL, and then proves
+the two netlists equal register by register. The last proof runs between the
+netlists because their registers keep the names of the RTL, which the
+references of the RTL do not carry. ``make bad-input-equivalence-loop`` runs
+the same proof on a copy whose consumed mask also takes the credits of a
+slot picked for a drop, and passes only on the verdict NOT-EQUIVALENT.
 
 Top ports
 ~~~~~~~~~
