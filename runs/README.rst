@@ -443,6 +443,66 @@ area without the SRAM macros or the partitions.
      - 
      - 23,559
      - 3,475
+   * - 12-20 13:27
+     - slice
+     - placement
+     - +23
+     - 0
+     - 
+     - 
+     - 
+     - 25,359
+     - 4,291
+   * - 12-20 13:28
+     - slice
+     - routed
+     - +81
+     - 0
+     - +11 / +8
+     - 0
+     - 0
+     - 28,582
+     - 4,519
+   * - 12-20 13:28
+     - slice
+     - placement
+     - +65
+     - 0
+     - 
+     - 
+     - 
+     - 25,431
+     - 4,285
+   * - 12-20 13:29
+     - slice
+     - routed
+     - +44
+     - 0
+     - +11 / +8
+     - 0
+     - 0
+     - 28,462
+     - 4,521
+   * - 12-20 13:32
+     - slice
+     - placement
+     - +56
+     - 0
+     - 
+     - 
+     - 
+     - 25,364
+     - 4,297
+   * - 12-20 13:33
+     - slice
+     - routed
+     - +85
+     - 0
+     - +18 / +8
+     - 0
+     - 0
+     - 28,351
+     - 4,502
 
 Records
 -------
@@ -470,3 +530,8 @@ Records
 * ``2026-12-20_collector_sizing_trial.rst``: the collector sized for its
   placed area, in a build folder of its own. The collector met its window,
   and the top missed hold at FF.
+* ``2026-12-20_loop_restructuring.rst``: the slice's decision loop
+  restructured with every register kept, measured with and without the
+  setup margin at 4 threads. The runs of 13:28 and 13:29 had no margin and
+  those of 13:32 and 13:33 set the barred cells in the placement hook, each
+  in a build folder of its own.
