@@ -14,8 +14,9 @@ export MAX_ROUTING_LAYER = M6
 export PDN_TCL = $(PROJECT_DIR)/flow/pdn_partition.tcl
 export PORT_SLEW_LIMIT = 150
 
-# Repair setup to 60 ps at the clock tree and global route, the room that the
-# aged-first revision needs in the decision loop.
-export SETUP_SLACK_MARGIN = 60
+# Setup repair aims at zero. The decision loop's room for the aged-first
+# revision comes from its structure: it kept +114.5 ps after routing without
+# a repair margin (runs/2026-12-20_loop_restructuring.rst), where the plain
+# loop kept +27.1 ps and reached +99 ps only with a 60 ps margin.
 
 include $(PROJECT_DIR)/flow/common.mk
