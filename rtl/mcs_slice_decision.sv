@@ -44,7 +44,6 @@ module mcs_slice_decision
   localparam int OUTPUT_BITS = $clog2(OUTPUT_DEPTH + 1);
 
   logic [SLOT_BITS-1:0]                     pointer;
-  logic [SLOT_BITS-1:0]                     pointer_next;
   logic [OUTPUT_BITS-1:0]                   output_credits;
   logic                                     output_free;
   logic [SLOTS-1:0][DESTS-1:0]              usable;
@@ -53,8 +52,6 @@ module mcs_slice_decision
   logic [SLOTS-1:0]                         partial_ready;
   logic [SLOTS-1:0]                         takes_credit;
   logic [SLOTS-1:0]                         eligible;
-  logic [SLOTS-1:0][SLOTS-1:0]              ahead;
-  logic [SLOTS-1:0]                         pick;
   logic                                     picked;
   logic                                     copy_issue;
   logic [DESTS-1:0]                         release_due;
@@ -75,6 +72,13 @@ module mcs_slice_decision
   (* keep *) logic [DESTS-1:0][CREDIT_BITS-1:0]   count_taken;
   (* keep *) logic [OUTPUT_BITS-1:0]              output_kept;
   (* keep *) logic [OUTPUT_BITS-1:0]              output_taken;
+
+  // Keep the slot order, the pick and the pointer's next value as nets of their own too,
+  // so that a change of the order after layout can drive the order's nets from new
+  // logic and read the pick and the next pointer, without a new synthesis.
+  (* keep *) logic [SLOTS-1:0][SLOTS-1:0]         ahead;
+  (* keep *) logic [SLOTS-1:0]                    pick;
+  (* keep *) logic [SLOT_BITS-1:0]                pointer_next;
 
   // credit bitmap
   for (genvar dest = 0; dest < DESTS; dest++) begin : g_bitmap
