@@ -63,7 +63,7 @@ BLOCK_LEFS_mcs_slice := $(MEMORY_LEFS)
 BLOCK_LEFS_mcs_top = $(foreach level,$(PARTITIONS),$(BUILD)/$(level)/views/$(level).lef)
 SYNTH_DEPS_mcs_top = $(foreach level,$(PARTITIONS),$(BUILD)/$(level)/views.done)
 
-.PHONY: all FORCE clean pictures routed-pictures ci-place ci-equivalence equivalence-top bad-input-equivalence-top equivalence-loop bad-input-equivalence-loop signoff flat-timing slvt-share utilization cell-classes check-bad-inputs bad-inputs-scripts \
+.PHONY: all FORCE clean pictures routed-pictures ci-place ci-equivalence equivalence-top bad-input-equivalence-top equivalence-loop bad-input-equivalence-loop loop-timing bad-input-loop-timing signoff flat-timing slvt-share utilization cell-classes check-bad-inputs bad-inputs-scripts \
   $(addprefix synth-,$(LEVELS)) $(addprefix floorplan-,$(LEVELS)) $(addprefix place-,$(LEVELS)) \
   $(addprefix views-,$(LEVELS)) $(addprefix cts-,$(LEVELS)) $(addprefix grt-,$(LEVELS)) \
   $(addprefix route-,$(LEVELS)) $(addprefix final-,$(LEVELS)) $(addprefix flat-timing-,slow fast) $(addprefix flat-timing-shift-,slow fast) \
@@ -412,6 +412,14 @@ ROUTED_UTILIZATION_ALLOWANCE := 6
 UTILIZATION_RUN = python3 scripts/utilization.py --lef $(LEVEL_LEFS) --allowance $(ROUTED_UTILIZATION_ALLOWANCE) \
   --partition $(foreach level,$(PARTITIONS),$(level)=$(BUILD)/$(level)/final.def) --top $(BUILD)/mcs_top/final.def
 
+# The slice's decision loop keeps at least 60 ps of setup at SS after
+# routing, the room that the aged-first revision needs.
+LOOP_SLACK_MIN := 60
+LOOP_TIMING_RUN = LIBS="$(SLOW_CELL_LIBS) $(MEMORY_LIBS)" \
+  ODB=$(BUILD)/mcs_slice/orfs/results/asap7/mcs_slice/base/6_final.odb SDC=$(BUILD)/mcs_slice/final.sdc \
+  SPEF=$(BUILD)/mcs_slice/final.spef OUT=$(BUILD)/loop_timing/$(2).txt LOOP_SLACK_MIN=$(1) \
+  $(FLAT_TIMING_CMD) scripts/loop_timing.tcl
+
 # The own checks that follow the levels' runs, each with its command
 OWN_CHECKS := $(addprefix flat_timing_,$(FLAT_CORNERS)) $(addprefix flat_timing_shift_,$(FLAT_CORNERS)) slvt_share utilization
 OWN_CHECK_flat_timing_slow = $(call FLAT_TIMING_RUN,slow,func)
@@ -420,6 +428,8 @@ OWN_CHECK_flat_timing_shift_slow = $(call FLAT_TIMING_RUN,slow,shift)
 OWN_CHECK_flat_timing_shift_fast = $(call FLAT_TIMING_RUN,fast,shift)
 OWN_CHECK_slvt_share = $(SLVT_SHARE_RUN)
 OWN_CHECK_utilization = $(UTILIZATION_RUN)
+OWN_CHECKS += loop_timing
+OWN_CHECK_loop_timing = $(call LOOP_TIMING_RUN,$(LOOP_SLACK_MIN),paths)
 
 SIGNOFF_TOP_JOBS ?= 6
 
@@ -456,6 +466,15 @@ $(addprefix flat-timing-,$(FLAT_CORNERS)): flat-timing-%:
 $(addprefix flat-timing-shift-,$(FLAT_CORNERS)): flat-timing-shift-%:
 	@mkdir -p $(FLAT_TIMING)
 	@set -o pipefail; $(call FLAT_TIMING_RUN,$*,shift) 2>&1 | grep -v "^read \|^wrote " | tee $(FLAT_TIMING)/shift_$*.log
+
+loop-timing:
+	@$(call LOOP_TIMING_RUN,$(LOOP_SLACK_MIN),paths) 2>&1 | grep "^loop timing\|^FAIL"
+
+# The loop's check must fail where the loop keeps less than it needs: the
+# routed slice judged against a need of 500 ps.
+bad-input-loop-timing:
+	@mkdir -p $(BAD_INPUTS)
+	$(call expect_failure,loop_timing,$(call LOOP_TIMING_RUN,500,bad_input),FAIL  the decision loop keeps)
 
 slvt-share:
 	@mkdir -p $(BUILD)/slvt_share

@@ -142,6 +142,9 @@ with a line `N passed, N failed`.
 | `make flat-timing`, `make slvt-share`, `make utilization` | flat timing at SS and FF in the functional and shift modes (`make flat-timing-slow`, `flat-timing-shift-fast` and so on for one run), the SLVT share, utilization and channels, on the routed levels |
 | `make scan-shift`, `make four-state`, `make grant-to-copy` | the scan shift through every chain, the four-state reset run, the grant-to-copy figure |
 | `make equivalence-top` | the proof of the routed top against the RTL |
+| `make loop-timing`, `make bad-input-loop-timing` | the slice's decision loop at SS on the routed slice, against its 60 ps, and the same check against 500 ps, which must fail |
+| `make equivalence-loop`, `make bad-input-equivalence-loop` | the proof of the restructured decision loop against the plain one, and the same proof on a planted difference, which must fail |
+| `make cell-classes` | the routed cells of every level by class, written to `runs/cell_classes.rst` |
 | `make check-bad-inputs`, `make bad-input-equivalence-top` | every own check on its bad input, which must fail |
 | `make ci-place`, `make ci-equivalence` | the slice through global placement, then its equivalence proof, as CI runs them |
 | `make routed-pictures` | the pictures in `doc/images/` |
