@@ -86,11 +86,12 @@ module mcs_slice_decision_plain
     assign record_dest[slot] = takes_credit[slot] ? usable[slot] : head_pending[slot];
   end
 
-  // rank the slots from the rotating pointer
+  // Rank the slots from the rotating pointer: the pointer's slot first, then the slots
+  // after it. The offsets compare unsigned, since a size cast keeps the sign of an int.
   always_comb begin
     for (int first = 0; first < SLOTS; first++) begin
       for (int second = 0; second < SLOTS; second++) begin
-        ahead[first][second] = SLOT_BITS'(first - int'(pointer)) < SLOT_BITS'(second - int'(pointer));
+        ahead[first][second] = $unsigned(SLOT_BITS'(first - int'(pointer))) < $unsigned(SLOT_BITS'(second - int'(pointer)));
       end
     end
   end

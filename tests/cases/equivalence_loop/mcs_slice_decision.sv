@@ -105,7 +105,7 @@ module mcs_slice_decision
   always_comb begin
     for (int slot = 0; slot < SLOTS; slot++) begin
       for (int other = 0; other < SLOTS; other++) begin
-        ahead[slot][other] = SLOT_BITS'(other - int'(pointer)) < SLOT_BITS'(slot - int'(pointer));
+        ahead[slot][other] = $unsigned(SLOT_BITS'(other - int'(pointer))) < $unsigned(SLOT_BITS'(slot - int'(pointer)));
       end
     end
   end
