@@ -47,6 +47,11 @@ OTHER_HALO = 1.08
 # outline must hold the scan netlist, so the difference is counted in.
 SCAN_GROWTH = 0.3645 - 0.2916
 
+# Setup repair and buffering at placement grow the collector's scan netlist
+# by 7.4% in its wire-bound strip (the slice by 4.8%, inside its window), so
+# the collector is sized for the placed netlist.
+COLLECTOR_PLACEMENT_GROWTH = 0.074
+
 
 def snap_up(value, grid):
     return round(math.ceil(value / grid - 1e-9) * grid, 4)
@@ -73,6 +78,7 @@ def placed_area(stats):
 def plan(slice_stats, collector_stats):
     slice_cells, slice_blocks = placed_area(slice_stats)
     collector_cells, _ = placed_area(collector_stats)
+    collector_cells *= 1 + COLLECTOR_PLACEMENT_GROWTH
     slice_core_area = (slice_cells + slice_blocks) / SLICE_UTILIZATION
     collector_core_area = collector_cells / COLLECTOR_UTILIZATION
 
