@@ -161,3 +161,92 @@ proc buffer_bare_clock_ports {buffer_cell} {
     }
   }
 }
+
+# Give each channel of the top its own tap buffer, between the clock port and
+# the registers and clock gates there, split into one column per slice where
+# a channel runs the width of the die. The tree builder then builds a local
+# tree under each tap and balances the taps against the partitions' pins.
+# Without taps it fed neighbouring registers from branches that reached the
+# channel from opposite ends of the die, and a long branch over the
+# partitions came out 31 ps later after extraction than its estimate, so two
+# port registers 3 um apart ended 40 ps apart.
+proc tap_clock_channels {port_name buffer_cell} {
+  set block [ord::get_db_block]
+  set dbu [$block getDbUnitsPerMicron]
+
+  # partition outlines, slices from west to east
+  set slices {}
+  set collector ""
+  foreach inst [$block getInsts] {
+    if {![[$inst getMaster] isBlock]} {
+      continue
+    }
+    if {[[$inst getMaster] getName] eq "mcs_collector"} {
+      set collector [$inst getBBox]
+    } else {
+      lappend slices [list [[$inst getBBox] xMin] [$inst getBBox]]
+    }
+  }
+  if {$collector eq "" || [llength $slices] == 0} {
+    error "clock tree: no partitions to tap the channels between"
+  }
+  set slices [lmap entry [lsort -integer -index 0 $slices] {lindex $entry 1}]
+  set first [lindex $slices 0]
+  set last [lindex $slices end]
+
+  # column bounds at the middle of each channel between slices
+  set bounds {}
+  for {set k 1} {$k < [llength $slices]} {incr k} {
+    lappend bounds [expr {([[lindex $slices $k-1] xMax] + [[lindex $slices $k] xMin]) / 2}]
+  }
+
+  # group the port net's clock pins by channel
+  set net [[$block findBTerm $port_name] getNet]
+  set groups [dict create]
+  foreach iterm [$net getITerms] {
+    set inst [$iterm getInst]
+    if {[[$inst getMaster] isBlock] || [$iterm isOutputSignal]} {
+      continue
+    }
+    lassign [$inst getLocation] x y
+    set column 0
+    foreach bound $bounds {
+      if {$x >= $bound} {
+        incr column
+      }
+    }
+    if {$y >= [$collector yMax]} {
+      set channel north_$column
+    } elseif {$y < [$first yMin]} {
+      set channel south_$column
+    } elseif {$y >= [$first yMax]} {
+      set channel middle_$column
+    } elseif {$x < [$first xMin]} {
+      set channel west
+    } elseif {$x >= [$last xMax]} {
+      set channel east
+    } else {
+      set channel between_$column
+    }
+    dict lappend groups $channel $iterm
+  }
+
+  # one tap at the centre of each group
+  foreach channel [lsort [dict keys $groups]] {
+    set iterms [dict get $groups $channel]
+    set x 0.0
+    set y 0.0
+    set pins {}
+    foreach iterm $iterms {
+      lassign [[$iterm getInst] getLocation] ix iy
+      set x [expr {$x + $ix}]
+      set y [expr {$y + $iy}]
+      lappend pins "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"
+    }
+    set count [llength $iterms]
+    set location [list [expr {$x / $count / $dbu}] [expr {$y / $count / $dbu}]]
+    insert_buffer -buffer_cell $buffer_cell -load_pins $pins -location $location \
+      -buffer_name clock_tap_$channel -net_name clock_tap_$channel
+    puts [format "clock tree: tap %s drives %d clock pins from (%.1f, %.1f)" $channel $count {*}$location]
+  }
+}

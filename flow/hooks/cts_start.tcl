@@ -9,3 +9,8 @@ set_wire_rc -clock -layer M5
 # separate macro tree for them; the clock tree hook hangs them on the
 # register tree once it is built.
 detach_macro_clocks $::env(CLOCK_DETACHED_MACROS)
+
+# tap each channel of the top on its own
+if {[info exists ::env(CLOCK_TAP_BUFFER)]} {
+  tap_clock_channels core_clk $::env(CLOCK_TAP_BUFFER)
+}

@@ -20,6 +20,9 @@ export MAX_ROUTING_LAYER = M7
 export ROUTE_LAYER_ADJUSTMENTS = M2 0.4 M3 0.35 M4 0.15 M5 0.15 M6 0.15 M7 0.1
 export PDN_TCL = $(PROJECT_DIR)/flow/pdn_top.tcl
 
+# a tap buffer in each channel for the clock tree (see the clock tree script)
+export CLOCK_TAP_BUFFER = BUFx12f_ASAP7_75t_R
+
 include $(PROJECT_DIR)/flow/common.mk
 
 # Global routing repairs setup with 30 ps in hand, for the difference between
