@@ -35,3 +35,7 @@ export SKIP_INCREMENTAL_REPAIR = 1
 # ports (-2.5 ps from enq_desc into the steering registers, with +1.0 ps in
 # the flow), so the top aims 20 ps past the uncertainty.
 export HOLD_SLACK_MARGIN = 20
+
+# After detailed routing, pad hold on the extracted wires to 5 ps past the
+# uncertainty, in up to three rounds (see the detailed route hook).
+export ROUTED_HOLD_MARGIN = 5
