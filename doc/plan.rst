@@ -447,10 +447,14 @@ INVx1 is 0.044 um2, a NAND2xp5 0.058 um2).
      - 63.6 x 110 um
      - 284 x 15 um
      - rows are 0.27 um, so heights snap to whole rows
+   * - placement growth (measured)
+     - 4.8%
+     - 7.4%
+     - placed cell area over the synthesized area with scan
    * - outline (floorplan of the current RTL)
-     - 82.1 x 129.9 um
-     - 358.1 x 28.6 um
-     - from the synthesized area with scan, at 52% and 50%
+     - 82.5 x 129.1 um
+     - 359.9 x 30.2 um
+     - the slice from its synthesized area with scan, the collector from its placed area, at 52% and 50%
 
 The collector's length is set by the slice row (4 x 63.6 + 3 x 10 =
 284.4 um), and 15 um of height gives it 4,266 um2, 17% over the estimate.
@@ -475,11 +479,20 @@ difference.
 
 The floorplan script (``flow/floorplan.py``) applies these rules to the
 synthesized cell area, grown by the scan flops, and snaps the result to the
-row and track grids. For the current RTL it gives a slice of
-82.1 x 129.9 um, a collector strip of 358.1 x 28.6 um and a die of
-378.0 x 190.1 um, still 2:1. Placement and repair then bring the slice to
-54% and the collector to 53%, and routing to 56% and 54%, the figures that
-the run table reports.
+row and track grids. Setup repair and buffering at placement then grow each
+netlist further. In the build of 12-20 10:01 to 10:06 (commit cf4b941) the
+placed slice held 4,227 um2 of cells against 4,035 um2 synthesized with scan,
+4.8% more, and the placed collector 5,018 um2 against 4,674 um2, 7.4% more,
+because the collector is wire-bound. The slice's growth keeps it inside its
+52% window (53.8% placed), but the collector came to 53.3%, so the script
+sizes the collector for its placed netlist, its scan area grown by 7.4%.
+
+For the current RTL this gives a slice of 82.5 x 129.1 um, a collector strip
+of 359.9 x 30.2 um and a die of 379.7 x 190.1 um, still 2:1. Placement and
+repair then bring the slice to 53.8% and the collector to 50.0%, and routing
+to 56.0% and 50.5% (run of 12-20 13:02 to 13:06 at four threads, commit
+50676ef). Re-measure both growth figures when the RTL changes, since each
+moves with the logic and wiring of its partition.
 
 Die and channels
 ~~~~~~~~~~~~~~~~
