@@ -31,10 +31,12 @@ include $(PROJECT_DIR)/flow/common.mk
 export SETUP_SLACK_MARGIN = 30
 export SKIP_INCREMENTAL_REPAIR = 1
 
-# Sign-off read hold at FF 3.5 ps worse than the flow on the top's input
-# ports (-2.5 ps from enq_desc into the steering registers, with +1.0 ps in
-# the flow), so the top aims 20 ps past the uncertainty.
-export HOLD_SLACK_MARGIN = 20
+# Aim hold 5 ps past the uncertainty before routing, and leave the rest to
+# the hold ECO on the extracted wires. An aim of 20 ps, once taken for the
+# 3.5 ps by which sign-off read hold at FF below the flow, padded on
+# estimates alone: 4,791 hold buffers for +11.0 ps at FF, where 5 ps and the
+# ECO give 3,512 for +6.7 ps, and sign-off reads +6.6 ps (run of 12-20 14:12).
+export HOLD_SLACK_MARGIN = 5
 
 # After detailed routing, pad hold on the extracted wires to 5 ps past the
 # uncertainty, in up to three rounds (see the detailed route hook).
