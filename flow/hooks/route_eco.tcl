@@ -37,6 +37,10 @@ proc placed_cells {} {
   return $cells
 }
 
+# The flow's detailed routing step sets no cells aside, so the barred cells
+# are named here, as before the repair after detailed placement.
+set_dont_use $::env(DONT_USE_CELLS)
+
 set block [ord::get_db_block]
 set margin $::env(ROUTED_HOLD_MARGIN)
 set_propagated_clock [all_clocks]
