@@ -47,6 +47,21 @@ verify the block from it. The sizes come from the package ``mcs_pkg``.
      - 10
      - credits the collector can hold for one destination
 
+The block is delivered in two revisions, which differ only in how a slice
+picks between its presented heads (see Queues and copies).
+
+.. list-table:: Revisions
+   :header-rows: 1
+   :widths: 20 80
+
+   * - Revision
+     - Pick between the presented heads of a slice
+   * - base
+     - a rotating pointer
+   * - ``eco``
+     - heads whose age has reached ``AGE_LIMIT`` first, with a pointer of
+       their own, then the rotating pointer
+
 Clocks
 ------
 
@@ -384,10 +399,29 @@ therefore not passed over while the collector holds credits for it.
 
 When several heads can copy or drop, a 2-bit rotating pointer picks one. The
 pick is the first such head at or after the pointer, and the pointer then
-moves to the head after the one picked. In the revision ``eco`` the heads
-whose age is at least ``AGE_LIMIT`` win over the others, and among them a
-second 2-bit rotating pointer of their own picks in the same way. Everything
-else is the same in both revisions.
+moves to the head after the one picked. The heads are taken in the order of
+their sets (local queue index modulo 4), from the pointer's set up to 3 and
+on from 0. The pointer is 0 after a reset.
+
+In the revision ``eco`` a second 2-bit pointer, the aged pointer, gives the
+old heads the first turn. A head that can copy or drop is aged when its age
+is at least ``AGE_LIMIT``, so with ``AGE_LIMIT`` at 0 every head is aged. The
+pick follows these rules:
+
+* With at least one aged head, the pick is the first aged head at or after
+  the aged pointer, and the aged pointer moves to the head after the one
+  picked.
+* With no aged head, the pick is the first head at or after the rotating
+  pointer, as in the base revision, and the aged pointer stays where it is.
+* The rotating pointer moves to the head after the one picked on every pick,
+  aged or not.
+* Both pointers are 0 after a reset.
+
+An aged head therefore wins over a head below ``AGE_LIMIT``, even where the
+rotating pointer names that head. Among several aged heads the aged pointer
+decides, whatever the rotating pointer names, and a head that both pointers
+name is picked. What the picked head does, its credits and its records are
+the same in both revisions.
 
 A finished entry returns to the slice's free list. Every copy of an entry
 leaves before any copy of a later entry of the same queue, so the copies of a
@@ -741,7 +775,8 @@ Where requests meet
      - Both take effect. Which entry the enqueue gets is free.
    * - a slice's credits of one destination
      - two presented heads need the one credit held
-     - The rotating pick decides, and the other head waits.
+     - The pick between the heads decides (an aged head first in the
+       revision ``eco``), and the other head waits.
    * - a slice's credits of one destination
      - an award, the decision taking credits, and a release
      - All count. The decision goes first, and the release takes only a
