@@ -514,6 +514,57 @@ bad-input-equivalence-top:
 OWN_CHECKS += top_equivalence
 OWN_CHECK_top_equivalence = $(MAKE) --no-print-directory equivalence-top
 
+# ---------------------------------------------------------------- revision eco
+
+# The revision eco is a copy of the sources with the patches in eco/ applied,
+# the RTL's first. The copy's design descriptions name its own files, and its
+# bench reads its own cases, so that sign-off judges the copy as it judges the
+# base sources. Give ECO_PATCHES to apply fewer, such as the bench's alone on
+# the base RTL.
+ECO_SRC ?= build/eco/src
+ECO_PATCHES ?= $(wildcard eco/rtl.patch) eco/model.patch eco/tb.patch
+ECO_CONFIG := signoff/mcs_slice_eco.toml
+ECO_JOBS ?= 2
+ECO_SIGNOFF = signoff run $(ECO_CONFIG) -j $(ECO_JOBS) -D sources=$(1)
+
+.PHONY: eco-sources eco-model-tests eco-bench eco-function eco-bench-base
+
+eco-sources:
+	@rm -rf $(ECO_SRC) && mkdir -p $(ECO_SRC)/tests
+	@cp -r rtl tb model designs $(ECO_SRC)/
+	@cp -r tests/cases $(ECO_SRC)/tests/
+	@$(if $(filter %eco/rtl.patch,$(ECO_PATCHES)),,echo "eco sources: no RTL patch, so $(ECO_SRC) holds the base RTL")
+	@for patch in $(abspath $(ECO_PATCHES)); do \
+	  echo "eco sources: applying $$patch"; \
+	  patch -p1 -d $(ECO_SRC) --batch --fuzz=0 --no-backup-if-mismatch -i $$patch > $(ECO_SRC)/patch.log 2>&1 \
+	    || { cat $(ECO_SRC)/patch.log; echo "eco sources: $$patch does not apply"; exit 1; }; \
+	  if grep -q "offset\|fuzz" $(ECO_SRC)/patch.log; then \
+	    cat $(ECO_SRC)/patch.log; echo "eco sources: $$patch applies only with offsets"; exit 1; fi; \
+	done
+	@sed -i -E 's#"((rtl|tb|model|tests)/)#"$(ECO_SRC)/\1#g; s#"(\+test=[^"]*)"#"\1 +cases=$(ECO_SRC)/tests/cases/"#' \
+	  $(ECO_SRC)/designs/*.json
+	@echo "eco sources: written to $(ECO_SRC)"
+
+eco-model-tests: eco-sources
+	@cd $(ECO_SRC)/model && python3 test_mcs_model.py > ../model_tests.log 2>&1 \
+	  || { grep -A12 "^FAIL" ../model_tests.log; tail -1 ../model_tests.log; exit 1; }
+	@tail -1 $(ECO_SRC)/model_tests.log
+
+# the revision's bench, and its coverage and mutants, as sign-off runs them
+eco-bench: eco-model-tests
+	$(call ECO_SIGNOFF,$(ECO_SRC)) --only design,bench --out build/eco/signoff_bench
+
+eco-function: eco-model-tests
+	$(call ECO_SIGNOFF,$(ECO_SRC)) --only design,bench,coverage,mutants --out build/eco/signoff_function
+
+# The aged-first rounds must fail on the base RTL, and name the rounds that
+# the base revision picks in another order.
+ECO_BASE_MESSAGES := aged pick round 0 lane 0: heads of slots 0 1 copied in that order, model expects 1 0|aged pick round 4 lane 0: heads of slots 2 1 0 copied in that order, model expects 0 2 1
+eco-bench-base:
+	@mkdir -p $(BAD_INPUTS)
+	@$(MAKE) --no-print-directory eco-sources ECO_SRC=build/eco/base_rtl ECO_PATCHES="eco/model.patch eco/tb.patch"
+	$(call expect_failure,eco_bench_base,$(call ECO_SIGNOFF,build/eco/base_rtl) --only bench -v --out $(BAD_INPUTS)/eco_bench_base,$(ECO_BASE_MESSAGES))
+
 # ---------------------------------------------------------------- clean
 
 clean:
