@@ -557,13 +557,16 @@ eco-bench: eco-model-tests
 eco-function: eco-model-tests
 	$(call ECO_SIGNOFF,$(ECO_SRC)) --only design,bench,coverage,mutants --out build/eco/signoff_function
 
-# The aged-first rounds must fail on the base RTL, and name the rounds that
-# the base revision picks in another order.
-ECO_BASE_MESSAGES := aged pick round 0 lane 0: heads of slots 0 1 copied in that order, model expects 1 0|aged pick round 4 lane 0: heads of slots 2 1 0 copied in that order, model expects 0 2 1
+# The aged-first rounds must fail on the base RTL, and the ordering run's log
+# must name the rounds in which the base revision picks in another order.
+ECO_BASE_OUT := $(BAD_INPUTS)/eco_bench_base
+ECO_BASE_RUN = ( status=0; $(call ECO_SIGNOFF,build/eco/base_rtl) --only bench --out $(ECO_BASE_OUT) || status=$$?; \
+  cat $(ECO_BASE_OUT)/bench/run.test=ordering*.log; exit $$status )
+ECO_BASE_MESSAGES := aged pick round 0 lane 0: heads of slots 0 1 copied in that order, model expects 1 0|aged pick round 1 lane 0: heads of slots 2 1 0 3 copied in that order, model expects 2 3 0 1|aged pick round 4 lane 0: heads of slots 2 1 0 copied in that order, model expects 0 2 1|aged pick round 5 lane 3: heads of slots 2 1 0 copied in that order, model expects 2 0 1
 eco-bench-base:
 	@mkdir -p $(BAD_INPUTS)
 	@$(MAKE) --no-print-directory eco-sources ECO_SRC=build/eco/base_rtl ECO_PATCHES="eco/model.patch eco/tb.patch"
-	$(call expect_failure,eco_bench_base,$(call ECO_SIGNOFF,build/eco/base_rtl) --only bench -v --out $(BAD_INPUTS)/eco_bench_base,$(ECO_BASE_MESSAGES))
+	$(call expect_failure,eco_bench_base,$(ECO_BASE_RUN),$(ECO_BASE_MESSAGES))
 
 # ---------------------------------------------------------------- clean
 
