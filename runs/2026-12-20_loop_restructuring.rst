@@ -162,21 +162,83 @@ The committed version applies the reset after the consumed select, which
 cost half the cells of the version with the reset folded in and kept
 20 ps more without the margin.
 
+After the restructuring
+-----------------------
+
+Four changes followed the restructuring, each from a report:
+
+* The repair after detailed placement now names the barred cells
+  (commit ``fe069fa``). Its step of the flow sets none, and in the build of
+  10:04 and 10:06 the repair had put 8,373 barred ``xp`` cells into the
+  collector and 3,594 into the top, of which 5,946 and 2,371 stayed to the
+  routed netlists. Those layouts passed sign-off with them. The slice had
+  none, since placement left it more than the margin.
+* The slice's setup repair aims at zero again (commit ``0b57167``): the
+  loop's room comes from its structure.
+* The order and the eligible vector are kept as nets of their own, so that
+  the aged-first revision can drive the order anew from registers without
+  a new synthesis (commit ``389a812``, narrowed in ``ca35b52``). Kept nets
+  cost the loop room, and the set was chosen from five routed slices built
+  at 8 threads, each from the committed RTL with only the kept nets changed
+  and no margin:
+
+  .. list-table::
+     :header-rows: 1
+     :widths: 40 20 20 20
+
+     * - Nets kept beyond the late selects (run, UTC)
+       - Loop routed (ps)
+       - Slice routed (ps)
+       - Cells routed
+     * - none (14:03)
+       - +114.5
+       - +43.6
+       - 28,462
+     * - order, pick, next pointer (13:49)
+       - +55.8
+       - +39.0
+       - 28,698
+     * - order, next pointer, eligible (14:04)
+       - +59.2
+       - +21.5
+       - 28,745
+     * - eligible, pick (14:17)
+       - +68.3
+       - +29.0
+       - 29,020
+     * - order, eligible (14:17)
+       - +77.6
+       - +38.2
+       - 28,981
+
+  With no nets kept the run repeated the 4-thread run of 13:28 exactly.
+  The order and the eligible vector are the fewest nets from which the
+  aged-first order can be driven, and they kept the most room of the four
+  sets that can carry it.
+* The order compared the slots' offsets from the pointer as signed 2-bit
+  values, since a size cast keeps the sign of an ``int``, and ranked the
+  slot two after the pointer first, where the interface ranks the
+  pointer's own slot first (commit ``ca35b52``; the same compare in the
+  memory port arbiter and in the plain reference). With two heads eligible
+  every cycle, one of them could be picked every time. The bench had no
+  check of the order between two fresh heads; the revision ``eco``'s
+  aged-first rounds found it. The plain reference carries the same fix, so
+  the proof still compares the restructured loop with the logic it came
+  from.
+
+Build of 14:33 to 14:36 UTC, commit ``909e62a``, 8 threads, with all four
+changes and the collector sized for its placed growth: the loop keeps
++123.2 ps at SS after routing (``make loop-timing``, from
+``credit_count[157]`` to ``credit_count[83]``), the slice +86.3 ps setup and
++18.0 / +8.7 ps hold at SS / FF, with 28,878 cells routed and 23,746
+synthesized. The slice outline is 82.944 x 129.6 um.
+
 Open
 ----
 
-* In the run of 13:27 to 13:28 the setup repair in the detailed-placement hook sized
-  4,573 cells up and left 3,628 cells of the barred ``xp`` sizes in the
-  routed netlist, because that stage does not set the barred cells (the flow
-  sets them at floorplan, global placement, resizing, clock tree and global
-  route only). The repair acts only where placement leaves less than the
-  margin, so the plain runs and the runs without the margin hold none. The
-  trial of 13:32 set them at the start of the hook and held none. The hook
-  lies outside this change.
-* The margin is no longer needed for the loop's room. Without it the slice
-  closes at +43.6 ps with the loop at +114.5 ps, and with it at +81.4 ps.
-  The configuration keeps the margin until the main build repeats these
-  figures.
 * The equivalence proof ties each RTL to its own netlist with registers
   free (``mode: replace``) and pairs the registers only between the two
   netlists, whose registers keep the RTL's names.
+* The loop's room varies with the kept nets by more than the 60 ps it
+  needs: from +55.8 to +123.2 ps over the six routed slices above. The
+  committed set kept +77.6 ps before the order fix and +123.2 ps after it.
