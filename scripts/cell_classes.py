@@ -13,7 +13,7 @@ import sys
 BUFFERS = r"(BUF|HB|INV|CKINV)"
 ROLES = [
     ("hold buffers", r"hold\d+$", BUFFERS),
-    ("clock tree", r"(clkbuf_|clkload\d+$|clkinv_|clock_)", BUFFERS),
+    ("clock tree", r"(clkbuf_|clkload\d+$|clkinv_|clock_|clone_\d+_clock_tap_)", BUFFERS),
     ("setup buffers", r"(rebuffer|split)\d+$", BUFFERS),
     ("setup rebuilt logic", r"remap\d+$", r"(?!TIE|TAP|FILL|DECAP|DFF|SDF|ICG)"),
     ("setup cloned gates", r"clone\d+$", r"(?!TIE|TAP|FILL|DECAP|DFF|SDF|ICG)"),
