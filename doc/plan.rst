@@ -5,48 +5,66 @@ Lichinga-MCS is the multicast credit scheduler of the fabric-interface chip.
 It holds all 128 multicast queues, collects credits for 64 destinations from
 four grant streams, and issues copy records on four replication lanes at up
 to four a cycle. It is built in ASAP7 at 900 MHz (SS, 0.63 V, 100 C) as a
-hierarchy of three levels, with about 116,000 cells and 12 SRAM macros as
-placed. What the block does at its ports is specified in the interface
-document, *Lichinga-MCS interface*. This plan gives its structure, its clocks
-and budgets, and the floorplan, and derives the main sizes and margins.
+hierarchy of three levels, with 12 SRAM macros. The requirements estimate
+about 116,000 cells; the block as built holds 183,561 cells as routed, and
+that measured size is now the planned size (the table below, and the cell
+classes in the run records' *Cell classes of the routed levels*). What the
+block does at its ports is specified in the interface document,
+*Lichinga-MCS interface*. This plan gives its structure, its clocks and
+budgets, and the floorplan, and derives the main sizes and margins.
 
-Every size here is a first estimate, and the first synthesis replaces it.
+The sizes of the first plan were estimates; the measured figures replace
+them where the text says so.
 
 Levels
 ------
 
 .. list-table::
    :header-rows: 1
-   :widths: 18 16 10 16 14 26
+   :widths: 16 14 8 12 12 14 24
 
    * - Level
      - Module
      - Placed
-     - Cells (estimate)
+     - Cells (first estimate)
      - Cells (synthesis)
+     - Cells (planned, as routed)
      - Contents
    * - top
      - ``mcs_top``
      - once
      - 12,000 own
-     - 12,935 own
+     - 12,938 own
+     - 26,401 own
      - ``u_slice0`` to ``u_slice3``, ``u_collector``, enqueue steering,
        pipeline registers, copy output buffers, ring node and registers
    * - slice partition
      - ``mcs_slice``
      - 4 times
      - 21,000
-     - 22,626
+     - 23,746
+     - 28,878
      - 24 queues, three SRAM macros
    * - collector partition
      - ``mcs_collector``
      - once
      - 20,000
      - 37,642
+     - 41,648
      - 64 credit counters and arbiters
+   * - block
+     -
+     -
+     - 116,000
+     - 145,564
+     - 183,561
+     -
 
-The synthesis column gives the current RTL at the slow corner, before scan
-and repair, which add about 8% to each level. The first synthesis, with 32
+The synthesis column gives the RTL at the slow corner, before scan and
+repair, and the planned size the routed layouts of 12-20 14:33 to 14:36 UTC
+(commit ``909e62a``). Scan, the clock tree, hold buffers and timing repair
+add 22% to the slice, 11% to the collector and 104% to the top, whose 5,102
+scan flops take 7,929 hold buffers (*Cell classes of the routed levels*). The first synthesis, with 32
 queues a slice, gave 23,750 cells for the slice, and 24 queues gave 22,153,
 which came nearer the planned size, so the sizing parameter ``QUEUES`` in
 ``mcs_pkg`` is 24 (queues per slice, allowed from 24 to 48). The collector
