@@ -503,6 +503,106 @@ area without the SRAM macros or the partitions.
      - 0
      - 28,351
      - 4,502
+   * - 12-20 13:08
+     - top
+     - routed
+     - +26
+     - 0
+     - +11 / -21
+     - 0
+     - 0
+     - 23,559
+     - 3,475
+   * - 12-20 13:45
+     - slice
+     - routed
+     - +90
+     - 0
+     - +15 / +8
+     - 0
+     - 0
+     - 27,655
+     - 4,443
+   * - 12-20 13:47
+     - collector
+     - routed
+     - +33
+     - 0
+     - +24 / +10
+     - 0
+     - 0
+     - 42,041
+     - 5,070
+   * - 12-20 13:48
+     - top
+     - routed
+     - +88
+     - 0
+     - +42 / +11
+     - 0
+     - 0
+     - 23,317
+     - 3,458
+   * - 12-20 13:54
+     - top
+     - routed
+     - +57
+     - 0
+     - +45 / +12
+     - 0
+     - 0
+     - 22,576
+     - 3,411
+   * - 12-20 14:10
+     - top
+     - routed
+     - +79
+     - 0
+     - +31 / +9
+     - 0
+     - 0
+     - 22,323
+     - 3,363
+   * - 12-20 14:12
+     - top
+     - global route
+     - +62
+     - 0
+     - +14 / -19
+     - 0
+     - 
+     - 20,763
+     - 3,262
+   * - 12-20 14:12
+     - top
+     - routed
+     - +98
+     - 0
+     - +28 / +7
+     - 0
+     - 0
+     - 22,020
+     - 3,337
+   * - 12-20 14:26
+     - top
+     - routed
+     - +39
+     - 0
+     - +26 / +7
+     - 0
+     - 0
+     - 21,521
+     - 3,299
+   * - 12-20 14:47
+     - top
+     - routed
+     - +60
+     - 0
+     - +28 / +9
+     - 0
+     - 0
+     - 22,489
+     - 3,360
 
 Records
 -------
@@ -535,3 +635,9 @@ Records
   setup margin at 4 threads. The runs of 13:28 and 13:29 had no margin and
   those of 13:32 and 13:33 set the barred cells in the placement hook, each
   in a build folder of its own.
+* ``2026-12-20_top_clock_tree.rst``: the collector sized for its placed
+  area, the top's clock taps by channel and its hold ECO after routing, at
+  four threads. The run of 13:08 repeated the trial of 11:25. Those of
+  13:54 and 14:26 were trials on the current die, and that of 14:47 on a die
+  one grid step wider than the resized one, each in a build folder of its
+  own.
