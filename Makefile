@@ -525,3 +525,5 @@ FORCE:
 .SECONDARY:
 
 include flow/checks.mk
+# the aged-first ECO, revision eco
+include eco/eco.mk

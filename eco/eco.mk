@@ -1,0 +1,185 @@
+# Aged-first ECO: the revision eco
+
+.PHONY: eco-src eco-synth eco-mcs_slice eco-views eco-mcs_top equivalence-mcs_slice_eco bad-input-equivalence-mcs_slice_eco
+
+# The frozen sources stay as they are: every eco/*.patch applies to a copy.
+ECO_SRC := $(BUILD)/eco/src
+ECO_PATCHES := $(sort $(wildcard eco/*.patch))
+ECO_RTL = $(patsubst rtl/%,$(ECO_SRC)/rtl/%,$(RTL))
+
+eco-src: $(ECO_SRC)/patched.done
+
+$(ECO_SRC)/patched.done: $(ECO_PATCHES) $(RTL) $(wildcard tb/*.sv) $(wildcard model/*.py)
+	rm -rf $(ECO_SRC) && mkdir -p $(ECO_SRC)
+	cp -r rtl tb model $(ECO_SRC)/
+	@for patch in $(ECO_PATCHES); do echo "eco: applying $$patch"; patch -d $(ECO_SRC) -p1 --no-backup-if-mismatch < $$patch; done
+	touch $@
+
+# ---------------------------------------------------------------- synthesis
+
+# The patched RTL is synthesized for the proof's hints and sign-off's
+# netlist comparison only; the layout comes from the base database.
+ECO_SLICE := $(BUILD)/mcs_slice_eco
+
+eco-synth: $(ECO_SLICE)/synth.v
+
+$(ECO_SLICE)/synth.v: $(ECO_SRC)/patched.done $(SDC_mcs_slice) $(SYNTH_SCRIPT)
+	@mkdir -p $(ECO_SLICE)
+	@echo "synthesis: patched mcs_slice on $(NUM_CORES) threads"
+	rm -rf $(ECO_SLICE)/stages
+	@SYNTH_TOP=mcs_slice SYNTH_OUT=$(ECO_SLICE) SYNTH_SDC=$(SDC_mcs_slice) NUM_CORES=$(NUM_CORES) \
+	SYNTH_SOURCES="$(ECO_RTL)" SYNTH_LIBS="$(SLOW_CELL_LIBS)" SYNTH_MACRO_LIBS="$(SYNTH_MACRO_LIBS_mcs_slice)" \
+	SYNTH_DONT_USE="$(DONT_USE)" SYNTH_BLACKBOXES= \
+	  $(SYNTH_CMD) > $(ECO_SLICE)/synth.log 2>&1 || { tail -20 $(ECO_SLICE)/synth.log; exit 1; }
+
+# ---------------------------------------------------------------- slice
+
+# The ECO runs on the base's 6_final.odb, from which the final report wrote
+# the DEF and netlist that sign-off read. In the flow variant eco it stands
+# as 5_route.odb, and eco/slice_eco.tcl runs as the hook after the fill
+# step, whose 6_1_fill.odb it replaces, so that the flow's own final report
+# and GDS merge follow with the level's settings. KEEP_VARS keeps the
+# routing settings, which the flow would drop at the fill step.
+ECO_BASE ?= $(BUILD)/mcs_slice
+ECO_BASE_RESULTS = $(ECO_BASE)/orfs/results/asap7/mcs_slice/base
+ECO_RESULTS = $(PROJECT_DIR)/$(ECO_SLICE)/orfs/results/asap7/mcs_slice/eco
+ECO_LOGS = $(PROJECT_DIR)/$(ECO_SLICE)/orfs/logs/asap7/mcs_slice/eco
+
+# Later rounds size and buffer the patch alone, at most ECO_MAX_ROUNDS in
+# all, and aim 10 ps of setup past the constraints for extraction's drift.
+ECO_MAX_ROUNDS ?= 3
+ECO_SETUP_MARGIN ?= 10
+
+ECO_ORFS = $(MAKE) -j1 --no-print-directory -f $(FLOW_HOME)/Makefile \
+  DESIGN_CONFIG=$(PROJECT_DIR)/flow/mcs_slice/config.mk PROJECT_DIR=$(PROJECT_DIR) \
+  WORK_HOME=$(PROJECT_DIR)/$(ECO_SLICE)/orfs FLOW_VARIANT=eco OPENROAD_EXE=$(PNR_EXE) NUM_CORES=$(NUM_CORES) \
+  LEVEL_DIR=$(PROJECT_DIR)/$(ECO_SLICE) VIEWS_DIR=$(PROJECT_DIR)/$(BUILD) \
+  LEVEL_SDC=$(PROJECT_DIR)/$(LAYOUT_SDC_mcs_slice) DONT_USE_CELLS='$(DONT_USE)' \
+  KEEP_VARS=1 POST_DENSITY_FILL_TCL=$(PROJECT_DIR)/eco/slice_eco.tcl ECO_DIR=$(PROJECT_DIR)/$(ECO_SLICE)/rounds \
+  ECO_MAX_ROUNDS=$(ECO_MAX_ROUNDS) ECO_SETUP_MARGIN=$(ECO_SETUP_MARGIN)
+
+eco-mcs_slice: $(ECO_SLICE)/final.done
+
+# The base is read, never rebuilt here: the stamp follows its content.
+$(ECO_SLICE)/eco.stamp: FORCE
+	@test -f $(ECO_BASE)/final.done || { echo "eco: no routed base in $(ECO_BASE); run make final-mcs_slice first"; exit 1; }
+	$(call hash_stamp,$(ECO_BASE)/final.done eco/slice_eco.tcl flow/hooks/final_report.tcl flow/hooks/final_report_end.tcl \
+	  flow/mcs_slice/config.mk flow/common.mk, $(NUM_CORES) $(ECO_MAX_ROUNDS) $(ECO_SETUP_MARGIN))
+
+$(ECO_SLICE)/final.done: $(ECO_SLICE)/eco.stamp scripts/clock_report.py eco/eco_rounds.py
+	@echo "eco: mcs_slice from $(ECO_BASE) on $(NUM_CORES) threads"
+	rm -rf $(ECO_SLICE)/orfs $(ECO_SLICE)/rounds $(ECO_SLICE)/final.*
+	mkdir -p $(ECO_RESULTS) $(ECO_SLICE)/rounds
+	cp $(ECO_BASE)/floorplan.mk $(ECO_BASE)/floorplan.tcl $(ECO_SLICE)/
+	cp $(ECO_BASE_RESULTS)/6_final.odb $(ECO_RESULTS)/5_route.odb
+	cp $(ECO_BASE_RESULTS)/6_final.sdc $(ECO_RESULTS)/5_route.sdc
+	@$(ECO_ORFS) do-6_1_fill do-6_1_fill.sdc do-6_final.sdc do-6_report do-gds > $(ECO_SLICE)/eco.log 2>&1 || { grep "^eco:" $(ECO_SLICE)/eco.log; tail -30 $(ECO_SLICE)/eco.log; exit 1; }
+	@grep "^eco:\|^report:" $(ECO_SLICE)/eco.log
+	@python3 scripts/clock_report.py $(ECO_SLICE)/final_clock.tsv --max-skew $(CLOCK_SKEW_LIMIT) --max-macro-offset $(MACRO_CLOCK_LIMIT) \
+	  --output $(ECO_SLICE)/final_clock.json
+	@for kind in $(FINAL_FILES); do cp $(ECO_RESULTS)/6_final.$$kind $(ECO_SLICE)/final.$$kind; done
+	@python3 eco/eco_rounds.py $(ECO_SLICE)/rounds $(ECO_SLICE)/final_report.json --output $(ECO_SLICE)/rounds.tsv
+	sha256sum $(addprefix $(ECO_SLICE)/final.,$(FINAL_FILES)) > $@
+
+# Views of the ECO slice for the top, as for the base
+eco-views: $(ECO_SLICE)/views.done
+
+$(ECO_SLICE)/views.done: $(ECO_SLICE)/final.done flow/write_views.tcl
+	mkdir -p $(ECO_SLICE)/views
+	grep -v set_driving_cell $(ECO_SLICE)/final.sdc > $(ECO_SLICE)/views/views.sdc
+	@for view in lef $(VIEW_CORNERS); do \
+	  VIEW=$$view DESIGN_NAME=mcs_slice ODB=$(ECO_RESULTS)/6_final.odb SDC=$(ECO_SLICE)/views/views.sdc \
+	  SPEF=$(ECO_SLICE)/final.spef OUT=$(ECO_SLICE)/views \
+	  slow_LIBS="$(CELL_LIBS_slow) $(VIEW_MACRO_LIBS_slow_mcs_slice)" typical_LIBS="$(CELL_LIBS_typical) $(VIEW_MACRO_LIBS_typical_mcs_slice)" \
+	  fast_LIBS="$(CELL_LIBS_fast) $(VIEW_MACRO_LIBS_fast_mcs_slice)" \
+	  $(PNR_CMD) flow/write_views.tcl > $(ECO_SLICE)/views/$$view.log 2>&1 \
+	    || { tail -20 $(ECO_SLICE)/views/$$view.log; exit 1; }; \
+	  grep "^views:" $(ECO_SLICE)/views/$$view.log; \
+	done
+	@if cmp -s $(ECO_SLICE)/views/mcs_slice.lef $(BUILD)/mcs_slice/views/mcs_slice.lef; then \
+	  echo "eco: the slice's LEF is unchanged"; \
+	else \
+	  diff $(BUILD)/mcs_slice/views/mcs_slice.lef $(ECO_SLICE)/views/mcs_slice.lef | head -20; \
+	  echo "eco: the slice's LEF differs from the base's, which the top's layout was built on"; exit 1; \
+	fi
+	sha256sum $(ECO_SLICE)/views/mcs_slice.lef $(ECO_SLICE)/views/mcs_slice_*.lib > $@
+
+# ---------------------------------------------------------------- top
+
+# The top's layout stays as routed. Its final report runs again with the
+# ECO slice's views, and its GDS is merged again with the ECO slice's GDS.
+# The base top's 6_final.odb stands as 6_1_fill.odb of the variant eco.
+ECO_TOP := $(BUILD)/mcs_top_eco
+ECO_VIEWS := $(BUILD)/eco_views
+ECO_TOP_BASE_RESULTS = $(BUILD)/mcs_top/orfs/results/asap7/mcs_top/base
+ECO_TOP_RESULTS = $(PROJECT_DIR)/$(ECO_TOP)/orfs/results/asap7/mcs_top/eco
+
+ECO_TOP_ORFS = $(MAKE) -j1 --no-print-directory -f $(FLOW_HOME)/Makefile \
+  DESIGN_CONFIG=$(PROJECT_DIR)/flow/mcs_top/config.mk PROJECT_DIR=$(PROJECT_DIR) \
+  WORK_HOME=$(PROJECT_DIR)/$(ECO_TOP)/orfs FLOW_VARIANT=eco OPENROAD_EXE=$(PNR_EXE) NUM_CORES=$(NUM_CORES) \
+  LEVEL_DIR=$(PROJECT_DIR)/$(ECO_TOP) VIEWS_DIR=$(PROJECT_DIR)/$(ECO_VIEWS) \
+  LEVEL_SDC=$(PROJECT_DIR)/$(LAYOUT_SDC_mcs_top) DONT_USE_CELLS='$(DONT_USE)'
+
+eco-mcs_top: $(ECO_TOP)/final.done
+
+$(ECO_TOP)/eco.stamp: FORCE
+	@test -f $(BUILD)/mcs_top/final.done -a -f $(BUILD)/mcs_collector/views.done \
+	  || { echo "eco: the routed top and the collector's views are needed in $(BUILD)"; exit 1; }
+	$(call hash_stamp,$(BUILD)/mcs_top/final.done $(BUILD)/mcs_collector/views.done flow/hooks/final_report.tcl \
+	  flow/hooks/final_report_end.tcl flow/mcs_top/config.mk flow/common.mk, $(NUM_CORES))
+
+$(ECO_TOP)/final.done: $(ECO_TOP)/eco.stamp $(ECO_SLICE)/views.done scripts/clock_report.py
+	@echo "eco: mcs_top with the ECO slice on $(NUM_CORES) threads"
+	rm -rf $(ECO_TOP)/orfs $(ECO_TOP)/final.* $(ECO_VIEWS)
+	mkdir -p $(ECO_TOP_RESULTS) $(ECO_VIEWS)
+	ln -s $(abspath $(ECO_SLICE)) $(ECO_VIEWS)/mcs_slice
+	ln -s $(abspath $(BUILD)/mcs_collector) $(ECO_VIEWS)/mcs_collector
+	cp $(BUILD)/mcs_top/floorplan.mk $(BUILD)/mcs_top/floorplan.tcl $(ECO_TOP)/
+	cp $(ECO_TOP_BASE_RESULTS)/6_final.odb $(ECO_TOP_RESULTS)/6_1_fill.odb
+	cp $(ECO_TOP_BASE_RESULTS)/6_final.sdc $(ECO_TOP_RESULTS)/6_1_fill.sdc
+	cp $(ECO_TOP_BASE_RESULTS)/6_final.sdc $(ECO_TOP_RESULTS)/6_final.sdc
+	@$(ECO_TOP_ORFS) do-6_report do-gds > $(ECO_TOP)/final.log 2>&1 || { tail -30 $(ECO_TOP)/final.log; exit 1; }
+	@grep "^report:" $(ECO_TOP)/final.log
+	@python3 scripts/clock_report.py $(ECO_TOP)/final_clock.tsv --max-skew $(CLOCK_SKEW_LIMIT) --max-macro-offset $(MACRO_CLOCK_LIMIT) \
+	  --block mcs_slice=$(ECO_SLICE)/final_clock.json --block mcs_collector=$(BUILD)/mcs_collector/final_clock.json \
+	  --max-block-offset $(CLOCK_SKEW_LIMIT) --output $(ECO_TOP)/final_clock.json
+	@for kind in $(FINAL_FILES); do cp $(ECO_TOP_RESULTS)/6_final.$$kind $(ECO_TOP)/final.$$kind; done
+	@if ! cmp -s <(grep -v "^#" $(ECO_TOP)/final.def) <(grep -v "^#" $(BUILD)/mcs_top/final.def); then \
+	  echo "eco: the top's DEF differs from the base's"; exit 1; fi
+	@echo "eco: the top's DEF is the base's"
+	sha256sum $(addprefix $(ECO_TOP)/final.,$(FINAL_FILES)) > $@
+
+# ---------------------------------------------------------------- proof
+
+# Prove the ECO slice's routed netlist equal to the patched RTL, with
+# scan_en held at 0 and scan_out taken off both sides, and the patched
+# synthesis as hints.
+ECO_EQ_DIR = $(realpath $(BUILD))/mcs_slice_eco/equivalence
+ECO_EQ_NETLIST ?= $(ECO_SLICE)/final.v
+ECO_EQ_RTL ?= $(ECO_RTL)
+
+equivalence-mcs_slice_eco: $(ECO_SLICE)/synth.v
+	@test -f $(ECO_EQ_NETLIST) || { echo "equivalence: no ECO netlist $(ECO_EQ_NETLIST)"; exit 1; }
+	@rm -rf $(ECO_EQ_DIR) && mkdir -p $(ECO_EQ_DIR)/inputs
+	@$(SYNTH_REF_CMD) --top mcs_slice $(addprefix --lib ,$(SLOW_CELL_LIBS) $(SYNTH_MACRO_LIBS_mcs_slice)) --remove-port scan_out \
+	  -o $(ECO_EQ_DIR)/inputs/reference.v $(ECO_EQ_RTL) > $(ECO_EQ_DIR)/reference.log 2>&1 || { tail -20 $(ECO_EQ_DIR)/reference.log; exit 1; }
+	@python3 scripts/drop_ports.py $(ECO_EQ_NETLIST) mcs_slice scan_out $(ECO_EQ_DIR)/inputs/netlist.v
+	@cp -r $(ECO_SLICE)/stages $(ECO_EQ_DIR)/inputs/stages
+	@python3 $(EQ_JOB_SCRIPT) --top mcs_slice --reference inputs/reference.v --netlist inputs/netlist.v \
+	  --hints inputs/stages --clock core_clk --constant scan_en=0 --libs $(SLOW_CELL_LIBS) $(SYNTH_MACRO_LIBS_mcs_slice) \
+	  --wall 1500 --threads $(NUM_CORES) > $(ECO_EQ_DIR)/job.yaml
+	@echo "equivalence: ECO mcs_slice against the patched RTL"
+	@status=0; cd $(ECO_EQ_DIR) && $(EQ_CMD) job.yaml > check.log 2>&1 || status=$$?; tail -5 $(ECO_EQ_DIR)/check.log; \
+	  if [ $$status -ne 0 ]; then echo "equivalence: ECO mcs_slice failed with exit $$status"; exit 1; fi
+	@echo "equivalence: ECO mcs_slice proved equal to the patched RTL"
+
+# The same proof must fail against the base RTL, whose pick has no aged order.
+bad-input-equivalence-mcs_slice_eco:
+	@mkdir -p $(BAD_INPUTS)
+	@echo "bad input: eco_slice_equivalence"
+	@if $(MAKE) --no-print-directory equivalence-mcs_slice_eco ECO_EQ_RTL="$(RTL)" \
+	  ECO_EQ_DIR=$(realpath $(BUILD))/bad_inputs/eco_slice_equivalence > $(BAD_INPUTS)/eco_slice_equivalence.log 2>&1; then \
+	  echo "bad input: eco_slice_equivalence passed"; exit 1; fi
+	@grep -q "Verdict: NOT-EQUIVALENT (exit 1)" $(BAD_INPUTS)/eco_slice_equivalence.log \
+	  || { tail -5 $(BAD_INPUTS)/eco_slice_equivalence.log; echo "bad input: eco_slice_equivalence failed without a difference"; exit 1; }
+	@echo "bad input: eco_slice_equivalence found the base pick"
