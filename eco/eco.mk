@@ -1,6 +1,7 @@
 # Aged-first ECO: the revision eco
 
-.PHONY: eco-src eco-synth eco-mcs_slice eco-views eco-mcs_top equivalence-mcs_slice_eco bad-input-equivalence-mcs_slice_eco
+.PHONY: eco-src eco-synth eco-mcs_slice eco-views eco-mcs_top eco-scan-shift equivalence-mcs_slice_eco \
+  bad-input-equivalence-mcs_slice_eco bad-inputs-eco
 
 # The frozen sources stay as they are: every eco/*.patch applies to a copy.
 ECO_SRC := $(BUILD)/eco/src
@@ -81,7 +82,15 @@ $(ECO_SLICE)/final.done: $(ECO_SLICE)/eco.stamp scripts/clock_report.py eco/eco_
 	@python3 eco/eco_rounds.py $(ECO_SLICE)/rounds $(ECO_SLICE)/final_report.json --output $(ECO_SLICE)/rounds.tsv
 	sha256sum $(addprefix $(ECO_SLICE)/final.,$(FINAL_FILES)) > $@
 
-# Views of the ECO slice for the top, as for the base
+# Compare a file of the ECO with the base's, comment lines aside:
+# $(call ECO_SAME_FILE,ECO FILE,BASE FILE,WHAT)
+ECO_SAME_FILE = (if cmp -s <(grep -v "^\#" $(1)) <(grep -v "^\#" $(2)); then echo "eco: $(3) is the base's"; \
+  else diff <(grep -v "^\#" $(2)) <(grep -v "^\#" $(1)) | head -10; echo "FAIL  eco: $(3) differs from the base's ($(2))"; exit 1; fi)
+
+# Views of the ECO slice for the top, as for the base. Its LEF must equal
+# the one that the top's layout was built on.
+ECO_TOP_SLICE_LEF ?= $(BUILD)/mcs_slice/views/mcs_slice.lef
+
 eco-views: $(ECO_SLICE)/views.done
 
 $(ECO_SLICE)/views.done: $(ECO_SLICE)/final.done flow/write_views.tcl
@@ -96,12 +105,7 @@ $(ECO_SLICE)/views.done: $(ECO_SLICE)/final.done flow/write_views.tcl
 	    || { tail -20 $(ECO_SLICE)/views/$$view.log; exit 1; }; \
 	  grep "^views:" $(ECO_SLICE)/views/$$view.log; \
 	done
-	@if cmp -s $(ECO_SLICE)/views/mcs_slice.lef $(BUILD)/mcs_slice/views/mcs_slice.lef; then \
-	  echo "eco: the slice's LEF is unchanged"; \
-	else \
-	  diff $(BUILD)/mcs_slice/views/mcs_slice.lef $(ECO_SLICE)/views/mcs_slice.lef | head -20; \
-	  echo "eco: the slice's LEF differs from the base's, which the top's layout was built on"; exit 1; \
-	fi
+	@$(call ECO_SAME_FILE,$(ECO_SLICE)/views/mcs_slice.lef,$(ECO_TOP_SLICE_LEF),the slice LEF)
 	sha256sum $(ECO_SLICE)/views/mcs_slice.lef $(ECO_SLICE)/views/mcs_slice_*.lib > $@
 
 # ---------------------------------------------------------------- top
@@ -144,9 +148,7 @@ $(ECO_TOP)/final.done: $(ECO_TOP)/eco.stamp $(ECO_SLICE)/views.done scripts/cloc
 	  --block mcs_slice=$(ECO_SLICE)/final_clock.json --block mcs_collector=$(BUILD)/mcs_collector/final_clock.json \
 	  --max-block-offset $(CLOCK_SKEW_LIMIT) --output $(ECO_TOP)/final_clock.json
 	@for kind in $(FINAL_FILES); do cp $(ECO_TOP_RESULTS)/6_final.$$kind $(ECO_TOP)/final.$$kind; done
-	@if ! cmp -s <(grep -v "^#" $(ECO_TOP)/final.def) <(grep -v "^#" $(BUILD)/mcs_top/final.def); then \
-	  echo "eco: the top's DEF differs from the base's"; exit 1; fi
-	@echo "eco: the top's DEF is the base's"
+	@$(call ECO_SAME_FILE,$(ECO_TOP)/final.def,$(BUILD)/mcs_top/final.def,the top DEF)
 	sha256sum $(addprefix $(ECO_TOP)/final.,$(FINAL_FILES)) > $@
 
 # ---------------------------------------------------------------- proof
@@ -183,3 +185,19 @@ bad-input-equivalence-mcs_slice_eco:
 	@grep -q "Verdict: NOT-EQUIVALENT (exit 1)" $(BAD_INPUTS)/eco_slice_equivalence.log \
 	  || { tail -5 $(BAD_INPUTS)/eco_slice_equivalence.log; echo "bad input: eco_slice_equivalence failed without a difference"; exit 1; }
 	@echo "bad input: eco_slice_equivalence found the base pick"
+
+# ---------------------------------------------------------------- scan
+
+# The scan shift through every chain of the routed top, each slice as the
+# ECO left it: the slices' chains are two flops longer.
+eco-scan-shift:
+	@test -f $(ECO_SLICE)/final.done || { echo "eco: no ECO slice in $(ECO_SLICE); run make eco-mcs_slice first"; exit 1; }
+	@$(MAKE) --no-print-directory scan-shift SCAN_SLICE_NETLIST=$(ECO_SLICE)/final.v SCAN_DIR=$(BUILD)/scan_sim_eco
+
+# ---------------------------------------------------------------- bad inputs
+
+# The proof and the comparisons with the base must fail on their bad inputs.
+bad-inputs-eco: bad-input-equivalence-mcs_slice_eco
+	@mkdir -p $(BAD_INPUTS)
+	$(call expect_failure,eco_slice_lef,$(call ECO_SAME_FILE,tests/cases/eco/moved_pin.lef,$(ECO_TOP_SLICE_LEF),the slice LEF),FAIL  eco: the slice LEF differs)
+	$(call expect_failure,eco_top_def,$(call ECO_SAME_FILE,tests/cases/eco/moved_cell.def,$(BUILD)/mcs_top/final.def,the top DEF),FAIL  eco: the top DEF differs)
