@@ -443,6 +443,26 @@ area without the SRAM macros or the partitions.
      - 
      - 23,559
      - 3,475
+   * - 12-20 13:09
+     - slice, hooks
+     - routed
+     - +83
+     - 0
+     - +10 / +9
+     - 0
+     - 0
+     - 28,255
+     - 4,469
+   * - 12-20 13:14
+     - slice, ECO
+     - routed
+     - +18
+     - 0
+     - +10 / +9
+     - 
+     - 0
+     - 28,310
+     - 4,475
 
 Records
 -------
@@ -470,3 +490,7 @@ Records
 * ``2026-12-20_collector_sizing_trial.rst``: the collector sized for its
   placed area, in a build folder of its own. The collector met its window,
   and the top missed hold at FF.
+* ``2026-12-20_eco_trial.rst``: the aged-first ECO on a routed slice whose
+  base keeps the decision loop's ``eligible`` and ``pick`` nets, with its
+  rounds, proof and top. The runs of 13:09 and 13:14 were trials in a build
+  folder of their own.
