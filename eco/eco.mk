@@ -20,7 +20,7 @@ $(ECO_SRC)/patched.done: $(ECO_PATCHES) $(RTL) $(wildcard tb/*.sv) $(wildcard mo
 
 # The patched RTL is synthesized for the proof's hints and sign-off's
 # netlist comparison only; the layout comes from the base database.
-ECO_SLICE := $(BUILD)/mcs_slice_eco
+ECO_SLICE := $(BUILD)/eco/mcs_slice
 
 eco-synth: $(ECO_SLICE)/synth.v
 
@@ -112,9 +112,11 @@ $(ECO_SLICE)/views.done: $(ECO_SLICE)/final.done flow/write_views.tcl
 
 # The top's layout stays as routed. Its final report runs again with the
 # ECO slice's views, and its GDS is merged again with the ECO slice's GDS.
-# The base top's 6_final.odb stands as 6_1_fill.odb of the variant eco.
-ECO_TOP := $(BUILD)/mcs_top_eco
-ECO_VIEWS := $(BUILD)/eco_views
+# The base top's 6_final.odb stands as 6_1_fill.odb of the variant eco. The
+# results of both levels lie in build/eco/LEVEL as the base's lie in
+# build/LEVEL, for the hand-off.
+ECO_TOP := $(BUILD)/eco/mcs_top
+ECO_VIEWS := $(BUILD)/eco/top_views
 ECO_TOP_BASE_RESULTS = $(BUILD)/mcs_top/orfs/results/asap7/mcs_top/base
 ECO_TOP_RESULTS = $(PROJECT_DIR)/$(ECO_TOP)/orfs/results/asap7/mcs_top/eco
 
@@ -124,7 +126,7 @@ ECO_TOP_ORFS = $(MAKE) -j1 --no-print-directory -f $(FLOW_HOME)/Makefile \
   LEVEL_DIR=$(PROJECT_DIR)/$(ECO_TOP) VIEWS_DIR=$(PROJECT_DIR)/$(ECO_VIEWS) \
   LEVEL_SDC=$(PROJECT_DIR)/$(LAYOUT_SDC_mcs_top) DONT_USE_CELLS='$(DONT_USE)'
 
-eco-mcs_top: $(ECO_TOP)/final.done
+eco-mcs_top: $(ECO_TOP)/views.done
 
 $(ECO_TOP)/eco.stamp: FORCE
 	@test -f $(BUILD)/mcs_top/final.done -a -f $(BUILD)/mcs_collector/views.done \
@@ -136,8 +138,8 @@ $(ECO_TOP)/final.done: $(ECO_TOP)/eco.stamp $(ECO_SLICE)/views.done scripts/cloc
 	@echo "eco: mcs_top with the ECO slice on $(NUM_CORES) threads"
 	rm -rf $(ECO_TOP)/orfs $(ECO_TOP)/final.* $(ECO_VIEWS)
 	mkdir -p $(ECO_TOP_RESULTS) $(ECO_VIEWS)
-	ln -s $(abspath $(ECO_SLICE)) $(ECO_VIEWS)/mcs_slice
-	ln -s $(abspath $(BUILD)/mcs_collector) $(ECO_VIEWS)/mcs_collector
+	ln -s ../mcs_slice $(ECO_VIEWS)/mcs_slice
+	ln -s ../../mcs_collector $(ECO_VIEWS)/mcs_collector
 	cp $(BUILD)/mcs_top/floorplan.mk $(BUILD)/mcs_top/floorplan.tcl $(ECO_TOP)/
 	cp $(ECO_TOP_BASE_RESULTS)/6_final.odb $(ECO_TOP_RESULTS)/6_1_fill.odb
 	cp $(ECO_TOP_BASE_RESULTS)/6_final.sdc $(ECO_TOP_RESULTS)/6_1_fill.sdc
@@ -151,12 +153,27 @@ $(ECO_TOP)/final.done: $(ECO_TOP)/eco.stamp $(ECO_SLICE)/views.done scripts/cloc
 	@$(call ECO_SAME_FILE,$(ECO_TOP)/final.def,$(BUILD)/mcs_top/final.def,the top DEF)
 	sha256sum $(addprefix $(ECO_TOP)/final.,$(FINAL_FILES)) > $@
 
+# The top's timing models read the ECO slice's; its LEF is the base's.
+$(ECO_TOP)/views.done: $(ECO_TOP)/final.done flow/write_views.tcl
+	mkdir -p $(ECO_TOP)/views
+	grep -v set_driving_cell $(ECO_TOP)/final.sdc > $(ECO_TOP)/views/views.sdc
+	@for view in lef $(VIEW_CORNERS); do \
+	  VIEW=$$view DESIGN_NAME=mcs_top ODB=$(ECO_TOP_RESULTS)/6_final.odb SDC=$(ECO_TOP)/views/views.sdc \
+	  SPEF=$(ECO_TOP)/final.spef OUT=$(ECO_TOP)/views \
+	  $(foreach corner,$(VIEW_CORNERS),$(corner)_LIBS="$(CELL_LIBS_$(corner)) $(foreach level,$(PARTITIONS),$(ECO_VIEWS)/$(level)/views/$(level)_$(corner).lib)") \
+	  $(PNR_CMD) flow/write_views.tcl > $(ECO_TOP)/views/$$view.log 2>&1 \
+	    || { tail -20 $(ECO_TOP)/views/$$view.log; exit 1; }; \
+	  grep "^views:" $(ECO_TOP)/views/$$view.log; \
+	done
+	@$(call ECO_SAME_FILE,$(ECO_TOP)/views/mcs_top.lef,$(BUILD)/mcs_top/views/mcs_top.lef,the top LEF)
+	sha256sum $(ECO_TOP)/views/mcs_top.lef $(ECO_TOP)/views/mcs_top_*.lib > $@
+
 # ---------------------------------------------------------------- proof
 
 # Prove the ECO slice's routed netlist equal to the patched RTL, with
 # scan_en held at 0 and scan_out taken off both sides, and the patched
 # synthesis as hints.
-ECO_EQ_DIR = $(realpath $(BUILD))/mcs_slice_eco/equivalence
+ECO_EQ_DIR = $(realpath $(BUILD))/eco/mcs_slice/equivalence
 ECO_EQ_NETLIST ?= $(ECO_SLICE)/final.v
 ECO_EQ_RTL ?= $(ECO_RTL)
 

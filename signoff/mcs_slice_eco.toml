@@ -5,9 +5,9 @@ design = "designs/mcs_slice_eco.json"
 # The patched RTL is synthesized only for the netlist comparison; the layout
 # is the base's routed slice with the aged-first patch (make eco-mcs_slice).
 [files]
-synth = "build/mcs_slice_eco/synth.v"
-def = "build/mcs_slice_eco/final.def"
-gds = "build/mcs_slice_eco/final.gds"
+synth = "build/eco/mcs_slice/synth.v"
+def = "build/eco/mcs_slice/final.def"
+gds = "build/eco/mcs_slice/final.gds"
 
 # Functional ECO after netlist freeze: the base's routed slice is the start.
 # The clock tree, outline, ports and pins are frozen. The aged pointer's two
