@@ -13,7 +13,7 @@
  
    // credit bitmap
    for (genvar dest = 0; dest < DESTS; dest++) begin : g_bitmap
-@@ -105,10 +111,40 @@
+@@ -105,10 +111,42 @@
            blocked = blocked | (eligible[other] & ahead[other][slot]);
          end
        end
@@ -26,6 +26,8 @@
 +  assign aged = eligible & head_aged;
 +  assign any_aged = aged != '0;
 +
++  // Compare the offsets unsigned, so that the aged order starts at the aged pointer
++  // itself: a size cast keeps the sign of an int.
 +  always_comb begin
 +    for (int first = 0; first < SLOTS; first++) begin
 +      for (int second = 0; second < SLOTS; second++) begin
@@ -55,7 +57,7 @@
    assign picked = pick != '0;
    assign entry_done = pick & (full_ready | head_drop);
    assign partial_taken = pick & ~full_ready & ~head_drop;
-@@ -174,10 +210,11 @@
+@@ -174,10 +212,11 @@
      end
    end
  
@@ -68,7 +70,7 @@
        output_credits <= OUTPUT_BITS'(OUTPUT_DEPTH);
        decision_copy <= 1'b0;
        decision_partial <= 1'b0;
-@@ -186,6 +223,9 @@
+@@ -186,6 +225,9 @@
        if (picked) begin
          pointer <= pick_index + 1'b1;
        end
