@@ -63,10 +63,11 @@ BLOCK_LEFS_mcs_slice := $(MEMORY_LEFS)
 BLOCK_LEFS_mcs_top = $(foreach level,$(PARTITIONS),$(BUILD)/$(level)/views/$(level).lef)
 SYNTH_DEPS_mcs_top = $(foreach level,$(PARTITIONS),$(BUILD)/$(level)/views.done)
 
-.PHONY: all FORCE clean pictures routed-pictures ci-place ci-equivalence equivalence-top bad-input-equivalence-top signoff flat-timing slvt-share utilization check-bad-inputs bad-inputs-scripts \
+.PHONY: all FORCE clean pictures routed-pictures ci-place ci-equivalence equivalence-top bad-input-equivalence-top equivalence-loop bad-input-equivalence-loop signoff flat-timing slvt-share utilization cell-classes check-bad-inputs bad-inputs-scripts \
   $(addprefix synth-,$(LEVELS)) $(addprefix floorplan-,$(LEVELS)) $(addprefix place-,$(LEVELS)) \
   $(addprefix views-,$(LEVELS)) $(addprefix cts-,$(LEVELS)) $(addprefix grt-,$(LEVELS)) \
-  $(addprefix route-,$(LEVELS)) $(addprefix final-,$(LEVELS)) $(addprefix flat-timing-,slow fast)
+  $(addprefix route-,$(LEVELS)) $(addprefix final-,$(LEVELS)) $(addprefix flat-timing-,slow fast) $(addprefix flat-timing-shift-,slow fast) \
+  $(addprefix margin-trial-,$(LEVELS))
 
 all: $(addprefix place-,$(LEVELS)) pictures
 
@@ -286,13 +287,17 @@ VIEW_MACRO_LIBS_fast_mcs_top = $(foreach level,$(PARTITIONS),$(BUILD)/$(level)/v
 $(foreach corner,$(VIEW_CORNERS),$(foreach level,$(PARTITIONS),\
   $(eval VIEW_MACRO_LIBS_$(corner)_$(level) = $(SYNTH_MACRO_LIBS_$(level)))))
 
+# The top's abstract keeps its own M7 shapes, so that the chip's router sees
+# the reservation bands free.
+VIEW_OPEN_LAYERS_mcs_top := M7
+
 $(addprefix views-,$(LEVELS)): views-%: $(BUILD)/%/views.done
 
 $(BUILD)/%/views.done: $(BUILD)/%/final.done flow/write_views.tcl
 	mkdir -p $(BUILD)/$*/views
 	grep -v set_driving_cell $(BUILD)/$*/final.sdc > $(BUILD)/$*/views/views.sdc
 	@for view in lef $(VIEW_CORNERS); do \
-	  VIEW=$$view DESIGN_NAME=$* ODB=$(ORFS_RESULTS)/6_final.odb SDC=$(BUILD)/$*/views/views.sdc \
+	  VIEW=$$view DESIGN_NAME=$* OPEN_LAYERS="$(VIEW_OPEN_LAYERS_$*)" ODB=$(ORFS_RESULTS)/6_final.odb SDC=$(BUILD)/$*/views/views.sdc \
 	  SPEF=$(BUILD)/$*/final.spef OUT=$(BUILD)/$*/views \
 	  slow_LIBS="$(CELL_LIBS_slow) $(VIEW_MACRO_LIBS_slow_$*)" typical_LIBS="$(CELL_LIBS_typical) $(VIEW_MACRO_LIBS_typical_$*)" \
 	  fast_LIBS="$(CELL_LIBS_fast) $(VIEW_MACRO_LIBS_fast_$*)" \
@@ -302,12 +307,61 @@ $(BUILD)/%/views.done: $(BUILD)/%/final.done flow/write_views.tcl
 	done
 	sha256sum $(BUILD)/$*/views/$*.lef $(BUILD)/$*/views/$*_*.lib > $@
 
+# ---------------------------------------------------------------- hand-off
+
+# One revision's views of every level for chip integration: GDS, LEF,
+# Liberty at SS, TT and FF, netlist, SPEF, the flattened final constraints,
+# and each mode's constraints as written with the files they source. The
+# hand-off takes the views as they stand, so run the views stage of every
+# level first. HANDOFF_REVISION=eco takes the ECO's results in build/eco/.
+HANDOFF_REVISION ?= base
+HANDOFF_DIR = $(BUILD)/handoff/$(HANDOFF_REVISION)
+
+# views of level $(1) in each revision, and the flow records they must match
+HANDOFF_LAYOUT_base = $(BUILD)/$(1)/final
+HANDOFF_VIEWS_base = $(BUILD)/$(1)/views/$(1)
+HANDOFF_RECORDS_base = $(BUILD)/$(1)/final.done $(BUILD)/$(1)/views.done
+HANDOFF_SDC_base = constraints
+HANDOFF_LAYOUT_eco = $(BUILD)/eco/$(1)/final
+HANDOFF_VIEWS_eco = $(BUILD)/eco/$(1)/views/$(1)
+HANDOFF_RECORDS_eco = $(BUILD)/eco/$(1)/final.done $(BUILD)/eco/$(1)/views.done
+HANDOFF_SDC_eco = constraints
+
+# the files that each level's mode constraints source beside them
+HANDOFF_SHARED_SDC_mcs_slice := mcs_partition.sdc mcs_boundary.sdc
+HANDOFF_SHARED_SDC_mcs_collector := mcs_partition.sdc mcs_boundary.sdc
+HANDOFF_SHARED_SDC_mcs_top := mcs_top.sdc mcs_boundary.sdc
+
+# source=target pairs of level $(1)
+handoff_layout = $(call HANDOFF_LAYOUT_$(HANDOFF_REVISION),$(1))
+handoff_views = $(call HANDOFF_VIEWS_$(HANDOFF_REVISION),$(1))
+handoff_sdc = $(HANDOFF_SDC_$(HANDOFF_REVISION))
+handoff_pairs = $(foreach kind,gds v spef sdc,$(handoff_layout).$(kind)=$(1).$(kind)) \
+  $(handoff_views).lef=$(1).lef $(foreach corner,$(VIEW_CORNERS),$(handoff_views)_$(corner).lib=$(1)_$(corner).lib) \
+  $(foreach file,$(1)_func.sdc $(1)_shift.sdc $(HANDOFF_SHARED_SDC_$(1)),$(handoff_sdc)/$(file)=constraints/$(file))
+
+.PHONY: handoff
+handoff:
+	@if [ -z "$(call handoff_layout,x)" ]; then echo "handoff: no revision $(HANDOFF_REVISION), only base and eco"; exit 1; fi
+	@echo "handoff: revision $(HANDOFF_REVISION) into $(HANDOFF_DIR)"
+	@rm -rf $(HANDOFF_DIR)
+	@$(foreach level,$(LEVELS), \
+	  mkdir -p $(HANDOFF_DIR)/$(level)/constraints; \
+	  missing=0; for pair in $(call handoff_pairs,$(level)); do \
+	    if [ -f $${pair%%=*} ]; then cp $${pair%%=*} $(HANDOFF_DIR)/$(level)/$${pair#*=}; \
+	    else echo "handoff: $${pair%%=*} is missing"; missing=$$((missing + 1)); fi; \
+	  done; echo "handoff: $(level) copied, $$missing files missing";)
+	@python3 scripts/handoff_manifest.py $(HANDOFF_DIR) --revision $(HANDOFF_REVISION) --level $(LEVELS) \
+	  --record $(foreach level,$(LEVELS),$(addprefix $(level)=,$(call HANDOFF_RECORDS_$(HANDOFF_REVISION),$(level)))) \
+	  --output $(HANDOFF_DIR)/manifest.txt
+
 # ---------------------------------------------------------------- sign-off
 
-# Rebuild every level to GDS, then judge the levels one at a time, the
-# partitions first (a whole run takes up to 36 GB), each into its own folder,
-# and then run the project's own checks on the routed levels. Every level and
-# check is judged even after one fails, and the target fails at the end.
+# Rebuild every level to GDS, then judge the two partitions side by side
+# (about 25 minutes and 12 to 18 GB each at 4 cores), then the top, which
+# reads their reports, each into its own folder, and then run the project's
+# own checks on the routed levels. Every level and check is judged even after
+# one fails, and the target fails at the end.
 SIGNOFF_RUNS := $(BUILD)/signoff_runs
 SIGNOFF_JOBS ?= 4
 # Give SIGNOFF_FLAGS=--record to renew runs/signoff.csv after a change that moves the figures.
@@ -325,14 +379,24 @@ FLOORPLAN_CHECK_mcs_top = --floorplan $(BUILD)/mcs_top/floorplan.json --settings
   --config signoff/mcs_top.toml --top-grid $(BUILD)/mcs_top/floorplan.json $(BUILD)/mcs_top/floorplan_grid.tcl \
   flow/pdn_top.tcl --checks channels,layers,landings,bands
 
-# Flat timing across the levels, one corner to a session: every level's
-# final netlist, each partition's parasitics on its own instances, and the
-# top's functional constraints. The memories have only a typical view, which
-# stands in at both corners.
+# Flat timing across the levels, one mode and corner to a session: every
+# level's final netlist, each partition's parasitics on its own instances, and
+# the top's constraints of the mode. The memories have only a typical view,
+# which stands in at both corners. The scan chains cross the partitions'
+# boundaries, so the shift mode is timed flat too, with its own periods and
+# port budgets, and each mode's scan_en value is checked in the constraints
+# read. Note that the scan flops' check arcs do not depend on scan_en, so
+# the chains' hold is timed in both modes.
 FLAT_TIMING := $(BUILD)/flat_timing
 FLAT_CORNERS := slow fast
-FLAT_TIMING_RUN = CORNER=$(1) LIBS="$(CELL_LIBS_$(1))" TYPICAL_LIBS="$(MEMORY_LIBS)" TOP=mcs_top \
-  LEVEL_DIRS="$(addprefix $(BUILD)/,$(LEVELS))" SDC=$(SDC_mcs_top) OUT=$(FLAT_TIMING)/$(1) \
+FLAT_SDC_func = $(SDC_mcs_top)
+FLAT_SDC_shift = constraints/mcs_top_shift.sdc
+FLAT_CASE_func := scan_en=0
+FLAT_CASE_shift := scan_en=1
+FLAT_CLASSES := register_D register_SI clock_gate_ENA memory_input output_port
+FLAT_TIMING_RUN = MODE=$(2) MODE_CASE="$(FLAT_CASE_$(2))" REQUIRED_CLASSES="$(FLAT_CLASSES)" \
+  CORNER=$(1) LIBS="$(CELL_LIBS_$(1))" TYPICAL_LIBS="$(MEMORY_LIBS)" TOP=mcs_top \
+  LEVEL_DIRS="$(addprefix $(BUILD)/,$(LEVELS))" SDC=$(FLAT_SDC_$(2)) OUT=$(FLAT_TIMING)/$(2)_$(1) \
   $(FLAT_TIMING_CMD) scripts/flat_timing.tcl
 
 # SLVT share, at most the specification's 35% of the cells at each level
@@ -349,38 +413,49 @@ UTILIZATION_RUN = python3 scripts/utilization.py --lef $(LEVEL_LEFS) --allowance
   --partition $(foreach level,$(PARTITIONS),$(level)=$(BUILD)/$(level)/final.def) --top $(BUILD)/mcs_top/final.def
 
 # The own checks that follow the levels' runs, each with its command
-OWN_CHECKS := $(addprefix flat_timing_,$(FLAT_CORNERS)) slvt_share utilization
-OWN_CHECK_flat_timing_slow = $(call FLAT_TIMING_RUN,slow)
-OWN_CHECK_flat_timing_fast = $(call FLAT_TIMING_RUN,fast)
+OWN_CHECKS := $(addprefix flat_timing_,$(FLAT_CORNERS)) $(addprefix flat_timing_shift_,$(FLAT_CORNERS)) slvt_share utilization
+OWN_CHECK_flat_timing_slow = $(call FLAT_TIMING_RUN,slow,func)
+OWN_CHECK_flat_timing_fast = $(call FLAT_TIMING_RUN,fast,func)
+OWN_CHECK_flat_timing_shift_slow = $(call FLAT_TIMING_RUN,slow,shift)
+OWN_CHECK_flat_timing_shift_fast = $(call FLAT_TIMING_RUN,fast,shift)
 OWN_CHECK_slvt_share = $(SLVT_SHARE_RUN)
 OWN_CHECK_utilization = $(UTILIZATION_RUN)
 
+SIGNOFF_TOP_JOBS ?= 6
+
+# one level's sign-off run and its floorplan check; $(1) level, $(2) cores
+signoff_level = signoff run signoff/$(1).toml -j $(2) $(SIGNOFF_FLAGS) --out $(SIGNOFF_RUNS)/$(1) \
+  > $(SIGNOFF_RUNS)/$(1).log 2>&1 || echo $(1) >> $(SIGNOFF_RUNS)/failed; \
+  python3 scripts/check_floorplan.py $(1) $(FLOORPLAN_CHECK_$(1)) \
+  > $(SIGNOFF_RUNS)/$(1).floorplan.log 2>&1 || echo floorplan_$(1) >> $(SIGNOFF_RUNS)/failed
+
 signoff: $(addprefix final-,$(LEVELS)) $(addprefix views-,$(LEVELS))
 	@if [ "$(BUILD)" != build ]; then echo "sign-off: the configurations read build/, not $(BUILD)"; exit 1; fi
-	@mkdir -p $(SIGNOFF_RUNS)
-	@failed=""; \
-	$(foreach level,$(LEVELS), \
-	  echo "sign-off: $(level)"; \
-	  signoff run signoff/$(level).toml -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS) --out $(SIGNOFF_RUNS)/$(level) \
-	    > $(SIGNOFF_RUNS)/$(level).log 2>&1 || failed="$$failed $(level)"; \
-	  tail -1 $(SIGNOFF_RUNS)/$(level).log; \
-	  echo "floorplan check: $(level)"; \
-	  python3 scripts/check_floorplan.py $(level) $(FLOORPLAN_CHECK_$(level)) \
-	    > $(SIGNOFF_RUNS)/$(level).floorplan.log 2>&1 || failed="$$failed floorplan_$(level)"; \
-	  tail -1 $(SIGNOFF_RUNS)/$(level).floorplan.log;) \
+	@mkdir -p $(SIGNOFF_RUNS) && rm -f $(SIGNOFF_RUNS)/failed && touch $(SIGNOFF_RUNS)/failed
+	@echo "sign-off: $(PARTITIONS) side by side"
+	@$(foreach level,$(PARTITIONS),( $(call signoff_level,$(level),$(SIGNOFF_JOBS)) ) & ) wait
+	@echo "sign-off: mcs_top"
+	@$(call signoff_level,mcs_top,$(SIGNOFF_TOP_JOBS))
+	@$(foreach level,$(LEVELS),echo "sign-off: $$(tail -1 $(SIGNOFF_RUNS)/$(level).log)"; \
+	  echo "floorplan check: $(level): $$(tail -1 $(SIGNOFF_RUNS)/$(level).floorplan.log)";)
+	@failed="$$(tr '\n' ' ' < $(SIGNOFF_RUNS)/failed)"; \
 	$(foreach check,$(OWN_CHECKS), \
 	  echo "own check: $(check)"; \
 	  $(OWN_CHECK_$(check)) > $(SIGNOFF_RUNS)/$(check).log 2>&1 || failed="$$failed $(check)"; \
 	  tail -1 $(SIGNOFF_RUNS)/$(check).log;) \
-	if [ -n "$$failed" ]; then echo "sign-off: failed at$$failed"; exit 1; fi; \
+	if [ -n "$${failed// }" ]; then echo "sign-off: failed at $$failed"; exit 1; fi; \
 	echo "sign-off: every level and every own check passed"
 
 # Run the own checks alone, on the levels as they stand
-flat-timing: $(addprefix flat-timing-,$(FLAT_CORNERS))
+flat-timing: $(addprefix flat-timing-,$(FLAT_CORNERS)) $(addprefix flat-timing-shift-,$(FLAT_CORNERS))
 
 $(addprefix flat-timing-,$(FLAT_CORNERS)): flat-timing-%:
 	@mkdir -p $(FLAT_TIMING)
-	@$(call FLAT_TIMING_RUN,$*) 2>&1 | grep -v "^read \|^wrote " | tee $(FLAT_TIMING)/$*.log
+	@set -o pipefail; $(call FLAT_TIMING_RUN,$*,func) 2>&1 | grep -v "^read \|^wrote " | tee $(FLAT_TIMING)/func_$*.log
+
+$(addprefix flat-timing-shift-,$(FLAT_CORNERS)): flat-timing-shift-%:
+	@mkdir -p $(FLAT_TIMING)
+	@set -o pipefail; $(call FLAT_TIMING_RUN,$*,shift) 2>&1 | grep -v "^read \|^wrote " | tee $(FLAT_TIMING)/shift_$*.log
 
 slvt-share:
 	@mkdir -p $(BUILD)/slvt_share
@@ -389,6 +464,25 @@ slvt-share:
 utilization:
 	@mkdir -p $(BUILD)/utilization
 	@$(UTILIZATION_RUN) 2>&1 | tee $(BUILD)/utilization/report.txt
+
+# Cells of each routed level by class, against its synthesized netlist
+CELL_CLASSES_RUN = python3 scripts/cell_classes.py --level $(foreach level,$(LEVELS),$(level)=$(BUILD)/$(level)) \
+  --copies mcs_slice=4 --blocks fakeram_256x64 fakeregfile_128x64 $(PARTITIONS) --runs $(BUILD)/flow_runs.txt --lef $(CELL_LEFS)
+
+cell-classes:
+	$(CELL_CLASSES_RUN) --out runs/cell_classes.rst
+
+# Hold buffers that a level's clock-tree repair takes at a trial margin in
+# ps (make margin-trial-mcs_top MARGIN=0): its hold buffers are taken out of
+# the saved stage and hold is repaired again, in a session that writes
+# nothing back.
+MARGIN ?= 0
+$(addprefix margin-trial-,$(LEVELS)): margin-trial-%:
+	@mkdir -p $(BUILD)/margin_trial
+	@set -o pipefail; LEVEL=$* MARGIN=$(MARGIN) HOLD_BUFFERS='hold*' ODB=$(ORFS_RESULTS)/4_1_cts.odb SDC=$(ORFS_RESULTS)/4_cts.sdc \
+	  SLOW_LIBS="$(CELL_LIBS_slow) $(VIEW_MACRO_LIBS_slow_$*)" FAST_LIBS="$(CELL_LIBS_fast) $(VIEW_MACRO_LIBS_fast_$*)" \
+	  DONT_USE_CELLS="*x1p*_ASAP7* *xp*_ASAP7* SDF* ICG*" RC_TCL=$(KIT_DIR)/setRC.tcl \
+	  $(PNR_CMD) scripts/margin_trial.tcl 2>&1 | tee $(BUILD)/margin_trial/$*_$(MARGIN).log | grep "^margin trial\|^FAIL"
 
 # Each own check must fail on its bad input in tests/cases and print every
 # expected message. A message is part of a line, and | parts the messages.
@@ -403,13 +497,27 @@ define expect_failure
 endef
 
 FLAT_TIMING_CASE := tests/cases/flat_timing
-BAD_FLAT_TIMING = CORNER=slow LIBS="$(CELL_LIBS_slow)" TYPICAL_LIBS= TOP=late_top \
+BAD_FLAT_TIMING = MODE=func MODE_CASE= REQUIRED_CLASSES= CORNER=slow LIBS="$(CELL_LIBS_slow)" TYPICAL_LIBS= TOP=late_top \
   LEVEL_DIRS="$(FLAT_TIMING_CASE)/late_top $(FLAT_TIMING_CASE)/late_part" SDC=$(FLAT_TIMING_CASE)/late_top.sdc \
   OUT=$(BAD_INPUTS)/flat_timing $(FLAT_TIMING_CMD) scripts/flat_timing.tcl
+# a scan chain into a partition whose flop is clocked late, in shift mode
+# with its own constraints, then with the functional ones by mistake and a
+# clock gate asked of a design that has none
+BAD_FLAT_TIMING_SHIFT = MODE=shift MODE_CASE=scan_en=1 REQUIRED_CLASSES="register_SI output_port $(2)" \
+  CORNER=fast LIBS="$(CELL_LIBS_fast)" TYPICAL_LIBS= TOP=skew_top \
+  LEVEL_DIRS="$(FLAT_TIMING_CASE)/skew_top $(FLAT_TIMING_CASE)/skew_part" SDC=$(FLAT_TIMING_CASE)/skew_top_$(1).sdc \
+  OUT=$(BAD_INPUTS)/flat_timing_shift_$(1) $(FLAT_TIMING_CMD) scripts/flat_timing.tcl
+CELL_CLASSES_CASE := tests/cases/cell_classes
+BAD_CELL_CLASSES_ROLE = python3 scripts/cell_classes.py --level tiny=$(CELL_CLASSES_CASE)/unknown_role
+BAD_CELL_CLASSES_COUNT = python3 scripts/cell_classes.py --level tiny=$(CELL_CLASSES_CASE)/miscounted \
+  --runs $(CELL_CLASSES_CASE)/miscounted/flow_runs.txt
 BAD_SLVT_SHARE = python3 scripts/slvt_share.py --limit $(SLVT_LIMIT) --lef $(CELL_LEFS) \
   --level mcs_collector=tests/cases/slvt_share/slvt_heavy.def
 BAD_UTILIZATION = python3 scripts/utilization.py --lef $(CELL_LEFS) tests/cases/utilization/partitions.lef --allowance $(ROUTED_UTILIZATION_ALLOWANCE) \
   --partition mcs_slice=tests/cases/utilization/crowded_slice.def --top tests/cases/utilization/narrow_channel_top.def
+
+BAD_HANDOFF = python3 scripts/handoff_manifest.py tests/cases/handoff --revision bad --level mcs_slice \
+  --record mcs_slice=tests/cases/handoff/final.done --output $(BAD_INPUTS)/handoff_manifest.txt
 
 check-bad-inputs: bad-inputs-scripts
 
@@ -417,8 +525,13 @@ check-bad-inputs: bad-inputs-scripts
 bad-inputs-scripts:
 	@mkdir -p $(BAD_INPUTS)
 	$(call expect_failure,flat_timing,$(BAD_FLAT_TIMING),FAIL  the net driven by u_part/u_inv2/Y has loads but no parasitics|FAIL  setup through the inputs of u_part at slow)
+	$(call expect_failure,flat_timing_shift,$(call BAD_FLAT_TIMING_SHIFT,shift),FAIL  hold at fast: worst slack -51.4 ps|FAIL  hold through the inputs of u_part at fast: worst slack -51.4 ps, 1 violating endpoint)
+	$(call expect_failure,flat_timing_shift_mode,$(call BAD_FLAT_TIMING_SHIFT,func,clock_gate_ENA),FAIL  scan_en is held at 0 in the constraints read, where the shift mode holds it at 1|FAIL  hold at fast times no endpoint of the class clock gate ENA)
+	$(call expect_failure,cell_classes_role,$(BAD_CELL_CLASSES_ROLE),FAIL  tiny: unparsed instance name mystery7 (BUFx2_ASAP7_75t_R), in no role)
+	$(call expect_failure,cell_classes_count,$(BAD_CELL_CLASSES_COUNT),FAIL  tiny: 3 cells as routed, where the final run in the run table reports 4)
 	$(call expect_failure,slvt_share,$(BAD_SLVT_SHARE),FAIL  mcs_collector: 40.0% of its cells are SLVT)
 	$(call expect_failure,utilization,$(BAD_UTILIZATION),FAIL  utilization: mcs_slice fills 61.1% of its|FAIL  channels: east strip is 13.000 um wide in the final top (at most 12)|FAIL  channels: slice 1 to 2 is 8.640 um wide in the final top)
+	$(call expect_failure,handoff,$(BAD_HANDOFF),FAIL  mcs_slice: mcs_slice.lef (lef) is missing|FAIL  mcs_slice: mcs_slice_typical.lib (lib_typical) is empty|FAIL  mcs_slice: mcs_slice_fast.lib is not the library mcs_slice_fast|FAIL  mcs_slice: mcs_slice_fast.lib has nominal voltage 0.63|FAIL  mcs_slice: mcs_slice.gds does not start with a GDS header record|FAIL  mcs_slice: constraints/mcs_slice_func.sdc sources constraints/mcs_partition.sdc|FAIL  mcs_slice: mcs_slice.v differs from the file that|FAIL  mcs_slice: notes.txt is not a view of the hand-off)
 
 # ---------------------------------------------------------------- pictures
 
@@ -513,6 +626,32 @@ bad-input-equivalence-top:
 
 OWN_CHECKS += top_equivalence
 OWN_CHECK_top_equivalence = $(MAKE) --no-print-directory equivalence-top
+
+# Prove the restructured decision loop equal to the plain one, register by
+# register, through both synthesized netlists.
+LOOP_EQ_DIR = $(realpath $(BUILD))/equivalence_loop
+LOOP_RESTRUCTURED ?= rtl/mcs_slice_decision.sv
+LOOP_PLAIN := reference/mcs_slice_decision_plain.sv
+equivalence-loop: | $(BUILD)
+	@echo "equivalence: $(LOOP_RESTRUCTURED) against $(LOOP_PLAIN)"
+	@python3 $(EQ_LOOP_SCRIPT) --work $(LOOP_EQ_DIR) \
+	  --plain $(LOOP_PLAIN) --plain-top mcs_slice_decision_plain \
+	  --restructured $(LOOP_RESTRUCTURED) --restructured-top mcs_slice_decision \
+	  --common rtl/mcs_pkg.sv rtl/mcs_clock_gate.sv --sdc $(SDC_mcs_slice) --libs $(SLOW_CELL_LIBS) \
+	  --dont-use "$(DONT_USE)" --synth-cmd "$(SYNTH_CMD)" --ref-cmd "$(SYNTH_REF_CMD)" --check-cmd "$(EQ_CMD)" \
+	  --wall 900 --threads $(NUM_CORES)
+
+# The same proof must fail on a restructured loop whose consumed mask also
+# takes the usable credits of a slot that is picked for a drop.
+bad-input-equivalence-loop: | $(BUILD)
+	@mkdir -p $(BAD_INPUTS)
+	@echo "bad input: loop_equivalence"
+	@if $(MAKE) --no-print-directory equivalence-loop LOOP_RESTRUCTURED=tests/cases/equivalence_loop/mcs_slice_decision.sv \
+	  LOOP_EQ_DIR=$(realpath $(BUILD))/bad_inputs/loop_equivalence > $(BAD_INPUTS)/loop_equivalence.log 2>&1; then \
+	  echo "bad input: loop_equivalence passed"; exit 1; fi
+	@grep -q "registers: Verdict: NOT-EQUIVALENT (exit 1)" $(BAD_INPUTS)/loop_equivalence.log \
+	  || { tail -5 $(BAD_INPUTS)/loop_equivalence.log; echo "bad input: loop_equivalence failed without a difference"; exit 1; }
+	@echo "bad input: loop_equivalence found the changed gate"
 
 # ---------------------------------------------------------------- clean
 

@@ -32,7 +32,7 @@ measures the same figure, its value is given in parentheses.
 | Setup slack at SS after routing | at least 0 | +99 ps (+108) | +27 ps (+41) | +38 ps (+44.0) |
 | Hold slack at SS and FF after routing | at least 0 | +13 and +5 ps (+4.7 at FF) | +23 and +9 ps (+9.0 at FF) | +21 and +6 ps (+10.8 at FF) |
 | Setup slack in the slice's decision loop | at least 60 ps | +99 ps (whole slice) | | |
-| Flat timing across the die, setup SS and hold FF | at least 0 | | | +29.5 and +11.4 ps |
+| Flat timing across the die, setup SS and hold FF, functional and shift modes | at least 0 | | | +29.5 and +11.4 ps, shift +860.9 and +11.4 ps (run of 13:07 from commit `99ecf8c`) |
 | Router violations | 0 | 0 | 0 | 0 |
 | SLVT share of cells | at most 35% | 2.3% | 9.3% | 4.1% |
 | Utilization after placement | 52% and 50%, within 3 points | 53.8% | 53.3% (missed) | |
@@ -109,6 +109,7 @@ Open, with the figures in `signoff/pending`:
 | `doc/plan.rst` | the specification as a plan: levels, clocks, resets, pipeline, budgets, floorplan, power grid, scan, and the derivation of the sizes and margins |
 | `doc/interface.rst` | what is seen at the ports and registers, enough to verify from |
 | `doc/design_review.rst` | the plan's review findings, their fixes and the tests or runs that cover them |
+| `doc/integration.rst` | the integration notes: ports, budgets, clocks and resets, M7 bands, power, scan chains, the hand-off views and the two revisions |
 | `runs/` | the table of layout runs and a record of each run that decided something |
 | `tests/README.rst` | the testbench's runs and the generated cases |
 | `tools/README.rst` | the tools, their versions and which tool runs each step |
@@ -135,9 +136,10 @@ with a line `N passed, N failed`.
 | `make` | synthesis, floorplan, power grid, scan and placement of every level, and their pictures |
 | `make place-mcs_slice` (or `mcs_collector`, `mcs_top`) | one level through detailed placement |
 | `make final-mcs_slice` (or `mcs_collector`, `mcs_top`) | one level through its clock tree, routing and GDS |
-| `make views-mcs_slice` (or `mcs_collector`) | a partition's LEF and its Liberty views, one corner a session |
-| `make signoff` | every level from a clean checkout to GDS and views, then `signoff run` on each, the floorplan checks and the own checks below (add `SIGNOFF_FLAGS=--record` to renew `runs/signoff.csv`) |
-| `make flat-timing`, `make slvt-share`, `make utilization` | flat timing at SS and FF, the SLVT share, utilization and channels, on the routed levels |
+| `make views-mcs_slice` (or `mcs_collector`, `mcs_top`) | a level's LEF and its Liberty views, one corner a session |
+| `make handoff` (add `HANDOFF_REVISION=eco` for the ECO) | every level's GDS, LEF, Liberty at SS, TT and FF, netlist, SPEF and constraints in `build/handoff/<revision>/`, with a checked manifest of sizes and sha256 |
+| `make signoff` | every level from a clean checkout to GDS and views, then `signoff run` on the two partitions side by side and then on the top, the floorplan checks and the own checks below (add `SIGNOFF_FLAGS=--record` to renew `runs/signoff.csv`) |
+| `make flat-timing`, `make slvt-share`, `make utilization` | flat timing at SS and FF in the functional and shift modes (`make flat-timing-slow`, `flat-timing-shift-fast` and so on for one run), the SLVT share, utilization and channels, on the routed levels |
 | `make scan-shift`, `make four-state`, `make grant-to-copy` | the scan shift through every chain, the four-state reset run, the grant-to-copy figure |
 | `make equivalence-top` | the proof of the routed top against the RTL |
 | `make check-bad-inputs`, `make bad-input-equivalence-top` | every own check on its bad input, which must fail |
