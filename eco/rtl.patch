@@ -1,82 +1,60 @@
 --- a/rtl/mcs_slice_decision.sv
 +++ b/rtl/mcs_slice_decision.sv
-@@ -65,6 +65,12 @@
-   logic [ENTRY_BITS-1:0]            pick_entry;
-   logic [QUEUE_BITS-1:0]            pick_queue;
-   logic                             record_clk;
-+  logic [SLOTS-1:0]                 rotating_pick;
-+  logic [SLOT_BITS-1:0]             aged_pointer;
-+  logic [SLOTS-1:0]                 aged;
-+  logic                             any_aged;
-+  logic [SLOTS-1:0][SLOTS-1:0]      aged_ahead;
-+  logic [SLOTS-1:0]                 aged_pick;
+@@ -62,6 +62,10 @@
+   logic [ENTRY_BITS-1:0]                    pick_entry;
+   logic [QUEUE_BITS-1:0]                    pick_queue;
+   logic                                     record_clk;
++  logic [SLOT_BITS-1:0]                     aged_pointer;
++  logic                                     any_aged;
++  logic [SLOTS-1:0][SLOTS-1:0]              rotating_ahead;
++  logic [SLOTS-1:0][SLOTS-1:0]              aged_ahead;
  
-   // credit bitmap
-   for (genvar dest = 0; dest < DESTS; dest++) begin : g_bitmap
-@@ -105,10 +111,42 @@
-           blocked = blocked | (eligible[other] & ahead[other][slot]);
-         end
-       end
--      pick[slot] = eligible[slot] & ~blocked;
-+      rotating_pick[slot] = eligible[slot] & ~blocked;
-     end
-   end
- 
-+  // aged candidates, ranked from the aged pointer
-+  assign aged = eligible & head_aged;
-+  assign any_aged = aged != '0;
-+
-+  // Compare the offsets unsigned, so that the aged order starts at the aged pointer
-+  // itself: a size cast keeps the sign of an int.
-+  always_comb begin
-+    for (int first = 0; first < SLOTS; first++) begin
-+      for (int second = 0; second < SLOTS; second++) begin
-+        aged_ahead[first][second] = unsigned'(SLOT_BITS'(first - int'(aged_pointer)))
-+          < unsigned'(SLOT_BITS'(second - int'(aged_pointer)));
-+      end
-+    end
-+  end
-+
-+  // pick the first aged slot
-+  always_comb begin
-+    for (int slot = 0; slot < SLOTS; slot++) begin
-+      logic blocked;
-+      blocked = 1'b0;
-+      for (int other = 0; other < SLOTS; other++) begin
-+        if (other != slot) begin
-+          blocked = blocked | (aged[other] & aged_ahead[other][slot]);
+   // Keep the one-hot pick and the values prepared for the late selects as nets of their
+   // own. Synthesis otherwise merges them back into one count update behind the select,
+@@ -109,11 +113,22 @@
+   always_comb begin
+     for (int slot = 0; slot < SLOTS; slot++) begin
+       for (int other = 0; other < SLOTS; other++) begin
+-        ahead[slot][other] = SLOT_BITS'(other - int'(pointer)) < SLOT_BITS'(slot - int'(pointer));
++        rotating_ahead[slot][other] = SLOT_BITS'(other - int'(pointer)) < SLOT_BITS'(slot - int'(pointer));
++        // Compare the aged offsets unsigned, so that the aged order starts at the aged
++        // pointer itself: a size cast keeps the sign of an int.
++        aged_ahead[slot][other] = unsigned'(SLOT_BITS'(other - int'(aged_pointer)))
++          < unsigned'(SLOT_BITS'(slot - int'(aged_pointer)));
++        if (head_aged[other] != head_aged[slot]) begin
++          ahead[slot][other] = head_aged[other];
++        end else begin
++          ahead[slot][other] = head_aged[slot] ? aged_ahead[slot][other] : rotating_ahead[slot][other];
 +        end
-+      end
-+      aged_pick[slot] = aged[slot] & ~blocked;
-+    end
-+  end
-+
-+  // An aged candidate wins over the rotating order.
-+  assign pick = any_aged ? aged_pick : rotating_pick;
-+
-   assign picked = pick != '0;
-   assign entry_done = pick & (full_ready | head_drop);
-   assign partial_taken = pick & ~full_ready & ~head_drop;
-@@ -174,10 +212,11 @@
+       end
      end
    end
  
--  // rotating pointer, output credits and decision flags
-+  // rotating and aged pointers, output credits and decision flags
++  assign any_aged = (eligible & head_aged) != '0;
++
+   // pick the first eligible slot, one-hot
+   for (genvar slot = 0; slot < SLOTS; slot++) begin : g_pick
+     assign pick[slot] = eligible[slot] & ((eligible & ahead[slot]) == '0);
+@@ -214,10 +229,11 @@
+     output_credits <= copy_issue ? output_taken : output_kept;
+   end
+ 
+-  // rotating pointer and decision flags
++  // rotating and aged pointers and decision flags
    always_ff @(posedge core_clk) begin
      if (!core_rst_n) begin
        pointer <= '0;
 +      aged_pointer <= '0;
-       output_credits <= OUTPUT_BITS'(OUTPUT_DEPTH);
        decision_copy <= 1'b0;
        decision_partial <= 1'b0;
-@@ -186,6 +225,9 @@
+       decision_drop <= 1'b0;
+@@ -225,6 +241,9 @@
        if (picked) begin
-         pointer <= pick_index + 1'b1;
+         pointer <= pointer_next;
        end
 +      if (any_aged) begin
-+        aged_pointer <= pick_index + 1'b1;
++        aged_pointer <= pointer_next;
 +      end
-       output_credits <= output_credits + OUTPUT_BITS'(copy_credit) - OUTPUT_BITS'(copy_issue);
        decision_copy <= copy_issue;
        decision_partial <= partial_taken != '0;
+       decision_drop <= picked & ~copy_issue;
