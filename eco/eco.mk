@@ -1,19 +1,20 @@
 # Aged-first ECO: the revision eco
 
-.PHONY: eco-src eco-synth eco-mcs_slice eco-views eco-mcs_top eco-scan-shift equivalence-mcs_slice_eco \
+.PHONY: eco-rtl eco-synth eco-mcs_slice eco-views eco-mcs_top eco-scan-shift equivalence-mcs_slice_eco \
   bad-input-equivalence-mcs_slice_eco bad-inputs-eco
 
-# The frozen sources stay as they are: every eco/*.patch applies to a copy.
-ECO_SRC := $(BUILD)/eco/src
-ECO_PATCHES := $(sort $(wildcard eco/*.patch))
-ECO_RTL = $(patsubst rtl/%,$(ECO_SRC)/rtl/%,$(RTL))
+# The frozen RTL stays as it is: eco/rtl.patch applies to a copy of it,
+# which synthesis and the proof read. Sign-off and the bench read the copy of
+# all sources that make eco-sources writes.
+ECO_RTL_DIR := $(BUILD)/eco/rtl_patched
+ECO_RTL = $(patsubst rtl/%,$(ECO_RTL_DIR)/rtl/%,$(RTL))
 
-eco-src: $(ECO_SRC)/patched.done
+eco-rtl: $(ECO_RTL_DIR)/patched.done
 
-$(ECO_SRC)/patched.done: $(ECO_PATCHES) $(RTL) $(wildcard tb/*.sv) $(wildcard model/*.py)
-	rm -rf $(ECO_SRC) && mkdir -p $(ECO_SRC)
-	cp -r rtl tb model $(ECO_SRC)/
-	@for patch in $(ECO_PATCHES); do echo "eco: applying $$patch"; patch -d $(ECO_SRC) -p1 --no-backup-if-mismatch < $$patch; done
+$(ECO_RTL_DIR)/patched.done: eco/rtl.patch $(RTL)
+	rm -rf $(ECO_RTL_DIR) && mkdir -p $(ECO_RTL_DIR)
+	cp -r rtl $(ECO_RTL_DIR)/
+	patch -d $(ECO_RTL_DIR) -p1 --batch --fuzz=0 --no-backup-if-mismatch -i $(abspath eco/rtl.patch)
 	touch $@
 
 # ---------------------------------------------------------------- synthesis
@@ -24,7 +25,7 @@ ECO_SLICE := $(BUILD)/eco/mcs_slice
 
 eco-synth: $(ECO_SLICE)/synth.v
 
-$(ECO_SLICE)/synth.v: $(ECO_SRC)/patched.done $(SDC_mcs_slice) $(SYNTH_SCRIPT)
+$(ECO_SLICE)/synth.v: $(ECO_RTL_DIR)/patched.done $(SDC_mcs_slice) $(SYNTH_SCRIPT)
 	@mkdir -p $(ECO_SLICE)
 	@echo "synthesis: patched mcs_slice on $(NUM_CORES) threads"
 	rm -rf $(ECO_SLICE)/stages

@@ -1,6 +1,10 @@
 # Multicast credit scheduler, slice partition, revision eco
 include = "signoff/mcs_slice.limits.toml"
-design = "designs/mcs_slice_eco.json"
+design = "$sources/designs/mcs_slice.json"
+
+# The patched copy of the sources that make eco-sources writes
+[vars]
+sources = "build/eco/src"
 
 # The patched RTL is synthesized only for the netlist comparison; the layout
 # is the base's routed slice with the aged-first patch (make eco-mcs_slice).
