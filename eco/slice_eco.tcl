@@ -13,7 +13,7 @@ define_process_corner -ext_model_index 0 X
 
 # The flow sources this inside a procedure: what the procedures below share
 # is global.
-global block db dbu eco_dir patch_cells patch_nets patch_net_names moved_cells
+global block db dbu eco_dir patch_cells patch_nets patch_net_names moved_cells kept_nets
 set block [ord::get_db_block]
 set db [ord::get_db]
 set dbu [$block getDbUnitsPerMicron]
@@ -215,8 +215,11 @@ proc measure {round} {
   puts $handle "# Worst paths after ECO round $round: setup at slow, hold at fast"
   close $handle
   report_checks -path_delay max -scenes slow -group_path_count 3 -fields {slew cap fanout} -digits 1 >> $timing
-  report_checks -path_delay max -scenes slow -through [get_pins eco_pick_*/Y] -group_path_count 3 \
-    -fields {slew cap fanout} -digits 1 >> $timing
+  set cut_pins [get_pins -quiet {eco_pick_*/Y eco_ahead_*/Y}]
+  if {[llength $cut_pins]} {
+    report_checks -path_delay max -scenes slow -through $cut_pins -group_path_count 3 \
+      -fields {slew cap fanout} -digits 1 >> $timing
+  }
   report_checks -path_delay min -scenes fast -group_path_count 3 -fields {slew cap fanout} -digits 1 >> $timing
   report_checks -path_delay min -scenes fast -through [get_pins eco_aged_reset_*/Y] -group_path_count 3 \
     -fields {slew cap fanout} -digits 1 >> $timing
@@ -310,25 +313,146 @@ global_route -start_incremental
 
 # ---------------------------------------------------------------- round 1
 
-# The cut points of the base are dont_touch for its flow, and again once
-# the patch is in.
-set kept_nets {}
+# The patch takes one of two forms, by the nets that the base keeps. Where
+# the loop ranks the slots by a matrix of the pointer alone (ahead), the
+# patch drives that matrix anew from both pointers and head_aged, all of
+# them registers, and the late path gains nothing. Otherwise it cuts in at
+# the eligible and pick nets and puts the aged pick ahead of each pick.
 set slots 4
+if {[$block findNet [db_name "u_decision.ahead\[1\]"]] ne "NULL"} {
+  set form order
+  puts "eco: the base keeps the slot order, so the patch drives it anew"
+} else {
+  set form pick
+  puts "eco: the base keeps no slot order, so the patch cuts in at the eligible and pick nets"
+}
+
+# The base's flow may hold the nets that the patch reads or cuts as
+# dont_touch; they are freed for the edits and held again once the patch is
+# in.
+set kept_nets {}
+proc free_net {net} {
+  if {[$net isDoNotTouch]} {
+    lappend ::kept_nets $net
+    $net setDoNotTouch 0
+  }
+}
+
+# Cut a kept net: its driver, and in the slot order the readers that use
+# the driver's value rather than the kept one, go to a net of the new name,
+# and the patch then drives the kept net for its other readers. Where the
+# driver is a register, the net keeps the register and takes the new name,
+# and the readers of the kept value move to a net of the kept name. In the
+# slot order both cases arise: a bit can be a pointer register's own output,
+# and the other bits may be computed from it or from each other.
+proc cut_driver {net new_name {sort_readers 0}} {
+  free_net $net
+  set base_driver [driver $net]
+  set readers {}
+  foreach iterm [$net getITerms] {
+    if {[$iterm isInputSignal]} {
+      lappend readers $iterm [expr {$sort_readers ? [driver_use $iterm] : "kept"}]
+    }
+  }
+  set kept_name [$net getName]
+  set kept_net $net
+  if {[[$base_driver getInst] findITerm CLK] eq "NULL"} {
+    set moving driver
+    set driver_net [patch_net $new_name]
+    $base_driver disconnect
+    $base_driver connect $driver_net
+  } else {
+    set moving kept
+    $net rename [db_name $new_name]
+    dict set ::patch_nets $new_name $net
+    set driver_net $net
+    set kept_net [odb::dbNet_create $::block $kept_name]
+  }
+  set moved 0
+  foreach {iterm use} $readers {
+    if {$use eq $moving} {
+      $iterm disconnect
+      $iterm connect [expr {$use eq "driver" ? $driver_net : $kept_net}]
+      incr moved
+    }
+  }
+  if {$moving eq "kept"} {
+    puts "eco: $kept_name is a register's output; $moved of its readers use the kept value and move to the patch"
+  } elseif {$moved} {
+    puts "eco: $moved readers of $kept_name use its driver's value and move with the driver"
+  }
+  return $kept_net
+}
+
+# Tell how a reader of a kept order bit uses it, by where its outputs lead
+# through logic: as its driver's value (the rotating order or the pointer),
+# where they reach only the order's nets, scan inputs and the pointer's own
+# data inputs, or as the kept value, where they reach other kept nets of the
+# loop (the pick, the next pointer), other registers or ports. Reaching both
+# stops the ECO.
+proc driver_use {reader} {
+  set seen [dict create]
+  set queue [list $reader]
+  set uses {}
+  while {[llength $queue]} {
+    set queue [lassign $queue iterm]
+    set cell [$iterm getInst]
+    set pin [[$iterm getMTerm] getName]
+    if {[$cell findITerm CLK] ne "NULL" || [[$cell getMaster] isBlock]} {
+      set pointer [string match {u_decision.pointer\\\[*} [$cell getName]]
+      lappend uses [expr {$pin eq "SI" || ($pointer && $pin eq "D") ? "driver" : "kept"}]
+      continue
+    }
+    foreach output [$cell getITerms] {
+      set net [$output getNet]
+      if {![$output isOutputSignal] || $net eq "NULL"} {
+        continue
+      }
+      if {[regexp {^u_decision\.(rotating_)?ahead\\\[} [$net getName]]} {
+        lappend uses driver
+        continue
+      }
+      if {[llength [$net getBTerms]] || [string match u_decision.* [$net getName]]} {
+        lappend uses kept
+        continue
+      }
+      foreach load [$net getITerms] {
+        if {[$load isInputSignal] && ![dict exists $seen $load]} {
+          dict set seen $load 1
+          lappend queue $load
+        }
+      }
+    }
+  }
+  set uses [lsort -unique $uses]
+  if {[llength $uses] > 1} {
+    error "eco: [[$reader getInst] getName] uses both a kept order bit and its driver's value"
+  }
+  return [expr {$uses eq "driver" ? "driver" : "kept"}]
+}
+
 for {set slot 0} {$slot < $slots} {incr slot} {
-  set eligible [existing_net "u_decision.eligible\[$slot\]"]
   set pick [existing_net "u_decision.pick\[$slot\]"]
   set head_aged [existing_inst "g_slot\[$slot\].u_slot.head_aged\$_SDFF_PP0_"]
-  dict set patch_nets eligible$slot $eligible
   dict set patch_nets pick$slot $pick
-  lappend kept_nets $eligible $pick
   dict set patch_nets head_aged_n$slot [pin_net $head_aged QN]
+  free_net $pick
+  if {$form eq "pick"} {
+    set eligible [existing_net "u_decision.eligible\[$slot\]"]
+    dict set patch_nets eligible$slot $eligible
+    free_net $eligible
+    cut_driver $pick "u_decision.rotating_pick\[$slot\]"
+    continue
+  }
 
-  # The base pick now drives the rotating pick, and the patch drives pick.
-  $pick setDoNotTouch 0
-  $eligible setDoNotTouch 0
-  set rotating_driver [driver $pick]
-  $rotating_driver disconnect
-  $rotating_driver connect [patch_net "u_decision.rotating_pick\[$slot\]"]
+  # ahead[slot][other], bit slot * 4 + other, is set where other ranks first.
+  for {set other 0} {$other < $slots} {incr other} {
+    if {$other != $slot} {
+      set bit [expr {$slot * $slots + $other}]
+      set ahead [existing_net "u_decision.ahead\[$bit\]"]
+      dict set patch_nets ahead$bit [cut_driver $ahead "u_decision.rotating_ahead\[$bit\]" 1]
+    }
+  }
 }
 
 # The aged pointer's flops join the clock leaves and scan enables of the
@@ -352,10 +476,7 @@ set chain_in [pin_net $chain_next SI]
 dict set patch_nets chain_in $chain_in
 [$chain_next findITerm SI] disconnect
 
-# Aged pointer decode, from the flops' complement outputs. The late
-# eligible nets go through the fewest levels: every term of the pointer and
-# head_aged registers is formed ahead of them, and the cells on the loop are
-# SLVT, as synthesis chose for the base pick.
+# aged pointer decode, from the flops' complement outputs
 for {set bit 0} {$bit < 2} {incr bit} {
   patch_cell "eco_aged_pointer_$bit" INVx1_ASAP7_75t_R \
     [list A "u_decision.aged_pointer_n\[$bit\]" Y "u_decision.aged_pointer_q\[$bit\]"]
@@ -375,56 +496,112 @@ for {set slot 0} {$slot < $slots} {incr slot} {
   patch_cell "eco_head_aged_$slot" INVx1_ASAP7_75t_R [list A head_aged_n$slot Y "u_decision.head_aged\[$slot\]"]
 }
 
-# First aged slot from the aged pointer. Slot s is blocked by an aged s+3
-# unless the pointer is at s, by an aged s+2 with the pointer at s+1 or s+2,
-# and by an aged s+1 with the pointer at s+1.
-for {set slot 0} {$slot < $slots} {incr slot} {
-  set next1 [expr {($slot + 1) % $slots}]
-  set next2 [expr {($slot + 2) % $slots}]
-  set next3 [expr {($slot + 3) % $slots}]
-  patch_cell "eco_aged_away_$slot" NOR2x1_ASAP7_75t_R \
-    [list A "u_decision.aged_at\[$next1\]" B "u_decision.aged_at\[$next2\]" Y "u_decision.aged_away\[$slot\]"]
-  patch_cell "eco_aged_guard3_$slot" NOR2x1_ASAP7_75t_R \
-    [list A head_aged_n$next3 B "u_decision.aged_at\[$slot\]" Y "u_decision.aged_guard3\[$slot\]"]
-  patch_cell "eco_aged_guard2_$slot" NOR2x1_ASAP7_75t_R \
-    [list A head_aged_n$next2 B "u_decision.aged_away\[$slot\]" Y "u_decision.aged_guard2\[$slot\]"]
-  patch_cell "eco_aged_guard1_$slot" NOR2x1_ASAP7_75t_R \
-    [list A head_aged_n$next1 B "u_decision.aged_not_at\[$next1\]" Y "u_decision.aged_guard1\[$slot\]"]
-  patch_cell "eco_aged_blocked_$slot" AO222x2_ASAP7_75t_SL \
-    [list A1 eligible$next3 A2 "u_decision.aged_guard3\[$slot\]" B1 eligible$next2 B2 "u_decision.aged_guard2\[$slot\]" \
-      C1 eligible$next1 C2 "u_decision.aged_guard1\[$slot\]" Y "u_decision.aged_blocked\[$slot\]"]
-  patch_cell "eco_aged_n_$slot" NAND2x1_ASAP7_75t_SL \
-    [list A eligible$slot B "u_decision.head_aged\[$slot\]" Y "u_decision.aged_n\[$slot\]"]
-  patch_cell "eco_aged_pick_$slot" NOR2x1_ASAP7_75t_SL \
-    [list A "u_decision.aged_blocked\[$slot\]" B "u_decision.aged_n\[$slot\]" Y "u_decision.aged_pick\[$slot\]"]
-}
+if {$form eq "order"} {
+  # Other ranks ahead of slot when only other is aged, by the rotating order
+  # when neither is, and by the aged order when both are. In the aged order
+  # other ranks first where the aged pointer lies in (slot, other], counted
+  # round the four slots.
+  patch_cell eco_aged_odd XOR2x1_ASAP7_75t_R \
+    [list A "u_decision.aged_pointer_q\[0\]" B "u_decision.aged_pointer_q\[1\]" Y u_decision.aged_odd]
+  patch_cell eco_aged_even XNOR2x1_ASAP7_75t_R \
+    [list A "u_decision.aged_pointer_q\[0\]" B "u_decision.aged_pointer_q\[1\]" Y u_decision.aged_even]
+  set middles [list u_decision.aged_odd "u_decision.aged_pointer_q\[1\]" u_decision.aged_even \
+    "u_decision.aged_pointer_n\[1\]"]
+  for {set slot 0} {$slot < $slots} {incr slot} {
+    for {set other 0} {$other < $slots} {incr other} {
+      if {$other == $slot} {
+        continue
+      }
+      set bit [expr {$slot * $slots + $other}]
+      switch [expr {($other - $slot + $slots) % $slots}] {
+        1 {set aged_order "u_decision.aged_at\[$other\]"}
+        2 {set aged_order [lindex $middles $slot]}
+        3 {set aged_order "u_decision.aged_not_at\[$slot\]"}
+      }
+      patch_cell "eco_aged_ahead_$bit" OR2x2_ASAP7_75t_R \
+        [list A head_aged_n$slot B $aged_order Y "u_decision.aged_ahead\[$bit\]"]
+      patch_cell "eco_ahead_$bit" AO32x2_ASAP7_75t_R \
+        [list A1 head_aged_n$other A2 head_aged_n$slot A3 "u_decision.rotating_ahead\[$bit\]" \
+          B1 "u_decision.head_aged\[$other\]" B2 "u_decision.aged_ahead\[$bit\]" Y ahead$bit]
+    }
+  }
 
-# No aged candidate among slots 0 and 1, and among 2 and 3
-set halves {low {0 1} high {2 3}}
-foreach {half pair} $halves {
-  lassign $pair first second
-  patch_cell "eco_none_aged_$half" AOI22x1_ASAP7_75t_SL \
-    [list A1 eligible$first A2 "u_decision.head_aged\[$first\]" B1 eligible$second B2 "u_decision.head_aged\[$second\]" \
-      Y "u_decision.none_aged_$half"]
-}
+  # An aged candidate exists where the pick is aged, since aged ones rank first.
+  patch_cell eco_aged_pick_low AO22x2_ASAP7_75t_R \
+    [list A1 pick0 A2 "u_decision.head_aged\[0\]" B1 pick1 B2 "u_decision.head_aged\[1\]" Y u_decision.aged_pick_low]
+  patch_cell eco_aged_pick_high AO22x2_ASAP7_75t_R \
+    [list A1 pick2 A2 "u_decision.head_aged\[2\]" B1 pick3 B2 "u_decision.head_aged\[3\]" Y u_decision.aged_pick_high]
+  patch_cell eco_any_aged OR2x2_ASAP7_75t_R [list A u_decision.aged_pick_low B u_decision.aged_pick_high Y u_decision.any_aged]
+  patch_cell eco_no_aged INVx1_ASAP7_75t_R [list A u_decision.any_aged Y u_decision.no_aged]
 
-# An aged pick implies an aged candidate, so the choice is an AND-OR.
-for {set slot 0} {$slot < $slots} {incr slot} {
-  patch_cell "eco_pick_$slot" AO31x2_ASAP7_75t_SL \
-    [list A1 "u_decision.rotating_pick\[$slot\]" A2 u_decision.none_aged_low A3 u_decision.none_aged_high \
-      B "u_decision.aged_pick\[$slot\]" Y pick$slot]
-}
+  # Next aged pointer: the rotating pointer's next value where the pick is
+  # aged, or held; reset to 0.
+  for {set bit 0} {$bit < 2} {incr bit} {
+    set pointer_next [existing_net "u_decision.pointer_next\[$bit\]"]
+    free_net $pointer_next
+    dict set patch_nets pointer_next$bit $pointer_next
+    patch_cell "eco_aged_next_$bit" AO22x2_ASAP7_75t_R \
+      [list A1 u_decision.any_aged A2 pointer_next$bit B1 u_decision.no_aged \
+        B2 "u_decision.aged_pointer_q\[$bit\]" Y "u_decision.aged_pointer_next\[$bit\]"]
+    patch_cell "eco_aged_reset_$bit" AND2x2_ASAP7_75t_R \
+      [list A reset B "u_decision.aged_pointer_next\[$bit\]" Y "u_decision.aged_pointer_d\[$bit\]"]
+  }
+} else {
+  # The late eligible nets go through the fewest levels: every term of the
+  # pointer and head_aged registers is formed ahead of them, and the cells
+  # on the loop are SLVT, as synthesis chose for the base pick.
 
-# Next aged pointer: the slot after the aged pick, or held; reset to 0.
-patch_cell eco_no_aged AND2x2_ASAP7_75t_R [list A u_decision.none_aged_low B u_decision.none_aged_high Y u_decision.no_aged]
-set pick_bits {0 {0 2} 1 {1 2}}
-foreach {bit slots_of_bit} $pick_bits {
-  lassign $slots_of_bit first second
-  patch_cell "eco_aged_next_$bit" AO211x2_ASAP7_75t_R \
-    [list A1 u_decision.no_aged A2 "u_decision.aged_pointer_q\[$bit\]" B "u_decision.aged_pick\[$first\]" \
-      C "u_decision.aged_pick\[$second\]" Y "u_decision.aged_pointer_next\[$bit\]"]
-  patch_cell "eco_aged_reset_$bit" AND2x2_ASAP7_75t_R \
-    [list A reset B "u_decision.aged_pointer_next\[$bit\]" Y "u_decision.aged_pointer_d\[$bit\]"]
+  # First aged slot from the aged pointer. Slot s is blocked by an aged s+3
+  # unless the pointer is at s, by an aged s+2 with the pointer at s+1 or s+2,
+  # and by an aged s+1 with the pointer at s+1.
+  for {set slot 0} {$slot < $slots} {incr slot} {
+    set next1 [expr {($slot + 1) % $slots}]
+    set next2 [expr {($slot + 2) % $slots}]
+    set next3 [expr {($slot + 3) % $slots}]
+    patch_cell "eco_aged_away_$slot" NOR2x1_ASAP7_75t_R \
+      [list A "u_decision.aged_at\[$next1\]" B "u_decision.aged_at\[$next2\]" Y "u_decision.aged_away\[$slot\]"]
+    patch_cell "eco_aged_guard3_$slot" NOR2x1_ASAP7_75t_R \
+      [list A head_aged_n$next3 B "u_decision.aged_at\[$slot\]" Y "u_decision.aged_guard3\[$slot\]"]
+    patch_cell "eco_aged_guard2_$slot" NOR2x1_ASAP7_75t_R \
+      [list A head_aged_n$next2 B "u_decision.aged_away\[$slot\]" Y "u_decision.aged_guard2\[$slot\]"]
+    patch_cell "eco_aged_guard1_$slot" NOR2x1_ASAP7_75t_R \
+      [list A head_aged_n$next1 B "u_decision.aged_not_at\[$next1\]" Y "u_decision.aged_guard1\[$slot\]"]
+    patch_cell "eco_aged_blocked_$slot" AO222x2_ASAP7_75t_SL \
+      [list A1 eligible$next3 A2 "u_decision.aged_guard3\[$slot\]" B1 eligible$next2 B2 "u_decision.aged_guard2\[$slot\]" \
+        C1 eligible$next1 C2 "u_decision.aged_guard1\[$slot\]" Y "u_decision.aged_blocked\[$slot\]"]
+    patch_cell "eco_aged_n_$slot" NAND2x1_ASAP7_75t_SL \
+      [list A eligible$slot B "u_decision.head_aged\[$slot\]" Y "u_decision.aged_n\[$slot\]"]
+    patch_cell "eco_aged_pick_$slot" NOR2x1_ASAP7_75t_SL \
+      [list A "u_decision.aged_blocked\[$slot\]" B "u_decision.aged_n\[$slot\]" Y "u_decision.aged_pick\[$slot\]"]
+  }
+
+  # No aged candidate among slots 0 and 1, and among 2 and 3
+  set halves {low {0 1} high {2 3}}
+  foreach {half pair} $halves {
+    lassign $pair first second
+    patch_cell "eco_none_aged_$half" AOI22x1_ASAP7_75t_SL \
+      [list A1 eligible$first A2 "u_decision.head_aged\[$first\]" B1 eligible$second B2 "u_decision.head_aged\[$second\]" \
+        Y "u_decision.none_aged_$half"]
+  }
+
+  # An aged pick implies an aged candidate, so the choice is an AND-OR.
+  for {set slot 0} {$slot < $slots} {incr slot} {
+    patch_cell "eco_pick_$slot" AO31x2_ASAP7_75t_SL \
+      [list A1 "u_decision.rotating_pick\[$slot\]" A2 u_decision.none_aged_low A3 u_decision.none_aged_high \
+        B "u_decision.aged_pick\[$slot\]" Y pick$slot]
+  }
+
+  # Next aged pointer: the slot after the aged pick, or held; reset to 0.
+  patch_cell eco_no_aged AND2x2_ASAP7_75t_R [list A u_decision.none_aged_low B u_decision.none_aged_high Y u_decision.no_aged]
+  set pick_bits {0 {0 2} 1 {1 2}}
+  foreach {bit slots_of_bit} $pick_bits {
+    lassign $slots_of_bit first second
+    patch_cell "eco_aged_next_$bit" AO211x2_ASAP7_75t_R \
+      [list A1 u_decision.no_aged A2 "u_decision.aged_pointer_q\[$bit\]" B "u_decision.aged_pick\[$first\]" \
+        C "u_decision.aged_pick\[$second\]" Y "u_decision.aged_pointer_next\[$bit\]"]
+    patch_cell "eco_aged_reset_$bit" AND2x2_ASAP7_75t_R \
+      [list A reset B "u_decision.aged_pointer_next\[$bit\]" Y "u_decision.aged_pointer_d\[$bit\]"]
+  }
 }
 set scan_in {0 chain_in 1 {u_decision.aged_pointer_n[0]}}
 set anchors [dict create]
