@@ -100,7 +100,7 @@ proc count_changes {base} {
 proc existing_net {name} {
   set net [$::block findNet [db_name $name]]
   if {$net eq "NULL"} {
-    error "eco: the base has no net $name; the aged-first ECO needs the decision loop's kept nets (u_decision.eligible and u_decision.pick)"
+    error "eco: the base has no net $name, which the patch reads or cuts; the base must keep it by name through layout"
   }
   return $net
 }
