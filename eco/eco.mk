@@ -86,7 +86,7 @@ $(ECO_SLICE)/final.done: $(ECO_SLICE)/eco.stamp scripts/clock_report.py eco/eco_
 # Compare a file of the ECO with the base's, comment lines aside:
 # $(call ECO_SAME_FILE,ECO FILE,BASE FILE,WHAT)
 ECO_SAME_FILE = (if cmp -s <(grep -v "^\#" $(1)) <(grep -v "^\#" $(2)); then echo "eco: $(3) is the base's"; \
-  else diff <(grep -v "^\#" $(2)) <(grep -v "^\#" $(1)) | head -10; echo "FAIL  eco: $(3) differs from the base's ($(2))"; exit 1; fi)
+  else diff <(grep -v "^\#" $(2)) <(grep -v "^\#" $(1)) | head -10 || true; echo "FAIL  eco: $(3) differs from the base's ($(2))"; exit 1; fi)
 
 # Views of the ECO slice for the top, as for the base. Its LEF must equal
 # the one that the top's layout was built on.
@@ -98,7 +98,7 @@ $(ECO_SLICE)/views.done: $(ECO_SLICE)/final.done flow/write_views.tcl
 	mkdir -p $(ECO_SLICE)/views
 	grep -v set_driving_cell $(ECO_SLICE)/final.sdc > $(ECO_SLICE)/views/views.sdc
 	@for view in lef $(VIEW_CORNERS); do \
-	  VIEW=$$view DESIGN_NAME=mcs_slice ODB=$(ECO_RESULTS)/6_final.odb SDC=$(ECO_SLICE)/views/views.sdc \
+	  VIEW=$$view DESIGN_NAME=mcs_slice OPEN_LAYERS="$(VIEW_OPEN_LAYERS_mcs_slice)" ODB=$(ECO_RESULTS)/6_final.odb SDC=$(ECO_SLICE)/views/views.sdc \
 	  SPEF=$(ECO_SLICE)/final.spef OUT=$(ECO_SLICE)/views \
 	  slow_LIBS="$(CELL_LIBS_slow) $(VIEW_MACRO_LIBS_slow_mcs_slice)" typical_LIBS="$(CELL_LIBS_typical) $(VIEW_MACRO_LIBS_typical_mcs_slice)" \
 	  fast_LIBS="$(CELL_LIBS_fast) $(VIEW_MACRO_LIBS_fast_mcs_slice)" \
@@ -159,7 +159,7 @@ $(ECO_TOP)/views.done: $(ECO_TOP)/final.done flow/write_views.tcl
 	mkdir -p $(ECO_TOP)/views
 	grep -v set_driving_cell $(ECO_TOP)/final.sdc > $(ECO_TOP)/views/views.sdc
 	@for view in lef $(VIEW_CORNERS); do \
-	  VIEW=$$view DESIGN_NAME=mcs_top ODB=$(ECO_TOP_RESULTS)/6_final.odb SDC=$(ECO_TOP)/views/views.sdc \
+	  VIEW=$$view DESIGN_NAME=mcs_top OPEN_LAYERS="$(VIEW_OPEN_LAYERS_mcs_top)" ODB=$(ECO_TOP_RESULTS)/6_final.odb SDC=$(ECO_TOP)/views/views.sdc \
 	  SPEF=$(ECO_TOP)/final.spef OUT=$(ECO_TOP)/views \
 	  $(foreach corner,$(VIEW_CORNERS),$(corner)_LIBS="$(CELL_LIBS_$(corner)) $(foreach level,$(PARTITIONS),$(ECO_VIEWS)/$(level)/views/$(level)_$(corner).lib)") \
 	  $(PNR_CMD) flow/write_views.tcl > $(ECO_TOP)/views/$$view.log 2>&1 \
