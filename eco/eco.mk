@@ -45,11 +45,12 @@ $(ECO_SLICE)/synth.v: $(ECO_RTL_DIR)/patched.done $(SDC_mcs_slice) $(SYNTH_SCRIP
 ECO_BASE ?= $(BUILD)/mcs_slice
 ECO_BASE_RESULTS = $(ECO_BASE)/orfs/results/asap7/mcs_slice/base
 ECO_RESULTS = $(PROJECT_DIR)/$(ECO_SLICE)/orfs/results/asap7/mcs_slice/eco
-ECO_LOGS = $(PROJECT_DIR)/$(ECO_SLICE)/orfs/logs/asap7/mcs_slice/eco
 
 # Later rounds size and buffer the patch alone, at most ECO_MAX_ROUNDS in
-# all, and aim 10 ps of setup past the constraints for extraction's drift.
+# all, while setup at SS is under ECO_SETUP_TARGET ps or hold fails, and aim
+# 10 ps of setup past the target for extraction's drift.
 ECO_MAX_ROUNDS ?= 3
+ECO_SETUP_TARGET ?= 0
 ECO_SETUP_MARGIN ?= 10
 
 ECO_ORFS = $(MAKE) -j1 --no-print-directory -f $(FLOW_HOME)/Makefile \
@@ -58,7 +59,7 @@ ECO_ORFS = $(MAKE) -j1 --no-print-directory -f $(FLOW_HOME)/Makefile \
   LEVEL_DIR=$(PROJECT_DIR)/$(ECO_SLICE) VIEWS_DIR=$(PROJECT_DIR)/$(BUILD) \
   LEVEL_SDC=$(PROJECT_DIR)/$(LAYOUT_SDC_mcs_slice) DONT_USE_CELLS='$(DONT_USE)' \
   KEEP_VARS=1 POST_DENSITY_FILL_TCL=$(PROJECT_DIR)/eco/slice_eco.tcl ECO_DIR=$(PROJECT_DIR)/$(ECO_SLICE)/rounds \
-  ECO_MAX_ROUNDS=$(ECO_MAX_ROUNDS) ECO_SETUP_MARGIN=$(ECO_SETUP_MARGIN)
+  ECO_MAX_ROUNDS=$(ECO_MAX_ROUNDS) ECO_SETUP_TARGET=$(ECO_SETUP_TARGET) ECO_SETUP_MARGIN=$(ECO_SETUP_MARGIN)
 
 eco-mcs_slice: $(ECO_SLICE)/final.done
 
@@ -66,7 +67,7 @@ eco-mcs_slice: $(ECO_SLICE)/final.done
 $(ECO_SLICE)/eco.stamp: FORCE
 	@test -f $(ECO_BASE)/final.done || { echo "eco: no routed base in $(ECO_BASE); run make final-mcs_slice first"; exit 1; }
 	$(call hash_stamp,$(ECO_BASE)/final.done eco/slice_eco.tcl flow/hooks/final_report.tcl flow/hooks/final_report_end.tcl \
-	  flow/mcs_slice/config.mk flow/common.mk, $(NUM_CORES) $(ECO_MAX_ROUNDS) $(ECO_SETUP_MARGIN))
+	  flow/mcs_slice/config.mk flow/common.mk, $(NUM_CORES) $(ECO_MAX_ROUNDS) $(ECO_SETUP_TARGET) $(ECO_SETUP_MARGIN))
 
 $(ECO_SLICE)/final.done: $(ECO_SLICE)/eco.stamp scripts/clock_report.py eco/eco_rounds.py
 	@echo "eco: mcs_slice from $(ECO_BASE) on $(NUM_CORES) threads"

@@ -1,10 +1,10 @@
 # Aged-first ECO of the routed slice
 
-# The patch cuts in at nets that the base revision keeps by name: the four
-# eligible nets, the four pick nets, each with one driver, and the registers'
-# outputs. New cells go in unplaced rows only; every other cell is locked
-# while they are legalized, and only the nets whose pins changed are routed
-# again.
+# The patch cuts in at nets that the base revision keeps by name, each with
+# one driver (the slot order, or the eligible and pick nets), and reads the
+# registers' outputs. New cells go in unplaced rows only; every other cell is
+# locked while they are legalized, and only the nets whose pins changed are
+# routed again.
 
 # The flow's fill step has loaded the base database with both corners; the
 # patch is timed with propagated clocks on extracted wires.
@@ -13,10 +13,9 @@ define_process_corner -ext_model_index 0 X
 
 # The flow sources this inside a procedure: what the procedures below share
 # is global.
-global block db dbu eco_dir patch_cells patch_nets patch_net_names moved_cells kept_nets
+global block db eco_dir patch_cells patch_nets patch_net_names kept_nets
 set block [ord::get_db_block]
 set db [ord::get_db]
-set dbu [$block getDbUnitsPerMicron]
 set eco_dir $::env(ECO_DIR)
 file mkdir $eco_dir
 
@@ -86,7 +85,6 @@ proc count_changes {base} {
     }
     if {$location ne $base_location || $orient ne $base_orient} {
       dict incr counts cells_moved
-      lappend ::moved_cells $name
     }
   }
   dict for {name entry} $base {
@@ -293,7 +291,6 @@ set base_cells [cell_snapshot]
 set base_nets [net_snapshot]
 set patch_cells {}
 set patch_nets [dict create]
-set moved_cells {}
 
 # routing layers and the tracks held back, as the flow has them
 foreach {layer share} $::env(ROUTE_LAYER_ADJUSTMENTS) {
@@ -680,7 +677,8 @@ set routed_nets $round1_nets
 set rounds 1
 set setup_margin $::env(ECO_SETUP_MARGIN)
 set hold_margin $::env(HOLD_SLACK_MARGIN)
-while {([dict get $figures setup_slow] < 0 || [dict get $figures hold_fast] < 0 || [dict get $figures hold_slow] < 0)
+set setup_target $::env(ECO_SETUP_TARGET)
+while {([dict get $figures setup_slow] < $setup_target || [dict get $figures hold_fast] < 0 || [dict get $figures hold_slow] < 0)
        && $rounds < $::env(ECO_MAX_ROUNDS)} {
   incr rounds
   set touched [dict create]
@@ -718,7 +716,7 @@ while {([dict get $figures setup_slow] < 0 || [dict get $figures hold_fast] < 0 
     dict set insts_before [$inst getName] 1
   }
   global_route -start_incremental
-  repair_timing -setup -setup_margin $setup_margin -skip_cell_moves
+  repair_timing -setup -setup_margin [expr {$setup_target + $setup_margin}] -skip_cell_moves
   repair_timing -hold -hold_margin $hold_margin -skip_cell_moves
   foreach inst [$block getInsts] {
     if {![dict exists $insts_before [$inst getName]]} {
@@ -788,11 +786,14 @@ check_placement
 
 set counts [count_changes $base_cells]
 puts [format "eco: fill: %d of %d fillers put back, %d new" $restored [llength $fill] [dict get $counts fill_added]]
-puts [format "eco: total after %d rounds: %d cells added, %d moved, %d resized, %d removed; %d nets routed again" \
+puts [format "eco: all %d rounds: %d cells added, %d moved, %d resized, %d removed; %d nets routed again" \
   $rounds [dict get $counts cells_added] [dict get $counts cells_moved] [dict get $counts cells_resized] \
   [dict get $counts cells_removed] [llength $routed_nets]]
-if {[llength $moved_cells]} {
-  puts "eco: moved: [join [lsort -unique $moved_cells] {, }]"
+dict for {name entry} $base_cells {
+  set inst [$block findInst $name]
+  if {$inst ne "NULL" && ![lindex $entry 3] && ([$inst getLocation] ne [lindex $entry 1] || [$inst getOrient] ne [lindex $entry 2])} {
+    puts "eco: moved $name from [lindex $entry 1] to [$inst getLocation]"
+  }
 }
 set fields [list "\"rounds\": $rounds" "\"nets_rerouted\": [llength $routed_nets]"]
 dict for {key value} $counts {
