@@ -523,6 +523,26 @@ area without the SRAM macros or the partitions.
      - 0
      - 28,310
      - 4,475
+   * - 12-20 13:57
+     - slice, order kept
+     - routed
+     - +72
+     - 0
+     - +12 / +8
+     - 0
+     - 0
+     - 28,869
+     - 4,517
+   * - 12-20 14:06
+     - slice, ECO
+     - routed
+     - +72
+     - 0
+     - +12 / +8
+     - 
+     - 0
+     - 28,919
+     - 4,523
 
 Records
 -------
@@ -555,7 +575,8 @@ Records
   setup margin at 4 threads. The runs of 13:28 and 13:29 had no margin and
   those of 13:32 and 13:33 set the barred cells in the placement hook, each
   in a build folder of its own.
-* ``2026-12-20_eco_trial.rst``: the aged-first ECO on a routed slice whose
-  base keeps the decision loop's ``eligible`` and ``pick`` nets, with its
-  rounds, proof and top. The runs of 13:09 and 13:14 were trials in a build
-  folder of their own.
+* ``2026-12-20_eco_trial.rst``: the aged-first ECO on routed slices whose
+  base keeps nets of the decision loop (``eligible`` and ``pick`` before the
+  restructuring, the slot order after it), with its rounds, proof, top and
+  the kept nets that layout lost. The runs of 13:09, 13:14, 13:57 and 14:06
+  were trials in build folders of their own.
