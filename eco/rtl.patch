@@ -1,6 +1,6 @@
 --- a/rtl/mcs_slice_decision.sv
 +++ b/rtl/mcs_slice_decision.sv
-@@ -62,6 +62,10 @@
+@@ -61,6 +61,10 @@
    logic [ENTRY_BITS-1:0]                    pick_entry;
    logic [QUEUE_BITS-1:0]                    pick_queue;
    logic                                     record_clk;
@@ -11,16 +11,14 @@
  
    // Keep the one-hot pick and the values prepared for the late selects as nets of their
    // own. Synthesis otherwise merges them back into one count update behind the select,
-@@ -109,11 +113,22 @@
+@@ -113,11 +117,20 @@
    always_comb begin
      for (int slot = 0; slot < SLOTS; slot++) begin
        for (int other = 0; other < SLOTS; other++) begin
--        ahead[slot][other] = SLOT_BITS'(other - int'(pointer)) < SLOT_BITS'(slot - int'(pointer));
-+        rotating_ahead[slot][other] = SLOT_BITS'(other - int'(pointer)) < SLOT_BITS'(slot - int'(pointer));
-+        // Compare the aged offsets unsigned, so that the aged order starts at the aged
-+        // pointer itself: a size cast keeps the sign of an int.
-+        aged_ahead[slot][other] = unsigned'(SLOT_BITS'(other - int'(aged_pointer)))
-+          < unsigned'(SLOT_BITS'(slot - int'(aged_pointer)));
+-        ahead[slot][other] = $unsigned(SLOT_BITS'(other - int'(pointer))) < $unsigned(SLOT_BITS'(slot - int'(pointer)));
++        rotating_ahead[slot][other] = $unsigned(SLOT_BITS'(other - int'(pointer))) < $unsigned(SLOT_BITS'(slot - int'(pointer)));
++        aged_ahead[slot][other] = $unsigned(SLOT_BITS'(other - int'(aged_pointer)))
++          < $unsigned(SLOT_BITS'(slot - int'(aged_pointer)));
 +        if (head_aged[other] != head_aged[slot]) begin
 +          ahead[slot][other] = head_aged[other];
 +        end else begin
@@ -35,7 +33,7 @@
    // pick the first eligible slot, one-hot
    for (genvar slot = 0; slot < SLOTS; slot++) begin : g_pick
      assign pick[slot] = eligible[slot] & ((eligible & ahead[slot]) == '0);
-@@ -214,10 +229,11 @@
+@@ -218,10 +231,11 @@
      output_credits <= copy_issue ? output_taken : output_kept;
    end
  
@@ -48,7 +46,7 @@
        decision_copy <= 1'b0;
        decision_partial <= 1'b0;
        decision_drop <= 1'b0;
-@@ -225,6 +241,9 @@
+@@ -229,6 +243,9 @@
        if (picked) begin
          pointer <= pointer_next;
        end
