@@ -86,7 +86,8 @@ $(ECO_SLICE)/final.done: $(ECO_SLICE)/eco.stamp scripts/clock_report.py eco/eco_
 
 # Compare a file of the ECO with the base's, comment lines aside:
 # $(call ECO_SAME_FILE,ECO FILE,BASE FILE,WHAT)
-ECO_SAME_FILE = (if cmp -s <(grep -v "^\#" $(1)) <(grep -v "^\#" $(2)); then echo "eco: $(3) is the base's"; \
+ECO_SAME_FILE = (for file in $(1) $(2); do test -f $$file || { echo "eco: $$file is missing"; exit 2; }; done; \
+  if cmp -s <(grep -v "^\#" $(1)) <(grep -v "^\#" $(2)); then echo "eco: $(3) is the base's"; \
   else diff <(grep -v "^\#" $(2)) <(grep -v "^\#" $(1)) | head -10 || true; echo "FAIL  eco: $(3) differs from the base's ($(2))"; exit 1; fi)
 
 # Views of the ECO slice for the top, as for the base. Its LEF must equal

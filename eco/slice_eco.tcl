@@ -219,8 +219,11 @@ proc measure {round} {
       -fields {slew cap fanout} -digits 1 >> $timing
   }
   report_checks -path_delay min -scenes fast -group_path_count 3 -fields {slew cap fanout} -digits 1 >> $timing
-  report_checks -path_delay min -scenes fast -through [get_pins eco_aged_reset_*/Y] -group_path_count 3 \
-    -fields {slew cap fanout} -digits 1 >> $timing
+  set flop_pins [get_pins -quiet {eco_aged_reset_*/Y eco_aged_next_*/Y}]
+  if {[llength $flop_pins]} {
+    report_checks -path_delay min -scenes fast -through $flop_pins -group_path_count 3 \
+      -fields {slew cap fanout} -digits 1 >> $timing
+  }
   report_check_types -max_slew -max_capacitance -max_fanout -violators -digits 1 >> $timing
   return $figures
 }
@@ -313,8 +316,9 @@ global_route -start_incremental
 # The patch takes one of two forms, by the nets that the base keeps. Where
 # the loop ranks the slots by a matrix of the pointer alone (ahead), the
 # patch drives that matrix anew from both pointers and head_aged, all of
-# them registers, and the late path gains nothing. Otherwise it cuts in at
-# the eligible and pick nets and puts the aged pick ahead of each pick.
+# them registers, and the late path gains nothing; it reads eligible for the
+# aged pointer alone. Otherwise it cuts in at the eligible and pick nets and
+# puts the aged pick ahead of each pick.
 set slots 4
 if {[$block findNet [db_name "u_decision.ahead\[1\]"]] ne "NULL"} {
   set form order
@@ -382,11 +386,12 @@ proc cut_driver {net new_name {sort_readers 0}} {
 }
 
 # Tell how a reader of a kept order bit uses it, by where its outputs lead
-# through logic: as its driver's value (the rotating order or the pointer),
+# through logic: as its driver's value (the rotating order or the pointer)
 # where they reach only the order's nets, scan inputs and the pointer's own
-# data inputs, or as the kept value, where they reach other kept nets of the
-# loop (the pick, the next pointer), other registers or ports. Reaching both
-# stops the ECO.
+# data inputs, and as the kept value where they reach anything else, such as
+# the other registers that the pick steers. The pick also steers the
+# pointer, so reaching its data inputs as well decides nothing; the proof
+# against the patched RTL judges the outcome.
 proc driver_use {reader} {
   set seen [dict create]
   set queue [list $reader]
@@ -421,23 +426,18 @@ proc driver_use {reader} {
       }
     }
   }
-  set uses [lsort -unique $uses]
-  if {[llength $uses] > 1} {
-    error "eco: [[$reader getInst] getName] uses both a kept order bit and its driver's value"
-  }
-  return [expr {$uses eq "driver" ? "driver" : "kept"}]
+  return [expr {"kept" in $uses ? "kept" : "driver"}]
 }
 
 for {set slot 0} {$slot < $slots} {incr slot} {
-  set pick [existing_net "u_decision.pick\[$slot\]"]
+  set eligible [existing_net "u_decision.eligible\[$slot\]"]
   set head_aged [existing_inst "g_slot\[$slot\].u_slot.head_aged\$_SDFF_PP0_"]
-  dict set patch_nets pick$slot $pick
+  dict set patch_nets eligible$slot $eligible
   dict set patch_nets head_aged_n$slot [pin_net $head_aged QN]
-  free_net $pick
+  free_net $eligible
   if {$form eq "pick"} {
-    set eligible [existing_net "u_decision.eligible\[$slot\]"]
-    dict set patch_nets eligible$slot $eligible
-    free_net $eligible
+    set pick [existing_net "u_decision.pick\[$slot\]"]
+    dict set patch_nets pick$slot $pick
     cut_driver $pick "u_decision.rotating_pick\[$slot\]"
     continue
   }
@@ -460,6 +460,7 @@ for {set bit 0} {$bit < 2} {incr bit} {
   lappend pointer_flops $flop
   dict set patch_nets clock$bit [pin_net $flop CLK]
   dict set patch_nets scan_enable$bit [pin_net $flop SE]
+  dict set patch_nets pointer_d$bit [pin_net $flop D]
 }
 set reset [nearest_tree_net core_rst_n [[lindex $pointer_flops 0] getLocation]]
 dict set patch_nets reset $reset
@@ -523,25 +524,24 @@ if {$form eq "order"} {
     }
   }
 
-  # An aged candidate exists where the pick is aged, since aged ones rank first.
-  patch_cell eco_aged_pick_low AO22x2_ASAP7_75t_R \
-    [list A1 pick0 A2 "u_decision.head_aged\[0\]" B1 pick1 B2 "u_decision.head_aged\[1\]" Y u_decision.aged_pick_low]
-  patch_cell eco_aged_pick_high AO22x2_ASAP7_75t_R \
-    [list A1 pick2 A2 "u_decision.head_aged\[2\]" B1 pick3 B2 "u_decision.head_aged\[3\]" Y u_decision.aged_pick_high]
-  patch_cell eco_any_aged OR2x2_ASAP7_75t_R [list A u_decision.aged_pick_low B u_decision.aged_pick_high Y u_decision.any_aged]
+  # Where a head is aged and eligible, the pick is aged and the rotating
+  # pointer's next value, at its flops' data inputs, is also the aged
+  # pointer's; it is 0 in reset, as the held value is then.
+  set halves {low {0 1} high {2 3}}
+  foreach {half pair} $halves {
+    lassign $pair first second
+    patch_cell "eco_aged_$half" AO22x2_ASAP7_75t_R \
+      [list A1 eligible$first A2 "u_decision.head_aged\[$first\]" B1 eligible$second B2 "u_decision.head_aged\[$second\]" \
+        Y "u_decision.aged_$half"]
+  }
+  patch_cell eco_any_aged OR2x2_ASAP7_75t_R [list A u_decision.aged_low B u_decision.aged_high Y u_decision.any_aged]
   patch_cell eco_no_aged INVx1_ASAP7_75t_R [list A u_decision.any_aged Y u_decision.no_aged]
-
-  # Next aged pointer: the rotating pointer's next value where the pick is
-  # aged, or held; reset to 0.
   for {set bit 0} {$bit < 2} {incr bit} {
-    set pointer_next [existing_net "u_decision.pointer_next\[$bit\]"]
-    free_net $pointer_next
-    dict set patch_nets pointer_next$bit $pointer_next
+    patch_cell "eco_aged_hold_$bit" AND2x2_ASAP7_75t_R \
+      [list A reset B "u_decision.aged_pointer_q\[$bit\]" Y "u_decision.aged_pointer_held\[$bit\]"]
     patch_cell "eco_aged_next_$bit" AO22x2_ASAP7_75t_R \
-      [list A1 u_decision.any_aged A2 pointer_next$bit B1 u_decision.no_aged \
-        B2 "u_decision.aged_pointer_q\[$bit\]" Y "u_decision.aged_pointer_next\[$bit\]"]
-    patch_cell "eco_aged_reset_$bit" AND2x2_ASAP7_75t_R \
-      [list A reset B "u_decision.aged_pointer_next\[$bit\]" Y "u_decision.aged_pointer_d\[$bit\]"]
+      [list A1 u_decision.any_aged A2 pointer_d$bit B1 u_decision.no_aged B2 "u_decision.aged_pointer_held\[$bit\]" \
+        Y "u_decision.aged_pointer_d\[$bit\]"]
   }
 } else {
   # The late eligible nets go through the fewest levels: every term of the
