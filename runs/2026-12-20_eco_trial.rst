@@ -5,12 +5,45 @@ The revision ``eco`` adds the aged-first pick to the slice's decision loop
 by netlist edits on the routed slice (``eco/rtl.patch``, ``make
 eco-mcs_slice``). A routed netlist keeps only register names unless the base
 keeps more, so the ECO needs nets of the loop kept by name, each with one
-driver, where it can cut in. Two bases were tried, each in a build folder of
-its own on 2 threads: the loop of commit ``cf4b941`` with ``eligible`` and
-``pick`` kept (13:05 to 13:30 UTC), and the restructured loop of commit
+driver, where it can cut in. Three bases were tried, each in a build folder
+of its own on 2 threads: the loop of commit ``cf4b941`` with ``eligible``
+and ``pick`` kept (13:05 to 13:30 UTC); the restructured loop of commit
 ``389a812``, which keeps its slot order ``ahead``, ``pick`` and
-``pointer_next`` (13:55 to 14:30 UTC). In both, the floorplan hook also set
-the kept nets dont_touch; that hook stayed out of the repository.
+``pointer_next`` (13:55 to 14:30); and that of ``ca35b52``, which ranks from
+the pointer's own slot and keeps ``ahead`` and ``eligible`` (14:32 to
+14:45). In each, a floorplan hook also set the kept nets dont_touch; that
+hook stayed out of the repository.
+
+On ``ca35b52`` the patch added 50 cells and moved none, in one round, and
+read the eligible nets and the rotating pointer's data inputs for the aged
+pointer. The routed ECO netlist was proved equal to the patched RTL, and
+``signoff run signoff/mcs_slice_eco.toml --only`` passed placement,
+structure, frozen, equiv, rtl, electrical, slack and goals (setup +48.5 ps,
+hold +7.5 ps, 50 cells added or moved).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 30 30
+
+   * - Routed slice, ``ca35b52``
+     - Hooks, 14:37
+     - ECO, 14:39
+   * - setup at SS (``u_credit.outstanding``)
+     - +37.4 ps
+     - +37.3 ps
+   * - setup at SS in the decision loop (``make loop-timing``'s script)
+     - +59.0 ps
+     - +56.9 ps
+   * - hold at SS and FF
+     - +18.4 and +7.9 ps
+     - +18.4 and +7.9 ps
+   * - cells
+     - 28,917
+     - 28,967
+
+The loop lost 2.1 ps to the patch's loads on ``eligible``. In this trial the
+hooked base kept 59.0 ps in the loop, 1 ps short of the plan's 60 ps, at 2
+threads. The sections below give the two earlier bases in detail.
 
 Keeping the nets
 ----------------
@@ -20,12 +53,16 @@ attribute: without dont_touch, repair merged the inverters that drove
 ``pick[2]`` and ``pick[3]`` into their loads (run of 13:07), and the routed
 slice of ``389a812`` (13:49, main build) has lost ``pick[1]`` in the same
 way. ``make eco-mcs_slice`` on that slice stops with ``eco: the base has no
-net u_decision.pick[1], which the patch reads or cuts``. With dont_touch on
-every kept net that a register does not drive, all of them came through
-routing with their drivers.
+net u_decision.pick[1], which the patch reads or cuts``. On ``ca35b52`` the
+floorplan step's own repair merged ``ahead[4]``, the inverse of ``ahead[1]``,
+before a hook after the floorplan could hold it (run of 14:34); set in the
+hook before the floorplan, dont_touch kept it (14:37). With dont_touch on
+every kept net that a register does not drive, set there, all of them came
+through routing with their drivers.
 
-One bit of the slot order, ``ahead[7]`` (slot 3 ahead of slot 1), is the
-pointer register's own output, since it equals ``~pointer[1]``. It cannot be
+One bit of the slot order is the pointer register's own output: ``ahead[7]``
+(slot 3 ahead of slot 1) equals ``~pointer[1]`` in the order of
+``389a812``, and ``ahead[13]`` does in that of ``ca35b52``. It cannot be
 dont_touch, which would stop the scan swap and hold repair on the chain, and
 its net also carries the pointer to other logic. The ECO sorts the readers
 of each order bit by where their outputs lead: readers that form other order
@@ -35,8 +72,8 @@ A first version that left the other order bits on the new drivers failed
 the proof and read -224.5 ps at SS, since the rotating order then depended on
 the new one.
 
-Restructured loop
------------------
+Restructured loop of 389a812
+----------------------------
 
 The patch drives the twelve order bits anew: where one head is aged it ranks
 first, where both are the aged pointer orders them, and otherwise the

@@ -543,6 +543,26 @@ area without the SRAM macros or the partitions.
      - 0
      - 28,919
      - 4,523
+   * - 12-20 14:37
+     - slice, order and eligible kept
+     - routed
+     - +37
+     - 0
+     - +18 / +8
+     - 0
+     - 0
+     - 28,917
+     - 4,532
+   * - 12-20 14:39
+     - slice, ECO
+     - routed
+     - +37
+     - 0
+     - +18 / +8
+     - 
+     - 0
+     - 28,967
+     - 4,538
 
 Records
 -------
@@ -578,5 +598,5 @@ Records
 * ``2026-12-20_eco_trial.rst``: the aged-first ECO on routed slices whose
   base keeps nets of the decision loop (``eligible`` and ``pick`` before the
   restructuring, the slot order after it), with its rounds, proof, top and
-  the kept nets that layout lost. The runs of 13:09, 13:14, 13:57 and 14:06
-  were trials in build folders of their own.
+  the kept nets that layout lost. The runs of 13:09, 13:14, 13:57, 14:06,
+  14:37 and 14:39 were trials in build folders of their own.
