@@ -56,6 +56,8 @@ names = ["copy_queue[5]"]
 reason = "a local queue index stays below QUEUES (24), so the top bit of the 6-bit port is always 0"
 
 # SRAM macros
+# The bench, coverage and mutants run on the copy's RTL and bench, with the
+# SRAM models of the base revision.
 [[macro]]
 name = "fakeregfile_128x64"
 model = ["models/fakeregfile_128x64.sv"]

@@ -20,6 +20,9 @@ export MAX_ROUTING_LAYER = M7
 export ROUTE_LAYER_ADJUSTMENTS = M2 0.4 M3 0.35 M4 0.15 M5 0.15 M6 0.15 M7 0.1
 export PDN_TCL = $(PROJECT_DIR)/flow/pdn_top.tcl
 
+# a tap buffer in each channel for the clock tree (see the clock tree script)
+export CLOCK_TAP_BUFFER = BUFx12f_ASAP7_75t_R
+
 include $(PROJECT_DIR)/flow/common.mk
 
 # Global routing repairs setup with 30 ps in hand, for the difference between
@@ -28,7 +31,13 @@ include $(PROJECT_DIR)/flow/common.mk
 export SETUP_SLACK_MARGIN = 30
 export SKIP_INCREMENTAL_REPAIR = 1
 
-# Sign-off read hold at FF 3.5 ps worse than the flow on the top's input
-# ports (-2.5 ps from enq_desc into the steering registers, with +1.0 ps in
-# the flow), so the top aims 20 ps past the uncertainty.
-export HOLD_SLACK_MARGIN = 20
+# Aim hold 5 ps past the uncertainty before routing, and leave the rest to
+# the hold ECO on the extracted wires. An aim of 20 ps, once taken for the
+# 3.5 ps by which sign-off read hold at FF below the flow, padded on
+# estimates alone: 4,791 hold buffers for +11.0 ps at FF, where 5 ps and the
+# ECO give 3,512 for +6.7 ps, and sign-off reads +6.6 ps (run of 12-20 14:12).
+export HOLD_SLACK_MARGIN = 5
+
+# After detailed routing, pad hold on the extracted wires to 5 ps past the
+# uncertainty, in up to three rounds (see the detailed route hook).
+export ROUTED_HOLD_MARGIN = 5
