@@ -58,7 +58,10 @@ floorplan step's own repair merged ``ahead[4]``, the inverse of ``ahead[1]``,
 before a hook after the floorplan could hold it (run of 14:34); set in the
 hook before the floorplan, dont_touch kept it (14:37). With dont_touch on
 every kept net that a register does not drive, set there, all of them came
-through routing with their drivers.
+through routing with their drivers. The main build of 14:33, on
+``ca35b52`` without that hook, has lost ``ahead[2]``, ``ahead[3]``,
+``ahead[4]`` and ``ahead[9]``, and ``make eco-mcs_slice`` stops there on
+``ahead[2]``.
 
 One bit of the slot order is the pointer register's own output: ``ahead[7]``
 (slot 3 ahead of slot 1) equals ``~pointer[1]`` in the order of
