@@ -603,6 +603,66 @@ area without the SRAM macros or the partitions.
      - 0
      - 22,489
      - 3,360
+   * - 12-20 13:09
+     - slice, hooks
+     - routed
+     - +83
+     - 0
+     - +10 / +9
+     - 0
+     - 0
+     - 28,255
+     - 4,469
+   * - 12-20 13:14
+     - slice, ECO
+     - routed
+     - +18
+     - 0
+     - +10 / +9
+     - 
+     - 0
+     - 28,310
+     - 4,475
+   * - 12-20 13:57
+     - slice, order kept
+     - routed
+     - +72
+     - 0
+     - +12 / +8
+     - 0
+     - 0
+     - 28,869
+     - 4,517
+   * - 12-20 14:06
+     - slice, ECO
+     - routed
+     - +72
+     - 0
+     - +12 / +8
+     - 
+     - 0
+     - 28,919
+     - 4,523
+   * - 12-20 14:37
+     - slice, order and eligible kept
+     - routed
+     - +37
+     - 0
+     - +18 / +8
+     - 0
+     - 0
+     - 28,917
+     - 4,532
+   * - 12-20 14:39
+     - slice, ECO
+     - routed
+     - +37
+     - 0
+     - +18 / +8
+     - 
+     - 0
+     - 28,967
+     - 4,538
 
 Records
 -------
@@ -641,3 +701,8 @@ Records
   13:54 and 14:26 were trials on the current die, and that of 14:47 on a die
   one grid step wider than the resized one, each in a build folder of its
   own.
+* ``2026-12-20_eco_trial.rst``: the aged-first ECO on routed slices whose
+  base keeps nets of the decision loop (``eligible`` and ``pick`` before the
+  restructuring, the slot order after it), with its rounds, proof, top and
+  the kept nets that layout lost. The runs of 13:09, 13:14, 13:57, 14:06,
+  14:37 and 14:39 were trials in build folders of their own.
