@@ -43,7 +43,7 @@ module mcs_top
   logic [SLICES:0]                 partition_rst_n;
   logic                            port_reset_west;
   logic                            port_reset_north;
-  logic                            port_reset_east;
+  logic                            port_reset_registers;
   logic [SLICES-1:0]               port_reset_slice;
   logic                            ports_open;
   logic                            ring_reset;
@@ -129,11 +129,14 @@ module mcs_top
 
   assign reset_any_tap = rst_sync | reset_tap1 | reset_tap2;
 
-  // copy the port reset into each region
+  // Copy the port reset into each region, and into the register block, whose
+  // counters lie between the north and east edges: from a copy at the east
+  // edge its reset crossed the die through 25 buffers and missed setup by
+  // 76 ps after global routing (layout of 12-20 15:00).
   always_ff @(posedge core_clk) begin
     port_reset_west <= reset_any_tap;
     port_reset_north <= reset_any_tap;
-    port_reset_east <= reset_any_tap;
+    port_reset_registers <= reset_any_tap;
   end
 
   for (genvar s = 0; s < SLICES; s++) begin : g_port_reset
@@ -393,7 +396,7 @@ module mcs_top
 
   mcs_registers u_registers (
     .clk(core_clk),
-    .reset(port_reset_east),
+    .reset(port_reset_registers),
     .ring_request(ring_request),
     .ring_write(ring_write),
     .ring_address(ring_address),
