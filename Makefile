@@ -388,7 +388,11 @@ FLOORPLAN_CHECK_mcs_top = --floorplan $(BUILD)/mcs_top/floorplan.json --settings
 # port budgets, and each mode's scan_en value is checked in the constraints
 # read. Note that the scan flops' check arcs do not depend on scan_en, so
 # the chains' hold is timed in both modes.
-FLAT_TIMING := $(BUILD)/flat_timing
+FLAT_TIMING ?= $(BUILD)/flat_timing
+
+# where the own checks read each routed level; the revision eco points the
+# slice and the top at its own
+$(foreach level,$(LEVELS),$(eval LEVEL_OUT_$(level) ?= $$(BUILD)/$(level)))
 FLAT_CORNERS := slow fast
 FLAT_SDC_func = $(SDC_mcs_top)
 FLAT_SDC_shift = constraints/mcs_top_shift.sdc
@@ -397,21 +401,21 @@ FLAT_CASE_shift := scan_en=1
 FLAT_CLASSES := register_D register_SI clock_gate_ENA memory_input output_port
 FLAT_TIMING_RUN = MODE=$(2) MODE_CASE="$(FLAT_CASE_$(2))" REQUIRED_CLASSES="$(FLAT_CLASSES)" \
   CORNER=$(1) LIBS="$(CELL_LIBS_$(1))" TYPICAL_LIBS="$(MEMORY_LIBS)" TOP=mcs_top \
-  LEVEL_DIRS="$(addprefix $(BUILD)/,$(LEVELS))" SDC=$(FLAT_SDC_$(2)) OUT=$(FLAT_TIMING)/$(2)_$(1) \
+  LEVEL_DIRS="$(foreach level,$(LEVELS),$(LEVEL_OUT_$(level)))" SDC=$(FLAT_SDC_$(2)) OUT=$(FLAT_TIMING)/$(2)_$(1) \
   $(FLAT_TIMING_CMD) scripts/flat_timing.tcl
 
 # SLVT share, at most the specification's 35% of the cells at each level
 SLVT_LIMIT := 35
 LEVEL_LEFS = $(CELL_LEFS) $(MEMORY_LEFS) $(BLOCK_LEFS_mcs_top)
 SLVT_SHARE_RUN = python3 scripts/slvt_share.py --limit $(SLVT_LIMIT) --lef $(LEVEL_LEFS) \
-  --level $(foreach level,$(LEVELS),$(level)=$(BUILD)/$(level)/final.def)
+  --level $(foreach level,$(LEVELS),$(level)=$(LEVEL_OUT_$(level))/final.def)
 
 # Each partition's utilization and the top's channels, held to the plan. The
 # clock tree, hold buffers and repairs add up to 6 points to the outline's
 # 52% and 50% (4.7 and 4.1 in the routed runs of 12-20 10:02 and 10:04).
 ROUTED_UTILIZATION_ALLOWANCE := 6
 UTILIZATION_RUN = python3 scripts/utilization.py --lef $(LEVEL_LEFS) --allowance $(ROUTED_UTILIZATION_ALLOWANCE) \
-  --partition $(foreach level,$(PARTITIONS),$(level)=$(BUILD)/$(level)/final.def) --top $(BUILD)/mcs_top/final.def
+  --partition $(foreach level,$(PARTITIONS),$(level)=$(LEVEL_OUT_$(level))/final.def) --top $(LEVEL_OUT_mcs_top)/final.def
 
 # The slice's decision loop keeps at least 60 ps of setup at SS after
 # routing, the room that the aged-first revision needs.

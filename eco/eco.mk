@@ -1,7 +1,7 @@
 # Aged-first ECO: the revision eco
 
 .PHONY: eco-rtl eco-synth eco-mcs_slice eco-views eco-mcs_top eco-scan-shift equivalence-mcs_slice_eco \
-  bad-input-equivalence-mcs_slice_eco bad-inputs-eco
+  bad-input-equivalence-mcs_slice_eco bad-inputs-eco signoff-eco
 
 # The frozen RTL stays as it is: eco/rtl.patch applies to a copy of it,
 # which synthesis and the proof read. Sign-off and the bench read the copy of
@@ -221,3 +221,36 @@ bad-inputs-eco: bad-input-equivalence-mcs_slice_eco
 	@mkdir -p $(BAD_INPUTS)
 	$(call expect_failure,eco_slice_lef,$(call ECO_SAME_FILE,tests/cases/eco/moved_pin.lef,$(ECO_TOP_SLICE_LEF),the slice LEF),FAIL  eco: the slice LEF differs)
 	$(call expect_failure,eco_top_def,$(call ECO_SAME_FILE,tests/cases/eco/moved_cell.def,$(BUILD)/mcs_top/final.def,the top DEF),FAIL  eco: the top DEF differs)
+
+# ---------------------------------------------------------------- sign-off
+
+# Sign off the revision eco: the patched sources, the ECO slice and the top
+# with it, then the slice's run, the top's (which reads the slice's report
+# and the base collector's), and the own checks on the revision's levels.
+# The base's make signoff must have run first, for the collector's report.
+ECO_OWN = $(MAKE) --no-print-directory LEVEL_OUT_mcs_slice=$(ECO_SLICE) LEVEL_OUT_mcs_top=$(ECO_TOP)
+ECO_OWN_CHECKS := equivalence flat_timing slvt_share utilization scan_shift
+ECO_OWN_CHECK_equivalence = $(MAKE) --no-print-directory equivalence-mcs_slice_eco
+ECO_OWN_CHECK_flat_timing = $(ECO_OWN) FLAT_TIMING=$(BUILD)/flat_timing_eco flat-timing
+ECO_OWN_CHECK_slvt_share = $(ECO_OWN) slvt-share
+ECO_OWN_CHECK_utilization = $(ECO_OWN) utilization
+ECO_OWN_CHECK_scan_shift = $(MAKE) --no-print-directory eco-scan-shift
+
+signoff-eco: eco-sources eco-mcs_top $(ECO_SLICE)/synth.v
+	@if [ "$(BUILD)" != build ]; then echo "sign-off: the configurations read build/, not $(BUILD)"; exit 1; fi
+	@test -f $(SIGNOFF_RUNS)/mcs_collector/report.json \
+	  || { echo "sign-off: the revision eco reads the base collector's report; run make signoff first"; exit 1; }
+	@mkdir -p $(SIGNOFF_RUNS)
+	@failed=""; \
+	for level in mcs_slice_eco mcs_top_eco; do \
+	  echo "sign-off: $$level"; \
+	  signoff run signoff/$$level.toml -j $(SIGNOFF_TOP_JOBS) $(SIGNOFF_FLAGS) --out $(SIGNOFF_RUNS)/$$level \
+	    > $(SIGNOFF_RUNS)/$$level.log 2>&1 || failed="$$failed $$level"; \
+	  tail -1 $(SIGNOFF_RUNS)/$$level.log; \
+	done; \
+	$(foreach check,$(ECO_OWN_CHECKS), \
+	  echo "own check: eco $(check)"; \
+	  $(ECO_OWN_CHECK_$(check)) > $(SIGNOFF_RUNS)/eco_$(check).log 2>&1 || failed="$$failed eco_$(check)"; \
+	  tail -1 $(SIGNOFF_RUNS)/eco_$(check).log;) \
+	if [ -n "$$failed" ]; then echo "sign-off: revision eco failed at$$failed"; exit 1; fi; \
+	echo "sign-off: revision eco, every level and every own check passed"
