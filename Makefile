@@ -323,9 +323,12 @@ HANDOFF_LAYOUT_base = $(BUILD)/$(1)/final
 HANDOFF_VIEWS_base = $(BUILD)/$(1)/views/$(1)
 HANDOFF_RECORDS_base = $(BUILD)/$(1)/final.done $(BUILD)/$(1)/views.done
 HANDOFF_SDC_base = constraints
-HANDOFF_LAYOUT_eco = $(BUILD)/eco/$(1)/final
-HANDOFF_VIEWS_eco = $(BUILD)/eco/$(1)/views/$(1)
-HANDOFF_RECORDS_eco = $(BUILD)/eco/$(1)/final.done $(BUILD)/eco/$(1)/views.done
+# The revision eco changes the slice and the top's views; its collector is
+# the base's.
+HANDOFF_LEVEL_eco = $(if $(filter mcs_collector,$(1)),$(BUILD)/$(1),$(BUILD)/eco/$(1))
+HANDOFF_LAYOUT_eco = $(call HANDOFF_LEVEL_eco,$(1))/final
+HANDOFF_VIEWS_eco = $(call HANDOFF_LEVEL_eco,$(1))/views/$(1)
+HANDOFF_RECORDS_eco = $(call HANDOFF_LEVEL_eco,$(1))/final.done $(call HANDOFF_LEVEL_eco,$(1))/views.done
 HANDOFF_SDC_eco = constraints
 
 # the files that each level's mode constraints source beside them
