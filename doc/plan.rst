@@ -6,7 +6,7 @@ It holds all 128 multicast queues, collects credits for 64 destinations from
 four grant streams, and issues copy records on four replication lanes at up
 to four a cycle. It is built in ASAP7 at 900 MHz (SS, 0.63 V, 100 C) as a
 hierarchy of three levels, with 12 SRAM macros. The requirements estimate
-about 116,000 cells; the block as built holds 183,561 cells as routed, and
+about 116,000 cells; the block as built holds 176,899 cells as routed, and
 that measured size is now the planned size (the table below, and the cell
 classes in the run records' *Cell classes of the routed levels*). What the
 block does at its ports is specified in the interface document,
@@ -34,8 +34,8 @@ Levels
      - ``mcs_top``
      - once
      - 12,000 own
-     - 12,938 own
-     - 26,401 own
+     - 12,964 own
+     - 21,299 own
      - ``u_slice0`` to ``u_slice3``, ``u_collector``, enqueue steering,
        pipeline registers, copy output buffers, ring node and registers
    * - slice partition
@@ -43,7 +43,7 @@ Levels
      - 4 times
      - 21,000
      - 23,746
-     - 28,878
+     - 28,488
      - 24 queues, three SRAM macros
    * - collector partition
      - ``mcs_collector``
@@ -56,15 +56,17 @@ Levels
      -
      -
      - 116,000
-     - 145,564
-     - 183,561
+     - 145,590
+     - 176,899
      -
 
 The synthesis column gives the RTL at the slow corner, before scan and
-repair, and the planned size the routed layouts of 12-20 14:33 to 14:36 UTC
-(commit ``909e62a``). Scan, the clock tree, hold buffers and timing repair
-add 22% to the slice, 11% to the collector and 104% to the top, whose 5,102
-scan flops take 7,929 hold buffers (*Cell classes of the routed levels*). The first synthesis, with 32
+repair, and the planned size the routed layouts of 12-20 14:58 to 15:06 UTC
+(commit ``b29bb89``). Scan, the clock tree, hold buffers and timing repair
+add 20% to the slice, 11% to the collector and 64% to the top, whose 5,102
+scan flops and port registers take 2,762 hold buffers and whose long
+channel wires take 2,985 slew buffers (*Cell classes of the routed
+levels*). The first synthesis, with 32
 queues a slice, gave 23,750 cells for the slice, and 24 queues gave 22,153,
 which came nearer the planned size, so the sizing parameter ``QUEUES`` in
 ``mcs_pkg`` is 24 (queues per slice, allowed from 24 to 48). The collector
