@@ -231,3 +231,67 @@ added at global routing (489 in the slice, 152 in the collector, 229 at the
 top) were not tried again, and no trial was routed, so the slack that a lower
 margin would leave at sign-off is not known. The slew buffers at the top were
 not tried against sign-off's slew check.
+
+After the margins were set
+--------------------------
+
+Three changes then acted on the margins and the counts, each for a reason of
+its own, and the build of 14:58 to 15:06 UTC (commit ``b29bb89``) was counted
+again by ``make cell-classes`` into ``runs/cell_classes.rst``:
+
+* The slice's 60 ps setup margin was taken out, since the restructured
+  decision loop keeps its room by structure (+83.4 ps in this build).
+* The top aims hold 5 ps past the uncertainty before routing, in place of
+  20 ps, and pads the rest on the extracted wires after routing
+  (``runs/2026-12-20_top_clock_tree.rst``). The 20 ps aim had been set for
+  the 3.5 ps by which sign-off read hold at FF below the flow; the ECO after
+  routing now covers that on the extracted wires, where an aim before
+  routing covered it on estimates.
+* The repair after detailed placement no longer uses the barred ``xp``
+  cells.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 34 22 22 22
+
+   * - Top
+     - Build of 10:06 (``cf4b941``)
+     - Build of 15:06 (``b29bb89``)
+     - Change
+   * - cells after synthesis
+     - 12,929
+     - 12,964
+     - +35
+   * - hold buffers
+     - 4,468
+     - 2,762
+     - -1,706
+   * - slew buffers
+     - 3,017
+     - 2,985
+     - -32
+   * - rebuffering for timing
+     - 1,419
+     - 1,475
+     - +56
+   * - clock tree cells
+     - 418
+     - 388
+     - -30
+   * - port buffers
+     - 695
+     - 692
+     - -3
+   * - cells as routed
+     - 22,959
+     - 21,299
+     - -1,660
+
+The top's growth from 12,964 synthesized to 21,299 routed cells is now
+2,762 hold buffers, 2,985 slew buffers, 1,475 rebuffered cells, 692 port
+buffers, 388 clock tree cells and 75 cells of rebuilt logic. The hold
+buffers sit mostly on the scan inputs of the top's registers and on the
+port registers beside the partitions' pins, whose clocks differ by up to
+the 27.6 ps of the top's skew; the slew buffers are on the long wires of
+the channels. Hold at FF reads +5.9 ps in the flow after the routed ECO.
+The slice holds 28,488 cells and the block 176,899.
