@@ -289,9 +289,8 @@ again by ``make cell-classes`` into ``runs/cell_classes.rst``:
 
 The top's growth from 12,964 synthesized to 21,299 routed cells is now
 2,762 hold buffers, 2,985 slew buffers, 1,475 rebuffered cells, 692 port
-buffers, 388 clock tree cells and 75 cells of rebuilt logic. The hold
-buffers sit mostly on the scan inputs of the top's registers and on the
-port registers beside the partitions' pins, whose clocks differ by up to
-the 27.6 ps of the top's skew; the slew buffers are on the long wires of
-the channels. Hold at FF reads +5.9 ps in the flow after the routed ECO.
+buffers, 388 clock tree cells and 75 cells of rebuilt logic. Followed
+through the routed netlist, the chains of hold buffers end at 1,148 data
+inputs of the top's registers, 300 scan inputs, 173 logic inputs and one
+partition pin. Hold at FF reads +5.9 ps in the flow after the routed ECO.
 The slice holds 28,488 cells and the block 176,899.
