@@ -721,7 +721,7 @@ eco-function: eco-model-tests
 ECO_BASE_OUT := $(BAD_INPUTS)/eco_bench_base
 ECO_BASE_RUN = ( status=0; $(call ECO_SIGNOFF,build/eco/base_rtl) --only bench --out $(ECO_BASE_OUT) || status=$$?; \
   cat $(ECO_BASE_OUT)/bench/run.test=ordering*.log; exit $$status )
-ECO_BASE_MESSAGES := aged pick round 0 lane 0: heads of slots 0 1 copied in that order, model expects 1 0|aged pick round 1 lane 0: heads of slots 2 1 0 3 copied in that order, model expects 2 3 0 1|aged pick round 4 lane 0: heads of slots 2 1 0 copied in that order, model expects 0 2 1|aged pick round 5 lane 3: heads of slots 2 1 0 copied in that order, model expects 2 0 1
+ECO_BASE_MESSAGES := aged pick round 0 lane 0: heads of slots 0 1 copied in that order, expected 1 0|aged pick round 1 lane 0: heads of slots 0 1 2 3 copied in that order, expected 2 3 0 1|aged pick round 2 lane 1: heads of slots 2 3 0 1 copied in that order, expected 3 0 1 2|aged pick round 3 lane 2: heads of slots 3 0 1 copied in that order, expected 3 1 0|aged pick round 4 lane 0: heads of slots 0 1 2 copied in that order, expected 0 2 1|aged pick round 5 lane 3: heads of slots 0 1 2 copied in that order, expected 2 0 1
 eco-bench-base:
 	@mkdir -p $(BAD_INPUTS)
 	@$(MAKE) --no-print-directory eco-sources ECO_SRC=build/eco/base_rtl ECO_PATCHES="eco/model.patch eco/tb.patch"
