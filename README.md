@@ -148,6 +148,10 @@ with a line `N passed, N failed`.
 | `make check-bad-inputs`, `make bad-input-equivalence-top` | every own check on its bad input, which must fail |
 | `make ci-place`, `make ci-equivalence` | the slice through global placement, then its equivalence proof, as CI runs them |
 | `make routed-pictures` | the pictures in `doc/images/` |
+| `make eco-sources`, `make eco-bench`, `make eco-function`, `make eco-bench-base` | the revision `eco`'s sources (the patches in `eco/` applied to a copy in `build/eco/src`), its bench, coverage and mutants through `signoff`, and its bench on the base RTL, which must fail |
+| `make eco-mcs_slice`, `make eco-mcs_top` | the aged-first ECO on the base's routed slice, by netlist edits with incremental placement and routing, and the top's final report and GDS merge with the ECO slice, its layout unchanged |
+| `make equivalence-mcs_slice_eco`, `make bad-inputs-eco`, `make eco-scan-shift` | the proof of the ECO slice against the patched RTL, the ECO's comparisons on their bad inputs, and the scan shift through the ECO slices |
+| `make signoff-eco` | after `make signoff`: `signoff run` on the ECO slice and the top with it, then the own checks on the revision `eco`'s levels |
 
 `build/` holds every result and is never committed. Point it at a cache
 folder (`ln -s /var/cache/lichinga/build build`) to keep results between
