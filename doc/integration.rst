@@ -2,7 +2,7 @@ Lichinga-MCS integration notes
 ==============================
 
 Lichinga-MCS is the multicast credit scheduler of the fabric-interface chip.
-You receive it as one hard block, ``mcs_top``, of 378.0 x 190.08 um in
+You receive it as one hard block, ``mcs_top``, of 381.456 x 190.08 um in
 ASAP7, built for 900 MHz at SS (0.63 V, 100 C). The top contains four
 placements of the slice partition ``mcs_slice`` and one of the credit
 collector partition ``mcs_collector``, and its GDS holds both partitions, so
@@ -12,12 +12,15 @@ in *Lichinga-MCS interface*, and its structure, budgets and floorplan in
 *Lichinga-MCS plan*. These notes give what you need to place, connect, time
 and test it.
 
-Unless a figure says otherwise, it comes from the routed layouts of 10:01 to
-10:06 UTC on 20 December 2026, built by ``make`` from commit ``cf4b941``
-(run record *Layout runs*), or from the full sign-off run of each level on
-those layouts, started at 10:07 UTC for the partitions and 10:32 UTC for the
-top (run record *Full sign-off of every level*, section "Turn rule"). These
-layouts are the base revision.
+Unless a figure says otherwise, it comes from the routed layouts of 14:58 to
+15:06 UTC on 20 December 2026 (final stages of 14:59 for the partitions and
+15:06 for the top), built by ``make`` from commit ``b29bb89``, the netlist
+freeze of the base revision. The sign-off figures come from ``make signoff``
+on a clean checkout of that commit, which rebuilt the same layouts (the same
+DEF, netlists, parasitics and constraints, and GDS files that differ only in
+their date records) and ran ``signoff run`` from 15:13 UTC on the partitions
+and from 15:42 UTC on the top. These layouts are the base revision. The
+``eco`` revision is described under Revisions.
 
 Levels
 ------
@@ -34,33 +37,41 @@ Levels
      - Sign-off
    * - ``mcs_top``
      - the block
-     - 378.0 x 190.08
+     - 381.456 x 190.08
      - M1 to M7, power on M8 and M9
-     - 22,959 own
+     - 21,299 own
      - SIGNOFF PASS, 29 checks
    * - ``mcs_slice``
      - ``u_slice0`` to ``u_slice3``
-     - 82.08 x 129.87, R0, lower-left corners at x = 9.936, 101.952, 193.968
-       and 285.984, y = 10.8
+     - 82.944 x 129.6, R0, lower-left corners at x = 9.936, 102.816, 195.696
+       and 288.576, y = 10.8
      - M1 to M6
-     - 27,976 each
-     - SIGNOFF PASS, 27 checks
+     - 28,488 each
+     - SIGNOFF PASS, 28 checks
    * - ``mcs_collector``
      - ``u_collector``
-     - 358.128 x 28.62, R0, at (9.936, 151.2)
+     - 361.584 x 30.24, R0, at (9.936, 149.04)
      - M1 to M6
-     - 41,893
-     - SIGNOFF PASS, 26 checks
+     - 41,648
+     - SIGNOFF PASS, 27 checks
 
-The block holds 176,756 cells. Each slice contains three SRAM macros of the
+The block holds 176,899 cells. Each slice contains three SRAM macros of the
 kit, two ``fakeregfile_128x64`` banks and one ``fakeram_256x64``, so the
 block has 12. The slices stand in a row along the south edge with 9.936 um
-channels between them, and the collector spans the row along the north, with
-the grant and credit-return pins above it.
+channels between them and 10.8 um below them. The collector spans the row
+along the north, 8.64 um above the slices and 10.8 um below the north edge,
+with the grant and credit-return pins above it. The outlines and places are
+those of the top's final DEF and its floorplan record.
 
-Note that the project's own sign-off measure is not met yet, because one
-floorplan check fails (see Open items). Every level has passed the sign-off
-command, and the base revision is handed off from its best routed database.
+Every level passed the sign-off command, and every floorplan check passed,
+the collector's included (49.8% of its core placed, inside the plan's 50%
+and 3 points). The project's own checks in ``make signoff`` passed as well:
+flat timing across the block in both modes at SS and FF (+27.2 ps of setup
+at SS and +5.9 ps of hold at FF in mode ``func``), the SLVT share,
+utilization and channels, the decision loop's timing, the top's equivalence
+proof, the scan shift, the four-state run and the grant-to-copy figure. That
+run ended at 16:27 UTC, so the base revision is signed off by the project's
+own measure, and it is handed off from these layouts.
 
 Ports and budgets
 -----------------
@@ -69,15 +80,16 @@ Every functional port is driven from, or captured by, a flop next to its
 pin, so no path crosses the block from an input to an output. The external
 delays count from the mean arrival of the clock at the block's registers,
 not from the clock pin. The flattened constraints therefore give each delay
-with a register clock pin as its reference (``g_lane[0].u_buffer.head_data[41]``
-for ``core_clk``, ``u_ring_node.data_reg[7]`` for ``ring_clk``). Your clock
+with a register clock pin as its reference
+(``cfg_age_limit_reg[9]$_DFF_P_/CLK`` for ``core_clk``,
+``u_ring_node.address_reg[2]$_DFFE_PP_/CLK`` for ``ring_clk``). Your clock
 tree must balance the block's registers against your own flops. The
 insertion delays inside the block are given under Clocks.
 
 The table gives each port group of the top with its place. North and south
 pins are 0.024 x 0.2 um on M5, west and east pins 0.2 x 0.024 um on M4, all
 on their layer's tracks. Positions are the pin centres along the edge, from
-the lower-left corner of the block, taken from the top's LEF of 10:06.
+the lower-left corner of the block, taken from the top's LEF of 15:06.
 
 .. list-table::
    :header-rows: 1
@@ -108,14 +120,14 @@ the lower-left corner of the block, taken from the top's LEF of 10:06.
      - in
      - north, M5
      - 68
-     - x = 24.2 to 225.3
+     - x = 24.4 to 227.3
      - 600 ps
      - 448 ps
    * - ``credit_return_valid``, ``credit_return_data``
      - out
      - north, M5
      - 34
-     - x = 243.4 to 338.7
+     - x = 245.6 to 341.9
      - 560 ps
      - 518 ps
    * - lane *s* of ``copy_valid``, ``copy_queue``, ``copy_desc``,
@@ -123,8 +135,8 @@ the lower-left corner of the block, taken from the top's LEF of 10:06.
      - out
      - south, M5
      - 113 a lane
-     - under slice *s*: x = 14.4 to 89.2, 106.4 to 181.3, 198.4 to 273.3,
-       290.4 to 365.3
+     - under slice *s*: x = 14.4 to 90.1, 107.3 to 182.9, 200.2 to 275.8,
+       293.1 to 368.7
      - 500 ps
      - 578 ps
    * - ``copy_ready[s]``
@@ -152,7 +164,7 @@ the lower-left corner of the block, taken from the top's LEF of 10:06.
      - in
      - south, M5
      - 2
-     - x = 188.5 and 189.5, in the channel between slices 1 and 2
+     - x = 190.2 and 191.2, in the channel between slices 1 and 2
      -
      -
    * - ``scan_en``
@@ -178,10 +190,12 @@ their chain's clock period in both modes (445 ps on ``core_clk`` in ``func``,
 and loads at the pins near those. The column "Left inside" is what the plan
 leaves of the 1,111 ps period after the external delay and the uncertainty,
 and for an input the setup of its flop (*Lichinga-MCS plan*, section "Top
-ports"). At sign-off the top's worst setup
-path ran from ``copy_ready[2]`` into the lane's output buffer and its worst
-hold path at FF from ``enq_desc[7]`` to the enqueue steering, with +44.0 ps
-and +10.8 ps of slack.
+ports"). At sign-off the top's worst setup path ran from ``grant_valid[2]``
+into the grant input register, with +52.1 ps at SS. Its worst hold path at
+FF ran from ``scan_in[6]`` into the scan input of a register-block counter,
+with +4.6 ps, so your scan drivers must not change ``scan_in`` before the
+block's mean clock arrival, which is the minimum delay of 0 that the
+constraints assume.
 
 The partitions are timed inside the block against the top's flops at their
 pins. Each partition input has 334 ps of input delay (30% of the period) and
@@ -204,21 +218,23 @@ Clocks and resets
    * - ``core_clk``
      - 1.111 ns
      - 10 ns
-     - 511.7 ps and 281.4 ps to the top's registers (SS spread 495.7 to
-       525.0 ps)
+     - 512.5 ps and 279.9 ps to the top's registers (spread 495.6 to
+       522.1 ps at SS and 266.6 to 294.2 ps at FF)
      - every register but the ring side of the ring node
    * - ``ring_clk``
      - 10 ns
      - 10 ns
-     - 85.7 ps and 47.5 ps
+     - 85.1 ps and 47.2 ps
      - the ring side of the ring node (77 registers)
 
-The insertion delays come from the top's final stage of 10:06. Each
+The insertion delays come from the top's final stage of 15:06. Each
 partition's own tree adds to the top's at its clock pin, and the top
-balanced its registers against them (241.0 ps at SS inside the slice and
-286.8 ps inside the collector, final stages of 10:02 and 10:04). The
-constraints use 33 ps of setup and 8 ps of hold uncertainty and 5% OCV on
-cells and wires, late and early.
+balanced its registers against them (237.5 ps at SS inside the slice and
+285.2 ps inside the collector, final stages of 14:59). The registers behind
+each partition's clock pin arrive within 13.0 ps of the mean of the top's
+own registers at SS and within 15.9 ps at FF. The constraints use 33 ps of
+setup and 8 ps of hold uncertainty and 5% OCV on cells and wires, late and
+early.
 
 The two clocks are asynchronous and never timed against each other. Every
 crossing goes through a two-flop synchronizer or carries data held stable
@@ -276,25 +292,28 @@ The top routes signals on M1 to M7 and leaves a third of M7 to the chip's
 link-to-traffic-manager buses that cross the block. Sixteen vertical bands,
 8 um wide on a 24 um pitch, run the full height of the block, from x = 0 to
 8 um, 24 to 32 um, and so on to 360 to 368 um. They take 128 um of the
-378 um width (33.9%). In the layout of 10:06 no signal wire of the top lies
-in a band, and the top's M7 supply straps stand in the 16 um gaps between
-them. You route your buses on M7 inside the bands, north-south.
+381.456 um width (33.6%). In the layout of 15:06 no signal wire or via of
+the top lies in a band, and the top's M7 supply straps stand in the gaps
+between them and east of the last band. You route your buses on M7 inside
+the bands, north-south.
 
-Note that the top's LEF of 10:06 obstructs the whole of M7, bands included,
-so a router that reads it will not use the bands (see Open items).
+The top's LEF of 15:06 leaves the bands free. It obstructs M1 to M6, M8 and
+M9 over the whole block, and on M7 it holds only the top's own 491 shapes,
+none of which lies in a band, so your router can use the bands as they are.
 
 Power
 -----
 
 The block has one supply, VDD, and its ground, VSS, with no power gating.
-The figures of the grid come from the top's layout of 10:06. The top's
+The figures of the grid come from the top's layout of 15:06. The top's
 supply pins are vertical M9 straps over the whole height, 2 um wide, VDD and
 VSS alternating every 5 um. The top's grid runs M9 and M8
 straps on a 10 um pitch, two VDD and VSS pairs of 0.544 um M7 straps in each
-gap between the reserved bands (VSS at x = 11.0 and 18.0 um plus a multiple
-of 24, VDD 1.024 um east of each), and rails and straps on M5 and M6 in the
-channels. The partitions' supply pins are horizontal M6 straps, which the
-top's M7 straps reach where they cross them.
+gap between the reserved bands and east of the last (VSS at x = 11.0 and
+18.0 um plus a multiple of 24, VDD 1.024 um east of each), and rails and
+straps on M5 and M6 in the channels. The partitions' supply pins are
+horizontal M6 straps, which the top's M7 straps reach where they cross
+them.
 
 .. list-table::
    :header-rows: 1
@@ -311,31 +330,41 @@ top's M7 straps reach where they cross them.
      - bumps on a 40 um grid with 16 um pads: 50 VDD bumps on every fourth
        VDD strap (x = 11.08 + 40k, pads from y = 14.08 + 40j), 36 VSS bumps
        between them (x = 26.08 + 40k, pads from y = 34.08 + 40j)
-     - 1.72% and 1.74%
+     - 1.73% and 1.72%
      - 2%
    * - ``mcs_slice``
-     - 24 VDD and 24 VSS straps, 0.288 um high, 79.92 um long, on a 5.4 um
+     - 24 VDD and 24 VSS straps, 0.288 um high, 80.784 um long, on a 5.4 um
        pitch, on M6
      - the top's M7 straps crossing them, 7 VDD and 7 VSS columns as they
-       land on slice 0
-     - 0.74% and 0.72%
+       land on slice 0, of the 8 VDD columns that the top joins to them
+     - 0.91% and 0.66%
      - 1%
    * - ``mcs_collector``
-     - 5 VDD and 5 VSS straps, 355.968 um long, on M6
-     - the top's M7 straps crossing them, 30 VDD and 29 VSS columns
-     - 0.28% and 0.27%
+     - 6 VDD and 6 VSS straps, 359.424 um long, on M6
+     - the top's M7 straps crossing the lower five of each, 30 VDD and 29 VSS
+       columns
+     - 0.28% and 0.28%
      - 1%
 
 The 3% static IR limit of each rail is shared out between the levels because
-their drops add: 2% (12.6 mV of 630 mV) for the top and 1% (6.3 mV) inside a
-partition (*Lichinga-MCS plan*, section "Power grid and IR drop"). The top's
-drop peaks over slice 0, at (50.98, 74.88) um, and with the slice's own
-0.74% a cell there sees at most about 2.5%. The analysis takes each bump
-site as an ideal source, so the drop of your package and upper grid to those
-sites comes on top of these figures and must fit in the 0.5% left. The IR
-analysis takes each SRAM macro at 3 mW. The power on the testbench's
-workload at TT was 115.7 mW for the whole block, of which 26.1 mW in each
-slice and 7.1 mW in the collector.
+their drops add: 2% for the top and 1% inside a partition (*Lichinga-MCS
+plan*, section "Power grid and IR drop"). The sign-off takes each percentage
+of the typical corner's 0.70 V, where the plan states its shares of the
+630 mV at SS (12.6 mV and 6.3 mV). The top's drop peaks over slice 0, at
+(51.41, 74.88) um, with 12.1 mV on each rail. With the slice's own worst
+drop added, a cell there sees at most 18.4 mV, which is 2.64% of 0.70 V and
+2.93% of 630 mV. The slice's worst VDD drop is 6.34 mV, at
+``u_ram_pending.u_bank_odd``, which is 1.01% of 630 mV and so 0.04 mV above
+the plan's share (see Open items).
+
+The analysis takes each bump site as an ideal source, so the drop of your
+package and upper grid to those sites comes on top of these figures and must
+fit in what the 3% leaves. It takes each SRAM macro at 3 mW. The partitions'
+feed points date from their earlier outlines. The top also joins its eighth
+VDD column to the slice and its straps to the collector's sixth strap pair,
+which the analysis leaves unfed, so the partitions' figures are pessimistic
+there. The power on the testbench's workload at TT was 115.7 mW for the
+whole block, of which 26.08 mW in each slice and 7.08 mW in the collector.
 
 Scan chains
 -----------
@@ -357,39 +386,39 @@ both clocks, with ``scan_en`` at 1, and hold ``scan_en`` at 0 in mode
      - ``scan_in`` and ``scan_out`` pins
      - Runs through
      - Flops, base
-     - Flops, ``eco`` (to be confirmed)
+     - Flops, ``eco``
      - Inverts
    * - 0
      - ``core_clk``
      - south, M5, x = 10.8 and 12.4
      - lane 0 and ``u_slice0``
-     - 6,793
-     - 6,795
-     - yes
-   * - 1
-     - ``core_clk``
-     - south, M5, x = 102.8 and 104.4
-     - lane 1 and ``u_slice1``
      - 6,791
      - 6,793
      - yes
+   * - 1
+     - ``core_clk``
+     - south, M5, x = 103.6 and 105.3
+     - lane 1 and ``u_slice1``
+     - 6,795
+     - 6,797
+     - yes
    * - 2
      - ``core_clk``
-     - south, M5, x = 194.8 and 196.4
+     - south, M5, x = 196.5 and 198.2
      - lane 2 and ``u_slice2``
-     - 6,823
-     - 6,825
-     - yes
+     - 6,818
+     - 6,820
+     - no
    * - 3
      - ``core_clk``
-     - south, M5, x = 286.8 and 288.4
+     - south, M5, x = 289.4 and 291.1
      - lane 3 and ``u_slice3``
-     - 7,062
-     - 7,064
-     - no
+     - 7,083
+     - 7,085
+     - yes
    * - 4
      - ``core_clk``
-     - west, M4, y = 165.0 and 166.0
+     - west, M4, y = 163.6 and 164.7
      - ``u_collector``
      - 3,942
      - 3,942
@@ -398,15 +427,15 @@ both clocks, with ``scan_en`` at 1, and hold ``scan_en`` at 0 in mode
      - ``core_clk``
      - west, M4, y = 9.5 and 13.3
      - the top's own registers
-     - 925
-     - 925
+     - 921
+     - 921
      - yes
    * - 6
      - ``core_clk``
      - east, M4, y = 9.5 and 13.3
      - the top's own registers
-     - 1,134
-     - 1,134
+     - 1,120
+     - 1,120
      - no
    * - 7
      - ``ring_clk``
@@ -417,20 +446,21 @@ both clocks, with ``scan_en`` at 1, and hold ``scan_en`` at 0 in mode
      - no
 
 The base revision holds 33,544 flops on its chains: 6,125 in each slice's own
-chain, 3,942 in the collector's and 5,102 in the top's. The lengths come
-from the chain walk of the scan check (``make scan-shift``) on the routed
-netlists of 10:02 to 10:06, walked again at 13:04 UTC, and the shift
-simulation through all eight chains passed on the same netlists (run record
-*Full sign-off of every level*, section "Turn rule"). The ASAP7 scan flop
-has only an inverted output, so a chain inverts when its flops and inverters
-add up to an odd number, as the last column gives. The longest chain, 7,062 flops, takes about 71 us to load at 100 MHz.
-
-The ``eco`` column is to be confirmed. The aged-first pick adds two flops to
-the slice master, which join the slice's own chain, and every slice carries
-that chain, so chains 0 to 3 should each be two flops longer (33,552 flops in
-all). The scan check must be run on the ``eco`` revision's netlists to
-confirm these lengths and the chains' inversion before you generate patterns
-for that revision.
+chain, 3,942 in the collector's and 5,102 in the top's. Its lengths come
+from the scan check of ``make signoff`` (``make scan-shift``), whose chain
+walk and shift simulation through all eight chains passed at 16:27 UTC on
+the rebuilt netlists. The ``eco`` revision holds 33,552 flops, because the
+aged pointer's two flops join each slice's own chain (6,127 flops), and
+every chain keeps its inversion. Its lengths come from the same chain walk,
+run at 16:04 UTC on the ECO slice of 15:08 with the base's collector and top
+netlists. The shift simulation has not been run on the ``eco`` revision (see
+Open items). The ASAP7 scan flop has only an inverted output, so a chain
+inverts when its flops and inverters add up to an odd number, as the last
+column gives. Scan is stitched anew in every build, so the top's flops are
+shared out between its chains in another way than in the build of 10:06,
+and chains 2 and 3 have swapped their inversion, with the same totals. The
+longest chain, 7,083 flops (7,085 in ``eco``), takes about 71 us to load at
+100 MHz.
 
 Hand-off views
 --------------
@@ -443,7 +473,7 @@ does::
 
    make views-mcs_slice views-mcs_collector views-mcs_top
    make handoff                          # base revision
-   make handoff HANDOFF_REVISION=eco     # eco revision, from build/eco/
+   make handoff HANDOFF_REVISION=eco     # eco revision
 
 Each level's folder holds these files.
 
@@ -498,11 +528,24 @@ that you received, run this in its revision folder::
 
    awk '!/^#/ {print $2 "  " $3}' manifest.txt | sha256sum -c
 
-``make handoff`` took 11 s on the base revision at 13:08 UTC (commit
+The current manifests hold 36 files each. The base revision's was written at
+15:15 UTC at commit ``6dc6b71``, against the final and views stages of 14:59
+for the partitions and 15:06 for the top, and lists 349,922,832 bytes. The
+``eco`` revision's was written at 15:17 UTC, with the hand-off paths that
+commit ``466cac3`` then recorded (its header reads commit ``6dc6b71`` with
+local changes), against the ``eco`` slice of 15:08, the ``eco`` top of 15:10
+and the base collector, and lists 350,392,574 bytes. ``make handoff`` took
+11 s on the 337 MB of the base revision's views at 13:08 UTC (commit
 ``655f124``, views of 10:02 to 10:06), almost all of it hashing and reading
-the 337 MB of views. The views stage of the top took 5 s at 8 threads in the
-build of 10:06, and 9 s at 2 threads when it was run again at 13:05 UTC into
-a separate folder, where it wrote the same four files byte for byte.
+the views. The views stage of the top took 6 s at 8 threads in the build of
+15:06.
+
+Replace any hand-off whose manifest is older than these. The hand-off of
+13:08 UTC came from the layouts of 10:02 to 10:06, which have a die of
+378.0 x 190.08 um and other pin positions, and whose slices rank the slot
+two after the rotating pointer first, where *Lichinga-MCS interface*,
+section "Queues and copies", ranks the pointer's own slot first (the order
+was corrected in commit ``ca35b52``).
 
 Revisions
 ---------
@@ -515,47 +558,105 @@ rotating order, and a 2-bit rotating pointer of their own picks among them
 the ports is the same. The base revision goes without it until a line-card
 customer approves the fairness change.
 
-The ``eco`` revision is made by a script on the routed slice, within at most
-150 cells added or moved, with the clock tree, the partition outlines and
-pins, and the whole top frozen. You can therefore expect the same outline,
-pins, power grid, port budgets and register map in both revisions. The
-slice's netlist, GDS, parasitics and timing models change, and so do the
-top's GDS, which merges the slice, and the top's timing models, which read
-the slice's. The collector stays as it is. Compare the two manifests to see
-which files differ. The ``eco`` revision signs off with its own
-configuration, with the same limits and a table of the frozen items.
+The ``eco`` revision is made by a script on the routed slice, with the clock
+tree, the partition outlines and pins, and the whole top frozen. The ECO of
+15:08 UTC (``make eco-mcs_slice`` at commit ``b29bb89``, on the base slice of
+14:59) drove the decision loop's slot order anew from registers in one
+round. It added 50 cells and moved, resized or removed none, so it used 50
+of the 150 cells that may be added or moved, and it routed 75 nets again.
+The aged pointer's two flops hang on the clock leaves of the rotating
+pointer's flops and enter the slice's chain just ahead of ``pointer[0]``. ``make
+eco-mcs_top`` then timed the top again with the ECO slice's views and merged
+its GDS, with the top's layout unchanged (15:10).
 
-``make handoff HANDOFF_REVISION=eco`` reads each level from
-``build/eco/<level>/`` in the layout of the base revision, with the flow
-records ``final.done`` and ``views.done`` beside it. The paths of each
-revision are variables in the Makefile's hand-off section, so a level that
-the ECO leaves untouched can be pointed elsewhere.
+.. list-table::
+   :header-rows: 1
+   :widths: 40 30 30
+
+   * - Figure (flow reports)
+     - Base
+     - ``eco``
+   * - slice cells as routed
+     - 28,488
+     - 28,538
+   * - slice registers
+     - 6,125
+     - 6,127
+   * - slice setup at SS, hold at SS and FF
+     - +27.8, +8.5 and +9.3 ps
+     - +25.0, +8.5 and +9.3 ps
+   * - slice insertion delay at SS, mean
+     - 237.5 ps
+     - 237.6 ps
+   * - top setup at SS, hold at SS and FF
+     - +50.1, +25.3 and +5.9 ps
+     - +50.1, +25.3 and +5.9 ps
+   * - cells in the block
+     - 176,899
+     - 177,099
+   * - flops on the scan chains
+     - 33,544
+     - 33,552
+
+The ECO slice's worst setup path is the base's, into
+``u_credit.outstanding[72]``. The routed ECO slice was proved equal to the
+patched RTL (``make equivalence-mcs_slice_eco``, 15:09 UTC), and the
+revision's testbench passes on the patched RTL and fails in its aged-first
+rounds on the base RTL, as it must (``make eco-bench`` and ``make
+eco-bench-base``, started at 15:55 and 15:58 UTC on the sources of commit
+``c49c6e5``).
+
+You can therefore expect the same outline, pins, power grid, port budgets
+and register map in both revisions. Of the 36 files of each manifest, 10
+differ: the slice's GDS, netlist, parasitics and three timing models, and
+the top's GDS, which merges the slice, and its three timing models, which
+read the slice's. Every LEF, every constraint file, the top's netlist and
+parasitics, and all of the collector's files are the same, as the two
+manifests show. The ``eco`` revision signs off with its own configuration,
+with the same limits and a table of the frozen items, by ``make signoff-eco``
+after ``make signoff``. That run has not been made on these layouts (see
+Open items).
+
+``make handoff HANDOFF_REVISION=eco`` reads the slice and the top from
+``build/eco/<level>/``, with the flow records ``final.done`` and
+``views.done`` beside them, and the collector from the base build, which the
+ECO leaves untouched. The paths of each revision are variables in the
+Makefile's hand-off section.
 
 Open items
 ----------
 
-The project's open items, with their figures in its list of pending
-sign-off items:
+The project's open items:
 
-* The placed collector fills 53.3% of its 355.97 x 26.46 um core, where the
-  floorplan check allows the plan's 50% and 3 points. This is the one
-  failure of the sign-off run from a clean checkout, so the design is not
-  signed off by the project's own measure. A trial that sized the collector
-  for that growth met the window, but the top then missed hold at FF by
-  21 ps (run record *Collector sized for its placed area (trial)*).
-* The cell counts are above the requirements' estimates, most of all in the
-  collector (41,893 cells as routed against about 20,000).
-* Hold at FF is thin in the slice, +4.7 ps at sign-off.
+* The cell counts are above the requirements' estimates: 28,488 in each
+  slice against about 21,000, 41,648 in the collector against about 20,000,
+  and 21,299 in the top against about 12,000 (run record *Where the cells
+  go*, section "After the margins were set").
+* The slice's worst VDD drop, 6.34 mV, passes the sign-off's 1% of 0.70 V
+  but is 1.01% of the 630 mV in which the plan states the partition's
+  share. The top's 12.1 mV lies inside its 12.6 mV, and the sum of the two
+  worst drops, 18.4 mV, inside 3% of 630 mV.
+* Hold at FF keeps the least margin at every level at sign-off: +8.9 ps in
+  the slice, +9.6 ps in the collector and +4.6 ps at the top, on the path
+  from ``scan_in[6]``. The top's hold repair aims 5 ps past the uncertainty
+  and leaves the rest to its hold ECO after routing (run record *Top clock
+  tree taps and hold ECO after routing*).
+* The decision loop's room varies with the nets kept for the ECO by more
+  than the 60 ps that it needs, from +55.8 to +123.2 ps over the routed
+  slices of run record *Decision loop restructuring* (section "Open"). The
+  base slice of 14:59 keeps +83.4 ps in the loop (``make signoff``,
+  16:26 UTC). The loop's own check was not run on the ECO slice.
+* The loop's equivalence proof ties each RTL to its own netlist with the
+  registers free and pairs the registers only between the two netlists,
+  whose registers keep the RTL's names (same record and section).
 
 Items of the hand-off itself:
 
-* The ``eco`` revision is not built yet. Its views, its manifest, its
-  sign-off and its chain lengths are still to come.
-* The top's LEF obstructs all of M7, the reserved bands included, because
-  the views stage writes the abstract with every used layer covered. The
-  layout leaves the bands free, but a router that reads this LEF will not
-  route your buses over the block. The views stage must cut the bands out of
-  the M7 obstruction before you route over the block.
+* The ``eco`` revision has not been signed off. ``make signoff-eco`` was not
+  run on the ECO of 15:08, so its sign-off at both levels, its own checks
+  (flat timing, the SLVT share, utilization) and the scan shift through its
+  chains are still to come. Confirm its chains with ``make eco-scan-shift``
+  before you generate patterns for it.
 * The SRAM macros are the kit's abstract memories. The GDS places
   ``fakeram_256x64`` and ``fakeregfile_128x64`` without a layout for them,
   so you must merge the memories' layouts before you check or stream the
@@ -568,7 +669,9 @@ Items of the hand-off itself:
   or ``-to``, so they may be tighter than the block on the bounded crossings.
   The slice's output ``copy_queue[5]`` is always 0 (a local queue index stays
   below 24) and has no timing arc in its model.
-* The equivalence proofs and the record of the restructuring are not part
-  of the hand-off folder. The proofs are rerun by ``make ci-equivalence``
-  and ``make equivalence-top``, and the restructuring is recorded in the run
-  records (*Collector restructuring for timing*).
+* The equivalence proofs and the records of the restructurings are not part
+  of the hand-off folder. The proofs are rerun by ``make ci-equivalence``,
+  ``make equivalence-top``, ``make equivalence-loop`` and ``make
+  equivalence-mcs_slice_eco``, and the restructurings are recorded in the
+  run records *Collector restructuring for timing* and *Decision loop
+  restructuring*.
