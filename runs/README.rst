@@ -663,6 +663,76 @@ area without the SRAM macros or the partitions.
      - 0
      - 28,967
      - 4,538
+   * - 12-20 14:33
+     - slice
+     - routed
+     - +86
+     - 0
+     - +18 / +9
+     - 0
+     - 0
+     - 28,878
+     - 4,519
+   * - 12-20 14:34
+     - collector
+     - routed
+     - +27
+     - 0
+     - +23 / +10
+     - 0
+     - 0
+     - 41,648
+     - 5,026
+   * - 12-20 14:36
+     - top
+     - routed
+     - +20
+     - 0
+     - +26 / +7
+     - 0
+     - 0
+     - 26,401
+     - 3,727
+   * - 12-20 14:59
+     - slice
+     - routed
+     - +28
+     - 0
+     - +9 / +9
+     - 0
+     - 0
+     - 28,488
+     - 4,518
+   * - 12-20 14:59
+     - collector
+     - routed
+     - +27
+     - 0
+     - +23 / +10
+     - 0
+     - 0
+     - 41,648
+     - 5,026
+   * - 12-20 15:00
+     - top
+     - global route
+     - -76
+     - -0.9
+     - +25 / -6
+     - 0
+     - 
+     - 20,370
+     - 3,219
+   * - 12-20 15:06
+     - top
+     - routed
+     - +50
+     - 0
+     - +25 / +6
+     - 0
+     - 0
+     - 21,299
+     - 3,297
 
 Records
 -------
@@ -706,3 +776,12 @@ Records
   restructuring, the slot order after it), with its rounds, proof, top and
   the kept nets that layout lost. The runs of 13:09, 13:14, 13:57, 14:06,
   14:37 and 14:39 were trials in build folders of their own.
+* ``2026-12-20_closure_signoff.rst``: the base revision's clean-checkout
+  ``make signoff`` at commit ``b29bb89``, which passed whole. The runs of
+  14:33 to 14:36 were the main build before the ECO's nets were kept through
+  layout, that of 15:00 the top's global route that missed setup on the
+  register block's reset, and those of 14:59 to 15:06 the frozen base.
+* ``2026-12-20_eco_signoff.rst``: the aged-first ECO on the frozen slice and
+  the sign-off of the revision ``eco``.
+* ``2026-12-20_cell_classes.rst`` and ``cell_classes.rst``: where the cells
+  go, by class, at every level.
