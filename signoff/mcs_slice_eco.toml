@@ -79,7 +79,7 @@ reason = "flops are swapped for scan flops after the floorplan and stitched afte
 # slice 0. The points follow the outline, so renew them when it changes with
 # the lines that scripts/check_floorplan.py prints (checks feeds and landings).
 [power]
-workload = "test=workload,seed=1"
+workload = "test=workload,seed=1,cases="         # the run as the patched sources name it
 sources.VDD = [
   ["M6", 2.088, 1.977], ["M6", 2.088, 7.377], ["M6", 2.088, 12.777], ["M6", 2.088, 18.177],
   ["M6", 2.088, 23.577], ["M6", 2.088, 28.977], ["M6", 2.088, 34.377], ["M6", 2.088, 39.777],
