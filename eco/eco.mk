@@ -226,15 +226,22 @@ bad-inputs-eco: bad-input-equivalence-mcs_slice_eco
 
 # Sign off the revision eco: the patched sources, the ECO slice and the top
 # with it, then the slice's run, the top's (which reads the slice's report
-# and the base collector's), and the own checks on the revision's levels.
+# and the base collector's), and the own checks on the revision's levels:
+# the ECO slice's proof, flat timing, SLVT share, utilization, the scan
+# shift and the four-state run on the routed netlists with the ECO slice,
+# and the grant-to-copy figure on the patched sources.
 # The base's make signoff must have run first, for the collector's report.
 ECO_OWN = $(MAKE) --no-print-directory LEVEL_OUT_mcs_slice=$(ECO_SLICE) LEVEL_OUT_mcs_top=$(ECO_TOP)
-ECO_OWN_CHECKS := equivalence flat_timing slvt_share utilization scan_shift
+ECO_OWN_CHECKS := equivalence flat_timing slvt_share utilization scan_shift four_state grant_to_copy
 ECO_OWN_CHECK_equivalence = $(MAKE) --no-print-directory equivalence-mcs_slice_eco
 ECO_OWN_CHECK_flat_timing = $(ECO_OWN) FLAT_TIMING=$(BUILD)/flat_timing_eco flat-timing
 ECO_OWN_CHECK_slvt_share = $(ECO_OWN) slvt-share
 ECO_OWN_CHECK_utilization = $(ECO_OWN) utilization
 ECO_OWN_CHECK_scan_shift = $(MAKE) --no-print-directory eco-scan-shift
+ECO_OWN_CHECK_four_state = $(MAKE) --no-print-directory four-state-netlist SCAN_SLICE_NETLIST=$(ECO_SLICE)/final.v \
+  FOUR_STATE_DIR=$(BUILD)/four_state_eco
+ECO_OWN_CHECK_grant_to_copy = $(MAKE) --no-print-directory grant-to-copy CHECK_DESIGN=$(ECO_SRC)/designs/mcs_top.json \
+  LATENCY_DIR=$(BUILD)/four_state_eco/latency
 
 signoff-eco: eco-sources eco-mcs_top $(ECO_SLICE)/synth.v
 	@if [ "$(BUILD)" != build ]; then echo "sign-off: the configurations read build/, not $(BUILD)"; exit 1; fi
