@@ -453,8 +453,8 @@ the rebuilt netlists. The ``eco`` revision holds 33,552 flops, because the
 aged pointer's two flops join each slice's own chain (6,127 flops), and
 every chain keeps its inversion. Its lengths come from the same chain walk,
 run at 16:04 UTC on the ECO slice of 15:08 with the base's collector and top
-netlists. The shift simulation has not been run on the ``eco`` revision (see
-Open items). The ASAP7 scan flop has only an inverted output, so a chain
+netlists. The shift simulation through all eight chains of the ``eco``
+revision passed at 16:34 UTC (``make eco-scan-shift``). The ASAP7 scan flop has only an inverted output, so a chain
 inverts when its flops and inverters add up to an odd number, as the last
 column gives. Scan is stitched anew in every build, so the top's flops are
 shared out between its chains in another way than in the build of 10:06,
@@ -614,8 +614,10 @@ read the slice's. Every LEF, every constraint file, the top's netlist and
 parasitics, and all of the collector's files are the same, as the two
 manifests show. The ``eco`` revision signs off with its own configuration,
 with the same limits and a table of the frozen items, by ``make signoff-eco``
-after ``make signoff``. That run has not been made on these layouts (see
-Open items).
+after ``make signoff``. Its levels' runs were made one by one on these
+layouts: SIGNOFF PASS on the ECO slice (29 checks, 17:05 UTC) and on the
+top with it (30 checks, 18:06 UTC), with its own checks passing (run record
+*Aged-first ECO on the frozen base, and the sign-off of the revision eco*).
 
 ``make handoff HANDOFF_REVISION=eco`` reads the slice and the top from
 ``build/eco/<level>/``, with the flow records ``final.done`` and
@@ -645,18 +647,17 @@ The project's open items:
   than the 60 ps that it needs, from +55.8 to +123.2 ps over the routed
   slices of run record *Decision loop restructuring* (section "Open"). The
   base slice of 14:59 keeps +83.4 ps in the loop (``make signoff``,
-  16:26 UTC). The loop's own check was not run on the ECO slice.
+  16:26 UTC), and the ECO slice +70.8 ps.
 * The loop's equivalence proof ties each RTL to its own netlist with the
   registers free and pairs the registers only between the two netlists,
   whose registers keep the RTL's names (same record and section).
 
 Items of the hand-off itself:
 
-* The ``eco`` revision has not been signed off. ``make signoff-eco`` was not
-  run on the ECO of 15:08, so its sign-off at both levels, its own checks
-  (flat timing, the SLVT share, utilization) and the scan shift through its
-  chains are still to come. Confirm its chains with ``make eco-scan-shift``
-  before you generate patterns for it.
+* ``make signoff-eco`` has not run whole from a clean checkout; the
+  ``eco`` revision's runs and own checks were made one by one on the main
+  build (SIGNOFF PASS at both levels). No release run (``signoff run
+  --release``) has been made on either revision.
 * The SRAM macros are the kit's abstract memories. The GDS places
   ``fakeram_256x64`` and ``fakeregfile_128x64`` without a layout for them,
   so you must merge the memories' layouts before you check or stream the
