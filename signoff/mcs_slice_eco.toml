@@ -123,6 +123,12 @@ sources.VDD = [
   ["M6", 74.088, 66.777], ["M6", 74.088, 72.177], ["M6", 74.088, 77.577], ["M6", 74.088, 82.977],
   ["M6", 74.088, 88.377], ["M6", 74.088, 93.777], ["M6", 74.088, 99.177], ["M6", 74.088, 104.577],
   ["M6", 74.088, 109.977], ["M6", 74.088, 115.377], ["M6", 74.088, 120.777], ["M6", 74.088, 126.177],
+  ["M6", 81.088, 1.977], ["M6", 81.088, 7.377], ["M6", 81.088, 12.777], ["M6", 81.088, 18.177],
+  ["M6", 81.088, 23.577], ["M6", 81.088, 28.977], ["M6", 81.088, 34.377], ["M6", 81.088, 39.777],
+  ["M6", 81.088, 45.177], ["M6", 81.088, 50.577], ["M6", 81.088, 55.977], ["M6", 81.088, 61.377],
+  ["M6", 81.088, 66.777], ["M6", 81.088, 72.177], ["M6", 81.088, 77.577], ["M6", 81.088, 82.977],
+  ["M6", 81.088, 88.377], ["M6", 81.088, 93.777], ["M6", 81.088, 99.177], ["M6", 81.088, 104.577],
+  ["M6", 81.088, 109.977], ["M6", 81.088, 115.377], ["M6", 81.088, 120.777], ["M6", 81.088, 126.177],
 ]
 sources.VSS = [
   ["M6", 8.064, 1.593], ["M6", 8.064, 6.993], ["M6", 8.064, 12.393], ["M6", 8.064, 17.793],
