@@ -257,17 +257,22 @@ $(BUILD)/%/route.done: $(BUILD)/%/grt.done scripts/route_ready.py
 # the top's merge read as metal, so the GDS needs no copy of them.
 FINAL_FILES := def gds v spef sdc
 
+# Copy a stage's final files from $(1) to $(2): the GDS with its date records
+# set to one fixed date, so that a rebuild gives the same bytes
+copy_final = for kind in $(filter-out gds,$(FINAL_FILES)); do cp $(1)/6_final.$$kind $(2)/final.$$kind; done; \
+  python3 scripts/gds_dates.py $(1)/6_final.gds $(2)/final.gds
+
 $(addprefix final-,$(LEVELS)): final-%: $(BUILD)/%/final.done
 
 $(BUILD)/%/final.done: $(BUILD)/%/route.done flow/hooks/final_report.tcl flow/hooks/final_report_end.tcl \
-  scripts/clock_report.py
+  scripts/clock_report.py scripts/gds_dates.py
 	@echo "final report and GDS: $* on $(NUM_CORES) threads"
 	rm -f $(ORFS_RESULTS)/6_* $(BUILD)/$*/final.*
 	@$(ORFS) finish > $(BUILD)/$*/final.log 2>&1 || { tail -30 $(BUILD)/$*/final.log; exit 1; }
 	@grep "^report:" $(BUILD)/$*/final.log
 	@python3 scripts/clock_report.py $(BUILD)/$*/final_clock.tsv --max-skew $(CLOCK_SKEW_LIMIT) --max-macro-offset $(MACRO_CLOCK_LIMIT) \
 	  $(CLOCK_BLOCKS_$*) --output $(BUILD)/$*/final_clock.json
-	@for kind in $(FINAL_FILES); do cp $(ORFS_RESULTS)/6_final.$$kind $(BUILD)/$*/final.$$kind; done
+	@$(call copy_final,$(ORFS_RESULTS),$(BUILD)/$*)
 	@python3 scripts/flow_runs.py $(BUILD)/$*/final_report.json $(ORFS_LOGS) $(BUILD)/flow_runs.txt
 	sha256sum $(addprefix $(BUILD)/$*/final.,$(FINAL_FILES)) > $@
 
@@ -546,6 +551,10 @@ BAD_UTILIZATION = python3 scripts/utilization.py --lef $(CELL_LEFS) tests/cases/
 BAD_HANDOFF = python3 scripts/handoff_manifest.py tests/cases/handoff --revision bad --level mcs_slice \
   --record mcs_slice=tests/cases/handoff/final.done --output $(BAD_INPUTS)/handoff_manifest.txt
 
+# a GDS stream whose library date record holds 20 bytes, not 24
+BAD_GDS_DATES = printf '\000\006\000\002\002\130\000\030\001\002%020d\000\004\004\000' 0 > $(BAD_INPUTS)/short_date.gds \
+  && python3 scripts/gds_dates.py $(BAD_INPUTS)/short_date.gds $(BAD_INPUTS)/short_date_fixed.gds
+
 check-bad-inputs: bad-inputs-scripts
 
 # the scripts' own bad inputs, which need no build
@@ -558,6 +567,7 @@ bad-inputs-scripts:
 	$(call expect_failure,cell_classes_count,$(BAD_CELL_CLASSES_COUNT),FAIL  tiny: 3 cells as routed, where the final run in the run table reports 4)
 	$(call expect_failure,slvt_share,$(BAD_SLVT_SHARE),FAIL  mcs_collector: 40.0% of its cells are SLVT)
 	$(call expect_failure,utilization,$(BAD_UTILIZATION),FAIL  utilization: mcs_slice fills 61.1% of its|FAIL  channels: east strip is 13.000 um wide in the final top (at most 12)|FAIL  channels: slice 1 to 2 is 8.640 um wide in the final top)
+	$(call expect_failure,gds_dates,$(BAD_GDS_DATES),FAIL  $(BAD_INPUTS)/short_date.gds: BGNLIB at byte 6 holds 20 bytes, not 24)
 	$(call expect_failure,handoff,$(BAD_HANDOFF),FAIL  mcs_slice: mcs_slice.lef (lef) is missing|FAIL  mcs_slice: mcs_slice_typical.lib (lib_typical) is empty|FAIL  mcs_slice: mcs_slice_fast.lib is not the library mcs_slice_fast|FAIL  mcs_slice: mcs_slice_fast.lib has nominal voltage 0.63|FAIL  mcs_slice: mcs_slice.gds does not start with a GDS header record|FAIL  mcs_slice: constraints/mcs_slice_func.sdc sources constraints/mcs_partition.sdc|FAIL  mcs_slice: mcs_slice.v differs from the file that|FAIL  mcs_slice: notes.txt is not a view of the hand-off)
 
 # ---------------------------------------------------------------- pictures

@@ -69,7 +69,7 @@ $(ECO_SLICE)/eco.stamp: FORCE
 	$(call hash_stamp,$(ECO_BASE)/final.done eco/slice_eco.tcl flow/hooks/final_report.tcl flow/hooks/final_report_end.tcl \
 	  flow/mcs_slice/config.mk flow/common.mk, $(NUM_CORES) $(ECO_MAX_ROUNDS) $(ECO_SETUP_TARGET) $(ECO_SETUP_MARGIN))
 
-$(ECO_SLICE)/final.done: $(ECO_SLICE)/eco.stamp scripts/clock_report.py eco/eco_rounds.py
+$(ECO_SLICE)/final.done: $(ECO_SLICE)/eco.stamp scripts/clock_report.py eco/eco_rounds.py scripts/gds_dates.py
 	@echo "eco: mcs_slice from $(ECO_BASE) on $(NUM_CORES) threads"
 	rm -rf $(ECO_SLICE)/orfs $(ECO_SLICE)/rounds $(ECO_SLICE)/final.*
 	mkdir -p $(ECO_RESULTS) $(ECO_SLICE)/rounds
@@ -80,7 +80,7 @@ $(ECO_SLICE)/final.done: $(ECO_SLICE)/eco.stamp scripts/clock_report.py eco/eco_
 	@grep "^eco:\|^report:" $(ECO_SLICE)/eco.log
 	@python3 scripts/clock_report.py $(ECO_SLICE)/final_clock.tsv --max-skew $(CLOCK_SKEW_LIMIT) --max-macro-offset $(MACRO_CLOCK_LIMIT) \
 	  --output $(ECO_SLICE)/final_clock.json
-	@for kind in $(FINAL_FILES); do cp $(ECO_RESULTS)/6_final.$$kind $(ECO_SLICE)/final.$$kind; done
+	@$(call copy_final,$(ECO_RESULTS),$(ECO_SLICE))
 	@python3 eco/eco_rounds.py $(ECO_SLICE)/rounds $(ECO_SLICE)/final_report.json --output $(ECO_SLICE)/rounds.tsv
 	sha256sum $(addprefix $(ECO_SLICE)/final.,$(FINAL_FILES)) > $@
 
@@ -137,7 +137,7 @@ $(ECO_TOP)/eco.stamp: FORCE
 	$(call hash_stamp,$(BUILD)/mcs_top/final.done $(BUILD)/mcs_collector/views.done flow/hooks/final_report.tcl \
 	  flow/hooks/final_report_end.tcl flow/mcs_top/config.mk flow/common.mk, $(NUM_CORES))
 
-$(ECO_TOP)/final.done: $(ECO_TOP)/eco.stamp $(ECO_SLICE)/views.done scripts/clock_report.py
+$(ECO_TOP)/final.done: $(ECO_TOP)/eco.stamp $(ECO_SLICE)/views.done scripts/clock_report.py scripts/gds_dates.py
 	@echo "eco: mcs_top with the ECO slice on $(NUM_CORES) threads"
 	rm -rf $(ECO_TOP)/orfs $(ECO_TOP)/final.* $(ECO_VIEWS)
 	mkdir -p $(ECO_TOP_RESULTS) $(ECO_VIEWS)
@@ -152,7 +152,7 @@ $(ECO_TOP)/final.done: $(ECO_TOP)/eco.stamp $(ECO_SLICE)/views.done scripts/cloc
 	@python3 scripts/clock_report.py $(ECO_TOP)/final_clock.tsv --max-skew $(CLOCK_SKEW_LIMIT) --max-macro-offset $(MACRO_CLOCK_LIMIT) \
 	  --block mcs_slice=$(ECO_SLICE)/final_clock.json --block mcs_collector=$(BUILD)/mcs_collector/final_clock.json \
 	  --max-block-offset $(CLOCK_SKEW_LIMIT) --output $(ECO_TOP)/final_clock.json
-	@for kind in $(FINAL_FILES); do cp $(ECO_TOP_RESULTS)/6_final.$$kind $(ECO_TOP)/final.$$kind; done
+	@$(call copy_final,$(ECO_TOP_RESULTS),$(ECO_TOP))
 	@$(call ECO_SAME_FILE,$(ECO_TOP)/final.def,$(BUILD)/mcs_top/final.def,the top DEF)
 	sha256sum $(addprefix $(ECO_TOP)/final.,$(FINAL_FILES)) > $@
 
