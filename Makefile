@@ -63,7 +63,7 @@ BLOCK_LEFS_mcs_slice := $(MEMORY_LEFS)
 BLOCK_LEFS_mcs_top = $(foreach level,$(PARTITIONS),$(BUILD)/$(level)/views/$(level).lef)
 SYNTH_DEPS_mcs_top = $(foreach level,$(PARTITIONS),$(BUILD)/$(level)/views.done)
 
-.PHONY: all FORCE clean pictures routed-pictures ci-place ci-equivalence equivalence-top bad-input-equivalence-top equivalence-loop bad-input-equivalence-loop loop-timing bad-input-loop-timing signoff flat-timing slvt-share utilization cell-classes check-bad-inputs bad-inputs-scripts \
+.PHONY: all FORCE clean pictures routed-pictures ci-place ci-equivalence equivalence-top bad-input-equivalence-top equivalence-loop bad-input-equivalence-loop loop-timing bad-input-loop-timing signoff signoff-base flat-timing slvt-share utilization cell-classes check-bad-inputs bad-inputs-scripts \
   $(addprefix synth-,$(LEVELS)) $(addprefix floorplan-,$(LEVELS)) $(addprefix place-,$(LEVELS)) \
   $(addprefix views-,$(LEVELS)) $(addprefix cts-,$(LEVELS)) $(addprefix grt-,$(LEVELS)) \
   $(addprefix route-,$(LEVELS)) $(addprefix final-,$(LEVELS)) $(addprefix flat-timing-,slow fast) $(addprefix flat-timing-shift-,slow fast) \
@@ -366,24 +366,31 @@ handoff:
 
 # ---------------------------------------------------------------- sign-off
 
-# Rebuild every level to GDS, then judge the two partitions side by side
-# (about 25 minutes and 12 to 18 GB each at 4 cores), then the top, which
-# reads their reports, each into its own folder, and then run the project's
-# own checks on the routed levels. Every level and check is judged even after
-# one fails, and the target fails at the end.
+# make signoff rebuilds both revisions from the committed files: every level
+# of the base to GDS, then the revision eco's slice by its ECO on the base's
+# routed slice and its top on the base's layout. It judges the three
+# partitions side by side (about 25 minutes and 12 to 18 GB each at 4
+# cores), then the two tops, which read their partitions' reports, each into
+# its own folder, and then runs the project's own checks on the routed levels
+# of each revision. Every level and check is judged even after one fails, and
+# the target fails at the end. make signoff-base and make signoff-eco judge
+# one revision.
 SIGNOFF_RUNS := $(BUILD)/signoff_runs
 SIGNOFF_JOBS ?= 4
 # Give SIGNOFF_FLAGS=--record to renew runs/signoff.csv after a change that moves the figures.
 SIGNOFF_FLAGS ?=
 
 # the floorplan and scan targets, held on each placed level as in CI
+# (a partition's feed points are held to the top's M7 straps over it, from the
+# top's floorplan and grid)
+FLOORPLAN_TOP_GRID = --top-grid $(BUILD)/mcs_top/floorplan.json $(BUILD)/mcs_top/floorplan_grid.tcl flow/pdn_top.tcl
 CELL_LEFS := $(foreach vt,L R SL,$(KIT_DIR)/lef/asap7sc7p5t_28_$(vt)_1x_220121a.lef)
 FLOORPLAN_CHECK_mcs_slice = --def $(BUILD)/mcs_slice/placed.def --lef $(CELL_LEFS) $(MEMORY_LEFS) \
-  --settings flow/mcs_slice/config.mk flow/common.mk --config signoff/mcs_slice.toml \
-  --checks utilization,keepouts,pins,macros,scan,layers,feeds
+  --settings flow/mcs_slice/config.mk flow/common.mk --config signoff/mcs_slice.toml $(FLOORPLAN_TOP_GRID) \
+  --checks utilization,keepouts,pins,macros,scan,layers,feeds,landings
 FLOORPLAN_CHECK_mcs_collector = --def $(BUILD)/mcs_collector/placed.def --lef $(CELL_LEFS) \
-  --settings flow/mcs_collector/config.mk flow/common.mk --config signoff/mcs_collector.toml \
-  --checks utilization,pins,scan,layers,feeds
+  --settings flow/mcs_collector/config.mk flow/common.mk --config signoff/mcs_collector.toml $(FLOORPLAN_TOP_GRID) \
+  --checks utilization,pins,scan,layers,feeds,landings
 FLOORPLAN_CHECK_mcs_top = --floorplan $(BUILD)/mcs_top/floorplan.json --settings flow/mcs_top/config.mk flow/common.mk \
   --config signoff/mcs_top.toml --top-grid $(BUILD)/mcs_top/floorplan.json $(BUILD)/mcs_top/floorplan_grid.tcl \
   flow/pdn_top.tcl --checks channels,layers,landings,bands
@@ -452,7 +459,16 @@ signoff_level = signoff run signoff/$(1).toml -j $(2) $(SIGNOFF_FLAGS) --out $(S
   python3 scripts/check_floorplan.py $(1) $(FLOORPLAN_CHECK_$(1)) \
   > $(SIGNOFF_RUNS)/$(1).floorplan.log 2>&1 || echo floorplan_$(1) >> $(SIGNOFF_RUNS)/failed
 
-signoff: $(addprefix final-,$(LEVELS)) $(addprefix views-,$(LEVELS))
+# the own checks of one revision: $(1) the list of checks, $(2) the prefix of
+# each command's variable, $(3) the prefix of its log
+run_own_checks = $(foreach check,$(1), \
+	  echo "own check: $(3)$(check)"; \
+	  $($(2)$(check)) > $(SIGNOFF_RUNS)/$(3)$(check).log 2>&1 || failed="$$failed $(3)$(check)"; \
+	  tail -1 $(SIGNOFF_RUNS)/$(3)$(check).log;)
+
+SIGNOFF_BASE_BUILT = $(addprefix final-,$(LEVELS)) $(addprefix views-,$(LEVELS))
+
+signoff-base: $(SIGNOFF_BASE_BUILT)
 	@if [ "$(BUILD)" != build ]; then echo "sign-off: the configurations read build/, not $(BUILD)"; exit 1; fi
 	@mkdir -p $(SIGNOFF_RUNS) && rm -f $(SIGNOFF_RUNS)/failed && touch $(SIGNOFF_RUNS)/failed
 	@echo "sign-off: $(PARTITIONS) side by side"
@@ -462,10 +478,7 @@ signoff: $(addprefix final-,$(LEVELS)) $(addprefix views-,$(LEVELS))
 	@$(foreach level,$(LEVELS),echo "sign-off: $$(tail -1 $(SIGNOFF_RUNS)/$(level).log)"; \
 	  echo "floorplan check: $(level): $$(tail -1 $(SIGNOFF_RUNS)/$(level).floorplan.log)";)
 	@failed="$$(tr '\n' ' ' < $(SIGNOFF_RUNS)/failed)"; \
-	$(foreach check,$(OWN_CHECKS), \
-	  echo "own check: $(check)"; \
-	  $(OWN_CHECK_$(check)) > $(SIGNOFF_RUNS)/$(check).log 2>&1 || failed="$$failed $(check)"; \
-	  tail -1 $(SIGNOFF_RUNS)/$(check).log;) \
+	$(call run_own_checks,$(OWN_CHECKS),OWN_CHECK_,) \
 	if [ -n "$${failed// }" ]; then echo "sign-off: failed at $$failed"; exit 1; fi; \
 	echo "sign-off: every level and every own check passed"
 

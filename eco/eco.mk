@@ -230,7 +230,8 @@ bad-inputs-eco: bad-input-equivalence-mcs_slice_eco
 # the ECO slice's proof, flat timing, SLVT share, utilization, the scan
 # shift and the four-state run on the routed netlists with the ECO slice,
 # and the grant-to-copy figure on the patched sources.
-# The base's make signoff must have run first, for the collector's report.
+# make signoff-eco alone needs the base collector's report from an earlier
+# make signoff-base.
 ECO_OWN = $(MAKE) --no-print-directory LEVEL_OUT_mcs_slice=$(ECO_SLICE) LEVEL_OUT_mcs_top=$(ECO_TOP)
 ECO_OWN_CHECKS := equivalence flat_timing slvt_share utilization scan_shift four_state grant_to_copy
 ECO_OWN_CHECK_equivalence = $(MAKE) --no-print-directory equivalence-mcs_slice_eco
@@ -243,21 +244,50 @@ ECO_OWN_CHECK_four_state = $(MAKE) --no-print-directory four-state-netlist SCAN_
 ECO_OWN_CHECK_grant_to_copy = $(MAKE) --no-print-directory grant-to-copy CHECK_DESIGN=$(ECO_SRC)/designs/mcs_top.json \
   LATENCY_DIR=$(BUILD)/four_state_eco/latency
 
-signoff-eco: eco-sources eco-mcs_top $(ECO_SLICE)/synth.v
+SIGNOFF_ECO_BUILT = eco-sources eco-mcs_top $(ECO_SLICE)/synth.v
+
+# one level of the revision eco; its outline, pins and grid are the base's,
+# held by the [frozen] check, so it has no floorplan check of its own
+signoff_eco_level = signoff run signoff/$(1).toml -j $(2) $(SIGNOFF_FLAGS) --out $(SIGNOFF_RUNS)/$(1) \
+  > $(SIGNOFF_RUNS)/$(1).log 2>&1 || echo $(1) >> $(SIGNOFF_RUNS)/failed
+
+signoff-eco: $(SIGNOFF_ECO_BUILT)
 	@if [ "$(BUILD)" != build ]; then echo "sign-off: the configurations read build/, not $(BUILD)"; exit 1; fi
 	@test -f $(SIGNOFF_RUNS)/mcs_collector/report.json \
-	  || { echo "sign-off: the revision eco reads the base collector's report; run make signoff first"; exit 1; }
-	@mkdir -p $(SIGNOFF_RUNS)
-	@failed=""; \
-	for level in mcs_slice_eco mcs_top_eco; do \
-	  echo "sign-off: $$level"; \
-	  signoff run signoff/$$level.toml -j $(SIGNOFF_TOP_JOBS) $(SIGNOFF_FLAGS) --out $(SIGNOFF_RUNS)/$$level \
-	    > $(SIGNOFF_RUNS)/$$level.log 2>&1 || failed="$$failed $$level"; \
-	  tail -1 $(SIGNOFF_RUNS)/$$level.log; \
-	done; \
-	$(foreach check,$(ECO_OWN_CHECKS), \
-	  echo "own check: eco $(check)"; \
-	  $(ECO_OWN_CHECK_$(check)) > $(SIGNOFF_RUNS)/eco_$(check).log 2>&1 || failed="$$failed eco_$(check)"; \
-	  tail -1 $(SIGNOFF_RUNS)/eco_$(check).log;) \
-	if [ -n "$$failed" ]; then echo "sign-off: revision eco failed at$$failed"; exit 1; fi; \
+	  || { echo "sign-off: the revision eco reads the base collector's report; run make signoff-base first"; exit 1; }
+	@mkdir -p $(SIGNOFF_RUNS) && rm -f $(SIGNOFF_RUNS)/failed && touch $(SIGNOFF_RUNS)/failed
+	@$(foreach level,mcs_slice_eco mcs_top_eco,echo "sign-off: $(level)"; \
+	  $(call signoff_eco_level,$(level),$(SIGNOFF_TOP_JOBS)); tail -1 $(SIGNOFF_RUNS)/$(level).log;)
+	@failed="$$(tr '\n' ' ' < $(SIGNOFF_RUNS)/failed)"; \
+	$(call run_own_checks,$(ECO_OWN_CHECKS),ECO_OWN_CHECK_,eco_) \
+	if [ -n "$${failed// }" ]; then echo "sign-off: revision eco failed at $$failed"; exit 1; fi; \
 	echo "sign-off: revision eco, every level and every own check passed"
+
+# Both revisions in one run: the three partitions side by side, then the two
+# tops (side by side when SIGNOFF_TOPS_TOGETHER is 1, which needs about
+# 2 x 20 GB), then each revision's own checks.
+SIGNOFF_TOPS_TOGETHER ?= 1
+SIGNOFF_PARTITION_RUNS = $(foreach level,$(PARTITIONS),( $(call signoff_level,$(level),$(SIGNOFF_JOBS)) ) &) \
+  ( $(call signoff_eco_level,mcs_slice_eco,$(SIGNOFF_JOBS)) ) &
+ifeq ($(SIGNOFF_TOPS_TOGETHER),1)
+SIGNOFF_TOP_RUNS = ( $(call signoff_level,mcs_top,$(SIGNOFF_TOP_JOBS)) ) & \
+  ( $(call signoff_eco_level,mcs_top_eco,$(SIGNOFF_TOP_JOBS)) ) &
+else
+SIGNOFF_TOP_RUNS = $(call signoff_level,mcs_top,$(SIGNOFF_TOP_JOBS)); $(call signoff_eco_level,mcs_top_eco,$(SIGNOFF_TOP_JOBS));
+endif
+
+signoff: $(SIGNOFF_BASE_BUILT) $(SIGNOFF_ECO_BUILT)
+	@if [ "$(BUILD)" != build ]; then echo "sign-off: the configurations read build/, not $(BUILD)"; exit 1; fi
+	@mkdir -p $(SIGNOFF_RUNS) && rm -f $(SIGNOFF_RUNS)/failed && touch $(SIGNOFF_RUNS)/failed
+	@echo "sign-off: $(PARTITIONS) mcs_slice_eco side by side"
+	@$(SIGNOFF_PARTITION_RUNS) wait
+	@echo "sign-off: mcs_top mcs_top_eco"
+	@$(SIGNOFF_TOP_RUNS) wait
+	@$(foreach level,$(LEVELS),echo "sign-off: $$(tail -1 $(SIGNOFF_RUNS)/$(level).log)"; \
+	  echo "floorplan check: $(level): $$(tail -1 $(SIGNOFF_RUNS)/$(level).floorplan.log)";)
+	@$(foreach level,mcs_slice_eco mcs_top_eco,echo "sign-off: $$(tail -1 $(SIGNOFF_RUNS)/$(level).log)";)
+	@failed="$$(tr '\n' ' ' < $(SIGNOFF_RUNS)/failed)"; \
+	$(call run_own_checks,$(OWN_CHECKS),OWN_CHECK_,) \
+	$(call run_own_checks,$(ECO_OWN_CHECKS),ECO_OWN_CHECK_,eco_) \
+	if [ -n "$${failed// }" ]; then echo "sign-off: failed at $$failed"; exit 1; fi; \
+	echo "sign-off: both revisions, every level and every own check passed"
