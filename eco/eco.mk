@@ -63,8 +63,9 @@ ECO_ORFS = $(MAKE) -j1 --no-print-directory -f $(FLOW_HOME)/Makefile \
 
 eco-mcs_slice: $(ECO_SLICE)/final.done
 
-# The base is read, never rebuilt here: the stamp follows its content.
-$(ECO_SLICE)/eco.stamp: FORCE
+# The base is brought up to date first (make final-mcs_slice); the stamp
+# follows its content.
+$(ECO_SLICE)/eco.stamp: FORCE | $(ECO_BASE)/final.done
 	@test -f $(ECO_BASE)/final.done || { echo "eco: no routed base in $(ECO_BASE); run make final-mcs_slice first"; exit 1; }
 	$(call hash_stamp,$(ECO_BASE)/final.done eco/slice_eco.tcl flow/hooks/final_report.tcl flow/hooks/final_report_end.tcl \
 	  flow/mcs_slice/config.mk flow/common.mk, $(NUM_CORES) $(ECO_MAX_ROUNDS) $(ECO_SETUP_TARGET) $(ECO_SETUP_MARGIN))
@@ -131,7 +132,7 @@ ECO_TOP_ORFS = $(MAKE) -j1 --no-print-directory -f $(FLOW_HOME)/Makefile \
 
 eco-mcs_top: $(ECO_TOP)/views.done
 
-$(ECO_TOP)/eco.stamp: FORCE
+$(ECO_TOP)/eco.stamp: FORCE | $(BUILD)/mcs_top/final.done $(BUILD)/mcs_collector/views.done
 	@test -f $(BUILD)/mcs_top/final.done -a -f $(BUILD)/mcs_collector/views.done \
 	  || { echo "eco: the routed top and the collector's views are needed in $(BUILD)"; exit 1; }
 	$(call hash_stamp,$(BUILD)/mcs_top/final.done $(BUILD)/mcs_collector/views.done flow/hooks/final_report.tcl \
