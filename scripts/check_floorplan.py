@@ -827,11 +827,15 @@ def check_landings(level, config, floorplan_path, grid_path, pdn_path, report, d
         stray = [point for point in points if not any(a <= point[1] <= b for a, b in straps)
                  or not any(abs(point[2] - row) < 0.01 for row in rows)]
         unfed = [strap for strap in straps if not any(strap[0] <= point[1] <= strap[1] for point in points)]
-        report.result("landings", not stray and not unfed and bool(straps),
+        # The top joins every M6 pin under its straps, so each pin row needs points too
+        dry = [row for row in rows if not any(abs(point[2] - row) < 0.01 for point in points)]
+        report.result("landings", not stray and not unfed and not dry and bool(straps),
                       f"{len(straps)} M7 {net} straps of the top land on {where}; {len(stray)} feed points lie under none or off the M6 pins, "
                       f"{len(unfed)} straps have no feed point" + (f", such as x {stray[0][1]}" if stray else "")
-                      + (f", such as x {unfed[0][0]:.3f} to {unfed[0][1]:.3f}" if unfed else ""))
-        if stray or unfed:
+                      + (f", such as x {unfed[0][0]:.3f} to {unfed[0][1]:.3f}" if unfed else "")
+                      + f"; {len(dry)} of {len(rows)} M6 pin rows have no feed point"
+                      + (f", such as y {dry[0]:.3f}" if dry else ""))
+        if stray or unfed or dry:
             # Print the points for this outline: the same M6 straps, under today's M7 straps
             print(f"sources.{net} = [")
             fixed = [(round((a + b) / 2, 3), y) for a, b in sorted(straps) for y in rows]
