@@ -35,7 +35,7 @@ index a1298ac..60c5936 100644
        "tests/cases/lost_credit.hex",
        "tests/cases/ordering.hex",
 diff --git a/tb/mcs_tb.sv b/tb/mcs_tb.sv
-index 16d720b..efcaa38 100644
+index 47c03cb..d11636b 100644
 --- a/tb/mcs_tb.sv
 +++ b/tb/mcs_tb.sv
 @@ -85,6 +85,7 @@ module mcs_tb;
@@ -126,7 +126,7 @@ index 16d720b..efcaa38 100644
    task automatic run_dead_destination();
      play_script("dead_destination", 6000, 1'b0);
      run_aged_sets();
-@@ -4251,6 +4293,7 @@ module mcs_tb;
+@@ -4270,6 +4312,7 @@ module mcs_tb;
      logic [63:0] seed_mix;
      void'($value$plusargs("test=%s", test_name));
      void'($value$plusargs("seed=%d", seed_value));
