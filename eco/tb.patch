@@ -1,5 +1,4 @@
 diff --git a/designs/mcs_collector.json b/designs/mcs_collector.json
-index 313ff10..0c45ca6 100644
 --- a/designs/mcs_collector.json
 +++ b/designs/mcs_collector.json
 @@ -52,6 +52,7 @@
@@ -11,7 +10,6 @@ index 313ff10..0c45ca6 100644
        "tests/cases/lost_credit.hex",
        "tests/cases/ordering.hex",
 diff --git a/designs/mcs_slice.json b/designs/mcs_slice.json
-index a22318f..002ab8b 100644
 --- a/designs/mcs_slice.json
 +++ b/designs/mcs_slice.json
 @@ -52,6 +52,7 @@
@@ -23,7 +21,6 @@ index a22318f..002ab8b 100644
        "tests/cases/lost_credit.hex",
        "tests/cases/ordering.hex",
 diff --git a/designs/mcs_top.json b/designs/mcs_top.json
-index a1298ac..60c5936 100644
 --- a/designs/mcs_top.json
 +++ b/designs/mcs_top.json
 @@ -64,6 +64,7 @@
@@ -35,10 +32,9 @@ index a1298ac..60c5936 100644
        "tests/cases/lost_credit.hex",
        "tests/cases/ordering.hex",
 diff --git a/tb/mcs_tb.sv b/tb/mcs_tb.sv
-index 8213351..0827ebc 100644
 --- a/tb/mcs_tb.sv
 +++ b/tb/mcs_tb.sv
-@@ -85,6 +85,7 @@ module mcs_tb;
+@@ -85,6 +85,7 @@
    int bad_at_clear = 0;
  
    string test_name = "workload";
@@ -46,7 +42,7 @@ index 8213351..0827ebc 100644
    int seed_value = 1;
    longint cycle = 0;
    longint watchdog_cycles = 60000;
-@@ -597,7 +598,7 @@ module mcs_tb;
+@@ -597,7 +598,7 @@
      logic [39:0] desc;
      logic [63:0] dest;
      logic [7:0] aux;
@@ -55,7 +51,7 @@ index 8213351..0827ebc 100644
      for (int word = 0; word < SCRIPT_WORDS; word++) begin
        script[word] = '0;
      end
-@@ -719,12 +720,12 @@ module mcs_tb;
+@@ -719,12 +720,12 @@
      for (int word = 0; word < RING_WORDS; word++) begin
        ring_script[word] = '0;
      end
@@ -71,7 +67,7 @@ index 8213351..0827ebc 100644
      index = 0;
      while (index < RING_WORDS && ring_script[index][119:112] != 8'h00) begin
        {kind, request, expected} = ring_script[index];
-@@ -873,6 +874,8 @@ module mcs_tb;
+@@ -873,6 +874,8 @@
      drain_and_check(2000, 1'b0);
      run_fresh_pick();
      drain_and_check(2000, 1'b0);
@@ -80,7 +76,7 @@ index 8213351..0827ebc 100644
    endtask
  
    // Queues of a set. A deep queue takes its count past the highest bit that a slice's entries can reach, with a
-@@ -1257,6 +1260,45 @@ module mcs_tb;
+@@ -1257,6 +1260,45 @@
      $display("ordering: %s round %0d, lane 0 took slots%s", label, round, got[0]);
    endtask
  
@@ -126,7 +122,7 @@ index 8213351..0827ebc 100644
    task automatic run_dead_destination();
      play_script("dead_destination", 6000, 1'b0);
      run_aged_sets();
-@@ -4233,6 +4275,7 @@ module mcs_tb;
+@@ -4366,6 +4408,7 @@
      logic [63:0] seed_mix;
      void'($value$plusargs("test=%s", test_name));
      void'($value$plusargs("seed=%d", seed_value));
