@@ -63,7 +63,7 @@ BLOCK_LEFS_mcs_slice := $(MEMORY_LEFS)
 BLOCK_LEFS_mcs_top = $(foreach level,$(PARTITIONS),$(BUILD)/$(level)/views/$(level).lef)
 SYNTH_DEPS_mcs_top = $(foreach level,$(PARTITIONS),$(BUILD)/$(level)/views.done)
 
-.PHONY: all FORCE clean pictures routed-pictures ci-place ci-equivalence equivalence-top bad-input-equivalence-top equivalence-loop bad-input-equivalence-loop loop-timing bad-input-loop-timing signoff signoff-base flat-timing slvt-share utilization cell-classes check-bad-inputs bad-inputs-scripts \
+.PHONY: all FORCE clean pictures routed-pictures ci-place ci-equivalence equivalence-top bad-input-equivalence-top equivalence-loop bad-input-equivalence-loop loop-timing bad-input-loop-timing bad-input-equivalence-slice signoff signoff-base flat-timing slvt-share utilization cell-classes check-bad-inputs bad-inputs-scripts \
   $(addprefix synth-,$(LEVELS)) $(addprefix floorplan-,$(LEVELS)) $(addprefix place-,$(LEVELS)) \
   $(addprefix views-,$(LEVELS)) $(addprefix cts-,$(LEVELS)) $(addprefix grt-,$(LEVELS)) \
   $(addprefix route-,$(LEVELS)) $(addprefix final-,$(LEVELS)) $(addprefix flat-timing-,slow fast) $(addprefix flat-timing-shift-,slow fast) \
@@ -624,18 +624,20 @@ ci-place-%:
 	  $(PNR_CMD) flow/check_place.tcl 2>&1 | tee $(BUILD)/$*/check_place.log
 
 # Prove the stitched netlist equal to the RTL, with scan_en held at 0 and
-# scan_out taken off both sides.
+# scan_out taken off both sides; EQ_NETLIST=$(BUILD)/LEVEL/final.v proves the
+# routed level.
 EQ_DIR = $(realpath $(BUILD))/$*/equivalence
+EQ_NETLIST ?= $(BUILD)/$*/placed_gp.v
 equivalence-%:
 	@rm -rf $(EQ_DIR) && mkdir -p $(EQ_DIR)/inputs
 	@$(SYNTH_REF_CMD) --top $* $(addprefix --lib ,$(SLOW_CELL_LIBS) $(SYNTH_MACRO_LIBS_$*)) --remove-port scan_out \
 	  -o $(EQ_DIR)/inputs/reference.v $(RTL) > $(EQ_DIR)/reference.log 2>&1 || { tail -20 $(EQ_DIR)/reference.log; exit 1; }
-	@python3 scripts/drop_ports.py $(BUILD)/$*/placed_gp.v $* scan_out $(EQ_DIR)/inputs/netlist.v
+	@python3 scripts/drop_ports.py $(EQ_NETLIST) $* scan_out $(EQ_DIR)/inputs/netlist.v
 	@cp -r $(BUILD)/$*/stages $(EQ_DIR)/inputs/stages
 	@python3 $(EQ_JOB_SCRIPT) --top $* --reference inputs/reference.v --netlist inputs/netlist.v \
 	  --hints inputs/stages --clock core_clk --constant scan_en=0 --libs $(SLOW_CELL_LIBS) $(SYNTH_MACRO_LIBS_$*) \
 	  --wall 1500 --threads $(NUM_CORES) > $(EQ_DIR)/job.yaml
-	@echo "equivalence: $* against the RTL"
+	@echo "equivalence: $* ($(EQ_NETLIST)) against the RTL"
 	@status=0; cd $(EQ_DIR) && $(EQ_CMD) job.yaml > check.log 2>&1 || status=$$?; tail -5 $(EQ_DIR)/check.log; \
 	  if [ $$status -ne 0 ]; then echo "equivalence: $* failed with exit $$status"; exit 1; fi
 	@echo "equivalence: $* proved equal to the RTL"
@@ -676,6 +678,26 @@ bad-input-equivalence-top:
 
 OWN_CHECKS += top_equivalence
 OWN_CHECK_top_equivalence = $(MAKE) --no-print-directory equivalence-top
+
+# Prove each routed partition equal to its RTL in full: sign-off's RTL check
+# of the slice leaves 6 of its compare points (the drop counters) to random
+# cycles. The same proof must fail on a routed slice with one flop's data
+# input tied low (CI takes the placed slice's netlist for it).
+SLICE_BAD_SOURCE ?= $(BUILD)/mcs_slice/final.v
+OWN_CHECKS += slice_equivalence collector_equivalence
+OWN_CHECK_slice_equivalence = $(MAKE) --no-print-directory equivalence-mcs_slice EQ_NETLIST=$(LEVEL_OUT_mcs_slice)/final.v
+OWN_CHECK_collector_equivalence = $(MAKE) --no-print-directory equivalence-mcs_collector EQ_NETLIST=$(BUILD)/mcs_collector/final.v
+
+bad-input-equivalence-slice:
+	@mkdir -p $(BAD_INPUTS)
+	@python3 scripts/netlist_fault.py $(SLICE_BAD_SOURCE) $(BAD_INPUTS)/slice_tied.v --cell 'SDFH*' --pin D
+	@echo "bad input: slice_equivalence"
+	@if $(MAKE) --no-print-directory equivalence-mcs_slice EQ_NETLIST=$(BAD_INPUTS)/slice_tied.v \
+	  EQ_DIR=$(realpath $(BUILD))/bad_inputs/slice_equivalence > $(BAD_INPUTS)/slice_equivalence.log 2>&1; then \
+	  echo "bad input: slice_equivalence passed"; exit 1; fi
+	@grep -q "Verdict: NOT-EQUIVALENT (exit 1)" $(BAD_INPUTS)/slice_equivalence.log \
+	  || { tail -5 $(BAD_INPUTS)/slice_equivalence.log; echo "bad input: slice_equivalence failed without a difference"; exit 1; }
+	@echo "bad input: slice_equivalence found the tied flop"
 
 # Prove the restructured decision loop equal to the plain one, register by
 # register, through both synthesized netlists.
