@@ -785,3 +785,8 @@ Records
   the sign-off of the revision ``eco``.
 * ``2026-12-20_cell_classes.rst`` and ``cell_classes.rst``: where the cells
   go, by class, at every level.
+* ``2026-12-20_release_1.0.rst``: release 1.0, commit ``1a645fd``: ``make
+  signoff SIGNOFF_FLAGS=--release`` from a clean checkout, which rebuilt both
+  revisions (runs of 20:26 to 20:32, byte for byte the layouts of 14:58 to
+  15:08) and passed whole, with the hand-off manifests
+  ``release_1.0_manifest_base.txt`` and ``release_1.0_manifest_eco.txt``.
