@@ -335,13 +335,13 @@ them.
    * - ``mcs_slice``
      - 24 VDD and 24 VSS straps, 0.288 um high, 80.784 um long, on a 5.4 um
        pitch, on M6
-     - the top's M7 straps crossing them, 7 VDD and 7 VSS columns as they
-       land on slice 0, of the 8 VDD columns that the top joins to them
-     - 0.91% and 0.66%
+     - the top's M7 straps crossing them, 8 VDD and 7 VSS columns as they
+       land on slice 0, on every strap
+     - 0.54% and 0.66%
      - 1%
    * - ``mcs_collector``
      - 6 VDD and 6 VSS straps, 359.424 um long, on M6
-     - the top's M7 straps crossing the lower five of each, 30 VDD and 29 VSS
+     - the top's M7 straps crossing all six of each, 30 VDD and 29 VSS
        columns
      - 0.28% and 0.28%
      - 1%
@@ -351,19 +351,25 @@ their drops add: 2% for the top and 1% inside a partition (*Lichinga-MCS
 plan*, section "Power grid and IR drop"). The sign-off takes each percentage
 of the typical corner's 0.70 V, where the plan states its shares of the
 630 mV at SS (12.6 mV and 6.3 mV). The top's drop peaks over slice 0, at
-(51.41, 74.88) um, with 12.1 mV on each rail. With the slice's own worst
-drop added, a cell there sees at most 18.4 mV, which is 2.64% of 0.70 V and
-2.93% of 630 mV. The slice's worst VDD drop is 6.34 mV, at
-``u_ram_pending.u_bank_odd``, which is 1.01% of 630 mV and so 0.04 mV above
-the plan's share (see Open items).
+(51.41, 74.88) um, with 12.1 mV on each rail. The slice's worst drop is
+4.62 mV on VSS, at ``u_ram_pending.u_bank_even``, and 3.80 mV on VDD, at
+``u_ram_pending.u_bank_odd``, which is 0.73% and 0.60% of 630 mV, inside
+the plan's share. With the slice's own worst drop added, a cell there sees
+at most 16.7 mV, which is 2.39% of 0.70 V and 2.65% of 630 mV. These
+figures come from the release run of 20:26 to 21:58 UTC (run record
+*Release 1.0*).
 
 The analysis takes each bump site as an ideal source, so the drop of your
 package and upper grid to those sites comes on top of these figures and must
 fit in what the 3% leaves. It takes each SRAM macro at 3 mW. The partitions'
-feed points date from their earlier outlines. The top also joins its eighth
-VDD column to the slice and its straps to the collector's sixth strap pair,
-which the analysis leaves unfed, so the partitions' figures are pessimistic
-there. The power on the testbench's workload at TT was 115.7 mW for the
+feed points lie on every M6 supply row under every M7 strap that the top
+joins to them, as the floorplan check's landings test holds them against
+the top's floorplan and grid (``make signoff`` runs it, and CI runs it on
+the placed slice). Until commits ``acb1523`` and ``88f50ba`` they missed
+the slice's eighth VDD column and the collector's sixth supply row, and the
+slice then read 0.91% on VDD.
+
+The power on the testbench's workload at TT was 115.7 mW for the
 whole block, of which 26.08 mW in each slice and 7.08 mW in the collector.
 
 Scan chains
@@ -528,19 +534,20 @@ that you received, run this in its revision folder::
 
    awk '!/^#/ {print $2 "  " $3}' manifest.txt | sha256sum -c
 
-The current manifests hold 36 files each. The base revision's was written at
-15:15 UTC at commit ``6dc6b71``, against the final and views stages of 14:59
-for the partitions and 15:06 for the top, and lists 349,922,832 bytes. The
-``eco`` revision's was written at 15:17 UTC, with the hand-off paths that
-commit ``466cac3`` then recorded (its header reads commit ``6dc6b71`` with
-local changes), against the ``eco`` slice of 15:08, the ``eco`` top of 15:10
-and the base collector, and lists 350,392,574 bytes. ``make handoff`` took
-11 s on the 337 MB of the base revision's views at 13:08 UTC (commit
+The manifests of release 1.0 hold 36 files each. Both were written at
+21:59 UTC at commit ``1a645fd``, in the clean checkout of the release run,
+against the final and views stages of 20:28 to 20:32 UTC: the base
+revision's lists 349,922,832 bytes and the ``eco`` revision's 350,392,574.
+They are committed as ``runs/release_1.0_manifest_base.txt`` and
+``runs/release_1.0_manifest_eco.txt``, so that you can check a copy against
+them. The flow writes every GDS with fixed date records, so a rebuild from
+the release commit gives the same sha256 for every file. ``make handoff``
+took 11 s on the 337 MB of the base revision's views at 13:08 UTC (commit
 ``655f124``, views of 10:02 to 10:06), almost all of it hashing and reading
-the views. The views stage of the top took 6 s at 8 threads in the build of
-15:06.
+the views.
 
-Replace any hand-off whose manifest is older than these. The hand-off of
+Replace any hand-off whose manifest is older than these. The GDS files of
+hand-offs before the release differ in their date records, and the hand-off of
 13:08 UTC came from the layouts of 10:02 to 10:06, which have a die of
 378.0 x 190.08 um and other pin positions, and whose slices rank the slot
 two after the rotating pointer first, where *Lichinga-MCS interface*,
@@ -613,11 +620,10 @@ the top's GDS, which merges the slice, and its three timing models, which
 read the slice's. Every LEF, every constraint file, the top's netlist and
 parasitics, and all of the collector's files are the same, as the two
 manifests show. The ``eco`` revision signs off with its own configuration,
-with the same limits and a table of the frozen items, by ``make signoff-eco``
-after ``make signoff``. Its levels' runs were made one by one on these
-layouts: SIGNOFF PASS on the ECO slice (29 checks, 17:05 UTC) and on the
-top with it (30 checks, 18:06 UTC), with its own checks passing (run record
-*Aged-first ECO on the frozen base, and the sign-off of the revision eco*).
+with the same limits and a table of the frozen items. ``make signoff`` judges
+both revisions in one run; in the release run both gave SIGNOFF PASS at
+every level with the release bars: the ECO slice with 30 checks and the top
+with it with 31, with its own checks passing (run record *Release 1.0*).
 
 ``make handoff HANDOFF_REVISION=eco`` reads the slice and the top from
 ``build/eco/<level>/``, with the flow records ``final.done`` and
@@ -634,10 +640,6 @@ The project's open items:
   slice against about 21,000, 41,648 in the collector against about 20,000,
   and 21,299 in the top against about 12,000 (run record *Where the cells
   go*, section "After the margins were set").
-* The slice's worst VDD drop, 6.34 mV, passes the sign-off's 1% of 0.70 V
-  but is 1.01% of the 630 mV in which the plan states the partition's
-  share. The top's 12.1 mV lies inside its 12.6 mV, and the sum of the two
-  worst drops, 18.4 mV, inside 3% of 630 mV.
 * Hold at FF keeps the least margin at every level at sign-off: +8.9 ps in
   the slice, +9.6 ps in the collector and +4.6 ps at the top, on the path
   from ``scan_in[6]``. The top's hold repair aims 5 ps past the uncertainty
@@ -646,18 +648,16 @@ The project's open items:
 * The decision loop's room varies with the nets kept for the ECO by more
   than the 60 ps that it needs, from +55.8 to +123.2 ps over the routed
   slices of run record *Decision loop restructuring* (section "Open"). The
-  base slice of 14:59 keeps +83.4 ps in the loop (``make signoff``,
-  16:26 UTC), and the ECO slice +70.8 ps.
+  base slice of 14:59 keeps +83.4 ps in the loop (``make signoff``
+  in the release run), and the ECO slice +70.8 ps.
+* Three mutants survive the top's draw in both revisions (6, 90 and 91);
+  the scores, 96.7% and 90%, pass their bars (run record *Release 1.0*).
 * The loop's equivalence proof ties each RTL to its own netlist with the
   registers free and pairs the registers only between the two netlists,
   whose registers keep the RTL's names (same record and section).
 
 Items of the hand-off itself:
 
-* ``make signoff-eco`` has not run whole from a clean checkout; the
-  ``eco`` revision's runs and own checks were made one by one on the main
-  build (SIGNOFF PASS at both levels). No release run (``signoff run
-  --release``) has been made on either revision.
 * The SRAM macros are the kit's abstract memories. The GDS places
   ``fakeram_256x64`` and ``fakeregfile_128x64`` without a layout for them,
   so you must merge the memories' layouts before you check or stream the
