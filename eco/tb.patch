@@ -122,7 +122,7 @@ diff --git a/tb/mcs_tb.sv b/tb/mcs_tb.sv
    task automatic run_dead_destination();
      play_script("dead_destination", 6000, 1'b0);
      run_aged_sets();
-@@ -4368,6 +4410,7 @@
+@@ -4444,6 +4486,7 @@
      logic [63:0] seed_mix;
      void'($value$plusargs("test=%s", test_name));
      void'($value$plusargs("seed=%d", seed_value));
