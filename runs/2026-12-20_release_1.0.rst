@@ -151,3 +151,16 @@ since sign-off's RTL check of the slice leaves six of its compare points,
 the drop counters, to random cycles; ``make signoff`` runs both proofs from
 commit ``4269d91`` on. The lines of every proof's report are in
 ``tools/proofs.rst``.
+
+After the release
+-----------------
+
+The bench of commit ``5e40692`` adds phases that catch the top's three
+survivors (test notes, section on mutant survivors). Its bench, coverage and
+mutant checks ran in CI (22:32 to 22:50 UTC, top: 30 of 30 and 20 of 20)
+and on the release build (22:32 to 23:06 UTC, ``signoff run --only
+bench,coverage,mutants``): the slice and the ECO slice 30 of 30 and 19 of 20
+(108 equivalent), the collector 29 of 30 and 20 of 20 (14 equivalent, its
+proof unfinished under load) and the top of the revision ``eco`` 30 of 30
+and 20 of 20, with coverage unchanged. These are not sign-off runs: the
+release's verdicts above stand with the bench of ``1a645fd``.

@@ -87,7 +87,13 @@ the patched RTL, the scan shift through all eight chains, the four-state
 reset run on the routed netlists and the grant-to-copy figure). No item is
 pending (`signoff/pending` holds no row). The commits after `1a645fd` add
 own proofs of the routed partitions to `make signoff` (run on the release
-build, both equivalent) and change documents and reports only.
+build, both equivalent), add bench phases that catch the top's three
+surviving mutants (commit `5e40692`), and change documents and reports.
+With that bench the mutant checks catch 100% and 95% in the slice of each
+revision (108 shown equivalent), 96.7% and 100% in the collector (14 shown
+equivalent, its proof unfinished under load) and 100% and 100% at the top
+of each revision (CI of 22:32 UTC and the checks of 22:32 to 23:06 UTC on
+the release build).
 
 Netlist freeze of the base revision was declared at commit `b29bb89`. From
 there the base revision's RTL, constraints and flow scripts change only for
@@ -117,9 +123,10 @@ Closed:
   on the frozen routed slice, 50 cells added and none moved, with the clock
   tree, outlines, pins and the top unchanged and the two new flops on the
   rotating pointer's clock leaf and scan chain.
-- Mutants: every survivor of the base's sign-off draws answered by a test
-  or shown equivalent, except the two of the top below
-  (`tests/README.rst`, section on mutant survivors).
+- Mutants: every survivor of the sign-off draws is caught by a bench run or
+  shown equivalent (`tests/README.rst`, section on mutant survivors); the
+  release's draw left the top's 6, 90 and 91, which the bench of commit
+  `5e40692` catches.
 - Hand-off views of both revisions (`make handoff`, `make handoff
   HANDOFF_REVISION=eco`), each with a checked manifest of 36 files, and the
   integration notes (`doc/integration.rst`).
@@ -130,14 +137,10 @@ Closed:
   own scripts' bad inputs.
 
 Open:
-- Three mutants survive the top's draw in both revisions: 6 (in slice 3's
-  decision loop, an award meeting a due release counted as a kept credit),
-  90 and 91 (one-cycle shifts of a credit return in the collector's idle and
-  high-water offers). The bench catches 6 as written in the RTL for the
-  destinations that its award-meets-release phase reaches, but not the
-  cell that the draw mutates; 90 and the one-slice form of 91 have no test
-  yet (`tests/README.rst`, section on mutant survivors). The top's scores,
-  96.7% and 90%, pass their bars.
+- Release 1.0 was signed off with the bench of `1a645fd`, whose top draw
+  left mutants 6, 90 and 91 (96.7% and 90%, above their bars); the bench
+  that catches them came after the release and has not been through a
+  whole `make signoff`, only the bench, coverage and mutant checks.
 - Sign-off's RTL proof of the slice rests 6 of its 18,991 compare points
   (the drop counters `u_output.stat_drop`) and that of the top 6 of 17,237
   (`u_registers.grant_increment`) on 20,000 random cycles. The project's
@@ -150,8 +153,9 @@ Open:
 - Hold at FF is thin at the top, +4.6 ps at sign-off, from `scan_in[6]`.
 - The loop's room varies with the nets kept for the ECO, from +55.8 to
   +123.2 ps over six routed slices; the committed set keeps +83.4 ps.
-- The bench's twelve runs take 45 s together, over the 40 s that sign-off
-  advises for its gate-level and mutant runs (a note, not a failure).
+- The bench's twelve runs take 47 s together on a quiet machine and up to
+  62 s under load, over the 40 s that sign-off advises for its gate-level
+  and mutant runs (a note, not a failure).
 - The SRAM macros are the kit's abstract memories, with typical timing
   views only and no layout in the GDS (`doc/integration.rst`, open items).
 
