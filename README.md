@@ -18,9 +18,10 @@ Pictures of the routed slice and collector are in `doc/images/`.
 
 ## Release 1.0
 
-Release 1.0 is commit `1a645fd` (tag `release-1.0`): both revisions, the base and the revision
-`eco` with the aged-first pick, signed off at every level. `make -j2
-signoff SIGNOFF_FLAGS=--release` ran from a clean checkout of that commit,
+Release 1.0 is commit `1a645fd` (tag `release-1.0`): both revisions, the
+base and the revision `eco` with the aged-first pick, signed off at every
+level. `make -j2 signoff SIGNOFF_FLAGS=--release` ran from a clean checkout
+of that commit,
 with an empty `build/` and an empty environment but for the tools' paths,
 from 20:26 to 21:58 UTC on 20 December 2026. It rebuilt both
 revisions from the committed files, ran `signoff run --release` on every
@@ -103,7 +104,8 @@ fixed date records, since a rebuilt collector GDS that differed from the
 judged one in its dates alone had failed the revision `eco`'s `levels`
 check (commit `5835c7a`), and the IR analyses feed every M7 strap and M6
 row that the top joins to a partition (commits `acb1523`, `88f50ba`). The
-bench gained phases that answer the surviving mutants.
+bench gained phases that answer the surviving mutants, and the routed
+partitions' own proofs joined `make signoff`.
 
 Closed:
 - The specification (`doc/plan.rst`, `doc/interface.rst`, with the
