@@ -42,7 +42,7 @@ diff --git a/tb/mcs_tb.sv b/tb/mcs_tb.sv
    int seed_value = 1;
    longint cycle = 0;
    longint watchdog_cycles = 60000;
-@@ -597,7 +598,7 @@
+@@ -604,7 +605,7 @@
      logic [39:0] desc;
      logic [63:0] dest;
      logic [7:0] aux;
@@ -51,7 +51,7 @@ diff --git a/tb/mcs_tb.sv b/tb/mcs_tb.sv
      for (int word = 0; word < SCRIPT_WORDS; word++) begin
        script[word] = '0;
      end
-@@ -719,12 +720,12 @@
+@@ -726,12 +727,12 @@
      for (int word = 0; word < RING_WORDS; word++) begin
        ring_script[word] = '0;
      end
@@ -67,7 +67,7 @@ diff --git a/tb/mcs_tb.sv b/tb/mcs_tb.sv
      index = 0;
      while (index < RING_WORDS && ring_script[index][119:112] != 8'h00) begin
        {kind, request, expected} = ring_script[index];
-@@ -873,6 +874,8 @@
+@@ -880,6 +881,8 @@
      drain_and_check(2000, 1'b0);
      run_fresh_pick();
      drain_and_check(2000, 1'b0);
@@ -76,7 +76,7 @@ diff --git a/tb/mcs_tb.sv b/tb/mcs_tb.sv
    endtask
  
    // Queues of a set. A deep queue takes its count past the highest bit that a slice's entries can reach, with a
-@@ -1257,6 +1260,45 @@
+@@ -1264,6 +1267,45 @@
      $display("ordering: %s round %0d, lane 0 took slots%s", label, round, got[0]);
    endtask
  
@@ -122,7 +122,7 @@ diff --git a/tb/mcs_tb.sv b/tb/mcs_tb.sv
    task automatic run_dead_destination();
      play_script("dead_destination", 6000, 1'b0);
      run_aged_sets();
-@@ -4619,6 +4661,7 @@
+@@ -4626,6 +4668,7 @@
      logic [63:0] seed_mix;
      void'($value$plusargs("test=%s", test_name));
      void'($value$plusargs("seed=%d", seed_value));
