@@ -482,6 +482,21 @@ signoff-base: $(SIGNOFF_BASE_BUILT)
 	if [ -n "$${failed// }" ]; then echo "sign-off: failed at $$failed"; exit 1; fi; \
 	echo "sign-off: every level and every own check passed"
 
+# Sign-off's netlist simulation of the top alone, on the routed levels as
+# they stand: every bench run on the synthesized and the final netlist, from
+# three random starts and from all ones. Run it, and make gatesim-top-eco,
+# beside the bench, coverage and mutant checks before a bench change lands.
+GATESIM_RUNS := $(BUILD)/gatesim_runs
+
+gatesim_top = mkdir -p $(GATESIM_RUNS); echo "gatesim: $(1), log in $(GATESIM_RUNS)/$(1).log"; \
+  status=0; signoff run signoff/$(1).toml --only gatesim -j $(SIGNOFF_JOBS) --out $(GATESIM_RUNS)/$(1) \
+  > $(GATESIM_RUNS)/$(1).log 2>&1 || status=$$?; grep -v "^signoff [0-9]" $(GATESIM_RUNS)/$(1).log; exit $$status
+
+.PHONY: gatesim-top
+gatesim-top: $(SIGNOFF_BASE_BUILT)
+	@if [ "$(BUILD)" != build ]; then echo "gatesim: the configurations read build/, not $(BUILD)"; exit 1; fi
+	@$(call gatesim_top,mcs_top)
+
 # Run the own checks alone, on the levels as they stand
 flat-timing: $(addprefix flat-timing-,$(FLAT_CORNERS)) $(addprefix flat-timing-shift-,$(FLAT_CORNERS))
 

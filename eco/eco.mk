@@ -264,6 +264,11 @@ signoff-eco: $(SIGNOFF_ECO_BUILT)
 	if [ -n "$${failed// }" ]; then echo "sign-off: revision eco failed at $$failed"; exit 1; fi; \
 	echo "sign-off: revision eco, every level and every own check passed"
 
+.PHONY: gatesim-top-eco
+gatesim-top-eco: $(SIGNOFF_ECO_BUILT)
+	@if [ "$(BUILD)" != build ]; then echo "gatesim: the configurations read build/, not $(BUILD)"; exit 1; fi
+	@$(call gatesim_top,mcs_top_eco)
+
 # Both revisions in one run: the three partitions side by side, then the two
 # tops (side by side when SIGNOFF_TOPS_TOGETHER is 1, which needs about
 # 2 x 20 GB), then each revision's own checks.
