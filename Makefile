@@ -20,7 +20,8 @@ PARTITIONS := mcs_slice mcs_collector
 # Eight threads for one level at a time; give NUM_CORES=4 to run two side by side.
 # Each count gives its own repair results, so runs that are compared share one.
 NUM_CORES ?= 8
-FLOW_HOME ?= /opt/orfs/flow
+# The placement report, the views and the CI placement check read it from the environment.
+export FLOW_HOME ?= /opt/orfs/flow
 KIT_DIR := $(FLOW_HOME)/platforms/asap7
 KIT_LIBS := $(KIT_DIR)/lib/NLDM
 
