@@ -356,8 +356,8 @@ of the typical corner's 0.70 V, where the plan states its shares of the
 ``u_ram_pending.u_bank_odd``, which is 0.73% and 0.60% of 630 mV, inside
 the plan's share. With the slice's own worst drop added, a cell there sees
 at most 16.7 mV, which is 2.39% of 0.70 V and 2.65% of 630 mV. These
-figures come from the release run of 20:26 to 21:58 UTC (run record
-*Release 1.0*).
+figures come from the release run of commit ``1a645fd``, 20:26 to 21:58
+UTC (run record *Release 1.0*).
 
 The analysis takes each bump site as an ideal source, so the drop of your
 package and upper grid to those sites comes on top of these figures and must
@@ -534,8 +534,8 @@ that you received, run this in its revision folder::
 
    awk '!/^#/ {print $2 "  " $3}' manifest.txt | sha256sum -c
 
-The manifests of release 1.0 hold 36 files each. Both were written at
-21:59 UTC at commit ``1a645fd``, in the clean checkout of the release run,
+The manifests of release 1.0, commit ``1a645fd``, hold 36 files each. Both
+were written at 21:59 UTC in the clean checkout of the release run,
 against the final and views stages of 20:28 to 20:32 UTC: the base
 revision's lists 349,922,832 bytes and the ``eco`` revision's 350,392,574.
 They are committed as ``runs/release_1.0_manifest_base.txt`` and
@@ -621,9 +621,10 @@ read the slice's. Every LEF, every constraint file, the top's netlist and
 parasitics, and all of the collector's files are the same, as the two
 manifests show. The ``eco`` revision signs off with its own configuration,
 with the same limits and a table of the frozen items. ``make signoff`` judges
-both revisions in one run; in the release run both gave SIGNOFF PASS at
-every level with the release bars: the ECO slice with 30 checks and the top
-with it with 31, with its own checks passing (run record *Release 1.0*).
+both revisions in one run; in the release run of commit ``1a645fd`` both
+gave SIGNOFF PASS at every level with the release bars: the ECO slice with
+30 checks and the top with it with 31, with its own checks passing (run
+record *Release 1.0*).
 
 ``make handoff HANDOFF_REVISION=eco`` reads the slice and the top from
 ``build/eco/<level>/``, with the flow records ``final.done`` and
@@ -650,8 +651,11 @@ The project's open items:
   slices of run record *Decision loop restructuring* (section "Open"). The
   base slice of 14:59 keeps +83.4 ps in the loop (``make signoff``
   in the release run), and the ECO slice +70.8 ps.
-* Three mutants survive the top's draw in both revisions (6, 90 and 91);
-  the scores, 96.7% and 90%, pass their bars (run record *Release 1.0*).
+* Three mutants survived the top's draw in both revisions (6, 90 and 91) in
+  the release run of commit ``1a645fd``, whose scores, 96.7% and 90%, pass
+  their bars (run record *Release 1.0*). The bench of commit ``5e40692``
+  catches all three, but has been through the bench, coverage and mutant
+  checks only, not a whole ``make signoff``.
 * The loop's equivalence proof ties each RTL to its own netlist with the
   registers free and pairs the registers only between the two netlists,
   whose registers keep the RTL's names (same record and section).

@@ -18,7 +18,7 @@ Pictures of the routed slice and collector are in `doc/images/`.
 
 ## Release 1.0
 
-Release 1.0 is commit `1a645fd` (tag `release-1.0`): both revisions, the
+Release 1.0 is commit `1a645fd`: both revisions, the
 base and the revision `eco` with the aged-first pick, signed off at every
 level. `make -j2 signoff SIGNOFF_FLAGS=--release` ran from a clean checkout
 of that commit,
