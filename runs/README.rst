@@ -734,6 +734,29 @@ area without the SRAM macros or the partitions.
      - 21,299
      - 3,297
 
+Releases
+--------
+
+A release is named by its commit, because the repository keeps no tags.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 10 10 50 30
+
+   * - Release
+     - Commit
+     - Run (UTC) and result
+     - Record
+   * - 1.0
+     - ``1a645fd``
+     - ``make -j2 signoff SIGNOFF_FLAGS=--release``, 12-20 20:26 to 21:58.
+       Both revisions rebuilt byte for byte as the layouts of 14:58 to 15:08
+       from commit ``b29bb89``, and SIGNOFF PASS at every level with the
+       release bars and every own check.
+     - ``2026-12-20_release_1.0.rst``, with the hand-off manifests
+       ``release_1.0_manifest_base.txt`` and
+       ``release_1.0_manifest_eco.txt``
+
 Records
 -------
 

@@ -1,0 +1,141 @@
+Lichinga-MCS status
+===================
+
+Both revisions of the scheduler are signed off at every level: the base
+revision and the revision ``eco``, which adds the aged-first pick. Release
+1.0 is commit ``1a645fd``, and the figures of the README come from its
+release run. No item is pending (``signoff/pending`` holds no row).
+
+Release 1.0
+-----------
+
+``make -j2 signoff SIGNOFF_FLAGS=--release`` ran from a clean checkout of
+commit ``1a645fd``, with an empty ``build/`` and an empty environment but for
+the tools' paths, from 20:26 to 21:58 UTC on 20 December 2026. It rebuilt
+both revisions from the committed files and ran ``signoff run --release`` on
+every level of each. The release bars fail on any open item and hold the
+main figures within 2% of ``runs/signoff.csv``. The run then took the
+floorplan checks and every own check of each revision, and ended with the
+line ``sign-off: both revisions, every level and every own check passed``
+(run record *Release 1.0*).
+
+The layouts it built are byte for byte those of the frozen base (commit
+``b29bb89``, layouts of 14:58 to 15:06 UTC) and of the ECO on it (15:08 UTC),
+the GDS files included.
+
+SIGNOFF PASS with the release bars was given on ``mcs_slice``,
+``mcs_collector`` and ``mcs_top`` of the base and on ``mcs_slice_eco`` and
+``mcs_top_eco``. Every floorplan check passed, and so did every own check of
+each revision: flat timing in both modes at SS and FF, the SLVT share,
+utilization and channels, the decision loop's timing, the top's equivalence
+proof, the ECO slice's proof against the patched RTL, the scan shift through
+all eight chains, the four-state reset run on the routed netlists and the
+grant-to-copy figure.
+
+Measured layout
+---------------
+
+The die is 381.456 x 190.08 um (2:1), each slice 82.944 x 129.6 um, and the
+collector 361.584 x 30.24 um. The channels and strips are 8.6 to 10.8 um
+wide, and sixteen 8 um M7 bands on a 24 um pitch reserve 34% of the M7
+tracks. The block holds 176,899 cells as routed in the base and 177,099 in
+the revision ``eco``, counting four slices, the collector and the top (run
+record *Where the cells go*, and ``runs/cell_classes.rst``). The collector
+is the same in both revisions.
+
+The SRAM views are typical only, so every path through a memory is an
+estimate, with a 10% derate on the macros.
+
+The revision ``eco`` is made by a scripted ECO on the frozen slice. ``make
+eco-mcs_slice`` edits the routed slice, and ``make eco-mcs_top`` then keeps
+the top's layout and re-times and re-merges it with the ECO slice (run
+record *Aged-first ECO on the frozen base, and the sign-off of the revision
+eco*).
+
+Changes since the freeze
+------------------------
+
+Netlist freeze of the base revision was declared at commit ``b29bb89``. From
+there the base revision's RTL, constraints and flow scripts change only for a
+reason from a report, a review or a failing test, and ``make`` rebuilds the
+base databases exactly.
+
+Since the freeze the flow writes each GDS with fixed date records. A rebuilt
+collector GDS that differed from the judged one in its dates alone had
+failed the ``levels`` check of the revision ``eco`` (commit ``5835c7a``).
+The IR analyses now feed every M7 strap and M6 row that the top joins to a
+partition (commits ``acb1523`` and ``88f50ba``).
+
+The commits after ``1a645fd`` add the project's own proofs of the routed
+partitions to ``make signoff``. Both proofs were run on the release build at
+22:00 to 22:02 UTC and found each partition equal to its RTL. The later
+commits also add bench phases that catch the top's three surviving mutants
+(commit ``5e40692``), and change documents and reports.
+
+With the bench of commit ``5e40692`` the mutant checks catch 100% and 95% in
+the slice of each revision (108 shown equivalent), 96.7% and 100% in the
+collector (14 shown equivalent, its proof unfinished under load) and 100%
+and 100% at the top of each revision. These figures come from CI at 22:32
+UTC and from the checks of 22:32 to 23:06 UTC on the release build.
+
+Closed
+------
+
+* The specification (*Lichinga-MCS plan* and *Lichinga-MCS interface*, with
+  the revision ``eco``'s pick), the review table with both reviews (DR-1 to
+  DR-24), the reference model and the full-size RTL of every unit.
+* The self-checking testbench, run in the compiled simulator by sign-off and
+  in the four-state simulator.
+* The decision loop, restructured with every register kept. The plain logic
+  is kept in ``reference/``, and ``make equivalence-loop`` proves the two
+  equal (run record *Decision loop restructuring*). The loop keeps +83.4 ps
+  at SS by its structure, and +70.8 ps after the ECO.
+* Equivalence of every routed level against its RTL in one full proof, of
+  the restructured loop against the plain logic, and of the ECO slice
+  against the patched RTL (*Building and checking Lichinga-MCS*, section
+  "Equivalence proofs", and ``tools/proofs.rst`` for the reports' lines).
+* The revision ``eco``. The aged-first pick is specified in the interface,
+  and its RTL, model and bench are patches in ``eco/``. The ECO edits the
+  netlist of the frozen routed slice, with 50 cells added and none moved.
+  The clock tree, outlines, pins and the top are unchanged, and the two new
+  flops sit on the rotating pointer's clock leaf and scan chain.
+* Mutants. Every survivor of the sign-off draws is caught by a bench run or
+  shown equivalent (*Testbench cases*, section "Mutant survivors"). The
+  release's draw left the top's 6, 90 and 91, which the bench of commit
+  ``5e40692`` catches.
+* Hand-off views of both revisions (``make handoff`` and ``make handoff
+  HANDOFF_REVISION=eco``), each with a checked manifest of 36 files, and the
+  integration notes (*Lichinga-MCS integration notes*).
+* CI (``bash .ci/run``). It covers the locked limits, the model tests, the
+  testbench, mutants and coverage, the revision ``eco``'s bench, synthesis,
+  the slice through global placement and its equivalence proof, the loop's
+  proof, the early sign-off checks of every level, the floorplan, feed-point
+  and scan checks, and the own scripts' bad inputs.
+
+Open
+----
+
+* Release 1.0 was signed off with the bench of ``1a645fd``, whose top draw
+  left mutants 6, 90 and 91 (96.7% and 90%, above their bars). The bench
+  that catches them came after the release. It has been through the bench,
+  coverage and mutant checks only, and not through a whole ``make signoff``.
+* Sign-off's RTL proof of the slice rests 6 of its 18,991 compare points
+  (the drop counters ``u_output.stat_drop``) on 20,000 random cycles, and
+  that of the top 6 of 17,237 (``u_registers.grant_increment``). The
+  project's own proofs of the routed slice and top against the RTL cover
+  those points in full.
+* The cell counts are above the requirements' estimates (176,899 against
+  about 116,000). Most of the excess is in the collector, whose
+  restructuring for timing took it from 29,000 to 42,000 cells, and at the
+  top, whose hold and slew buffers take 5,747 cells. The plan states the
+  measured size.
+* Hold at FF is thin at the top, +4.6 ps at sign-off, on the path from
+  ``scan_in[6]``.
+* The loop's room varies with the nets kept for the ECO, from +55.8 to
+  +123.2 ps over six routed slices. The committed set keeps +83.4 ps.
+* The bench's twelve runs take 47 s together on a quiet machine and up to
+  62 s under load. That is over the 40 s that sign-off advises for its
+  gate-level and mutant runs, which is a note and not a failure.
+* The SRAM macros are the kit's abstract memories, with typical timing views
+  only and no layout in the GDS (*Lichinga-MCS integration notes*, section
+  "Open items").
