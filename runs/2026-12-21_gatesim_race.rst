@@ -82,16 +82,22 @@ was rebuilt on the new lines with the same added and removed lines.
      - Bench of ``7572b70``
    * - ``signoff run signoff/mcs_top.toml --only gatesim``
      - FAIL, 22 of 24 (02:16 UTC)
-     - PASS, 24 of 24 (02:38 UTC)
+     - PASS, 24 of 24 (02:37 to 02:45 UTC)
+   * - ``make gatesim-top-eco`` (revision ``eco``)
+     - FAIL, 22 of 24 (run of 23:43 UTC)
+     - PASS, 24 of 24 (02:51 to 03:00 UTC)
    * - credits run on the netlists, destination 0
      - ``returned 1@13``
-     - ``returned 1@14`` in all 8 runs
+     - ``returned 1@14`` in all 8 runs of each top
    * - bench check of the top (RTL, 12 runs)
      - PASS
-     - PASS (02:38 UTC)
+     - PASS (02:37 to 02:43 UTC)
    * - coverage of the top
      - PASS
-     - PASS (02:38 UTC)
+     - PASS, 99.8% of lines and 99.5% of branches
+   * - mutants of the top, all and control
+     - 30 of 30 and 20 of 20 (CI, 20 December)
+     - 30 of 30 and 20 of 20 (02:37 to 02:52 UTC)
 
 ``make gatesim-top`` (and ``gatesim-top-eco``) now runs sign-off's netlist
 simulation of the top alone on the routed levels as they stand, and a bench
