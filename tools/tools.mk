@@ -16,6 +16,11 @@ FLAT_TIMING_CMD = $(PNR_CMD)
 # pictures and anything the router can't draw
 OPENROAD_DRAW_EXE := openroad
 
+# Resolving the mode constraints for the hand-off, in sign-off's own timer:
+# laypnr's timer measures the clock arrivals a few ps apart from OpenSTA's
+# and picks another reference pin for the port delays.
+RESOLVE_CMD = openroad -exit -no_init -threads $(NUM_CORES)
+
 # simulation
 SIM_EXE := poppy
 SIM_CMD = $(SIM_EXE) sim
