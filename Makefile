@@ -313,49 +313,127 @@ $(BUILD)/%/views.done: $(BUILD)/%/final.done flow/write_views.tcl
 	done
 	sha256sum $(BUILD)/$*/views/$*.lef $(BUILD)/$*/views/$*_*.lib > $@
 
+# ---------------------------------------------------------------- resolved constraints
+
+# Each mode's constraints of a routed level as the chip's timer reads them:
+# sign-off's timer reads the mode's file on the level's final DEF and its
+# parasitics at SS and FF, and writes it back with every object and value
+# spelt out. The port delays, which count from the mean clock arrival that
+# /opt/signoff/sdc.tcl measures, then name the register nearest that mean as
+# their reference pin. The router's own timer measures the arrivals a few ps
+# apart from sign-off's and picks another register (2.7 ps of input hold at
+# SS in the slice), so RESOLVE_CMD runs sign-off's timer. A second session
+# reads the written file on the same layout, and its worst setup and hold
+# slack of each clock at each corner, and of each port, must equal the first
+# session's. The level folder $(1) is LEVEL, or eco/LEVEL for the revision
+# eco.
+MODES := func shift
+RESOLVE_SCRIPT := flow/resolve_constraints.tcl
+
+# the files that each level's mode constraints source beside them
+HANDOFF_SHARED_SDC_mcs_slice := mcs_partition.sdc mcs_boundary.sdc
+HANDOFF_SHARED_SDC_mcs_collector := mcs_partition.sdc mcs_boundary.sdc
+HANDOFF_SHARED_SDC_mcs_top := mcs_top.sdc mcs_boundary.sdc
+mode_sdc = $(foreach file,$(addprefix $(1)_,$(addsuffix .sdc,$(MODES))) $(HANDOFF_SHARED_SDC_$(1)),constraints/$(file))
+
+# Liberty of level folder $(1) at corner $(2): the cells, and the memories
+# or, at the top, the partitions' views that its layout was timed with
+resolve_views = $(if $(filter eco/%,$(1)),$(ECO_VIEWS),$(BUILD))
+resolve_libs = $(CELL_LIBS_$(2)) $(if $(filter mcs_top,$(notdir $(1))), \
+  $(foreach level,$(PARTITIONS),$(resolve_views)/$(level)/views/$(level)_$(2).lib),$(VIEW_MACRO_LIBS_$(2)_$(notdir $(1))))
+resolve_lefs = $(KIT_DIR)/lef/asap7_tech_1x_201209.lef $(CELL_LEFS) $(if $(filter mcs_top,$(notdir $(1))), \
+  $(foreach level,$(PARTITIONS),$(resolve_views)/$(level)/views/$(level).lef),$(BLOCK_LEFS_$(notdir $(1))))
+resolve_run = LEVEL=$(notdir $(1)) MODE=$(2) DEF=$(BUILD)/$(1)/final.def SPEF=$(BUILD)/$(1)/final.spef \
+  LEFS="$(call resolve_lefs,$(1))" SLOW_LIBS="$(call resolve_libs,$(1),slow)" FAST_LIBS="$(call resolve_libs,$(1),fast)" \
+  $(3) $(RESOLVE_CMD) $(RESOLVE_SCRIPT)
+
+# The stage takes the routed level as it stands, as the hand-off does, so
+# its stamp reads the final record and never rebuilds the layout.
+$(BUILD)/%/resolved.stamp: FORCE
+	@for record in $(BUILD)/$*/final.done $(if $(filter mcs_top,$(notdir $*)),$(foreach level,$(PARTITIONS),$(call resolve_views,$*)/$(level)/views.done)); do \
+	  test -f $$record || { echo "resolved constraints: $$record is missing; run the final and views stages first"; exit 1; }; done
+	$(call hash_stamp,$(BUILD)/$*/final.done $(call mode_sdc,$(notdir $*)) /opt/signoff/sdc.tcl $(RESOLVE_SCRIPT) \
+	  $(filter-out $(CELL_LIBS_slow) $(CELL_LIBS_fast) $(CELL_LEFS),$(call resolve_libs,$*,slow) $(call resolve_libs,$*,fast) $(call resolve_lefs,$*)), \
+	  $(RESOLVE_CMD) $(notdir $(CELL_LIBS_slow) $(CELL_LIBS_fast) $(CELL_LEFS)))
+
+$(BUILD)/%/resolved.done: $(BUILD)/%/resolved.stamp
+	@rm -rf $(BUILD)/$*/resolved && mkdir -p $(BUILD)/$*/resolved
+	@$(foreach mode,$(MODES), \
+	  echo "resolved constraints: $* mode $(mode) on $(NUM_CORES) threads"; \
+	  $(call resolve_run,$*,$(mode),SDC=constraints/$(notdir $*)_$(mode).sdc \
+	    OUT=$(BUILD)/$*/resolved/$(notdir $*)_$(mode).resolved.sdc SLACK=$(BUILD)/$*/resolved/$(mode)_source.txt) \
+	    > $(BUILD)/$*/resolved/$(mode)_write.log 2>&1 || { tail -20 $(BUILD)/$*/resolved/$(mode)_write.log; exit 1; }; \
+	  $(call resolve_run,$*,$(mode),SDC=$(BUILD)/$*/resolved/$(notdir $*)_$(mode).resolved.sdc \
+	    SLACK=$(BUILD)/$*/resolved/$(mode)_read_back.txt) \
+	    > $(BUILD)/$*/resolved/$(mode)_read_back.log 2>&1 || { tail -20 $(BUILD)/$*/resolved/$(mode)_read_back.log; exit 1; }; \
+	  $(call RESOLVED_SAME,$(BUILD)/$*/resolved/$(mode)_source.txt,$(BUILD)/$*/resolved/$(mode)_read_back.txt,$* $(mode));)
+	sha256sum $(BUILD)/$*/resolved/*.resolved.sdc > $@
+
+# Compare the slacks that a resolved file gives with its source's
+RESOLVED_SAME = if cmp -s $(1) $(2); then grep -v "^port " $(2) | sed 's/^/resolved constraints: /'; \
+  echo "resolved constraints: $(3) read back with the same slacks"; \
+  else diff $(1) $(2) || true; echo "FAIL  resolved constraints: $(3) read back with other slacks than its source"; exit 1; fi
+
+.PHONY: $(addprefix resolved-,$(LEVELS))
+$(addprefix resolved-,$(LEVELS)): resolved-%: $(BUILD)/%/resolved.done
+
+# The read back must fail on a resolved file of the routed slice whose
+# inputs count 50 ps less from their reference pin than its source's.
+RESOLVED_BAD = $(BAD_INPUTS)/resolved_constraints
+bad-input-resolved-constraints:
+	@mkdir -p $(RESOLVED_BAD)
+	@test -f $(BUILD)/mcs_slice/resolved/mcs_slice_func.resolved.sdc || { echo "bad input: run make resolved-mcs_slice first"; exit 1; }
+	@awk '/^set_input_delay/ && / -max / {$$2 = sprintf("%.4f", $$2 - 50)} {print}' \
+	  $(BUILD)/mcs_slice/resolved/mcs_slice_func.resolved.sdc > $(RESOLVED_BAD)/mcs_slice_func.resolved.sdc
+	$(call expect_failure,resolved_constraints,( $(call resolve_run,mcs_slice,func,SDC=$(RESOLVED_BAD)/mcs_slice_func.resolved.sdc \
+	  SLACK=$(RESOLVED_BAD)/func_read_back.txt) > $(RESOLVED_BAD)/read_back.log 2>&1 \
+	  && $(call RESOLVED_SAME,$(BUILD)/mcs_slice/resolved/func_source.txt,$(RESOLVED_BAD)/func_read_back.txt,mcs_slice func) ), \
+	  FAIL  resolved constraints: mcs_slice func read back with other slacks than its source)
+
 # ---------------------------------------------------------------- hand-off
 
 # One revision's views of every level for chip integration: GDS, LEF,
 # Liberty at SS, TT and FF, netlist, SPEF, the flattened final constraints,
-# and each mode's constraints as written with the files they source. The
-# hand-off takes the views as they stand, so run the views stage of every
-# level first. HANDOFF_REVISION=eco takes the ECO's results in build/eco/.
+# each mode's resolved constraints in constraints/, and each mode's
+# constraints as written, with the files they source, in constraints/source/
+# for reference. The hand-off takes the views as they stand, so run the
+# views stage of every level first; it writes the resolved constraints when
+# their inputs have changed. HANDOFF_REVISION=eco takes the ECO's results in
+# build/eco/.
 HANDOFF_REVISION ?= base
 HANDOFF_DIR = $(BUILD)/handoff/$(HANDOFF_REVISION)
 
 # views of level $(1) in each revision, and the flow records they must match
+HANDOFF_LEVEL_base = $(BUILD)/$(1)
 HANDOFF_LAYOUT_base = $(BUILD)/$(1)/final
 HANDOFF_VIEWS_base = $(BUILD)/$(1)/views/$(1)
-HANDOFF_RECORDS_base = $(BUILD)/$(1)/final.done $(BUILD)/$(1)/views.done
+HANDOFF_RECORDS_base = $(BUILD)/$(1)/final.done $(BUILD)/$(1)/views.done $(BUILD)/$(1)/resolved.done
 HANDOFF_SDC_base = constraints
 # The revision eco changes the slice and the top's views; its collector is
 # the base's.
 HANDOFF_LEVEL_eco = $(if $(filter mcs_collector,$(1)),$(BUILD)/$(1),$(BUILD)/eco/$(1))
 HANDOFF_LAYOUT_eco = $(call HANDOFF_LEVEL_eco,$(1))/final
 HANDOFF_VIEWS_eco = $(call HANDOFF_LEVEL_eco,$(1))/views/$(1)
-HANDOFF_RECORDS_eco = $(call HANDOFF_LEVEL_eco,$(1))/final.done $(call HANDOFF_LEVEL_eco,$(1))/views.done
+HANDOFF_RECORDS_eco = $(foreach record,final views resolved,$(call HANDOFF_LEVEL_eco,$(1))/$(record).done)
 HANDOFF_SDC_eco = constraints
 
-# the files that each level's mode constraints source beside them
-HANDOFF_SHARED_SDC_mcs_slice := mcs_partition.sdc mcs_boundary.sdc
-HANDOFF_SHARED_SDC_mcs_collector := mcs_partition.sdc mcs_boundary.sdc
-HANDOFF_SHARED_SDC_mcs_top := mcs_top.sdc mcs_boundary.sdc
-
 # source=target pairs of level $(1)
+handoff_level = $(call HANDOFF_LEVEL_$(HANDOFF_REVISION),$(1))
 handoff_layout = $(call HANDOFF_LAYOUT_$(HANDOFF_REVISION),$(1))
 handoff_views = $(call HANDOFF_VIEWS_$(HANDOFF_REVISION),$(1))
 handoff_sdc = $(HANDOFF_SDC_$(HANDOFF_REVISION))
 handoff_pairs = $(foreach kind,gds v spef sdc,$(handoff_layout).$(kind)=$(1).$(kind)) \
   $(handoff_views).lef=$(1).lef $(foreach corner,$(VIEW_CORNERS),$(handoff_views)_$(corner).lib=$(1)_$(corner).lib) \
-  $(foreach file,$(1)_func.sdc $(1)_shift.sdc $(HANDOFF_SHARED_SDC_$(1)),$(handoff_sdc)/$(file)=constraints/$(file))
+  $(foreach mode,$(MODES),$(handoff_level)/resolved/$(1)_$(mode).resolved.sdc=constraints/$(1)_$(mode).resolved.sdc) \
+  $(foreach file,$(1)_func.sdc $(1)_shift.sdc $(HANDOFF_SHARED_SDC_$(1)),$(handoff_sdc)/$(file)=constraints/source/$(file))
 
 .PHONY: handoff
-handoff:
+handoff: $(foreach level,$(LEVELS),$(call handoff_level,$(level))/resolved.done)
 	@if [ -z "$(call handoff_layout,x)" ]; then echo "handoff: no revision $(HANDOFF_REVISION), only base and eco"; exit 1; fi
 	@echo "handoff: revision $(HANDOFF_REVISION) into $(HANDOFF_DIR)"
 	@rm -rf $(HANDOFF_DIR)
 	@$(foreach level,$(LEVELS), \
-	  mkdir -p $(HANDOFF_DIR)/$(level)/constraints; \
+	  mkdir -p $(HANDOFF_DIR)/$(level)/constraints/source; \
 	  missing=0; for pair in $(call handoff_pairs,$(level)); do \
 	    if [ -f $${pair%%=*} ]; then cp $${pair%%=*} $(HANDOFF_DIR)/$(level)/$${pair#*=}; \
 	    else echo "handoff: $${pair%%=*} is missing"; missing=$$((missing + 1)); fi; \
@@ -563,6 +641,9 @@ BAD_UTILIZATION = python3 scripts/utilization.py --lef $(CELL_LEFS) tests/cases/
 
 BAD_HANDOFF = python3 scripts/handoff_manifest.py tests/cases/handoff --revision bad --level mcs_slice \
   --record mcs_slice=tests/cases/handoff/final.done --output $(BAD_INPUTS)/handoff_manifest.txt
+# a hand-off whose one fault is a resolved file that reads a file outside it
+BAD_HANDOFF_OUTSIDE = python3 scripts/handoff_manifest.py tests/cases/handoff_outside --revision outside --level mcs_slice \
+  --output $(BAD_INPUTS)/handoff_outside_manifest.txt
 
 # a GDS stream whose library date record holds 20 bytes, not 24
 BAD_GDS_DATES = printf '\000\006\000\002\002\130\000\030\001\002%020d\000\004\004\000' 0 > $(BAD_INPUTS)/short_date.gds \
@@ -581,7 +662,8 @@ bad-inputs-scripts:
 	$(call expect_failure,slvt_share,$(BAD_SLVT_SHARE),FAIL  mcs_collector: 40.0% of its cells are SLVT)
 	$(call expect_failure,utilization,$(BAD_UTILIZATION),FAIL  utilization: mcs_slice fills 61.1% of its|FAIL  channels: east strip is 13.000 um wide in the final top (at most 12)|FAIL  channels: slice 1 to 2 is 8.640 um wide in the final top)
 	$(call expect_failure,gds_dates,$(BAD_GDS_DATES),FAIL  $(BAD_INPUTS)/short_date.gds: BGNLIB at byte 6 holds 20 bytes, not 24)
-	$(call expect_failure,handoff,$(BAD_HANDOFF),FAIL  mcs_slice: mcs_slice.lef (lef) is missing|FAIL  mcs_slice: mcs_slice_typical.lib (lib_typical) is empty|FAIL  mcs_slice: mcs_slice_fast.lib is not the library mcs_slice_fast|FAIL  mcs_slice: mcs_slice_fast.lib has nominal voltage 0.63|FAIL  mcs_slice: mcs_slice.gds does not start with a GDS header record|FAIL  mcs_slice: constraints/mcs_slice_func.sdc sources constraints/mcs_partition.sdc|FAIL  mcs_slice: mcs_slice.v differs from the file that|FAIL  mcs_slice: notes.txt is not a view of the hand-off)
+	$(call expect_failure,handoff,$(BAD_HANDOFF),FAIL  mcs_slice: mcs_slice.lef (lef) is missing|FAIL  mcs_slice: mcs_slice_typical.lib (lib_typical) is empty|FAIL  mcs_slice: mcs_slice_fast.lib is not the library mcs_slice_fast|FAIL  mcs_slice: mcs_slice_fast.lib has nominal voltage 0.63|FAIL  mcs_slice: mcs_slice.gds does not start with a GDS header record|FAIL  mcs_slice: constraints/source/mcs_slice_func.sdc sources constraints/source/mcs_partition.sdc|FAIL  mcs_slice: mcs_slice.v differs from the file that|FAIL  mcs_slice: notes.txt is not a view of the hand-off|FAIL  mcs_slice: constraints/mcs_slice_func.resolved.sdc (sdc_func) is missing|FAIL  mcs_slice: constraints/mcs_slice_shift.resolved.sdc line 4 runs source|FAIL  mcs_slice: constraints/mcs_slice_shift.resolved.sdc line 5 calls at_mean_arrival|FAIL  mcs_slice: constraints/mcs_slice_shift.resolved.sdc line 6 calls [expr], which is no standard SDC command|FAIL  mcs_slice: constraints/mcs_slice_shift.resolved.sdc line 7 uses the Tcl variable output_share|FAIL  mcs_slice: constraints/mcs_slice_shift.resolved.sdc line 8 sets a port delay without a number|FAIL  mcs_slice: constraints/mcs_slice_shift.resolved.sdc defines no clock core_clk)
+	$(call expect_failure,handoff_outside,$(BAD_HANDOFF_OUTSIDE),FAIL  mcs_slice: constraints/mcs_slice_func.resolved.sdc line 5 reads /somewhere/outside.tcl, outside the hand-off|handoff: revision outside: 16 passed, 1 failed)
 
 # ---------------------------------------------------------------- pictures
 

@@ -22,6 +22,21 @@ RECORDED_AS = {"final.gds": "{level}.gds", "final.v": "{level}.v", "final.spef":
 RELATIVE_SOURCE = re.compile(r"^\s*source\s+\[file join \[file dirname \[info script\]\]\s+(\S+)\]\s*$")
 ABSOLUTE_SOURCE = re.compile(r"^\s*source\s+(/\S+)\s*$")
 
+# Constraints for the chip's timer lie in constraints/ and stand alone; those
+# in constraints/source/ are the mode constraints as written, for reference.
+SOURCE_FOLDER = "constraints/source/"
+DESIGN = ("each level's constraints/LEVEL_MODE.resolved.sdc are the mode constraints for your timer, "
+          "resolved on the routed level; they read no other file",
+          "constraints/source/ holds the mode constraints as written, for reference only; "
+          "they need the sign-off command's SDC procedures (at_mean_arrival)")
+
+# commands that read a file, and the bracketed commands that constraints for
+# the chip's timer may hold: SDC's object queries and Tcl's list, which the
+# SDC writer uses for several objects
+READS_FILE = re.compile(r"^(source|read_\w+|open|load|exec|package|include)$")
+STANDARD_CALL = re.compile(r"^(get_\w+|all_\w+|list)$")
+NUMBER = re.compile(r"^-?\d+(\.\d*)?([eE][-+]?\d+)?$")
+
 
 def expected_views(level):
     """Every view a level ships, by kind, as paths in its folder."""
@@ -30,7 +45,8 @@ def expected_views(level):
     for corner in CORNERS:
         views[f"lib_{corner}"] = f"{level}_{corner}.lib"
     for mode in MODES:
-        views[f"sdc_{mode}"] = f"constraints/{level}_{mode}.sdc"
+        views[f"sdc_{mode}"] = f"constraints/{level}_{mode}.resolved.sdc"
+        views[f"source_{mode}"] = f"{SOURCE_FOLDER}{level}_{mode}.sdc"
     return views
 
 
@@ -108,6 +124,74 @@ def check_content(kind, path, level):
         faults = [] if re.search(rf"^current_design {re.escape(level)}\s*$", text, re.M) else [f"is not written for {level}"]
         return faults + ([] if "create_clock" in text else ["defines no clock"])
     return []
+
+
+def commands(path):
+    """Each command of a Tcl file with the line it starts on, its braced words
+    replaced by @ and its continued lines joined."""
+    with open(path, encoding="latin-1") as handle:
+        lines = handle.read().split("\n")
+    found = []
+    number = 0
+    while number < len(lines):
+        start = number
+        text = lines[number]
+        while text.endswith("\\") and number + 1 < len(lines):
+            number += 1
+            text = text[:-1] + " " + lines[number]
+        number += 1
+        text = text.strip()
+        if not text or text.startswith("#"):
+            continue
+        text = re.sub(r"\\.", "", text)
+        while re.search(r"\{[^{}]*\}", text):
+            text = re.sub(r"\{[^{}]*\}", "@", text)
+        for command in text.split(";"):
+            if command.strip():
+                found.append((start + 1, command.strip()))
+    return found
+
+
+def standalone_faults(path, folder, revision_folder, clocks=None):
+    """Faults of a constraint file for the chip's timer: it reads no file, calls
+    only standard SDC commands in brackets, uses no variable, sets every port
+    delay to a number and, with clocks given, defines each of them."""
+    label = os.path.relpath(path, folder)
+    revision = os.path.realpath(revision_folder)
+    faults = []
+    defined = set()
+    for number, command in commands(path):
+        words = command.split()
+        if READS_FILE.match(words[0]):
+            target = next((word for word in words[1:] if not word.startswith("-") and word != "require"), "")
+            place = os.path.realpath(os.path.join(os.path.dirname(path), target)) if target else ""
+            if target and not target.startswith("[") and not (place + os.sep).startswith(revision + os.sep):
+                faults.append(f"{label} line {number} reads {target}, outside the hand-off")
+            else:
+                faults.append(f"{label} line {number} runs {words[0]}, where constraints for your timer must stand alone")
+        for call in dict.fromkeys(re.findall(r"\[\s*([^\s\[\]]+)", command)):
+            if "at_mean_arrival" in call or "mean_clock_arrival" in call:
+                faults.append(f"{label} line {number} calls {call}, which the hand-off does not define")
+            elif not STANDARD_CALL.match(call):
+                faults.append(f"{label} line {number} calls [{call}], which is no standard SDC command")
+        for variable in dict.fromkeys(re.findall(r"\$(\w+|@)", command)):
+            faults.append(f"{label} line {number} uses the Tcl variable {variable}")
+        if words[0] in ("set_input_delay", "set_output_delay"):
+            if not any(NUMBER.match(word) for word in words[1:]):
+                faults.append(f"{label} line {number} sets a port delay without a number")
+        if words[0] in ("create_clock", "create_generated_clock") and "-name" in words:
+            defined.add(words[words.index("-name") + 1])
+    if clocks is not None:
+        for clock in sorted(clocks - defined):
+            faults.append(f"{label} defines no clock {clock}, which its source defines")
+        if not clocks and not defined:
+            faults.append(f"{label} defines no clock")
+    return faults
+
+
+def source_clocks(text):
+    """Names of the clocks that constraints as written create."""
+    return set(re.findall(r"^\s*create_(?:generated_)?clock\b.*?-name\s+(\S+)", text, re.M))
 
 
 def follow_sources(path, folder, shipped, outside, seen):
@@ -232,19 +316,37 @@ def main():
                 passed += 1
                 shipped.add(name)
 
-        # each mode's constraints with the files they source
+        # each mode's constraints as written, with the files they source
+        clocks = {}
         for mode in MODES:
-            path = os.path.join(folder, views[f"sdc_{mode}"])
-            if views[f"sdc_{mode}"] not in shipped:
+            path = os.path.join(folder, views[f"source_{mode}"])
+            if views[f"source_{mode}"] not in shipped:
                 continue
             faults, text = follow_sources(path, folder, shipped, outside, set())
             if "create_clock" not in text:
-                faults.append(f"{views[f'sdc_{mode}']} defines no clock, with the files it sources")
+                faults.append(f"{views[f'source_{mode}']} defines no clock, with the files it sources")
+            clocks[mode] = source_clocks(text)
             for fault in faults:
                 if f"{level}: {fault}" not in failures:
                     failures.append(f"{level}: {fault}")
                     print(f"FAIL  {failures[-1]}")
             passed += not faults
+
+        # Every other constraint file is for the chip's timer, so it must
+        # stand alone; each mode's resolved file defines its source's clocks.
+        modes = {views[f"sdc_{mode}"]: mode for mode in MODES}
+        for root, _, files in os.walk(folder):
+            for name in sorted(files):
+                path = os.path.join(root, name)
+                relative = os.path.relpath(path, folder)
+                if not name.endswith(".sdc") or relative.startswith(SOURCE_FOLDER):
+                    continue
+                expected = clocks.get(modes[relative], set()) if relative in modes else None
+                faults = standalone_faults(path, folder, arguments.folder, expected)
+                for fault in faults:
+                    failures.append(f"{level}: {fault}")
+                    print(f"FAIL  {failures[-1]}")
+                passed += not faults
 
         # views equal to what the flow recorded
         for record_path, record in records.get(level, []):
@@ -252,6 +354,8 @@ def main():
             differing = 0
             for recorded, digest in sorted(record.items()):
                 name = RECORDED_AS.get(recorded, recorded).format(level=level)
+                if recorded.endswith(".resolved.sdc"):
+                    name = f"constraints/{recorded}"
                 if name not in shipped:
                     continue
                 compared += 1
@@ -289,12 +393,14 @@ def main():
         print(f"handoff: {level}: {len(shipped)} files, {size / 1e6:.1f} MB, checked in {time.time() - started:.1f} s")
 
     for dependency, users in sorted(outside.items()):
-        notes.append(f"not shipped: {dependency}, sourced by {', '.join(sorted(users))}")
+        notes.append(f"not shipped: {dependency}, sourced by {', '.join(sorted(users))} (for reference only)")
 
     # write the manifest, even of a failed hand-off, so that it shows what is there
     with open(arguments.output, "w") as handle:
         handle.write(f"# Lichinga-MCS hand-off, revision {arguments.revision}\n")
         handle.write(f"# written {utc(time.time())} at commit {commit()}\n")
+        for line in DESIGN:
+            handle.write(f"# {line}\n")
         for note in notes:
             handle.write(f"# {note}\n")
         if failures:

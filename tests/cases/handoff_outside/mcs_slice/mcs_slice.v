@@ -1,0 +1,3 @@
+module mcs_slice (core_clk);
+  input core_clk;
+endmodule
