@@ -380,15 +380,15 @@ $(addprefix resolved-,$(LEVELS)): resolved-%: $(BUILD)/%/resolved.done
 # The read back must fail on a resolved file of the routed slice whose
 # inputs count 50 ps less from their reference pin than its source's.
 RESOLVED_BAD = $(BAD_INPUTS)/resolved_constraints
+RESOLVED_BAD_RUN = ( $(call resolve_run,mcs_slice,func,SDC=$(RESOLVED_BAD)/mcs_slice_func.resolved.sdc \
+  SLACK=$(RESOLVED_BAD)/func_read_back.txt) > $(RESOLVED_BAD)/read_back.log 2>&1 \
+  && $(call RESOLVED_SAME,$(BUILD)/mcs_slice/resolved/func_source.txt,$(RESOLVED_BAD)/func_read_back.txt,mcs_slice func) )
 bad-input-resolved-constraints:
 	@mkdir -p $(RESOLVED_BAD)
 	@test -f $(BUILD)/mcs_slice/resolved/mcs_slice_func.resolved.sdc || { echo "bad input: run make resolved-mcs_slice first"; exit 1; }
 	@awk '/^set_input_delay/ && / -max / {$$2 = sprintf("%.4f", $$2 - 50)} {print}' \
 	  $(BUILD)/mcs_slice/resolved/mcs_slice_func.resolved.sdc > $(RESOLVED_BAD)/mcs_slice_func.resolved.sdc
-	$(call expect_failure,resolved_constraints,( $(call resolve_run,mcs_slice,func,SDC=$(RESOLVED_BAD)/mcs_slice_func.resolved.sdc \
-	  SLACK=$(RESOLVED_BAD)/func_read_back.txt) > $(RESOLVED_BAD)/read_back.log 2>&1 \
-	  && $(call RESOLVED_SAME,$(BUILD)/mcs_slice/resolved/func_source.txt,$(RESOLVED_BAD)/func_read_back.txt,mcs_slice func) ), \
-	  FAIL  resolved constraints: mcs_slice func read back with other slacks than its source)
+	$(call expect_failure,resolved_constraints,$(RESOLVED_BAD_RUN),FAIL  resolved constraints: mcs_slice func read back with other slacks than its source)
 
 # ---------------------------------------------------------------- hand-off
 
