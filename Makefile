@@ -374,8 +374,25 @@ RESOLVED_SAME = if cmp -s $(1) $(2); then grep -v "^port " $(2) | sed 's/^/resol
   echo "resolved constraints: $(3) read back with the same slacks"; \
   else diff $(1) $(2) || true; echo "FAIL  resolved constraints: $(3) read back with other slacks than its source"; exit 1; fi
 
-.PHONY: $(addprefix resolved-,$(LEVELS))
+.PHONY: $(addprefix resolved-,$(LEVELS)) $(addprefix resolved-comparison-,$(LEVELS)) bad-input-resolved-constraints
 $(addprefix resolved-,$(LEVELS)): resolved-%: $(BUILD)/%/resolved.done
+
+# Each resolved file against its source in sessions of one corner, as
+# sign-off reads the constraints. There at_mean_arrival takes the register
+# nearest the mean at that corner alone, where the resolved file keeps the
+# one nearest at both, so port slacks may differ by a little; this reports by
+# how much.
+RESOLVED_COMPARISON = $(BUILD)/resolved_comparison
+$(addprefix resolved-comparison-,$(LEVELS)): resolved-comparison-%: $(BUILD)/%/resolved.done scripts/slack_difference.py
+	@mkdir -p $(RESOLVED_COMPARISON)
+	@$(foreach mode,$(MODES),$(foreach corner,slow fast,$(foreach form,source resolved, \
+	  $(call resolve_run,$*,$(mode),CORNERS=$(corner) \
+	    SDC=$(if $(filter source,$(form)),constraints/$*_$(mode).sdc,$(BUILD)/$*/resolved/$*_$(mode).resolved.sdc) \
+	    SLACK=$(RESOLVED_COMPARISON)/$*_$(mode)_$(corner)_$(form).txt) \
+	    > $(RESOLVED_COMPARISON)/$*_$(mode)_$(corner)_$(form).log 2>&1 \
+	    || { tail -20 $(RESOLVED_COMPARISON)/$*_$(mode)_$(corner)_$(form).log; exit 1; };) \
+	  python3 scripts/slack_difference.py $(RESOLVED_COMPARISON)/$*_$(mode)_$(corner)_source.txt \
+	    $(RESOLVED_COMPARISON)/$*_$(mode)_$(corner)_resolved.txt --label "$* $(mode) $(corner)";))
 
 # The read back must fail on a resolved file of the routed slice whose
 # inputs count 50 ps less from their reference pin than its source's.

@@ -79,10 +79,13 @@ Ports and budgets
 Every functional port is driven from, or captured by, a flop next to its
 pin, so no path crosses the block from an input to an output. The external
 delays count from the mean arrival of the clock at the block's registers,
-not from the clock pin. The flattened constraints therefore give each delay
-with a register clock pin as its reference
-(``cfg_age_limit_reg[9]$_DFF_P_/CLK`` for ``core_clk``,
-``u_ring_node.address_reg[2]$_DFFE_PP_/CLK`` for ``ring_clk``). Your clock
+not from the clock pin. The resolved constraints therefore give each delay
+with a register clock pin as its reference. In mode ``func`` these are
+``g_lane[2].u_buffer.g_entry[1].entry[4]$_DFF_P_/CLK`` for ``core_clk`` and
+``u_ring_node.byte_out[2]$_DFF_P_/CLK`` for ``ring_clk`` (see Hand-off
+views). The flattened constraints keep the pins chosen before routing
+(``cfg_age_limit_reg[9]$_DFF_P_/CLK`` and
+``u_ring_node.address_reg[2]$_DFFE_PP_/CLK``). Your clock
 tree must balance the block's registers against your own flops. The
 insertion delays inside the block are given under Clocks.
 
@@ -475,7 +478,8 @@ Hand-off views
 one folder a level, and a manifest of every file with its size and sha256.
 It takes the routed levels and their views as they stand, so run the views
 stage of every level first, which the sign-off run of ``make signoff`` also
-does::
+does. It writes each level's resolved constraints (``make
+resolved-<level>``) where their inputs have changed::
 
    make views-mcs_slice views-mcs_collector views-mcs_top
    make handoff                          # base revision
@@ -502,37 +506,138 @@ Each level's folder holds these files.
      - the extracted parasitics
    * - ``<level>.sdc``
      - the final constraints, flattened by the router
-   * - ``constraints/<level>_func.sdc``, ``constraints/<level>_shift.sdc``
-     - the constraints of each mode as written, with the files they source
-       beside them
+   * - ``constraints/<level>_func.resolved.sdc``,
+       ``constraints/<level>_shift.resolved.sdc``
+     - the constraints of each mode, resolved on the routed level, for your
+       timer
+   * - ``constraints/source/``
+     - the constraints of each mode as written, with the files they source,
+       for reference
 
-The constraints ship in two forms. The flattened ``<level>.sdc`` is the one
-to read in your timer. It names every port and register and resolves the
-mean clock arrival to a reference pin, and it needs no other file. For the
-top it is mode ``func``. For a partition it is the flow's constraint set,
-which times at the functional clock and leaves ``scan_en`` free, so that
-both the functional and the shift paths are timed at 1,111 ps. The
-constraints as written show each mode's settings and the reasons for each
-exception, and they are the only form of mode ``shift``. They source the
-sign-off installation's helper ``/opt/signoff/sdc.tcl`` for
-``at_mean_arrival``, which the hand-off does not contain. Without it, set
-the clock arguments of the port delays (``core_outside`` and
-``ring_outside`` at the top, ``outside`` in a partition) to ``-clock`` and
-``-reference_pin`` with the clocks and pins that the flattened file gives.
+Read the resolved constraints of the mode in your timer. Each file stands
+alone: it names every port, register and library cell and gives every value
+as a number. The hand-off writes it in a session of its own for each level
+and mode, in which OpenSTA, the timer that sign-off uses, reads the level's
+final DEF and parasitics at SS and FF, then the mode's constraints, and
+writes them back with ``write_sdc``. Each port delay counts from the mean
+clock arrival at the level's registers (see Ports and budgets), so in the
+written file it names, as its reference pin, the register that lies nearest
+that mean at both corners. The driving cell of the inputs is named without
+its library, because the writer names the slow corner's, which a session at
+FF alone does not hold. A second session then reads the written file on the
+same layout. Its worst setup and hold slack of each clock at each corner,
+and the worst setup and hold slack of every port, must equal those of the
+first session to the 0.001 ps that the report gives, or the stage fails.
+``make bad-input-resolved-constraints`` shows it failing on the routed
+slice's file with its input delays 50 ps shorter.
+
+Sign-off reads the constraints in one session for each corner, where
+``at_mean_arrival`` takes the register nearest the mean at that corner
+alone. The resolved file keeps one register for both corners, so in such a
+session a port's slack can differ a little from the one that its source
+gives. ``make resolved-comparison-<level>`` reads each mode's resolved file
+and its source in sessions of one corner and reports the largest difference
+over the level's ports. The run of 03:42 to 03:50 UTC on 21 December 2026,
+on the base revision's levels, gave these (ps).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 14 16 16 16 16
+
+   * - Level
+     - Mode
+     - Setup at SS
+     - Hold at SS
+     - Setup at FF
+     - Hold at FF
+   * - ``mcs_slice``
+     - ``func``
+     - 0.053
+     - 0.033
+     - 0.922
+     - 0.245
+   * - ``mcs_slice``
+     - ``shift``
+     - 0.416
+     - 0.351
+     - 0.017
+     - 0.066
+   * - ``mcs_collector``
+     - ``func``
+     - 2.436
+     - 1.938
+     - 0.617
+     - 1.165
+   * - ``mcs_collector``
+     - ``shift``
+     - 0.619
+     - 0.381
+     - 0.499
+     - 0.390
+   * - ``mcs_top``
+     - ``func``
+     - 1.227
+     - 0.508
+     - 0.615
+     - 0.888
+   * - ``mcs_top``
+     - ``shift``
+     - 0.233
+     - 0.504
+     - 0.593
+     - 0.449
+
+The largest change of a clock's worst slack came from the same ports. The
+collector's hold at SS in mode ``func`` reads 22.7 ps with the resolved file
+and 24.6 ps with its source, and the top's ``core_clk`` hold at FF reads 8.0
+and 8.9 ps.
+
+The router's own timer measures the clock arrivals a few ps apart from
+OpenSTA and takes another register as the reference. Read in OpenSTA, the
+slice's file as the router wrote it left the inputs 2.7 ps less hold at SS
+than the constraints as written, so the resolved constraints are written in
+OpenSTA. It reads the DEF because it cannot read the router's database.
+
+The flattened ``<level>.sdc`` is the constraint set of the flow's final
+stage. For the top it is mode ``func``. For a partition it is the flow's
+own set, which times at the functional clock and leaves ``scan_en`` free,
+so that both the functional and the shift paths are timed at 1,111 ps. Its
+reference pins were chosen after the clock tree, before routing, and differ
+from the resolved files'. The constraints as written in
+``constraints/source/`` show each mode's settings and the reasons for each
+exception. They source the sign-off installation's helper
+``/opt/signoff/sdc.tcl`` for ``at_mean_arrival``, which the hand-off does
+not contain, so they read only where that helper is installed.
 
 ``build/handoff/<revision>/manifest.txt`` lists every file as its size in
 bytes, its sha256 and its path, after header lines that name the revision,
-the commit it was written at, the flow records its views were checked
-against, and what it does not contain. ``scripts/handoff_manifest.py``
-writes it and fails when a view is missing, empty, not the level's own (a
-GDS without the level's structure, a Liberty file of another corner, and so
-on), different from the file that the flow's own record of the final and
-views stages lists, or when a file that a mode's constraints source is
-missing, or a file that is no view lies in the folder. ``make
-check-bad-inputs`` shows it failing on a broken hand-off. To check a copy
-that you received, run this in its revision folder::
+the commit it was written at, which constraints are for your timer and
+which for reference, the flow records its views were checked against, and
+what it does not contain. ``scripts/handoff_manifest.py`` writes it and
+fails when a view is missing, empty, not the level's own (a GDS without the
+level's structure, a Liberty file of another corner, and so on), different
+from the file that the flow's own record of the final, views and resolved
+constraints stages lists, or when a file that the constraints as written
+source is missing, or a file that is no view lies in the folder. It also
+fails when any constraint file outside ``constraints/source/`` reads a file
+(naming a file outside the hand-off as such), calls ``at_mean_arrival`` or
+any bracketed command other than SDC's ``get_*`` and ``all_*`` queries and
+Tcl's ``list``, uses a Tcl variable, sets a port delay without a number, or
+lacks a clock that its source defines. ``make check-bad-inputs`` shows it
+failing on a broken hand-off, and on one whose only fault is a resolved
+file that sources ``/somewhere/outside.tcl``. To check a copy that you
+received, run this in its revision folder::
 
    awk '!/^#/ {print $2 "  " $3}' manifest.txt | sha256sum -c
+
+The hand-offs of 03:34 UTC (base) and 03:41 UTC (``eco``) on 21 December
+2026 hold 42 files each, and both manifests passed with 60 checks and no
+fault. They were written from the routed levels and views of release 1.0,
+the ``eco`` revision's slice and top made again by ``make eco-mcs_top``,
+and their 36 files of release 1.0 have the same sha256 as there, the
+constraints as written now under ``constraints/source/``. The six resolved
+files are the rest. The base revision's manifest lists 351,818,740 bytes and
+the ``eco`` revision's 352,288,482.
 
 The manifests of release 1.0 hold 36 files each. Both were written at
 21:59 UTC at commit ``1a645fd``, in the clean checkout of the release run,
@@ -553,6 +658,11 @@ hand-offs before the release differ in their date records, and the hand-off of
 two after the rotating pointer first, where *Lichinga-MCS interface*,
 section "Queues and copies", ranks the pointer's own slot first (the order
 was corrected in commit ``ca35b52``).
+
+Hand-offs before 21 December 2026, release 1.0 among them, hold the
+constraints as written in ``constraints/`` and no resolved file. Take the
+resolved files from a later hand-off of the same revision, whose other files
+have the same sha256.
 
 Revisions
 ---------
