@@ -630,9 +630,9 @@ received, run this in its revision folder::
 
    awk '!/^#/ {print $2 "  " $3}' manifest.txt | sha256sum -c
 
-The hand-offs of 03:34 UTC (base) and 03:41 UTC (``eco``) on 21 December
-2026 hold 42 files each, and both manifests passed with 60 checks and no
-fault. They were written from the routed levels and views of release 1.0,
+The hand-offs of both revisions, written at 03:51 UTC on 21 December 2026
+at commit ``c308efc``, hold 42 files each, and both manifests passed with 60
+checks and no fault. They were written from the routed levels and views of release 1.0,
 the ``eco`` revision's slice and top made again by ``make eco-mcs_top``,
 and their 36 files of release 1.0 have the same sha256 as there, the
 constraints as written now under ``constraints/source/``. The six resolved
