@@ -43,6 +43,13 @@ Make targets
      - every level's GDS, LEF, Liberty at SS, TT and FF, netlist, SPEF and
        constraints in ``build/handoff/<revision>/``, with a checked manifest
        of sizes and sha256
+   * - ``make resolved-mcs_slice`` (or ``mcs_collector``, ``mcs_top``)
+     - each mode's constraints written out with every value resolved on the
+       routed level, and read back with equal slacks
+   * - ``make gatesim-top``, ``make gatesim-top-eco``
+     - sign-off's netlist simulation of each top alone, on the routed levels
+       as they stand, into ``build/gatesim_runs/``; run before a bench change
+       lands
    * - ``make signoff``
      - both revisions from a clean checkout to GDS and views (the revision
        ``eco`` by its ECO), then ``signoff run`` on the three partitions

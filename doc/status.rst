@@ -3,8 +3,26 @@ Lichinga-MCS status
 
 Both revisions of the scheduler are signed off at every level: the base
 revision and the revision ``eco``, which adds the aged-first pick. Release
-1.0 is commit ``1a645fd``, and the figures of the README come from its
-release run. No item is pending (``signoff/pending`` holds no row).
+1.0.1 is commit ``5365638``, and the figures of the README come from its
+release run. Release 1.0, commit ``1a645fd``, has the same layouts and an
+older bench. No item is pending (``signoff/pending`` holds no row).
+
+Release 1.0.1
+-------------
+
+``make -j2 signoff SIGNOFF_FLAGS=--release`` ran from a clean checkout of
+commit ``5365638``, with an empty ``build/`` and no ``FLOW_HOME`` in the
+environment, from 02:57 to 04:37 UTC on 21 December 2026. It gave SIGNOFF
+PASS with the release bars on all five levels, and every floorplan check and
+own check passed (run record *Release 1.0.1*). The layouts are those of
+release 1.0. The bench catches every mutant of both tops' draws (100% and
+100%), and every netlist run of every level passes.
+
+A clean run of the same command at commit ``535ffba`` had failed the netlist
+simulation of both tops. The bench's return log read a cycle count that
+another process stepped on the same edge, and the simulator ordered the two
+differently on the RTL and on the netlist (run record *Netlist simulation of
+the top: a race in the bench's cycle count*).
 
 Release 1.0
 -----------
@@ -101,11 +119,16 @@ Closed
   flops sit on the rotating pointer's clock leaf and scan chain.
 * Mutants. Every survivor of the sign-off draws is caught by a bench run or
   shown equivalent (*Testbench cases*, section "Mutant survivors"). The
-  release's draw left the top's 6, 90 and 91, which the bench of commit
-  ``5e40692`` catches.
+  draw of release 1.0 left the top's 6, 90 and 91, which the bench of
+  release 1.0.1 catches in its release run.
+* Netlist simulation. Every bench run passes on the synthesized and the
+  final netlist of every level of both revisions from every start, and
+  ``make gatesim-top`` runs the tops' part alone before a bench change lands.
 * Hand-off views of both revisions (``make handoff`` and ``make handoff
-  HANDOFF_REVISION=eco``), each with a checked manifest of 36 files, and the
-  integration notes (*Lichinga-MCS integration notes*).
+  HANDOFF_REVISION=eco``), each with a checked manifest of 42 files, among
+  them each mode's constraints resolved to numbers, which read no file
+  outside the hand-off, and the integration notes (*Lichinga-MCS
+  integration notes*).
 * CI (``bash .ci/run``). It covers the locked limits, the model tests, the
   testbench, mutants and coverage, the revision ``eco``'s bench, synthesis,
   the slice through global placement and its equivalence proof, the loop's
@@ -115,10 +138,6 @@ Closed
 Open
 ----
 
-* Release 1.0 was signed off with the bench of ``1a645fd``, whose top draw
-  left mutants 6, 90 and 91 (96.7% and 90%, above their bars). The bench
-  that catches them came after the release. It has been through the bench,
-  coverage and mutant checks only, and not through a whole ``make signoff``.
 * Sign-off's RTL proof of the slice rests 6 of its 18,991 compare points
   (the drop counters ``u_output.stat_drop``) on 20,000 random cycles, and
   that of the top 6 of 17,237 (``u_registers.grant_increment``). The
@@ -133,9 +152,15 @@ Open
   ``scan_in[6]``.
 * The loop's room varies with the nets kept for the ECO, from +55.8 to
   +123.2 ps over six routed slices. The committed set keeps +83.4 ps.
-* The bench's twelve runs take 47 s together on a quiet machine and up to
-  62 s under load. That is over the 40 s that sign-off advises for its
-  gate-level and mutant runs, which is a note and not a failure.
+* The bench's twelve runs take 47 s together on a quiet machine and 56 to
+  61 s in the release run of 1.0.1. That is over the 40 s that sign-off
+  advises for its gate-level and mutant runs, which is a note and not a
+  failure.
 * The SRAM macros are the kit's abstract memories, with typical timing views
   only and no layout in the GDS (*Lichinga-MCS integration notes*, section
   "Open items").
+* The resolved constraints of the hand-off keep one reference register for
+  both corners, where sign-off takes the register nearest the mean clock
+  arrival at each corner alone. A port's slack read one corner at a time
+  then moves by up to 2.4 ps (*Lichinga-MCS integration notes*, section
+  "Hand-off views").

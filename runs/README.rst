@@ -756,6 +756,15 @@ A release is named by its commit, because the repository keeps no tags.
      - ``2026-12-20_release_1.0.rst``, with the hand-off manifests
        ``release_1.0_manifest_base.txt`` and
        ``release_1.0_manifest_eco.txt``
+   * - 1.0.1
+     - ``5365638``
+     - ``make -j2 signoff SIGNOFF_FLAGS=--release``, 12-21 02:57 to 04:37.
+       The layouts of 1.0 with the bench that catches every mutant of the
+       tops' draws and passes every netlist run, SIGNOFF PASS at every level
+       with the release bars and every own check.
+     - ``2026-12-21_release_1.0.1.rst``, with the hand-off manifests
+       ``release_1.0.1_manifest_base.txt`` and
+       ``release_1.0.1_manifest_eco.txt``
 
 Records
 -------
@@ -813,3 +822,10 @@ Records
   revisions (runs of 20:26 to 20:32, byte for byte the layouts of 14:58 to
   15:08) and passed whole, with the hand-off manifests
   ``release_1.0_manifest_base.txt`` and ``release_1.0_manifest_eco.txt``.
+* ``2026-12-21_gatesim_race.rst``: the netlist simulation of both tops
+  failed the credits run on a race between the bench's return log and its
+  cycle count, traced and fixed in the bench.
+* ``2026-12-21_release_1.0.1.rst``: release 1.0.1, commit ``5365638``:
+  ``make signoff SIGNOFF_FLAGS=--release`` from a clean checkout passed
+  whole, with the hand-off manifests ``release_1.0.1_manifest_base.txt`` and
+  ``release_1.0.1_manifest_eco.txt``.

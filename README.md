@@ -13,9 +13,9 @@ in ASAP7 at 900 MHz as a top level (`mcs_top`) with four slice partitions
 
 ## Targets and results
 
-The figures are those of release 1.0, commit `1a645fd`, from its release run
-of 20:26 to 21:58 UTC on 20 December 2026
-([runs/2026-12-20_release_1.0.rst](runs/2026-12-20_release_1.0.rst)). Layout
+The figures are those of release 1.0.1, commit `5365638`, from its release
+run of 02:57 to 04:37 UTC on 21 December 2026
+([runs/2026-12-21_release_1.0.1.rst](runs/2026-12-21_release_1.0.1.rst)). Layout
 timing is the flow's report after routing, at SS with 5% OCV and 33 ps of
 uncertainty and at FF with 8 ps. Sign-off's value is in parentheses, and the
 revision `eco`'s follows a slash. Paths through the SRAMs, which have typical
@@ -41,37 +41,40 @@ views only, are estimates.
 | Copy records a cycle, drain phase (`copies_per_cycle`) | at least 4 | | | 4.000 |
 | Grant to copy issue (`grant_to_copy_cycles`) | at most 11 cycles | | | 7 |
 | Coverage of lines and branches | at least 90% | 100% and 100% / 100% and 99.5% | 100% and 100% | 99.8% and 99.5% / 99.8% and 99.3% |
-| Mutants caught, all and control | at least 85% and 70% | 100% and 95% / 100% and 95% | 100% and 100% | 96.7% and 90% / 96.7% and 90% |
+| Mutants caught, all and control | at least 85% and 70% | 100% and 95% / 100% and 95% | 100% and 100% | 100% and 100% / 100% and 100% |
 | Sign-off (`signoff run --release`) | SIGNOFF PASS | PASS, 29 / 30 checks | PASS, 28 checks | PASS, 30 / 31 checks |
 
 ## Status
 
 Both revisions, the base and `eco` with the aged-first pick, are signed off
-at every level by the release run of commit `1a645fd`, and `signoff/pending`
-is empty. [doc/status.rst](doc/status.rst) gives the reasons and the work
-since.
+at every level by the release run of commit `5365638` (release 1.0.1), and
+`signoff/pending` is empty. Release 1.0 (commit `1a645fd`) had the same
+layouts and an older bench. [doc/status.rst](doc/status.rst) gives the
+reasons and the work since.
 
 Closed:
 - specification, review, reference model, full-size RTL and testbench
 - the decision loop restructured and proved equal to the plain logic
 - every routed level and the ECO slice proved equal to their RTL
 - the ECO, 50 cells added and none moved, frozen items unchanged
-- hand-off views of both revisions
+- every mutant of the tops' draws caught, and the netlist runs of every level passing
+- hand-off views of both revisions, with each mode's constraints resolved to numbers
 
 Open:
-- The bench that catches the top's mutants 6, 90 and 91 (commit `5e40692`)
-  came after the release and has not run through a whole `make signoff`.
 - Sign-off's RTL proofs leave 6 points of the slice and of the top to random
   cycles, which the project's own proofs cover.
 - 176,899 cells as routed, against about 116,000 estimated.
 - Hold at FF is thin at the top, +4.6 ps.
 - The SRAM macros are abstract, with typical timing views only.
+- The resolved constraints keep one reference register for both corners, so
+  a port's slack read one corner at a time moves by up to 2.4 ps.
 
 ## Building and testing
 
 The commands of synthesis, the router, the simulator and the equivalence
-checker are kept in [tools/](tools/README.rst). The project also needs the installed sign-off command `signoff`, and OpenROAD-flow-scripts
-with ASAP7 in `$FLOW_HOME` (default `/opt/orfs/flow`).
+checker are kept in [tools/](tools/README.rst). The project also needs the
+installed sign-off command `signoff`, and OpenROAD-flow-scripts with ASAP7 in
+`$FLOW_HOME` (default `/opt/orfs/flow`).
 
 | Command | Result |
 |---|---|
@@ -80,6 +83,7 @@ with ASAP7 in `$FLOW_HOME` (default `/opt/orfs/flow`).
 | `make handoff` | the hand-off views |
 | `bash .ci/run` | the CI tests |
 | `signoff run signoff/mcs_top.toml --only lock,design,bench,mutants,coverage` | the top's bench, as CI runs it |
+| `make gatesim-top gatesim-top-eco` | sign-off's netlist simulation of each top, run before a bench change lands |
 | `make signoff SIGNOFF_FLAGS=--release` | both revisions rebuilt and signed off |
 
 [doc/building.rst](doc/building.rst) lists every target and how to rerun the
