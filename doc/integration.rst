@@ -630,14 +630,15 @@ received, run this in its revision folder::
 
    awk '!/^#/ {print $2 "  " $3}' manifest.txt | sha256sum -c
 
-The hand-offs of both revisions, written at 03:51 UTC on 21 December 2026
-at commit ``c308efc``, hold 42 files each, and both manifests passed with 60
-checks and no fault. They were written from the routed levels and views of release 1.0,
-the ``eco`` revision's slice and top made again by ``make eco-mcs_top``,
-and their 36 files of release 1.0 have the same sha256 as there, the
-constraints as written now under ``constraints/source/``. The six resolved
-files are the rest. The base revision's manifest lists 351,818,740 bytes and
-the ``eco`` revision's 352,288,482.
+The hand-offs of release 1.0.1, commit ``5365638``, were written at 04:53
+and 05:01 UTC on 21 December 2026 at commit ``26ded06``, in the clean
+checkout of its release run. They hold 42 files each, and both manifests
+passed with 60 checks and no fault. Their 36 files of release 1.0 have the
+same sha256 as there, the constraints as written now under
+``constraints/source/``, and the six resolved files are the rest. The base
+revision's manifest lists 351,818,740 bytes and the ``eco`` revision's
+352,288,482. They are committed as ``runs/release_1.0.1_manifest_base.txt``
+and ``runs/release_1.0.1_manifest_eco.txt``.
 
 The manifests of release 1.0 hold 36 files each. Both were written at
 21:59 UTC at commit ``1a645fd``, in the clean checkout of the release run,
@@ -651,7 +652,7 @@ took 11 s on the 337 MB of the base revision's views at 13:08 UTC (commit
 ``655f124``, views of 10:02 to 10:06), almost all of it hashing and reading
 the views.
 
-Replace any hand-off whose manifest is older than these. The GDS files of
+Replace any hand-off whose manifest is older than those of release 1.0. The GDS files of
 hand-offs before the release differ in their date records, and the hand-off of
 13:08 UTC came from the layouts of 10:02 to 10:06, which have a die of
 378.0 x 190.08 um and other pin positions, and whose slices rank the slot
