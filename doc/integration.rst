@@ -762,11 +762,6 @@ The project's open items:
   slices of run record *Decision loop restructuring* (section "Open"). The
   base slice of 14:59 keeps +83.4 ps in the loop (``make signoff``
   in the release run), and the ECO slice +70.8 ps.
-* Three mutants survived the top's draw in both revisions (6, 90 and 91) in
-  the release run of commit ``1a645fd``, whose scores, 96.7% and 90%, pass
-  their bars (run record *Release 1.0*). The bench of commit ``5e40692``
-  catches all three, but has been through the bench, coverage and mutant
-  checks only, not a whole ``make signoff``.
 * The loop's equivalence proof ties each RTL to its own netlist with the
   registers free and pairs the registers only between the two netlists,
   whose registers keep the RTL's names (same record and section).
@@ -779,8 +774,14 @@ Items of the hand-off itself:
   chip. They also have only a typical timing view, which the constraints
   derate by 10% at every corner, so every timing figure through a memory is
   an estimate.
-* The constraints as written need the sign-off installation's helper, and
-  mode ``shift`` ships only in that form.
+* The constraints as written (``constraints/source/``) need the sign-off
+  installation's helper. Read the resolved files instead, which keep one
+  reference register for both corners, so that a port's slack read one
+  corner at a time moves by up to 2.4 ps from what the source gives.
+* The flattened final constraints (``<level>.sdc``) name the SS library in
+  their ``set_driving_cell`` lines, so a session that holds only the FF
+  libraries stops on them. The resolved files name the driving cell without
+  its library.
 * The top's timing models leave out the exceptions given with ``-through``
   or ``-to``, so they may be tighter than the block on the bounded crossings.
   The slice's output ``copy_queue[5]`` is always 0 (a local queue index stays
