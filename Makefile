@@ -667,6 +667,7 @@ CELL_CLASSES_CASE := tests/cases/cell_classes
 BAD_CELL_CLASSES_ROLE = python3 scripts/cell_classes.py --level tiny=$(CELL_CLASSES_CASE)/unknown_role
 BAD_CELL_CLASSES_COUNT = python3 scripts/cell_classes.py --level tiny=$(CELL_CLASSES_CASE)/miscounted \
   --runs $(CELL_CLASSES_CASE)/miscounted/flow_runs.txt
+BAD_CELL_CLASSES_LOOP = python3 scripts/cell_classes.py --level tiny=$(CELL_CLASSES_CASE)/hold_loop
 BAD_SLVT_SHARE = python3 scripts/slvt_share.py --limit $(SLVT_LIMIT) --lef $(CELL_LEFS) \
   --level mcs_collector=tests/cases/slvt_share/slvt_heavy.def
 BAD_UTILIZATION = python3 scripts/utilization.py --lef $(CELL_LEFS) tests/cases/utilization/partitions.lef --allowance $(ROUTED_UTILIZATION_ALLOWANCE) \
@@ -692,6 +693,7 @@ bad-inputs-scripts:
 	$(call expect_failure,flat_timing_shift_mode,$(call BAD_FLAT_TIMING_SHIFT,func,clock_gate_ENA),FAIL  scan_en is held at 0 in the constraints read, where the shift mode holds it at 1|FAIL  hold at fast times no endpoint of the class clock gate ENA)
 	$(call expect_failure,cell_classes_role,$(BAD_CELL_CLASSES_ROLE),FAIL  tiny: unparsed instance name mystery7 (BUFx2_ASAP7_75t_R), in no role)
 	$(call expect_failure,cell_classes_count,$(BAD_CELL_CLASSES_COUNT),FAIL  tiny: 3 cells as routed, where the final run in the run table reports 4)
+	$(call expect_failure,cell_classes_loop,$(BAD_CELL_CLASSES_LOOP),FAIL  tiny: hold buffer hold1 feeds itself)
 	$(call expect_failure,slvt_share,$(BAD_SLVT_SHARE),FAIL  mcs_collector: 40.0% of its cells are SLVT)
 	$(call expect_failure,utilization,$(BAD_UTILIZATION),FAIL  utilization: mcs_slice fills 61.1% of its|FAIL  channels: east strip is 13.000 um wide in the final top (at most 12)|FAIL  channels: slice 1 to 2 is 8.640 um wide in the final top)
 	$(call expect_failure,gds_dates,$(BAD_GDS_DATES),FAIL  $(BAD_INPUTS)/short_date.gds: BGNLIB at byte 6 holds 20 bytes, not 24)

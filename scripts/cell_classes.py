@@ -89,6 +89,102 @@ def read_def(path):
     return components
 
 
+def read_nets(path):
+    """Pins of each net, as (instance, pin) pairs; ports as ("PIN", name)."""
+    nets = []
+    inside = False
+    pins = None
+    closed = True
+    with open(path) as handle:
+        for line in handle:
+            words = line.split()
+            if not words:
+                continue
+            if not inside:
+                if words[0] == "NETS":
+                    inside = True
+                continue
+            if words[0] == "END" and len(words) > 1 and words[1] == "NETS":
+                break
+            if words[0] == "-":
+                pins = []
+                nets.append(pins)
+                closed = False
+                words = words[2:]
+            if pins is None:
+                fail(f"{path}: unparsed net line: {line.strip()}")
+            if closed:
+                continue
+
+            # take the connections, which come before the first property
+            if "+" in words or ";" in words:
+                words = words[:min(words.index(mark) for mark in ("+", ";") if mark in words)]
+                closed = True
+            for start in range(len(words) - 3):
+                if words[start] == "(" and words[start + 3] == ")":
+                    pins.append((unescape(words[start + 1]), words[start + 2]))
+    if not inside:
+        fail(f"{path}: no NETS section")
+    return nets
+
+
+# What the chains of hold buffers end on
+HOLD_ENDS = ["scan inputs", "data inputs", "other inputs", "several kinds"]
+
+
+def hold_ends(level, components, nets, blocks):
+    """Sort the hold buffers by the pins that their chains end on."""
+    masters = dict(components)
+    holds = {name for name, master in components if re.match(ROLES[0][1], name)}
+    loads = {}
+    for pins in nets:
+        drivers = [name for name, pin in pins if name in holds and pin == "Y"]
+        if len(drivers) > 1:
+            fail(f"{level}: hold buffers {', '.join(drivers)} drive one net")
+        if drivers:
+            loads[drivers[0]] = [(name, pin) for name, pin in pins if (name, pin) != (drivers[0], "Y")]
+    missing = sorted(holds - set(loads))
+    if missing:
+        fail(f"{level}: hold buffer {missing[0]} drives no net")
+
+    def kind(name, pin):
+        master = masters.get(name, "")
+        if master.startswith("SDF") and pin == "SI":
+            return "scan inputs"
+        if re.match(r"(SDF|DFF)", master) and pin == "D":
+            return "data inputs"
+        return "other inputs"
+
+    ends = {}
+
+    def reach(buffer, seen):
+        if buffer in ends:
+            return ends[buffer]
+        if buffer in seen:
+            fail(f"{level}: hold buffer {buffer} feeds itself")
+        seen.add(buffer)
+        found = set()
+        for name, pin in loads[buffer]:
+            if name in holds and pin == "A":
+                found |= reach(name, seen)
+            else:
+                found.add((name, pin))
+        if not found:
+            fail(f"{level}: hold buffer {buffer} reaches no pin")
+        ends[buffer] = found
+        return found
+
+    buffers = {key: 0 for key in HOLD_ENDS}
+    endpoints = {key: set() for key in HOLD_ENDS[:3]}
+    for buffer in sorted(holds):
+        kinds = set()
+        for name, pin in reach(buffer, set()):
+            kinds.add(kind(name, pin))
+            endpoints[kind(name, pin)].add((name, pin))
+        buffers[kinds.pop() if len(kinds) == 1 else "several kinds"] += 1
+    return buffers, {key: len(value) for key, value in endpoints.items()}
+
+
 def read_netlist(path):
     instance = re.compile(r"^\s*([A-Za-z_][\w$]*)\s+(\\\S+|[A-Za-z_][\w$]*)\s*\(")
     keywords = {"module", "input", "output", "inout", "wire", "assign", "reg", "endmodule"}
@@ -261,6 +357,9 @@ def main():
 
         components = read_def(f"{folder}/final.def")
         counts, areas, masters, kept = classify(level, components, synthesized, blocks, sizes)
+        hold_buffers, hold_endpoints = hold_ends(level, components, read_nets(f"{folder}/final.def"), blocks)
+        if sum(hold_buffers.values()) != counts["hold buffers"]:
+            fail(f"{level}: {sum(hold_buffers.values())} hold buffers sorted by their ends, {counts['hold buffers']} counted")
         routed = sum(counts[key] for key in ROUTED)
         physical = sum(counts[key] for key in PHYSICAL)
         if routed + physical + sum(masters.values()) != len(components):
@@ -286,7 +385,8 @@ def main():
               f"({removed} removed, {inserted} inserted), {physical} tap, end cap, decap and fill")
         results[level] = {"synthesized": len(synthesized), "counts": counts, "areas": areas, "routed": routed, "physical": physical,
                           "removed": removed, "inserted": inserted, "kept": len(kept), "blocks": masters, "run": run,
-                          "def": f"{folder}/final.def", "digest": digest(f"{folder}/final.def")}
+                          "def": f"{folder}/final.def", "digest": digest(f"{folder}/final.def"),
+                          "hold_buffers": hold_buffers, "hold_endpoints": hold_endpoints}
 
     for level in copies:
         if level not in results:
@@ -359,6 +459,18 @@ def main():
         area_rows += [area_row(LABELS[key], [key]) for key in PHYSICAL]
         lines += ["", "Area", "----", "", "The same classes by cell area in um2, from the cells' LEF sizes.", ""]
         lines += table(total_headers, area_rows)
+
+    hold_rows = [row(f"Buffers on {key}" if key != "several kinds" else "Buffers on several kinds",
+                     {level: results[level]["hold_buffers"][key] for level in levels}) for key in HOLD_ENDS]
+    hold_rows += [row(f"Ends: {key}", {level: results[level]["hold_endpoints"][key] for level in levels})
+                  for key in HOLD_ENDS[:3]]
+    lines += ["", "Hold buffers by their ends", "--------------------------", "",
+              "Each hold buffer is followed through the hold buffers after it to the pins",
+              "that its chain ends on. Scan inputs are the SI pins of scan flops, data inputs",
+              "the D pins of flops, and other inputs are those of logic, blocks and output",
+              "ports. A buffer whose chain ends on pins of more than one kind counts under",
+              "several kinds. The ends are the distinct pins reached.", ""]
+    lines += table(total_headers, hold_rows)
 
     lines += ["", "By kind", "-------", "",
               "The routed classes in four kinds, for each level and the block.", ""]

@@ -13,4 +13,9 @@ COMPONENTS 6 ;
     - PHY_EDGE_ROW_0_Left_1 TAPCELL_ASAP7_75t_L + FIXED ( 0 270 ) N ;
     - FILLER_0_1 DECAPx2_ASAP7_75t_R + SOURCE DIST + PLACED ( 3240 270 ) N ;
 END COMPONENTS
+NETS 3 ;
+    - n1 ( state_reg$_DFF_P_ QN ) ( hold1 A ) + USE SIGNAL ;
+    - n2 ( hold1 Y ) ( _1_ A ) + USE SIGNAL ;
+    - out ( PIN out ) ( _1_ Y ) + USE SIGNAL ;
+END NETS
 END DESIGN
