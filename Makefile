@@ -259,8 +259,12 @@ $(BUILD)/%/route.done: $(BUILD)/%/grt.done scripts/route_ready.py
 FINAL_FILES := def gds v spef sdc
 
 # Copy a stage's final files from $(1) to $(2): the GDS with its date records
-# set to one fixed date, so that a rebuild gives the same bytes
-copy_final = for kind in $(filter-out gds,$(FINAL_FILES)); do cp $(1)/6_final.$$kind $(2)/final.$$kind; done; \
+# set to one fixed date, so that a rebuild gives the same bytes, and the
+# constraints with each driving cell named without its library, since the
+# router writes the slow corner's, which a session of the fast corner alone
+# does not hold.
+copy_final = for kind in $(filter-out gds sdc,$(FINAL_FILES)); do cp $(1)/6_final.$$kind $(2)/final.$$kind; done; \
+  sed -E 's/^(set_driving_cell) -library [^ ]+/\1/' $(1)/6_final.sdc > $(2)/final.sdc; \
   python3 scripts/gds_dates.py $(1)/6_final.gds $(2)/final.gds
 
 $(addprefix final-,$(LEVELS)): final-%: $(BUILD)/%/final.done
@@ -445,6 +449,23 @@ handoff_pairs = $(foreach kind,gds v spef sdc,$(handoff_layout).$(kind)=$(1).$(k
   $(foreach mode,$(MODES),$(handoff_level)/resolved/$(1)_$(mode).resolved.sdc=constraints/$(1)_$(mode).resolved.sdc) \
   $(foreach file,$(1)_func.sdc $(1)_shift.sdc $(HANDOFF_SHARED_SDC_$(1)),$(handoff_sdc)/$(file)=constraints/source/$(file))
 
+# Each shipped constraint file is read in a session of each corner alone,
+# on the level's netlist, with the cells and blocks of that corner; the
+# manifest fails on a file that stops or warns there.
+CORNER_READ_CMD = sta -no_init -exit
+HANDOFF_READS = $(BUILD)/handoff/corner_reads_$(HANDOFF_REVISION)
+handoff_sdc_files = $(1).sdc $(foreach mode,$(MODES),constraints/$(1)_$(mode).resolved.sdc constraints/source/$(1)_$(mode).sdc)
+handoff_corner_libs = $(CELL_LIBS_$(2)) $(if $(filter mcs_top,$(1)), \
+  $(foreach level,$(PARTITIONS),$(3)/$(level)/$(level)_$(2).lib),$(VIEW_MACRO_LIBS_$(2)_$(1)))
+
+# the sessions on hand-off folder $(1), logged into $(2), for levels $(3)
+handoff_corner_reads = rm -rf $(2); \
+  $(foreach level,$(3),$(foreach file,$(call handoff_sdc_files,$(level)),$(foreach corner,$(FLAT_CORNERS), \
+    mkdir -p $(dir $(2)/$(level)/$(file)); \
+    LIBS="$(call handoff_corner_libs,$(level),$(corner),$(1))" NETLIST=$(1)/$(level)/$(level).v TOP=$(level) \
+    SDC=$(1)/$(level)/$(file) CORNER=$(corner) $(CORNER_READ_CMD) flow/read_constraints.tcl \
+      > $(2)/$(level)/$(file).$(corner).log 2>&1 || true;)))
+
 .PHONY: handoff
 handoff: $(foreach level,$(LEVELS),$(call handoff_level,$(level))/resolved.done)
 	@if [ -z "$(call handoff_layout,x)" ]; then echo "handoff: no revision $(HANDOFF_REVISION), only base and eco"; exit 1; fi
@@ -456,7 +477,9 @@ handoff: $(foreach level,$(LEVELS),$(call handoff_level,$(level))/resolved.done)
 	    if [ -f $${pair%%=*} ]; then cp $${pair%%=*} $(HANDOFF_DIR)/$(level)/$${pair#*=}; \
 	    else echo "handoff: $${pair%%=*} is missing"; missing=$$((missing + 1)); fi; \
 	  done; echo "handoff: $(level) copied, $$missing files missing";)
+	@$(call handoff_corner_reads,$(HANDOFF_DIR),$(HANDOFF_READS),$(LEVELS))
 	@python3 scripts/handoff_manifest.py $(HANDOFF_DIR) --revision $(HANDOFF_REVISION) --level $(LEVELS) \
+	  --corner-reads $(HANDOFF_READS) \
 	  --record $(foreach level,$(LEVELS),$(addprefix $(level)=,$(call HANDOFF_RECORDS_$(HANDOFF_REVISION),$(level)))) \
 	  --output $(HANDOFF_DIR)/manifest.txt
 
@@ -673,7 +696,9 @@ BAD_SLVT_SHARE = python3 scripts/slvt_share.py --limit $(SLVT_LIMIT) --lef $(CEL
 BAD_UTILIZATION = python3 scripts/utilization.py --lef $(CELL_LEFS) tests/cases/utilization/partitions.lef --allowance $(ROUTED_UTILIZATION_ALLOWANCE) \
   --partition mcs_slice=tests/cases/utilization/crowded_slice.def --top tests/cases/utilization/narrow_channel_top.def
 
-BAD_HANDOFF = python3 scripts/handoff_manifest.py tests/cases/handoff --revision bad --level mcs_slice \
+BAD_HANDOFF = $(call handoff_corner_reads,tests/cases/handoff,$(BAD_INPUTS)/handoff_reads,mcs_slice) \
+  python3 scripts/handoff_manifest.py tests/cases/handoff --revision bad --level mcs_slice \
+  --corner-reads $(BAD_INPUTS)/handoff_reads \
   --record mcs_slice=tests/cases/handoff/final.done --output $(BAD_INPUTS)/handoff_manifest.txt
 # a hand-off whose one fault is a resolved file that reads a file outside it
 BAD_HANDOFF_OUTSIDE = python3 scripts/handoff_manifest.py tests/cases/handoff_outside --revision outside --level mcs_slice \
@@ -697,7 +722,7 @@ bad-inputs-scripts:
 	$(call expect_failure,slvt_share,$(BAD_SLVT_SHARE),FAIL  mcs_collector: 40.0% of its cells are SLVT)
 	$(call expect_failure,utilization,$(BAD_UTILIZATION),FAIL  utilization: mcs_slice fills 61.1% of its|FAIL  channels: east strip is 13.000 um wide in the final top (at most 12)|FAIL  channels: slice 1 to 2 is 8.640 um wide in the final top)
 	$(call expect_failure,gds_dates,$(BAD_GDS_DATES),FAIL  $(BAD_INPUTS)/short_date.gds: BGNLIB at byte 6 holds 20 bytes, not 24)
-	$(call expect_failure,handoff,$(BAD_HANDOFF),FAIL  mcs_slice: mcs_slice.lef (lef) is missing|FAIL  mcs_slice: mcs_slice_typical.lib (lib_typical) is empty|FAIL  mcs_slice: mcs_slice_fast.lib is not the library mcs_slice_fast|FAIL  mcs_slice: mcs_slice_fast.lib has nominal voltage 0.63|FAIL  mcs_slice: mcs_slice.gds does not start with a GDS header record|FAIL  mcs_slice: constraints/source/mcs_slice_func.sdc sources constraints/source/mcs_partition.sdc|FAIL  mcs_slice: mcs_slice.v differs from the file that|FAIL  mcs_slice: notes.txt is not a view of the hand-off|FAIL  mcs_slice: constraints/mcs_slice_func.resolved.sdc (sdc_func) is missing|FAIL  mcs_slice: constraints/mcs_slice_shift.resolved.sdc line 4 runs source|FAIL  mcs_slice: constraints/mcs_slice_shift.resolved.sdc line 5 calls at_mean_arrival|FAIL  mcs_slice: constraints/mcs_slice_shift.resolved.sdc line 6 calls [expr], which is no standard SDC command|FAIL  mcs_slice: constraints/mcs_slice_shift.resolved.sdc line 7 uses the Tcl variable output_share|FAIL  mcs_slice: constraints/mcs_slice_shift.resolved.sdc line 8 sets a port delay without a number|FAIL  mcs_slice: constraints/mcs_slice_shift.resolved.sdc defines no clock core_clk)
+	$(call expect_failure,handoff,$(BAD_HANDOFF),FAIL  mcs_slice: mcs_slice.lef (lef) is missing|FAIL  mcs_slice: mcs_slice_typical.lib (lib_typical) is empty|FAIL  mcs_slice: mcs_slice_fast.lib is not the library mcs_slice_fast|FAIL  mcs_slice: mcs_slice_fast.lib has nominal voltage 0.63|FAIL  mcs_slice: mcs_slice.gds does not start with a GDS header record|FAIL  mcs_slice: constraints/source/mcs_slice_func.sdc sources constraints/source/mcs_partition.sdc|FAIL  mcs_slice: mcs_slice.v differs from the file that|FAIL  mcs_slice: notes.txt is not a view of the hand-off|FAIL  mcs_slice: constraints/mcs_slice_func.resolved.sdc (sdc_func) is missing|FAIL  mcs_slice: constraints/mcs_slice_shift.resolved.sdc line 4 runs source|FAIL  mcs_slice: constraints/mcs_slice_shift.resolved.sdc line 5 calls at_mean_arrival|FAIL  mcs_slice: constraints/mcs_slice_shift.resolved.sdc line 6 calls [expr], which is no standard SDC command|FAIL  mcs_slice: constraints/mcs_slice_shift.resolved.sdc line 7 uses the Tcl variable output_share|FAIL  mcs_slice: constraints/mcs_slice_shift.resolved.sdc line 8 sets a port delay without a number|FAIL  mcs_slice: constraints/mcs_slice_shift.resolved.sdc defines no clock core_clk|FAIL  mcs_slice: mcs_slice.sdc does not read cleanly at the fast corner alone: FAIL  tests/cases/handoff/mcs_slice/mcs_slice.sdc does not read at the fast corner alone: Error 115: mcs_slice.sdc line 3, library)
 	$(call expect_failure,handoff_outside,$(BAD_HANDOFF_OUTSIDE),FAIL  mcs_slice: constraints/mcs_slice_func.resolved.sdc line 5 reads /somewhere/outside.tcl, outside the hand-off|handoff: revision outside: 16 passed, 1 failed)
 
 # ---------------------------------------------------------------- pictures

@@ -14,6 +14,7 @@ import time
 # nominal supply of each Liberty corner in the kit: SS, TT and FF
 CORNERS = {"slow": 0.63, "typical": 0.70, "fast": 0.77}
 MODES = ("func", "shift")
+READ_CORNERS = ("slow", "fast")
 
 # flow record names of the views, as written by the final and views stages
 RECORDED_AS = {"final.gds": "{level}.gds", "final.v": "{level}.v", "final.spef": "{level}.spef",
@@ -228,6 +229,24 @@ def follow_sources(path, folder, shipped, outside, seen):
     return faults, text
 
 
+def corner_read_faults(log, shown, corner):
+    """Faults of one session that read a constraint file at one corner alone."""
+    try:
+        with open(log) as handle:
+            lines = handle.read().splitlines()
+    except OSError:
+        return [f"{shown} was not read at the {corner} corner alone (no log {log})"]
+    reading = [index for index, line in enumerate(lines) if line.startswith("constraints: reading ")]
+    if not reading:
+        return [f"{shown} was not read at the {corner} corner alone ({log} stops before the constraints)"]
+    messages = [line for line in lines[reading[0] + 1:] if re.match(r"(Warning|Error|FAIL)", line)]
+    if messages:
+        return [f"{shown} does not read cleanly at the {corner} corner alone: {messages[0]}"]
+    if not any(re.match(rf"constraints: .* read at the {corner} corner alone, \d+ clocks", line) for line in lines):
+        return [f"{shown} was not read to its end at the {corner} corner alone ({log})"]
+    return []
+
+
 def read_record(path):
     """sha256 of each file a flow record lists, by the file's own name."""
     record = {}
@@ -276,6 +295,8 @@ def main():
     parser.add_argument("--level", nargs="+", required=True)
     parser.add_argument("--record", nargs="*", default=[], metavar="LEVEL=FILE",
                         help="a flow record (final.done, views.done) whose sha256 the level's views must match")
+    parser.add_argument("--corner-reads", help="a folder of logs of sessions that read each shipped constraint file "
+                        "at one corner alone, as LEVEL/FILE.CORNER.log")
     parser.add_argument("--output", required=True, help="the manifest to write")
     arguments = parser.parse_args()
 
@@ -347,6 +368,27 @@ def main():
                     failures.append(f"{level}: {fault}")
                     print(f"FAIL  {failures[-1]}")
                 passed += not faults
+
+        # Every constraint file the chip's timer reads, and each mode's file as
+        # written, must read in a session of either corner alone.
+        if arguments.corner_reads:
+            readable = [views[f"source_{mode}"] for mode in MODES]
+            for root, _, files in os.walk(folder):
+                for name in sorted(files):
+                    relative = os.path.relpath(os.path.join(root, name), folder)
+                    if name.endswith(".sdc") and not relative.startswith(SOURCE_FOLDER):
+                        readable.append(relative)
+            for relative in readable:
+                if relative not in shipped and not os.path.isfile(os.path.join(folder, relative)):
+                    continue
+                for corner in READ_CORNERS:
+                    log = os.path.join(arguments.corner_reads, level, f"{relative}.{corner}.log")
+                    faults = corner_read_faults(log, relative, corner)
+                    for fault in faults:
+                        failures.append(f"{level}: {fault}")
+                        print(f"FAIL  {failures[-1]}")
+                    passed += not faults
+            notes.append(f"{level}: {len(readable)} constraint files read at each corner alone")
 
         # views equal to what the flow recorded
         for record_path, record in records.get(level, []):

@@ -1,3 +1,4 @@
-module mcs_slice (core_clk);
+module mcs_slice (core_clk, scan_in);
   input core_clk;
+  input scan_in;
 endmodule
