@@ -827,6 +827,11 @@ OWN_CHECK_top_equivalence = $(MAKE) --no-print-directory equivalence-top
 # input tied low (CI takes the placed slice's netlist for it).
 SLICE_BAD_SOURCE ?= $(BUILD)/mcs_slice/final.v
 OWN_CHECKS += slice_equivalence collector_equivalence
+
+# The hand-off of each revision is written by the run that signs it off, so
+# that a release's commit builds every file it ships.
+OWN_CHECKS += handoff
+OWN_CHECK_handoff = $(MAKE) --no-print-directory handoff HANDOFF_REVISION=base
 OWN_CHECK_slice_equivalence = $(MAKE) --no-print-directory equivalence-mcs_slice EQ_NETLIST=$(LEVEL_OUT_mcs_slice)/final.v
 OWN_CHECK_collector_equivalence = $(MAKE) --no-print-directory equivalence-mcs_collector EQ_NETLIST=$(BUILD)/mcs_collector/final.v
 

@@ -234,7 +234,8 @@ bad-inputs-eco: bad-input-equivalence-mcs_slice_eco
 # make signoff-eco alone needs the base collector's report from an earlier
 # make signoff-base.
 ECO_OWN = $(MAKE) --no-print-directory LEVEL_OUT_mcs_slice=$(ECO_SLICE) LEVEL_OUT_mcs_top=$(ECO_TOP)
-ECO_OWN_CHECKS := equivalence flat_timing slvt_share utilization scan_shift four_state grant_to_copy
+ECO_OWN_CHECKS := equivalence flat_timing slvt_share utilization scan_shift four_state grant_to_copy handoff
+ECO_OWN_CHECK_handoff = $(MAKE) --no-print-directory handoff HANDOFF_REVISION=eco
 ECO_OWN_CHECK_equivalence = $(MAKE) --no-print-directory equivalence-mcs_slice_eco
 ECO_OWN_CHECK_flat_timing = $(ECO_OWN) FLAT_TIMING=$(BUILD)/flat_timing_eco flat-timing
 ECO_OWN_CHECK_slvt_share = $(ECO_OWN) slvt-share
