@@ -7,6 +7,15 @@ synth = "build/mcs_collector/synth.v"
 def = "build/mcs_collector/final.def"
 gds = "build/mcs_collector/final.gds"
 
+# Area and power aims of release 1.1
+[[goal]]
+figure = "placed_cells"
+max = 36000
+
+[[goal]]
+figure = "power_mw"           # no more than release 1.0.1 (7.0842 mW)
+max = 7.085
+
 # Modes
 [[mode]]
 name = "func"

@@ -7,6 +7,15 @@ synth = "build/mcs_slice/synth.v"
 def = "build/mcs_slice/final.def"
 gds = "build/mcs_slice/final.gds"
 
+# Area and power aims of release 1.1
+[[goal]]
+figure = "placed_cells"       # with the other levels' aims, at most 160,000 cells in the block
+max = 26500
+
+[[goal]]
+figure = "power_mw"           # no more than release 1.0.1 (26.0836 mW)
+max = 26.084
+
 # Modes
 [[mode]]
 name = "func"

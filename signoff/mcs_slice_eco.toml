@@ -28,6 +28,16 @@ figure = "eco_cells_added_or_moved"
 value = "cells_added + cells_moved"
 max = 150
 
+# Area and power aims of release 1.1
+[[goal]]
+figure = "base_placed_cells"  # the base's aim, with the ECO's own cells on top
+value = "placed_cells - cells_added"
+max = 26500
+
+[[goal]]
+figure = "power_mw"           # no more than release 1.0.1 (26.0876 mW)
+max = 26.088
+
 # Modes
 [[mode]]
 name = "func"
