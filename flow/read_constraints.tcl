@@ -3,6 +3,10 @@
 set sdc $::env(SDC)
 set corner $::env(CORNER)
 puts "constraints: [file tail $sdc] at the $corner corner alone, libraries [llength $::env(LIBS)]"
+if {![file readable $sdc]} {
+  puts "FAIL  cannot read $sdc"
+  exit 1
+}
 
 # Read the corner's libraries and the level's netlist
 foreach lib $::env(LIBS) {
