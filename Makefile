@@ -64,7 +64,7 @@ BLOCK_LEFS_mcs_slice := $(MEMORY_LEFS)
 BLOCK_LEFS_mcs_top = $(foreach level,$(PARTITIONS),$(BUILD)/$(level)/views/$(level).lef)
 SYNTH_DEPS_mcs_top = $(foreach level,$(PARTITIONS),$(BUILD)/$(level)/views.done)
 
-.PHONY: all FORCE clean pictures routed-pictures ci-place ci-equivalence equivalence-top bad-input-equivalence-top equivalence-loop bad-input-equivalence-loop loop-timing bad-input-loop-timing bad-input-equivalence-slice signoff signoff-base flat-timing slvt-share utilization cell-classes check-bad-inputs bad-inputs-scripts \
+.PHONY: all FORCE clean pictures routed-pictures ci-place ci-equivalence equivalence-top bad-input-equivalence-top equivalence-loop bad-input-equivalence-loop loop-timing bad-input-loop-timing bad-input-equivalence-slice signoff signoff-base flat-timing slvt-share utilization cell-classes power-groups check-bad-inputs bad-inputs-scripts \
   $(addprefix synth-,$(LEVELS)) $(addprefix floorplan-,$(LEVELS)) $(addprefix place-,$(LEVELS)) \
   $(addprefix views-,$(LEVELS)) $(addprefix cts-,$(LEVELS)) $(addprefix grt-,$(LEVELS)) \
   $(addprefix route-,$(LEVELS)) $(addprefix final-,$(LEVELS)) $(addprefix flat-timing-,slow fast) $(addprefix flat-timing-shift-,slow fast) \
@@ -651,6 +651,14 @@ CELL_CLASSES_RUN = python3 scripts/cell_classes.py --level $(foreach level,$(LEV
 cell-classes:
 	$(CELL_CLASSES_RUN) --out runs/cell_classes.rst
 
+# Power by group of each level against an earlier sign-off run, which
+# POWER_BEFORE names (its folder of level reports); it fails where a level's
+# power rises.
+POWER_BEFORE ?=
+power-groups:
+	@test -n "$(POWER_BEFORE)" || { echo "power groups: give POWER_BEFORE=FOLDER, an earlier run's sign-off folder"; exit 1; }
+	@python3 scripts/power_groups.py --before $(POWER_BEFORE) --after $(SIGNOFF_RUNS) --level $(LEVELS) mcs_slice_eco mcs_top_eco
+
 # Hold buffers that a level's clock-tree repair takes at a trial margin in
 # ps (make margin-trial-mcs_top MARGIN=0): its hold buffers are taken out of
 # the saved stage and hold is repaired again, in a session that writes
@@ -691,6 +699,8 @@ BAD_CELL_CLASSES_ROLE = python3 scripts/cell_classes.py --level tiny=$(CELL_CLAS
 BAD_CELL_CLASSES_COUNT = python3 scripts/cell_classes.py --level tiny=$(CELL_CLASSES_CASE)/miscounted \
   --runs $(CELL_CLASSES_CASE)/miscounted/flow_runs.txt
 BAD_CELL_CLASSES_LOOP = python3 scripts/cell_classes.py --level tiny=$(CELL_CLASSES_CASE)/hold_loop
+BAD_POWER_GROUPS = python3 scripts/power_groups.py --before tests/cases/power_groups/before \
+  --after tests/cases/power_groups/after --level tiny
 BAD_SLVT_SHARE = python3 scripts/slvt_share.py --limit $(SLVT_LIMIT) --lef $(CELL_LEFS) \
   --level mcs_collector=tests/cases/slvt_share/slvt_heavy.def
 BAD_UTILIZATION = python3 scripts/utilization.py --lef $(CELL_LEFS) tests/cases/utilization/partitions.lef --allowance $(ROUTED_UTILIZATION_ALLOWANCE) \
@@ -719,6 +729,7 @@ bad-inputs-scripts:
 	$(call expect_failure,cell_classes_role,$(BAD_CELL_CLASSES_ROLE),FAIL  tiny: unparsed instance name mystery7 (BUFx2_ASAP7_75t_R), in no role)
 	$(call expect_failure,cell_classes_count,$(BAD_CELL_CLASSES_COUNT),FAIL  tiny: 3 cells as routed, where the final run in the run table reports 4)
 	$(call expect_failure,cell_classes_loop,$(BAD_CELL_CLASSES_LOOP),FAIL  tiny: hold buffer hold1 feeds itself)
+	$(call expect_failure,power_groups,$(BAD_POWER_GROUPS),FAIL  power: tiny rises from 3.500 to 3.700 mW)
 	$(call expect_failure,slvt_share,$(BAD_SLVT_SHARE),FAIL  mcs_collector: 40.0% of its cells are SLVT)
 	$(call expect_failure,utilization,$(BAD_UTILIZATION),FAIL  utilization: mcs_slice fills 61.1% of its|FAIL  channels: east strip is 13.000 um wide in the final top (at most 12)|FAIL  channels: slice 1 to 2 is 8.640 um wide in the final top)
 	$(call expect_failure,gds_dates,$(BAD_GDS_DATES),FAIL  $(BAD_INPUTS)/short_date.gds: BGNLIB at byte 6 holds 20 bytes, not 24)
