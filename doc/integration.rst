@@ -603,7 +603,9 @@ stage. For the top it is mode ``func``. For a partition it is the flow's
 own set, which times at the functional clock and leaves ``scan_en`` free,
 so that both the functional and the shift paths are timed at 1,111 ps. Its
 reference pins were chosen after the clock tree, before routing, and differ
-from the resolved files'. The constraints as written in
+from the resolved files'. Its driving cells are named without their
+library, as in the resolved files, so it reads at either corner alone. The
+constraints as written in
 ``constraints/source/`` show each mode's settings and the reasons for each
 exception. They source the sign-off installation's helper
 ``/opt/signoff/sdc.tcl`` for ``at_mean_arrival``, which the hand-off does
@@ -623,9 +625,16 @@ fails when any constraint file outside ``constraints/source/`` reads a file
 (naming a file outside the hand-off as such), calls ``at_mean_arrival`` or
 any bracketed command other than SDC's ``get_*`` and ``all_*`` queries and
 Tcl's ``list``, uses a Tcl variable, sets a port delay without a number, or
-lacks a clock that its source defines. ``make check-bad-inputs`` shows it
-failing on a broken hand-off, and on one whose only fault is a resolved
-file that sources ``/somewhere/outside.tcl``. To check a copy that you
+lacks a clock that its source defines. Before the manifest is written,
+OpenSTA reads every constraint file outside ``constraints/source/``, and
+each mode's file as written, in a session of each corner alone, on the
+level's netlist with that corner's cells and blocks. The manifest fails on a
+file that stops or warns there. ``make check-bad-inputs`` shows it failing
+on a broken hand-off, among whose faults is a flattened file that names the
+SS library and stops at FF, and on one whose only fault is a resolved file
+that sources ``/somewhere/outside.tcl``. ``make signoff`` writes the
+hand-off of both revisions after the levels' runs, so that the run which
+signs a release off also builds every file the release ships. To check a copy that you
 received, run this in its revision folder::
 
    awk '!/^#/ {print $2 "  " $3}' manifest.txt | sha256sum -c
@@ -778,10 +787,6 @@ Items of the hand-off itself:
   installation's helper. Read the resolved files instead, which keep one
   reference register for both corners, so that a port's slack read one
   corner at a time moves by up to 2.4 ps from what the source gives.
-* The flattened final constraints (``<level>.sdc``) name the SS library in
-  their ``set_driving_cell`` lines, so a session that holds only the FF
-  libraries stops on them. The resolved files name the driving cell without
-  its library.
 * The top's timing models leave out the exceptions given with ``-through``
   or ``-to``, so they may be tighter than the block on the bounded crossings.
   The slice's output ``copy_queue[5]`` is always 0 (a local queue index stays
