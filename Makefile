@@ -64,7 +64,7 @@ BLOCK_LEFS_mcs_slice := $(MEMORY_LEFS)
 BLOCK_LEFS_mcs_top = $(foreach level,$(PARTITIONS),$(BUILD)/$(level)/views/$(level).lef)
 SYNTH_DEPS_mcs_top = $(foreach level,$(PARTITIONS),$(BUILD)/$(level)/views.done)
 
-.PHONY: all FORCE clean pictures routed-pictures ci-place ci-equivalence equivalence-top bad-input-equivalence-top equivalence-loop bad-input-equivalence-loop loop-timing bad-input-loop-timing bad-input-equivalence-slice signoff signoff-base flat-timing slvt-share utilization cell-classes check-bad-inputs bad-inputs-scripts \
+.PHONY: all FORCE clean pictures routed-pictures ci-place ci-equivalence equivalence-top bad-input-equivalence-top equivalence-loop bad-input-equivalence-loop loop-timing bad-input-loop-timing bad-input-equivalence-slice signoff signoff-base flat-timing slvt-share utilization cell-classes collector-breakdown check-bad-inputs bad-inputs-scripts \
   $(addprefix synth-,$(LEVELS)) $(addprefix floorplan-,$(LEVELS)) $(addprefix place-,$(LEVELS)) \
   $(addprefix views-,$(LEVELS)) $(addprefix cts-,$(LEVELS)) $(addprefix grt-,$(LEVELS)) \
   $(addprefix route-,$(LEVELS)) $(addprefix final-,$(LEVELS)) $(addprefix flat-timing-,slow fast) $(addprefix flat-timing-shift-,slow fast) \
@@ -627,6 +627,17 @@ CELL_CLASSES_RUN = python3 scripts/cell_classes.py --level $(foreach level,$(LEV
 
 cell-classes:
 	$(CELL_CLASSES_RUN) --out runs/cell_classes.rst
+
+# The collector's cells and slack by structure: the synthesized netlist, then
+# the final netlist with the endpoint slack of its sign-off run and the slack
+# of the paths that leave each structure.
+COLLECTOR_TIMING ?= $(SIGNOFF_RUNS)/mcs_collector/timing/func
+collector-breakdown: $(BUILD)/mcs_collector/synth.v
+	@python3 scripts/collector_breakdown.py $< --lib $(SLOW_CELL_LIBS)
+	@python3 scripts/collector_breakdown.py $(BUILD)/mcs_collector/final.v --lib $(SLOW_CELL_LIBS) \
+	  --slack $(COLLECTOR_TIMING)/SS/sta.tsv --hold-slack $(COLLECTOR_TIMING)/FF/sta.tsv
+	@set -o pipefail; LIBS="$(SLOW_CELL_LIBS)" NETLIST=$(BUILD)/mcs_collector/final.v SDC=$(BUILD)/mcs_collector/final.sdc \
+	  SPEF=$(BUILD)/mcs_collector/final.spef $(FLAT_TIMING_CMD) scripts/collector_slack.tcl 2>&1 | grep "^slack from"
 
 # Hold buffers that a level's clock-tree repair takes at a trial margin in
 # ps (make margin-trial-mcs_top MARGIN=0): its hold buffers are taken out of
