@@ -14,7 +14,8 @@ fixed, and no requirement was eased.
 Findings from DR-14 on came up later, while the plan and the interface were
 written out in full, and each went through the same steps. Findings from
 DR-20 on came from a second review of the plan, whose cases were run as
-directed tests on the design. Every row names the run or check that covers
+directed tests on the design. DR-25 and DR-26 came from checking the
+collector's plan for release 1.1 against its floorplan and its proof. Every row names the run or check that covers
 it. Runs are those of the top-level testbench,
 named by their ``+test`` argument.
 
@@ -280,3 +281,29 @@ named by their ``+test`` argument.
        both writes are kept (the interface leaves the order free).
      - ``+test=aging`` (the rest of a partial copy across a turn, with the
        intake full around it: each destination copied once)
+   * - DR-25
+     - The collector written with plain operators synthesizes to 4,063 um2
+       in place of 4,387 um2. The floorplan script then makes it 359.856 x
+       28.89 um, each slice 82.512 x 130.41 um and the die 379.728 x
+       190.08 um. In that die the top's hold at FF failed by 21.4 ps and its
+       clock skew reached 64.5 ps in the sizing trial of 20 December. Kept in
+       its old outline, the collector fills 46.8% after placement, outside
+       its window of 47% to 53%.
+     - high
+     - The collector is laid out in its new outline. The slices, the top and
+       the revision ``eco`` need new layouts in the new die, after the top's
+       clock tree closes hold there.
+     - the collector's layout and sign-off in the run record *Collector
+       recovery*; the top in the new die is not yet run
+   * - DR-26
+     - A plain comparison that replaces the comparator tree can differ at an
+       edge. With the counter base equal to the lower edge of the window
+       (``HIGH_WATER`` - 9), ``count_added`` 5, ``count_awarded`` 0, a grant
+       and four releases, the collector of release 1.0.1 offers the
+       destination above ``HIGH_WATER`` next cycle, and a comparison
+       written as ``<=`` for ``<`` does not.
+     - high
+     - The collector is proved equal to that of release 1.0.1 register by
+       register, and the proof is seen to fail on this edge.
+     - ``make equivalence-collector`` and ``make
+       bad-input-equivalence-collector``

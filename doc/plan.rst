@@ -331,6 +331,194 @@ references of the RTL do not carry. ``make bad-input-equivalence-loop`` runs
 the same proof on a copy whose consumed mask also takes the credits of a
 slot picked for a drop, and passes only on the verdict NOT-EQUIVALENT.
 
+Credit collector
+~~~~~~~~~~~~~~~~
+
+Each of the collector's 64 destinations keeps its counter as a base plus
+the last cycle's grant and releases less its awards, counts each slice's
+open requests, shares short credits with a 2-bit rotating pointer and times
+how long it has gone without a request. It also works out next cycle's
+return offers into registers (``above_high`` and ``ready``). Each group of
+16 destinations has its own copies of the settings, in the forms that the
+destinations compare with. The return unit picks two offers a cycle ahead,
+keeping its positions as masks and its picks one-hot, and adds the return
+cycle's grant and awards to the counter it read in one more stage. This is
+the rebuild that closed the collector's timing in release 1.0, and it took
+the collector from 25,712 to 37,642 cells after synthesis.
+
+The table gives the cost and the slack of each structure in release 1.0.1
+(``make collector-breakdown``). A cell counts for the structures whose
+registers it feeds, shared evenly where it feeds several. The endpoint slack
+is the worst setup slack of the structure's registers (and ports) in the
+release run's sign-off at SS. The slack of the paths that leave a structure
+is read by the router's timer on the final netlist and SPEF, whose worst path
+reads +27.2 ps where sign-off reads +48.5 ps.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 10 12 12 14 14 16
+
+   * - Structure
+     - Registers
+     - Cells after synthesis
+     - Cells as routed
+     - Endpoint slack (ps)
+     - Endpoints under 100 ps
+     - Slack of the paths leaving it (ps)
+   * - counters (base, added, awarded)
+     - 1,024
+     - 5,161
+     - 5,599
+     - +93.7
+     - 1 of 1,024
+     - +27.2
+   * - return offers (``above_high``, ``ready``, ``took_*``, ``change``)
+     - 448
+     - 13,303
+     - 14,256
+     - +48.5
+     - 67 of 448
+     - +58.7
+   * - awards, open requests, pointers
+     - 1,152
+     - 9,473
+     - 10,165
+     - +54.6
+     - 113 of 1,408
+     - +29.2
+   * - idle timers and their clock gates
+     - 832
+     - 4,007
+     - 4,164
+     - +103.2
+     - 0 of 832
+     - +314.0
+   * - settings, four copies
+     - 168
+     - 246
+     - 354
+     - +136.2
+     - 0 of 164
+     - +57.2
+   * - pick (``serve_*``, ``after_*``)
+     - 256
+     - 3,107
+     - 3,407
+     - +60.2
+     - 19 of 256
+     - +46.8
+   * - return word
+     - 126
+     - 2,344
+     - 3,015
+     - +112.7
+     - 0 of 160
+     - +85.8
+   * - clock tree and scan enable
+     -
+     - 0
+     - 685
+     -
+     -
+     -
+
+The offers, the awards and the pick keep less than 61 ps at sign-off, and
+the paths from the counters and the settings run into the offers. Those
+structures keep their form. The idle timers, the return word and the
+settings have room, but their logic is what their function needs. Three
+trials on the release's netlist, each synthesized and placed with the flow,
+show it:
+
+* Two copies of the settings in place of four saved 196 cells in synthesis,
+  but placement buffered the longer settings nets, so the placed collector
+  held 77 cells more and its worst slack fell from +25.5 to +20.9 ps.
+* One adder a stream for the return word, in place of six prepared sums and
+  a select, gave 80 cells more.
+* A pick whose set-bit counts ripple, in place of the prefix tree, saved 126
+  cells, and synthesis estimated 5 ps less slack on paths that keep 60 ps.
+
+The rebuild also wrote three small operations as explicit gate structures:
+the comparator of the counter base with the two high-water edges and of the
+idle timer with the timeout (a tree of greater and equal flags), the
+counter's sum (a 5-bit low part with its carry or borrow selecting an
+incremented or decremented upper part), and each open-request count's
+update (increment, decrement or hold). Synthesis builds each from the plain
+operator, against the same constraints, with fewer cells and no less slack.
+Written as plain operators, the collector keeps every register and every
+function, and comes to the following in the flow (synthesis and placement
+at four threads, 09:27 UTC on 21 December 2026, against the release's RTL in
+the same flow):
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 20 20 20
+
+   * - Figure
+     - Release 1.0.1
+     - Plain operators
+     - Change
+   * - cells after synthesis
+     - 37,642
+     - 33,284
+     - -4,358
+   * - cell area after synthesis
+     - 4,386.6 um2
+     - 4,063.0 um2
+     - -7.4%
+   * - cells after placement
+     - 41,461
+     - 36,902
+     - -4,559
+   * - worst setup slack after placement, SS
+     - +25.5 ps
+     - +34.4 ps
+     - +8.9 ps
+
+By structure the synthesized cells go to 4,992 in the counters, 10,475 in
+the offers, 8,159 in the awards, 4,227 in the idle timers (220 more, since
+the plain comparison is larger than the tree there), 247 in the settings,
+3,069 in the pick and 2,114 in the return word. Routing has added about 190
+cells to the placed collector, so the aim for release 1.1 is about 37,100
+cells as routed. The 36,000 that release 1.1 asks for is about 1,100 cells
+further, and this plan has no recovery for them that keeps the timing.
+
+Timing holds because no path gains a register stage or a level of the
+function: the late inputs (grants, requests and releases) still only select
+among prepared small counts, and synthesis sizes the comparators and adders
+for the same constraints. The worst path is still from a counter base to
+``above_high``, and placement gives it more slack than before. The routed
+and sign-off figures must be at least those of release 1.0.1 (+48.5 ps setup
+at SS, +9.6 ps hold at FF, 7.1 mW), and the run record *Collector recovery*
+gives them.
+
+Every register keeps its value cycle for cycle, so the collector's ports
+behave exactly as in release 1.0.1. A return word leaves in the same cycle
+as before, a new ``HIGH_WATER`` or ``RETURN_TIMEOUT`` takes effect in the
+same cycle as before, and the bounds of the interface document hold
+unchanged: unwanted credits come back within 40 cycles of their grant,
+a counter above ``HIGH_WATER`` is served within 32 cycles, and the credits
+held inside stay within ``HIGH_WATER`` + 256 for each destination.
+
+The release 1.0.1 collector is kept in ``reference/`` with its modules
+renamed (``mcs_collector_101`` and its three units). ``make
+equivalence-collector`` synthesizes both, proves each netlist equal to its
+own RTL, and proves the two netlists equal register by register, as for the
+decision loop. ``make bad-input-equivalence-collector`` runs the same proof
+on a copy whose window below the high-water level also takes the counter
+base that equals its lower edge, and passes only on the verdict
+NOT-EQUIVALENT.
+
+The smaller netlist changes the floorplan, which the floorplan script
+derives from the synthesized area. The collector becomes 359.856 x 28.89 um
+(from 361.584 x 30.24 um), the slices 82.512 x 130.41 um (from 82.944 x
+129.6 um) and the die 379.728 x 190.08 um (from 381.456 x 190.08 um). Kept
+in its old outline, the collector would fill 46.8% after placement, outside
+its window of 47% to 53%. The slices, the top and the revision ``eco`` then
+need new layouts. This is the die of the sizing trial of 20 December, in
+which the top's hold at FF failed by 21.4 ps between the north-strip port
+registers and its clock skew reached 64.5 ps (run record *Collector sized
+for its placed area*), so the top's tree has to be closed for it first.
+
 Top ports
 ~~~~~~~~~
 
