@@ -1,5 +1,5 @@
 #!/usr/bin/env python3
-# Equivalence of the restructured decision loop and its plain reference
+# Equivalence of a restructured design and its reference, register by register
 
 import argparse
 import os
@@ -25,10 +25,10 @@ def tail(log, count=15):
 def build_side(arguments, name, top, source):
     work = arguments.work
     out = os.path.join(work, name)
-    sources = arguments.common + [source]
+    sources = arguments.common + source
 
     # synthesize with the flow's own script, registers kept by name
-    print(f"equivalence loop: synthesizing {top} from {source}", flush=True)
+    print(f"equivalence {arguments.label}: synthesizing {top} from {' '.join(source)}", flush=True)
     env = dict(os.environ)
     env.update({
         "SYNTH_TOP": top,
@@ -43,19 +43,19 @@ def build_side(arguments, name, top, source):
     })
     log = os.path.join(work, f"{name}_synth.log")
     if run(arguments.synth_cmd, log, env=env) != 0:
-        sys.exit(f"equivalence loop: synthesis of {top} failed\n{tail(log)}")
+        sys.exit(f"equivalence {arguments.label}: synthesis of {top} failed\n{tail(log)}")
     shutil.copy(os.path.join(out, "synth.v"), os.path.join(work, "inputs", f"{name}_netlist.v"))
     shutil.copytree(os.path.join(out, "stages"), os.path.join(work, "inputs", f"{name}_stages"))
 
     # write the RTL reference
-    print(f"equivalence loop: writing the reference of {top}", flush=True)
+    print(f"equivalence {arguments.label}: writing the reference of {top}", flush=True)
     command = arguments.ref_cmd + ["--top", top]
     for lib in arguments.libs:
         command += ["--lib", lib]
     command += ["-o", os.path.join(work, "inputs", f"{name}_reference.v")] + sources
     log = os.path.join(work, f"{name}_reference.log")
     if run(command, log) != 0:
-        sys.exit(f"equivalence loop: the reference of {top} failed\n{tail(log)}")
+        sys.exit(f"equivalence {arguments.label}: the reference of {top} failed\n{tail(log)}")
 
 
 def prove(arguments, name, golden, golden_top, candidate, candidate_top, hints, paired):
@@ -69,23 +69,24 @@ def prove(arguments, name, golden, golden_top, candidate, candidate_top, hints, 
     job = os.path.join(work, f"{name}.yaml")
     with open(job, "w") as stream:
         if subprocess.run(command, stdout=stream).returncode != 0:
-            sys.exit(f"equivalence loop: the job {name} could not be written")
+            sys.exit(f"equivalence {arguments.label}: the job {name} could not be written")
 
     # run in the real folder, with the inputs one folder below
     log = os.path.join(work, f"{name}.log")
     status = run(arguments.check_cmd + [f"{name}.yaml"], log, cwd=work)
     verdicts = [line.strip() for line in open(log) if "Verdict:" in line]
     verdict = verdicts[-1][verdicts[-1].index("Verdict:"):] if verdicts else "no verdict in the log"
-    print(f"equivalence loop: {name}: {verdict}", flush=True)
+    print(f"equivalence {arguments.label}: {name}: {verdict}", flush=True)
     return status == 0 and re.match(r"Verdict: EQUIVALENT \(exit 0\)", verdict) is not None
 
 
 def main():
-    parser = argparse.ArgumentParser(description="Proves a restructured decision loop equal to the plain one, register by register.")
+    parser = argparse.ArgumentParser(description="Proves a restructured design equal to its reference, register by register.")
+    parser.add_argument("--label", default="loop", help="the design's name in the messages")
     parser.add_argument("--work", required=True, help="a real folder, emptied first")
-    parser.add_argument("--plain", required=True, help="the plain source")
+    parser.add_argument("--plain", nargs="+", required=True, help="the reference's sources")
     parser.add_argument("--plain-top", required=True)
-    parser.add_argument("--restructured", required=True, help="the restructured source")
+    parser.add_argument("--restructured", nargs="+", required=True, help="the restructured sources")
     parser.add_argument("--restructured-top", required=True)
     parser.add_argument("--common", nargs="+", required=True, help="sources that both sides read first")
     parser.add_argument("--sdc", required=True)
@@ -106,8 +107,8 @@ def main():
 
     shutil.rmtree(arguments.work, ignore_errors=True)
     os.makedirs(os.path.join(arguments.work, "inputs"))
-    build_side(arguments, "plain", arguments.plain_top, os.path.abspath(arguments.plain))
-    build_side(arguments, "restructured", arguments.restructured_top, os.path.abspath(arguments.restructured))
+    build_side(arguments, "plain", arguments.plain_top, [os.path.abspath(path) for path in arguments.plain])
+    build_side(arguments, "restructured", arguments.restructured_top, [os.path.abspath(path) for path in arguments.restructured])
 
     # Each netlist against its own RTL, then the two netlists register by register. The
     # references carry no register names, so the paired proof runs on the netlists, whose
@@ -122,9 +123,9 @@ def main():
     ]
     failed = [proof[0] for proof in proofs if not prove(arguments, *proof)]
     if failed:
-        print(f"equivalence loop: FAIL {', '.join(failed)}; logs in {arguments.work}")
+        print(f"equivalence {arguments.label}: FAIL {', '.join(failed)}; logs in {arguments.work}")
         return 1
-    print("equivalence loop: the restructured loop equals the plain one, register by register")
+    print(f"equivalence {arguments.label}: the restructured design equals its reference, register by register")
     return 0
 
 
