@@ -30,7 +30,6 @@ module mcs_collector_destination
   localparam int CHANGE_BITS = $clog2(SLICES) + 1;
   localparam int LOW_BITS = 5;
   localparam int MARGIN_BITS = 5;
-  localparam int COMPARE_BITS = TIMEOUT_BITS;
 
   logic [COUNTER_BITS-1:0]     count_base;
   logic [ADDED_BITS-1:0]       count_added;
@@ -91,21 +90,6 @@ module mcs_collector_destination
   // Small counts are thermometer codes (bit k of a reach set when the count is at least k) or one-hot
   // codes (bit k of an is set when it is exactly k), so that no late input waits for a carry chain.
 
-  // compare as a tree of greater and equal flags
-  function automatic logic at_least(input logic [COMPARE_BITS-1:0] left, input logic [COMPARE_BITS-1:0] right);
-    logic [COMPARE_BITS-1:0] greater;
-    logic [COMPARE_BITS-1:0] equal;
-    greater = left & ~right;
-    equal = ~(left ^ right);
-    for (int span = 1; span < COMPARE_BITS; span = span * 2) begin
-      for (int i = 0; i + span < COMPARE_BITS; i = i + 2 * span) begin
-        greater[i] = greater[i + span] | (equal[i + span] & greater[i]);
-        equal[i] = equal[i + span] & equal[i];
-      end
-    end
-    return greater[0] | equal[0];
-  endfunction
-
   // count set bits as a thermometer, halves merged in a tree
   function automatic logic [SLICES:1] reach_of(input logic [SLICES-1:0] bits);
     logic [SLICES:0] part [SLICES];
@@ -134,15 +118,7 @@ module mcs_collector_destination
   always_comb begin
     low_sum = int'(count_base[LOW_BITS-1:0]) + int'(count_added) - int'(count_awarded);
     high_base = count_base[COUNTER_BITS-1:LOW_BITS];
-    if (low_sum < 0) begin
-      counter = {high_base - (COUNTER_BITS - LOW_BITS)'(1), LOW_BITS'(low_sum)};
-    end
-    else if (low_sum >= (1 << LOW_BITS)) begin
-      counter = {high_base + (COUNTER_BITS - LOW_BITS)'(1), LOW_BITS'(low_sum)};
-    end
-    else begin
-      counter = {high_base, LOW_BITS'(low_sum)};
-    end
+    counter = count_base + COUNTER_BITS'(count_added) - COUNTER_BITS'(count_awarded);
   end
 
   // count pending slices
@@ -261,15 +237,7 @@ module mcs_collector_destination
   // update outstanding requests
   always_comb begin
     for (int s = 0; s < SLICES; s++) begin
-      if (request[s] && !award_next[s]) begin
-        outstanding_next[s] = outstanding[s] + OUTSTANDING_BITS'(1);
-      end
-      else if (!request[s] && award_next[s]) begin
-        outstanding_next[s] = outstanding[s] - OUTSTANDING_BITS'(1);
-      end
-      else begin
-        outstanding_next[s] = outstanding[s];
-      end
+      outstanding_next[s] = outstanding[s] + OUTSTANDING_BITS'(request[s]) - OUTSTANDING_BITS'(award_next[s]);
     end
   end
 
@@ -325,14 +293,14 @@ module mcs_collector_destination
 
   // Compare the timer with the timeout a cycle ahead: it reaches the timeout at this edge when it
   // stands at one less now.
-  assign step_expired = timeout_zero || at_least(idle_timer, timeout_less);
+  assign step_expired = timeout_zero || idle_timer >= timeout_less;
 
   assign expired_next = !core_rst_n || pending_reach[1] ? timeout_zero : step_expired;
 
   // Work out next cycle's return offer now, so that the return pick starts from registers. The base
   // alone decides a counter far from the high-water level, and near it the low bits give the margin.
-  assign base_above = at_least(COMPARE_BITS'(count_base), COMPARE_BITS'(high_water_above));
-  assign base_below = !at_least(COMPARE_BITS'(count_base), COMPARE_BITS'(high_water_below));
+  assign base_above = count_base >= high_water_above;
+  assign base_below = count_base < high_water_below;
   assign near_margin = MARGIN_BITS'(int'(count_base[MARGIN_BITS-1:0]) + int'(count_added) - int'(count_awarded) - int'(cfg_high_water[MARGIN_BITS-1:0]));
   assign far_above = base_above || (!base_below && int'(near_margin) > SLICES);
 
