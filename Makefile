@@ -64,7 +64,7 @@ BLOCK_LEFS_mcs_slice := $(MEMORY_LEFS)
 BLOCK_LEFS_mcs_top = $(foreach level,$(PARTITIONS),$(BUILD)/$(level)/views/$(level).lef)
 SYNTH_DEPS_mcs_top = $(foreach level,$(PARTITIONS),$(BUILD)/$(level)/views.done)
 
-.PHONY: all FORCE clean pictures routed-pictures ci-place ci-equivalence equivalence-top bad-input-equivalence-top equivalence-loop bad-input-equivalence-loop loop-timing bad-input-loop-timing bad-input-equivalence-slice signoff signoff-base flat-timing slvt-share utilization cell-classes collector-breakdown check-bad-inputs bad-inputs-scripts \
+.PHONY: all FORCE clean pictures routed-pictures ci-place ci-equivalence equivalence-top bad-input-equivalence-top equivalence-loop bad-input-equivalence-loop equivalence-collector bad-input-equivalence-collector loop-timing bad-input-loop-timing bad-input-equivalence-slice signoff signoff-base flat-timing slvt-share utilization cell-classes collector-breakdown check-bad-inputs bad-inputs-scripts \
   $(addprefix synth-,$(LEVELS)) $(addprefix floorplan-,$(LEVELS)) $(addprefix place-,$(LEVELS)) \
   $(addprefix views-,$(LEVELS)) $(addprefix cts-,$(LEVELS)) $(addprefix grt-,$(LEVELS)) \
   $(addprefix route-,$(LEVELS)) $(addprefix final-,$(LEVELS)) $(addprefix flat-timing-,slow fast) $(addprefix flat-timing-shift-,slow fast) \
@@ -850,6 +850,36 @@ bad-input-equivalence-loop: | $(BUILD)
 	@grep -q "registers: Verdict: NOT-EQUIVALENT (exit 1)" $(BAD_INPUTS)/loop_equivalence.log \
 	  || { tail -5 $(BAD_INPUTS)/loop_equivalence.log; echo "bad input: loop_equivalence failed without a difference"; exit 1; }
 	@echo "bad input: loop_equivalence found the changed gate"
+
+# The collector of release 1.0.1 is kept in reference/ under its own module
+# names. The current collector is proved equal to it register by register,
+# as the loop is proved equal to its plain logic.
+COLLECTOR_EQ_DIR = $(realpath $(BUILD))/equivalence_collector
+COLLECTOR_SOURCES ?= rtl/mcs_collector.sv rtl/mcs_collector_destination.sv rtl/mcs_collector_return.sv rtl/mcs_collector_pick.sv
+COLLECTOR_101 := reference/mcs_collector_101.sv reference/mcs_collector_101_destination.sv \
+  reference/mcs_collector_101_return.sv reference/mcs_collector_101_pick.sv
+equivalence-collector: | $(BUILD)
+	@echo "equivalence: $(COLLECTOR_SOURCES) against the collector of release 1.0.1"
+	@python3 $(EQ_LOOP_SCRIPT) --label collector --work $(COLLECTOR_EQ_DIR) \
+	  --plain $(COLLECTOR_101) --plain-top mcs_collector_101 \
+	  --restructured $(COLLECTOR_SOURCES) --restructured-top mcs_collector \
+	  --common rtl/mcs_pkg.sv rtl/mcs_clock_gate.sv --sdc $(SDC_mcs_collector) --libs $(SLOW_CELL_LIBS) \
+	  --dont-use "$(DONT_USE)" --synth-cmd "$(SYNTH_CMD)" --ref-cmd "$(SYNTH_REF_CMD)" --check-cmd "$(EQ_CMD)" \
+	  --wall 900 --threads $(NUM_CORES)
+
+# The same proof must fail on a collector whose window below the high-water
+# level also takes the counter base that equals its lower edge.
+COLLECTOR_CASE := tests/cases/equivalence_collector
+bad-input-equivalence-collector: | $(BUILD)
+	@mkdir -p $(BAD_INPUTS)
+	@echo "bad input: collector_equivalence"
+	@if $(MAKE) --no-print-directory equivalence-collector \
+	  COLLECTOR_SOURCES="rtl/mcs_collector.sv $(COLLECTOR_CASE)/mcs_collector_destination.sv rtl/mcs_collector_return.sv rtl/mcs_collector_pick.sv" \
+	  COLLECTOR_EQ_DIR=$(realpath $(BUILD))/bad_inputs/collector_equivalence > $(BAD_INPUTS)/collector_equivalence.log 2>&1; then \
+	  echo "bad input: collector_equivalence passed"; exit 1; fi
+	@grep -q "registers: Verdict: NOT-EQUIVALENT (exit 1)" $(BAD_INPUTS)/collector_equivalence.log \
+	  || { tail -5 $(BAD_INPUTS)/collector_equivalence.log; echo "bad input: collector_equivalence failed without a difference"; exit 1; }
+	@echo "bad input: collector_equivalence found the changed comparison"
 
 # ---------------------------------------------------------------- revision eco
 

@@ -74,9 +74,18 @@ Make targets
    * - ``make equivalence-loop``, ``make bad-input-equivalence-loop``
      - the proof of the restructured decision loop against the plain one,
        and the same proof on a planted difference, which must fail
+   * - ``make equivalence-collector``, ``make
+       bad-input-equivalence-collector``
+     - the proof of the collector against that of release 1.0.1 in
+       ``reference/``, and the same proof on a planted difference, which
+       must fail
    * - ``make cell-classes``
      - the routed cells of every level by class, written to
        ``runs/cell_classes.rst``
+   * - ``make collector-breakdown``
+     - the collector's cells and slack by structure, from its synthesized
+       and final netlists and its sign-off run in ``build/signoff_runs``
+       (``COLLECTOR_TIMING`` names another run's timing folder)
    * - ``make check-bad-inputs``, ``make bad-input-equivalence-top``
      - every own check on its bad input, which must fail
    * - ``make ci-place``, ``make ci-equivalence``
@@ -129,6 +138,10 @@ Equivalence proofs
      - ``make equivalence-loop``. ``make bad-input-equivalence-loop`` must
        fail.
      - ``build/equivalence_loop/report.json``
+   * - The collector against that of release 1.0.1 in ``reference/``
+     - ``make equivalence-collector``. ``make
+       bad-input-equivalence-collector`` must fail.
+     - ``build/equivalence_collector/report.json``
    * - Each routed level against its RTL
      - ``make equivalence-top``, ``make equivalence-mcs_slice
        EQ_NETLIST=build/mcs_slice/final.v`` and ``make
