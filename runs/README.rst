@@ -733,6 +733,46 @@ area without the SRAM macros or the partitions.
      - 0
      - 21,299
      - 3,297
+   * - 12-21 09:22
+     - collector, two settings copies (trial)
+     - placement
+     - +21
+     - 0
+     -
+     -
+     -
+     - 41,538
+     - 5,017
+   * - 12-21 09:32
+     - collector, plain operators
+     - placement
+     - +34
+     - 0
+     -
+     -
+     -
+     - 36,902
+     - 4,723
+   * - 12-21 09:33
+     - collector, plain operators
+     - routed
+     - +22
+     - 0
+     - +25 / +9
+     - 0
+     - 0
+     - 37,398
+     - 4,713
+   * - 12-21 09:56
+     - collector, rippling pick (trial)
+     - routed
+     - +31
+     - 0
+     - +33 / +8
+     - 2
+     - 0
+     - 37,369
+     - 4,714
 
 Releases
 --------
@@ -829,3 +869,8 @@ Records
   ``make signoff SIGNOFF_FLAGS=--release`` from a clean checkout passed
   whole, with the hand-off manifests ``release_1.0.1_manifest_base.txt`` and
   ``release_1.0.1_manifest_eco.txt``.
+* ``2026-12-21_collector_recovery.rst``: the collector's cells and slack by
+  structure, its comparators, counter sum and open-request updates written
+  as plain operators (37,642 to 33,284 cells after synthesis, 41,648 to
+  37,398 routed), proved equal to release 1.0.1 register by register, with
+  setup at SS 5.0 ps and hold at FF 0.3 ps below release 1.0.1.
