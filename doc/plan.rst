@@ -425,9 +425,8 @@ reads +27.2 ps where sign-off reads +48.5 ps.
 The offers, the awards and the pick keep less than 61 ps at sign-off, and
 the paths from the counters and the settings run into the offers. Those
 structures keep their form. The idle timers, the return word and the
-settings have room, but their logic is what their function needs. Three
-trials on the release's netlist, each synthesized and placed with the flow,
-show it:
+settings have room, but their logic is what their function needs, as
+three trials show:
 
 * Two copies of the settings in place of four saved 196 cells in synthesis,
   but placement buffered the longer settings nets, so the placed collector
@@ -435,7 +434,9 @@ show it:
 * One adder a stream for the return word, in place of six prepared sums and
   a select, gave 80 cells more.
 * A pick whose set-bit counts ripple, in place of the prefix tree, saved 126
-  cells, and synthesis estimated 5 ps less slack on paths that keep 60 ps.
+  cells on top of the plain operators below, and synthesis estimated 5 ps
+  less slack. Routed, it kept 7.9 ps of hold at FF and left 2 overflows at
+  global route.
 
 The rebuild also wrote three small operations as explicit gate structures:
 the comparator of the counter base with the two high-water edges and of the
@@ -443,7 +444,8 @@ idle timer with the timeout (a tree of greater and equal flags), the
 counter's sum (a 5-bit low part with its carry or borrow selecting an
 incremented or decremented upper part), and each open-request count's
 update (increment, decrement or hold). Synthesis builds each from the plain
-operator, against the same constraints, with fewer cells and no less slack.
+operator, against the same constraints, with fewer cells, and placement
+gives the worst path more slack.
 Written as plain operators, the collector keeps every register and every
 function, and comes to the following in the flow (synthesis and placement
 at four threads, 09:27 UTC on 21 December 2026, against the release's RTL in
@@ -488,8 +490,11 @@ among prepared small counts, and synthesis sizes the comparators and adders
 for the same constraints. The worst path is still from a counter base to
 ``above_high``, and placement gives it more slack than before. The routed
 and sign-off figures must be at least those of release 1.0.1 (+48.5 ps setup
-at SS, +9.6 ps hold at FF, 7.1 mW), and the run record *Collector recovery*
-gives them.
+at SS, +9.6 ps hold at FF, 7.1 mW). The first layout of the plain operators
+kept +43.5 ps and +9.3 ps at sign-off, with 7.0 mW, because the clock tree
+came out with 23.9 ps of skew where release 1.0.1 has 18.3 ps (run record
+*Collector recovery*). Until a layout keeps both slacks, this aim is not
+met.
 
 Every register keeps its value cycle for cycle, so the collector's ports
 behave exactly as in release 1.0.1. A return word leaves in the same cycle
