@@ -53,94 +53,80 @@ reason = "flops are swapped for scan flops after the floorplan and stitched afte
 workload = "test=workload,seed=1"
 sources.VDD = [
   ["M6", 2.088, 1.977], ["M6", 2.088, 7.377], ["M6", 2.088, 12.777], ["M6", 2.088, 18.177],
-  ["M6", 2.088, 23.577], ["M6", 2.088, 28.977], ["M6", 9.088, 1.977], ["M6", 9.088, 7.377],
-  ["M6", 9.088, 12.777], ["M6", 9.088, 18.177], ["M6", 9.088, 23.577], ["M6", 9.088, 28.977],
-  ["M6", 26.088, 1.977], ["M6", 26.088, 7.377], ["M6", 26.088, 12.777], ["M6", 26.088, 18.177],
-  ["M6", 26.088, 23.577], ["M6", 26.088, 28.977], ["M6", 33.088, 1.977], ["M6", 33.088, 7.377],
-  ["M6", 33.088, 12.777], ["M6", 33.088, 18.177], ["M6", 33.088, 23.577], ["M6", 33.088, 28.977],
+  ["M6", 2.088, 23.577], ["M6", 9.088, 1.977], ["M6", 9.088, 7.377], ["M6", 9.088, 12.777],
+  ["M6", 9.088, 18.177], ["M6", 9.088, 23.577], ["M6", 26.088, 1.977], ["M6", 26.088, 7.377],
+  ["M6", 26.088, 12.777], ["M6", 26.088, 18.177], ["M6", 26.088, 23.577], ["M6", 33.088, 1.977],
+  ["M6", 33.088, 7.377], ["M6", 33.088, 12.777], ["M6", 33.088, 18.177], ["M6", 33.088, 23.577],
   ["M6", 50.088, 1.977], ["M6", 50.088, 7.377], ["M6", 50.088, 12.777], ["M6", 50.088, 18.177],
-  ["M6", 50.088, 23.577], ["M6", 50.088, 28.977], ["M6", 57.088, 1.977], ["M6", 57.088, 7.377],
-  ["M6", 57.088, 12.777], ["M6", 57.088, 18.177], ["M6", 57.088, 23.577], ["M6", 57.088, 28.977],
-  ["M6", 74.088, 1.977], ["M6", 74.088, 7.377], ["M6", 74.088, 12.777], ["M6", 74.088, 18.177],
-  ["M6", 74.088, 23.577], ["M6", 74.088, 28.977], ["M6", 81.088, 1.977], ["M6", 81.088, 7.377],
-  ["M6", 81.088, 12.777], ["M6", 81.088, 18.177], ["M6", 81.088, 23.577], ["M6", 81.088, 28.977],
+  ["M6", 50.088, 23.577], ["M6", 57.088, 1.977], ["M6", 57.088, 7.377], ["M6", 57.088, 12.777],
+  ["M6", 57.088, 18.177], ["M6", 57.088, 23.577], ["M6", 74.088, 1.977], ["M6", 74.088, 7.377],
+  ["M6", 74.088, 12.777], ["M6", 74.088, 18.177], ["M6", 74.088, 23.577], ["M6", 81.088, 1.977],
+  ["M6", 81.088, 7.377], ["M6", 81.088, 12.777], ["M6", 81.088, 18.177], ["M6", 81.088, 23.577],
   ["M6", 98.088, 1.977], ["M6", 98.088, 7.377], ["M6", 98.088, 12.777], ["M6", 98.088, 18.177],
-  ["M6", 98.088, 23.577], ["M6", 98.088, 28.977], ["M6", 105.088, 1.977], ["M6", 105.088, 7.377],
-  ["M6", 105.088, 12.777], ["M6", 105.088, 18.177], ["M6", 105.088, 23.577], ["M6", 105.088, 28.977],
-  ["M6", 122.088, 1.977], ["M6", 122.088, 7.377], ["M6", 122.088, 12.777], ["M6", 122.088, 18.177],
-  ["M6", 122.088, 23.577], ["M6", 122.088, 28.977], ["M6", 129.088, 1.977], ["M6", 129.088, 7.377],
-  ["M6", 129.088, 12.777], ["M6", 129.088, 18.177], ["M6", 129.088, 23.577], ["M6", 129.088, 28.977],
+  ["M6", 98.088, 23.577], ["M6", 105.088, 1.977], ["M6", 105.088, 7.377], ["M6", 105.088, 12.777],
+  ["M6", 105.088, 18.177], ["M6", 105.088, 23.577], ["M6", 122.088, 1.977], ["M6", 122.088, 7.377],
+  ["M6", 122.088, 12.777], ["M6", 122.088, 18.177], ["M6", 122.088, 23.577], ["M6", 129.088, 1.977],
+  ["M6", 129.088, 7.377], ["M6", 129.088, 12.777], ["M6", 129.088, 18.177], ["M6", 129.088, 23.577],
   ["M6", 146.088, 1.977], ["M6", 146.088, 7.377], ["M6", 146.088, 12.777], ["M6", 146.088, 18.177],
-  ["M6", 146.088, 23.577], ["M6", 146.088, 28.977], ["M6", 153.088, 1.977], ["M6", 153.088, 7.377],
-  ["M6", 153.088, 12.777], ["M6", 153.088, 18.177], ["M6", 153.088, 23.577], ["M6", 153.088, 28.977],
-  ["M6", 170.088, 1.977], ["M6", 170.088, 7.377], ["M6", 170.088, 12.777], ["M6", 170.088, 18.177],
-  ["M6", 170.088, 23.577], ["M6", 170.088, 28.977], ["M6", 177.088, 1.977], ["M6", 177.088, 7.377],
-  ["M6", 177.088, 12.777], ["M6", 177.088, 18.177], ["M6", 177.088, 23.577], ["M6", 177.088, 28.977],
+  ["M6", 146.088, 23.577], ["M6", 153.088, 1.977], ["M6", 153.088, 7.377], ["M6", 153.088, 12.777],
+  ["M6", 153.088, 18.177], ["M6", 153.088, 23.577], ["M6", 170.088, 1.977], ["M6", 170.088, 7.377],
+  ["M6", 170.088, 12.777], ["M6", 170.088, 18.177], ["M6", 170.088, 23.577], ["M6", 177.088, 1.977],
+  ["M6", 177.088, 7.377], ["M6", 177.088, 12.777], ["M6", 177.088, 18.177], ["M6", 177.088, 23.577],
   ["M6", 194.088, 1.977], ["M6", 194.088, 7.377], ["M6", 194.088, 12.777], ["M6", 194.088, 18.177],
-  ["M6", 194.088, 23.577], ["M6", 194.088, 28.977], ["M6", 201.088, 1.977], ["M6", 201.088, 7.377],
-  ["M6", 201.088, 12.777], ["M6", 201.088, 18.177], ["M6", 201.088, 23.577], ["M6", 201.088, 28.977],
-  ["M6", 218.088, 1.977], ["M6", 218.088, 7.377], ["M6", 218.088, 12.777], ["M6", 218.088, 18.177],
-  ["M6", 218.088, 23.577], ["M6", 218.088, 28.977], ["M6", 225.088, 1.977], ["M6", 225.088, 7.377],
-  ["M6", 225.088, 12.777], ["M6", 225.088, 18.177], ["M6", 225.088, 23.577], ["M6", 225.088, 28.977],
+  ["M6", 194.088, 23.577], ["M6", 201.088, 1.977], ["M6", 201.088, 7.377], ["M6", 201.088, 12.777],
+  ["M6", 201.088, 18.177], ["M6", 201.088, 23.577], ["M6", 218.088, 1.977], ["M6", 218.088, 7.377],
+  ["M6", 218.088, 12.777], ["M6", 218.088, 18.177], ["M6", 218.088, 23.577], ["M6", 225.088, 1.977],
+  ["M6", 225.088, 7.377], ["M6", 225.088, 12.777], ["M6", 225.088, 18.177], ["M6", 225.088, 23.577],
   ["M6", 242.088, 1.977], ["M6", 242.088, 7.377], ["M6", 242.088, 12.777], ["M6", 242.088, 18.177],
-  ["M6", 242.088, 23.577], ["M6", 242.088, 28.977], ["M6", 249.088, 1.977], ["M6", 249.088, 7.377],
-  ["M6", 249.088, 12.777], ["M6", 249.088, 18.177], ["M6", 249.088, 23.577], ["M6", 249.088, 28.977],
-  ["M6", 266.088, 1.977], ["M6", 266.088, 7.377], ["M6", 266.088, 12.777], ["M6", 266.088, 18.177],
-  ["M6", 266.088, 23.577], ["M6", 266.088, 28.977], ["M6", 273.088, 1.977], ["M6", 273.088, 7.377],
-  ["M6", 273.088, 12.777], ["M6", 273.088, 18.177], ["M6", 273.088, 23.577], ["M6", 273.088, 28.977],
+  ["M6", 242.088, 23.577], ["M6", 249.088, 1.977], ["M6", 249.088, 7.377], ["M6", 249.088, 12.777],
+  ["M6", 249.088, 18.177], ["M6", 249.088, 23.577], ["M6", 266.088, 1.977], ["M6", 266.088, 7.377],
+  ["M6", 266.088, 12.777], ["M6", 266.088, 18.177], ["M6", 266.088, 23.577], ["M6", 273.088, 1.977],
+  ["M6", 273.088, 7.377], ["M6", 273.088, 12.777], ["M6", 273.088, 18.177], ["M6", 273.088, 23.577],
   ["M6", 290.088, 1.977], ["M6", 290.088, 7.377], ["M6", 290.088, 12.777], ["M6", 290.088, 18.177],
-  ["M6", 290.088, 23.577], ["M6", 290.088, 28.977], ["M6", 297.088, 1.977], ["M6", 297.088, 7.377],
-  ["M6", 297.088, 12.777], ["M6", 297.088, 18.177], ["M6", 297.088, 23.577], ["M6", 297.088, 28.977],
-  ["M6", 314.088, 1.977], ["M6", 314.088, 7.377], ["M6", 314.088, 12.777], ["M6", 314.088, 18.177],
-  ["M6", 314.088, 23.577], ["M6", 314.088, 28.977], ["M6", 321.088, 1.977], ["M6", 321.088, 7.377],
-  ["M6", 321.088, 12.777], ["M6", 321.088, 18.177], ["M6", 321.088, 23.577], ["M6", 321.088, 28.977],
+  ["M6", 290.088, 23.577], ["M6", 297.088, 1.977], ["M6", 297.088, 7.377], ["M6", 297.088, 12.777],
+  ["M6", 297.088, 18.177], ["M6", 297.088, 23.577], ["M6", 314.088, 1.977], ["M6", 314.088, 7.377],
+  ["M6", 314.088, 12.777], ["M6", 314.088, 18.177], ["M6", 314.088, 23.577], ["M6", 321.088, 1.977],
+  ["M6", 321.088, 7.377], ["M6", 321.088, 12.777], ["M6", 321.088, 18.177], ["M6", 321.088, 23.577],
   ["M6", 338.088, 1.977], ["M6", 338.088, 7.377], ["M6", 338.088, 12.777], ["M6", 338.088, 18.177],
-  ["M6", 338.088, 23.577], ["M6", 338.088, 28.977], ["M6", 345.088, 1.977], ["M6", 345.088, 7.377],
-  ["M6", 345.088, 12.777], ["M6", 345.088, 18.177], ["M6", 345.088, 23.577], ["M6", 345.088, 28.977],
+  ["M6", 338.088, 23.577], ["M6", 345.088, 1.977], ["M6", 345.088, 7.377], ["M6", 345.088, 12.777],
+  ["M6", 345.088, 18.177], ["M6", 345.088, 23.577],
 ]
 sources.VSS = [
   ["M6", 8.064, 1.593], ["M6", 8.064, 6.993], ["M6", 8.064, 12.393], ["M6", 8.064, 17.793],
-  ["M6", 8.064, 23.193], ["M6", 8.064, 28.593], ["M6", 25.064, 1.593], ["M6", 25.064, 6.993],
-  ["M6", 25.064, 12.393], ["M6", 25.064, 17.793], ["M6", 25.064, 23.193], ["M6", 25.064, 28.593],
-  ["M6", 32.064, 1.593], ["M6", 32.064, 6.993], ["M6", 32.064, 12.393], ["M6", 32.064, 17.793],
-  ["M6", 32.064, 23.193], ["M6", 32.064, 28.593], ["M6", 49.064, 1.593], ["M6", 49.064, 6.993],
-  ["M6", 49.064, 12.393], ["M6", 49.064, 17.793], ["M6", 49.064, 23.193], ["M6", 49.064, 28.593],
+  ["M6", 8.064, 23.193], ["M6", 25.064, 1.593], ["M6", 25.064, 6.993], ["M6", 25.064, 12.393],
+  ["M6", 25.064, 17.793], ["M6", 25.064, 23.193], ["M6", 32.064, 1.593], ["M6", 32.064, 6.993],
+  ["M6", 32.064, 12.393], ["M6", 32.064, 17.793], ["M6", 32.064, 23.193], ["M6", 49.064, 1.593],
+  ["M6", 49.064, 6.993], ["M6", 49.064, 12.393], ["M6", 49.064, 17.793], ["M6", 49.064, 23.193],
   ["M6", 56.064, 1.593], ["M6", 56.064, 6.993], ["M6", 56.064, 12.393], ["M6", 56.064, 17.793],
-  ["M6", 56.064, 23.193], ["M6", 56.064, 28.593], ["M6", 73.064, 1.593], ["M6", 73.064, 6.993],
-  ["M6", 73.064, 12.393], ["M6", 73.064, 17.793], ["M6", 73.064, 23.193], ["M6", 73.064, 28.593],
-  ["M6", 80.064, 1.593], ["M6", 80.064, 6.993], ["M6", 80.064, 12.393], ["M6", 80.064, 17.793],
-  ["M6", 80.064, 23.193], ["M6", 80.064, 28.593], ["M6", 97.064, 1.593], ["M6", 97.064, 6.993],
-  ["M6", 97.064, 12.393], ["M6", 97.064, 17.793], ["M6", 97.064, 23.193], ["M6", 97.064, 28.593],
+  ["M6", 56.064, 23.193], ["M6", 73.064, 1.593], ["M6", 73.064, 6.993], ["M6", 73.064, 12.393],
+  ["M6", 73.064, 17.793], ["M6", 73.064, 23.193], ["M6", 80.064, 1.593], ["M6", 80.064, 6.993],
+  ["M6", 80.064, 12.393], ["M6", 80.064, 17.793], ["M6", 80.064, 23.193], ["M6", 97.064, 1.593],
+  ["M6", 97.064, 6.993], ["M6", 97.064, 12.393], ["M6", 97.064, 17.793], ["M6", 97.064, 23.193],
   ["M6", 104.064, 1.593], ["M6", 104.064, 6.993], ["M6", 104.064, 12.393], ["M6", 104.064, 17.793],
-  ["M6", 104.064, 23.193], ["M6", 104.064, 28.593], ["M6", 121.064, 1.593], ["M6", 121.064, 6.993],
-  ["M6", 121.064, 12.393], ["M6", 121.064, 17.793], ["M6", 121.064, 23.193], ["M6", 121.064, 28.593],
-  ["M6", 128.064, 1.593], ["M6", 128.064, 6.993], ["M6", 128.064, 12.393], ["M6", 128.064, 17.793],
-  ["M6", 128.064, 23.193], ["M6", 128.064, 28.593], ["M6", 145.064, 1.593], ["M6", 145.064, 6.993],
-  ["M6", 145.064, 12.393], ["M6", 145.064, 17.793], ["M6", 145.064, 23.193], ["M6", 145.064, 28.593],
+  ["M6", 104.064, 23.193], ["M6", 121.064, 1.593], ["M6", 121.064, 6.993], ["M6", 121.064, 12.393],
+  ["M6", 121.064, 17.793], ["M6", 121.064, 23.193], ["M6", 128.064, 1.593], ["M6", 128.064, 6.993],
+  ["M6", 128.064, 12.393], ["M6", 128.064, 17.793], ["M6", 128.064, 23.193], ["M6", 145.064, 1.593],
+  ["M6", 145.064, 6.993], ["M6", 145.064, 12.393], ["M6", 145.064, 17.793], ["M6", 145.064, 23.193],
   ["M6", 152.064, 1.593], ["M6", 152.064, 6.993], ["M6", 152.064, 12.393], ["M6", 152.064, 17.793],
-  ["M6", 152.064, 23.193], ["M6", 152.064, 28.593], ["M6", 169.064, 1.593], ["M6", 169.064, 6.993],
-  ["M6", 169.064, 12.393], ["M6", 169.064, 17.793], ["M6", 169.064, 23.193], ["M6", 169.064, 28.593],
-  ["M6", 176.064, 1.593], ["M6", 176.064, 6.993], ["M6", 176.064, 12.393], ["M6", 176.064, 17.793],
-  ["M6", 176.064, 23.193], ["M6", 176.064, 28.593], ["M6", 193.064, 1.593], ["M6", 193.064, 6.993],
-  ["M6", 193.064, 12.393], ["M6", 193.064, 17.793], ["M6", 193.064, 23.193], ["M6", 193.064, 28.593],
+  ["M6", 152.064, 23.193], ["M6", 169.064, 1.593], ["M6", 169.064, 6.993], ["M6", 169.064, 12.393],
+  ["M6", 169.064, 17.793], ["M6", 169.064, 23.193], ["M6", 176.064, 1.593], ["M6", 176.064, 6.993],
+  ["M6", 176.064, 12.393], ["M6", 176.064, 17.793], ["M6", 176.064, 23.193], ["M6", 193.064, 1.593],
+  ["M6", 193.064, 6.993], ["M6", 193.064, 12.393], ["M6", 193.064, 17.793], ["M6", 193.064, 23.193],
   ["M6", 200.064, 1.593], ["M6", 200.064, 6.993], ["M6", 200.064, 12.393], ["M6", 200.064, 17.793],
-  ["M6", 200.064, 23.193], ["M6", 200.064, 28.593], ["M6", 217.064, 1.593], ["M6", 217.064, 6.993],
-  ["M6", 217.064, 12.393], ["M6", 217.064, 17.793], ["M6", 217.064, 23.193], ["M6", 217.064, 28.593],
-  ["M6", 224.064, 1.593], ["M6", 224.064, 6.993], ["M6", 224.064, 12.393], ["M6", 224.064, 17.793],
-  ["M6", 224.064, 23.193], ["M6", 224.064, 28.593], ["M6", 241.064, 1.593], ["M6", 241.064, 6.993],
-  ["M6", 241.064, 12.393], ["M6", 241.064, 17.793], ["M6", 241.064, 23.193], ["M6", 241.064, 28.593],
+  ["M6", 200.064, 23.193], ["M6", 217.064, 1.593], ["M6", 217.064, 6.993], ["M6", 217.064, 12.393],
+  ["M6", 217.064, 17.793], ["M6", 217.064, 23.193], ["M6", 224.064, 1.593], ["M6", 224.064, 6.993],
+  ["M6", 224.064, 12.393], ["M6", 224.064, 17.793], ["M6", 224.064, 23.193], ["M6", 241.064, 1.593],
+  ["M6", 241.064, 6.993], ["M6", 241.064, 12.393], ["M6", 241.064, 17.793], ["M6", 241.064, 23.193],
   ["M6", 248.064, 1.593], ["M6", 248.064, 6.993], ["M6", 248.064, 12.393], ["M6", 248.064, 17.793],
-  ["M6", 248.064, 23.193], ["M6", 248.064, 28.593], ["M6", 265.064, 1.593], ["M6", 265.064, 6.993],
-  ["M6", 265.064, 12.393], ["M6", 265.064, 17.793], ["M6", 265.064, 23.193], ["M6", 265.064, 28.593],
-  ["M6", 272.064, 1.593], ["M6", 272.064, 6.993], ["M6", 272.064, 12.393], ["M6", 272.064, 17.793],
-  ["M6", 272.064, 23.193], ["M6", 272.064, 28.593], ["M6", 289.064, 1.593], ["M6", 289.064, 6.993],
-  ["M6", 289.064, 12.393], ["M6", 289.064, 17.793], ["M6", 289.064, 23.193], ["M6", 289.064, 28.593],
+  ["M6", 248.064, 23.193], ["M6", 265.064, 1.593], ["M6", 265.064, 6.993], ["M6", 265.064, 12.393],
+  ["M6", 265.064, 17.793], ["M6", 265.064, 23.193], ["M6", 272.064, 1.593], ["M6", 272.064, 6.993],
+  ["M6", 272.064, 12.393], ["M6", 272.064, 17.793], ["M6", 272.064, 23.193], ["M6", 289.064, 1.593],
+  ["M6", 289.064, 6.993], ["M6", 289.064, 12.393], ["M6", 289.064, 17.793], ["M6", 289.064, 23.193],
   ["M6", 296.064, 1.593], ["M6", 296.064, 6.993], ["M6", 296.064, 12.393], ["M6", 296.064, 17.793],
-  ["M6", 296.064, 23.193], ["M6", 296.064, 28.593], ["M6", 313.064, 1.593], ["M6", 313.064, 6.993],
-  ["M6", 313.064, 12.393], ["M6", 313.064, 17.793], ["M6", 313.064, 23.193], ["M6", 313.064, 28.593],
-  ["M6", 320.064, 1.593], ["M6", 320.064, 6.993], ["M6", 320.064, 12.393], ["M6", 320.064, 17.793],
-  ["M6", 320.064, 23.193], ["M6", 320.064, 28.593], ["M6", 337.064, 1.593], ["M6", 337.064, 6.993],
-  ["M6", 337.064, 12.393], ["M6", 337.064, 17.793], ["M6", 337.064, 23.193], ["M6", 337.064, 28.593],
+  ["M6", 296.064, 23.193], ["M6", 313.064, 1.593], ["M6", 313.064, 6.993], ["M6", 313.064, 12.393],
+  ["M6", 313.064, 17.793], ["M6", 313.064, 23.193], ["M6", 320.064, 1.593], ["M6", 320.064, 6.993],
+  ["M6", 320.064, 12.393], ["M6", 320.064, 17.793], ["M6", 320.064, 23.193], ["M6", 337.064, 1.593],
+  ["M6", 337.064, 6.993], ["M6", 337.064, 12.393], ["M6", 337.064, 17.793], ["M6", 337.064, 23.193],
   ["M6", 344.064, 1.593], ["M6", 344.064, 6.993], ["M6", 344.064, 12.393], ["M6", 344.064, 17.793],
-  ["M6", 344.064, 23.193], ["M6", 344.064, 28.593],
+  ["M6", 344.064, 23.193],
 ]
