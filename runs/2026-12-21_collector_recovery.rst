@@ -277,6 +277,31 @@ cells fewer after synthesis), routed at 09:56 to 37,369 cells with +31.3 ps
 in the flow's report but +7.9 ps of hold at FF and 2 overflows at global
 route, so it was not kept.
 
+The other checks of the level
+-----------------------------
+
+``signoff run signoff/mcs_collector.toml -j 4 --only
+lock,gatesim,size,equiv,rtl,structure,crossings,frozen,placement,macros,grid,routing,antenna,ir,drc,lvs,rebuilt,levels,goals,faults,record
+--out build/so_coll_rest`` (10:02 to 10:19) passed placement, size,
+structure, grid, crossings, the proofs ``equiv`` and ``rtl``, LVS, routing,
+the netlist simulation (24 of 24) and DRC. Two checks failed::
+
+    ERROR ir           0 of 2 items passed, 767 s
+            error drop/VDD: power.sources: ['M6', 2.088, 28.977] lies on no wire of VDD
+    FAIL  record       1 of 6 items passed, 0 s
+            fail synth_cells: 33284, recorded as 37642 (within 753)
+
+The IR feed points of the collector's sign-off configuration followed the
+old outline, and their top row lay outside the new one. The floorplan check
+(``scripts/check_floorplan.py`` with feeds and landings) failed the same
+way, 4 of 15. Commit ``c7b6eff`` renews them from the lines that the check
+prints, after which it passes 15 of 15. With them, ``signoff run signoff/mcs_collector.toml -j 4 --only ir --out
+build/so_coll_ir`` (10:20 to 10:28) passed, with a worst static drop of
+0.29% (2.0 mV), against 0.28% in release 1.0.1. The record check holds
+the run to ``runs/signoff.csv``, which keeps the figures of release 1.0.1,
+so it fails on every figure that this change moves, as intended, until a
+release run records new ones.
+
 Power
 -----
 
@@ -329,8 +354,11 @@ What is open
   does not set.
 * 37,398 cells as routed, about 1,400 above the 36,000 asked for.
 * The new outline moves the slices and the die. The slices, the top and
-  the revision ``eco`` were not laid out again, the IR feed points of the
-  collector's sign-off configuration follow the old outline, and no whole
-  sign-off of the collector was run (placement, routing, DRC, LVS, IR,
-  netlist simulation and the proofs of sign-off).
+  the revision ``eco`` were not laid out again. Only the slice's CI checks
+  were run in the new die (its floorplan and scan checks, and its feed
+  points against the top's straps, which pass), and the top's planned
+  floorplan (channels, layers and bands pass).
+* No single sign-off run covered every check of the collector: the checks
+  above ran in four runs on the same layout, and ``record`` fails until
+  ``runs/signoff.csv`` is renewed by a release run.
 * The mutant draw of the new RTL leaves three survivors in unchanged logic.
