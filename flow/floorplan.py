@@ -23,13 +23,18 @@ COLLECTOR_UTILIZATION = 0.50
 SLICE_CHANNEL = 23 * X_GRID        # 9.936 um between slices
 COLLECTOR_CHANNEL = 4 * Y_GRID     # 8.64 um from the slices to the collector
 SIDE_STRIP = 23 * X_GRID           # west (enqueue) and east (ring) strips, 9.936 um
-# South plus north strip: the south strip holds the four copy lanes' output
-# buffers (about 660 flops a lane) and gets 10.8 um, the north strip the grant
-# and credit-return registers.
-STRIP_TARGET = 22.0
+# The south strip holds the four copy lanes' output buffers (about 660 flops
+# a lane) and gets 10.8 um, the north strip the grant and credit-return
+# registers.
 SOUTH_STRIP = 5 * Y_GRID
 NORTH_STRIP_LEAST = 8.0
 CHANNEL_LIMIT = 12.0
+
+# The die and the slices keep the width of release 1.0, which the chip's
+# floorplan holds: it was sized for north and south strips of 22 um in all
+# around a collector of 5,020 um2. The collector is then sized from its own
+# cells within that die.
+SLICE_WIDTH = 82.944
 CORE_MARGIN = 1.08                 # 20 sites, 4 rows: pin access at a partition's edge
 
 # memories in the slice
@@ -82,22 +87,7 @@ def plan(slice_stats, collector_stats):
     slice_core_area = (slice_cells + slice_blocks) / SLICE_UTILIZATION
     collector_core_area = collector_cells / COLLECTOR_UTILIZATION
 
-    def strips(width):
-        row = SLICES * width + (SLICES - 1) * SLICE_CHANNEL
-        die_width = row + 2 * SIDE_STRIP
-        slice_height = slice_core_area / (width - 2 * CORE_MARGIN) + 2 * CORE_MARGIN
-        collector_height = collector_core_area / (row - 2 * CORE_MARGIN) + 2 * CORE_MARGIN
-        return die_width / 2 - slice_height - COLLECTOR_CHANNEL - collector_height
-
-    # widen the slice until south and north strips add up to the target
-    low, high = 20.0, 400.0
-    for _ in range(100):
-        middle = (low + high) / 2
-        if strips(middle) < STRIP_TARGET:
-            low = middle
-        else:
-            high = middle
-    slice_width = snap_near(high, X_GRID)
+    slice_width = SLICE_WIDTH
     slice_height = snap_up(slice_core_area / (slice_width - 2 * CORE_MARGIN) + 2 * CORE_MARGIN, ROW_HEIGHT)
     row = round(SLICES * slice_width + (SLICES - 1) * SLICE_CHANNEL, 4)
     collector_height = snap_up(collector_core_area / (row - 2 * CORE_MARGIN) + 2 * CORE_MARGIN, ROW_HEIGHT)
@@ -106,7 +96,8 @@ def plan(slice_stats, collector_stats):
 
     # The south strip gets its full height first, for the copy lanes; the
     # collector then sits on the row grid above the slices, and the north
-    # strip keeps what is left.
+    # strip keeps what is left. A collector too low for its die moves up a
+    # grid step at a time, until the north strip is narrow enough.
     spare = die_height - slice_height - COLLECTOR_CHANNEL - collector_height
     south = min(SOUTH_STRIP, snap_down(spare - NORTH_STRIP_LEAST, Y_GRID))
     slices = []
@@ -116,6 +107,8 @@ def plan(slice_stats, collector_stats):
             "y": south,
         })
     collector = {"x": SIDE_STRIP, "y": snap_up(south + slice_height + COLLECTOR_CHANNEL, Y_GRID)}
+    while die_height - collector["y"] - collector_height > CHANNEL_LIMIT:
+        collector["y"] = round(collector["y"] + Y_GRID, 4)
 
     north = round(die_height - collector["y"] - collector_height, 4)
     channels = {
