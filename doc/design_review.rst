@@ -15,8 +15,10 @@ Findings from DR-14 on came up later, while the plan and the interface were
 written out in full, and each went through the same steps. Findings from
 DR-20 on came from a second review of the plan, whose cases were run as
 directed tests on the design. DR-25 and DR-26 came from checking the
-collector's plan for release 1.1 against its floorplan and its proof. Every row names the run or check that covers
-it. Runs are those of the top-level testbench,
+collector's plan for release 1.1 against its floorplan and its proof, and
+DR-27 on from the review of that plan and its RTL change, given only the
+requirements, the plan and the change. Every row names the run or check that
+covers it. Runs are those of the top-level testbench,
 named by their ``+test`` argument.
 
 .. list-table::
@@ -290,11 +292,12 @@ named by their ``+test`` argument.
        its old outline, the collector fills 46.8% after placement, outside
        its window of 47% to 53%.
      - high
-     - The collector is laid out in its new outline. The slices, the top and
-       the revision ``eco`` need new layouts in the new die, after the top's
-       clock tree closes hold there.
-     - the collector's layout and sign-off in the run record *Collector
-       recovery*; the top in the new die is not yet run
+     - The die and the slices keep the outlines of release 1.0, and only the
+       collector is sized again from its cells, to 361.584 x 28.35 um, one
+       2.16 um grid step higher than the rows allow, so that the channel
+       under it is 10.8 um and the north strip 10.53 um.
+     - the floorplan checks of every level in ``make signoff``, and CI's
+       ``floorplan_top_channels`` and ``floorplan_top_bands``
    * - DR-26
      - A plain comparison that replaces the comparator tree can differ at an
        edge. With the counter base equal to the lower edge of the window
@@ -307,3 +310,57 @@ named by their ``+test`` argument.
        register, and the proof is seen to fail on this edge.
      - ``make equivalence-collector`` and ``make
        bad-input-equivalence-collector``
+   * - DR-27
+     - The plan gave the collector's new outline as 359.856 x 28.89 um. For
+       this RTL the floorplan script gives 28.35 um; 28.89 um belongs to
+       another trial, with 35,001 cells, and the channels that follow from it
+       differ.
+     - medium
+     - The plan quotes the outline that the script writes, in the die of
+       release 1.0 (DR-25).
+     - the floorplan checks of every level in ``make signoff``
+   * - DR-28
+     - The plan named the counter base to ``above_high`` as the worst path,
+       from placement. In the first routed layout the router's timer reads
+       +21.9 ps at SS from the award register to ``award[34]`` (+27.2 ps in
+       release 1.0.1), a path the change does not touch, and the counter
+       path comes third.
+     - medium
+     - The plan judges the change by its routed and sign-off figures, which
+       must keep at least release 1.0.1's setup and hold.
+     - the collector's sign-off timing in ``make signoff``
+   * - DR-29
+     - The collector's IR feed points in its sign-off configuration lie at
+       y = 28.977 um, outside a strip of 28.35 um.
+     - low
+     - The feed points are renewed from the lines that the floorplan check
+       prints for the new outline.
+     - the floorplan check's ``feeds`` and ``landings``, and sign-off's IR
+       check of the collector
+   * - DR-30
+     - The plan stated that unwanted credits come back within 40 cycles of
+       their grant, without the interface's conditions. With
+       ``RETURN_TIMEOUT`` at its reset value of 256, a request for a
+       destination at cycle 0 whose entry is then dropped, and a grant for
+       it at cycle 10, the credit goes back at about cycle 260.
+     - low
+     - The plan cites the bound with its conditions from the interface
+       document. The design is unchanged.
+     - ``+test=credits`` and credit conservation in every run
+   * - DR-31
+     - The plan explained the idle timers' 220 more cells by the plain
+       comparison being larger than the tree. With the tree put back for the
+       idle timers alone the collector synthesizes to 34,329 cells, against
+       33,284 with plain operators throughout.
+     - low
+     - The reason is dropped, and the plain operators stay.
+     - synthesis of the collector (``make synth-mcs_collector``)
+   * - DR-32
+     - The plan's sizes section still gave a slice of 82.5 x 129.1 um and a
+       collector of 359.9 x 30.2 um for the current RTL, asked for power of
+       at least 7.1 mW where at most was meant, and gave the collector's
+       inputs about 630 ps where its own terms give (777 - 33 - 30) / 1.05 =
+       680 ps.
+     - low
+     - The figures and the wording are corrected.
+     - the floorplan checks of every level in ``make signoff``

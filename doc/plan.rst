@@ -477,20 +477,23 @@ the same flow):
      - +8.9 ps
 
 By structure the synthesized cells go to 4,992 in the counters, 10,475 in
-the offers, 8,159 in the awards, 4,227 in the idle timers (220 more, since
-the plain comparison is larger than the tree there), 247 in the settings,
-3,069 in the pick and 2,114 in the return word. Routing has added about 190
-cells to the placed collector, so the aim for release 1.1 is about 37,100
-cells as routed. The 36,000 that release 1.1 asks for is about 1,100 cells
-further, and this plan has no recovery for them that keeps the timing.
+the offers, 8,159 in the awards, 4,227 in the idle timers (220 more, though the
+tree put back there alone gives 34,329 cells in all), 247 in the settings,
+3,069 in the pick and 2,114 in the return word. The first layout added 496
+cells in routing to the 36,902 placed, so the collector comes to about
+37,400 cells as routed. The 36,000 that release 1.1 asks for is about 1,400
+cells further, and this plan has no recovery for them that keeps the timing.
 
 Timing holds because no path gains a register stage or a level of the
 function: the late inputs (grants, requests and releases) still only select
 among prepared small counts, and synthesis sizes the comparators and adders
-for the same constraints. The worst path is still from a counter base to
-``above_high``, and placement gives it more slack than before. The routed
-and sign-off figures must be at least those of release 1.0.1 (+48.5 ps setup
-at SS, +9.6 ps hold at FF, 7.1 mW). The first layout of the plain operators
+for the same constraints. Placement gives the counter base to
+``above_high`` more slack than before, but the routed and sign-off figures
+decide. In the first routed layout the worst paths are the award registers
+to their output pins (``award[34]`` at +21.9 ps by the router's timer),
+which this change does not touch, and the counter base to ``above_high``
+comes third. Setup at SS and hold at FF at sign-off must stay at least those
+of release 1.0.1 (+48.5 ps and +9.6 ps), and power at most its 7.1 mW. The first layout of the plain operators
 kept +43.5 ps and +9.3 ps at sign-off, with 7.0 mW, because the clock tree
 came out with 23.9 ps of skew where release 1.0.1 has 18.3 ps (run record
 *Collector recovery*). Until a layout keeps both slacks, this aim is not
@@ -499,10 +502,11 @@ met.
 Every register keeps its value cycle for cycle, so the collector's ports
 behave exactly as in release 1.0.1. A return word leaves in the same cycle
 as before, a new ``HIGH_WATER`` or ``RETURN_TIMEOUT`` takes effect in the
-same cycle as before, and the bounds of the interface document hold
-unchanged: unwanted credits come back within 40 cycles of their grant,
-a counter above ``HIGH_WATER`` is served within 32 cycles, and the credits
-held inside stay within ``HIGH_WATER`` + 256 for each destination.
+same cycle as before, and the bounds of *Lichinga-MCS interface*, section
+"Credits", hold unchanged: a counter above ``HIGH_WATER`` is served within
+32 cycles, the credits held inside stay within ``HIGH_WATER`` + 256 for each
+destination, and, under that section's conditions, unwanted credits come
+back within 40 cycles of their grant.
 
 The release 1.0.1 collector is kept in ``reference/`` with its modules
 renamed (``mcs_collector_101`` and its three units). ``make
@@ -513,16 +517,19 @@ on a copy whose window below the high-water level also takes the counter
 base that equals its lower edge, and passes only on the verdict
 NOT-EQUIVALENT.
 
-The smaller netlist changes the floorplan, which the floorplan script
-derives from the synthesized area. The collector becomes 359.856 x 28.89 um
-(from 361.584 x 30.24 um), the slices 82.512 x 130.41 um (from 82.944 x
-129.6 um) and the die 379.728 x 190.08 um (from 381.456 x 190.08 um). Kept
-in its old outline, the collector would fill 46.8% after placement, outside
-its window of 47% to 53%. The slices, the top and the revision ``eco`` then
-need new layouts. This is the die of the sizing trial of 20 December, in
-which the top's hold at FF failed by 21.4 ps between the north-strip port
-registers and its clock skew reached 64.5 ps (run record *Collector sized
-for its placed area*), so the top's tree has to be closed for it first.
+The smaller netlist would change the whole floorplan, since the floorplan
+script derived the slices' width and the die from both partitions' areas:
+the collector would become 359.856 x 28.35 um, the slices 82.512 x 130.41 um
+and the die 379.728 x 190.08 um, the die of the sizing trial of 20 December
+in which the top's hold at FF failed by 21.4 ps (run record *Collector sized
+for its placed area*). Kept in its old outline, the collector would fill
+46.8% after placement, outside its window of 47% to 53%. The die and the
+slices therefore keep the outlines of release 1.0, which the chip's
+floorplan holds, and only the collector is sized again from its own cells:
+361.584 x 28.35 um. Placed on the row grid above the slices it would leave a
+north strip of 12.69 um, so it moves up one 2.16 um step, to a 10.8 um
+channel under it and a 10.53 um north strip, both within 12 um. The die
+keeps its 2:1 shape and its 16 M7 bands.
 
 Top ports
 ~~~~~~~~~
@@ -601,7 +608,7 @@ view.
 The first placement used an even 40% for the partition on every port, and
 the collector missed by 485 ps on its request inputs, which feed the award
 and return logic of every destination. The 70% input share gives that logic
-about 630 ps after the 33 ps of uncertainty, 30 ps of setup and the 5%
+about 680 ps after the 33 ps of uncertainty, 30 ps of setup and the 5%
 derate. The minimum input delay is 25 ps, the top's fastest clock to output
 at FF, and the minimum output delay is 0. Each partition closes hold with
 6 ps more than the 8 ps uncertainty, because flat timing across the
@@ -673,7 +680,7 @@ INVx1 is 0.044 um2, a NAND2xp5 0.058 um2).
      -
    * - cell area (synthesis, current RTL)
      - 3,588 um2
-     - 4,387 um2
+     - 4,063 um2
      - before scan and repair
    * - macro area
      - 1,264 um2
@@ -692,9 +699,9 @@ INVx1 is 0.044 um2, a NAND2xp5 0.058 um2).
      - 7.4%
      - placed cell area over the synthesized area with scan
    * - outline (floorplan of the current RTL)
-     - 82.5 x 129.1 um
-     - 359.9 x 30.2 um
-     - the slice from its synthesized area with scan, the collector from its placed area, at 52% and 50%
+     - 82.944 x 129.6 um
+     - 361.584 x 28.35 um
+     - the slice's width kept from release 1.0, the collector from its placed area, at 52% and 50%
 
 The collector's length is set by the slice row (4 x 63.6 + 3 x 10 =
 284.4 um), and 15 um of height gives it 4,266 um2, 17% over the estimate.
@@ -727,12 +734,12 @@ because the collector is wire-bound. The slice's growth keeps it inside its
 52% window (53.8% placed), but the collector came to 53.3%, so the script
 sizes the collector for its placed netlist, its scan area grown by 7.4%.
 
-For the current RTL this gives a slice of 82.5 x 129.1 um, a collector strip
-of 359.9 x 30.2 um and a die of 379.7 x 190.1 um, still 2:1. Placement and
-repair then bring the slice to 53.8% and the collector to 50.0%, and routing
-to 56.0% and 50.5% (run of 12-20 13:02 to 13:06 at four threads, commit
-50676ef). Re-measure both growth figures when the RTL changes, since each
-moves with the logic and wiring of its partition.
+Since release 1.1 the slices keep the width of release 1.0 (82.944 um) and
+the die its 381.456 x 190.08 um, and only the heights follow the areas: for
+the current RTL a slice of 82.944 x 129.6 um and a collector strip of
+361.584 x 28.35 um (section "Credit collector"). Re-measure both growth
+figures when the RTL changes, since each moves with the logic and wiring of
+its partition.
 
 Die and channels
 ~~~~~~~~~~~~~~~~
