@@ -9,6 +9,11 @@ source $::env(FLOW_DIR)/report_stage.tcl
 # repair on global routes padded the wrong registers, used up its buffer
 # budget and left real misses behind.
 if {[info exists ::env(SKIP_INCREMENTAL_REPAIR)] && $::env(SKIP_INCREMENTAL_REPAIR)} {
+  # set the router's repair to the level's limits
+  if {[info exists ::env(REPAIR_LIMITS_TCL)] && $::env(REPAIR_LIMITS_TCL) ne ""} {
+    source $::env(REPAIR_LIMITS_TCL)
+  }
+
   estimate_parasitics -global_routing
   repair_design
   global_route -start_incremental
