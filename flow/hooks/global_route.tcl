@@ -9,9 +9,10 @@ source $::env(FLOW_DIR)/report_stage.tcl
 # repair on global routes padded the wrong registers, used up its buffer
 # budget and left real misses behind.
 if {[info exists ::env(SKIP_INCREMENTAL_REPAIR)] && $::env(SKIP_INCREMENTAL_REPAIR)} {
-  # set the router's repair to the level's limits
-  if {[info exists ::env(REPAIR_LIMITS_TCL)] && $::env(REPAIR_LIMITS_TCL) ne ""} {
-    source $::env(REPAIR_LIMITS_TCL)
+  # the router's own repair settings, where the level names them
+  set ::hold_repair_args {}
+  if {[info exists ::env(REPAIR_SETTINGS_TCL)] && $::env(REPAIR_SETTINGS_TCL) ne ""} {
+    source $::env(REPAIR_SETTINGS_TCL)
   }
 
   estimate_parasitics -global_routing
@@ -27,7 +28,7 @@ if {[info exists ::env(SKIP_INCREMENTAL_REPAIR)] && $::env(SKIP_INCREMENTAL_REPA
   global_route -end_incremental
 
   estimate_parasitics -placement
-  repair_timing -hold -hold_margin $::env(HOLD_SLACK_MARGIN)
+  repair_timing -hold -hold_margin $::env(HOLD_SLACK_MARGIN) {*}$::hold_repair_args
   global_route -start_incremental
   detailed_placement
   global_route -end_incremental

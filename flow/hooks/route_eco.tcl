@@ -41,6 +41,12 @@ proc placed_cells {} {
 # are named here, as before the repair after detailed placement.
 set_dont_use $::env(DONT_USE_CELLS)
 
+# the router's own repair settings, where the level names them
+set ::hold_repair_args {}
+if {[info exists ::env(REPAIR_SETTINGS_TCL)] && $::env(REPAIR_SETTINGS_TCL) ne ""} {
+  source $::env(REPAIR_SETTINGS_TCL)
+}
+
 set block [ord::get_db_block]
 set margin $::env(ROUTED_HOLD_MARGIN)
 set_propagated_clock [all_clocks]
@@ -53,7 +59,7 @@ set added_total 0
 for {set round 1} {$round <= 3 && $hold < $margin} {incr round} {
   set before [placed_cells]
   global_route -start_incremental
-  repair_timing -hold -hold_margin $margin
+  repair_timing -hold -hold_margin $margin {*}$::hold_repair_args
   detailed_placement
   check_placement
   global_route -end_incremental

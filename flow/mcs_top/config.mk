@@ -31,10 +31,11 @@ include $(PROJECT_DIR)/flow/common.mk
 export SETUP_SLACK_MARGIN = 30
 export SKIP_INCREMENTAL_REPAIR = 1
 
-# Repair slew, capacitance and fanout to the libraries' limits alone. The
-# router's own cures of nets into and beside the partitions, which no limit
-# asks for, took 2,996 buffers at global routing (see tools/).
-export REPAIR_LIMITS_TCL = $(PROJECT_DIR)/tools/repair_limits.tcl
+# Repair slew, capacitance and fanout to the libraries' limits alone, and pad
+# hold only where an end misses its aim. The router's own cures of nets into
+# and beside the partitions, which no limit asks for, took 2,996 buffers at
+# global routing (see tools/).
+export REPAIR_SETTINGS_TCL = $(PROJECT_DIR)/tools/repair_settings.tcl
 
 # Aim hold 5 ps past the uncertainty before routing, and leave the rest to
 # the hold ECO on the extracted wires. An aim of 20 ps, once taken for the
