@@ -37,13 +37,15 @@ export SKIP_INCREMENTAL_REPAIR = 1
 # global routing (see tools/).
 export REPAIR_SETTINGS_TCL = $(PROJECT_DIR)/tools/repair_settings.tcl
 
-# Aim hold 5 ps past the uncertainty before routing, and leave the rest to
-# the hold ECO on the extracted wires. An aim of 20 ps, once taken for the
-# 3.5 ps by which sign-off read hold at FF below the flow, padded on
-# estimates alone: 4,791 hold buffers for +11.0 ps at FF, where 5 ps and the
-# ECO give 3,512 for +6.7 ps, and sign-off reads +6.6 ps (run of 12-20 14:12).
-export HOLD_SLACK_MARGIN = 5
+# Aim hold 10 ps short of met before routing and pad the rest on the
+# extracted wires, because the estimates before routing read the top's
+# registers up to 12 ps later against the partitions' pins than the routed
+# tree does. Routed trials set the aim (see the run record of the top's
+# slew and hold buffers).
+export HOLD_SLACK_MARGIN = -10
 
-# After detailed routing, pad hold on the extracted wires to 5 ps past the
-# uncertainty, in up to three rounds (see the detailed route hook).
-export ROUTED_HOLD_MARGIN = 5
+# After detailed routing, pad hold on the extracted wires to 10 ps past the
+# uncertainty, in up to three rounds (see the detailed route hook). Sign-off's
+# timer reads hold up to 5.4 ps below the flow's on the same layout, so an
+# aim of 5 ps here left sign-off at +0.3 ps.
+export ROUTED_HOLD_MARGIN = 10
