@@ -733,6 +733,76 @@ area without the SRAM macros or the partitions.
      - 0
      - 21,299
      - 3,297
+   * - 12-21 09:29
+     - top, router's cures off
+     - routed
+     - +100
+     - 0
+     - +22 / +6
+     - 0
+     - 0
+     - 18,508
+     - 3,068
+   * - 12-21 09:32
+     - top, hold aim -10 ps
+     - routed
+     - +128
+     - 0
+     - +15 / +10
+     - 0
+     - 0
+     - 19,020
+     - 3,113
+   * - 12-21 09:42
+     - top, failing ends only
+     - routed
+     - +101
+     - 0
+     - +22 / +6
+     - 0
+     - 0
+     - 17,481
+     - 2,983
+   * - 12-21 09:45
+     - top, hold aim -10 ps
+     - routed
+     - +114
+     - 0
+     - +9 / +5
+     - 0
+     - 0
+     - 16,755
+     - 2,927
+   * - 12-21 09:49
+     - top, hold aim -30 ps
+     - routed
+     - +71
+     - 0
+     - +20 / +5
+     - 0
+     - 0
+     - 16,311
+     - 2,889
+   * - 12-21 09:51
+     - top, aims -30 and 10 ps
+     - routed
+     - +82
+     - 0
+     - +20 / +10
+     - 0
+     - 0
+     - 16,638
+     - 2,914
+   * - 12-21 09:55
+     - top, aims -10 and 10 ps
+     - routed
+     - +104
+     - 0
+     - +15 / +10
+     - 0
+     - 0
+     - 16,942
+     - 2,941
 
 Releases
 --------
@@ -829,3 +899,8 @@ Records
   ``make signoff SIGNOFF_FLAGS=--release`` from a clean checkout passed
   whole, with the hand-off manifests ``release_1.0.1_manifest_base.txt`` and
   ``release_1.0.1_manifest_eco.txt``.
+* ``2026-12-21_top_slew_hold.rst``: the top's slew buffers, bought by the
+  router's crosstalk cures, and its hold buffers at the partition boundary,
+  bought by estimates before routing and by the hold repair's slack in hand.
+  The runs of 09:32, 09:45, 09:49 and 09:51 were trials in build folders of
+  their own.
