@@ -4,9 +4,9 @@
 # for it: nets into the inputs of hardened blocks, nets in the channels beside
 # and over them, resets and long wires. At the top it found 1 slew violation
 # and bought 2,996 buffers in 2,841 nets for these cures, every such net at
-# most half of its slew limit before the repair. Sign-off times without
-# crosstalk and judges slew, capacitance and fanout by Liberty and the SDC, so
-# the repair keeps to those limits alone.
+# most half of its slew limit before the repair. Sign-off times coupling as
+# load without crosstalk windows and judges slew, capacitance and fanout by
+# Liberty and the SDC, so the repair keeps to those limits alone.
 set_signoff_parts -noise_cures 0
 
 # Pad only the ends that miss the hold aim. By default laypnr's hold repair
