@@ -68,7 +68,7 @@ SYNTH_DEPS_mcs_top = $(foreach level,$(PARTITIONS),$(BUILD)/$(level)/views.done)
   $(addprefix synth-,$(LEVELS)) $(addprefix floorplan-,$(LEVELS)) $(addprefix place-,$(LEVELS)) \
   $(addprefix views-,$(LEVELS)) $(addprefix cts-,$(LEVELS)) $(addprefix grt-,$(LEVELS)) \
   $(addprefix route-,$(LEVELS)) $(addprefix final-,$(LEVELS)) $(addprefix flat-timing-,slow fast) $(addprefix flat-timing-shift-,slow fast) \
-  $(addprefix margin-trial-,$(LEVELS))
+  $(addprefix margin-trial-,$(LEVELS)) $(addprefix scan-hops-,$(LEVELS))
 
 all: $(addprefix place-,$(LEVELS)) pictures
 
@@ -639,6 +639,23 @@ $(addprefix margin-trial-,$(LEVELS)): margin-trial-%:
 	  SLOW_LIBS="$(CELL_LIBS_slow) $(VIEW_MACRO_LIBS_slow_$*)" FAST_LIBS="$(CELL_LIBS_fast) $(VIEW_MACRO_LIBS_fast_$*)" \
 	  DONT_USE_CELLS="*x1p*_ASAP7* *xp*_ASAP7* SDF* ICG*" RC_TCL=$(KIT_DIR)/setRC.tcl \
 	  $(PNR_CMD) scripts/margin_trial.tcl 2>&1 | tee $(BUILD)/margin_trial/$*_$(MARGIN).log | grep "^margin trial\|^FAIL"
+
+# Every scan hop of a level at FF, with its clock leaves and hold buffers, on
+# the routed level (HOPS_STAGE=final) or after the clock tree's repair
+# (HOPS_STAGE=cts, on placement estimates)
+HOPS_STAGE ?= final
+HOPS_ODB_final = $(ORFS_RESULTS)/6_final.odb
+HOPS_SDC_final = $(BUILD)/$*/final.sdc
+HOPS_SPEF_final = $(BUILD)/$*/final.spef
+HOPS_ODB_cts = $(ORFS_RESULTS)/4_1_cts.odb
+HOPS_SDC_cts = $(ORFS_RESULTS)/4_cts.sdc
+HOPS_SPEF_cts =
+$(addprefix scan-hops-,$(LEVELS)): scan-hops-%:
+	@mkdir -p $(BUILD)/scan_hops
+	@set -o pipefail; ODB=$(HOPS_ODB_$(HOPS_STAGE)) SDC=$(HOPS_SDC_$(HOPS_STAGE)) SPEF=$(HOPS_SPEF_$(HOPS_STAGE)) \
+	  SLOW_LIBS="$(CELL_LIBS_slow) $(VIEW_MACRO_LIBS_slow_$*)" FAST_LIBS="$(CELL_LIBS_fast) $(VIEW_MACRO_LIBS_fast_$*)" \
+	  RC_TCL=$(KIT_DIR)/setRC.tcl OUT=$(BUILD)/scan_hops/$*_$(HOPS_STAGE).tsv \
+	  $(PNR_CMD) scripts/scan_hops.tcl 2>&1 | tee $(BUILD)/scan_hops/$*_$(HOPS_STAGE).log | grep "^scan hops\|^FAIL"
 
 # Each own check must fail on its bad input in tests/cases and print every
 # expected message. A message is part of a line, and | parts the messages.
