@@ -179,7 +179,8 @@ report-%:
 
 # ---------------------------------------------------------------- clock tree
 
-CTS_FLOW := flow/clock_tree.tcl flow/port_slew.tcl flow/report_stage.tcl flow/hooks/cts_start.tcl flow/hooks/cts.tcl
+CTS_FLOW := flow/clock_tree.tcl flow/port_slew.tcl flow/report_stage.tcl flow/hooks/cts_start.tcl flow/hooks/cts.tcl \
+  flow/scan_reorder.tcl
 
 # Registers of one clock may spread over 5% of the period, as sign-off allows
 # those at the ports on ASAP7.

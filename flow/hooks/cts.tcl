@@ -15,6 +15,10 @@ read_sdc $::env(LEVEL_SDC)
 source $::env(FLOW_DIR)/port_slew.tcl
 set_propagated_clock [all_clocks]
 estimate_parasitics -placement
+
+# stitch the scan chains again in clock tree order
+source $::env(FLOW_DIR)/scan_reorder.tcl
+estimate_parasitics -placement
 report_stage cts_built
 
 # repair setup and hold, then legalize
