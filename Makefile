@@ -180,7 +180,7 @@ report-%:
 # ---------------------------------------------------------------- clock tree
 
 CTS_FLOW := flow/clock_tree.tcl flow/port_slew.tcl flow/report_stage.tcl flow/hooks/cts_start.tcl flow/hooks/cts.tcl \
-  flow/scan_reorder.tcl
+  flow/scan_reorder.tcl flow/hold_aim.tcl
 
 # Registers of one clock may spread over 5% of the period, as sign-off allows
 # those at the ports on ASAP7.
@@ -214,7 +214,7 @@ $(BUILD)/%/cts.done: $(BUILD)/%/cts.stamp scripts/clock_report.py
 # ---------------------------------------------------------------- routing
 
 ROUTE_FLOW := flow/hooks/global_route_start.tcl flow/hooks/global_route.tcl flow/hooks/detail_route.tcl \
-  flow/hooks/route_eco.tcl flow/report_stage.tcl
+  flow/hooks/route_eco.tcl flow/report_stage.tcl flow/hold_aim.tcl
 
 $(addprefix grt-,$(LEVELS)): grt-%: $(BUILD)/%/grt.done
 $(addprefix route-,$(LEVELS)): route-%: $(BUILD)/%/route.done

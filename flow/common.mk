@@ -58,10 +58,8 @@ export CLOCK_DETACHED_MACROS ?=
 export PRE_CTS_TCL = $(FLOW_DIR)/hooks/cts_start.tcl
 export POST_CTS_TCL = $(FLOW_DIR)/hooks/cts.tcl
 
-# Aim hold 10 ps past the constraints' uncertainty, for the wires that
-# extraction finds after routing and for flat timing, which read hold inside
-# a partition a few ps worse than the partition alone (collector 3.2 ps at FF
-# alone with a 5 ps aim).
+# Aim hold past the constraints' uncertainty before routing; each level sets
+# its own aim, and the partitions pad the rest on the extracted wires.
 export HOLD_SLACK_MARGIN ?= 10
 
 # routing: most tracks are kept back on M2, where every pin is reached, and

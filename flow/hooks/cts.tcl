@@ -1,6 +1,7 @@
 # After the clock tree
 source $::env(FLOW_DIR)/clock_tree.tcl
 source $::env(FLOW_DIR)/report_stage.tcl
+source $::env(FLOW_DIR)/hold_aim.tcl
 
 # hang the SRAM clock pins on the register tree
 attach_macro_clocks BUFx12f_ASAP7_75t_L
@@ -22,7 +23,7 @@ estimate_parasitics -placement
 report_stage cts_built
 
 # repair setup and hold, then legalize
-repair_timing_helper
+repair_timing_aimed
 detailed_placement
 check_placement -verbose
 estimate_parasitics -placement

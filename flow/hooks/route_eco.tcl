@@ -1,5 +1,6 @@
 # Hold ECO on the routed layout
 source $::env(FLOW_DIR)/report_stage.tcl
+source $::env(FLOW_DIR)/hold_aim.tcl
 
 # Extract the routed wires and read them into each corner by name, as the
 # final report does, so that each round is timed as sign-off times it.
@@ -53,7 +54,7 @@ set added_total 0
 for {set round 1} {$round <= 3 && $hold < $margin} {incr round} {
   set before [placed_cells]
   global_route -start_incremental
-  repair_timing -hold -hold_margin $margin
+  repair_hold_aimed $margin
   detailed_placement
   check_placement
   global_route -end_incremental

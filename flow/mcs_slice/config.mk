@@ -20,3 +20,14 @@ export PORT_SLEW_LIMIT = 150
 # loop kept +27.1 ps and reached +99 ps only with a 60 ps margin.
 
 include $(PROJECT_DIR)/flow/common.mk
+
+# Hold: aim 5 ps past the uncertainty at the clock tree, repair only failing
+# endpoints at global routing, and pad to 10 ps on the extracted wires after
+# routing, each aim exact (flow/hold_aim.tcl). The 10 ps cover flat timing,
+# which reads hold inside a partition a few ps worse than the partition
+# alone. The aims come from routed trials (run record "Scan order by clock
+# tree and hold aims from routed trials").
+export HOLD_AIM_EXACT = 1
+export HOLD_SLACK_MARGIN = 5
+export GLOBAL_ROUTE_HOLD_MARGIN = -0.1
+export ROUTED_HOLD_MARGIN = 10
