@@ -64,7 +64,7 @@ BLOCK_LEFS_mcs_slice := $(MEMORY_LEFS)
 BLOCK_LEFS_mcs_top = $(foreach level,$(PARTITIONS),$(BUILD)/$(level)/views/$(level).lef)
 SYNTH_DEPS_mcs_top = $(foreach level,$(PARTITIONS),$(BUILD)/$(level)/views.done)
 
-.PHONY: all FORCE clean pictures routed-pictures ci-place ci-equivalence equivalence-top bad-input-equivalence-top equivalence-loop bad-input-equivalence-loop loop-timing bad-input-loop-timing bad-input-equivalence-slice signoff signoff-base flat-timing slvt-share utilization cell-classes check-bad-inputs bad-inputs-scripts \
+.PHONY: all FORCE clean pictures routed-pictures ci-place ci-clock-tree ci-equivalence equivalence-top bad-input-equivalence-top equivalence-loop bad-input-equivalence-loop loop-timing bad-input-loop-timing bad-input-equivalence-slice signoff signoff-base flat-timing slvt-share utilization cell-classes check-bad-inputs bad-inputs-scripts \
   $(addprefix synth-,$(LEVELS)) $(addprefix floorplan-,$(LEVELS)) $(addprefix place-,$(LEVELS)) \
   $(addprefix views-,$(LEVELS)) $(addprefix cts-,$(LEVELS)) $(addprefix grt-,$(LEVELS)) \
   $(addprefix route-,$(LEVELS)) $(addprefix final-,$(LEVELS)) $(addprefix flat-timing-,slow fast) $(addprefix flat-timing-shift-,slow fast) \
@@ -696,6 +696,10 @@ BAD_HANDOFF = python3 scripts/handoff_manifest.py tests/cases/handoff --revision
 BAD_HANDOFF_OUTSIDE = python3 scripts/handoff_manifest.py tests/cases/handoff_outside --revision outside --level mcs_slice \
   --output $(BAD_INPUTS)/handoff_outside_manifest.txt
 
+# a chain that enters a clock leaf twice and leaves a flop off
+BAD_SCAN_ORDER = python3 scripts/check_floorplan.py mcs_slice --def tests/cases/floorplan/scan_order.def --lef $(CELL_LEFS) \
+  --checks scan,order
+
 # a GDS stream whose library date record holds 20 bytes, not 24
 BAD_GDS_DATES = printf '\000\006\000\002\002\130\000\030\001\002%020d\000\004\004\000' 0 > $(BAD_INPUTS)/short_date.gds \
   && python3 scripts/gds_dates.py $(BAD_INPUTS)/short_date.gds $(BAD_INPUTS)/short_date_fixed.gds
@@ -712,6 +716,7 @@ bad-inputs-scripts:
 	$(call expect_failure,cell_classes_count,$(BAD_CELL_CLASSES_COUNT),FAIL  tiny: 3 cells as routed, where the final run in the run table reports 4)
 	$(call expect_failure,slvt_share,$(BAD_SLVT_SHARE),FAIL  mcs_collector: 40.0% of its cells are SLVT)
 	$(call expect_failure,utilization,$(BAD_UTILIZATION),FAIL  utilization: mcs_slice fills 61.1% of its|FAIL  channels: east strip is 13.000 um wide in the final top (at most 12)|FAIL  channels: slice 1 to 2 is 8.640 um wide in the final top)
+	$(call expect_failure,scan_order,$(BAD_SCAN_ORDER),FAIL  order: chain 0 crosses between clock leaves 2 times over 2 leaves, 1 leaves in more than one run, such as clock_a entered 2 times|FAIL  scan: 1 scan flops are on no chain, such as flop_b1)
 	$(call expect_failure,gds_dates,$(BAD_GDS_DATES),FAIL  $(BAD_INPUTS)/short_date.gds: BGNLIB at byte 6 holds 20 bytes, not 24)
 	$(call expect_failure,handoff,$(BAD_HANDOFF),FAIL  mcs_slice: mcs_slice.lef (lef) is missing|FAIL  mcs_slice: mcs_slice_typical.lib (lib_typical) is empty|FAIL  mcs_slice: mcs_slice_fast.lib is not the library mcs_slice_fast|FAIL  mcs_slice: mcs_slice_fast.lib has nominal voltage 0.63|FAIL  mcs_slice: mcs_slice.gds does not start with a GDS header record|FAIL  mcs_slice: constraints/source/mcs_slice_func.sdc sources constraints/source/mcs_partition.sdc|FAIL  mcs_slice: mcs_slice.v differs from the file that|FAIL  mcs_slice: notes.txt is not a view of the hand-off|FAIL  mcs_slice: constraints/mcs_slice_func.resolved.sdc (sdc_func) is missing|FAIL  mcs_slice: constraints/mcs_slice_shift.resolved.sdc line 4 runs source|FAIL  mcs_slice: constraints/mcs_slice_shift.resolved.sdc line 5 calls at_mean_arrival|FAIL  mcs_slice: constraints/mcs_slice_shift.resolved.sdc line 6 calls [expr], which is no standard SDC command|FAIL  mcs_slice: constraints/mcs_slice_shift.resolved.sdc line 7 uses the Tcl variable output_share|FAIL  mcs_slice: constraints/mcs_slice_shift.resolved.sdc line 8 sets a port delay without a number|FAIL  mcs_slice: constraints/mcs_slice_shift.resolved.sdc defines no clock core_clk)
 	$(call expect_failure,handoff_outside,$(BAD_HANDOFF_OUTSIDE),FAIL  mcs_slice: constraints/mcs_slice_func.resolved.sdc line 5 reads /somewhere/outside.tcl, outside the hand-off|handoff: revision outside: 16 passed, 1 failed)
@@ -755,6 +760,16 @@ ci-place-%:
 	@LEVEL_DIR=$(PROJECT_DIR)/$(BUILD)/$* ODB=$(ORFS_RESULTS)/3_3_place_gp.odb SDC=$(PROJECT_DIR)/$(SDC_$*) \
 	LIBS="$(SLOW_CELL_LIBS) $(SYNTH_MACRO_LIBS_$*)" \
 	  $(PNR_CMD) flow/check_place.tcl 2>&1 | tee $(BUILD)/$*/check_place.log
+
+# The placed slice on through its clock tree, where the chains are stitched
+# again in clock tree order (def/4_cts.def), for CI's scan order check
+ci-clock-tree:
+	$(MAKE) --no-print-directory ci-clock-tree-$(CI_LEVEL)
+
+ci-clock-tree-%:
+	@echo "clock tree: $* on $(NUM_CORES) threads"
+	@$(ORFS) $(ORFS_RESULTS)/4_1_cts.odb > $(BUILD)/$*/ci_cts.log 2>&1 || { tail -30 $(BUILD)/$*/ci_cts.log; exit 1; }
+	@grep "^scan order:\|^report: cts " $(BUILD)/$*/ci_cts.log
 
 # Prove the stitched netlist equal to the RTL, with scan_en held at 0 and
 # scan_out taken off both sides; EQ_NETLIST=$(BUILD)/LEVEL/final.v proves the

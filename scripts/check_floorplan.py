@@ -54,7 +54,7 @@ SLICE_MACRO_HALVES = {"fakeregfile_128x64": "upper", "fakeram_256x64": "lower"}
 
 LAYER_ORDER = ["M1", "M2", "M3", "M4", "M5", "M6", "M7", "M8", "M9", "Pad"]
 
-CHECKS = ["utilization", "keepouts", "pins", "macros", "scan", "layers", "channels", "bands", "feeds", "landings"]
+CHECKS = ["utilization", "keepouts", "pins", "macros", "scan", "order", "layers", "channels", "bands", "feeds", "landings"]
 
 
 class Report:
@@ -535,8 +535,8 @@ def output_pin(master):
     return None
 
 
-def check_scan(level, design, masters, report):
-    """Traces every chain from scan_in to scan_out through SI pins and chain buffers."""
+def check_scan(level, design, masters, report, order=False):
+    """Traces every chain from scan_in to scan_out through SI pins and chain buffers, in clock tree order."""
     flops = flop_masters(masters)
     net_of = {}
     for net, pins in design["nets"].items():
@@ -585,6 +585,8 @@ def check_scan(level, design, masters, report):
         report.result("scan", ended and bool(chain), f"chain {index} from {first} runs through {len(flops_in_chain)} flops"
                       + (f" and {len([c for c in chain if c in blocks])} partitions" if blocks else "")
                       + (f" to {last}" if ended else f" and stops after {chain[-1] if chain else first}"))
+        if order:
+            check_leaf_runs(index, flops_in_chain, net_of, report)
         if level == "mcs_top" and index == RING_CHAIN and ended:
             foreign = [name for name in flops_in_chain if clock_of(name, design, masters, net_of) != "ring_clk"]
             report.result("scan", not foreign, f"chain {index} holds {len(foreign)} flops of another clock than ring_clk")
@@ -594,6 +596,23 @@ def check_scan(level, design, masters, report):
     unchained = sorted(scan_flops - seen)
     report.result("scan", not unchained, f"{len(unchained)} scan flops are on no chain"
                   + (f", such as {unchained[0]}" if unchained else ""))
+
+
+def check_leaf_runs(index, flops, net_of, report):
+    """Holds a chain to the clock tree order: the flops of each clock leaf follow each other in one run."""
+    runs = {}
+    previous = None
+    for flop in flops:
+        leaf = net_of.get((flop, "CLK"))
+        if leaf != previous:
+            runs.setdefault(leaf, []).append(flop)
+        previous = leaf
+    split = sorted((leaf for leaf, starts in runs.items() if len(starts) > 1), key=lambda leaf: -len(runs[leaf]))
+    crossings = sum(len(starts) for starts in runs.values()) - 1
+    report.result("order", not split, f"chain {index} crosses between clock leaves {max(crossings, 0)} times over "
+                  f"{len(runs)} leaves, {len(split)} leaves in more than one run"
+                  + (f", such as {split[0]} entered {len(runs[split[0]])} times, at {' and '.join(runs[split[0]][:2])}"
+                     if split else ""))
 
 
 def next_stages(net, design, masters, net_of, scan_flops, blocks, last):
@@ -912,7 +931,7 @@ def main():
         print(f"reading {arguments.def_file}")
         design = read_def(arguments.def_file)
         print(f"read {len(design['components'])} components, {len(design['pins'])} pins, {len(design['nets'])} nets")
-    needs_def = {"utilization", "keepouts", "pins", "macros", "scan", "feeds"}
+    needs_def = {"utilization", "keepouts", "pins", "macros", "scan", "order", "feeds"}
     for check in checks:
         if check in needs_def and design is None:
             report.result(check, False, "no placed DEF was given")
@@ -926,7 +945,9 @@ def main():
         elif check == "macros":
             check_macros(arguments.level, design, masters, report)
         elif check == "scan":
-            check_scan(arguments.level, design, masters, report)
+            check_scan(arguments.level, design, masters, report, order="order" in checks)
+        elif check == "order" and "scan" not in checks:
+            check_scan(arguments.level, design, masters, report, order=True)
         elif check == "layers":
             if not arguments.settings:
                 report.result("layers", False, "no flow settings were given")
