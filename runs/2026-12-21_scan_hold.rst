@@ -322,3 +322,400 @@ to ``g_slot[2].u_slot.next_pending[57]/SI`` behind the gate
 
 In the collector 3,942 scan hops took 248 hold buffers after routing, 146
 of them between ungated leaves, 77 across gates and 23 within one leaf.
+
+Scan order after the clock tree
+-------------------------------
+
+The chains are now stitched twice. The stitch after global placement
+(``flow/scan_stitch.tcl``) stays as it was, because global placement needs
+every scan input connected and its serpentine order keeps the scan wires
+short while the cells move. ``flow/scan_reorder.tcl`` then runs in the clock
+tree hook, once the tree stands and before the hold repair. It traces each
+chain from its scan input as the first stitch left it, keeps its flops, its
+ports and the partition pin it ends at, and stitches it again in the order
+of a walk down the clock tree:
+
+* The flops of one leaf follow each other, nearest first.
+* The subtrees below one tree cell follow each other, so that every clock
+  gate's flops form one run and a hop between two leaves shares as much of
+  the clock path as the chain allows.
+* Among siblings the nearest comes next, where each ps by which its clock
+  comes later than the last flop's counts as 10 um of wire.
+* The flop nearest the scan input comes first and the one nearest the
+  chain's end (scan output buffer or partition pin) comes last. Where one
+  subtree holds both, its own subtrees join its parent's list.
+
+Where a scan input hung behind a buffer or a pair of inverters, as repair
+after placement leaves some, it is joined straight to the new launching
+flop's QN, and buffers left driving nothing are removed (one in the slice,
+none in the collector). ``$LEVEL_DIR/scan_chains.tcl`` is written again in
+the new order. Neither the scan shift simulation nor the floorplan check
+reads it, since both trace the chains in the netlist or DEF.
+
+The weight of 10 um a ps was chosen on the slice's clock tree stage. With
+distance alone the repair took 199 hold buffers, at 3 um a ps 193, at 10 um
+a ps 174 and at 30 um a ps 159, where the longer hops left 18 ps less setup
+after the repair. Taking siblings strictly latest clock first gave hops of up
+to 98 um, whose load on functional outputs cost 98 ps of setup before repair.
+
+On the slice's clock tree stage, with the former 10 ps aim, the repair took
+174 hold buffers in place of 2,114. ``make margin-trial-mcs_slice
+MARGIN=10`` counts the endpoints under the aim before the repair, first on
+the stage of release 1.0.1 and then on the new order::
+
+   margin trial: without hold buffers: worst hold -42.0 ps, 338 endpoints below 0, 2144 below 10 ps (1903 of them scan inputs), 0 hold buffers
+   margin trial: without hold buffers: worst hold -42.2 ps, 6 endpoints below 0, 292 below 10 ps (46 of them scan inputs), 0 hold buffers
+
+In the collector the endpoints under the aim fell from 127 (all scan inputs)
+to 37, and its clock tree repair took 40 hold buffers in place of 143. The
+slice's chain now crosses between clock leaves 488 times over 489 leaves,
+against 3,806 times in release 1.0.1, and the collector's 149 times, against
+1,066.
+
+The top's chains run through the same hook. On a copy of release 1.0.1's
+top, with its placement and partition views, the clock tree stage
+re-stitched chains 0 to 3 and 5 to 7 (668, 669, 693, 988, 951, 1,059 and 74
+flops, the same as before), removed 78 buffers left idle on old scan nets,
+and its repair took 1,433 hold buffers in place of 1,850. The top was not
+routed with the new order.
+
+Hold aims from routed trials
+----------------------------
+
+With the new order the slice still took 447 hold buffers at global routing,
+where its repair found 9 endpoints under the 10 ps aim. The router pads
+every endpoint that meets the margin narrowly, up to 0.6% of the area,
+whenever the margin is zero or more (the tools' notes, section "Hold
+repair"). At a zero margin it found no endpoint under it and still inserted
+400 buffers, and the hold ECO after routing inserted 445 for 3 endpoints
+under 10 ps. ``flow/hold_aim.tcl`` therefore takes the aim into every
+clock's hold uncertainty, runs the repair at -0.1 ps and sets the
+uncertainty back, where a level sets ``HOLD_AIM_EXACT``. Global routing's
+repair is held to failing endpoints by ``GLOBAL_ROUTE_HOLD_MARGIN`` (-0.1 ps),
+which the global route start hook takes as the margin. The hold ECO after
+routing (``ROUTED_HOLD_MARGIN``, as at the top) pads on the extracted wires.
+
+Each trial ran the slice and the collector from the same placement, in
+copies of this build under ``trials/``. The aims are past the partition
+constraints' 14 ps of hold uncertainty. The buffers are those inserted at
+the clock tree, at global routing and by the ECO, and the total is counted
+in the final netlist. Hold at FF is the flow's report after routing, and
+sign-off's is from ``signoff run --only timing,electrical``.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 26 9 9 9 9 10 10 10 8
+
+   * - Trial (clock tree aim, global route aim, ECO aim)
+     - Level
+     - Clock tree
+     - Global route
+     - ECO
+     - Hold buffers
+     - Hold at FF, flow
+     - Hold at FF, sign-off
+     - Setup, flow
+   * - T0: 10, 10, none, padding
+     - slice
+     - 174
+     - 447
+     -
+     - 621
+     - +9.2 ps
+     - +8.6 ps
+     - +31.2 ps
+   * -
+     - collector
+     - 40
+     - 99
+     -
+     - 139
+     - +9.4 ps
+     - +9.0 ps
+     - +20.4 ps
+   * - a5r10: 5, 5, 10, padding
+     - slice
+     - 68
+     - 439
+     - 470
+     - 977
+     - +12.6 ps
+     -
+     - +32.1 ps
+   * -
+     - collector
+     - 7
+     - 119
+     - 93
+     - 219
+     - +13.0 ps
+     -
+     - +14.1 ps
+   * - a0r10: 0, 0, 10, padding
+     - slice
+     - 25
+     - 257
+     - 478
+     - 760
+     - +12.6 ps
+     -
+     - +31.1 ps
+   * -
+     - collector
+     - 7
+     - 120
+     - 92
+     - 219
+     - +13.1 ps
+     -
+     - +29.6 ps
+   * - g0: 10, 0, none, padding
+     - slice
+     - 174
+     - 400
+     -
+     - 574
+     - +9.6 ps
+     -
+     - +32.7 ps
+   * -
+     - collector
+     - 40
+     - 95
+     -
+     - 135
+     - +9.6 ps
+     -
+     - -0.3 ps
+   * - g0r10: 10, 0, 10, padding
+     - slice
+     - 174
+     - 400
+     - 445
+     - 1,019
+     - +12.6 ps
+     -
+     - +32.7 ps
+   * -
+     - collector
+     - 40
+     - 95
+     - 60
+     - 195
+     - +12.6 ps
+     -
+     - -0.3 ps
+   * - e10: 10, -0.1, none, exact
+     - slice
+     - 388
+     - 0
+     -
+     - 388
+     - +7.6 ps
+     -
+     - +26.0 ps
+   * -
+     - collector
+     - 95
+     - 0
+     -
+     - 95
+     - +12.1 ps
+     -
+     - +26.4 ps
+   * - e5r10: 5, -0.1, 10, exact
+     - slice
+     - 76
+     - 0
+     - 145
+     - 221
+     - +11.3 ps
+     - +10.1 ps
+     - +36.6 ps
+   * -
+     - collector
+     - 15
+     - 0
+     - 38
+     - 53
+     - +11.1 ps
+     -
+     - +24.2 ps
+   * - e0r10: 0, -0.1, 10, exact
+     - slice
+     - 26
+     - 22
+     - 177
+     - 225
+     - +11.3 ps
+     -
+     - +31.9 ps
+   * -
+     - collector
+     - 7
+     - 19
+     - 34
+     - 60
+     - +10.9 ps
+     -
+     - +18.9 ps
+
+An aim before routing does not carry through routing on its own: at an
+exact 10 ps the slice ended at +7.6 ps at FF. The ECO on the extracted wires
+reaches its aim with few buffers once the router's extra padding is off. An
+aim of 5 ps before routing and 10 ps after it (e5r10) gave the fewest
+buffers in both partitions and kept the slice's decision loop at +70.3 ps,
+so the partitions now take it (``flow/mcs_slice/config.mk``,
+``flow/mcs_collector/config.mk``). The ECO's 10 ps cover flat timing, which
+reads hold inside a partition a few ps worse than alone. The ECO of e5r10
+took one round in each partition: the slice's from +4.8 to +11.3 ps at FF
+with 145 cells on 283 nets routed again, the collector's from +7.4 to
++11.1 ps with 38 cells on 76 nets.
+
+Results
+-------
+
+The build of 10:09 to 10:12 UTC (commit ``c6b59db``) ran the slice and the
+collector from their floorplans with the new order and the new aims, and
+came out equal to trial e5r10. Sign-off ran on it with ``--only
+timing,electrical`` into ``build/so_slice_2`` and ``build/so_collector_2``,
+and every one of its eight checks passed at both levels. The hold buffers
+are classed by ``make scan-hops-LEVEL`` by the pins that their chains end
+at. The release figures are those of release 1.0.1's routed levels and its
+sign-off run.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 36 16 16 16 16
+
+   * - Figure
+     - ``mcs_slice`` 1.0.1
+     - ``mcs_slice`` now
+     - ``mcs_collector`` 1.0.1
+     - ``mcs_collector`` now
+   * - hold buffers
+     - 2,579
+     - 221
+     - 381
+     - 53
+   * - of them ending at scan inputs
+     - 2,357
+     - 101
+     - 248
+     - 45
+   * - ending at data inputs
+     - 95
+     - 80
+     - 113
+     - 8
+   * - ending elsewhere (logic, ports, mixed)
+     - 127
+     - 40
+     - 20
+     - 0
+   * - cells as routed
+     - 28,488
+     - 26,103
+     - 41,648
+     - 41,450
+   * - scan hops between clock leaves
+     - 3,806
+     - 488
+     - 1,066
+     - 149
+   * - hold at FF, flow after routing
+     - +9.3 ps
+     - +11.3 ps
+     - +9.9 ps
+     - +11.1 ps
+   * - hold at FF, sign-off
+     - +8.9 ps
+     - +10.1 ps
+     - +9.6 ps
+     - +10.5 ps
+   * - setup at SS, flow after routing
+     - +27.8 ps
+     - +36.6 ps
+     - +27.2 ps
+     - +24.2 ps
+   * - setup, sign-off
+     - +37.4 ps
+     - +48.4 ps
+     - +48.5 ps
+     - +42.4 ps
+   * - decision loop at SS (``make loop-timing``)
+     - +83.4 ps
+     - +70.3 ps
+     -
+     -
+
+The slice holds 26,103 cells, under the 26,500 aimed at for release 1.1.
+With four such slices, the collector and release 1.0.1's top (2,762), the
+block would hold 3,699 hold buffers. Sign-off's worst hold path at FF is
+now a hop within one leaf in the slice, ``g_slot[2].u_slot.next_desc[33]``
+to ``next_desc[31]/SI`` (+10.1 ps), and a data path in the collector,
+``g_dest[38].u_dest.count_base[1]`` to ``count_base[0]`` (+10.5 ps). The
+collector's setup at sign-off fell by 6.1 ps, to a path from the input
+port ``credit_release[50]``, which the chains do not touch. The loop keeps
++70.3 ps, where the committed set of release 1.0.1 kept +83.4 ps. The
+loop's room moves from run to run by more than that (from +55.8 to
++123.2 ps over six routed slices before), and with the former aim the
+new order left it at +39.0 ps (trial T0), so it must be checked on every
+build.
+
+Revision eco
+------------
+
+``make NUM_CORES=4 eco-mcs_slice`` ran on this build at 10:27 UTC. The ECO
+found the rotating pointer's flops on ``clknet_leaf_82_core_clk`` and
+spliced the aged pointer's two flops ahead of ``pointer[0]``::
+
+   eco rounds: final: 50 added, 0 moved, 0 resized, 0 removed; setup 36.6 ps at SS, hold 11.3 ps at FF
+   eco rounds: allowance used 50 of 150 cells added or moved
+
+In the ECO slice's DEF the chain runs ``pointer[1]``, ``aged_pointer[0]``,
+``aged_pointer[1]``, ``pointer[0]``, all four on that leaf, and the
+floorplan check's order check passes on it (6,127 flops, each leaf in one
+run).
+
+Scan shift
+----------
+
+``make scan-shift SCAN_TOP_NETLIST=/work/main/build/mcs_top/final.v`` shifted
+through all eight chains with this build's slice and collector in release
+1.0.1's top, and ``make eco-scan-shift`` with the ECO slice in the top of
+the revision eco. Both ended ``SCAN PASS``, with 160 bits a chain, none
+wrong or unknown, through chains of 6,791 to 7,083 flops (6,793 to 7,085 in
+the revision eco).
+
+Continuous integration
+----------------------
+
+The scan check of CI still reads the DEF after global placement, and holds
+every flop on a chain there. CI now also takes the slice on through its
+clock tree (``make ci-clock-tree``, 26 s at four threads in a copy of this
+build) and runs the floorplan check with ``--checks scan,order`` on
+``build/mcs_slice/def/4_cts.def``. The check ``order`` traces each chain
+and fails where the flops of one clock leaf fall into more than one run.
+On the DEF after global placement, where the clock gates are the only
+leaves, the placement order breaks 263 of 275 leaves into runs, and release
+1.0.1's routed slice breaks 477 of 489, so the check is run only after the
+clock tree. Its bad input, ``tests/cases/floorplan/scan_order.def``, is a
+chain of four flops on two leaves that enters one leaf twice and leaves a
+flop off. It fails with both messages in ``make bad-inputs-scripts``::
+
+   FAIL  order: chain 0 crosses between clock leaves 2 times over 2 leaves, 1 leaves in more than one run, such as clock_a entered 2 times, at flop_a0 and flop_a1
+   FAIL  scan: 1 scan flops are on no chain, such as flop_b1
+
+Not checked
+-----------
+
+* ``bash .ci/run`` was not run whole. Its new steps ran alone in a copy of
+  this build, at four threads where CI uses eight.
+* The top was not routed with the new order, so its hold buffers after
+  routing, and the block's total, are estimates from its clock tree stage.
+* Sign-off ran only its timing and electrical checks on the new layouts,
+  not the whole configuration, and the flat timing across the levels was
+  not run.
+* Trials a5r10 to e0r10 other than e5r10 were judged by the flow's report
+  after routing, without sign-off.

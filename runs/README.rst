@@ -733,6 +733,46 @@ area without the SRAM macros or the partitions.
      - 0
      - 21,299
      - 3,297
+   * - 12-21 09:28
+     - slice
+     - routed
+     - +31
+     - 0
+     - +17 / +9
+     - 0
+     - 0
+     - 26,533
+     - 4,353
+   * - 12-21 09:31
+     - collector
+     - routed
+     - +20
+     - 0
+     - +25 / +9
+     - 2
+     - 0
+     - 41,791
+     - 5,016
+   * - 12-21 10:10
+     - slice
+     - routed
+     - +37
+     - 0
+     - +12 / +11
+     - 0
+     - 0
+     - 26,103
+     - 4,315
+   * - 12-21 10:12
+     - collector
+     - routed
+     - +24
+     - 0
+     - +19 / +11
+     - 1
+     - 0
+     - 41,450
+     - 5,011
 
 Releases
 --------
@@ -829,3 +869,8 @@ Records
   ``make signoff SIGNOFF_FLAGS=--release`` from a clean checkout passed
   whole, with the hand-off manifests ``release_1.0.1_manifest_base.txt`` and
   ``release_1.0.1_manifest_eco.txt``.
+* ``2026-12-21_scan_hold.rst``: the scan chains stitched again in clock
+  tree order after the clock tree, and the partitions' hold aims from
+  routed trials. The runs of 09:28 and 09:31 had the new order with the
+  former aims, and those of 10:10 and 10:12 the new aims. The trials of
+  09:48 to 10:05 ran in build folders of their own.
