@@ -777,6 +777,16 @@ and carries one chain, and the top joins them into its eight chains. No chain
 crosses a clock domain, and no chain ends on a synchronizer's first stage.
 Shifting the longest chain at 100 MHz takes about 70 us.
 
+The chains are stitched by placement after global placement, and stitched
+again in the clock tree stage, before hold repair, in the order of the
+clock tree. Each chain keeps its flops and its ends, the flops of one clock
+leaf follow each other, and a hop between leaves goes where the two clock
+paths part as low in the tree as the chain allows. A hop between flops
+under two clock gates keeps the early and late derates of the whole clock
+path below the root in its hold check, and so took a hold buffer in most
+cases (run record *Scan order by clock tree and hold aims from routed
+trials*).
+
 Functional ECO
 --------------
 
