@@ -2,16 +2,16 @@
 
 # Each chain keeps its flops, ports and partition pins, and is stitched anew
 # in the order of a walk down the clock tree. Flops of one leaf follow each
-# other, nearest first, and each clock gate's flops form one run, so that a
-# hop between two leaves shares as much of the tree as the chain allows and
-# CRPR takes back the rest.
+# other, nearest first, and each subtree's flops form one run unless it holds
+# both ends of the chain, so that a hop between two leaves shares as much of
+# the tree as the chain allows and CRPR takes back the rest.
 set block [ord::get_db_block]
 set ::reorder_dbu [$block getDbUnitsPerMicron]
 
 # Siblings are taken nearest first, with each ps by which a sibling's clock
-# comes later than the last flop's counted as 10 um of wire. The slice's
-# clock tree repair then took 170 hold buffers, against 199 with distance
-# alone and 159 at 30 um a ps, where the longer hops left 18 ps less setup.
+# comes later than the last flop's counted as 10 um of wire. At 10 the
+# slice's clock tree repair took 170 hold buffers, against 199 with distance
+# alone and 159 at 30, where the longer hops left 18 ps less setup.
 set ::reorder_weight 10.0
 
 proc reorder_driver {net} {
@@ -422,7 +422,7 @@ foreach entry [lsort -integer -index 0 $scan_inputs] {
 }
 puts "scan order: $::reorder_removed buffers left idle were removed"
 
-# Write the chains for the scan shift simulation and the floorplan check
+# Write the chains in their new order
 set report [open $::env(LEVEL_DIR)/scan_chains.tcl w]
 puts $report "# Scan chains of [$block getName], from scan_in to scan_out in clock tree order; each flop's QN feeds the next SI"
 foreach chain $new_chains {

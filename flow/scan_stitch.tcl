@@ -7,6 +7,8 @@
 # 0 to 3 through the top's own flops under slice s and then the slice's
 # chain, 4 through the collector, 5 and 6 through the rest of the top's
 # core flops, west and east, and 7 through the ring_clk flops alone.
+# The clock tree stage stitches each chain again in clock tree order, with
+# the same flops and ends (scan_reorder.tcl).
 set block [ord::get_db_block]
 set db [ord::get_db]
 set dbu [$block getDbUnitsPerMicron]

@@ -352,10 +352,11 @@ none in the collector). ``$LEVEL_DIR/scan_chains.tcl`` is written again in
 the new order. Neither the scan shift simulation nor the floorplan check
 reads it, since both trace the chains in the netlist or DEF.
 
-The weight of 10 um a ps was chosen on the slice's clock tree stage. With
-distance alone the repair took 199 hold buffers, at 3 um a ps 193, at 10 um
-a ps 174 and at 30 um a ps 159, where the longer hops left 18 ps less setup
-after the repair. Taking siblings strictly latest clock first gave hops of up
+The weight of 10 um a ps was chosen on the slice's clock tree stage, in
+trials made before the chain's last flop was held at its end. With distance
+alone the repair took 199 hold buffers, at 3 um a ps 193, at 10 um a ps 170
+and at 30 um a ps 159, where the longer hops left 18 ps less setup after the
+repair. Taking siblings strictly latest clock first gave hops of up
 to 98 um, whose load on functional outputs cost 98 ps of setup before repair.
 
 On the slice's clock tree stage, with the former 10 ps aim, the repair took
