@@ -1,10 +1,11 @@
 # Scan order by clock tree
 
-# Each chain keeps its flops, ports and partition pins, and is stitched anew
-# in the order of a walk down the clock tree. Flops of one leaf follow each
-# other, nearest first, and each subtree's flops form one run unless it holds
-# both ends of the chain, so that a hop between two leaves shares as much of
-# the tree as the chain allows and CRPR takes back the rest.
+# Each chain keeps its flops, its first and last flop, its ports and its
+# partition pin, and is stitched anew in the order of a walk down the clock
+# tree. Flops of one leaf follow each other, nearest first, and each
+# subtree's flops form one run unless it holds both ends of the chain, so
+# that a hop between two leaves shares as much of the tree as the chain
+# allows and CRPR takes back the rest.
 set block [ord::get_db_block]
 set ::reorder_dbu [$block getDbUnitsPerMicron]
 
@@ -231,24 +232,6 @@ proc item_arrival {item} {
   return $::reorder_mean($item)
 }
 
-# The flop nearest a point
-proc nearest_flop {flops point} {
-  set best ""
-  foreach flop $flops {
-    set here [distance $point $::reorder_place($flop)]
-    if {$best eq "" || $here < $gap} {
-      set best $flop
-      set gap $here
-    }
-  }
-  return $best
-}
-
-proc term_point {term} {
-  set box [$term getBBox]
-  return [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
-}
-
 # Cut a buffer left driving nothing, and the buffers above it that it leaves idle.
 proc remove_idle_buffers {net} {
   while {$net ne "NULL" && ![llength [$net getBTerms]]} {
@@ -272,7 +255,8 @@ proc remove_idle_buffers {net} {
 }
 
 # The stage after a net on a chain: a flop's scan input, a partition's scan
-# input or the scan_out buffer, through any buffers or pairs of inverters.
+# input, the scan_out buffer or the port itself, through any buffers or pairs
+# of inverters.
 # Repair after placement can hang a scan input behind a functional inverter
 # and a second one of its own.
 proc next_stage {start} {
@@ -298,6 +282,11 @@ proc next_stage {start} {
         lappend frontier [list [[$cell findITerm Y] getNet] $inverted]
       } elseif {[string match INV* [$master getName]]} {
         lappend frontier [list [[$cell findITerm Y] getNet] [expr {!$inverted}]]
+      }
+    }
+    foreach bterm [$net getBTerms] {
+      if {[string match scan_out* [$bterm getName]] && !$inverted} {
+        lappend found [list port $bterm]
       }
     }
   }
@@ -342,11 +331,11 @@ foreach entry [lsort -integer -index 0 $scan_inputs] {
     continue
   }
 
-  # the chain's ends: the net into its first flop, and the pin after its last
-  set first_net [[[lindex $flops 0] findITerm SI] getNet]
-  set end_pin [$cell findITerm [expr {$kind eq "partition" ? "scan_in" : "A"}]]
-  set start_point [term_point [$block findBTerm $scan_in]]
-  set end_point [term_point $end_pin]
+  # The first and last flops stay, the ones nearest the chain's ends, since
+  # repair may have buffered the wires to them with functional logic.
+  set first [lindex $flops 0]
+  set last [lindex $flops end]
+  set first_net [[$first findITerm SI] getNet]
 
   # the clock tree above the chain's flops
   array unset ::reorder_leaf
@@ -375,10 +364,8 @@ foreach entry [lsort -integer -index 0 $scan_inputs] {
       set parent $node
     }
   }
-  set first [nearest_flop $flops $start_point]
-  set last [nearest_flop [lsearch -all -inline -not -exact $flops $first] $end_point]
   set ::reorder_children(chain) $roots
-  set ordered [tree_order chain $start_point $first $last]
+  set ordered [tree_order chain $::reorder_place($first) $first $last]
   if {[llength $ordered] != [llength $flops] || [llength [lsort -unique $ordered]] != [llength $flops]} {
     error "scan order: chain $index came out with [llength $ordered] flops of [llength $flops]"
   }
@@ -395,12 +382,6 @@ foreach entry [lsort -integer -index 0 $scan_inputs] {
       lappend idle $old
     }
     set net [[$flop findITerm QN] getNet]
-  }
-  set old [$end_pin getNet]
-  if {$old ne $net} {
-    $end_pin disconnect
-    $end_pin connect $net
-    lappend idle $old
   }
   foreach old $idle {
     remove_idle_buffers $old

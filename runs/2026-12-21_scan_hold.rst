@@ -341,9 +341,13 @@ of a walk down the clock tree:
   the clock path as the chain allows.
 * Among siblings the nearest comes next, where each ps by which its clock
   comes later than the last flop's counts as 10 um of wire.
-* The flop nearest the scan input comes first and the one nearest the
-  chain's end (scan output buffer or partition pin) comes last. Where one
-  subtree holds both, its own subtrees join its parent's list.
+* The chain's first and last flops stay, the ones that the stitch after
+  placement put nearest the scan input and the chain's end. Repair after
+  placement can buffer the wire to the end together with functional logic:
+  in a top placed for this record, chain 5's last flop drove
+  ``scan_out[5]`` through two buffers that had taken the place of the scan
+  output buffer. Where one subtree holds both ends, its own subtrees join
+  its parent's list.
 
 Where a scan input hung behind a buffer or a pair of inverters, as repair
 after placement leaves some, it is joined straight to the new launching
