@@ -696,7 +696,7 @@ BAD_HANDOFF = python3 scripts/handoff_manifest.py tests/cases/handoff --revision
 BAD_HANDOFF_OUTSIDE = python3 scripts/handoff_manifest.py tests/cases/handoff_outside --revision outside --level mcs_slice \
   --output $(BAD_INPUTS)/handoff_outside_manifest.txt
 
-# a chain that enters a clock leaf twice and leaves a flop off
+# a chain that enters both its clock leaves twice and leaves a flop off
 BAD_SCAN_ORDER = python3 scripts/check_floorplan.py mcs_slice --def tests/cases/floorplan/scan_order.def --lef $(CELL_LEFS) \
   --checks scan,order
 
@@ -716,7 +716,7 @@ bad-inputs-scripts:
 	$(call expect_failure,cell_classes_count,$(BAD_CELL_CLASSES_COUNT),FAIL  tiny: 3 cells as routed, where the final run in the run table reports 4)
 	$(call expect_failure,slvt_share,$(BAD_SLVT_SHARE),FAIL  mcs_collector: 40.0% of its cells are SLVT)
 	$(call expect_failure,utilization,$(BAD_UTILIZATION),FAIL  utilization: mcs_slice fills 61.1% of its|FAIL  channels: east strip is 13.000 um wide in the final top (at most 12)|FAIL  channels: slice 1 to 2 is 8.640 um wide in the final top)
-	$(call expect_failure,scan_order,$(BAD_SCAN_ORDER),FAIL  order: chain 0 crosses between clock leaves 2 times over 2 leaves, 1 leaves in more than one run, such as clock_a entered 2 times|FAIL  scan: 1 scan flops are on no chain, such as flop_b1)
+	$(call expect_failure,scan_order,$(BAD_SCAN_ORDER),FAIL  order: chain 0 crosses between clock leaves 3 times over 2 leaves, 2 leaves in more than one run, such as clock_a entered 2 times|FAIL  scan: 1 scan flops are on no chain, such as flop_b2)
 	$(call expect_failure,gds_dates,$(BAD_GDS_DATES),FAIL  $(BAD_INPUTS)/short_date.gds: BGNLIB at byte 6 holds 20 bytes, not 24)
 	$(call expect_failure,handoff,$(BAD_HANDOFF),FAIL  mcs_slice: mcs_slice.lef (lef) is missing|FAIL  mcs_slice: mcs_slice_typical.lib (lib_typical) is empty|FAIL  mcs_slice: mcs_slice_fast.lib is not the library mcs_slice_fast|FAIL  mcs_slice: mcs_slice_fast.lib has nominal voltage 0.63|FAIL  mcs_slice: mcs_slice.gds does not start with a GDS header record|FAIL  mcs_slice: constraints/source/mcs_slice_func.sdc sources constraints/source/mcs_partition.sdc|FAIL  mcs_slice: mcs_slice.v differs from the file that|FAIL  mcs_slice: notes.txt is not a view of the hand-off|FAIL  mcs_slice: constraints/mcs_slice_func.resolved.sdc (sdc_func) is missing|FAIL  mcs_slice: constraints/mcs_slice_shift.resolved.sdc line 4 runs source|FAIL  mcs_slice: constraints/mcs_slice_shift.resolved.sdc line 5 calls at_mean_arrival|FAIL  mcs_slice: constraints/mcs_slice_shift.resolved.sdc line 6 calls [expr], which is no standard SDC command|FAIL  mcs_slice: constraints/mcs_slice_shift.resolved.sdc line 7 uses the Tcl variable output_share|FAIL  mcs_slice: constraints/mcs_slice_shift.resolved.sdc line 8 sets a port delay without a number|FAIL  mcs_slice: constraints/mcs_slice_shift.resolved.sdc defines no clock core_clk)
 	$(call expect_failure,handoff_outside,$(BAD_HANDOFF_OUTSIDE),FAIL  mcs_slice: constraints/mcs_slice_func.resolved.sdc line 5 reads /somewhere/outside.tcl, outside the hand-off|handoff: revision outside: 16 passed, 1 failed)

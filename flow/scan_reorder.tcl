@@ -130,8 +130,14 @@ proc tree_order {node point first last} {
     set index [lsearch -exact $items [lindex $both 0]]
     set items [concat [lreplace $items $index $index] [node_items [lindex $both 0 1]]]
   }
+
+  # A chain whose ports lie side by side starts and ends on one leaf, so
+  # its last flop is split off that leaf to close the chain.
   if {[llength $items] > 1 && [llength $both]} {
-    set last ""
+    set leaf [lindex $both 0]
+    set index [lsearch -exact $items $leaf]
+    set rest [lsearch -all -inline -not -exact [lindex $leaf 1] $last]
+    set items [lreplace $items $index $index [list leaf $rest] [list leaf [list $last]]]
   }
 
   set head {}

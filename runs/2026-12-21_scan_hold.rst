@@ -347,7 +347,8 @@ of a walk down the clock tree:
   in a top placed for this record, chain 5's last flop drove
   ``scan_out[5]`` through two buffers that had taken the place of the scan
   output buffer. Where one subtree holds both ends, its own subtrees join
-  its parent's list.
+  its parent's list, and where one leaf holds both among others, the last
+  flop is split off it to close the chain.
 
 Where a scan input hung behind a buffer or a pair of inverters, as repair
 after placement leaves some, it is joined straight to the new launching
@@ -582,7 +583,9 @@ Results
 
 The build of 10:09 to 10:12 UTC (commit ``c6b59db``) ran the slice and the
 collector from their floorplans with the new order and the new aims, and
-came out equal to trial e5r10. Sign-off ran on it with ``--only
+came out equal to trial e5r10. The build of 10:49 to 10:52 UTC (commit
+``2801b3c``, which keeps each chain's first and last flop) gave the same
+routed files byte for byte. Sign-off ran on it with ``--only
 timing,electrical`` into ``build/so_slice_2`` and ``build/so_collector_2``,
 and every one of its eight checks passed at both levels. The hold buffers
 are classed by ``make scan-hops-LEVEL`` by the pins that their chains end
@@ -701,16 +704,18 @@ every flop on a chain there. CI now also takes the slice on through its
 clock tree (``make ci-clock-tree``, 26 s at four threads in a copy of this
 build) and runs the floorplan check with ``--checks scan,order`` on
 ``build/mcs_slice/def/4_cts.def``. The check ``order`` traces each chain
-and fails where the flops of one clock leaf fall into more than one run.
+and fails where the flops of one clock leaf fall into more than one run,
+except that a chain may close on the leaf it started on, as the top's
+chains 6 and 7 do, whose ports lie side by side.
 On the DEF after global placement, where the clock gates are the only
 leaves, the placement order breaks 263 of 275 leaves into runs, and release
 1.0.1's routed slice breaks 477 of 489, so the check is run only after the
-clock tree. Its bad input, ``tests/cases/floorplan/scan_order.def``, is a
-chain of four flops on two leaves that enters one leaf twice and leaves a
+clock tree. Its bad input, ``tests/cases/floorplan/scan_order.def``, has five
+flops on two leaves and a chain that enters both leaves twice and leaves a
 flop off. It fails with both messages in ``make bad-inputs-scripts``::
 
-   FAIL  order: chain 0 crosses between clock leaves 2 times over 2 leaves, 1 leaves in more than one run, such as clock_a entered 2 times, at flop_a0 and flop_a1
-   FAIL  scan: 1 scan flops are on no chain, such as flop_b1
+   FAIL  order: chain 0 crosses between clock leaves 3 times over 2 leaves, 2 leaves in more than one run, such as clock_a entered 2 times, at flop_a0 and flop_a1
+   FAIL  scan: 1 scan flops are on no chain, such as flop_b2
 
 Not checked
 -----------

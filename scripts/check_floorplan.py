@@ -599,18 +599,25 @@ def check_scan(level, design, masters, report, order=False):
 
 
 def check_leaf_runs(index, flops, net_of, report):
-    """Holds a chain to the clock tree order: the flops of each clock leaf follow each other in one run."""
+    """Holds a chain to the clock tree order: the flops of each clock leaf follow each other in one run.
+
+    A chain may close on the leaf that it started on, as one whose ports lie side by side does."""
     runs = {}
+    sequence = []
     previous = None
     for flop in flops:
         leaf = net_of.get((flop, "CLK"))
         if leaf != previous:
             runs.setdefault(leaf, []).append(flop)
+            sequence.append(leaf)
         previous = leaf
-    split = sorted((leaf for leaf, starts in runs.items() if len(starts) > 1), key=lambda leaf: -len(runs[leaf]))
-    crossings = sum(len(starts) for starts in runs.values()) - 1
+    closing = len(sequence) > 2 and sequence[0] == sequence[-1] and len(runs[sequence[0]]) == 2
+    split = sorted((leaf for leaf, starts in runs.items() if len(starts) > 1 and not (closing and leaf == sequence[0])),
+                   key=lambda leaf: -len(runs[leaf]))
+    crossings = len(sequence) - 1
     report.result("order", not split, f"chain {index} crosses between clock leaves {max(crossings, 0)} times over "
                   f"{len(runs)} leaves, {len(split)} leaves in more than one run"
+                  + (", closing on its first leaf" if closing else "")
                   + (f", such as {split[0]} entered {len(runs[split[0]])} times, at {' and '.join(runs[split[0]][:2])}"
                      if split else ""))
 
