@@ -380,10 +380,50 @@ against 3,806 times in release 1.0.1, and the collector's 149 times, against
 
 The top's chains run through the same hook. On a copy of release 1.0.1's
 top, with its placement and partition views, the clock tree stage
-re-stitched chains 0 to 3 and 5 to 7 (668, 669, 693, 988, 951, 1,059 and 74
-flops, the same as before), removed 78 buffers left idle on old scan nets,
-and its repair took 1,433 hold buffers in place of 1,850. The top was not
-routed with the new order.
+re-stitched chains 0 to 3 and 5 to 7 with the same flops as before,
+removed 78 buffers left idle on old scan nets, and its repair took 1,433
+hold buffers in place of 1,850.
+
+The top was then rebuilt whole in ``trials/top`` at commit ``40bc4e0``,
+from this build's slice and collector (byte for byte those of the results
+below) through the partitions' views, synthesis, placement at four threads,
+the clock tree and routing. Its placement shares the top's flops out
+between the chains a little differently from release 1.0.1 (668, 667, 670,
+923, 956, 1,144 and 74 flops in chains 0 to 3 and 5 to 7). Chains 6 and 7,
+whose ports lie side by side, start and end on one leaf. On the routed top
+(11:06 UTC, 21,928 cells, setup +62.6 ps at SS and hold +7.9 ps at FF in the
+flow) the hold buffers classed by ``make scan-hops-mcs_top`` were:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 30 30
+
+   * - Top
+     - release 1.0.1
+     - rebuilt with the new order
+   * - hold buffers
+     - 2,762
+     - 3,078
+   * - ending at scan inputs
+     - 370
+     - 66
+   * - ending at data inputs
+     - 1,859
+     - 2,346
+   * - ending elsewhere
+     - 533
+     - 666
+   * - scan hops between clock leaves
+     - 2,748
+     - 285
+
+``make scan-shift`` on that rebuilt top and its partitions ended ``SCAN
+PASS``, through chains of 74 to 7,048 flops, so every level's chains in the
+new order shift together. The scan hops of the top lost 304 hold buffers, but the rebuilt top took
+487 more at data inputs and 133 more elsewhere, with new partition views and
+a new placement, so the two tops are not a like-for-like comparison. The
+top keeps its own hold aims (5 ps before routing and after it), and its
+hold at the partition boundary was not looked into here.
 
 Hold aims from routed trials
 ----------------------------
@@ -722,8 +762,11 @@ Not checked
 
 * ``bash .ci/run`` was not run whole. Its new steps ran alone in a copy of
   this build, at four threads where CI uses eight.
-* The top was not routed with the new order, so its hold buffers after
-  routing, and the block's total, are estimates from its clock tree stage.
+* The top was routed with the new order only in a trial of its own, and
+  its hold at the boundary and its data-input hold buffers were not looked
+  into. With that top the block would hold 4,015 hold buffers (four slices
+  of 221, the collector's 53 and the top's 3,078), and with release
+  1.0.1's top 3,699.
 * Sign-off ran only its timing and electrical checks on the new layouts,
   not the whole configuration, and the flat timing across the levels was
   not run.
