@@ -417,8 +417,10 @@ flow) the hold buffers classed by ``make scan-hops-mcs_top`` were:
      - 2,748
      - 285
 
-``make scan-shift`` on that rebuilt top and its partitions ended ``SCAN
-PASS``, through chains of 74 to 7,048 flops, so every level's chains in the
+``signoff run signoff/mcs_top.toml --only timing,electrical`` passed its
+eight checks on it with setup +72.1 ps and hold +7.8 ps (release 1.0.1:
++52.1 and +4.6 ps), and ``make scan-shift`` on that top and its partitions
+ended ``SCAN PASS``, through chains of 74 to 7,048 flops, so every level's chains in the
 new order shift together. The scan hops of the top lost 304 hold buffers, but the rebuilt top took
 487 more at data inputs and 133 more elsewhere, with new partition views and
 a new placement, so the two tops are not a like-for-like comparison. The
