@@ -379,10 +379,11 @@ against 3,806 times in release 1.0.1, and the collector's 149 times, against
 1,066.
 
 The top's chains run through the same hook. On a copy of release 1.0.1's
-top, with its placement and partition views, the clock tree stage
-re-stitched chains 0 to 3 and 5 to 7 with the same flops as before,
-removed 78 buffers left idle on old scan nets, and its repair took 1,433
-hold buffers in place of 1,850.
+top with its partition views, whose placement the flow redid at four
+threads, the clock tree stage of 10:00 UTC re-stitched chains 0 to 3 and 5
+to 7 (668, 669, 693, 988, 951, 1,059 and 74 flops), removed 78 buffers left
+idle on old scan nets, and its repair took 1,433 hold buffers, where
+release 1.0.1's took 1,850.
 
 The top was then rebuilt whole in ``trials/top`` at commit ``40bc4e0``,
 from this build's slice and collector (byte for byte those of the results
