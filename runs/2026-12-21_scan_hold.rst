@@ -421,10 +421,11 @@ flow) the hold buffers classed by ``make scan-hops-mcs_top`` were:
 ``signoff run signoff/mcs_top.toml --only timing,electrical`` passed its
 eight checks on it with setup +72.1 ps and hold +7.8 ps (release 1.0.1:
 +52.1 and +4.6 ps), and ``make scan-shift`` on that top and its partitions
-ended ``SCAN PASS``, through chains of 74 to 7,048 flops, so every level's chains in the
-new order shift together. The scan hops of the top lost 304 hold buffers, but the rebuilt top took
-487 more at data inputs and 133 more elsewhere, with new partition views and
-a new placement, so the two tops are not a like-for-like comparison. The
+ended ``SCAN PASS``, through chains of 74 to 7,048 flops, so every level's
+chains in the new order shift together. The scan hops of the top lost 304
+hold buffers, but the rebuilt top took 487 more at data inputs and 133 more
+elsewhere, with new partition views and a new placement, so the two tops
+are not a like-for-like comparison. The
 top keeps its own hold aims (5 ps before routing and after it), and its
 hold at the partition boundary was not looked into here.
 
@@ -432,10 +433,9 @@ Hold aims from routed trials
 ----------------------------
 
 With the new order the slice still took 447 hold buffers at global routing,
-where its repair found 9 endpoints under the 10 ps aim. The router pads
-every endpoint that meets the margin narrowly, up to 0.6% of the area,
-whenever the margin is zero or more (the tools' notes, section "Hold
-repair"). At a zero margin it found no endpoint under it and still inserted
+where its repair found 9 endpoints under the 10 ps aim. The router also
+pads endpoints that meet the margin narrowly, whenever the margin is zero
+or more (the tools' notes, section "Hold repair"). At a zero margin it found no endpoint under it and still inserted
 400 buffers, and the hold ECO after routing inserted 445 for 3 endpoints
 under 10 ps. ``flow/hold_aim.tcl`` therefore takes the aim into every
 clock's hold uncertainty, runs the repair at -0.1 ps and sets the
