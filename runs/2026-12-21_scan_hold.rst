@@ -433,16 +433,17 @@ Hold aims from routed trials
 ----------------------------
 
 With the new order the slice still took 447 hold buffers at global routing,
-where its repair found 9 endpoints under the 10 ps aim. The router also
-pads endpoints that meet the margin narrowly, whenever the margin is zero
-or more (the tools' notes, section "Hold repair"). At a zero margin it found no endpoint under it and still inserted
-400 buffers, and the hold ECO after routing inserted 445 for 3 endpoints
-under 10 ps. ``flow/hold_aim.tcl`` therefore takes the aim into every
-clock's hold uncertainty, runs the repair at -0.1 ps and sets the
-uncertainty back, where a level sets ``HOLD_AIM_EXACT``. Global routing's
-repair is held to failing endpoints by ``GLOBAL_ROUTE_HOLD_MARGIN`` (-0.1 ps),
-which the global route start hook takes as the margin. The hold ECO after
-routing (``ROUTED_HOLD_MARGIN``, as at the top) pads on the extracted wires.
+where its repair found 9 endpoints under the 10 ps aim. The router also pads
+endpoints that meet the margin narrowly, whenever the margin is zero or more
+(the tools' notes, section "Hold repair"). At a zero margin it found no
+endpoint under it and still inserted 400 buffers, and the hold ECO after
+routing inserted 445 for 3 endpoints under 10 ps. ``flow/hold_aim.tcl``
+therefore takes the aim into every clock's hold uncertainty, runs the repair
+at -0.1 ps and sets the uncertainty back, where a level sets
+``HOLD_AIM_EXACT``. Global routing's repair is held to failing endpoints by
+``GLOBAL_ROUTE_HOLD_MARGIN`` (-0.1 ps), which the global route start hook
+takes as the margin. The hold ECO after routing (``ROUTED_HOLD_MARGIN``, as
+at the top) pads on the extracted wires.
 
 Each trial ran the slice and the collector from the same placement, in
 copies of this build under ``trials/``. The aims are past the partition
