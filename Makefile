@@ -64,11 +64,11 @@ BLOCK_LEFS_mcs_slice := $(MEMORY_LEFS)
 BLOCK_LEFS_mcs_top = $(foreach level,$(PARTITIONS),$(BUILD)/$(level)/views/$(level).lef)
 SYNTH_DEPS_mcs_top = $(foreach level,$(PARTITIONS),$(BUILD)/$(level)/views.done)
 
-.PHONY: all FORCE clean pictures routed-pictures ci-place ci-equivalence equivalence-top bad-input-equivalence-top equivalence-loop bad-input-equivalence-loop equivalence-collector bad-input-equivalence-collector loop-timing bad-input-loop-timing bad-input-equivalence-slice signoff signoff-base flat-timing slvt-share utilization cell-classes power-groups collector-breakdown check-bad-inputs bad-inputs-scripts \
+.PHONY: all FORCE clean pictures routed-pictures ci-place ci-clock-tree ci-equivalence equivalence-top bad-input-equivalence-top equivalence-loop bad-input-equivalence-loop equivalence-collector bad-input-equivalence-collector loop-timing bad-input-loop-timing bad-input-equivalence-slice signoff signoff-base flat-timing slvt-share utilization cell-classes power-groups collector-breakdown check-bad-inputs bad-inputs-scripts \
   $(addprefix synth-,$(LEVELS)) $(addprefix floorplan-,$(LEVELS)) $(addprefix place-,$(LEVELS)) \
   $(addprefix views-,$(LEVELS)) $(addprefix cts-,$(LEVELS)) $(addprefix grt-,$(LEVELS)) \
   $(addprefix route-,$(LEVELS)) $(addprefix final-,$(LEVELS)) $(addprefix flat-timing-,slow fast) $(addprefix flat-timing-shift-,slow fast) \
-  $(addprefix margin-trial-,$(LEVELS))
+  $(addprefix margin-trial-,$(LEVELS)) $(addprefix scan-hops-,$(LEVELS))
 
 all: $(addprefix place-,$(LEVELS)) pictures
 
@@ -179,7 +179,8 @@ report-%:
 
 # ---------------------------------------------------------------- clock tree
 
-CTS_FLOW := flow/clock_tree.tcl flow/port_slew.tcl flow/report_stage.tcl flow/hooks/cts_start.tcl flow/hooks/cts.tcl
+CTS_FLOW := flow/clock_tree.tcl flow/port_slew.tcl flow/report_stage.tcl flow/hooks/cts_start.tcl flow/hooks/cts.tcl \
+  flow/scan_reorder.tcl flow/hold_aim.tcl
 
 # Registers of one clock may spread over 5% of the period, as sign-off allows
 # those at the ports on ASAP7.
@@ -213,7 +214,7 @@ $(BUILD)/%/cts.done: $(BUILD)/%/cts.stamp scripts/clock_report.py
 # ---------------------------------------------------------------- routing
 
 ROUTE_FLOW := flow/hooks/global_route_start.tcl flow/hooks/global_route.tcl flow/hooks/detail_route.tcl \
-  flow/hooks/route_eco.tcl flow/report_stage.tcl
+  flow/hooks/route_eco.tcl flow/report_stage.tcl flow/hold_aim.tcl
 
 $(addprefix grt-,$(LEVELS)): grt-%: $(BUILD)/%/grt.done
 $(addprefix route-,$(LEVELS)): route-%: $(BUILD)/%/route.done
@@ -682,6 +683,23 @@ $(addprefix margin-trial-,$(LEVELS)): margin-trial-%:
 	  DONT_USE_CELLS="*x1p*_ASAP7* *xp*_ASAP7* SDF* ICG*" RC_TCL=$(KIT_DIR)/setRC.tcl \
 	  $(PNR_CMD) scripts/margin_trial.tcl 2>&1 | tee $(BUILD)/margin_trial/$*_$(MARGIN).log | grep "^margin trial\|^FAIL"
 
+# Every scan hop of a level at FF, with its clock leaves and hold buffers, on
+# the routed level (HOPS_STAGE=final) or after the clock tree's repair
+# (HOPS_STAGE=cts, on placement estimates)
+HOPS_STAGE ?= final
+HOPS_ODB_final = $(ORFS_RESULTS)/6_final.odb
+HOPS_SDC_final = $(BUILD)/$*/final.sdc
+HOPS_SPEF_final = $(BUILD)/$*/final.spef
+HOPS_ODB_cts = $(ORFS_RESULTS)/4_1_cts.odb
+HOPS_SDC_cts = $(ORFS_RESULTS)/4_cts.sdc
+HOPS_SPEF_cts =
+$(addprefix scan-hops-,$(LEVELS)): scan-hops-%:
+	@mkdir -p $(BUILD)/scan_hops
+	@set -o pipefail; ODB=$(HOPS_ODB_$(HOPS_STAGE)) SDC=$(HOPS_SDC_$(HOPS_STAGE)) SPEF=$(HOPS_SPEF_$(HOPS_STAGE)) \
+	  SLOW_LIBS="$(CELL_LIBS_slow) $(VIEW_MACRO_LIBS_slow_$*)" FAST_LIBS="$(CELL_LIBS_fast) $(VIEW_MACRO_LIBS_fast_$*)" \
+	  RC_TCL=$(KIT_DIR)/setRC.tcl OUT=$(BUILD)/scan_hops/$*_$(HOPS_STAGE).tsv \
+	  $(PNR_CMD) scripts/scan_hops.tcl 2>&1 | tee $(BUILD)/scan_hops/$*_$(HOPS_STAGE).log | grep "^scan hops\|^FAIL"
+
 # Each own check must fail on its bad input in tests/cases and print every
 # expected message. A message is part of a line, and | parts the messages.
 BAD_INPUTS := $(BUILD)/bad_inputs
@@ -725,6 +743,10 @@ BAD_HANDOFF = $(call handoff_corner_reads,tests/cases/handoff,$(BAD_INPUTS)/hand
 BAD_HANDOFF_OUTSIDE = python3 scripts/handoff_manifest.py tests/cases/handoff_outside --revision outside --level mcs_slice \
   --output $(BAD_INPUTS)/handoff_outside_manifest.txt
 
+# a chain that enters both its clock leaves twice and leaves a flop off
+BAD_SCAN_ORDER = python3 scripts/check_floorplan.py mcs_slice --def tests/cases/floorplan/scan_order.def --lef $(CELL_LEFS) \
+  --checks scan,order
+
 # a GDS stream whose library date record holds 20 bytes, not 24
 BAD_GDS_DATES = printf '\000\006\000\002\002\130\000\030\001\002%020d\000\004\004\000' 0 > $(BAD_INPUTS)/short_date.gds \
   && python3 scripts/gds_dates.py $(BAD_INPUTS)/short_date.gds $(BAD_INPUTS)/short_date_fixed.gds
@@ -743,6 +765,7 @@ bad-inputs-scripts:
 	$(call expect_failure,power_groups,$(BAD_POWER_GROUPS),FAIL  power: tiny rises from 3.500 to 3.700 mW)
 	$(call expect_failure,slvt_share,$(BAD_SLVT_SHARE),FAIL  mcs_collector: 40.0% of its cells are SLVT)
 	$(call expect_failure,utilization,$(BAD_UTILIZATION),FAIL  utilization: mcs_slice fills 61.1% of its|FAIL  channels: east strip is 13.000 um wide in the final top (at most 12)|FAIL  channels: slice 1 to 2 is 8.640 um wide in the final top)
+	$(call expect_failure,scan_order,$(BAD_SCAN_ORDER),FAIL  order: chain 0 crosses between clock leaves 3 times over 2 leaves, 2 leaves in more than one run, such as clock_a entered 2 times|FAIL  scan: 1 scan flops are on no chain, such as flop_b2)
 	$(call expect_failure,gds_dates,$(BAD_GDS_DATES),FAIL  $(BAD_INPUTS)/short_date.gds: BGNLIB at byte 6 holds 20 bytes, not 24)
 	$(call expect_failure,handoff,$(BAD_HANDOFF),FAIL  mcs_slice: mcs_slice.lef (lef) is missing|FAIL  mcs_slice: mcs_slice_typical.lib (lib_typical) is empty|FAIL  mcs_slice: mcs_slice_fast.lib is not the library mcs_slice_fast|FAIL  mcs_slice: mcs_slice_fast.lib has nominal voltage 0.63|FAIL  mcs_slice: mcs_slice.gds does not start with a GDS header record|FAIL  mcs_slice: constraints/source/mcs_slice_func.sdc sources constraints/source/mcs_partition.sdc|FAIL  mcs_slice: mcs_slice.v differs from the file that|FAIL  mcs_slice: notes.txt is not a view of the hand-off|FAIL  mcs_slice: constraints/mcs_slice_func.resolved.sdc (sdc_func) is missing|FAIL  mcs_slice: constraints/mcs_slice_shift.resolved.sdc line 4 runs source|FAIL  mcs_slice: constraints/mcs_slice_shift.resolved.sdc line 5 calls at_mean_arrival|FAIL  mcs_slice: constraints/mcs_slice_shift.resolved.sdc line 6 calls [expr], which is no standard SDC command|FAIL  mcs_slice: constraints/mcs_slice_shift.resolved.sdc line 7 uses the Tcl variable output_share|FAIL  mcs_slice: constraints/mcs_slice_shift.resolved.sdc line 8 sets a port delay without a number|FAIL  mcs_slice: constraints/mcs_slice_shift.resolved.sdc defines no clock core_clk|FAIL  mcs_slice: mcs_slice.sdc does not read cleanly at the fast corner alone: FAIL  tests/cases/handoff/mcs_slice/mcs_slice.sdc does not read at the fast corner alone: Error 115: mcs_slice.sdc line 3, library)
 	$(call expect_failure,handoff_outside,$(BAD_HANDOFF_OUTSIDE),FAIL  mcs_slice: constraints/mcs_slice_func.resolved.sdc line 5 reads /somewhere/outside.tcl, outside the hand-off|handoff: revision outside: 16 passed, 1 failed)
@@ -786,6 +809,16 @@ ci-place-%:
 	@LEVEL_DIR=$(PROJECT_DIR)/$(BUILD)/$* ODB=$(ORFS_RESULTS)/3_3_place_gp.odb SDC=$(PROJECT_DIR)/$(SDC_$*) \
 	LIBS="$(SLOW_CELL_LIBS) $(SYNTH_MACRO_LIBS_$*)" \
 	  $(PNR_CMD) flow/check_place.tcl 2>&1 | tee $(BUILD)/$*/check_place.log
+
+# The placed slice on through its clock tree, where the chains are stitched
+# again in clock tree order (def/4_cts.def), for CI's scan order check
+ci-clock-tree:
+	$(MAKE) --no-print-directory ci-clock-tree-$(CI_LEVEL)
+
+ci-clock-tree-%:
+	@echo "clock tree: $* on $(NUM_CORES) threads"
+	@$(ORFS) $(ORFS_RESULTS)/4_1_cts.odb > $(BUILD)/$*/ci_cts.log 2>&1 || { tail -30 $(BUILD)/$*/ci_cts.log; exit 1; }
+	@grep "^scan order:\|^report: cts " $(BUILD)/$*/ci_cts.log
 
 # Prove the stitched netlist equal to the RTL, with scan_en held at 0 and
 # scan_out taken off both sides; EQ_NETLIST=$(BUILD)/LEVEL/final.v proves the
