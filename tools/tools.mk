@@ -34,3 +34,6 @@ EQ_LOOP_SCRIPT := tools/eq_loop.py
 # Clock tree options of the router. Its tree builder spends skew on timing
 # unless -max_skew bounds it (time units of the libraries, ps).
 PNR_CTS_ARGS := -sink_clustering_enable -repair_clock_nets -max_skew 30
+
+# The router's own repair settings, which a level's settings name
+export PNR_REPAIR_SETTINGS := tools/repair_settings.tcl
