@@ -35,7 +35,7 @@ export SKIP_INCREMENTAL_REPAIR = 1
 # hold only where an end misses its aim. The router's own cures of nets into
 # and beside the partitions, which no limit asks for, took 2,996 buffers at
 # global routing (see tools/).
-export REPAIR_SETTINGS_TCL = $(PROJECT_DIR)/tools/repair_settings.tcl
+export REPAIR_SETTINGS_TCL = $(PROJECT_DIR)/$(PNR_REPAIR_SETTINGS)
 
 # Aim hold 10 ps short of met before routing and pad the rest on the
 # extracted wires, because the estimates before routing read the top's
