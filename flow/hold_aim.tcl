@@ -59,6 +59,9 @@ proc repair_timing_aimed {} {
 # Pad hold alone to an aim in ps
 proc repair_hold_aimed {aim} {
   set extra [expr {[info exists ::hold_repair_args] ? $::hold_repair_args : {}}]
+  if {[info exists ::env(HOLD_SETUP_MARGIN)]} {
+    lappend extra -setup_margin $::env(HOLD_SETUP_MARGIN)
+  }
   if {![info exists ::env(HOLD_AIM_EXACT)] || !$::env(HOLD_AIM_EXACT)} {
     repair_timing -hold -hold_margin $aim {*}$extra
     return

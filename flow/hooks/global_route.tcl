@@ -1,6 +1,7 @@
 # After global routing
 source $::env(FLOW_DIR)/clock_tree.tcl
 source $::env(FLOW_DIR)/report_stage.tcl
+source $::env(FLOW_DIR)/hold_aim.tcl
 
 # Where the level skips the stock repair, repair slew and setup on the global
 # routes, and hold on the placement estimates. At the top, the global-route
@@ -28,7 +29,7 @@ if {[info exists ::env(SKIP_INCREMENTAL_REPAIR)] && $::env(SKIP_INCREMENTAL_REPA
   global_route -end_incremental
 
   estimate_parasitics -placement
-  repair_timing -hold -hold_margin $::env(HOLD_SLACK_MARGIN) {*}$::hold_repair_args
+  repair_hold_aimed $::env(HOLD_SLACK_MARGIN)
   global_route -start_incremental
   detailed_placement
   global_route -end_incremental

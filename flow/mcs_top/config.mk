@@ -49,3 +49,8 @@ export HOLD_SLACK_MARGIN = -10
 # timer reads hold up to 5.4 ps below the flow's on the same layout, so an
 # aim of 5 ps here left sign-off at +0.3 ps.
 export ROUTED_HOLD_MARGIN = 10
+
+# Hold repairs after global routing keep 20 ps of setup at SS. Without it the
+# hold ECO on the extracted wires took the worst setup from +57.9 to +2.3 ps,
+# on input ports whose capture registers pad hold and lose setup alike.
+export HOLD_SETUP_MARGIN = 20
