@@ -42,7 +42,8 @@ Make targets
    * - ``make handoff`` (add ``HANDOFF_REVISION=eco`` for the ECO)
      - every level's GDS, LEF, Liberty at SS, TT and FF, netlist, SPEF and
        constraints in ``build/handoff/<revision>/``, with a checked manifest
-       of sizes and sha256
+       of sizes and sha256, after every constraint file is read at SS alone
+       and at FF alone; ``make signoff`` writes both revisions' hand-offs
    * - ``make resolved-mcs_slice`` (or ``mcs_collector``, ``mcs_top``)
      - each mode's constraints written out with every value resolved on the
        routed level, and read back with equal slacks
@@ -80,8 +81,12 @@ Make targets
        ``reference/``, and the same proof on a planted difference, which
        must fail
    * - ``make cell-classes``
-     - the routed cells of every level by class, written to
-       ``runs/cell_classes.rst``
+     - the routed cells of every level by class, with the hold buffers by
+       the pins their chains end on, written to ``runs/cell_classes.rst``
+   * - ``make power-groups POWER_BEFORE=FOLDER``
+     - sign-off's power of every level by group (clock, sequential,
+       combinational, macro) in ``build/signoff_runs`` against an earlier
+       run's sign-off folder; it fails where a level's power rises
    * - ``make collector-breakdown``
      - the collector's cells and slack by structure, from its synthesized
        and final netlists and its sign-off run in ``build/signoff_runs``
@@ -91,6 +96,14 @@ Make targets
    * - ``make ci-place``, ``make ci-equivalence``
      - the slice through global placement, then its equivalence proof, as
        CI runs them
+   * - ``make ci-clock-tree``
+     - the slice on through its clock tree stage, where the chains are
+       stitched again in clock tree order, as CI runs it before the scan
+       order check
+   * - ``make scan-hops-mcs_slice`` (or ``mcs_collector``, ``mcs_top``)
+     - every scan hop of the routed level with the hold buffers on it and
+       the clock-tree cells that drive its two flops (``HOPS_STAGE=cts``
+       reads the clock tree stage)
    * - ``make routed-pictures``
      - the pictures in ``doc/images/`` (the routed top, slice and
        collector)

@@ -1,0 +1,236 @@
+Area recovery for release 1.1
+=============================
+
+Release 1.0.1 (commit ``5365638``) routed the block with 176,899 cells
+against the requirements' estimate of about 116,000. Most of the difference
+was hold buffers (13,459), slew buffers (3,194) and the collector's timing
+rebuild (37,642 cells after synthesis). The recovery keeps the function,
+every target and the locked testbench, and takes the cells out at their
+causes. Three run records give the diagnosis of each class: *Scan order by
+clock tree and hold aims from routed trials*, *Top slew buffers and boundary
+hold* and *Collector recovery*. This record gives the causes and fixes in
+short, the integrated build and its figures.
+
+Causes and fixes
+----------------
+
+Scan hops in the partitions
+   The chains were stitched by placement before the clock tree existed. In
+   the routed slice 2,360 of the 2,579 hold buffers stood on scan hops,
+   2,218 of them between flops under different clock gates, whose clock
+   paths part at the root of the tree and keep the early and late derates
+   of about 120 ps of clock path in the check. No hop within one clock leaf
+   took a buffer. The chains are now stitched again after the clock tree,
+   before its hold repair, in the order of a walk down the tree, one run per
+   leaf and per gated subtree (``flow/scan_reorder.tcl``). The floorplan
+   check's ``order`` item holds that order in CI, on the slice's clock tree
+   stage.
+
+Hold aims
+   The router's hold repair also pads ends that meet the aim narrowly when
+   the margin is 0 or more: at global routing the slice took 447 buffers for
+   9 failing ends. The partitions now aim hold exactly (``flow/hold_aim.tcl``):
+   5 ps past the uncertainty at the clock tree, failing ends alone at global
+   routing, and 10 ps on the extracted wires after routing. Routed trials set
+   these aims. The top pads only failing ends (the router's option, in
+   ``tools/``), aims 10 ps short of met before routing, pads to 10 ps on the
+   extracted wires, and keeps 20 ps of setup in those repairs.
+
+The top's boundary
+   The top's tree is balanced against the partitions' views: each
+   partition's registers lie within 16 ps of the top's mean. Without their
+   hold buffers the sampled boundary inputs would still have met hold at FF
+   by +6.9 to +32.4 ps. The buffers came from the estimates before routing,
+   which read the top's registers about 12 ps later against the partition
+   pins than the routed tree does, and from the padding of ends that already
+   met. So the data path and the tree stay, and the aims above changed.
+
+The top's slew buffers
+   Before the repair after global routing, one net broke a slew limit. The
+   other 2,995 buffers were the router's own crosstalk cures of nets into
+   and beside the partitions, at a median of 27% of their slew limit. The
+   flow and sign-off judge slew, capacitance and fanout by Liberty's limits
+   alone, and sign-off times coupling as load, so the top turns these cures
+   off. The same repair then inserted 2 buffers.
+
+The collector's logic
+   The timing rebuild of release 1.0 had written the comparators, the
+   counter's sum and the open-request updates as explicit gate structures.
+   Written as plain operators they synthesize smaller with every register
+   and next state unchanged: 33,284 cells after synthesis against 37,642.
+   ``make equivalence-collector`` proves the collector equal to that of
+   release 1.0.1 register by register (4,006 registers), and fails on a
+   planted difference. The offers, awards and pick keep their form, and four
+   further attempts (two settings copies, one adder for the return word, a
+   rippling pick, and the router's cures turned off from placement on) gave
+   no saving.
+
+The outline
+   Kept in its old strip the smaller collector would fill 46.8% after
+   placement, outside its window of 47% to 53%. The die and the slices keep
+   the outlines of release 1.0, and the collector alone is sized again from
+   its cells: 361.584 x 28.35 um, one 2.16 um grid step higher than the rows
+   allow, so that the channel under it is 10.8 um and the north strip
+   10.53 um.
+
+Cells by class
+--------------
+
+``make cell-classes`` on release 1.0.1's layouts and on the integrated
+build of 11:45 to 11:48 UTC on 21 December 2026 (commit ``a830dfd``, eight
+threads, the layouts that ``runs/cell_classes.rst`` names). Each figure is
+before / after.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 28 18 18 18 18
+
+   * - Class
+     - ``mcs_slice``
+     - ``mcs_collector``
+     - ``mcs_top``
+     - Block (four slices)
+   * - cells after synthesis
+     - 23,746 / 23,746
+     - 37,642 / 33,284
+     - 12,964 / 12,965
+     - 145,590 / 141,233
+   * - hold buffers
+     - 2,579 / 221
+     - 381 / 56
+     - 2,762 / 1,178
+     - 13,459 / 2,118
+   * - of them ending on scan inputs
+     - 2,357 / 101
+     - 248 / 36
+     - 370 / 41
+     - 10,046 / 481
+   * - of them ending on data inputs
+     - 32 / 19
+     - 113 / 20
+     - 1,859 / 640
+     - 2,100 / 736
+   * - of them ending on other inputs
+     - 190 / 101
+     - 20 / 0
+     - 533 / 497
+     - 1,313 / 901
+   * - slew buffers
+     - 23 / 22
+     - 117 / 80
+     - 2,985 / 41
+     - 3,194 / 209
+   * - rebuffering for timing
+     - 1,436 / 1,445
+     - 3,023 / 2,769
+     - 1,475 / 1,490
+     - 10,242 / 10,039
+   * - logic rebuilt for setup
+     - 0 / 164
+     - 644 / 699
+     - 75 / 45
+     - 719 / 1,400
+   * - clock tree cells
+     - 566 / 566
+     - 164 / 175
+     - 388 / 453
+     - 2,816 / 2,892
+   * - port buffers
+     - 326 / 326
+     - 615 / 561
+     - 692 / 695
+     - 2,611 / 2,560
+   * - cells as routed
+     - 28,488 / 26,103
+     - 41,648 / 36,691
+     - 21,299 / 16,822
+     - 176,899 / 157,925
+
+The "other inputs" row counts buffers on inputs of logic, blocks and ports,
+with the few whose chains end on several kinds.
+
+Aims
+----
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 20 20 20
+
+   * - Aim
+     - Release 1.0.1
+     - After
+     - Met
+   * - cells as routed in the slice, at most 26,500
+     - 28,488
+     - 26,103
+     - yes
+   * - cells as routed in the collector, at most 36,000
+     - 41,648
+     - 36,691
+     - no (``signoff/pending``)
+   * - cells as routed at the top, at most 18,000
+     - 21,299
+     - 16,822
+     - yes
+   * - cells in the block, at most 160,000
+     - 176,899
+     - 157,925
+     - yes
+   * - hold buffers in the block, at most 4,000
+     - 13,459
+     - 2,118
+     - yes
+   * - slew buffers in the block, at most 500
+     - 3,194
+     - 209
+     - yes
+
+Timing on the integrated build
+------------------------------
+
+Sign-off's timing and electrical groups (``signoff run --only
+timing,electrical``) passed on every level of the integrated build. Hold at
+FF at sign-off stays at least release 1.0.1's at every level.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 28 24 24 24
+
+   * - Sign-off figure
+     - ``mcs_slice``
+     - ``mcs_collector``
+     - ``mcs_top``
+   * - setup at SS, 1.0.1 / after
+     - +37.4 / +48.4 ps
+     - +48.5 / +37.3 ps
+     - +52.1 / +58.8 ps
+   * - hold at FF, 1.0.1 / after
+     - +8.9 / +10.1 ps
+     - +9.6 / +10.2 ps
+     - +4.6 / +7.2 ps
+   * - clock skew, 1.0.1 / after
+     - 18.1 / 19.2 ps
+     - 18.3 / 22.9 ps
+     - 31.8 / 33.0 ps
+
+The collector's setup fell by 11.2 ps. Its worst path runs from the input
+``credit_release[195]`` into ``g_dest[3].u_dest.above_high``: the input
+delay counts 334 ps from the reference register, whose clock arrives at
+318.6 ps, and the capturing register's clock arrives 55.6 ps earlier in the
+new strip's tree. The rewritten logic is not on the path. The slice's
+decision loop keeps +70.3 ps (``make loop-timing``).
+
+The top's setup first fell to +4.0 ps at sign-off (+2.0 ps in the flow):
+the hold ECO on the extracted wires padded input ports whose capture
+registers need hold and took the worst setup from +57.9 to +2.3 ps. Its
+hold repairs now keep 20 ps of setup, and the same layout otherwise reads
++58.8 ps at sign-off, with hold at FF +7.2 ps and one more cell.
+
+Not run here
+------------
+
+The figures of the whole sign-off, power by group and the hand-off come
+from ``make signoff`` (run record of that run). The cells turned off by the
+router's crosstalk cures are judged by sign-off's timing, which times
+coupling as load without timing windows; no tool in the flow analyses
+crosstalk itself.
