@@ -883,6 +883,46 @@ area without the SRAM macros or the partitions.
      - 0
      - 41,450
      - 5,011
+   * - 12-21 11:31
+     - slice
+     - routed
+     - +37
+     - 0
+     - +12 / +11
+     - 0
+     - 0
+     - 26,103
+     - 4,315
+   * - 12-21 11:31
+     - collector
+     - routed
+     - +34
+     - 0
+     - +18 / +11
+     - 0
+     - 0
+     - 36,691
+     - 4,659
+   * - 12-21 11:34
+     - top
+     - routed
+     - +2
+     - 0
+     - +25 / +10
+     - 0
+     - 0
+     - 16,821
+     - 2,930
+   * - 12-21 11:48
+     - top
+     - routed
+     - +58
+     - 0
+     - +25 / +10
+     - 0
+     - 0
+     - 16,822
+     - 2,930
 
 Releases
 --------
@@ -994,3 +1034,9 @@ Records
   routed trials. The runs of 09:28 and 09:31 had the new order with the
   former aims, and those of 10:10 and 10:12 the new aims. The trials of
   09:48 to 10:05 ran in build folders of their own.
+* ``2026-12-21_area_recovery.rst``: release 1.1's area recovery
+  integrated: the causes and fixes of each cell class, the cells by class
+  before and after (176,899 to 157,925 in the block), the aims, and the
+  sign-off timing of the integrated build. The runs of 11:31 to 11:48 are
+  that build at eight threads; the top of 11:34 was followed by the hold
+  repairs that keep 20 ps of setup (11:48).
