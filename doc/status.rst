@@ -1,11 +1,60 @@
 Lichinga-MCS status
 ===================
 
-Both revisions of the scheduler are signed off at every level: the base
-revision and the revision ``eco``, which adds the aged-first pick. Release
-1.0.1 is commit ``5365638``, and the figures of the README come from its
-release run. Release 1.0, commit ``1a645fd``, has the same layouts and an
-older bench. No item is pending (``signoff/pending`` holds no row).
+Both revisions of the scheduler are signed off at every level in release
+1.0.1, commit ``5365638``: the base revision and the revision ``eco``, which
+adds the aged-first pick. Release 1.0, commit ``1a645fd``, has the same
+layouts and an older bench. Main has since taken 18,974 cells out of the
+block for release 1.1, which is not yet released. ``signoff/pending`` holds
+one row, the collector's cell aim.
+
+Area recovery for release 1.1
+-----------------------------
+
+The testbench and its data are locked for this work, so the function cannot
+change. The recovery took out hold buffers at their causes (the scan chains
+stitched again in clock tree order, hold aims set from routed trials, the
+router's padding of ends that already meet hold turned off), the top's slew
+buffers (the router's crosstalk cures, which no limit asks for), and 4,358
+synthesized cells of the collector (its comparators, counter sum and
+open-request updates written as plain operators, proved equal to the
+collector of release 1.0.1). The die and the slices keep their outlines,
+and the collector is sized again from its cells (run record *Area recovery
+for release 1.1*).
+
+``make signoff SIGNOFF_FLAGS=--record`` ran on a clean checkout of commit
+``e0935e3`` from 11:55 UTC on 21 December 2026 and renewed
+``runs/signoff.csv``. The release run with the release bars, from a clean
+checkout of the commit that holds that file, is the next step.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 34 22 22 22
+
+   * - Aim of release 1.1
+     - Release 1.0.1
+     - Main
+     - Met
+   * - cells as routed, slice / collector / top
+     - 28,488 / 41,648 / 21,299
+     - 26,103 / 36,691 / 16,822
+     - slice and top; the collector is 691 over its 36,000
+   * - cells in the block, at most 160,000
+     - 176,899
+     - 157,925
+     - yes
+   * - hold buffers in the block, at most 4,000
+     - 13,459
+     - 2,118
+     - yes
+   * - slew buffers in the block, at most 500
+     - 3,194
+     - 209
+     - yes
+   * - power at TT, slice / collector, no rise
+     - 26.084 / 7.084 mW
+     - 26.072 / 6.987 mW
+     - yes
 
 Release 1.0.1
 -------------
