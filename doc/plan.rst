@@ -34,8 +34,8 @@ Levels
      - ``mcs_top``
      - once
      - 12,000 own
-     - 12,964 own
-     - 21,299 own
+     - 12,965 own
+     - 16,822 own
      - ``u_slice0`` to ``u_slice3``, ``u_collector``, enqueue steering,
        pipeline registers, copy output buffers, ring node and registers
    * - slice partition
@@ -43,35 +43,36 @@ Levels
      - 4 times
      - 21,000
      - 23,746
-     - 28,488
+     - 26,103
      - 24 queues, three SRAM macros
    * - collector partition
      - ``mcs_collector``
      - once
      - 20,000
-     - 37,642
-     - 41,648
+     - 33,284
+     - 36,691
      - 64 credit counters and arbiters
    * - block
      -
      -
      - 116,000
-     - 145,590
-     - 176,899
+     - 141,233
+     - 157,925
      -
 
 The synthesis column gives the RTL at the slow corner, before scan and
-repair, and the planned size the routed layouts of 12-20 14:58 to 15:06 UTC
-(commit ``b29bb89``). Scan, the clock tree, hold buffers and timing repair
-add 20% to the slice, 11% to the collector and 64% to the top, whose 5,102
-scan flops and port registers take 2,762 hold buffers and whose long
-channel wires take 2,985 slew buffers (*Cell classes of the routed
-levels*). The first synthesis, with 32
+repair, and the planned size the routed layouts of 12-21 11:57 to 12:00 UTC
+(commit ``e0935e3``). Scan, the clock tree, hold buffers and timing repair
+add 10% to the slice, 10% to the collector and 30% to the top (*Cell classes
+of the routed levels*). Release 1.0.1 held 176,899 cells, 13,459 of them
+hold buffers and 3,194 slew buffers, before the recovery of run record
+*Area recovery for release 1.1*. The first synthesis, with 32
 queues a slice, gave 23,750 cells for the slice, and 24 queues gave 22,153,
 which came nearer the planned size, so the sizing parameter ``QUEUES`` in
 ``mcs_pkg`` is 24 (queues per slice, allowed from 24 to 48). The collector
 was 25,712 cells at its first synthesis and grew to 37,642 when its award
-and return logic was rebuilt to meet the clock. Partitions are instantiated
+and return logic was rebuilt to meet the clock, and its plain operators
+then took it to 33,284 (section "Credit collector"). Partitions are instantiated
 with no parameter override. The run records give the figures and their
 runs.
 
