@@ -45,8 +45,8 @@ most 50%, the one violation aside:
      - 22.8 um
      - 34% at the 90th percentile
 
-Their drivers were 1,919 top gates, 538 top registers, 260 input port
-buffers, one port and six partition outputs, so neither the partitions'
+Their drivers were 1,919 top gates and buffers, 538 top registers, 260 input
+port buffers, one port and six partition outputs, so neither the partitions'
 output drive nor the boundary registers set them off. No cured net had a
 global route over a partition. The repair now keeps to the libraries' limits
 (``REPAIR_SETTINGS_TCL`` in the top's settings, sourced by the global route
@@ -247,7 +247,15 @@ subtracts their delay from the path and keeps the rest of the layout. Over
 all 945 data inputs behind a partition pin it is at least +4.9 ps at FF
 (median +16.4 ps behind the slices, +27.1 ps behind the collector) and +40.1
 ps at SS. The top's registers are not clocked off against the partitions, so
-the tree was left as it is.
+the tree was left as it is. The clock report of the result puts each
+partition's registers within 16 ps of the top's mean at both corners::
+
+   clock report: core_clk at fast: 5030 registers, insertion 280.7 ps (from 266.4 to 294.3), skew 27.9 ps, gated branches -4.2 ps from the rest
+   clock report:   partition registers behind u_collector/core_clk +15.9 ps from the mean
+   clock report:   partition registers behind u_slice0/core_clk +2.0 ps from the mean
+   clock report:   partition registers behind u_slice1/core_clk -3.4 ps from the mean
+   clock report:   partition registers behind u_slice2/core_clk +5.8 ps from the mean
+   clock report:   partition registers behind u_slice3/core_clk +6.6 ps from the mean
 
 Two things put the buffers there. The repair before routing times on
 placement estimates, which read the top's registers later against the
@@ -410,22 +418,47 @@ the scan path from ``award_reg[137]`` to the scan input of
 comes 51 ps after its launch. Sign-off's hold at SS fell from +23.6 to +9.7
 ps because the ECO now pads to the aim and no further.
 
+Flat timing (``make flat-timing``, 10:07) passed in both modes at both
+corners. Its worst hold at the top's own ends fell from +5.9 to +4.9 ps at
+FF (``enq_desc[28]`` to ``u_enqueue_steer.head_record[36]``) and from +18.0
+to +3.1 ps at SS (``copy_ready[3]`` to ``g_lane[3].u_buffer.store_count[1]``).
+Both are port paths, whose delay flat timing counts from an earlier
+reference (258.3 ps at FF on the first path, against 263.7 ps in the top's
+own timing), and the hold ECO now stops at its aim in the top's own timing.
+Setup at the top's ends rose from +52.7 to +107.5 ps at SS, and the
+partitions' ends kept their figures.
+
 Sign-off extracts coupling capacitance and times it as load, without
 switching windows. The cures' removal took the worst setup from +52.1 to
 +108.5 ps and hold at FF from +4.6 to +6.0 ps there. The crosstalk that the
 cures guarded against was not analyzed by any tool of the flow.
 
+Further checks on the result, rebuilt byte for byte at 10:05 from commit
+``977ae0a``: sign-off's logic, layout and deck groups (``build/so_top_4``)
+passed size, structure, crossings, grid, equiv, rtl, routing, macros, lvs
+and drc (on 156 of the die's 780 windows, as sign-off draws them). Power and
+IR drop could not run there, because the build folder held no sign-off
+reports of the partitions, and passed in ``build/so_top_6`` on those of
+release 1.0.1, whose partitions are the same: 115.61 mW against 115.71 mW,
+and 1.73% of static drop as before. The netlist runs (``gatesim``, 24 of 24
+items, ``build/so_top_5``) and the scan shift through all eight chains
+(``make scan-shift``) passed.
+
 Not checked
 -----------
 
-Only the timing and electrical groups of sign-off ran on these layouts. The
-whole sign-off, flat timing, the routed top's equivalence, the scan shift
-and the netlist runs were not repeated. The slack without hold buffers
-takes their delay off the path and leaves the wires as routed. The holds at
-the port inputs (904 of the 1,314 hold buffers of the result stand behind
-input ports, directly or through one gate) come from the
-inputs' hold budget of 0 ps at the registers' mean clock arrival against
-capture registers on later leaves; a tree that clocks those registers
-earlier was not tried. The clock tree stage's own hold repair still keeps
-slack in hand at ends that meet its aim, because it runs in the flow's
-stock step. The partitions keep their hold aims and repairs.
+Timing and electrical checks ran on every layout of the table, and the
+other checks on the result alone. The lock, bench, coverage, mutants,
+levels, goals, faults and record checks were not run, and no whole sign-off
+run was made. The slack without hold buffers takes their delay off the path
+and leaves the wires as routed. The holds at the port inputs (904 of the
+1,314 hold buffers of the result stand behind input ports, directly or
+through one gate) come from the inputs' hold budget of 0 ps at the
+registers' mean clock arrival against capture registers on later leaves,
+with the early and late derates on about 280 ps of unshared tree at FF. A
+tree that clocks those registers earlier was not tried. The clock tree
+stage's hold repair runs in the flow's stock step and takes none of the
+router's repair settings; with its aim below 0 it pads no end that meets
+it. The partitions keep their hold aims and repairs, and the documents that
+quote the top's cell counts and hold figures of release 1.0.1 were not
+changed.
