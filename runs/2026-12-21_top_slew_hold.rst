@@ -411,9 +411,11 @@ timing,electrical`` passed all eight checks on each layout:
      - ``build/so_top_2``
      - ``build/so_top_3``
 
-The block now holds 278 slew buffers and 12,011 hold buffers, 10,697 of them
-in the partitions, and 172,542 cells. The worst hold at FF at sign-off is
-the scan path from ``award_reg[137]`` to the scan input of
+The cell classes are counted by ``scripts/cell_classes.py`` with the
+arguments of ``make cell-classes``, written into the build folder. The block
+now holds 278 slew buffers and 12,011 hold buffers, 10,697 of them in the
+partitions, and 172,542 cells. The worst hold at FF at sign-off is the scan
+path from ``award_reg[137]`` to the scan input of
 ``u_enqueue_steer.g_slice[3].steer_dest[14]`` (+5.1 ps), whose capture clock
 comes 51 ps after its launch. Sign-off's hold at SS fell from +23.6 to +9.7
 ps because the ECO now pads to the aim and no further.
@@ -447,18 +449,22 @@ items, ``build/so_top_5``) and the scan shift through all eight chains
 Not checked
 -----------
 
-Timing and electrical checks ran on every layout of the table, and the
-other checks on the result alone. The lock, bench, coverage, mutants,
-levels, goals, faults and record checks were not run, and no whole sign-off
-run was made. The slack without hold buffers takes their delay off the path
-and leaves the wires as routed. The holds at the port inputs (904 of the
-1,314 hold buffers of the result stand behind input ports, directly or
-through one gate) come from the inputs' hold budget of 0 ps at the
-registers' mean clock arrival against capture registers on later leaves,
-with the early and late derates on about 280 ps of unshared tree at FF. A
-tree that clocks those registers earlier was not tried. The clock tree
-stage's hold repair runs in the flow's stock step and takes none of the
-router's repair settings; with its aim below 0 it pads no end that meets
-it. The partitions keep their hold aims and repairs, and the documents that
-quote the top's cell counts and hold figures of release 1.0.1 were not
-changed.
+Timing and electrical checks ran on every layout of the table, and the other
+checks on the result alone. The lock, bench, coverage, mutants, levels,
+goals, faults and record checks were not run, and no whole sign-off run was
+made. The slack without hold buffers takes their delay off the path and
+leaves the wires as routed. The holds at the port inputs (904 of the 1,314
+hold buffers of the result stand behind input ports, directly or through one
+gate) come from the inputs' hold budget of 0 ps at the registers' mean clock
+arrival against capture registers on later leaves, with the early and late
+derates on about 280 ps of unshared tree at FF. A tree that clocks those
+registers earlier was not tried. The clock tree stage's hold repair runs in
+the flow's stock step and takes none of the router's repair settings; with
+its aim below 0 it pads no end that meets it. The top's layout constraints
+hold ``scan_en`` at 0, so the flow's repair does not look at the slew of the
+scan-enable nets. Release 1.0.1's worst slew at sign-off lay on one of them
+(11.7 ps short of its limit). In the new layouts every pin keeps at least
+103.8 ps of slew slack at sign-off, that one included, though nothing in the
+flow holds it there. The partitions keep their hold aims and repairs, and
+the documents that quote the top's cell counts and hold figures of release
+1.0.1 were not changed.
