@@ -185,6 +185,71 @@ Aims
      - 209
      - yes
 
+The collector's cell aim: layout attempts
+-----------------------------------------
+
+The collector misses its aim after routing, not after synthesis: 33,284
+cells after synthesis grow to 36,691 as routed (record run of ``d7ba40e``,
+its DEF files of each stage). Of the 3,407 cells that the flow adds, the
+floorplan adds 4 net (5 tie cells), and the timing-driven global placement 893 port
+buffers (603 on inputs, 290 on outputs) and 2,493 of its own repair. The
+scan stitch adds 1 and the resize after placement 128, the clock tree
+stage's repair takes 191 out, and global routing and routing add 79. Four
+more attempts on the layout, each a trial of the collector alone at four
+threads, followed from 13:03 to 13:22 UTC on 21 December 2026. They are
+trial builds, not the committed flow, and the committed layout runs at
+eight threads, so a trial's figures differ from it by the thread count as
+well. Slack is the flow's setup at SS.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 34 16 16 16 18
+
+   * - Layout
+     - Placed cells
+     - Setup placed (ps)
+     - Cells routed
+     - Setup routed (ps)
+   * - committed flow (record run of ``d7ba40e``, eight threads)
+     - 36,803
+     - +22.1
+     - 36,691
+     - +34.3
+   * - A: placement's timing repair not kept (``GPL_KEEP_OVERFLOW = 0``)
+     - 36,848
+     - -25.8
+     - not routed
+     -
+   * - B: no port buffer where the constraints give the port's outside
+     - 36,423
+     - +26.5
+     - 36,550
+     - +35.0
+   * - C: B, and only placement's later repair pass kept (``GPL_KEEP_OVERFLOW = 0.2``)
+     - 36,284
+     - +20.2
+     - 36,546
+     - +27.2
+
+A shows that the placement's repair is the cheaper one: without it the
+repair after detailed placement spends more cells and still misses setup by
+25.8 ps. B leaves 114 port buffers of 893, on the ports that lie far from
+their logic, and gains 141 cells as routed with one overflow at global
+routing; C loses 7 ps of setup for 4 more cells and two overflows. A fourth
+trial, B with the router's low-effort rounds for narrow misses, placed the
+same 36,423 cells at the same slack and was stopped. None comes near
+36,000, so the committed flow stays as it is, and the aim stays in
+``signoff/pending`` at 36,691.
+
+The cells that stay are timing repair on the offer and award logic. Of the
+1,247 inverters that the repair keeps in B's routed layout, 658 are driven
+by other inverters and 434 by the repair's own cells, so they form trees
+that split the loads of nets with a fanout of up to 12; their loads are
+mostly AO32, OA332, AO221 and AO332 gates of the awards and return offers.
+206 follow a scan flop, whose only output is inverted. Taking them out needs
+an RTL change in the offers and awards, whose timing holds the collector's
+worst paths (run record *Collector recovery*).
+
 Timing on the integrated build
 ------------------------------
 
