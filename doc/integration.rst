@@ -22,15 +22,17 @@ their date records) and ran ``signoff run`` from 15:13 UTC on the partitions
 and from 15:42 UTC on the top. These layouts are the base revision. The
 ``eco`` revision is described under Revisions.
 
-Changes after release 1.0.1
----------------------------
+Changes in release 1.1
+----------------------
 
-Main after release 1.0.1 takes cells out of the block without changing its
-function (run record *Area recovery for release 1.1*). These are not yet a
-release. The figures here come from ``make signoff SIGNOFF_FLAGS=--record``
-on a clean checkout of commit ``e0935e3``, which started at 11:55 UTC on 21
-December 2026 and rebuilt the layouts of 11:57 to 12:00. For your floorplan
-and netlist the changes are these:
+Release 1.1 takes cells out of the block without changing its function
+(run record *Area recovery for release 1.1*). The rest of these notes
+describes the layouts of release 1.0.1, which release 1.1 changes only as
+listed here. The figures here come from ``make signoff
+SIGNOFF_FLAGS=--record`` on a clean checkout of commit ``d7ba40e``, which
+started at 12:56 UTC on 21 December 2026 and rebuilt the layouts of 12:57 to
+13:10; later commits build the same layouts. For your floorplan and netlist
+the changes are these:
 
 * The block keeps its outline of 381.456 x 190.08 um and every functional
   pin. Only ``scan_in[4]`` and ``scan_out[4]`` move, by 1.2 um north on the
@@ -46,7 +48,8 @@ and netlist the changes are these:
   in the order of the clock tree, stitched again after it was built.
 * The top's registers have an insertion delay of 527.5 ps at SS (509.8 to
   541.0 ps) and 299.9 ps at FF (287.7 to 308.7 ps), the slice's 236.9 and
-  128.2 ps, and the collector's 280.4 and 162.7 ps.
+  128.2 ps, and the collector's 280.4 and 162.7 ps (the flow's clock
+  report after routing).
 * The flattened final constraints (``<level>.sdc``) name the driving cells
   without their library, and every shipped constraint file is read at SS
   alone and at FF alone before the manifest is written.

@@ -5,8 +5,8 @@ Both revisions of the scheduler are signed off at every level in release
 1.0.1, commit ``5365638``: the base revision and the revision ``eco``, which
 adds the aged-first pick. Release 1.0, commit ``1a645fd``, has the same
 layouts and an older bench. Main has since taken 18,974 cells out of the
-block for release 1.1, which is not yet released. ``signoff/pending`` holds
-one row, the collector's cell aim.
+block for release 1.1, which is not released: ``signoff/pending`` holds one
+row, the collector's cell aim, and the release bars admit no open item.
 
 Area recovery for release 1.1
 -----------------------------
@@ -22,10 +22,16 @@ collector of release 1.0.1). The die and the slices keep their outlines,
 and the collector is sized again from its cells (run record *Area recovery
 for release 1.1*).
 
-``make signoff SIGNOFF_FLAGS=--record`` ran on a clean checkout of commit
-``e0935e3`` from 11:55 UTC on 21 December 2026 and renewed
-``runs/signoff.csv``. The release run with the release bars, from a clean
-checkout of the commit that holds that file, is the next step.
+``make -j2 signoff SIGNOFF_FLAGS=--record`` ran on a clean checkout of
+commit ``d7ba40e`` from 12:56 UTC on 21 December 2026 and renewed
+``runs/signoff.csv``. It gave SIGNOFF PASS on ``mcs_slice`` (28 checks) and
+``mcs_slice_eco`` (29), and SIGNOFF OPEN on ``mcs_collector``, whose only
+open item is its cell goal (36,691 against 36,000; ``signoff/pending``), and
+on ``mcs_top`` and ``mcs_top_eco``, which pass every check (28 and 29) but
+``levels``, where the collector's report says OPEN. Every floorplan check
+passed. The release bars admit no open item, so release 1.1 cannot be
+signed off with them, at the collector or at either top, until the
+collector's aim is met; no release run was made.
 
 .. list-table::
    :header-rows: 1
@@ -187,24 +193,38 @@ Closed
 Open
 ----
 
+* The collector's cell aim of release 1.1: 36,691 cells as routed against
+  36,000. Eight attempts in the RTL and the layout gave no further saving
+  (run records *Collector recovery* and *Area recovery for release 1.1*);
+  the rest is timing repair on the return offers and awards. Since the
+  release bars admit no open item, the collector does not pass them.
+* The collector keeps +37.3 ps of setup at sign-off against +48.5 ps in
+  release 1.0.1. The worst path runs from the input ``credit_release[195]``
+  into ``g_dest[3].u_dest.above_high``, whose clock arrives 55.6 ps before
+  that of the register that the input budget counts from, in the tree of
+  the new, lower strip. The rewritten logic is not on the path.
+* Sign-off's mutant draws leave survivors under the locked bench: the
+  collector's 12 (all, the slice order's compare in ``earlier``), 105 and
+  109 (control, ``shortfall`` and ``available_reach``), and the revision
+  ``eco``'s slice 0 (all, bit 1 of the rotating pointer's difference in
+  ``rotating_ahead``), which release 1.0.1's draw of the same RTL did not
+  hold. The bench is locked for this work, so no bench run was added; each
+  level still catches over its bars.
+* The cell counts are above the requirements' estimates (157,925 in release
+  1.1 against about 116,000). The plan states the measured size.
+* ``make signoff`` runs the floorplan checks on the placed levels; the scan
+  order check runs in CI on the slice's clock tree stage, not on the routed
+  levels.
 * Sign-off's RTL proof of the slice rests 6 of its 18,991 compare points
   (the drop counters ``u_output.stat_drop``) on 20,000 random cycles, and
   that of the top 6 of 17,237 (``u_registers.grant_increment``). The
   project's own proofs of the routed slice and top against the RTL cover
   those points in full.
-* The cell counts are above the requirements' estimates (176,899 against
-  about 116,000). Most of the excess is in the collector, whose
-  restructuring for timing took it from 29,000 to 42,000 cells, and at the
-  top, whose hold and slew buffers take 5,747 cells. The plan states the
-  measured size.
-* Hold at FF is thin at the top, +4.6 ps at sign-off, on the path from
-  ``scan_in[6]``.
 * The loop's room varies with the nets kept for the ECO, from +55.8 to
-  +123.2 ps over six routed slices. The committed set keeps +83.4 ps.
-* The bench's twelve runs take 47 s together on a quiet machine and 56 to
-  61 s in the release run of 1.0.1. That is over the 40 s that sign-off
-  advises for its gate-level and mutant runs, which is a note and not a
-  failure.
+  +123.2 ps over six routed slices of release 1.0.1.
+* The bench's runs take 97 s together in the record run of release 1.1,
+  over the 40 s that sign-off advises for its gate-level and mutant runs,
+  which is a note and not a failure.
 * The SRAM macros are the kit's abstract memories, with typical timing views
   only and no layout in the GDS (*Lichinga-MCS integration notes*, section
   "Open items").
