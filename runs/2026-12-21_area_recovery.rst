@@ -291,11 +291,170 @@ registers need hold and took the worst setup from +57.9 to +2.3 ps. Its
 hold repairs now keep 20 ps of setup, and the same layout otherwise reads
 +58.8 ps at sign-off, with hold at FF +7.2 ps and one more cell.
 
+The record run
+--------------
+
+``make -j2 signoff SIGNOFF_FLAGS=--record`` ran on a clean checkout of
+commit ``d7ba40e`` (build folder empty, environment holding only the tools'
+paths, ``TERM``, ``LANG`` and ``HOME``) from 12:56 UTC on 21 December 2026.
+It rebuilt the layouts at eight threads from 12:57 to 13:10; their final
+DEF files are byte for byte those of the integrated build above (sha256
+``dfd30022a7ca``, ``515187ad9277`` and ``cc01a285d300``). The levels' runs
+went from 13:13 to 16:39, slower than release 1.0.1's because trials and
+the power runs below shared the machine, and renewed ``runs/signoff.csv``.
+From the run's logs::
+
+    SIGNOFF PASS mcs_slice: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
+    SIGNOFF OPEN mcs_collector (not signed off): 26 passed; open: goals; not applicable: frozen, macros, antenna, rebuilt, levels, faults, record
+    SIGNOFF PASS mcs_slice_eco: 29 passed; not applicable: antenna, rebuilt, levels, faults, record
+    SIGNOFF OPEN mcs_top (not signed off): 28 passed; open: levels; not applicable: frozen, antenna, rebuilt, faults, record
+    SIGNOFF OPEN mcs_top_eco (not signed off): 29 passed; open: levels; not applicable: antenna, rebuilt, faults, record
+    floorplan check of mcs_slice: 24 passed, 0 failed
+    floorplan check of mcs_collector: 15 passed, 0 failed
+    floorplan check of mcs_top: 14 passed, 0 failed
+
+The tops' ``levels`` check fails only on the collector, whose report says
+OPEN; ``signoff/pending`` lists the collector's cell goal, and the check
+counts it as listed at the block's level. The release bars admit no open
+item, so no release run was made.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 28 18 18 18 18
+
+   * - Sign-off figure, 1.0.1 / 1.1
+     - ``mcs_slice``
+     - ``mcs_collector``
+     - ``mcs_top``
+     - ``mcs_slice_eco``
+   * - setup at SS (ps)
+     - +37.4 / +48.4
+     - +48.5 / +37.3
+     - +52.1 / +58.8
+     - +34.7 / +45.9
+   * - hold at FF (ps)
+     - +8.9 / +10.1
+     - +9.6 / +10.2
+     - +4.6 / +7.2
+     - +8.8 / +10.3
+   * - cells as routed
+     - 28,488 / 26,103
+     - 41,648 / 36,691
+     - 21,299 / 16,822
+     - 28,538 / 26,153
+   * - static IR drop, worst rail
+     - 0.66% / 0.66%
+     - 0.28% / 0.35%
+     - 1.73% / 1.77%
+     - 0.66% / 0.66%
+   * - mutants caught, all and control
+     - 100% 95% / 100% 95%
+     - 100% 100% / 96.7% 90%
+     - 100% 100% / 100% 95%
+     - 100% 95% / 96.7% 95%
+
+The top of the revision ``eco`` has the base top's layout (no change) and
+its figures but for power (115.729 / 115.626 mW) and coverage. The ECO added
+50 cells and moved none on the new slice. Flat timing across the block
+gave +35.1 ps of setup at SS and +6.6 ps of hold at FF in mode ``func``
+(+27.2 and +5.9 in release 1.0.1), and +865.6 and +6.6 ps in mode
+``shift``. The decision loop keeps +70.3 ps. Every own check of the base
+revision passed (``make signoff``'s log).
+
+Mutant survivors
+   The draw follows the text of the RTL, so the new collector changes the
+   draws of the collector and of the tops. The collector's survivors are 12
+   (all: bit 1 of the slice order's difference in ``earlier``), 105 and 109
+   (control: ``shortfall`` and ``available_reach``); the tops' is 100
+   (control: ``u_slice0.u_arbiter.pending_read`` stuck at 1 as the
+   condition of ``read_odd`` in ``u_ram_pending``). The revision ``eco``'s
+   slice draw leaves 0 (all: bit 1 of ``other - pointer`` stuck at 1 in
+   ``u_decision.rotating_ahead``) where release 1.0.1's draw of the same
+   RTL and bench caught 30 of 30; the cause of that change in the draw was
+   not found. The bench is locked in this work, so none has a new bench run,
+   and every level stays over its bars (85% and 70%).
+
+Power by group
+--------------
+
+Sign-off's power at TT on the workload (test ``workload``, seed 1,
+8,349 ns). Release 1.0.1 was rebuilt from a clean checkout of its commit
+``5365638`` at eight threads (layouts of 13:25 to 13:40 UTC on 21 December
+2026, with the cell counts and flow slacks of its release run), and
+``signoff run --only power`` ran on each level from 13:49 to 15:40; release
+1.1 is the record run. The partitions' table is printed by
+``scripts/power_groups.py`` (``make power-groups``) from the two sets of
+reports::
+
+    power groups: mcs_slice: 26.084 mW before, 26.072 mW after
+    power groups: mcs_collector: 7.084 mW before, 6.987 mW after
+    power groups: mcs_slice_eco: 26.088 mW before, 26.076 mW after
+    =============  =============  ===========  ==========  ===========
+    Level          Group          Before (mW)  After (mW)  Change (mW)
+    =============  =============  ===========  ==========  ===========
+    mcs_slice      clock                1.849       1.844       -0.004
+                   sequential           2.549       2.549       +0.000
+                   combinational        0.196       0.188       -0.007
+                   macro               21.491      21.491       +0.000
+                   total               26.084      26.072       -0.011
+    mcs_collector  clock                1.998       1.977       -0.020
+                   sequential           4.403       4.411       +0.007
+                   combinational        0.683       0.598       -0.085
+                   macro                0.000       0.000       +0.000
+                   total                7.084       6.987       -0.098
+    mcs_slice_eco  clock                1.850       1.845       -0.004
+                   sequential           2.551       2.551       +0.000
+                   combinational        0.197       0.189       -0.007
+                   macro               21.491      21.491       +0.000
+                   total               26.088      26.076       -0.011
+    =============  =============  ===========  ==========  ===========
+
+A top's power run alone counted only the top's own cells (4.294 mW), not
+its partitions, so the top's macro group of release 1.0.1 is taken from its
+release run (``runs/signoff.csv`` of commit ``5365638``: 115.713 mW in all,
+of which 111.419 mW are the four slices and the collector), and its own
+groups from the power run above (4.294 mW, the release run's 115.713 mW
+less its partitions' 111.419 mW).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 28 24 24 24
+
+   * - ``mcs_top`` group (mW)
+     - Release 1.0.1
+     - Release 1.1
+     - Change
+   * - clock
+     - 1.675
+     - 1.804
+     - +0.129
+   * - sequential
+     - 2.098
+     - 2.107
+     - +0.009
+   * - combinational
+     - 0.522
+     - 0.423
+     - -0.099
+   * - macro (the partitions)
+     - 111.419
+     - 111.275
+     - -0.144
+   * - total
+     - 115.713
+     - 115.609
+     - -0.104
+
+No level's power rose. The top's own cells draw 0.040 mW more: its clock
+power rose by 0.129 mW while the hold and slew buffers that left took
+0.099 mW of combinational power with them. The cause of the clock rise was
+not traced. The top of the revision ``eco`` draws 115.626 mW against
+115.729 mW, with the same own groups.
+
 Not run here
 ------------
 
-The figures of the whole sign-off, power by group and the hand-off come
-from ``make signoff`` (run record of that run). The cells turned off by the
-router's crosstalk cures are judged by sign-off's timing, which times
+No release run with the release bars was made (see The record run). The
+cells turned off by the router's crosstalk cures are judged by sign-off's timing, which times
 coupling as load without timing windows; no tool in the flow analyses
 crosstalk itself.
