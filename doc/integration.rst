@@ -31,8 +31,13 @@ describes the layouts of release 1.0.1, which release 1.1 changes only as
 listed here. The figures here come from ``make signoff
 SIGNOFF_FLAGS=--record`` on a clean checkout of commit ``d7ba40e``, which
 started at 12:56 UTC on 21 December 2026 and rebuilt the layouts of 12:57 to
-13:10; later commits build the same layouts. For your floorplan and netlist
-the changes are these:
+13:10; later commits build the same layouts. That run passed every check
+of the slices and every check of the collector and the tops but one: the
+collector's cell goal (36,691 cells against an aim of 36,000) is open, and
+the tops' check of their partitions' sign-off reads the collector's open
+verdict. The release bars admit no open item, so release 1.1 is not signed
+off, and release 1.0.1 remains the release to integrate. For your floorplan
+and netlist the changes are these:
 
 * The block keeps its outline of 381.456 x 190.08 um and every functional
   pin. Only ``scan_in[4]`` and ``scan_out[4]`` move, by 1.2 um north on the
@@ -670,6 +675,16 @@ signs a release off also builds every file the release ships. To check a copy th
 received, run this in its revision folder::
 
    awk '!/^#/ {print $2 "  " $3}' manifest.txt | sha256sum -c
+
+The hand-offs of release 1.1's layouts were written at 16:58 and 17:17 UTC
+on 21 December 2026 by the record run of commit ``d7ba40e`` (the manifests
+say "with local changes": the run had just renewed ``runs/signoff.csv``).
+They hold 42 files each, every constraint file read at SS alone and at FF
+alone, and both manifests passed with 90 checks and no fault. The base
+revision's manifest lists 332,527,571 bytes and the ``eco`` revision's
+332,981,355. They are committed as ``runs/handoff_d7ba40e_manifest_base.txt``
+and ``runs/handoff_d7ba40e_manifest_eco.txt``. Release 1.1 is not signed
+off (see Changes in release 1.1), so these are not a release's hand-off.
 
 The hand-offs of release 1.0.1, commit ``5365638``, were written at 04:53
 and 05:01 UTC on 21 December 2026 at commit ``26ded06``, in the clean

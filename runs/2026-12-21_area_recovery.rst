@@ -358,8 +358,14 @@ its figures but for power (115.729 / 115.626 mW) and coverage. The ECO added
 50 cells and moved none on the new slice. Flat timing across the block
 gave +35.1 ps of setup at SS and +6.6 ps of hold at FF in mode ``func``
 (+27.2 and +5.9 in release 1.0.1), and +865.6 and +6.6 ps in mode
-``shift``. The decision loop keeps +70.3 ps. Every own check of the base
-revision passed (``make signoff``'s log).
+``shift``; with the ECO slice, +35.1 and +8.4 ps, and +865.6 and +8.4 ps.
+The decision loop keeps +70.3 ps (own check), and +68.1 ps in the ECO slice
+(``scripts/loop_timing.tcl`` with the settings of ``make loop-timing`` on
+the ECO slice's final database, run by hand at 17:08 UTC; ``make signoff``
+times the loop of the base slice only). Every own check of both revisions
+passed (``make signoff``'s log), among them the proofs of the routed levels
+against their RTL, the scan shift through every chain, the four-state runs
+and both hand-offs with every constraint file read at each corner alone.
 
 Mutant survivors
    The draw follows the text of the RTL, so the new collector changes the
