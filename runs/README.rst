@@ -923,6 +923,66 @@ area without the SRAM macros or the partitions.
      - 0
      - 16,822
      - 2,930
+   * - 12-21 13:02
+     - slice
+     - routed
+     - +37
+     - 0
+     - +12 / +11
+     - 0
+     - 0
+     - 26,103
+     - 4,315
+   * - 12-21 13:02
+     - collector
+     - routed
+     - +34
+     - 0
+     - +18 / +11
+     - 0
+     - 0
+     - 36,691
+     - 4,659
+   * - 12-21 13:03
+     - collector
+     - placement
+     - -26
+     - -0.55
+     - 
+     - 
+     - 
+     - 36,848
+     - 4,739
+   * - 12-21 13:08
+     - top
+     - routed
+     - +58
+     - 0
+     - +25 / +10
+     - 0
+     - 0
+     - 16,822
+     - 2,930
+   * - 12-21 13:17
+     - collector
+     - routed
+     - +35
+     - 0
+     - +14 / +11
+     - 1
+     - 0
+     - 36,550
+     - 4,640
+   * - 12-21 13:22
+     - collector
+     - routed
+     - +27
+     - 0
+     - +21 / +11
+     - 2
+     - 0
+     - 36,546
+     - 4,635
 
 Releases
 --------
@@ -955,6 +1015,17 @@ A release is named by its commit, because the repository keeps no tags.
      - ``2026-12-21_release_1.0.1.rst``, with the hand-off manifests
        ``release_1.0.1_manifest_base.txt`` and
        ``release_1.0.1_manifest_eco.txt``
+   * - 1.1
+     - not released
+     - ``make -j2 signoff SIGNOFF_FLAGS=--record`` on commit ``d7ba40e``,
+       12-21 12:56 to 17:17, with the layouts of 12:57 to 13:10: SIGNOFF
+       PASS on both slices, SIGNOFF OPEN on the collector (its cell goal)
+       and on both tops (their partitions' sign-off), every floorplan and
+       own check passed. The release bars admit no open item, so no release
+       run was made.
+     - ``2026-12-21_area_recovery.rst``, with the hand-off manifests
+       ``handoff_d7ba40e_manifest_base.txt`` and
+       ``handoff_d7ba40e_manifest_eco.txt``
 
 Records
 -------
@@ -1039,4 +1110,10 @@ Records
   before and after (176,899 to 157,925 in the block), the aims, and the
   sign-off timing of the integrated build. The runs of 11:31 to 11:48 are
   that build at eight threads; the top of 11:34 was followed by the hold
-  repairs that keep 20 ps of setup (11:48).
+  repairs that keep 20 ps of setup (11:48). The runs of 13:02 to 13:08 are the
+  same layouts rebuilt by the record run of commit ``d7ba40e``; those of
+  13:03 (placement's repair not kept), 13:17 (no port buffers where the
+  constraints give the outside) and 13:22 (the same, with only the later
+  placement repair kept) were trials of the collector at four threads in
+  build folders of their own. Release 1.0.1 rebuilt from its commit (13:25
+  to 13:40, not listed) gave its release run's figures.
