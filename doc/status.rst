@@ -222,6 +222,10 @@ Open
   those points in full.
 * The loop's room varies with the nets kept for the ECO, from +55.8 to
   +123.2 ps over six routed slices of release 1.0.1.
+* CI passed 35 of 35 steps at commit ``3b2b788`` in 2,442 s, against about
+  20 minutes asked for, with the record run's own checks sharing the
+  machine for its first 35 minutes. Its longest step is the top's mutant
+  check (1,053 s), which runs beside the others from the start.
 * The bench's runs take 97 s together in the record run of release 1.1,
   over the 40 s that sign-off advises for its gate-level and mutant runs,
   which is a note and not a failure.
