@@ -61,8 +61,8 @@ Levels
      -
 
 The synthesis column gives the RTL at the slow corner, before scan and
-repair, and the planned size the routed layouts of 12-21 11:57 to 12:00 UTC
-(commit ``e0935e3``). Scan, the clock tree, hold buffers and timing repair
+repair, and the planned size the routed layouts of the record run of commit
+``d7ba40e`` (12-21 12:57 to 13:10 UTC). Scan, the clock tree, hold buffers and timing repair
 add 10% to the slice, 10% to the collector and 30% to the top (*Cell classes
 of the routed levels*). Release 1.0.1 held 176,899 cells, 13,459 of them
 hold buffers and 3,194 slew buffers, before the recovery of run record
