@@ -222,10 +222,11 @@ Open
   those points in full.
 * The loop's room varies with the nets kept for the ECO, from +55.8 to
   +123.2 ps over six routed slices of release 1.0.1.
-* CI passed 35 of 35 steps at commit ``3b2b788`` in 2,442 s, against about
-  20 minutes asked for, with the record run's own checks sharing the
-  machine for its first 35 minutes. Its longest step is the top's mutant
-  check (1,053 s), which runs beside the others from the start.
+* CI passed 35 of 35 steps at commit ``de4c62c`` in 2,322 s with the
+  machine to itself (2,442 s at ``3b2b788`` beside a sign-off run), against
+  about 20 minutes asked for. The revision ``eco``'s two bench steps (449
+  and 489 s) run one after the other, while the top's function check runs
+  beside them from the start.
 * The bench's runs take 97 s together in the record run of release 1.1,
   over the 40 s that sign-off advises for its gate-level and mutant runs,
   which is a note and not a failure.
