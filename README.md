@@ -99,6 +99,8 @@ Open:
 - sign-off's RTL proofs leave 6 points of the slice and of the top to random
   cycles, which the project's own proofs cover
 - the SRAM macros are abstract, with typical timing views only
+- CI takes 2,322 s on a quiet machine (35 of 35 steps at `de4c62c`), against
+  about 20 minutes
 
 ## Building and testing
 
