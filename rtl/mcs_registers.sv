@@ -29,8 +29,12 @@ module mcs_registers
   localparam logic [REGISTER_BITS-1:0] ID_VALUE = 32'h4D43_5301;
   localparam int GRANT_SUM_BITS = $clog2(DESTS + 1);
   localparam int RETURN_SUM_BITS = COUNTER_BITS + 1;
+  localparam int READY_DELAY = 32;
+  localparam int DELAY_BITS = $clog2(READY_DELAY + 1);
 
   logic                         request_sync;
+  logic [DELAY_BITS-1:0]        ready_delay;
+  logic                         delay_done;
   logic                         captured;
   logic                         access;
   logic                         held_write;
@@ -65,6 +69,28 @@ module mcs_registers
     .q(request_sync)
   );
 
+  // Hold core_ready low for READY_DELAY cycles after a reset and until the request is
+  // seen low. The ring side sees core_ready two ring cycles late, so it may raise a request
+  // just after a reset began. Such a request finds core_ready still low, is never performed,
+  // and keeps core_ready low until the ring side has seen it and answered busy.
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      ready_delay <= '0;
+    end else if (!delay_done) begin
+      ready_delay <= ready_delay + 1'b1;
+    end
+  end
+
+  assign delay_done = ready_delay == DELAY_BITS'(READY_DELAY);
+
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      core_ready <= 1'b0;
+    end else begin
+      core_ready <= core_ready | (delay_done & ~request_sync);
+    end
+  end
+
   // Address and data come from ring flops that hold still while the request is up.
   // They are copied into core flops on the cycle that the synchronized request first
   // shows, and the access runs a cycle later from the copies, so that only plain
@@ -73,7 +99,7 @@ module mcs_registers
     if (reset) begin
       captured <= 1'b0;
     end else begin
-      captured <= request_sync & ~captured & ~acknowledge;
+      captured <= core_ready & request_sync & ~captured & ~acknowledge;
     end
   end
 
@@ -90,10 +116,8 @@ module mcs_registers
   always_ff @(posedge clk) begin
     if (reset) begin
       acknowledge <= 1'b0;
-      core_ready <= 1'b0;
     end else begin
       acknowledge <= captured | (acknowledge & request_sync);
-      core_ready <= 1'b1;
     end
   end
 

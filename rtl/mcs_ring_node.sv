@@ -36,7 +36,10 @@ module mcs_ring_node
 
   logic [7:0]               byte_in;
   logic [7:0]               byte_out;
-  logic [2:0]               frame_byte;
+  logic [5:0]               frame_tail;
+  logic [5:0]               reset_history;
+  logic                     quiet;
+  logic                     settle_reset;
   frame_action_t            frame_action;
   node_state_t              state;
   logic [2:0]               send_byte;
@@ -49,6 +52,7 @@ module mcs_ring_node
   logic                     core_ready_sync;
 
   logic                     is_header;
+  logic                     in_tail;
   logic                     header_for_node;
   logic                     start_send;
   logic                     sending;
@@ -79,20 +83,32 @@ module mcs_ring_node
     byte_in <= ring_in;
   end
 
+  // stretch the ring reset
+  // A reset first only quietens the node: it takes no new frame, starts no response and
+  // drops its request, while a frame already leaving goes out whole. The node's state is
+  // cleared 6 cycles later, once the longest such frame has left.
+  always_ff @(posedge ring_clk) begin
+    reset_history <= {reset_history[4:0], ring_reset};
+  end
+
+  assign quiet = ring_reset || reset_history != '0;
+  assign settle_reset = reset_history[5];
+
   // classify the byte
-  assign is_header = frame_byte == 3'd0 && byte_in[7];
+  assign in_tail = frame_tail != '0;
+  assign is_header = !in_tail && byte_in[7];
   assign header_for_node = ~byte_in[5] && byte_in[4:0] == RING_NODE;
-  assign start_send = state == RESPOND && frame_byte == 3'd0;
+  assign start_send = state == RESPOND && !in_tail && !quiet;
   assign sending = start_send || state == SEND;
-  assign in_frame = is_header || frame_byte != 3'd0;
-  assign request_done = frame_action == ABSORB && frame_byte == 3'd6;
+  assign in_frame = is_header || in_tail;
+  assign request_done = frame_action == ABSORB && frame_tail[5];
 
   // decide how the access ends
-  assign core_answer = state == HANDSHAKE && acknowledge_sync;
-  assign busy_answer = (state == WAIT_ACK_LOW || state == HANDSHAKE) && !core_ready_sync && !core_answer;
+  assign core_answer = state == HANDSHAKE && acknowledge_sync && !quiet;
+  assign busy_answer = (state == WAIT_ACK_LOW || state == HANDSHAKE) && !core_ready_sync && !core_answer && !quiet;
 
   always_comb begin
-    if (sending) begin
+    if (sending || quiet) begin
       header_action = DISCARD;
     end else if (header_for_node) begin
       header_action = state == IDLE ? ABSORB : DISCARD;
@@ -104,19 +120,12 @@ module mcs_ring_node
   assign current_action = is_header ? header_action : frame_action;
 
   // track frame positions
+  // Frames are followed through a reset too, so that the tail of one that arrives
+  // meanwhile is never taken for a header. Idle bytes flush the tracker after power-up.
   always_ff @(posedge ring_clk) begin
-    if (ring_reset) begin
-      frame_byte <= 3'd0;
-      frame_action <= PASS;
-    end else begin
-      if (frame_byte == 3'd6) begin
-        frame_byte <= 3'd0;
-      end else if (in_frame) begin
-        frame_byte <= frame_byte + 3'd1;
-      end
-      if (is_header) begin
-        frame_action <= header_action;
-      end
+    frame_tail <= {frame_tail[4:0], is_header};
+    if (is_header) begin
+      frame_action <= header_action;
     end
   end
 
@@ -125,11 +134,11 @@ module mcs_ring_node
     if (is_header && header_action == ABSORB) begin
       write_reg <= byte_in[6];
     end
-    if (frame_action == ABSORB && frame_byte == 3'd1) begin
+    if (frame_action == ABSORB && frame_tail[0]) begin
       address_reg <= byte_in;
     end
     for (int k = 0; k < 4; k++) begin
-      if (frame_action == ABSORB && frame_byte == 3'(k + 2)) begin
+      if (frame_action == ABSORB && frame_tail[k+1]) begin
         data_reg[REGISTER_BITS-1-8*k -: 8] <= byte_in;
       end
     end
@@ -143,10 +152,18 @@ module mcs_ring_node
 
   // run the handshake
   always_ff @(posedge ring_clk) begin
-    if (ring_reset) begin
+    if (settle_reset) begin
       state <= IDLE;
       request_reg <= 1'b0;
       send_byte <= 3'd0;
+    end else if (quiet) begin
+      request_reg <= 1'b0;
+      if (state == SEND) begin
+        send_byte <= send_byte + 3'd1;
+        if (send_byte == 3'd6) begin
+          state <= IDLE;
+        end
+      end
     end else begin
       case (state)
         IDLE: begin
@@ -213,7 +230,7 @@ module mcs_ring_node
 
   // drive the ring
   always_ff @(posedge ring_clk) begin
-    if (ring_reset) begin
+    if (settle_reset) begin
       byte_out <= 8'h00;
     end else if (sending) begin
       byte_out <= response;
