@@ -51,9 +51,27 @@ scan-shift: $(CELL_MODELS)
 
 # Reset, then traffic with a core reset in the middle, on the RTL and on the
 # routed netlists, with every control output and partition pin judged for
-# unknown bits in every cycle.
+# unknown bits in every cycle. Each runs twice, once with the ring reset
+# released first and once with the core reset released before the ring reset
+# has acted, each reset held for its shortest time.
 FOUR_STATE_DIR ?= $(BUILD)/four_state
 FOUR_STATE_RTL_ROOT ?= .
+FOUR_STATE_ORDERS := ring_first core_first
+FOUR_STATE_PLUSARGS_ring_first :=
+FOUR_STATE_PLUSARGS_core_first := +core_first
+
+# $(call four_state_run,FILE LIST,LOG PREFIX)
+define four_state_run
+	@for order in $(FOUR_STATE_ORDERS); do \
+	  log=$(FOUR_STATE_DIR)/$(2)_$$order.log; \
+	  plusargs=$$([ $$order = core_first ] && echo "$(FOUR_STATE_PLUSARGS_core_first)" || echo "$(FOUR_STATE_PLUSARGS_ring_first)"); \
+	  echo "four-state: release order $$order, log in $$log"; \
+	  $(call SIM_RUN,mcs_four_state_tb,$(1),+seed=$(SIM_SEED) $$plusargs) > $$log 2>&1 \
+	    || { grep "four-state:\|FOUR-STATE\|rror" $$log | tail -30; exit 1; }; \
+	  grep "four-state:\|^FOUR-STATE" $$log; \
+	  grep -qx "FOUR-STATE PASS" $$log || exit 1; \
+	done
+endef
 
 four-state: four-state-rtl four-state-netlist
 
@@ -62,10 +80,7 @@ four-state-rtl:
 	@mkdir -p $(FOUR_STATE_DIR)
 	@python3 scripts/sim_files.py $(CHECK_DESIGN) --rtl-root $(FOUR_STATE_RTL_ROOT) \
 	  --after $(CHECK_MODELS) tb/four_state/mcs_four_state_tb.sv --output $(FOUR_STATE_DIR)/rtl_files.f
-	@$(call SIM_RUN,mcs_four_state_tb,$(FOUR_STATE_DIR)/rtl_files.f,+seed=$(SIM_SEED)) > $(FOUR_STATE_DIR)/rtl.log 2>&1 \
-	  || { grep "four-state:\|FOUR-STATE\|rror" $(FOUR_STATE_DIR)/rtl.log | tail -30; exit 1; }
-	@grep "four-state:\|^FOUR-STATE" $(FOUR_STATE_DIR)/rtl.log
-	@grep -qx "FOUR-STATE PASS" $(FOUR_STATE_DIR)/rtl.log
+	$(call four_state_run,$(FOUR_STATE_DIR)/rtl_files.f,rtl)
 
 four-state-netlist: $(CELL_MODELS)
 	@echo "four-state: the routed netlists of every level"
@@ -73,11 +88,7 @@ four-state-netlist: $(CELL_MODELS)
 	@python3 scripts/sim_files.py $(CHECK_DESIGN) --no-rtl --before rtl/mcs_pkg.sv $(CELL_MODELS) \
 	  --after $(CHECK_MODELS) $(SCAN_SLICE_NETLIST) $(SCAN_COLLECTOR_NETLIST) $(SCAN_TOP_NETLIST) \
 	  tb/four_state/mcs_four_state_tb.sv --output $(FOUR_STATE_DIR)/netlist_files.f
-	@$(call SIM_RUN,mcs_four_state_tb,$(FOUR_STATE_DIR)/netlist_files.f,+seed=$(SIM_SEED)) \
-	  > $(FOUR_STATE_DIR)/netlist.log 2>&1 \
-	  || { grep "four-state:\|FOUR-STATE\|rror" $(FOUR_STATE_DIR)/netlist.log | tail -30; exit 1; }
-	@grep "four-state:\|^FOUR-STATE" $(FOUR_STATE_DIR)/netlist.log
-	@grep -qx "FOUR-STATE PASS" $(FOUR_STATE_DIR)/netlist.log
+	$(call four_state_run,$(FOUR_STATE_DIR)/netlist_files.f,netlist)
 
 # ---------------------------------------------------------------- latency
 
