@@ -298,12 +298,14 @@ first rising edge after ``core_rst_n`` rises at which ``enq_ready`` is 1,
 within 8 cycles, and a grant sampled at that edge is counted. The ring side
 goes on passing frames for other nodes throughout, and a request for the
 block that starts 8 ring cycles or more after ``core_rst_n`` rises is served
-normally.
+normally. A request answered busy is never performed, so repeat it.
 
-A ring reset alone takes hold within 4 ring cycles of ``ring_rst_n`` falling
-and ends within 4 ring cycles of its rise. While it lasts ``ring_out``
-carries idles and ``ring_in`` is ignored, so a frame on the ring is lost. The
-core, its registers and counts, and the traffic are untouched. An access
+A ring reset alone takes hold at the second rising edge of ``ring_clk``
+after ``ring_rst_n`` falls, and ends at the 8th rising edge after its rise.
+A frame already leaving on ``ring_out`` when it takes hold leaves whole,
+within 6 more ring cycles, and ``ring_out`` then carries idles. A frame that
+arrives on ``ring_in`` while the reset lasts is lost whole, and nothing in it
+is read as a header. The core, its registers and counts, and the traffic are untouched. An access
 already handed to the core completes there without a response, and the ring
 master repeats it after its own time-out, which is harmless because every
 register write is idempotent. The full rules are in *Lichinga-MCS

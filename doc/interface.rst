@@ -294,7 +294,9 @@ buffer, and then the port stops (242 entries in all).
 
 An entry with a local index of ``QUEUES`` or more, or with an all-zero
 ``enq_dest``, is accepted and dropped. It produces no copy, it counts in
-``BAD_COUNT`` and ``ENQ_COUNT``, and it sets ``STATUS`` bit 0.
+``BAD_COUNT`` and ``ENQ_COUNT``, and it sets ``STATUS`` bit 0. A bad entry
+leaves the port at once, whatever room the slice that its queue ID names
+has.
 
 Grants
 ~~~~~~
@@ -479,7 +481,11 @@ cycle's awards. Up to two destinations are served a cycle, those above
 At the ports you see this as follows. While no counter is above
 ``HIGH_WATER``, credits for a destination that no queued entry needs, and
 that no slice has asked for in the last ``RETURN_TIMEOUT`` cycles, come back
-within 40 cycles of their grant.
+within 40 cycles of their grant. A request stays open until a credit serves
+it, even when no entry needs that credit any more (its entry was dropped or
+gave the turn). The credit that serves it comes back within
+``RETURN_TIMEOUT`` + 40 cycles of its grant. The timeout also runs from the
+end of a core reset.
 
 Credit conservation
 ~~~~~~~~~~~~~~~~~~~
@@ -608,14 +614,21 @@ handles frames as follows.
    * - request for node 0x0D
      - taken off the ring (idles go out in its place), performed, and
        answered with a response frame
-   * - request for node 0x0D while the node still handles one
+   * - request for node 0x0D whose header arrives after the last byte of the
+       request that the node handles, up to edge h+4
      - discarded, with no response
-   * - any frame arriving while the node sends a response
+   * - any frame whose header arrives from edge h-2 to edge h+4
      - discarded
 
-The response repeats the request's write bit and address, and has the
-response bit set. A read returns the register's value. A write returns the
-data written. A busy response and a no-such-register response carry data 0,
+Here h is the rising edge of ``ring_clk`` at which the response's header
+leaves on ``ring_out``. A frame for another node that arrives before edge
+h-2 is passed whole, and the response waits for it. A frame that arrives
+from edge h+5 on is passed or answered as usual.
+
+The response's header is the request's with the response bit set, and the
+response repeats the request's address. A read returns the register's
+value. A write returns the request's data unchanged, bits outside the field
+included. A busy response and a no-such-register response carry data 0,
 and nothing is written. The header of the response leaves the node within 16
 ring cycles of the request's last byte while the core is out of reset, and
 the node never starts a response while it passes a frame on.
@@ -626,7 +639,13 @@ leaves the node. While the core is in reset, the node answers every request
 for it with busy, without touching the core. A request that starts 8 ring
 cycles or more after ``core_rst_n`` rises is served normally, and one that
 starts earlier may be answered busy. If the core enters reset during an
-access, the node answers busy. A write repeated after a busy response is
+access, the node answers busy. A core reset that takes hold before the
+access has taken effect in the core makes the response busy, and nothing is
+written. One that takes hold later can leave the response ok, and the reset
+still returns the register to its reset value. The core performs only a
+request that the node raised after the core's reset ended, so a busy
+response never comes with a write, and a request left in the node by a
+shift or by power-up is never performed. A write repeated after a busy response is
 harmless, because every register write is idempotent and no read changes
 anything.
 
@@ -637,6 +656,7 @@ Registers are 32 bits wide and live in the core domain. Bits outside a
 field read 0 and ignore writes. A write to a read-only register, or any
 access to an address not listed, changes nothing and is answered with status
 0x02 and data 0. A core reset returns every register to its reset value.
+``STATUS`` shows a bad enqueue on the same terms as ``BAD_COUNT``.
 
 .. list-table::
    :header-rows: 1
@@ -844,10 +864,14 @@ sampled at that edge is accepted and counted, and one sampled before it is
 discarded. A core reset does not touch the ring side, and frames for other
 nodes keep passing through.
 
-A ring reset takes hold within 4 ring cycles after ``ring_rst_n`` falls, and
-ends within 4 ring cycles after it rises. While it lasts, ``ring_out``
-carries idles and ``ring_in`` is ignored, so a frame on the ring is lost. A
-frame that starts after the ring reset has ended is handled normally. The
+A ring reset takes hold at the second rising edge of ``ring_clk`` after
+``ring_rst_n`` falls. A frame that is leaving on ``ring_out`` at that time,
+passed on or a response, still leaves whole, within 6 more ring cycles. From
+then on, until the reset ends, ``ring_out`` carries idles. Every frame whose
+header ``ring_clk`` samples on ``ring_in`` from that second edge until the
+reset ends is lost whole, and no byte of it is taken for a header. The reset
+ends at the 8th rising edge of ``ring_clk`` after ``ring_rst_n`` rises, and a
+frame whose header is sampled at that edge or later is handled normally. The
 core, its registers and counts, and the traffic are untouched. An access
 already handed to the core completes there harmlessly without a response,
 and the master repeats it after its own time-out.
@@ -856,7 +880,8 @@ In mode ``shift`` (``scan_en`` at 1) the flops form scan chains and the
 ports have no function. After shifting, reset both domains before you use
 the block again. In mode ``func`` hold ``scan_en`` at 0. The control outputs
 ``enq_ready``, ``copy_valid``, ``credit_return_valid`` and ``ring_out`` are
-never unknown once their domain's reset has acted. Data outputs are
+never unknown once their domain's reset has acted, which for the ring side
+is 9 ring cycles after ``ring_rst_n`` falls. Data outputs are
 undefined while their valid bit is 0.
 
 Partition interfaces
