@@ -105,6 +105,7 @@ module mcs_collector
   mcs_collector_return u_return (
     .core_clk            (core_clk),
     .core_rst_n          (core_rst_n),
+    .scan_en             (scan_en),
     .offer_high          (offer_high),
     .offer_timeout       (offer_timeout),
     .counter             (counter),

@@ -182,6 +182,7 @@ module mcs_slice
   mcs_slice_queue_table u_queue_table (
     .core_clk(core_clk),
     .core_rst_n(core_rst_n),
+    .scan_en(scan_en),
     .drop_zero(drop_zero),
     .drop_early(drop_early),
     .turn_zero(turn_zero),
