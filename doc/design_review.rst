@@ -153,10 +153,15 @@ named by their ``+test`` argument.
        twice.
      - low
      - The ring node answers busy while the core is in reset, and every
-       register write is idempotent.
+       register write is idempotent. The core holds ``core_ready`` low for
+       32 cycles after its reset and until the request falls, and performs
+       only a request that it first sees while ready, so a busy answer never
+       comes with a write.
      - ``+test=registers`` and ``+test=core_reset`` (ring access during a
-       core reset and in the first cycle after), and ``+test=ring_reset``
-       (core access in flight when the ring alone is reset)
+       core reset and in the first cycle after), ``+test=ring_reset``
+       (core access in flight when the ring alone is reset), and the
+       four-state check (both orders of reset release, limit registers read
+       back)
    * - DR-14
      - With a 2-bit count of open requests and at most four credits held, a
        slice whose every entry needs one destination keeps at most 4

@@ -128,6 +128,23 @@ die, and that net missed the clock by 1.4 ns. The ring side and the core side re
 disturbing each other, and the interface document gives what each reset does
 at the ports.
 
+The register handshake must survive either reset and any order of the two.
+The core holds ``core_ready`` low for 32 core cycles after its reset and
+until it sees the request low, and performs only a request that it first sees
+while ready. The ring side sees ``core_ready`` up to two ring cycles late and
+may raise a request on that stale view. Such a request finds ``core_ready``
+low, because 32 core cycles (35.6 ns) outlast the lag with the request's own
+synchronizer (about 23 ns), so the ring side answers busy and the core never
+performs it. A request left in the ring node by a shift or by power-up is
+refused the same way until the ring reset clears it. A ring reset acts in two
+steps. From its second edge the node takes no new frame, starts no response
+and drops its request, while a frame already leaving finishes. Six ring
+cycles later, when the longest such frame has left, the node's state is
+cleared. Frame positions on ``ring_in`` are followed by a shift register of
+header bits that runs through the reset and needs none, because idle bytes
+flush it, so the tail of a frame that arrives during the reset is never taken
+for a header.
+
 Pipeline
 --------
 
