@@ -33,7 +33,7 @@
    // pick the first eligible slot, one-hot
    for (genvar slot = 0; slot < SLOTS; slot++) begin : g_pick
      assign pick[slot] = eligible[slot] & ((eligible & ahead[slot]) == '0);
-@@ -218,10 +231,11 @@
+@@ -219,10 +232,11 @@
      output_credits <= copy_issue ? output_taken : output_kept;
    end
  
@@ -46,7 +46,7 @@
        decision_copy <= 1'b0;
        decision_partial <= 1'b0;
        decision_drop <= 1'b0;
-@@ -229,6 +243,9 @@
+@@ -230,6 +244,9 @@
        if (picked) begin
          pointer <= pointer_next;
        end
