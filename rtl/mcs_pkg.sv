@@ -31,6 +31,9 @@ package mcs_pkg;
   localparam int INTAKE_DEPTH = 8;
   localparam int OUTPUT_DEPTH = 6;
 
+  // cycles from steering an entry to its intake credit's return
+  localparam int INTAKE_LOOP = 5;
+
   // register ring
   localparam logic [4:0] RING_NODE = 5'h0D;
   localparam int REGISTER_BITS = 32;

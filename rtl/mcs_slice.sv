@@ -48,6 +48,7 @@ module mcs_slice
   logic [DESTS-1:0]                     intake_dest;
   logic [DESC_BITS-1:0]                 intake_desc;
   logic [LOCAL_BITS-1:0]                intake_queue;
+  logic                                 intake_backlog;
 
   // enqueue path
   logic                                 enqueue;
@@ -162,7 +163,8 @@ module mcs_slice
     .out_valid(intake_valid),
     .out_dest(intake_dest),
     .out_desc(intake_desc),
-    .out_queue(intake_queue)
+    .out_queue(intake_queue),
+    .backlog(intake_backlog)
   );
 
   // free an entry once its last copy or drop leaves the decision register
@@ -273,6 +275,7 @@ module mcs_slice
     .yield_pending(head_pending),
     .yield_grant(yield_grant),
     .enqueue_ready(intake_valid & free_valid),
+    .enqueue_backlog(intake_backlog),
     .enqueue_tail(enqueue_tail),
     .enqueue_dest(intake_dest),
     .enqueue(enqueue),

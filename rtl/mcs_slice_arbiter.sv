@@ -18,6 +18,7 @@ module mcs_slice_arbiter
 
   // enqueue
   input  logic                                enqueue_ready,
+  input  logic                                enqueue_backlog,
   input  logic [ENTRY_BITS-1:0]               enqueue_tail,
   input  logic [DESTS-1:0]                    enqueue_dest,
   output logic                                enqueue,
@@ -41,6 +42,7 @@ module mcs_slice_arbiter
   logic [WAIT_BITS-1:0]   write_wait;
   logic                   write_first;
   logic                   restore;
+  logic                   write_ahead;
   logic [ENTRY_BITS-1:0]  restore_entry;
   logic [DESTS-1:0]       restore_data;
   logic                   any_read;
@@ -48,13 +50,17 @@ module mcs_slice_arbiter
   logic [SLOT_BITS-1:0]   grant_index;
   logic [ENTRY_BITS-1:0]  grant_entry;
 
+  // Held writes add up while entries keep coming, so once the intake holds its backlog
+  // the enqueue write goes ahead of every read and restore.
+  assign write_ahead = enqueue_ready & enqueue_backlog;
+
   // hand back one slot's mask a cycle, lowest slot first
   always_comb begin
     yield_grant = '0;
     restore_entry = '0;
     restore_data = '0;
     for (int slot = SLOTS - 1; slot >= 0; slot--) begin
-      if (yield_request[slot]) begin
+      if (yield_request[slot] && !write_ahead) begin
         yield_grant = SLOTS'(1) << slot;
         restore_entry = yield_entry[slot];
         restore_data = yield_pending[slot];
@@ -62,14 +68,14 @@ module mcs_slice_arbiter
     end
   end
 
-  assign restore = yield_request != '0;
+  assign restore = yield_grant != '0;
 
   // A read wins the descriptor port, and an enqueue write that has waited for it
-  // WRITE_WAIT cycles takes it next. A restore, which is rare, holds the enqueue back
+  // WRITE_WAIT cycles takes it next. Below the backlog a restore holds the enqueue back,
   // because both write the pending mask memory.
   assign write_first = write_wait == WRITE_WAIT;
   assign any_read = read_request != '0;
-  assign enqueue = enqueue_ready & ~restore & (write_first | ~any_read);
+  assign enqueue = write_ahead | (enqueue_ready & ~restore & (write_first | ~any_read));
 
   // Rank the slots from the rotating pointer: the pointer's slot first, then the slots
   // after it. The offsets compare unsigned, since a size cast keeps the sign of an int.

@@ -18,7 +18,8 @@ module mcs_slice_intake
   output logic                  out_valid,
   output logic [DESTS-1:0]      out_dest,
   output logic [DESC_BITS-1:0]  out_desc,
-  output logic [LOCAL_BITS-1:0] out_queue
+  output logic [LOCAL_BITS-1:0] out_queue,
+  output logic                  backlog
 );
 
   localparam int ROW_BITS = DESTS + DESC_BITS + LOCAL_BITS;
@@ -73,6 +74,10 @@ module mcs_slice_intake
   assign oldest = rows[read_index];
   assign out_valid = count != '0;
   assign {out_dest, out_desc, out_queue} = oldest;
+
+  // An entry a cycle leaves one row filled, and each write held since adds a row. Past
+  // INTAKE_DEPTH - INTAKE_LOOP held writes the top runs out of credits and the port stops.
+  assign backlog = count > COUNT_BITS'(INTAKE_DEPTH - INTAKE_LOOP);
 
   // Check nothing until a reset has been held for 4 cycles, the shortest that the
   // interface allows. A simulation may start from random register states, and the reset
