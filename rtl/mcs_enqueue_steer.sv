@@ -34,6 +34,7 @@ module mcs_enqueue_steer
   logic [SLICES-1:0]        credit_return;
 
   logic                     accept;
+  logic                     accept_bad;
   logic [DESTS-1:0]         head_dest;
   logic [DESC_BITS-1:0]     head_desc;
   logic [LOCAL_BITS-1:0]    head_local;
@@ -50,6 +51,10 @@ module mcs_enqueue_steer
   // accept at the pins
   assign accept = enq_valid & ready_reg;
   assign enq_ready = ready_reg;
+
+  // Count a bad entry when it is accepted, since it may then wait in the port buffer
+  // behind an entry for a full slice.
+  assign accept_bad = accept & (enq_queue[QUEUE_ID_BITS-1 -: LOCAL_BITS] >= LOCAL_BITS'(QUEUES) || enq_dest == '0);
 
   // classify the head entry
   assign head_dest = head_record[RECORD_BITS-1 -: DESTS];
@@ -173,7 +178,7 @@ module mcs_enqueue_steer
       dropped <= 1'b0;
     end else begin
       accepted <= accept;
-      dropped <= head_drop;
+      dropped <= accept_bad;
     end
   end
 
