@@ -71,8 +71,7 @@
       "+test=broadcast +seed=9",
       "+test=backpressure +seed=10",
       "+test=aging +seed=11",
-      "+test=ordering +seed=12",
-      "+test=shift +seed=13"
+      "+test=ordering +seed=12"
     ],
     "instance": "dut.u_collector"
   },

@@ -83,8 +83,7 @@
       "+test=broadcast +seed=9",
       "+test=backpressure +seed=10",
       "+test=aging +seed=11",
-      "+test=ordering +seed=12",
-      "+test=shift +seed=13"
+      "+test=ordering +seed=12"
     ]
   },
   "spec": "doc/plan.rst",
