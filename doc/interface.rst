@@ -448,6 +448,10 @@ At the ports this gives these checks, which hold whatever the traffic:
   the set had reached ``AGE_LIMIT`` before it. It then asks for its credits
   and can be copied before it reaches ``DROP_LIMIT``.
 
+The last two need the slice's descriptor RAM, so a run of entries into the
+slice at one a cycle postpones them until the run pauses or the slice is
+full (section "Where requests meet").
+
 Credits
 -------
 
@@ -774,9 +778,12 @@ Where requests meet
      - Outcome
    * - descriptor RAM of a slice (one port)
      - an enqueue write and a prefetch read
-     - The read wins. A write that has waited 4 cycles takes the port in
-       the next cycle, and the read waits. A slice with free entries
-       therefore takes at least one enqueue every 5 cycles.
+     - The read wins while the slice's intake holds 3 entries or fewer. A
+       write that has waited 4 cycles takes the port in the next cycle, and
+       with 4 or more entries in the intake the write takes it at once. The
+       read waits. A slice with free entries therefore takes at least one
+       enqueue every 5 cycles, and one in every cycle while entries for it
+       arrive one a cycle.
    * - pending-mask bank of a slice
      - an enqueue write and a write-back of a head that gives its turn
      - Order free. Neither write is lost.

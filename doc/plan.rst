@@ -221,14 +221,27 @@ lasts. A register added on the copy or credit path needs one more entry.
 Enqueue intake
 ~~~~~~~~~~~~~~
 
-The top holds ``INTAKE_DEPTH`` (8) credits for each slice. From the top's
-steering register to the slice's intake, the write into the descriptor RAM,
-``enq_credit`` and the top's pipeline register, a credit returns after about
-5 cycles, so 5 credits keep one slice at an entry a cycle. The other 3 absorb
-writes held back by prefetch reads, which win the descriptor RAM for up to 4
-cycles. Each entry costs one write and one prefetch read, so a slice that is
-enqueued and drained at once sustains half an entry a cycle, and the block's
-enqueue port, at one a cycle, is the limit of the sustained rate.
+The top holds ``INTAKE_DEPTH`` (8) credits for each slice. An entry steered
+in cycle c is in the steering register at c+1 and in the slice's intake at
+c+2, its descriptor RAM write is at c+2 at the earliest, ``enq_credit`` at c+3
+and the top's pipeline register at c+4, so its credit can be spent again at
+c+5 (``INTAKE_LOOP``). A run of entries into one slice at one a cycle
+therefore keeps 5 credits in flight, and 3 are spare.
+
+Each cycle in which a read or a turn's write-back takes the descriptor port
+from a waiting write delays that entry and every later entry of the run. The
+lost cycles add up over the whole run, whatever each write's own wait, and
+after h of them 5 + h credits are in flight and the intake holds 1 + h
+entries. The spare credits therefore cover 3 lost cycles in all. Below that
+the reads win and a write that has waited 4 cycles (``WRITE_WAIT``) takes the
+port next. Once the intake holds more than ``INTAKE_DEPTH`` - ``INTAKE_LOOP``
+(3) entries, the write goes ahead of every read and write-back, so the port
+never stops while the slice has free entries. The price is that a slice's
+reads wait while entries for it keep arriving one a cycle, so its copies of
+new heads pause until the run pauses or the slice is full. Each entry costs
+one write and one read, so a slice that is enqueued and drained at once
+sustains half an entry a cycle, and the block's enqueue port, at one a cycle,
+is the limit of the sustained rate.
 
 Timing budgets
 --------------
