@@ -74,6 +74,7 @@ module mcs_slice_slot
   logic [WAIT_BITS-1:0]   wait_count;
   logic                   found_other;
   logic [SET_BITS-1:0]    choice_other;
+  logic                   index_moved;
   logic                   other_found;
   logic [SET_BITS-1:0]    other_queue;
   logic [ENTRY_BITS-1:0]  other_head;
@@ -89,6 +90,11 @@ module mcs_slice_slot
   logic                   current_nonempty;
   logic                   current_several;
   logic                   current_last;
+  logic                   stay;
+  logic                   other_next_match;
+  logic                   other_flight_match;
+  logic                   other_grant_match;
+  logic                   other_keep;
   logic [AGE_BITS-1:0]    current_age;
   logic                   own_prefetch;
   logic                   other_prefetch;
@@ -150,8 +156,8 @@ module mcs_slice_slot
   end
 
   // Keep the next other queue in a register, off the path to the memories. Only this slot
-  // takes entries from its set, so that queue stays filled, but it is not used once it has
-  // become the slot's own queue.
+  // takes entries from its set, so that queue stays filled. A choice made before the slot's
+  // own queue changed names the queue after the old one, so the cycle after a change has none.
   always_ff @(posedge core_clk) begin
     if (!core_rst_n) begin
       other_found <= 1'b0;
@@ -165,7 +171,7 @@ module mcs_slice_slot
     other_head <= head_span[choice_other];
   end
 
-  assign other_ready = other_found & (other_queue != queue_index);
+  assign other_ready = other_found & ~index_moved;
 
   // find the next other queue of the set whose head has reached the drop limit
   always_comb begin
@@ -185,8 +191,8 @@ module mcs_slice_slot
     end
   end
 
-  // Register the same choice for the prefetch address, as for the next other queue. It
-  // lags the slot's own queue by a cycle, so a finished head takes the fresh choice.
+  // Register the same choice for the prefetch address, as for the next other queue. A
+  // finished head takes the fresh choice.
   always_ff @(posedge core_clk) begin
     if (!core_rst_n) begin
       overdue_found <= 1'b0;
@@ -200,7 +206,7 @@ module mcs_slice_slot
     overdue_head <= head_span[choice_overdue];
   end
 
-  assign overdue_ready = overdue_found & (overdue_queue != queue_index);
+  assign overdue_ready = overdue_found & ~index_moved;
 
   // an idle slot takes the next other queue, or its own queue again
   assign found = other_ready | current_nonempty;
@@ -238,9 +244,19 @@ module mcs_slice_slot
   assign next_match = next_valid & next_other & (next_queue == choice_overdue);
   assign flight_match = in_flight & flight_other & (flight_queue == choice_overdue);
   assign grant_match = read_grant & overdue_prefetch & (overdue_queue == choice_overdue);
-  assign take_next = move ? next_match : next_valid;
-  assign take_flight = move ? flight_match : (~next_valid & in_flight);
-  assign done_switch = move ? (next_match | flight_match) : (next_valid ? next_other : (in_flight & flight_other));
+
+  // Otherwise a finished head stays with its queue while the queue holds more entries. The
+  // last entry passes the place to the next non-empty queue as found now, and a head of
+  // another queue prefetched earlier counts only if it is still that queue's.
+  assign stay = current_several;
+  assign other_next_match = next_valid & next_other & (next_queue == choice_other);
+  assign other_flight_match = ~next_valid & in_flight & flight_other & (flight_queue == choice_other);
+  assign other_grant_match = read_grant & other_prefetch & (other_queue == choice_other);
+  assign other_keep = other_next_match | other_flight_match | other_grant_match;
+
+  assign take_next = move ? next_match : (stay ? next_valid & ~next_other : other_next_match);
+  assign take_flight = move ? flight_match : (stay ? ~next_valid & in_flight & ~flight_other : other_flight_match);
+  assign done_switch = move ? (next_match | flight_match) : (~stay & (other_next_match | other_flight_match));
 
   // The slot moves to another queue when a finished head hands over to that queue's head,
   // or when that head arrives after the slot's own queue has run empty.
@@ -257,6 +273,7 @@ module mcs_slice_slot
     if (!core_rst_n) begin
       active <= 1'b0;
       queue_index <= SET_BITS'(SET_SIZE - 1);
+      index_moved <= 1'b0;
       head_entry <= '0;
       head_valid <= 1'b0;
       next_valid <= 1'b0;
@@ -269,16 +286,19 @@ module mcs_slice_slot
       in_flight <= read_grant;
 
       // drop a read that a move to another queue has left behind
-      flight_void <= entry_done & move & read_grant & ~grant_match & ~next_match;
+      flight_void <= entry_done & read_grant & (move ? ~grant_match & ~next_match : ~stay & ~other_grant_match);
 
+      // A last entry with no usable prefetch leaves the slot idle for a cycle, and the slot
+      // then takes the next other queue afresh.
       if (yield_grant) begin
         active <= 1'b0;
-      end else if (entry_done && !move && !next_valid && !in_flight && !read_grant && current_last) begin
+      end else if (entry_done && !move && !stay && !other_keep) begin
         active <= 1'b0;
       end else if (!active && found) begin
         active <= 1'b1;
       end
 
+      index_moved <= (!active && found) || (entry_done && move) || switch_now;
       if (!active && found) begin
         queue_index <= choice;
       end else if (entry_done && move) begin
