@@ -58,6 +58,8 @@ module mcs_slice
   // queue table
   logic [QUEUES-1:0]                    queue_nonempty;
   logic [QUEUES-1:0]                    queue_several;
+  logic [QUEUES-1:0]                    queue_many;
+  logic [QUEUES-1:0]                    queue_long;
   logic [QUEUES-1:0][ENTRY_BITS-1:0]    queue_head;
   logic [QUEUES-1:0][AGE_BITS-1:0]      queue_age;
   logic [QUEUES-1:0]                    queue_drop_next;
@@ -68,6 +70,7 @@ module mcs_slice
   logic [SLOTS-1:0][ENTRY_BITS-1:0]     read_entry;
   logic [SLOTS-1:0]                     read_grant;
   logic [SLOTS-1:0]                     in_flight;
+  logic [SLOTS-1:0]                     read_landing;
   logic [SLOTS-1:0]                     yield_request;
   logic [SLOTS-1:0]                     yield_grant;
   logic [SLOTS-1:0][SET_BITS-1:0]       slot_queue;
@@ -81,6 +84,7 @@ module mcs_slice
   logic [SLOTS-1:0]                     head_drop;
   logic [SLOTS-1:0]                     next_valid;
   logic [SLOTS-1:0][DESTS-1:0]          next_pending;
+  logic [SLOTS-1:0]                     streaming;
 
   // memories
   logic                                 desc_enable;
@@ -195,6 +199,8 @@ module mcs_slice
     .slot_next(head_next),
     .queue_nonempty(queue_nonempty),
     .queue_several(queue_several),
+    .queue_many(queue_many),
+    .queue_long(queue_long),
     .queue_head(queue_head),
     .queue_age(queue_age),
     .queue_drop_next(queue_drop_next),
@@ -205,6 +211,8 @@ module mcs_slice
   for (genvar slot = 0; slot < SLOTS; slot++) begin : g_slot
     logic [SET_SIZE-1:0]                  set_nonempty;
     logic [SET_SIZE-1:0]                  set_several;
+    logic [SET_SIZE-1:0]                  set_many;
+    logic [SET_SIZE-1:0]                  set_long;
     logic [SET_SIZE-1:0][ENTRY_BITS-1:0]  set_head;
     logic [SET_SIZE-1:0][AGE_BITS-1:0]    set_age;
     logic [SET_SIZE-1:0]                  set_drop_next;
@@ -213,6 +221,8 @@ module mcs_slice
     for (genvar index = 0; index < SET_SIZE; index++) begin : g_member
       assign set_nonempty[index] = queue_nonempty[index * SLOTS + slot];
       assign set_several[index] = queue_several[index * SLOTS + slot];
+      assign set_many[index] = queue_many[index * SLOTS + slot];
+      assign set_long[index] = queue_long[index * SLOTS + slot];
       assign set_head[index] = queue_head[index * SLOTS + slot];
       assign set_age[index] = queue_age[index * SLOTS + slot];
       assign set_drop_next[index] = queue_drop_next[index * SLOTS + slot];
@@ -232,6 +242,8 @@ module mcs_slice
       .drop_zero(drop_zero),
       .queue_nonempty(set_nonempty),
       .queue_several(set_several),
+      .queue_many(set_many),
+      .queue_long(set_long),
       .queue_head(set_head),
       .queue_age(set_age),
       .queue_drop_next(set_drop_next),
@@ -240,6 +252,7 @@ module mcs_slice
       .read_entry(read_entry[slot]),
       .read_grant(read_grant[slot]),
       .in_flight(in_flight[slot]),
+      .read_landing(read_landing[slot]),
       .read_pending(read_pending),
       .read_desc(read_desc),
       .read_next(read_next),
@@ -258,7 +271,8 @@ module mcs_slice
       .head_aged(head_aged[slot]),
       .head_drop(head_drop[slot]),
       .next_valid(next_valid[slot]),
-      .next_pending(next_pending[slot])
+      .next_pending(next_pending[slot]),
+      .streaming(streaming[slot])
     );
   end
 
@@ -314,8 +328,10 @@ module mcs_slice
     .head_pending(head_pending),
     .next_valid(next_valid),
     .next_pending(next_pending),
-    .read_valid(in_flight != '0),
+    .read_valid(read_landing != '0),
     .read_pending(read_pending),
+    .streaming(streaming != '0 && streaming != '1),
+    .copied({DESTS{decision_copy}} & decision_dest),
     .credit_count(credit_count),
     .award(award),
     .need(need),

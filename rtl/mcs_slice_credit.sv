@@ -12,6 +12,8 @@ module mcs_slice_credit
   input  logic [SLOTS-1:0][DESTS-1:0]        next_pending,
   input  logic                               read_valid,
   input  logic [DESTS-1:0]                   read_pending,
+  input  logic                               streaming,
+  input  logic [DESTS-1:0]                   copied,
 
   // credit state
   input  logic [DESTS-1:0][CREDIT_BITS-1:0]  credit_count,
@@ -53,7 +55,16 @@ module mcs_slice_credit
       end
     end
 
-    assign need_now = (users > SUM_BITS'(CREDIT_MAX)) ? CREDIT_MAX : CREDIT_BITS'(users);
+    logic [CREDIT_BITS-1:0]   need_users;
+    logic                     ahead;
+
+    // With one to three busy sets the heads and next entries hold fewer entries of a
+    // destination than the request loop needs credits. A destination that two of them need,
+    // or that the last copy took and one still needs, then asks for at least 6, because the
+    // entries queued behind them likely need it too.
+    assign need_users = (users > SUM_BITS'(CREDIT_MAX)) ? CREDIT_MAX : CREDIT_BITS'(users);
+    assign ahead = streaming & (need_users[2] | need_users[1] | (copied[dest] & need_users[0]));
+    assign need_now = need_users | {ahead, ahead, 1'b0};
 
     // Ask for one more credit while held and outstanding credits fall short of the need.
     // Requests follow this cycle's need, because a need a cycle old still counts the entry

@@ -28,6 +28,8 @@ module mcs_slice_queue_table
   // state per queue
   output logic [QUEUES-1:0]                    queue_nonempty,
   output logic [QUEUES-1:0]                    queue_several,
+  output logic [QUEUES-1:0]                    queue_many,
+  output logic [QUEUES-1:0]                    queue_long,
   output logic [QUEUES-1:0][ENTRY_BITS-1:0]    queue_head,
   output logic [QUEUES-1:0][AGE_BITS-1:0]      queue_age,
   output logic [QUEUES-1:0]                    queue_drop_next,
@@ -89,6 +91,8 @@ module mcs_slice_queue_table
     assign removed = entry_done[SLOT] && slot_queue[SLOT] == SET_BITS'(INDEX);
     assign queue_nonempty[queue] = nonempty;
     assign queue_several[queue] = several;
+    assign queue_many[queue] = many;
+    assign queue_long[queue] = count[queue] > COUNT_BITS'(3);
     assign queue_drop_next[queue] = drop_next;
     assign queue_overdue[queue] = overdue;
     assign many = count[queue] > COUNT_BITS'(2);

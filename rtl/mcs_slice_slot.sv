@@ -18,6 +18,8 @@ module mcs_slice_slot
   // queues of this slot's set
   input  logic [SET_SIZE-1:0]                  queue_nonempty,
   input  logic [SET_SIZE-1:0]                  queue_several,
+  input  logic [SET_SIZE-1:0]                  queue_many,
+  input  logic [SET_SIZE-1:0]                  queue_long,
   input  logic [SET_SIZE-1:0][ENTRY_BITS-1:0]  queue_head,
   input  logic [SET_SIZE-1:0][AGE_BITS-1:0]    queue_age,
   input  logic [SET_SIZE-1:0]                  queue_drop_next,
@@ -28,6 +30,7 @@ module mcs_slice_slot
   output logic [ENTRY_BITS-1:0]                read_entry,
   input  logic                                 read_grant,
   output logic                                 in_flight,
+  output logic                                 read_landing,
   input  logic [DESTS-1:0]                     read_pending,
   input  logic [DESC_BITS-1:0]                 read_desc,
   input  logic [ENTRY_BITS-1:0]                read_next,
@@ -52,7 +55,8 @@ module mcs_slice_slot
   output logic                                 head_aged,
   output logic                                 head_drop,
   output logic                                 next_valid,
-  output logic [DESTS-1:0]                     next_pending
+  output logic [DESTS-1:0]                     next_pending,
+  output logic                                 streaming
 );
 
   // An aged head that has found no usable credit for this many cycles gives its turn. The
@@ -62,6 +66,8 @@ module mcs_slice_slot
 
   logic [SET_SPAN-1:0]                  nonempty_span;
   logic [SET_SPAN-1:0]                  several_span;
+  logic [SET_SPAN-1:0]                  many_span;
+  logic [SET_SPAN-1:0]                  long_span;
   logic [SET_SPAN-1:0][ENTRY_BITS-1:0]  head_span;
   logic [SET_SPAN-1:0][AGE_BITS-1:0]    age_span;
   logic [SET_SPAN-1:0]                  drop_next_span;
@@ -90,6 +96,12 @@ module mcs_slice_slot
   logic                   current_nonempty;
   logic                   current_several;
   logic                   current_last;
+  logic                   current_many;
+  logic                   flight_ready;
+  logic                   flight_last;
+  logic                   chain_ready;
+  logic                   own_chain;
+  logic                   other_chain;
   logic                   stay;
   logic                   other_next_match;
   logic                   other_flight_match;
@@ -128,6 +140,8 @@ module mcs_slice_slot
   // state, which the equivalence proof needs.
   assign nonempty_span = SET_SPAN'(queue_nonempty);
   assign several_span = SET_SPAN'(queue_several);
+  assign many_span = SET_SPAN'(queue_many);
+  assign long_span = SET_SPAN'(queue_long);
   assign head_span = (SET_SPAN * ENTRY_BITS)'(queue_head);
   assign age_span = (SET_SPAN * AGE_BITS)'(queue_age);
   assign drop_next_span = SET_SPAN'(queue_drop_next);
@@ -135,6 +149,8 @@ module mcs_slice_slot
   assign current_nonempty = nonempty_span[queue_index];
   assign current_several = several_span[queue_index];
   assign current_last = current_nonempty & ~current_several;
+  assign current_many = many_span[queue_index];
+  assign streaming = active & (long_span[queue_index] | other_found);
   assign current_age = age_span[queue_index];
 
   // find the next other queue of the set that holds entries, first above the current one
@@ -220,11 +236,26 @@ module mcs_slice_slot
   assign own_prefetch = head_valid & ~next_valid & current_several & ~found_overdue & ~overdue_ready;
   assign other_prefetch = head_valid & ~next_valid & current_last & other_ready & ~found_overdue & ~overdue_ready;
   assign overdue_prefetch = head_valid & overdue_ready & ~(next_valid & next_other & (next_queue == overdue_queue));
-  assign read_request = active & ~in_flight & ~yield_request
-                      & (head_fetch | own_prefetch | other_prefetch | overdue_prefetch);
+
+  // Chain a read onto the one in flight, so that the slot walks its set at an entry a cycle.
+  // Behind an entry of its own queue it reads the next entry, addressed by the next pointer
+  // that the memory returns, or after the queue's last entry the head of the next other queue.
+  // Behind that head it reads the entry after it. A chained entry that arrives beside a
+  // prefetched entry, while the head waits, finds no room and is read again later.
+  assign flight_ready = in_flight & ~flight_void;
+  assign read_landing = flight_ready & ~next_valid;
+  assign flight_last = head_valid ? ~current_many : ~current_several;
+  assign chain_ready = flight_ready & ~next_valid & ~found_overdue & ~overdue_ready;
+  assign own_chain = chain_ready & (flight_other ? several_span[flight_queue] : ~flight_last);
+  assign other_chain = chain_ready & ~flight_other & flight_last & other_ready;
+  assign read_request = active & ~yield_request
+                      & ((~in_flight & (head_fetch | own_prefetch | other_prefetch | overdue_prefetch))
+                         | own_chain | other_chain);
 
   always_comb begin
-    if (!head_valid) begin
+    if (in_flight) begin
+      read_entry = other_chain ? other_head : read_next;
+    end else if (!head_valid) begin
       read_entry = head_entry;
     end else if (overdue_ready) begin
       read_entry = overdue_head;
@@ -235,8 +266,8 @@ module mcs_slice_slot
     end
   end
 
-  assign read_into_head = in_flight & ~head_valid & ~flight_void;
-  assign read_into_next = in_flight & head_valid;
+  assign read_into_head = flight_ready & ~head_valid;
+  assign read_into_next = flight_ready & head_valid & ~next_valid;
 
   // A finished head hands over to a head that has reached the drop limit, taken from the
   // prefetched entry or the read in flight when they hold it, or else fetched afresh.
@@ -251,11 +282,11 @@ module mcs_slice_slot
   assign stay = current_several;
   assign other_next_match = next_valid & next_other & (next_queue == choice_other);
   assign other_flight_match = ~next_valid & in_flight & flight_other & (flight_queue == choice_other);
-  assign other_grant_match = read_grant & other_prefetch & (other_queue == choice_other);
+  assign other_grant_match = read_grant & ~in_flight & other_prefetch & (other_queue == choice_other);
   assign other_keep = other_next_match | other_flight_match | other_grant_match;
 
   assign take_next = move ? next_match : (stay ? next_valid & ~next_other : other_next_match);
-  assign take_flight = move ? flight_match : (stay ? ~next_valid & in_flight & ~flight_other : other_flight_match);
+  assign take_flight = move ? flight_match : (stay ? ~next_valid & flight_ready & ~flight_other : other_flight_match);
   assign done_switch = move ? (next_match | flight_match) : (~stay & (other_next_match | other_flight_match));
 
   // The slot moves to another queue when a finished head hands over to that queue's head,
@@ -285,8 +316,10 @@ module mcs_slice_slot
     end else begin
       in_flight <= read_grant;
 
-      // drop a read that a move to another queue has left behind
-      flight_void <= entry_done & read_grant & (move ? ~grant_match & ~next_match : ~stay & ~other_grant_match);
+      // Drop a read that a move to another queue has left behind, and a chained read whose
+      // entry in flight the finished head does not hand over to.
+      flight_void <= entry_done & read_grant
+                   & (move ? ~grant_match & ~next_match : (in_flight ? ~take_flight : ~stay & ~other_grant_match));
 
       // A last entry with no usable prefetch leaves the slot idle for a cycle, and the slot
       // then takes the next other queue afresh.
@@ -362,7 +395,7 @@ module mcs_slice_slot
   // note where the read in flight goes
   always_ff @(posedge core_clk) begin
     if (read_grant) begin
-      flight_other <= other_prefetch | overdue_prefetch;
+      flight_other <= in_flight ? other_chain : other_prefetch | overdue_prefetch;
       flight_queue <= overdue_ready ? overdue_queue : other_queue;
       flight_entry <= read_entry;
     end
@@ -436,8 +469,8 @@ module mcs_slice_slot
         else $error("slot %0d finished an entry it does not hold", SLOT);
       assert (!(yield_grant && !yield_request))
         else $error("slot %0d yielded without a request", SLOT);
-      assert (!(next_valid && in_flight))
-        else $error("slot %0d reads into a prefetched entry it still holds", SLOT);
+      assert (!(read_grant && in_flight && !own_chain && !other_chain))
+        else $error("slot %0d starts a read that is not chained while one is in flight", SLOT);
     end
   end
 
