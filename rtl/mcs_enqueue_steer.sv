@@ -115,15 +115,16 @@ module mcs_enqueue_steer
     end
   end
 
-  // Check nothing until a reset has been held for 4 cycles, the shortest that the
-  // interface allows. A simulation may start from random register states, and the reset
-  // pipeline can then pass a shorter random pulse before the real reset arrives.
+  // Check nothing in mode shift, nor until a reset has then been held for 4 cycles, the
+  // shortest that the interface allows. A simulation may start from random register
+  // states, and the reset pipeline can then pass a shorter random pulse before the real
+  // reset arrives.
   logic [1:0] reset_cycles = '0;
   logic       reset_acted = 1'b0;
 
   always @(posedge clk) begin
-    reset_cycles <= reset ? reset_cycles + 1'b1 : '0;
-    reset_acted <= reset_acted | (reset && reset_cycles == '1);
+    reset_cycles <= (reset && !scan_en) ? reset_cycles + 1'b1 : '0;
+    reset_acted <= !scan_en && (reset_acted || (reset && reset_cycles == '1));
   end
 
   for (genvar s = 0; s < SLICES; s++) begin : g_slice
