@@ -86,6 +86,9 @@ module mcs_slice
   logic [SLOTS-1:0]                     next_valid;
   logic [SLOTS-1:0][DESTS-1:0]          next_pending;
   logic [SLOTS-1:0]                     streaming;
+  logic                                 few_busy;
+  logic [SLOTS-1:0]                     copy_turn;
+  logic [SLOTS-1:0]                     copied_last;
 
   // memories
   logic                                 desc_enable;
@@ -210,6 +213,26 @@ module mcs_slice
     .queue_overdue(queue_overdue)
   );
 
+  assign few_busy = streaming != '0 && streaming != '1;
+
+  // Guess the slot that the decision takes this cycle as the first slot with a head after the
+  // last slot picked, from registers only, so that the guess stays off the decision loop.
+  always_comb begin
+    logic [SLOT_BITS-1:0] candidate;
+    copy_turn = '0;
+    for (int step = SLOTS; step >= 1; step--) begin
+      candidate = decision_queue[SLOT_BITS-1:0] + SLOT_BITS'(step);
+      if (head_valid[candidate]) begin
+        copy_turn = SLOTS'(1) << candidate;
+      end
+    end
+  end
+
+  // note the slot whose head the last decision finished
+  for (genvar slot = 0; slot < SLOTS; slot++) begin : g_copied
+    assign copied_last[slot] = decision_free & decision_queue[SLOT_BITS-1:0] == SLOT_BITS'(slot);
+  end
+
   // slot k serves the queues whose local index is k modulo SLOTS
   for (genvar slot = 0; slot < SLOTS; slot++) begin : g_slot
     logic [SET_SIZE-1:0]                  set_nonempty;
@@ -243,6 +266,9 @@ module mcs_slice
       .age_zero(age_zero),
       .age_early(age_early),
       .drop_zero(drop_zero),
+      .few_busy(few_busy),
+      .copy_turn(copy_turn[slot]),
+      .copied_last(copied_last[slot]),
       .queue_nonempty(set_nonempty),
       .queue_several(set_several),
       .queue_many(set_many),
@@ -334,7 +360,8 @@ module mcs_slice
     .next_pending(next_pending),
     .read_valid(read_landing != '0),
     .read_pending(read_pending),
-    .streaming(streaming != '0 && streaming != '1),
+    .read_coming(read_grant != '0),
+    .streaming(few_busy),
     .copied({DESTS{decision_copy}} & decision_dest),
     .credit_count(credit_count),
     .award(award),

@@ -12,6 +12,7 @@ module mcs_slice_credit
   input  logic [SLOTS-1:0][DESTS-1:0]        next_pending,
   input  logic                               read_valid,
   input  logic [DESTS-1:0]                   read_pending,
+  input  logic                               read_coming,
   input  logic                               streaming,
   input  logic [DESTS-1:0]                   copied,
 
@@ -72,13 +73,16 @@ module mcs_slice_credit
     assign held = (CREDIT_BITS + 1)'(credit_count[dest]) + (CREDIT_BITS + 1)'(outstanding[dest]);
     assign request_due = held < (CREDIT_BITS + 1)'(need_now) && outstanding[dest] != OUTSTANDING_MAX;
 
+    // Keep the last credit of each destination while an entry is read. The decision gives
+    // credits back on this need a cycle later, when that entry has landed, and a credit that
+    // the entry needs would otherwise leave and be asked for again a cycle late.
     always_ff @(posedge core_clk) begin
       if (!core_rst_n) begin
         need[dest] <= '0;
         outstanding[dest] <= '0;
         request[dest] <= 1'b0;
       end else begin
-        need[dest] <= need_now;
+        need[dest] <= need_now | CREDIT_BITS'(read_coming);
         request[dest] <= request_due;
         case ({request_due, award[dest]})
           2'b10: outstanding[dest] <= outstanding[dest] + 1'b1;

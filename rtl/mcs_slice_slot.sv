@@ -14,6 +14,10 @@ module mcs_slice_slot
   input  logic                                 age_zero,
   input  logic [AGE_BITS-1:0]                  age_early,
   input  logic                                 drop_zero,
+  // decision order
+  input  logic                                 few_busy,
+  input  logic                                 copy_turn,
+  input  logic                                 copied_last,
 
   // queues of this slot's set
   input  logic [SET_SIZE-1:0]                  queue_nonempty,
@@ -102,6 +106,9 @@ module mcs_slice_slot
   logic                   chain_ready;
   logic                   own_chain;
   logic                   other_chain;
+  logic                   early_tried;
+  logic                   early_fetch;
+  logic                   early_other;
   logic                   stay;
   logic                   other_next_match;
   logic                   other_flight_match;
@@ -245,11 +252,21 @@ module mcs_slice_slot
   assign flight_ready = in_flight & ~flight_void;
   assign read_landing = flight_ready & ~next_valid;
   assign flight_last = head_valid ? ~current_many : ~current_several;
-  assign chain_ready = flight_ready & ~next_valid & ~found_overdue & ~overdue_ready;
+  assign chain_ready = flight_ready & ~next_valid & ~found_overdue & ~overdue_ready & (~few_busy | copy_turn | ~head_valid);
   assign own_chain = chain_ready & (flight_other ? several_span[flight_queue] : ~flight_last);
   assign other_chain = chain_ready & ~flight_other & flight_last & other_ready;
+
+  // With three busy sets a slot copies every third cycle, and an entry read after its head's
+  // copy is counted for credit only 4 cycles before its own copy, one short of the request loop.
+  // While one to three sets are busy, the slot whose turn the decision likely takes therefore
+  // reads the entry behind its next one in that same cycle, once per head. The entry lands in
+  // the next place if the head was copied, and is lost otherwise. A chained read waits for the
+  // same guess while the slot holds a head, because it lands a cycle later.
+  assign early_fetch = head_valid & next_valid & few_busy & copy_turn & ~early_tried & ~found_overdue & ~overdue_ready
+                     & (next_other ? several_span[next_queue] : current_many | other_ready);
+  assign early_other = ~next_other & ~current_many;
   assign read_request = active & ~yield_request
-                      & ((~in_flight & (head_fetch | own_prefetch | other_prefetch | overdue_prefetch))
+                      & ((~in_flight & (head_fetch | own_prefetch | other_prefetch | overdue_prefetch | early_fetch))
                          | own_chain | other_chain);
 
   always_comb begin
@@ -259,6 +276,8 @@ module mcs_slice_slot
       read_entry = head_entry;
     end else if (overdue_ready) begin
       read_entry = overdue_head;
+    end else if (next_valid) begin
+      read_entry = early_other ? other_head : next_next;
     end else if (current_several) begin
       read_entry = head_next;
     end else begin
@@ -311,15 +330,18 @@ module mcs_slice_slot
       in_flight <= 1'b0;
       flight_void <= 1'b0;
       wait_count <= '0;
+      early_tried <= 1'b0;
       head_aged <= 1'b0;
       head_drop <= 1'b0;
     end else begin
       in_flight <= read_grant;
 
-      // Drop a read that a move to another queue has left behind, and a chained read whose
-      // entry in flight the finished head does not hand over to.
+      // Drop a read that a move to another queue has left behind, a chained read whose entry
+      // in flight the finished head does not hand over to, and an early read behind a next
+      // entry that the finished head does not take.
       flight_void <= entry_done & read_grant
-                   & (move ? ~grant_match & ~next_match : (in_flight ? ~take_flight : ~stay & ~other_grant_match));
+                   & (early_fetch ? ~take_next
+                      : (move ? ~grant_match & ~next_match : (in_flight ? ~take_flight : ~stay & ~other_grant_match)));
 
       // A last entry with no usable prefetch leaves the slot idle for a cycle, and the slot
       // then takes the next other queue afresh.
@@ -370,6 +392,12 @@ module mcs_slice_slot
         next_valid <= 1'b1;
       end
 
+      if (copied_last) begin
+        early_tried <= 1'b0;
+      end else if (read_grant && early_fetch) begin
+        early_tried <= 1'b1;
+      end
+
       if (yield_grant || !stuck) begin
         wait_count <= '0;
       end else if (wait_count != WAIT_LIMIT) begin
@@ -395,7 +423,7 @@ module mcs_slice_slot
   // note where the read in flight goes
   always_ff @(posedge core_clk) begin
     if (read_grant) begin
-      flight_other <= in_flight ? other_chain : other_prefetch | overdue_prefetch;
+      flight_other <= in_flight ? other_chain : other_prefetch | overdue_prefetch | (early_fetch & early_other);
       flight_queue <= overdue_ready ? overdue_queue : other_queue;
       flight_entry <= read_entry;
     end
