@@ -1,4 +1,3 @@
-diff --git a/designs/mcs_collector.json b/designs/mcs_collector.json
 --- a/designs/mcs_collector.json
 +++ b/designs/mcs_collector.json
 @@ -52,6 +52,7 @@
@@ -9,7 +8,6 @@ diff --git a/designs/mcs_collector.json b/designs/mcs_collector.json
        "tests/cases/dead_destination.hex",
        "tests/cases/lost_credit.hex",
        "tests/cases/ordering.hex",
-diff --git a/designs/mcs_slice.json b/designs/mcs_slice.json
 --- a/designs/mcs_slice.json
 +++ b/designs/mcs_slice.json
 @@ -52,6 +52,7 @@
@@ -20,7 +18,6 @@ diff --git a/designs/mcs_slice.json b/designs/mcs_slice.json
        "tests/cases/dead_destination.hex",
        "tests/cases/lost_credit.hex",
        "tests/cases/ordering.hex",
-diff --git a/designs/mcs_top.json b/designs/mcs_top.json
 --- a/designs/mcs_top.json
 +++ b/designs/mcs_top.json
 @@ -64,6 +64,7 @@
@@ -31,7 +28,6 @@ diff --git a/designs/mcs_top.json b/designs/mcs_top.json
        "tests/cases/dead_destination.hex",
        "tests/cases/lost_credit.hex",
        "tests/cases/ordering.hex",
-diff --git a/tb/mcs_tb.sv b/tb/mcs_tb.sv
 --- a/tb/mcs_tb.sv
 +++ b/tb/mcs_tb.sv
 @@ -85,6 +85,7 @@
@@ -42,7 +38,7 @@ diff --git a/tb/mcs_tb.sv b/tb/mcs_tb.sv
    int seed_value = 1;
    longint cycle = 0;
    longint watchdog_cycles = 60000;
-@@ -604,7 +605,7 @@
+@@ -606,7 +607,7 @@
      logic [39:0] desc;
      logic [63:0] dest;
      logic [7:0] aux;
@@ -51,7 +47,7 @@ diff --git a/tb/mcs_tb.sv b/tb/mcs_tb.sv
      for (int word = 0; word < SCRIPT_WORDS; word++) begin
        script[word] = '0;
      end
-@@ -726,12 +727,12 @@
+@@ -728,12 +729,12 @@
      for (int word = 0; word < RING_WORDS; word++) begin
        ring_script[word] = '0;
      end
@@ -67,7 +63,7 @@ diff --git a/tb/mcs_tb.sv b/tb/mcs_tb.sv
      index = 0;
      while (index < RING_WORDS && ring_script[index][119:112] != 8'h00) begin
        {kind, request, expected} = ring_script[index];
-@@ -880,6 +881,8 @@
+@@ -930,6 +931,8 @@
      drain_and_check(2000, 1'b0);
      run_fresh_pick();
      drain_and_check(2000, 1'b0);
@@ -76,7 +72,7 @@ diff --git a/tb/mcs_tb.sv b/tb/mcs_tb.sv
    endtask
  
    // Queues of a set. A deep queue takes its count past the highest bit that a slice's entries can reach, with a
-@@ -1264,6 +1267,45 @@
+@@ -1382,6 +1385,45 @@
      $display("ordering: %s round %0d, lane 0 took slots%s", label, round, got[0]);
    endtask
  
@@ -122,7 +118,7 @@ diff --git a/tb/mcs_tb.sv b/tb/mcs_tb.sv
    task automatic run_dead_destination();
      play_script("dead_destination", 6000, 1'b0);
      run_aged_sets();
-@@ -4626,6 +4668,7 @@
+@@ -5164,6 +5206,7 @@
      logic [63:0] seed_mix;
      void'($value$plusargs("test=%s", test_name));
      void'($value$plusargs("seed=%d", seed_value));

@@ -354,6 +354,7 @@ module mcs_slice
   mcs_slice_credit u_credit (
     .core_clk(core_clk),
     .core_rst_n(core_rst_n),
+    .scan_en(scan_en),
     .head_valid(head_valid),
     .head_pending(head_pending),
     .next_valid(next_valid),

@@ -4,6 +4,7 @@ module mcs_slice_credit
 (
   input  logic                               core_clk,
   input  logic                               core_rst_n,
+  input  logic                               scan_en,
 
   // entries held by the slots
   input  logic [SLOTS-1:0]                   head_valid,
@@ -29,15 +30,16 @@ module mcs_slice_credit
 
   logic [DESTS-1:0][OUTSTANDING_BITS-1:0] outstanding;
 
-  // Check nothing until a reset has been held for 4 cycles, the shortest that the
-  // interface allows. A simulation may start from random register states, and the reset
-  // pipeline can then pass a shorter random pulse before the real reset arrives.
+  // Check nothing in mode shift, nor until a reset has then been held for 4 cycles, the
+  // shortest that the interface allows. A simulation may start from random register
+  // states, and the reset pipeline can then pass a shorter random pulse before the real
+  // reset arrives.
   logic [1:0] reset_cycles = '0;
   logic       reset_acted = 1'b0;
 
   always @(posedge core_clk) begin
-    reset_cycles <= core_rst_n ? '0 : reset_cycles + 1'b1;
-    reset_acted <= reset_acted | (!core_rst_n && reset_cycles == '1);
+    reset_cycles <= (core_rst_n || scan_en) ? '0 : reset_cycles + 1'b1;
+    reset_acted <= !scan_en && (reset_acted || (!core_rst_n && reset_cycles == '1));
   end
 
   for (genvar dest = 0; dest < DESTS; dest++) begin : g_dest
