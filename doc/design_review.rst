@@ -270,12 +270,20 @@ named by their ``+test`` argument.
        round trip of six registers, the slice would get half a credit a
        cycle and issue half a copy a cycle.
      - high
-     - None needed. The slice keeps up to 7 credits held or asked for, both
-       counts are 3 bits (DR-14), and a credit goes round the loop in 5
-       cycles.
-     - ``+test=broadcast`` (slice 0 full of broadcasts with credits
-       banked: 128 copies in 128 cycles, and one destination shared by a
-       slice)
+     - The slice keeps up to 7 credits held or asked for, both counts are 3
+       bits (DR-14), and a credit goes round the loop in 5 cycles. That
+       holds only with four busy sets. With one, two and three the slice
+       gave 36, 72 and 109 copies in 128 cycles, because its heads and next
+       entries held too few credits. A slot now chains its reads, a
+       destination that two presented entries name asks for at least 6
+       while one to three sets are busy, and the slot that the decision
+       likely picks reads the entry behind its next one in the cycle of its
+       head's copy.
+     - ``+test=broadcast`` (200 broadcasts on one, two, three and four sets
+       of every slice with credits banked: 128 copies in 128 cycles each,
+       slice 0 full of broadcasts, and one destination shared by a slice),
+       and ``+test=workload`` (the drain with random queues: 512 records in
+       128 cycles)
    * - DR-24
      - An entry pending on destinations 3 and 7 copies 3 at the age limit
        and gives the turn with 7 left. Unless the rest is written back, the

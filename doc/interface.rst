@@ -459,10 +459,15 @@ Within the block, credits go from the grant streams into the collector,
 which holds a 10-bit counter for each destination. A slice asks the
 collector for credits one at a time, and the collector hands them out only
 against requests that are still open. A slice asks for a destination while
-the credits it holds and has asked for are fewer than both 7 and the number
-of its presented heads and prefetched next entries that need that
-destination. It gives a credit back when it holds more than those entries
-need.
+the credits it holds and has asked for are fewer than both 7 and its need for
+that destination. The need is the number of its presented heads, prefetched
+next entries and landing entry that name the destination. While one to three
+of the slice's sets are busy, a destination that two of those entries name,
+or that the slice's last copy took and one of them names, needs at least 6.
+A set is busy when its presented queue holds 4 or more entries or another of
+its queues holds entries. The slice gives a credit back when it holds more
+than its need of the cycle before, and it keeps the last credit of a
+destination in the cycle after it starts reading an entry.
 
 When several slices ask for one destination in a cycle, the collector awards
 every one of them if its counter, with the cycle's grant, covers them all.
@@ -550,13 +555,18 @@ queues. You measure it as follows:
    cycles after the first grant, and divide by 128.
 
 The result must be 4.0, which is one copy record on every lane in every
-cycle. A single slice also issues one copy a cycle when all its entries name
-the same destinations, broadcasts included, while the collector holds
-credits for them. It keeps up to 7 credits of a destination held or asked
-for, and a credit goes round the request loop in 5 cycles. The testbench
-checks this with slice 0 full of broadcasts and credits for every
-destination banked in the collector, over 128 cycles that start 32 cycles
-after its lane opens.
+cycle, whether a set of a slice runs dry inside the window or not. A single
+slice also issues one copy a cycle when all its entries name the same
+destinations, broadcasts included, while the collector holds credits for
+them, whether its entries lie in one, two, three or four sets. It keeps up
+to 7 credits of a destination held or asked for, and a credit goes round the
+request loop in 5 cycles. With three busy sets a slice also keeps one copy a
+cycle when its entries name different destinations. With one or two busy
+sets only entries that share destinations keep that rate. The testbench
+checks each slice with 200 broadcasts on queues of one, two, three and four
+sets and credits for every destination banked in the collector, over 128
+cycles that start 32 cycles after its lane opens, and the procedure above
+with each entry on a random queue of its slice.
 
 Because the enqueue port admits one entry a cycle, a steady stream of
 enqueues yields about one copy a cycle. The sustained rate is therefore

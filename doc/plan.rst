@@ -205,6 +205,27 @@ asks for at most 7. The two spare credits also cover two registers that
 placement may add on the request or award path. A third would need a fourth
 bit.
 
+The slots keep the loop full as follows. A slot holds a head and a next
+entry, and it chains a read onto the one in flight, addressed by the next
+pointer that the descriptor RAM returns, so it walks its queue at an entry a
+cycle. With one or two busy sets those two entries per slot are fewer than
+the 5 credits the loop needs, so a destination that two presented entries
+name, or that the last copy took and one presented entry names, asks for at
+least 6 while one to three sets are busy. The entries queued behind most
+likely need it too. With four busy sets the presented entries cover the loop,
+and the rule is off so that the slices do not take credits from one another.
+
+An entry is counted for credit when it lands in its slot. With four busy
+sets a slot copies every fourth cycle, and an entry read after its head's
+copy lands 6 cycles before its own copy. With three it would land only 4
+cycles before, one short of the loop. The slot that the decision will most
+likely pick, the first with a head after the last pick, therefore reads the
+entry behind its next one in the cycle of the copy, which gives 5. The guess
+uses registers only, so it adds nothing to the decision loop, and a read
+made on a wrong guess is discarded. A slice keeps a destination's last credit
+while an entry is being read, because credits are given back on the need a
+cycle old.
+
 Copy-lane output buffer
 ~~~~~~~~~~~~~~~~~~~~~~~
 
