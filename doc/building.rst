@@ -65,8 +65,9 @@ Make targets
        run), the SLVT share, and utilization and channels, on the routed
        levels
    * - ``make scan-shift``, ``make four-state``, ``make grant-to-copy``
-     - the scan shift through every chain, the four-state reset run, the
-       grant-to-copy figure
+     - the scan shift through every chain, the four-state reset run on the
+       RTL and the routed netlists (once with each reset released first),
+       the grant-to-copy figure
    * - ``make equivalence-top``
      - the proof of the routed top against the RTL
    * - ``make loop-timing``, ``make bad-input-loop-timing``

@@ -1,0 +1,149 @@
+Defects at the ports
+====================
+
+Seven rules of *Lichinga-MCS interface* and of the requirements were broken
+at the block's ports in both revisions. Each defect got a test in the
+top-level testbench first, written from the interface, and each test failed on
+the RTL of commit ``f4938f5`` before the RTL was mended. The table gives the
+first failing message of each, from the bench as sign-off runs it.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 18 60
+
+   * - Defect
+     - Run
+     - Failure on ``f4938f5``
+   * - a busy write performed after a core reset, and a request left by a
+       shift performed after both resets
+     - ``core_reset``
+     - ``DROP_LIMIT reads 1193 after a write of 1193 answered busy,
+       expected its reset value 2048`` (15 of 15 timings), and
+       ``DROP_LIMIT after mode shift and both resets reads 100``
+   * - a ring reset cuts a frame that is leaving, and reads the tail of an
+       arriving frame as a header
+     - ``ring_reset``
+     - ``the next node received ad004d00000000 where the response is
+       ad004d43530100``, ``frame c1112233445500 left the node as
+       c1112200000000``, and a write of 5 into ``DROP_LIMIT`` answered
+       ``ed 02 00 00 00 05 00``
+   * - ``enq_ready`` falls while one slice fills at one entry a cycle
+     - ``limits``
+     - ``slice 0: enq_ready 0 in 5 cycles before 242 entries were in, first
+       after 14 entries``
+   * - a bad entry waiting in the port buffer is not counted
+     - ``limits``
+     - ``BAD_COUNT ... reads 36, expected 37`` and ``STATUS ... reads 0,
+       expected 1``
+   * - a set's place passes to a fetched head, not to the next non-empty
+       queue
+     - ``ordering``
+     - ``entries into queues 2 14 10 copied in the order 2 14 10, expected
+       2 10 14``
+   * - one slice with one to three busy sets issues less than a copy a
+       cycle
+     - ``broadcast``, ``workload``
+     - ``slice 0 with broadcasts on queues of 1 busy sets issued 36 copies
+       in 128 cycles`` (72 and 109 with two and three sets), and ``drain
+       with random queues moved 507 records in 128 cycles, 3.961 a cycle``
+   * - checkers fire in mode ``shift``
+     - ``core_reset``
+     - the simulator stops in the first shift round on ``queue 0 count and
+       list disagree``
+
+Causes and fixes
+----------------
+
+Register access across resets. The core took any request that it saw high
+after its reset, so a request raised before the reset, or left in the ring
+node by a shift, was performed although the node answered busy. The core now
+holds ``core_ready`` low for 32 core cycles after its reset and until the
+request is low, and performs only a request that it first sees while ready.
+The four-state check now runs twice, with either reset released first, and
+reads two limit registers back after both resets. Both orders pass on the RTL
+and on the routed netlists of the trial below.
+
+Ring reset in mid-traffic. The node forced ``ring_out`` to idle and restarted
+its frame count as soon as its reset acted. A reset now first quietens the
+node, lets a leaving frame finish and clears the node six ring cycles later.
+Frame positions on ``ring_in`` are followed through the reset by a shift
+register of header bits. The reset now ends at the 8th ring edge after
+``ring_rst_n`` rises (was the 2nd).
+
+Enqueue rate. Held enqueue writes add up over a run into one slice, and the
+3 spare intake credits covered 3 of the 8 lost cycles. From 4 entries in the
+intake the write now goes ahead of reads and write-backs. In the aging run's
+draining slice the enqueues rose from 10 to 50 in 50 cycles, and the slice's
+copies paused while the run lasted, which the interface now states.
+
+Bad entries. The steering counted a bad entry when it reached the head of the
+port buffer. It now counts it when it is accepted.
+
+Set rotation. The slot fetched another queue's head early and handed the
+place to it at the finish, and its registered choice lagged a queue change by
+a cycle. The place now goes to the next non-empty queue found at the finish,
+and a fetched head that is no longer that queue's is dropped and read again.
+
+One copy a cycle. Two causes. A slot walked its queue at an entry every two
+cycles, because each read address came from the previous read, and the slice
+asked for at most two credits a busy slot where the loop needs five. A slot
+now chains its reads on the next pointer that the memory returns, a
+destination that two presented entries name asks for at least 6 credits while
+one to three sets are busy, and the slot that the decision most likely picks
+reads the entry behind its next one in the cycle of its head's copy. With
+random queues a slot otherwise counted an entry for credit 4 cycles before its
+copy, one short of the loop. A credit given back on the need a cycle old is
+now kept while an entry is being read.
+
+Checkers in mode shift. The checkers were armed by the reset alone. Each is
+now disarmed while ``scan_en`` is 1 and counts its reset cycles outside shift.
+
+Trial layouts
+-------------
+
+The slice and the top were placed and routed on four threads from the merged
+RTL, the slice twice (run table, 12-22 04:22 and 05:10).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 34 22 22 22
+
+   * - Figure
+     - slice ``d7ba40e``
+     - slice 05:10
+     - top 04:43
+   * - cells as routed
+     - 26,103
+     - 26,997
+     - 17,067 (16,822)
+   * - flow setup slack at SS
+     - +36.6 ps
+     - +38.8 ps
+     - +109.6 ps (+57.8)
+   * - hold at FF
+     - +11.3 ps
+     - +11.2 ps
+     - +10.4 ps (+10.4)
+   * - decision loop
+     - +70.3 ps
+     - +88.8 ps
+     -
+   * - sign-off power on the workload
+     - 26.072 mW
+     - 26.198 mW
+     -
+
+The slice keeps its timing and loop margin but exceeds two aims of release
+1.1: 26,997 cells against 26,500 and 26.198 mW against 26.084 mW. The
+synthesized slice grew from 23,749 to 24,296 cells, most of it the credit
+rule and the slots' chained and early reads. The collector's RTL changed only
+in its checkers, and it routed to the same 36,691 cells.
+
+Not done
+--------
+
+The reference model leaves the order between queues free and has no set
+places, so the set rotation is checked by the ordering run's directed rounds
+alone. The bench's twelve runs took 115 s in sign-off's simulator on the
+revision ``eco``'s sources (97 s in the record run of ``d7ba40e``), which
+lengthens the mutant and netlist checks.
