@@ -581,7 +581,8 @@ floorplan holds, and only the collector is sized again from its own cells:
 361.584 x 28.35 um. Placed on the row grid above the slices it would leave a
 north strip of 12.69 um, so it moves up one 2.16 um step, to a 10.8 um
 channel under it and a 10.53 um north strip, both within 12 um. The die
-keeps its 2:1 shape and its 16 M7 bands.
+keeps its 2:1 shape and its 16 M7 bands. The taller slice of the current RTL
+(131.49 um) leaves 8.91 um under the collector.
 
 Top ports
 ~~~~~~~~~
@@ -751,7 +752,7 @@ INVx1 is 0.044 um2, a NAND2xp5 0.058 um2).
      - 7.4%
      - placed cell area over the synthesized area with scan
    * - outline (floorplan of the current RTL)
-     - 82.944 x 129.6 um
+     - 82.944 x 131.49 um
      - 361.584 x 28.35 um
      - the slice's width kept from release 1.0, the collector from its placed area, at 52% and 50%
 
@@ -788,8 +789,11 @@ sizes the collector for its placed netlist, its scan area grown by 7.4%.
 
 Since release 1.1 the slices keep the width of release 1.0 (82.944 um) and
 the die its 381.456 x 190.08 um, and only the heights follow the areas: for
-the current RTL a slice of 82.944 x 129.6 um and a collector strip of
-361.584 x 28.35 um (section "Credit collector"). Re-measure both growth
+the current RTL a slice of 82.944 x 131.49 um and a collector strip of
+361.584 x 28.35 um (section "Credit collector"). The slice grew from
+129.6 um when its slots took chained reads and its credit requests the rule
+for one to three busy sets, and the channel under the collector narrowed
+from 10.8 to 8.91 um. Re-measure both growth
 figures when the RTL changes, since each moves with the logic and wiring of
 its partition.
 
