@@ -55,16 +55,10 @@ extract_routed_wires
 set hold [report_eco_round 0 0]
 set added_total 0
 
-# Each round pads hold on the extracted wires, legalizes, and routes again
-# only the nets of the cells that were added, sized or moved.
-for {set round 1} {$round <= 3 && $hold < $margin} {incr round} {
-  set before [placed_cells]
-  global_route -start_incremental
-  repair_hold_aimed $margin
-  detailed_placement
-  check_placement
-  global_route -end_incremental
-
+# Route again the nets of every cell that was added, sized or moved since the
+# snapshot, and return the number of cells added.
+proc route_changed_nets {before} {
+  set block [ord::get_db_block]
   set nets [dict create]
   set added 0
   foreach inst [$block getInsts] {
@@ -85,8 +79,7 @@ for {set round 1} {$round <= 3 && $hold < $margin} {incr round} {
     }
   }
   if {[dict size $nets] == 0} {
-    puts "report: route_eco round $round changed nothing"
-    break
+    return -1
   }
   dict for {name net} $nets {
     set wire [$net getWire]
@@ -94,9 +87,51 @@ for {set round 1} {$round <= 3 && $hold < $margin} {incr round} {
       odb::dbWire_destroy $wire
     }
   }
-  puts "report: route_eco round $round routes [dict size $nets] nets again"
+  puts "report: route_eco routes [dict size $nets] nets again"
   detailed_route {*}$::all_args
+  return $added
+}
 
+# Repair slew and capacitance on the extracted wires first, where the level
+# asks for it. The repair after global routing works on estimated wires, and
+# at the top it left the scan-enable tree, whose nets carry no timed path in
+# either mode, over the slew limit once routed.
+if {[info exists ::env(ROUTED_SLEW_REPAIR)] && $::env(ROUTED_SLEW_REPAIR)} {
+  puts "report: route_eco slew violations before the repair: [sta::max_slew_violation_count]"
+  unset_case_analysis [get_ports scan_en]
+  puts "report: route_eco slew violations with scan_en free: [sta::max_slew_violation_count]"
+  set before [placed_cells]
+  global_route -start_incremental
+  repair_design
+  set_case_analysis 0 [get_ports scan_en]
+  detailed_placement
+  check_placement
+  global_route -end_incremental
+  set added [route_changed_nets $before]
+  if {$added < 0} {
+    puts "report: route_eco slew repair changed nothing"
+  } else {
+    puts "report: route_eco slew repair added $added cells"
+    incr added_total $added
+    extract_routed_wires
+    set hold [report_eco_round 0 $added_total]
+  }
+}
+
+# Each round pads hold on the extracted wires, legalizes, and routes again
+# only the nets of the cells that were added, sized or moved.
+for {set round 1} {$round <= 3 && $hold < $margin} {incr round} {
+  set before [placed_cells]
+  global_route -start_incremental
+  repair_hold_aimed $margin
+  detailed_placement
+  check_placement
+  global_route -end_incremental
+  set added [route_changed_nets $before]
+  if {$added < 0} {
+    puts "report: route_eco round $round changed nothing"
+    break
+  }
   incr added_total $added
   extract_routed_wires
   set hold [report_eco_round $round $added_total]

@@ -50,6 +50,11 @@ export HOLD_SLACK_MARGIN = -10
 # aim of 5 ps here left sign-off at +0.3 ps.
 export ROUTED_HOLD_MARGIN = 10
 
+# Repair slew on the extracted wires before that. The scan-enable tree carries
+# no timed path, since the constraints hold scan_en at 0, and its routed nets
+# came out over the slew limit at sign-off (45 pins, worst 375 ps).
+export ROUTED_SLEW_REPAIR = 1
+
 # Hold repairs after global routing keep 20 ps of setup at SS. Without it the
 # hold ECO on the extracted wires took the worst setup from +57.9 to +2.3 ps,
 # on input ports whose capture registers pad hold and lose setup alike.
