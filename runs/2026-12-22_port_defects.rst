@@ -147,3 +147,22 @@ places, so the set rotation is checked by the ordering run's directed rounds
 alone. The bench's twelve runs took 115 s in sign-off's simulator on the
 revision ``eco``'s sources (97 s in the record run of ``d7ba40e``), which
 lengthens the mutant and netlist checks.
+
+Record run
+----------
+
+``make -j2 signoff SIGNOFF_FLAGS=--record`` ran on a clean checkout of commit
+``27d1891`` from 05:33 to 08:29 UTC. Both slices failed only their release
+1.1 goals (26,997 cells, 26.198 and 26.202 mW), the collector stayed open on
+its listed cell goal, and both tops failed ``electrical``, ``levels`` and
+``goals``. Sign-off's slew report at the top::
+
+  u_enqueue_steer.g_slice[2].u_steer_gate.u_icg/SE    0.320000    0.375237   -0.055237 (VIOLATED)
+
+The top's constraints hold ``scan_en`` at 0, and the flow counted no slew
+violation there, but 45 with ``scan_en`` free. The route ECO stage of the top
+now repairs slew with ``scan_en`` free first. A rebuilt top (four threads,
+16,649 cells) passed sign-off's electrical check 13 of 13; the full sign-off
+of that top was not run. Flat timing failed on one hold path at every corner
+and mode, ``enq_queue[6]`` into ``u_enqueue_steer.skid_record[6]`` at -8.4 ps
+(SS, functional); it was not traced.

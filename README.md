@@ -65,6 +65,34 @@ only what its own commit builds.
 
 ## Status
 
+Main now mends seven defects at the ports (register access across resets,
+ring reset in mid-traffic, enqueue rate into one slice, bad entries in the
+port buffer, set rotation, one copy a cycle from one slice, checkers in mode
+`shift`), each with a testbench test that failed before the mend
+([runs/2026-12-22_port_defects.rst](runs/2026-12-22_port_defects.rst)). The
+bench passes in both revisions. `make signoff SIGNOFF_FLAGS=--record` on a
+clean checkout of commit `27d1891` (05:33 to 08:29 UTC, 22 December 2026,
+`runs/signoff.csv`) gave:
+- `mcs_slice` FAIL, 27 checks passed, only the release 1.1 goals missed:
+  26,997 cells against 26,500 and 26.198 mW against 26.084 mW; setup +55.8
+  ps, hold +10.2 ps at FF, mutants 100% and 100%
+- `mcs_slice_eco` FAIL, 28 passed, the same goals (26.202 mW); ECO 51 cells
+  added, none moved; setup +42.0 ps
+- `mcs_collector` OPEN, 26 passed, its cell goal (36,691) as listed
+- `mcs_top` and `mcs_top_eco` FAIL on `electrical` (45 scan-enable pins
+  over the slew limit, worst 375 ps against 320 ps), `levels` and `goals`
+- own checks: flat timing failed in every mode and corner on one hold path
+  (`enq_queue[6]` into `u_enqueue_steer.skid_record[6]`, -8.4 ps at SS);
+  the four-state run in both release orders, scan shift, grant to copy
+  (7), hand-offs (90 checks each), equivalence and utilization passed
+
+After that run the top's flow now repairs the
+scan-enable tree's slew on the routed wires (sign-off's electrical check
+passed 13 of 13 on a rebuilt top); no new record run was made. The flat
+timing hold miss and the release 1.1 goals that the mends' logic exceeds are
+open. The lock admits no pending row for those goals. The table above still
+gives releases 1.0.1 and 1.1 (`d7ba40e`), not this run.
+
 Release 1.0.1 (commit `5365638`) is signed off at every level of both
 revisions, the base and `eco` with the aged-first pick. Release 1.1 is not
 signed off. Its record run of commit `d7ba40e` gave SIGNOFF PASS on both
