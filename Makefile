@@ -214,7 +214,7 @@ $(BUILD)/%/cts.done: $(BUILD)/%/cts.stamp scripts/clock_report.py
 # ---------------------------------------------------------------- routing
 
 ROUTE_FLOW := flow/hooks/global_route_start.tcl flow/hooks/global_route.tcl flow/hooks/detail_route.tcl \
-  flow/hooks/route_eco.tcl flow/report_stage.tcl flow/hold_aim.tcl $(PNR_REPAIR_SETTINGS)
+  flow/hooks/route_eco.tcl flow/report_stage.tcl flow/hold_aim.tcl flow/port_hold.tcl $(PNR_REPAIR_SETTINGS)
 
 $(addprefix grt-,$(LEVELS)): grt-%: $(BUILD)/%/grt.done
 $(addprefix route-,$(LEVELS)): route-%: $(BUILD)/%/route.done

@@ -1,6 +1,7 @@
 # Hold ECO on the routed layout
 source $::env(FLOW_DIR)/report_stage.tcl
 source $::env(FLOW_DIR)/hold_aim.tcl
+source $::env(FLOW_DIR)/port_hold.tcl
 
 # Extract the routed wires and read them into each corner by name, as the
 # final report does, so that each round is timed as sign-off times it.
@@ -51,6 +52,14 @@ if {[info exists ::env(REPAIR_SETTINGS_TCL)] && $::env(REPAIR_SETTINGS_TCL) ne "
 set block [ord::get_db_block]
 set margin $::env(ROUTED_HOLD_MARGIN)
 set_propagated_clock [all_clocks]
+
+# Where the level gives an allowance, pad the input ports' hold against an
+# earlier launch than its own constraints give, and set the constraints back
+# at the end (see port_hold.tcl).
+set port_saved {}
+if {[info exists ::env(PORT_HOLD_ALLOWANCE)] && $::env(PORT_HOLD_ALLOWANCE) > 0} {
+  set port_saved [lower_port_min_delays $::env(PORT_HOLD_ALLOWANCE)]
+}
 extract_routed_wires
 set hold [report_eco_round 0 0]
 set added_total 0
@@ -135,4 +144,9 @@ for {set round 1} {$round <= 3 && $hold < $margin} {incr round} {
   incr added_total $added
   extract_routed_wires
   set hold [report_eco_round $round $added_total]
+}
+
+if {[llength $port_saved]} {
+  restore_port_min_delays $port_saved
+  puts "report: route_eco input ports' minimum delays set back"
 }

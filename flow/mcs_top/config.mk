@@ -50,6 +50,16 @@ export HOLD_SLACK_MARGIN = -10
 # aim of 5 ps here left sign-off at +0.3 ps.
 export ROUTED_HOLD_MARGIN = 10
 
+# The port budgets count from the mean clock arrival at the registers. Read
+# flat, with the partitions' registers, that mean comes earlier than the
+# top's own registers and views give it: the early arrival at the reference
+# pin was 507.3 ps at SS and 292.4 ps at FF in the top's layout, against
+# 484.7 and 281.3 in flat timing (both from the layout of commit 686abbf),
+# and flat timing missed hold on four input ports by up to 8.4 ps. The
+# routed hold ECO therefore pads the input ports' paths against minimum
+# delays lowered by 25 ps.
+export PORT_HOLD_ALLOWANCE = 25
+
 # Repair slew on the extracted wires before that. The scan-enable tree carries
 # no timed path, since the constraints hold scan_en at 0, and its routed nets
 # came out over the slew limit at sign-off (45 pins, worst 375 ps).
