@@ -165,4 +165,48 @@ now repairs slew with ``scan_en`` free first. A rebuilt top (four threads,
 16,649 cells) passed sign-off's electrical check 13 of 13; the full sign-off
 of that top was not run. Flat timing failed on one hold path at every corner
 and mode, ``enq_queue[6]`` into ``u_enqueue_steer.skid_record[6]`` at -8.4 ps
-(SS, functional); it was not traced.
+(SS, functional).
+
+Flat timing of the input ports
+------------------------------
+
+Traced on the layout of commit ``686abbf`` (eight threads, top built at 11:35
+UTC): four input-port paths missed hold at SS (worst -8.4 ps, ``enq_valid``
+into ``u_enqueue_steer.dropped``) and two at FF (-0.4 ps), in both modes.
+The port budgets count from the mean clock arrival at the registers. The
+top's flow sees the partitions as views, so its mean comes from the top's
+own registers: the early arrival at its reference pin was 507.3 ps at SS
+and 292.4 ps at FF, against 484.7 and 281.3 ps read flat with every
+partition register. The routed hold ECO of the top now pads the input
+ports against minimum delays lowered by 25 ps, and sets them back
+afterwards. The rebuilt top (commit ``6a04c5d``, 16:18 UTC):
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - before
+     - after
+   * - cells added by the routed hold ECO
+     - not recorded
+     - 457
+   * - top cells
+     - 16,649
+     - 16,933
+   * - flow setup at SS
+     - +79.1 ps
+     - +21.1 ps
+   * - flow hold at SS / FF
+     - +14.2 / +10.1 ps
+     - +34.4 / +10.1 ps
+   * - flat timing hold, func and shift, SS / FF
+     - -8.4 / -0.4 ps (FAIL)
+     - +34.4 / +10.0 ps (pass)
+
+The allowance costs setup on the input ports' capture paths, which the
+hold repair keeps 20 ps in hand. ``signoff run signoff/mcs_top.toml --only
+slack,electrical,clocks,constrained`` on this top (16:25 UTC) passed all four
+checks: ``electrical`` 13 of 13, ``slack`` 36 of 36 (setup +31.3 ps, hold
++2.1 ps), ``clocks`` 16 of 16, ``constrained`` 19 of 19; it ended SIGNOFF
+PARTIAL, since the other checks were not run. No full sign-off of this top
+and no new record run were made.

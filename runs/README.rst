@@ -1117,3 +1117,8 @@ Records
   placement repair kept) were trials of the collector at four threads in
   build folders of their own. Release 1.0.1 rebuilt from its commit (13:25
   to 13:40, not listed) gave its release run's figures.
+* ``2026-12-22_port_defects.rst``: the seven port defects, their tests,
+  causes and fixes, the trial layouts, the record run of commit ``27d1891``,
+  and the top's input-port hold against flat timing: the top of 12-22 11:35
+  (commit ``686abbf``) missed flat hold by 8.4 ps, and that of 16:18 (commit
+  ``6a04c5d``, eight threads) passed.

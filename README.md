@@ -86,12 +86,18 @@ clean checkout of commit `27d1891` (05:33 to 08:29 UTC, 22 December 2026,
   the four-state run in both release orders, scan shift, grant to copy
   (7), hand-offs (90 checks each), equivalence and utilization passed
 
-After that run the top's flow now repairs the
-scan-enable tree's slew on the routed wires (sign-off's electrical check
-passed 13 of 13 on a rebuilt top); no new record run was made. The flat
-timing hold miss and the release 1.1 goals that the mends' logic exceeds are
-open. The lock admits no pending row for those goals. The table above still
-gives releases 1.0.1 and 1.1 (`d7ba40e`), not this run.
+After that run two changes went into the top's flow, and neither has had a
+full sign-off or a record run. The routed hold ECO repairs the scan-enable
+tree's slew with `scan_en` free first, and it pads the input ports' hold
+against minimum delays 25 ps lower, because flat timing takes the mean
+clock arrival 11 to 23 ps earlier than the top alone does. The top rebuilt
+at commit `6a04c5d` passed `make flat-timing` in all four runs (hold +34.4 ps
+at SS, +10.0 ps at FF). A partial sign-off run on that top, `--only
+slack,electrical,clocks,constrained`, passed all four checks: setup +31.3
+ps, hold +2.1 ps. Open: the release 1.1 goals that the mends' logic exceeds
+(slice cells and power), which the lock does not let the pending list name,
+and a clean-checkout record run of both revisions at every level. The table
+above still gives releases 1.0.1 and 1.1 (`d7ba40e`), not these runs.
 
 Release 1.0.1 (commit `5365638`) is signed off at every level of both
 revisions, the base and `eco` with the aged-first pick. Release 1.1 is not
