@@ -8,6 +8,19 @@ layouts and an older bench. Main has since taken 18,974 cells out of the
 block for release 1.1, which is not released: ``signoff/pending`` holds one
 row, the collector's cell aim, and the release bars admit no open item.
 
+Main then mended seven defects at the block's ports, each with a bench test
+that fails without the mend (run record *Port defects*). Those mends add
+logic to the slice. The record run of commit ``27d1891`` (22 December 2026,
+``runs/signoff.csv``) failed the slice's release 1.1 goals in both revisions:
+26,997 cells against 26,500, and 26.198 mW against 26.084 mW. The goals
+stand unchanged, and the pending list cannot name them. The same run failed
+both tops on the scan-enable tree's slew, and flat timing failed on
+input-port hold. Both are mended in the top's routed stage (commits
+``ba87f6b`` and ``6a04c5d``). Flat timing and sign-off's slack, electrical,
+clocks and constrained checks pass on the rebuilt top, but there has been no
+full record run since. The sections below describe release 1.1 before these
+mends.
+
 Area recovery for release 1.1
 -----------------------------
 
