@@ -139,6 +139,74 @@ synthesized slice grew from 23,749 to 24,296 cells, most of it the credit
 rule and the slots' chained and early reads. The collector's RTL changed only
 in its checkers, and it routed to the same 36,691 cells.
 
+Cells of each mend
+------------------
+
+The slice synthesized (``make build/mcs_slice/synth_stats.json``, four
+threads, 22 December 2026 from 18:12 UTC) at each commit that changed its
+logic. The mends were made on two lines from ``f4938f5`` and merged, so
+each row names the commit that it adds to. Buffers are the synthesis's own,
+before any repair in layout.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 12 12 40 12 12 12
+
+   * - commit
+     - adds to
+     - change to the slice
+     - cells
+     - logic without buffers
+     - registers
+   * - ``f4938f5``
+     -
+     - none (before the mends)
+     - 23,746
+     - 13,234
+     - 6,125
+   * - ``f7cf184``
+     - ``f4938f5``
+     - enqueue write ahead of reads from 4 entries in the intake
+     - 24,092
+     - 13,284
+     - 6,125
+   * - ``efe0d04``
+     - ``f4938f5``
+     - set place to the next non-empty queue found at the finish
+     - 24,095
+     - 13,406
+     - 6,129
+   * - ``61dc87e``
+     - ``efe0d04``
+     - credit need with one to three busy sets
+     - 24,398
+     - 13,688
+     - 6,129
+   * - ``fa1effd``
+     - both lines
+     - the merge
+     - 24,346
+     - 13,654
+     - 6,129
+   * - ``f6bd874``
+     - ``fa1effd``
+     - one copy a cycle from three busy sets, changing destinations
+     - 24,293
+     - 13,622
+     - 6,133
+   * - ``0718e11``
+     - ``f6bd874``
+     - none to the slice's logic (checkers, documents, the top's flow)
+     - 24,293
+     - 13,622
+     - 6,133
+
+Each on its own base, the set place adds 172 logic cells and 4 registers,
+the credit rule 282 logic cells, and the enqueue write 50. Merged, with the
+three-set change, they add 388 logic cells and 8 registers. The rest of the
+547 cells are the synthesis's own buffers, which moved by up to 300 cells
+with the small change of a timed select in ``f7cf184``.
+
 Not done
 --------
 
