@@ -59,6 +59,41 @@ and netlist the changes are these:
   without their library, and every shipped constraint file is read at SS
   alone and at FF alone before the manifest is written.
 
+Changes since release 1.1
+-------------------------
+
+Main at commit ``0718e11`` mends seven defects at the block's ports. What the
+ports do now is stated in *Lichinga-MCS interface*, sections "Register
+ring", "Registers", "Enqueue", "Queues and copies", "Performance" and
+"Resets and modes". Its record run (``make signoff SIGNOFF_FLAGS=--record``
+on a clean checkout, 18:09 to 19:41 UTC on 22 December 2026) passed every
+check but the area and power goals of release 1.1, so main is not signed
+off, and release 1.0.1 remains the release to integrate. Against release
+1.1 these change for your floorplan and timing:
+
+* The block keeps its outline of 381.456 x 190.08 um and every pin. The
+  collector keeps its outline and place.
+* Each slice is 82.944 x 131.49 um, where it was 82.944 x 129.6 um, at the
+  same lower-left corners. Its north-edge pins move up with that edge, and
+  the channel under the collector narrows from 10.8 to 8.91 um.
+* The block holds 161,612 cells (26,997 in each slice, 36,691 in the
+  collector and 16,933 at the top).
+* The top's registers have an insertion delay of 540.9 ps at SS (511.7 to
+  555.3 ps) and 310.4 ps at FF (286.8 to 327.9 ps), the slice's 228.1 and
+  122.5 ps, and the collector's 280.4 and 162.7 ps (the flow's clock report
+  after routing).
+* The top's input ports meet hold against the block's mean clock arrival
+  with its partitions' registers counted, which is 11 to 23 ps earlier
+  than the top's own registers alone give. Flat timing across the block
+  gave +10.0 ps of hold at FF and +35.1 ps of setup at SS in mode ``func``.
+
+The hand-offs of these layouts were written at 19:33 and 19:40 UTC by that
+run. They hold 42 files each, and both manifests passed with 90 checks and
+no fault (``runs/handoff_0718e11_manifest_base.txt`` and
+``runs/handoff_0718e11_manifest_eco.txt``, 336,025,556 and 336,450,580
+bytes). The manifests say "with local changes", since the run had just
+renewed ``runs/signoff.csv``.
+
 Levels
 ------
 

@@ -278,3 +278,68 @@ checks: ``electrical`` 13 of 13, ``slack`` 36 of 36 (setup +31.3 ps, hold
 +2.1 ps), ``clocks`` 16 of 16, ``constrained`` 19 of 19; it ended SIGNOFF
 PARTIAL, since the other checks were not run. No full sign-off of this top
 and no new record run were made.
+
+Record run of ``0718e11``
+-------------------------
+
+``make -j2 signoff SIGNOFF_FLAGS=--record`` ran on a clean checkout of commit
+``0718e11`` from 18:09 to 19:41 UTC on 22 December 2026 (eight threads a
+level). Its layouts (18:09 to 18:13) have the cell counts and flow slack of
+the trial layouts above and of the top of 16:18. Every floorplan check and
+every own check passed, flat timing included, in both revisions.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 14 64
+
+   * - Level
+     - Verdict
+     - What failed or stayed open
+   * - ``mcs_slice``
+     - FAIL, 27 passed
+     - ``goals``: 26,997 cells against 26,500, 26.198 mW against 26.084
+   * - ``mcs_slice_eco``
+     - FAIL, 28 passed
+     - ``goals``: the base's 26,997 cells, 26.202 mW against 26.088
+   * - ``mcs_collector``
+     - OPEN, 26 passed
+     - ``goals``: 36,691 cells against 36,000, as listed
+   * - ``mcs_top``
+     - FAIL, 27 passed
+     - ``goals``: 115.922 mW against 115.714; ``levels``: the slice's FAIL
+       and the collector's OPEN
+   * - ``mcs_top_eco``
+     - FAIL, 28 passed
+     - ``goals``: 115.938 mW against 115.730; ``levels`` as at the base
+
+Sign-off's timing of the top, in both revisions::
+
+  setup_slack_func_SS_ns  0.031311   hold_slack_func_SS_ns  0.031961
+  setup_slack_func_FF_ns  0.247507   hold_slack_func_FF_ns  0.002139
+
+The top's ``electrical`` check passed 13 of 13, so the slew repair with
+``scan_en`` free holds under full sign-off. Hold at FF is +2.1 ps at the top,
+against +7.2 ps in the record run of ``d7ba40e``, and the flow read +10.1 ps
+on the same layout. Flat timing gave +10.0 ps at FF (+8.7 ps in the revision
+``eco``) and +35.1 ps of setup at SS (+15.0 ps in ``eco``).
+
+The mutants check passed at every level, but both tops left four survivors
+of the slice's new logic that the slices' own draws did not reach:
+
+.. code-block:: text
+
+   4    all      mcs_slice_slot.sv:265  'head_valid & next_valid' stuck at 0 (u_slice2.g_slot[2] early_fetch)
+   20   all      mcs_slice.sv:224       bit 1 of the copy_turn candidate stuck at 0 (u_slice1.g_slot[0])
+   96   control  mcs_slice_slot.sv:344  take_flight stuck at 1 in flight_void (u_slice3.g_slot[3])
+   104  control  mcs_ram_pending.sv:25  pending_read stuck at 1 as read_odd's enable (u_slice0)
+
+The record run of ``27d1891`` had the same RTL and draw, so these four
+survived there too. The collector's survivors 105 and 109 stay from release
+1.1.
+
+``make cell-classes`` on these layouts renewed ``runs/cell_classes.rst``.
+Against the build of release 1.1 the slice has 547 more cells after
+synthesis, and the flow removed 106 synthesized cells where it removed 533
+then, because setup at placement (+58.3 ps against +44.9) no longer made
+the repair rebuild logic (0 cells against 164). Hold buffers fell from 221
+to 194, and rebuffering rose from 1,445 to 1,529.

@@ -57,35 +57,35 @@ mcs_top,bench_grant_to_copy_cycles,7
 mcs_top,bench_sustained_copies_per_cycle,1.001
 mcs_top,bench_traffic_end_ns,4325.1
 mcs_top,bench_traffic_start_ns,598.8
-mcs_top,cell_area_um2,2921.79
+mcs_top,cell_area_um2,2945.26
 mcs_top,core_area_um2,71277.3
 mcs_top,die_area_um2,72507.2
 mcs_top,excepted_endpoints,316
 mcs_top,exceptions,9
-mcs_top,hold_slack_ns,0.002142
+mcs_top,hold_slack_ns,0.002139
 mcs_top,max_delays_ns,1.111
 mcs_top,period_ns,1.111
-mcs_top,power_mw,115.875
-mcs_top,setup_slack_ns,0.089839
+mcs_top,power_mw,115.922
+mcs_top,setup_slack_ns,0.031311
 mcs_top,synth_cells,12995
 mcs_top,timed_endpoints,24342
-mcs_top,wire_length_um,151329
+mcs_top,wire_length_um,151620
 mcs_top_eco,bench_copies_per_cycle,4
 mcs_top_eco,bench_grant_to_copy_cycles,7
 mcs_top_eco,bench_sustained_copies_per_cycle,1.001
 mcs_top_eco,bench_traffic_end_ns,4325.1
 mcs_top_eco,bench_traffic_start_ns,598.8
-mcs_top_eco,cell_area_um2,2921.79
+mcs_top_eco,cell_area_um2,2945.26
 mcs_top_eco,core_area_um2,71277.3
 mcs_top_eco,die_area_um2,72507.2
 mcs_top_eco,eco_top_changes,0
 mcs_top_eco,excepted_endpoints,316
 mcs_top_eco,exceptions,9
-mcs_top_eco,hold_slack_ns,0.002148
+mcs_top_eco,hold_slack_ns,0.002145
 mcs_top_eco,max_delays_ns,1.111
 mcs_top_eco,period_ns,1.111
-mcs_top_eco,power_mw,115.89
-mcs_top_eco,setup_slack_ns,0.089839
+mcs_top_eco,power_mw,115.938
+mcs_top_eco,setup_slack_ns,0.031311
 mcs_top_eco,synth_cells,12995
 mcs_top_eco,timed_endpoints,24342
-mcs_top_eco,wire_length_um,151329
+mcs_top_eco,wire_length_um,151620
