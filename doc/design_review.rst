@@ -283,7 +283,10 @@ named by their ``+test`` argument.
        of every slice with credits banked: 128 copies in 128 cycles each,
        slice 0 full of broadcasts, and one destination shared by a slice),
        and ``+test=workload`` (the drain with random queues: 512 records in
-       128 cycles)
+       128 cycles). The three-busy-set drain of ``+test=broadcast`` gives
+       128 copies in 128 cycles with a new destination in every entry when
+       each set's queues fill one after another, but 110 to 120 when each
+       entry takes a random queue of its set. That case is open.
    * - DR-24
      - An entry pending on destinations 3 and 7 copies 3 at the age limit
        and gives the turn with 7 left. Unless the rest is written back, the

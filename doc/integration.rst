@@ -62,11 +62,11 @@ and netlist the changes are these:
 Changes since release 1.1
 -------------------------
 
-Main at commit ``0718e11`` mends seven defects at the block's ports. What the
-ports do now is stated in *Lichinga-MCS interface*, sections "Register
-ring", "Registers", "Enqueue", "Queues and copies", "Performance" and
-"Resets and modes". Its record run (``make signoff SIGNOFF_FLAGS=--record``
-on a clean checkout, 18:09 to 19:41 UTC on 22 December 2026) passed every
+Main mends seven defects at the block's ports. What the ports do now is
+stated in *Lichinga-MCS interface*, sections "Register ring", "Registers",
+"Enqueue", "Queues and copies", "Performance" and "Resets and modes". Its
+record run (``make signoff SIGNOFF_FLAGS=--record`` on a clean checkout of
+commit ``ecb28ad``, 21:16 to 22:46 UTC on 22 December 2026) passed every
 check but the area and power goals of release 1.1, so main is not signed
 off, and release 1.0.1 remains the release to integrate. Against release
 1.1 these change for your floorplan and timing:
@@ -87,12 +87,13 @@ off, and release 1.0.1 remains the release to integrate. Against release
   than the top's own registers alone give. Flat timing across the block
   gave +10.0 ps of hold at FF and +35.1 ps of setup at SS in mode ``func``.
 
-The hand-offs of these layouts were written at 19:33 and 19:40 UTC by that
+The hand-offs of these layouts were written at 22:38 and 22:45 UTC by that
 run. They hold 42 files each, and both manifests passed with 90 checks and
-no fault (``runs/handoff_0718e11_manifest_base.txt`` and
-``runs/handoff_0718e11_manifest_eco.txt``, 336,025,556 and 336,450,580
-bytes). The manifests say "with local changes", since the run had just
-renewed ``runs/signoff.csv``.
+no fault (``runs/handoff_ecb28ad_manifest_base.txt`` and
+``runs/handoff_ecb28ad_manifest_eco.txt``, 336,025,556 and 336,450,580
+bytes). The record run of ``0718e11`` built the same layouts and hand-offs,
+except that the ``eco`` slice's resolved constraints list two derating lines
+of ``fakeram_256x64`` in the other order, so their sha256 differ.
 
 Levels
 ------

@@ -10,16 +10,18 @@ row, the collector's cell aim, and the release bars admit no open item.
 
 Main then mended seven defects at the block's ports, each with a bench test
 that fails without the mend (run record *Port defects*). Those mends add
-388 logic cells and 8 registers to the slice after synthesis. The record run
-of commit ``0718e11`` (22 December 2026, 18:09 to 19:41 UTC,
-``runs/signoff.csv``) passed every sign-off check and every own check of both
+388 logic cells and 8 registers to the slice after synthesis. The record
+runs of commits ``0718e11`` and ``ecb28ad`` (22 December 2026, 18:09 to 19:41
+and 21:16 to 22:46 UTC, the same layouts, ``runs/signoff.csv``) passed every sign-off check and every own check of both
 revisions but the goals of release 1.1: the slice's cells (26,997 against
 26,500) and power (26.198 mW against 26.084), the top's power (115.922 mW
 against 115.714), and the collector's listed cell goal. The slices and tops
 therefore end in SIGNOFF FAIL, and the collector in SIGNOFF OPEN. The goals
 stand unchanged, and the pending list cannot name them. The top's scan-enable
 slew and input-port hold, which failed in the record run of ``27d1891``,
-pass in this one. The sections below describe release 1.1 before these
+pass in both. The bench of ``ecb28ad`` catches four of the six mutant
+survivors of the first run and answers the other two in ``tests/README.rst``.
+The sections below describe release 1.1 before these
 mends.
 
 Area recovery for release 1.1

@@ -1122,9 +1122,8 @@ Records
   and the top's input-port hold against flat timing: the top of 12-22 11:35
   (commit ``686abbf``) missed flat hold by 8.4 ps, and that of 16:18 (commit
   ``6a04c5d``, eight threads) passed.
-  The runs of 12-22 18:09 to 18:13 are the same layouts rebuilt by the
-  record run of commit ``0718e11``, whose results, cells by class and
-  mutant survivors the record gives in section "Record run of
-  ``0718e11``", with the hand-off manifests
-  ``handoff_0718e11_manifest_base.txt`` and
-  ``handoff_0718e11_manifest_eco.txt``.
+  The runs of 12-22 18:09 to 18:13 and 21:16 to 21:20 are the same layouts
+  rebuilt by the record runs of commits ``0718e11`` and ``ecb28ad``, whose
+  results, cells by class and mutant survivors the record gives, with the
+  hand-off manifests ``handoff_ecb28ad_manifest_base.txt`` and
+  ``handoff_ecb28ad_manifest_eco.txt``.

@@ -13,16 +13,17 @@ in ASAP7 at 900 MHz as a top level (`mcs_top`) with four slice partitions
 
 ## Targets and results
 
-Main (commit `0718e11`) mends seven defects at the block's ports
+Main mends seven defects at the block's ports
 ([runs/2026-12-22_port_defects.rst](runs/2026-12-22_port_defects.rst)). Its
 figures come from `make -j2 signoff SIGNOFF_FLAGS=--record` on a clean
-checkout of that commit, run from 18:09 to 19:41 UTC on 22 December 2026
-(layouts of 18:09 to 18:13), and are set beside release 1.1's record run of
-commit `d7ba40e` (21 December 2026), which had the same targets and aims.
-Layout timing is the flow's report, at SS with 5% OCV and 33 ps of
-uncertainty and at FF with 8 ps. Sign-off's value is in parentheses, and
-the revision `eco`'s follows a slash. Paths through the SRAMs, which have
-typical views only, are estimates.
+checkout of commit `ecb28ad`, run from 21:16 to 22:46 UTC on 22 December
+2026 (layouts of 21:16 to 21:20, the same DEF files as the record run of
+`0718e11` at 18:09), and are set beside release 1.1's record run of commit
+`d7ba40e` (21 December 2026), which had the same targets and aims. Layout
+timing is the flow's report, at SS with 5% OCV and 33 ps of uncertainty and
+at FF with 8 ps. Sign-off's value is in parentheses, and the revision
+`eco`'s follows a slash. Paths through the SRAMs, which have typical views
+only, are estimates.
 
 | Target | Limit | `mcs_slice` 1.1 (base / eco) | `mcs_slice` main (base / eco) | `mcs_collector` 1.1 | `mcs_collector` main | `mcs_top` 1.1 (base / eco) | `mcs_top` main (base / eco) |
 |---|---|---|---|---|---|---|---|
@@ -45,7 +46,7 @@ typical views only, are estimates.
 | Copy records a cycle, drain phase (`copies_per_cycle`) | at least 4 | | | | | 4.000 | 4.000 |
 | Grant to copy issue (`grant_to_copy_cycles`) | at most 11 cycles | | | | | 7 | 7 |
 | Coverage of lines and branches | at least 90% | 100% and 100% / 100% and 99.5% | 100% and 100% / 100% and 100% | 100% and 100% | 100% and 100% | 99.8% and 99.5% / 99.8% and 99.3% | 99.8% and 99.5% / 99.8% and 99.6% |
-| Mutants caught, all and control | at least 85% and 70% | 100% and 95% / 96.7% and 95% | 100% and 100% / 100% and 100% | 96.7% and 90% | 100% and 90% | 100% and 95% / 100% and 95% | 93.3% and 90% / 93.3% and 90% |
+| Mutants caught, all and control | at least 85% and 70% | 100% and 95% / 96.7% and 95% | 100% and 100% / 100% and 100% | 96.7% and 90% | 100% and 100% | 100% and 95% / 100% and 95% | 96.7% and 95% / 96.7% and 95% |
 | Sign-off | SIGNOFF PASS | PASS, 28 / 29 checks (`--record`) | FAIL, 27 / 28 passed, `goals` failed | OPEN, 26 checks passed, the cell goal open | OPEN, 26 checks passed, the cell goal open | OPEN, 28 / 29 checks passed, `levels` open on the collector | FAIL, 27 / 28 passed, `goals` and `levels` failed |
 
 The decision loop of the revision `eco` (+69.4 ps) was measured after that
@@ -86,21 +87,29 @@ collector's goal, so the slices fail their `goals` check and both tops fail
 either met by area and power work or set again for the mended logic.
 
 Open besides:
-- mutant survivors: four in both tops, in the slices' new logic (4 and 20
-  in the early read, 96 in the voiding of a read in flight, 104 in the
-  pending mask's bank select), and the collector's 105 and 109
+- a rate miss found after the record run: with three busy sets, a new
+  destination in every entry and each entry on a random queue of its set,
+  a slice issues 110 to 120 copies in 128 cycles where the interface states
+  one a cycle (run record *Port defects*, section "A rate miss"); the bench
+  runs the ordered fill, which passes
+- two mutant survivors in both tops: 104, shown equivalent by reasoning and
+  a probe, and 20, for which a search of 85 rounds found no difference at
+  the ports ([tests/README.rst](tests/README.rst), section "Mutant
+  survivors")
 - the top's input ports are padded for hold against a fixed 25 ps
   allowance, the difference measured between the top's mean clock arrival
   and the flat one; a layout whose trees shift needs it measured again, and
   `make flat-timing` would show the miss
 - the reference model has no set places, so set rotation is checked by the
   bench's directed rounds alone
-- the bench's twelve runs take 52 to 62 s in sign-off's simulator, over its
+- the bench's twelve runs take 55 to 65 s in sign-off's simulator, over its
   40 s advisory
 - 161,612 cells as routed, against about 116,000 estimated
 - sign-off's RTL proofs leave 6 points of the slice and of the top to random
   cycles, which the project's own proofs cover
 - the SRAM macros are abstract, with typical timing views only
+- CI took 1,252 s on commit `ecb28ad` beside a record run, over about 20
+  minutes
 
 [doc/status.rst](doc/status.rst) gives the history of releases 1.0 to 1.1.
 
