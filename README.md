@@ -108,8 +108,8 @@ Open besides:
 - sign-off's RTL proofs leave 6 points of the slice and of the top to random
   cycles, which the project's own proofs cover
 - the SRAM macros are abstract, with typical timing views only
-- CI took 1,252 s on commit `ecb28ad` beside a record run, over about 20
-  minutes
+
+CI took 1,151 s on a clean checkout of commit `4b90ddb` (35 steps passed).
 
 [doc/status.rst](doc/status.rst) gives the history of releases 1.0 to 1.1.
 
