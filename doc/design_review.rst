@@ -17,8 +17,9 @@ DR-20 on came from a second review of the plan, whose cases were run as
 directed tests on the design. DR-25 and DR-26 came from checking the
 collector's plan for release 1.1 against its floorplan and its proof, and
 DR-27 on from the review of that plan and its RTL change, given only the
-requirements, the plan and the change. Every row names the run or check that
-covers it. Runs are those of the top-level testbench,
+requirements, the plan and the change. DR-33 came from a review of a credit
+need that counts queued entries, whose cases were run on the RTL. Every row
+names the run or check that covers it. Runs are those of the top-level testbench,
 named by their ``+test`` argument.
 
 .. list-table::
@@ -273,20 +274,23 @@ named by their ``+test`` argument.
      - The slice keeps up to 7 credits held or asked for, both counts are 3
        bits (DR-14), and a credit goes round the loop in 5 cycles. That
        holds only with four busy sets. With one, two and three the slice
-       gave 36, 72 and 109 copies in 128 cycles, because its heads and next
-       entries held too few credits. A slot now chains its reads, a
+       gave 36, 72 and 109 broadcast copies in 128 cycles, because its heads
+       and next entries held too few credits. A slot now chains its reads, a
        destination that two presented entries name asks for at least 6
        while one to three sets are busy, and the slot that the decision
        likely picks reads the entry behind its next one in the cycle of its
-       head's copy.
+       head's copy. Entries that each name a new destination are still
+       open: 36 and 72 copies in 128 cycles with one and two busy sets, and
+       110 to 127 on some lanes with three on random queues. A need that
+       counts every queued entry of a destination mends them, but its slice
+       needs an outline of 12,138 um2 against the limit of 11,000.
      - ``+test=broadcast`` (200 broadcasts on one, two, three and four sets
        of every slice with credits banked: 128 copies in 128 cycles each,
-       slice 0 full of broadcasts, and one destination shared by a slice),
-       and ``+test=workload`` (the drain with random queues: 512 records in
-       128 cycles). The three-busy-set drain of ``+test=broadcast`` gives
-       128 copies in 128 cycles with a new destination in every entry when
-       each set's queues fill one after another, but 110 to 120 when each
-       entry takes a random queue of its set. That case is open.
+       slice 0 full of broadcasts, one destination shared by a slice, and
+       the three-set drain on queues filled in order), and
+       ``+test=workload`` (the drain with random queues: 512 records in 128
+       cycles). The open cases are run in the run record *One copy a cycle
+       with spread destinations*.
    * - DR-24
      - An entry pending on destinations 3 and 7 copies 3 at the age limit
        and gives the turn with 7 left. Unless the rest is written back, the
@@ -380,3 +384,14 @@ named by their ``+test`` argument.
      - low
      - The figures and the wording are corrected.
      - the floorplan checks of every level in ``make signoff``
+   * - DR-33
+     - The slice keeps the last credit of every destination in each cycle
+       after a read starts. With ``RETURN_TIMEOUT`` at 16, a credit granted
+       against the open request of a dropped entry stays in the slice while
+       another of its sets reads, and comes back 192 cycles after its grant,
+       where the interface gives ``RETURN_TIMEOUT`` + 40 (56).
+     - medium
+     - None yet. Keeping the credit only for a destination that a queued
+       entry names needs the count of queued entries above.
+     - open, run in the run record *One copy a cycle with spread
+       destinations*

@@ -561,8 +561,11 @@ destinations, broadcasts included, while the collector holds credits for
 them, whether its entries lie in one, two, three or four sets. It keeps up
 to 7 credits of a destination held or asked for, and a credit goes round the
 request loop in 5 cycles. With three busy sets a slice also keeps one copy a
-cycle when its entries name different destinations. With one or two busy
-sets only entries that share destinations keep that rate. The testbench
+cycle when its entries name different destinations and each set's queues
+fill one after another. With each entry on a random queue of its set, one or
+two lanes give 110 to 127 copies in 128 cycles in about half of such drains.
+With one or two busy sets only entries that share destinations keep that
+rate. The testbench
 checks each slice with 200 broadcasts on queues of one, two, three and four
 sets and credits for every destination banked in the collector, over 128
 cycles that start 32 cycles after its lane opens, and the procedure above

@@ -395,7 +395,8 @@ the bench check at every level and in CI. The random fill is a listed miss.
 To reproduce it, put
 ``u_enqueue.pick(0, SET_SIZE - 1) * mcs_pkg::SLOTS + busy[lane][index % 3]``
 as the queue in ``run_three_set_drain`` and run ``+test=broadcast
-+seed=9``.
++seed=9``. The run record *One copy a cycle with spread destinations* gives
+the mend that was made for it and why that mend is not on main.
 
 Record run of ``ecb28ad``
 -------------------------

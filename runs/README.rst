@@ -983,6 +983,36 @@ area without the SRAM macros or the partitions.
      - 0
      - 36,546
      - 4,635
+   * - 12-23 00:52
+     - slice
+     - routed
+     - +24
+     - 0
+     - +13 / +11
+     - 0
+     - 0
+     - 30,798
+     - 4,926
+   * - 12-23 01:15
+     - slice
+     - routed
+     - +21
+     - 0
+     - +13 / +11
+     - 0
+     - 0
+     - 31,786
+     - 5,060
+   * - 12-23 01:20
+     - top
+     - floorplan
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
 
 Releases
 --------
@@ -1127,3 +1157,9 @@ Records
   results, cells by class and mutant survivors the record gives, with the
   hand-off manifests ``handoff_ecb28ad_manifest_base.txt`` and
   ``handoff_ecb28ad_manifest_eco.txt``.
+* ``2026-12-23_spread_rate.rst``: one copy a cycle with spread
+  destinations, mended on the branch ``spread-rate`` by a credit need that
+  counts queued entries, and why that slice does not fit its outline. The
+  slices of 12-23 00:52 and 01:15 are the branch's commits ``43b5485`` and
+  ``0faf4c1`` in a build folder of their own, and the top of 01:20 stopped at
+  its floorplan, where the taller slices no longer fit the die.

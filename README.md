@@ -67,31 +67,35 @@ its hand-off from its commit lacks them.
 
 Main holds the mends of the seven port defects (register access across
 resets, ring reset in mid-traffic, enqueue rate into one slice, bad entries
-in the port buffer, set rotation, one copy a cycle from one slice, checkers
-in mode `shift`), each with a testbench test that failed before the mend.
-Both revisions pass every sign-off check and every own check except the
-aims of release 1.1, which are `[[goal]]` entries of the project's own
-sign-off files:
+in the port buffer, set rotation, one copy a cycle from one slice for
+entries that share destinations, checkers in mode `shift`), each with a
+testbench test that failed before the mend. Both revisions pass every
+sign-off check and every own check except the aims of release 1.1, which
+stand in `signoff/pending` and leave every level OPEN:
 - the slice's cells (26,997 against 26,500) and power (26.198 mW against
   26.084, and 26.202 against 26.088 in `eco`), which the mends' logic
   exceeds: 388 logic cells and 8 registers more after synthesis, 547 cells
   with synthesis's buffers (run record *Port defects*, section "Cells of
   each mend")
-- the top's power (115.922 mW against 115.714), through its slices
-- the collector's cells (36,691 against 36,000), listed in `signoff/pending`
-  since release 1.1
-
-The goals stay as they are. The lock lets the pending list name only the
-collector's goal, so the slices fail their `goals` check and both tops fail
-`goals` and `levels`. No level can be signed off until those goals are
-either met by area and power work or set again for the mended logic.
+- the top's power (115.922 mW against 115.714, and 115.938 against 115.730
+  in `eco`), through its slices
+- the collector's cells (36,691 against 36,000), listed since release 1.1
 
 Open besides:
-- a rate miss found after the record run: with three busy sets, a new
-  destination in every entry and each entry on a random queue of its set,
-  a slice issues 110 to 120 copies in 128 cycles where the interface states
-  one a cycle (run record *Port defects*, section "A rate miss"); the bench
-  runs the ordered fill, which passes
+- one copy a cycle when entries each name a new destination: with one or
+  two busy sets a slice gives 36 and 72 copies in 128 cycles, and with three
+  busy sets on random queues one or two lanes give 110 to 127 in about half
+  of the drains. A credit need that counts every queued entry of a
+  destination, with guards for stalled heads and scarce destinations, mends
+  every case and passes the bench with checks for them (branch
+  `spread-rate`, commit `8dad417`). Its slice needs an outline of 12,138 um2
+  against the limit of 11,000, and the top's die of 381.456 x 190.08 um no
+  longer holds the slices, so it is not on main, and neither are its checks,
+  which fail here ([runs/2026-12-23_spread_rate.rst](runs/2026-12-23_spread_rate.rst))
+- a credit that serves the open request of a dropped entry can stay in a
+  slice while another of its sets reads: 192 cycles after its grant at a
+  `RETURN_TIMEOUT` of 16, where the interface gives 56 (DR-33; mended on the
+  branch)
 - two mutant survivors in both tops: 104, shown equivalent by reasoning and
   a probe, and 20, for which a search of 85 rounds found no difference at
   the ports ([tests/README.rst](tests/README.rst), section "Mutant
