@@ -66,9 +66,10 @@ Main mends seven defects at the block's ports. What the ports do now is
 stated in *Lichinga-MCS interface*, sections "Register ring", "Registers",
 "Enqueue", "Queues and copies", "Performance" and "Resets and modes". Its
 record run (``make signoff SIGNOFF_FLAGS=--record`` on a clean checkout of
-commit ``ecb28ad``, 21:16 to 22:46 UTC on 22 December 2026) passed every
-check but the area and power goals of release 1.1, so main is not signed
-off, and release 1.0.1 remains the release to integrate. Against release
+commit ``d3cd57a``, 01:39 to 03:10 UTC on 23 December 2026) passed every
+check but the area and power goals of release 1.1, which stand in the
+pending list, so every level ends in SIGNOFF OPEN. Main is not signed off,
+and release 1.0.1 remains the release to integrate. Against release
 1.1 these change for your floorplan and timing:
 
 * The block keeps its outline of 381.456 x 190.08 um and every pin. The
@@ -87,12 +88,12 @@ off, and release 1.0.1 remains the release to integrate. Against release
   than the top's own registers alone give. Flat timing across the block
   gave +10.0 ps of hold at FF and +35.1 ps of setup at SS in mode ``func``.
 
-The hand-offs of these layouts were written at 22:38 and 22:45 UTC by that
+The hand-offs of these layouts were written at 03:02 and 03:10 UTC by that
 run. They hold 42 files each, and both manifests passed with 90 checks and
-no fault (``runs/handoff_ecb28ad_manifest_base.txt`` and
-``runs/handoff_ecb28ad_manifest_eco.txt``, 336,025,556 and 336,450,580
-bytes). The record run of ``0718e11`` built the same layouts and hand-offs,
-except that the ``eco`` slice's resolved constraints list two derating lines
+no fault (``runs/handoff_d3cd57a_manifest_base.txt`` and
+``runs/handoff_d3cd57a_manifest_eco.txt``). The base hand-off is byte for
+byte that of the record run of ``ecb28ad``. In the ``eco`` hand-off the
+slice's resolved constraints list two derating lines
 of ``fakeram_256x64`` in the other order, so their sha256 differ.
 
 Levels

@@ -15,9 +15,11 @@ runs of commits ``0718e11`` and ``ecb28ad`` (22 December 2026, 18:09 to 19:41
 and 21:16 to 22:46 UTC, the same layouts, ``runs/signoff.csv``) passed every sign-off check and every own check of both
 revisions but the goals of release 1.1: the slice's cells (26,997 against
 26,500) and power (26.198 mW against 26.084), the top's power (115.922 mW
-against 115.714), and the collector's listed cell goal. The slices and tops
-therefore end in SIGNOFF FAIL, and the collector in SIGNOFF OPEN. The goals
-stand unchanged, and the pending list cannot name them. The top's scan-enable
+against 115.714), and the collector's listed cell goal. The pending list
+now names those goals, and the record run of commit ``d3cd57a`` (23 December
+2026, 01:39 to 03:10 UTC, the same layouts and figures) ends in SIGNOFF OPEN
+at every level of both revisions, open on the listed goals alone and, at
+the tops, on their partitions' sign-off. The top's scan-enable
 slew and input-port hold, which failed in the record run of ``27d1891``,
 pass in both. The bench of ``ecb28ad`` catches four of the six mutant
 survivors of the first run and answers the other two in ``tests/README.rst``.

@@ -222,3 +222,27 @@ dropped entry stays in the slice while another of its sets reads, and comes
 back 192 cycles after its grant, where the interface gives ``RETURN_TIMEOUT``
 + 40 (56). The branch mends it with the queued count, which main lacks. It is
 listed in the README and the review table (DR-33).
+
+Record run of main
+------------------
+
+With the six aims of release 1.1 added to the pending list (commit
+``d3cd57a``), ``make -j2 signoff SIGNOFF_FLAGS=--record`` ran on a clean
+checkout of that commit from 01:39 to 03:10 UTC. It rebuilt the layouts of
+the record run of ``ecb28ad``, and ``runs/signoff.csv`` came out the same.
+Every own check passed. The verdicts:
+
+.. code-block:: text
+
+   SIGNOFF OPEN mcs_slice (not signed off): 27 passed; open: goals
+   SIGNOFF OPEN mcs_slice_eco (not signed off): 28 passed; open: goals
+   SIGNOFF OPEN mcs_collector (not signed off): 26 passed; open: goals
+   SIGNOFF OPEN mcs_top (not signed off): 27 passed; open: levels, goals
+   SIGNOFF OPEN mcs_top_eco (not signed off): 28 passed; open: levels, goals
+
+The mutants check caught 50 of 50 in the slice, 50 in the ``eco`` slice (one
+equivalent) and 50 in the collector (three equivalent), and 48 of 50 in both
+tops, where 20 and 104 survive as before. The base hand-off is byte for byte
+that of ``ecb28ad``. The ``eco`` slice's resolved constraints again differ
+in the order of two derating lines. The bench's runs took 54 to 59 s in
+sign-off's simulator.

@@ -16,11 +16,11 @@ in ASAP7 at 900 MHz as a top level (`mcs_top`) with four slice partitions
 Main mends seven defects at the block's ports
 ([runs/2026-12-22_port_defects.rst](runs/2026-12-22_port_defects.rst)). Its
 figures come from `make -j2 signoff SIGNOFF_FLAGS=--record` on a clean
-checkout of commit `ecb28ad`, run from 21:16 to 22:46 UTC on 22 December
-2026 (layouts of 21:16 to 21:20, the same DEF files as the record run of
-`0718e11` at 18:09), and are set beside release 1.1's record run of commit
-`d7ba40e` (21 December 2026), which had the same targets and aims. Layout
-timing is the flow's report, at SS with 5% OCV and 33 ps of uncertainty and
+checkout of commit `d3cd57a`, run from 01:39 to 03:10 UTC on 23 December
+2026 (the same layouts and figures as the record run of `ecb28ad` on 22
+December, whose RTL it keeps), and are set beside release 1.1's record run
+of commit `d7ba40e` (21 December 2026), which had the same targets and aims.
+Layout timing is the flow's report, at SS with 5% OCV and 33 ps of uncertainty and
 at FF with 8 ps. Sign-off's value is in parentheses, and the revision
 `eco`'s follows a slash. Paths through the SRAMs, which have typical views
 only, are estimates.
@@ -47,7 +47,7 @@ only, are estimates.
 | Grant to copy issue (`grant_to_copy_cycles`) | at most 11 cycles | | | | | 7 | 7 |
 | Coverage of lines and branches | at least 90% | 100% and 100% / 100% and 99.5% | 100% and 100% / 100% and 100% | 100% and 100% | 100% and 100% | 99.8% and 99.5% / 99.8% and 99.3% | 99.8% and 99.5% / 99.8% and 99.6% |
 | Mutants caught, all and control | at least 85% and 70% | 100% and 95% / 96.7% and 95% | 100% and 100% / 100% and 100% | 96.7% and 90% | 100% and 100% | 100% and 95% / 100% and 95% | 96.7% and 95% / 96.7% and 95% |
-| Sign-off | SIGNOFF PASS | PASS, 28 / 29 checks (`--record`) | FAIL, 27 / 28 passed, `goals` failed | OPEN, 26 checks passed, the cell goal open | OPEN, 26 checks passed, the cell goal open | OPEN, 28 / 29 checks passed, `levels` open on the collector | FAIL, 27 / 28 passed, `goals` and `levels` failed |
+| Sign-off | SIGNOFF PASS | PASS, 28 / 29 checks (`--record`) | OPEN, 27 / 28 passed, `goals` open on the listed aims | OPEN, 26 checks passed, the cell goal open | OPEN, 26 checks passed, the cell goal open | OPEN, 28 / 29 checks passed, `levels` open on the collector | OPEN, 27 / 28 passed, `goals` open on the listed aims and `levels` on the partitions |
 
 The decision loop of the revision `eco` (+69.4 ps) was measured after that
 run by the loop's own check on the record run's `eco` slice; the run itself
@@ -113,7 +113,7 @@ Open besides:
   cycles, which the project's own proofs cover
 - the SRAM macros are abstract, with typical timing views only
 
-CI took 1,151 s on a clean checkout of commit `4b90ddb` (35 steps passed).
+CI took 1,231 s on a clean checkout of commit `bcfeee7` (35 steps passed).
 
 [doc/status.rst](doc/status.rst) gives the history of releases 1.0 to 1.1.
 
