@@ -113,7 +113,7 @@ Open besides:
   cycles, which the project's own proofs cover
 - the SRAM macros are abstract, with typical timing views only
 
-CI took 1,231 s on a clean checkout of commit `bcfeee7` (35 steps passed).
+CI took 1,168 s on a clean checkout of commit `db41594` (35 steps passed).
 
 [doc/status.rst](doc/status.rst) gives the history of releases 1.0 to 1.1.
 
