@@ -63,7 +63,7 @@
      index = 0;
      while (index < RING_WORDS && ring_script[index][119:112] != 8'h00) begin
        {kind, request, expected} = ring_script[index];
-@@ -984,6 +985,8 @@
+@@ -1051,6 +1052,8 @@
      drain_and_check(2000, 1'b0);
      run_fresh_pick();
      drain_and_check(2000, 1'b0);
@@ -72,7 +72,7 @@
    endtask
  
    // Queues of a set. A deep queue takes its count past the highest bit that a slice's entries can reach, with a
-@@ -1539,6 +1542,45 @@
+@@ -1606,6 +1609,45 @@
      $display("ordering: %s round %0d, lane 0 took slots%s", label, round, got[0]);
    endtask
  
@@ -118,7 +118,7 @@
    task automatic run_dead_destination();
      play_script("dead_destination", 6000, 1'b0);
      run_aged_sets();
-@@ -5468,6 +5510,7 @@
+@@ -5965,6 +6007,7 @@
      logic [63:0] seed_mix;
      void'($value$plusargs("test=%s", test_name));
      void'($value$plusargs("seed=%d", seed_value));
