@@ -87,6 +87,9 @@ module mcs_slice
   logic [SLOTS-1:0][DESTS-1:0]          next_pending;
   logic [SLOTS-1:0]                     streaming;
   logic                                 few_busy;
+  logic [SLOTS-1:0][3:0]                head_idle;
+  logic [SLOTS-1:0]                     head_stalled;
+  logic [SLOTS-1:0]                     flowing;
   logic [SLOTS-1:0]                     copy_turn;
   logic [SLOTS-1:0]                     copied_last;
 
@@ -213,16 +216,34 @@ module mcs_slice
     .queue_overdue(queue_overdue)
   );
 
-  assign few_busy = streaming != '0 && streaming != '1;
+  // A head that has taken no copy and no drop for 15 cycles is stalled, which a head waiting
+  // only for its turn never is. The decision register tells which slot made progress.
+  for (genvar slot = 0; slot < SLOTS; slot++) begin : g_stall
+    always_ff @(posedge core_clk) begin
+      if (!core_rst_n || !head_valid[slot]
+          || ((decision_copy || decision_drop) && decision_queue[SLOT_BITS-1:0] == SLOT_BITS'(slot))) begin
+        head_idle[slot] <= '0;
+      end else if (head_idle[slot] != '1) begin
+        head_idle[slot] <= head_idle[slot] + 1'b1;
+      end
+    end
 
-  // Guess the slot that the decision takes this cycle as the first slot with a head after the
-  // last slot picked, from registers only, so that the guess stays off the decision loop.
+    assign head_stalled[slot] = head_idle[slot] == '1;
+  end
+
+  // A busy set counts only while its head is not stalled, because a stalled set takes no turns.
+  assign flowing = streaming & ~head_stalled;
+  assign few_busy = flowing != '0 && flowing != '1;
+
+  // Guess the slot that the decision takes this cycle as the first slot with a head that is not
+  // stalled after the last slot picked, from registers only, so that the guess stays off the
+  // decision loop.
   always_comb begin
     logic [SLOT_BITS-1:0] candidate;
     copy_turn = '0;
     for (int step = SLOTS; step >= 1; step--) begin
       candidate = decision_queue[SLOT_BITS-1:0] + SLOT_BITS'(step);
-      if (head_valid[candidate]) begin
+      if (head_valid[candidate] && !head_stalled[candidate]) begin
         copy_turn = SLOTS'(1) << candidate;
       end
     end
@@ -363,7 +384,9 @@ module mcs_slice
     .read_pending(read_pending),
     .read_coming(read_grant != '0),
     .streaming(few_busy),
-    .copied({DESTS{decision_copy}} & decision_dest),
+    .enqueue(enqueue),
+    .enqueue_dest(intake_dest),
+    .removed({DESTS{decision_copy | decision_drop}} & decision_dest),
     .credit_count(credit_count),
     .award(award),
     .need(need),

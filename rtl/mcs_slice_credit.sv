@@ -15,7 +15,11 @@ module mcs_slice_credit
   input  logic [DESTS-1:0]                   read_pending,
   input  logic                               read_coming,
   input  logic                               streaming,
-  input  logic [DESTS-1:0]                   copied,
+
+  // entries entering and leaving the queues
+  input  logic                               enqueue,
+  input  logic [DESTS-1:0]                   enqueue_dest,
+  input  logic [DESTS-1:0]                   removed,
 
   // credit state
   input  logic [DESTS-1:0][CREDIT_BITS-1:0]  credit_count,
@@ -29,6 +33,19 @@ module mcs_slice_credit
   localparam logic [OUTSTANDING_BITS-1:0] OUTSTANDING_MAX = '1;
 
   logic [DESTS-1:0][OUTSTANDING_BITS-1:0] outstanding;
+  logic [DESTS-1:0][ENTRY_BITS-1:0]       queued;
+  logic                                   queued_load;
+  logic                                   queued_clk;
+
+  // count the queued entries of each destination, clocked only when entries come or go
+  assign queued_load = enqueue | (removed != '0) | ~core_rst_n;
+
+  mcs_clock_gate u_queued_gate (
+    .clk(core_clk),
+    .enable(queued_load),
+    .scan_en(scan_en),
+    .gated_clk(queued_clk)
+  );
 
   // Check nothing in mode shift, nor until a reset has then been held for 4 cycles, the
   // shortest that the interface allows. A simulation may start from random register
@@ -59,15 +76,33 @@ module mcs_slice_credit
     end
 
     logic [CREDIT_BITS-1:0]   need_users;
-    logic                     ahead;
+    logic [ENTRY_BITS-1:0]    queued_after;
+    logic [CREDIT_BITS-1:0]   need_queued;
+    logic [2:0]               award_wait;
+    logic                     scarce;
 
-    // With one to three busy sets the heads and next entries hold fewer entries of a
-    // destination than the request loop needs credits. A destination that two of them need,
-    // or that the last copy took and one still needs, then asks for at least 6, because the
-    // entries queued behind them likely need it too.
     assign need_users = (users > SUM_BITS'(CREDIT_MAX)) ? CREDIT_MAX : CREDIT_BITS'(users);
-    assign ahead = streaming & (need_users[2] | need_users[1] | (copied[dest] & need_users[0]));
-    assign need_now = need_users | {ahead, ahead, 1'b0};
+
+    // While one to three sets are busy, the heads and next entries show an entry only 2 to 3
+    // cycles before its copy, and the request loop takes 5. The need then counts every queued
+    // entry of the destination instead. The decision register still holds the entry last
+    // finished, which the count drops a cycle late, so it is taken off here.
+    assign queued_after = queued[dest] - ENTRY_BITS'(removed[dest]);
+    assign need_queued = (queued_after > ENTRY_BITS'(CREDIT_MAX)) ? CREDIT_MAX : CREDIT_BITS'(queued_after);
+    assign need_now = (streaming && !scarce) ? need_queued : need_users;
+
+    // A destination whose open requests have waited 7 cycles without an award is scarce, and
+    // its need then follows the presented entries alone. Credits asked for entries deep in the
+    // queues would otherwise sit in this slice while another slice's head waits for them.
+    always_ff @(posedge core_clk) begin
+      if (!core_rst_n || award[dest] || outstanding[dest] == '0) begin
+        award_wait <= '0;
+      end else if (award_wait != '1) begin
+        award_wait <= award_wait + 1'b1;
+      end
+    end
+
+    assign scarce = award_wait == '1;
 
     // Ask for one more credit while held and outstanding credits fall short of the need.
     // Requests follow this cycle's need, because a need a cycle old still counts the entry
@@ -75,16 +110,16 @@ module mcs_slice_credit
     assign held = (CREDIT_BITS + 1)'(credit_count[dest]) + (CREDIT_BITS + 1)'(outstanding[dest]);
     assign request_due = held < (CREDIT_BITS + 1)'(need_now) && outstanding[dest] != OUTSTANDING_MAX;
 
-    // Keep the last credit of each destination while an entry is read. The decision gives
-    // credits back on this need a cycle later, when that entry has landed, and a credit that
-    // the entry needs would otherwise leave and be asked for again a cycle late.
+    // Keep the last credit of a queued entry's destination while an entry is read. The decision
+    // gives credits back on this need a cycle later, when that entry has landed, and a credit
+    // that the entry needs would otherwise leave and be asked for again a cycle late.
     always_ff @(posedge core_clk) begin
       if (!core_rst_n) begin
         need[dest] <= '0;
         outstanding[dest] <= '0;
         request[dest] <= 1'b0;
       end else begin
-        need[dest] <= need_now | CREDIT_BITS'(read_coming);
+        need[dest] <= (need_now == '0 && read_coming && queued_after != '0) ? CREDIT_BITS'(1) : need_now;
         request[dest] <= request_due;
         case ({request_due, award[dest]})
           2'b10: outstanding[dest] <= outstanding[dest] + 1'b1;
@@ -94,9 +129,22 @@ module mcs_slice_credit
       end
     end
 
-    // check the credit bound
+    // queued entries of this destination
+    always_ff @(posedge queued_clk) begin
+      if (!core_rst_n) begin
+        queued[dest] <= '0;
+      end else begin
+        queued[dest] <= queued[dest] + ENTRY_BITS'(enqueue & enqueue_dest[dest]) - ENTRY_BITS'(removed[dest]);
+      end
+    end
+
+    // check the credit bound and the queued count
     always_ff @(posedge core_clk) begin
       if (reset_acted && core_rst_n) begin
+        assert (!(removed[dest] && queued[dest] == '0))
+          else $error("destination %0d leaves more entries than were queued", dest);
+        assert (!(enqueue && enqueue_dest[dest] && !removed[dest] && queued[dest] == '1))
+          else $error("queued entries of destination %0d overflow", dest);
         assert (!(award[dest] && outstanding[dest] == '0))
           else $error("award for destination %0d without a request", dest);
         assert (held <= (CREDIT_BITS + 1)'(CREDIT_MAX))

@@ -256,12 +256,11 @@ module mcs_slice_slot
   assign own_chain = chain_ready & (flight_other ? several_span[flight_queue] : ~flight_last);
   assign other_chain = chain_ready & ~flight_other & flight_last & other_ready;
 
-  // With three busy sets a slot copies every third cycle, and an entry read after its head's
-  // copy is counted for credit only 4 cycles before its own copy, one short of the request loop.
-  // While one to three sets are busy, the slot whose turn the decision likely takes therefore
-  // reads the entry behind its next one in that same cycle, once per head. The entry lands in
-  // the next place if the head was copied, and is lost otherwise. A chained read waits for the
-  // same guess while the slot holds a head, because it lands a cycle later.
+  // With three busy sets a slot copies every third cycle. While one to three sets are busy, the
+  // slot whose turn the decision likely takes reads the entry behind its next one in that same
+  // cycle, once per head, which keeps one copy a cycle as a set runs dry. The entry lands in the
+  // next place if the head was copied, and is lost otherwise. A chained read waits for the same
+  // guess while the slot holds a head, because it lands a cycle later.
   assign early_fetch = head_valid & next_valid & few_busy & copy_turn & ~early_tried & ~found_overdue & ~overdue_ready
                      & (next_other ? several_span[next_queue] : current_many | other_ready);
   assign early_other = ~next_other & ~current_many;
