@@ -30,11 +30,10 @@ SOUTH_STRIP = 5 * Y_GRID
 NORTH_STRIP_LEAST = 8.0
 CHANNEL_LIMIT = 12.0
 
-# The die and the slices keep the width of release 1.0, which the chip's
-# floorplan holds: it was sized for north and south strips of 22 um in all
-# around a collector of 5,020 um2. The collector is then sized from its own
-# cells within that die.
-SLICE_WIDTH = 82.944
+# The die's height is half its width, which the slice row sets. A slice
+# taller than that height allows widens a grid step at a time, from the width
+# of release 1.0, until the slices, the collector and the strips fit.
+SLICE_WIDTH_LEAST = 82.944
 CORE_MARGIN = 1.08                 # 20 sites, 4 rows: pin access at a partition's edge
 
 # memories in the slice
@@ -87,29 +86,33 @@ def plan(slice_stats, collector_stats):
     slice_core_area = (slice_cells + slice_blocks) / SLICE_UTILIZATION
     collector_core_area = collector_cells / COLLECTOR_UTILIZATION
 
-    slice_width = SLICE_WIDTH
-    slice_height = snap_up(slice_core_area / (slice_width - 2 * CORE_MARGIN) + 2 * CORE_MARGIN, ROW_HEIGHT)
-    row = round(SLICES * slice_width + (SLICES - 1) * SLICE_CHANNEL, 4)
-    collector_height = snap_up(collector_core_area / (row - 2 * CORE_MARGIN) + 2 * CORE_MARGIN, ROW_HEIGHT)
-    die_width = round(row + 2 * SIDE_STRIP, 4)
-    die_height = snap_near(die_width / 2, Y_GRID)
-
     # The south strip gets its full height first, for the copy lanes; the
     # collector then sits on the row grid above the slices, and the north
     # strip keeps what is left. A collector too low for its die moves up a
-    # grid step at a time, until the north strip is narrow enough.
-    spare = die_height - slice_height - COLLECTOR_CHANNEL - collector_height
-    south = min(SOUTH_STRIP, snap_down(spare - NORTH_STRIP_LEAST, Y_GRID))
+    # grid step at a time, until the north strip is narrow enough. Slices
+    # that leave the north strip too narrow widen a grid step.
+    slice_width = SLICE_WIDTH_LEAST
+    while True:
+        slice_height = snap_up(slice_core_area / (slice_width - 2 * CORE_MARGIN) + 2 * CORE_MARGIN, ROW_HEIGHT)
+        row = round(SLICES * slice_width + (SLICES - 1) * SLICE_CHANNEL, 4)
+        collector_height = snap_up(collector_core_area / (row - 2 * CORE_MARGIN) + 2 * CORE_MARGIN, ROW_HEIGHT)
+        die_width = round(row + 2 * SIDE_STRIP, 4)
+        die_height = snap_near(die_width / 2, Y_GRID)
+        spare = die_height - slice_height - COLLECTOR_CHANNEL - collector_height
+        south = min(SOUTH_STRIP, snap_down(spare - NORTH_STRIP_LEAST, Y_GRID))
+        collector = {"x": SIDE_STRIP, "y": snap_up(south + slice_height + COLLECTOR_CHANNEL, Y_GRID)}
+        while die_height - collector["y"] - collector_height > CHANNEL_LIMIT:
+            collector["y"] = round(collector["y"] + Y_GRID, 4)
+        if south >= SOUTH_STRIP and die_height - collector["y"] - collector_height >= NORTH_STRIP_LEAST:
+            break
+        slice_width = round(slice_width + X_GRID, 4)
+
     slices = []
     for index in range(SLICES):
         slices.append({
             "x": round(SIDE_STRIP + index * (slice_width + SLICE_CHANNEL), 4),
             "y": south,
         })
-    collector = {"x": SIDE_STRIP, "y": snap_up(south + slice_height + COLLECTOR_CHANNEL, Y_GRID)}
-    while die_height - collector["y"] - collector_height > CHANNEL_LIMIT:
-        collector["y"] = round(collector["y"] + Y_GRID, 4)
-
     north = round(die_height - collector["y"] - collector_height, 4)
     channels = {
         "west_strip": SIDE_STRIP,

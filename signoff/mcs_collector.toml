@@ -98,7 +98,9 @@ sources.VDD = [
   ["M6", 321.088, 7.377], ["M6", 321.088, 12.777], ["M6", 321.088, 18.177], ["M6", 321.088, 23.577],
   ["M6", 338.088, 1.977], ["M6", 338.088, 7.377], ["M6", 338.088, 12.777], ["M6", 338.088, 18.177],
   ["M6", 338.088, 23.577], ["M6", 345.088, 1.977], ["M6", 345.088, 7.377], ["M6", 345.088, 12.777],
-  ["M6", 345.088, 18.177], ["M6", 345.088, 23.577],
+  ["M6", 345.088, 18.177], ["M6", 345.088, 23.577], ["M6", 362.088, 1.977], ["M6", 362.088, 7.377],
+  ["M6", 362.088, 12.777], ["M6", 362.088, 18.177], ["M6", 362.088, 23.577], ["M6", 369.088, 1.977],
+  ["M6", 369.088, 7.377], ["M6", 369.088, 12.777], ["M6", 369.088, 18.177], ["M6", 369.088, 23.577],
 ]
 sources.VSS = [
   ["M6", 8.064, 1.593], ["M6", 8.064, 6.993], ["M6", 8.064, 12.393], ["M6", 8.064, 17.793],
@@ -137,5 +139,7 @@ sources.VSS = [
   ["M6", 320.064, 12.393], ["M6", 320.064, 17.793], ["M6", 320.064, 23.193], ["M6", 337.064, 1.593],
   ["M6", 337.064, 6.993], ["M6", 337.064, 12.393], ["M6", 337.064, 17.793], ["M6", 337.064, 23.193],
   ["M6", 344.064, 1.593], ["M6", 344.064, 6.993], ["M6", 344.064, 12.393], ["M6", 344.064, 17.793],
-  ["M6", 344.064, 23.193],
+  ["M6", 344.064, 23.193], ["M6", 361.064, 1.593], ["M6", 361.064, 6.993], ["M6", 361.064, 12.393],
+  ["M6", 361.064, 17.793], ["M6", 361.064, 23.193], ["M6", 368.064, 1.593], ["M6", 368.064, 6.993],
+  ["M6", 368.064, 12.393], ["M6", 368.064, 17.793], ["M6", 368.064, 23.193],
 ]

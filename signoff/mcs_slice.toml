@@ -73,48 +73,52 @@ sources.VDD = [
   ["M6", 2.088, 66.777], ["M6", 2.088, 72.177], ["M6", 2.088, 77.577], ["M6", 2.088, 82.977],
   ["M6", 2.088, 88.377], ["M6", 2.088, 93.777], ["M6", 2.088, 99.177], ["M6", 2.088, 104.577],
   ["M6", 2.088, 109.977], ["M6", 2.088, 115.377], ["M6", 2.088, 120.777], ["M6", 2.088, 126.177],
-  ["M6", 9.088, 1.977], ["M6", 9.088, 7.377], ["M6", 9.088, 12.777], ["M6", 9.088, 18.177],
-  ["M6", 9.088, 23.577], ["M6", 9.088, 28.977], ["M6", 9.088, 34.377], ["M6", 9.088, 39.777],
-  ["M6", 9.088, 45.177], ["M6", 9.088, 50.577], ["M6", 9.088, 55.977], ["M6", 9.088, 61.377],
-  ["M6", 9.088, 66.777], ["M6", 9.088, 72.177], ["M6", 9.088, 77.577], ["M6", 9.088, 82.977],
-  ["M6", 9.088, 88.377], ["M6", 9.088, 93.777], ["M6", 9.088, 99.177], ["M6", 9.088, 104.577],
-  ["M6", 9.088, 109.977], ["M6", 9.088, 115.377], ["M6", 9.088, 120.777], ["M6", 9.088, 126.177],
+  ["M6", 2.088, 131.577], ["M6", 2.088, 136.977], ["M6", 9.088, 1.977], ["M6", 9.088, 7.377],
+  ["M6", 9.088, 12.777], ["M6", 9.088, 18.177], ["M6", 9.088, 23.577], ["M6", 9.088, 28.977],
+  ["M6", 9.088, 34.377], ["M6", 9.088, 39.777], ["M6", 9.088, 45.177], ["M6", 9.088, 50.577],
+  ["M6", 9.088, 55.977], ["M6", 9.088, 61.377], ["M6", 9.088, 66.777], ["M6", 9.088, 72.177],
+  ["M6", 9.088, 77.577], ["M6", 9.088, 82.977], ["M6", 9.088, 88.377], ["M6", 9.088, 93.777],
+  ["M6", 9.088, 99.177], ["M6", 9.088, 104.577], ["M6", 9.088, 109.977], ["M6", 9.088, 115.377],
+  ["M6", 9.088, 120.777], ["M6", 9.088, 126.177], ["M6", 9.088, 131.577], ["M6", 9.088, 136.977],
   ["M6", 26.088, 1.977], ["M6", 26.088, 7.377], ["M6", 26.088, 12.777], ["M6", 26.088, 18.177],
   ["M6", 26.088, 23.577], ["M6", 26.088, 28.977], ["M6", 26.088, 34.377], ["M6", 26.088, 39.777],
   ["M6", 26.088, 45.177], ["M6", 26.088, 50.577], ["M6", 26.088, 55.977], ["M6", 26.088, 61.377],
   ["M6", 26.088, 66.777], ["M6", 26.088, 72.177], ["M6", 26.088, 77.577], ["M6", 26.088, 82.977],
   ["M6", 26.088, 88.377], ["M6", 26.088, 93.777], ["M6", 26.088, 99.177], ["M6", 26.088, 104.577],
   ["M6", 26.088, 109.977], ["M6", 26.088, 115.377], ["M6", 26.088, 120.777], ["M6", 26.088, 126.177],
-  ["M6", 33.088, 1.977], ["M6", 33.088, 7.377], ["M6", 33.088, 12.777], ["M6", 33.088, 18.177],
-  ["M6", 33.088, 23.577], ["M6", 33.088, 28.977], ["M6", 33.088, 34.377], ["M6", 33.088, 39.777],
-  ["M6", 33.088, 45.177], ["M6", 33.088, 50.577], ["M6", 33.088, 55.977], ["M6", 33.088, 61.377],
-  ["M6", 33.088, 66.777], ["M6", 33.088, 72.177], ["M6", 33.088, 77.577], ["M6", 33.088, 82.977],
-  ["M6", 33.088, 88.377], ["M6", 33.088, 93.777], ["M6", 33.088, 99.177], ["M6", 33.088, 104.577],
-  ["M6", 33.088, 109.977], ["M6", 33.088, 115.377], ["M6", 33.088, 120.777], ["M6", 33.088, 126.177],
+  ["M6", 26.088, 131.577], ["M6", 26.088, 136.977], ["M6", 33.088, 1.977], ["M6", 33.088, 7.377],
+  ["M6", 33.088, 12.777], ["M6", 33.088, 18.177], ["M6", 33.088, 23.577], ["M6", 33.088, 28.977],
+  ["M6", 33.088, 34.377], ["M6", 33.088, 39.777], ["M6", 33.088, 45.177], ["M6", 33.088, 50.577],
+  ["M6", 33.088, 55.977], ["M6", 33.088, 61.377], ["M6", 33.088, 66.777], ["M6", 33.088, 72.177],
+  ["M6", 33.088, 77.577], ["M6", 33.088, 82.977], ["M6", 33.088, 88.377], ["M6", 33.088, 93.777],
+  ["M6", 33.088, 99.177], ["M6", 33.088, 104.577], ["M6", 33.088, 109.977], ["M6", 33.088, 115.377],
+  ["M6", 33.088, 120.777], ["M6", 33.088, 126.177], ["M6", 33.088, 131.577], ["M6", 33.088, 136.977],
   ["M6", 50.088, 1.977], ["M6", 50.088, 7.377], ["M6", 50.088, 12.777], ["M6", 50.088, 18.177],
   ["M6", 50.088, 23.577], ["M6", 50.088, 28.977], ["M6", 50.088, 34.377], ["M6", 50.088, 39.777],
   ["M6", 50.088, 45.177], ["M6", 50.088, 50.577], ["M6", 50.088, 55.977], ["M6", 50.088, 61.377],
   ["M6", 50.088, 66.777], ["M6", 50.088, 72.177], ["M6", 50.088, 77.577], ["M6", 50.088, 82.977],
   ["M6", 50.088, 88.377], ["M6", 50.088, 93.777], ["M6", 50.088, 99.177], ["M6", 50.088, 104.577],
   ["M6", 50.088, 109.977], ["M6", 50.088, 115.377], ["M6", 50.088, 120.777], ["M6", 50.088, 126.177],
-  ["M6", 57.088, 1.977], ["M6", 57.088, 7.377], ["M6", 57.088, 12.777], ["M6", 57.088, 18.177],
-  ["M6", 57.088, 23.577], ["M6", 57.088, 28.977], ["M6", 57.088, 34.377], ["M6", 57.088, 39.777],
-  ["M6", 57.088, 45.177], ["M6", 57.088, 50.577], ["M6", 57.088, 55.977], ["M6", 57.088, 61.377],
-  ["M6", 57.088, 66.777], ["M6", 57.088, 72.177], ["M6", 57.088, 77.577], ["M6", 57.088, 82.977],
-  ["M6", 57.088, 88.377], ["M6", 57.088, 93.777], ["M6", 57.088, 99.177], ["M6", 57.088, 104.577],
-  ["M6", 57.088, 109.977], ["M6", 57.088, 115.377], ["M6", 57.088, 120.777], ["M6", 57.088, 126.177],
+  ["M6", 50.088, 131.577], ["M6", 50.088, 136.977], ["M6", 57.088, 1.977], ["M6", 57.088, 7.377],
+  ["M6", 57.088, 12.777], ["M6", 57.088, 18.177], ["M6", 57.088, 23.577], ["M6", 57.088, 28.977],
+  ["M6", 57.088, 34.377], ["M6", 57.088, 39.777], ["M6", 57.088, 45.177], ["M6", 57.088, 50.577],
+  ["M6", 57.088, 55.977], ["M6", 57.088, 61.377], ["M6", 57.088, 66.777], ["M6", 57.088, 72.177],
+  ["M6", 57.088, 77.577], ["M6", 57.088, 82.977], ["M6", 57.088, 88.377], ["M6", 57.088, 93.777],
+  ["M6", 57.088, 99.177], ["M6", 57.088, 104.577], ["M6", 57.088, 109.977], ["M6", 57.088, 115.377],
+  ["M6", 57.088, 120.777], ["M6", 57.088, 126.177], ["M6", 57.088, 131.577], ["M6", 57.088, 136.977],
   ["M6", 74.088, 1.977], ["M6", 74.088, 7.377], ["M6", 74.088, 12.777], ["M6", 74.088, 18.177],
   ["M6", 74.088, 23.577], ["M6", 74.088, 28.977], ["M6", 74.088, 34.377], ["M6", 74.088, 39.777],
   ["M6", 74.088, 45.177], ["M6", 74.088, 50.577], ["M6", 74.088, 55.977], ["M6", 74.088, 61.377],
   ["M6", 74.088, 66.777], ["M6", 74.088, 72.177], ["M6", 74.088, 77.577], ["M6", 74.088, 82.977],
   ["M6", 74.088, 88.377], ["M6", 74.088, 93.777], ["M6", 74.088, 99.177], ["M6", 74.088, 104.577],
   ["M6", 74.088, 109.977], ["M6", 74.088, 115.377], ["M6", 74.088, 120.777], ["M6", 74.088, 126.177],
-  ["M6", 81.088, 1.977], ["M6", 81.088, 7.377], ["M6", 81.088, 12.777], ["M6", 81.088, 18.177],
-  ["M6", 81.088, 23.577], ["M6", 81.088, 28.977], ["M6", 81.088, 34.377], ["M6", 81.088, 39.777],
-  ["M6", 81.088, 45.177], ["M6", 81.088, 50.577], ["M6", 81.088, 55.977], ["M6", 81.088, 61.377],
-  ["M6", 81.088, 66.777], ["M6", 81.088, 72.177], ["M6", 81.088, 77.577], ["M6", 81.088, 82.977],
-  ["M6", 81.088, 88.377], ["M6", 81.088, 93.777], ["M6", 81.088, 99.177], ["M6", 81.088, 104.577],
-  ["M6", 81.088, 109.977], ["M6", 81.088, 115.377], ["M6", 81.088, 120.777], ["M6", 81.088, 126.177],
+  ["M6", 74.088, 131.577], ["M6", 74.088, 136.977], ["M6", 81.088, 1.977], ["M6", 81.088, 7.377],
+  ["M6", 81.088, 12.777], ["M6", 81.088, 18.177], ["M6", 81.088, 23.577], ["M6", 81.088, 28.977],
+  ["M6", 81.088, 34.377], ["M6", 81.088, 39.777], ["M6", 81.088, 45.177], ["M6", 81.088, 50.577],
+  ["M6", 81.088, 55.977], ["M6", 81.088, 61.377], ["M6", 81.088, 66.777], ["M6", 81.088, 72.177],
+  ["M6", 81.088, 77.577], ["M6", 81.088, 82.977], ["M6", 81.088, 88.377], ["M6", 81.088, 93.777],
+  ["M6", 81.088, 99.177], ["M6", 81.088, 104.577], ["M6", 81.088, 109.977], ["M6", 81.088, 115.377],
+  ["M6", 81.088, 120.777], ["M6", 81.088, 126.177], ["M6", 81.088, 131.577], ["M6", 81.088, 136.977],
 ]
 sources.VSS = [
   ["M6", 8.064, 1.593], ["M6", 8.064, 6.993], ["M6", 8.064, 12.393], ["M6", 8.064, 17.793],
@@ -123,40 +127,44 @@ sources.VSS = [
   ["M6", 8.064, 66.393], ["M6", 8.064, 71.793], ["M6", 8.064, 77.193], ["M6", 8.064, 82.593],
   ["M6", 8.064, 87.993], ["M6", 8.064, 93.393], ["M6", 8.064, 98.793], ["M6", 8.064, 104.193],
   ["M6", 8.064, 109.593], ["M6", 8.064, 114.993], ["M6", 8.064, 120.393], ["M6", 8.064, 125.793],
-  ["M6", 25.064, 1.593], ["M6", 25.064, 6.993], ["M6", 25.064, 12.393], ["M6", 25.064, 17.793],
-  ["M6", 25.064, 23.193], ["M6", 25.064, 28.593], ["M6", 25.064, 33.993], ["M6", 25.064, 39.393],
-  ["M6", 25.064, 44.793], ["M6", 25.064, 50.193], ["M6", 25.064, 55.593], ["M6", 25.064, 60.993],
-  ["M6", 25.064, 66.393], ["M6", 25.064, 71.793], ["M6", 25.064, 77.193], ["M6", 25.064, 82.593],
-  ["M6", 25.064, 87.993], ["M6", 25.064, 93.393], ["M6", 25.064, 98.793], ["M6", 25.064, 104.193],
-  ["M6", 25.064, 109.593], ["M6", 25.064, 114.993], ["M6", 25.064, 120.393], ["M6", 25.064, 125.793],
+  ["M6", 8.064, 131.193], ["M6", 8.064, 136.593], ["M6", 25.064, 1.593], ["M6", 25.064, 6.993],
+  ["M6", 25.064, 12.393], ["M6", 25.064, 17.793], ["M6", 25.064, 23.193], ["M6", 25.064, 28.593],
+  ["M6", 25.064, 33.993], ["M6", 25.064, 39.393], ["M6", 25.064, 44.793], ["M6", 25.064, 50.193],
+  ["M6", 25.064, 55.593], ["M6", 25.064, 60.993], ["M6", 25.064, 66.393], ["M6", 25.064, 71.793],
+  ["M6", 25.064, 77.193], ["M6", 25.064, 82.593], ["M6", 25.064, 87.993], ["M6", 25.064, 93.393],
+  ["M6", 25.064, 98.793], ["M6", 25.064, 104.193], ["M6", 25.064, 109.593], ["M6", 25.064, 114.993],
+  ["M6", 25.064, 120.393], ["M6", 25.064, 125.793], ["M6", 25.064, 131.193], ["M6", 25.064, 136.593],
   ["M6", 32.064, 1.593], ["M6", 32.064, 6.993], ["M6", 32.064, 12.393], ["M6", 32.064, 17.793],
   ["M6", 32.064, 23.193], ["M6", 32.064, 28.593], ["M6", 32.064, 33.993], ["M6", 32.064, 39.393],
   ["M6", 32.064, 44.793], ["M6", 32.064, 50.193], ["M6", 32.064, 55.593], ["M6", 32.064, 60.993],
   ["M6", 32.064, 66.393], ["M6", 32.064, 71.793], ["M6", 32.064, 77.193], ["M6", 32.064, 82.593],
   ["M6", 32.064, 87.993], ["M6", 32.064, 93.393], ["M6", 32.064, 98.793], ["M6", 32.064, 104.193],
   ["M6", 32.064, 109.593], ["M6", 32.064, 114.993], ["M6", 32.064, 120.393], ["M6", 32.064, 125.793],
-  ["M6", 49.064, 1.593], ["M6", 49.064, 6.993], ["M6", 49.064, 12.393], ["M6", 49.064, 17.793],
-  ["M6", 49.064, 23.193], ["M6", 49.064, 28.593], ["M6", 49.064, 33.993], ["M6", 49.064, 39.393],
-  ["M6", 49.064, 44.793], ["M6", 49.064, 50.193], ["M6", 49.064, 55.593], ["M6", 49.064, 60.993],
-  ["M6", 49.064, 66.393], ["M6", 49.064, 71.793], ["M6", 49.064, 77.193], ["M6", 49.064, 82.593],
-  ["M6", 49.064, 87.993], ["M6", 49.064, 93.393], ["M6", 49.064, 98.793], ["M6", 49.064, 104.193],
-  ["M6", 49.064, 109.593], ["M6", 49.064, 114.993], ["M6", 49.064, 120.393], ["M6", 49.064, 125.793],
+  ["M6", 32.064, 131.193], ["M6", 32.064, 136.593], ["M6", 49.064, 1.593], ["M6", 49.064, 6.993],
+  ["M6", 49.064, 12.393], ["M6", 49.064, 17.793], ["M6", 49.064, 23.193], ["M6", 49.064, 28.593],
+  ["M6", 49.064, 33.993], ["M6", 49.064, 39.393], ["M6", 49.064, 44.793], ["M6", 49.064, 50.193],
+  ["M6", 49.064, 55.593], ["M6", 49.064, 60.993], ["M6", 49.064, 66.393], ["M6", 49.064, 71.793],
+  ["M6", 49.064, 77.193], ["M6", 49.064, 82.593], ["M6", 49.064, 87.993], ["M6", 49.064, 93.393],
+  ["M6", 49.064, 98.793], ["M6", 49.064, 104.193], ["M6", 49.064, 109.593], ["M6", 49.064, 114.993],
+  ["M6", 49.064, 120.393], ["M6", 49.064, 125.793], ["M6", 49.064, 131.193], ["M6", 49.064, 136.593],
   ["M6", 56.064, 1.593], ["M6", 56.064, 6.993], ["M6", 56.064, 12.393], ["M6", 56.064, 17.793],
   ["M6", 56.064, 23.193], ["M6", 56.064, 28.593], ["M6", 56.064, 33.993], ["M6", 56.064, 39.393],
   ["M6", 56.064, 44.793], ["M6", 56.064, 50.193], ["M6", 56.064, 55.593], ["M6", 56.064, 60.993],
   ["M6", 56.064, 66.393], ["M6", 56.064, 71.793], ["M6", 56.064, 77.193], ["M6", 56.064, 82.593],
   ["M6", 56.064, 87.993], ["M6", 56.064, 93.393], ["M6", 56.064, 98.793], ["M6", 56.064, 104.193],
   ["M6", 56.064, 109.593], ["M6", 56.064, 114.993], ["M6", 56.064, 120.393], ["M6", 56.064, 125.793],
-  ["M6", 73.064, 1.593], ["M6", 73.064, 6.993], ["M6", 73.064, 12.393], ["M6", 73.064, 17.793],
-  ["M6", 73.064, 23.193], ["M6", 73.064, 28.593], ["M6", 73.064, 33.993], ["M6", 73.064, 39.393],
-  ["M6", 73.064, 44.793], ["M6", 73.064, 50.193], ["M6", 73.064, 55.593], ["M6", 73.064, 60.993],
-  ["M6", 73.064, 66.393], ["M6", 73.064, 71.793], ["M6", 73.064, 77.193], ["M6", 73.064, 82.593],
-  ["M6", 73.064, 87.993], ["M6", 73.064, 93.393], ["M6", 73.064, 98.793], ["M6", 73.064, 104.193],
-  ["M6", 73.064, 109.593], ["M6", 73.064, 114.993], ["M6", 73.064, 120.393], ["M6", 73.064, 125.793],
+  ["M6", 56.064, 131.193], ["M6", 56.064, 136.593], ["M6", 73.064, 1.593], ["M6", 73.064, 6.993],
+  ["M6", 73.064, 12.393], ["M6", 73.064, 17.793], ["M6", 73.064, 23.193], ["M6", 73.064, 28.593],
+  ["M6", 73.064, 33.993], ["M6", 73.064, 39.393], ["M6", 73.064, 44.793], ["M6", 73.064, 50.193],
+  ["M6", 73.064, 55.593], ["M6", 73.064, 60.993], ["M6", 73.064, 66.393], ["M6", 73.064, 71.793],
+  ["M6", 73.064, 77.193], ["M6", 73.064, 82.593], ["M6", 73.064, 87.993], ["M6", 73.064, 93.393],
+  ["M6", 73.064, 98.793], ["M6", 73.064, 104.193], ["M6", 73.064, 109.593], ["M6", 73.064, 114.993],
+  ["M6", 73.064, 120.393], ["M6", 73.064, 125.793], ["M6", 73.064, 131.193], ["M6", 73.064, 136.593],
   ["M6", 80.064, 1.593], ["M6", 80.064, 6.993], ["M6", 80.064, 12.393], ["M6", 80.064, 17.793],
   ["M6", 80.064, 23.193], ["M6", 80.064, 28.593], ["M6", 80.064, 33.993], ["M6", 80.064, 39.393],
   ["M6", 80.064, 44.793], ["M6", 80.064, 50.193], ["M6", 80.064, 55.593], ["M6", 80.064, 60.993],
   ["M6", 80.064, 66.393], ["M6", 80.064, 71.793], ["M6", 80.064, 77.193], ["M6", 80.064, 82.593],
   ["M6", 80.064, 87.993], ["M6", 80.064, 93.393], ["M6", 80.064, 98.793], ["M6", 80.064, 104.193],
   ["M6", 80.064, 109.593], ["M6", 80.064, 114.993], ["M6", 80.064, 120.393], ["M6", 80.064, 125.793],
+  ["M6", 80.064, 131.193], ["M6", 80.064, 136.593],
 ]
