@@ -87,6 +87,8 @@ module mcs_slice
   logic [SLOTS-1:0][DESTS-1:0]          next_pending;
   logic [SLOTS-1:0]                     streaming;
   logic                                 few_busy;
+  logic [2:0]                           stall_settle;
+  logic                                 need_ahead;
   logic [SLOTS-1:0][3:0]                head_idle;
   logic [SLOTS-1:0]                     head_stalled;
   logic [SLOTS-1:0]                     flowing;
@@ -234,6 +236,20 @@ module mcs_slice
   // A busy set counts only while its head is not stalled, because a stalled set takes no turns.
   assign flowing = streaming & ~head_stalled;
   assign few_busy = flowing != '0 && flowing != '1;
+
+  // Let stalled heads switch the need to queued entries only once they have left one to three
+  // sets busy for 7 cycles. As the first copies after a long wait free the heads one at a time,
+  // the need would otherwise count queued entries for a few cycles and ask for credits far ahead
+  // of the heads, which starves the reads of a drain with four busy sets.
+  always_ff @(posedge core_clk) begin
+    if (!core_rst_n || !few_busy) begin
+      stall_settle <= '0;
+    end else if (stall_settle != '1) begin
+      stall_settle <= stall_settle + 1'b1;
+    end
+  end
+
+  assign need_ahead = few_busy && ((streaming != '0 && streaming != '1) || stall_settle == '1);
 
   // Guess the slot that the decision takes this cycle as the first slot with a head that is not
   // stalled after the last slot picked, from registers only, so that the guess stays off the
@@ -383,7 +399,7 @@ module mcs_slice
     .read_valid(read_landing != '0),
     .read_pending(read_pending),
     .read_coming(read_grant != '0),
-    .streaming(few_busy),
+    .streaming(need_ahead),
     .enqueue(enqueue),
     .enqueue_dest(intake_dest),
     .removed({DESTS{decision_copy | decision_drop}} & decision_dest),
