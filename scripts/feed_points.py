@@ -27,15 +27,28 @@ def main():
     args = parser.parse_args()
 
     with open(args.floorplan) as handle:
-        core = json.load(handle)["floorplan"]["core"]
+        floorplan = json.load(handle)["floorplan"]
+    core = floorplan["core"]
+    centre = floorplan["die"][2] / 2
     width, spacing, pitch, offset = strap_grid(args.pdn)
     print(f"# feed points: {BUMP_PITCH:g} um bump grid, {PAD_SIZE:g} um pads, M9 straps {width:g} um at {pitch:g} um", flush=True)
 
     # Each pair of straps lays ground first. VDD bumps sit on every fourth VDD
-    # strap, and VSS bumps half a step away in both directions.
+    # strap, and VSS bumps half a step away in both directions. Of the four
+    # choices of strap, take one that fits the most columns across the core,
+    # and of those the one with a column nearest the die's centre line, which
+    # runs through the middle of the collector.
+    vdd_first = core["x0"] + offset + width + spacing
+    def columns(shift):
+        return [vdd_first + shift + step * BUMP_PITCH
+                for step in range(int((core["x1"] - vdd_first - shift) // BUMP_PITCH) + 1)]
+    shift = min((phase * pitch for phase in range(int(round(BUMP_PITCH / pitch)))),
+                key=lambda shift: (-len(columns(shift)), min(abs(x - centre) for x in columns(shift))))
     for index, net in enumerate(("VDD", "VSS")):
-        first = core["x0"] + offset + (width + spacing if net == "VDD" else 0.0)
+        first = core["x0"] + offset + (width + spacing if net == "VDD" else 0.0) + shift
         x = first + index * BUMP_PITCH / 2
+        while x - BUMP_PITCH >= core["x0"]:
+            x -= BUMP_PITCH
         bumps = []
         while x <= core["x1"]:
             y = core["y0"] + BUMP_PITCH / 2 + index * BUMP_PITCH / 2
