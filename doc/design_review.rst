@@ -17,8 +17,8 @@ DR-20 on came from a second review of the plan, whose cases were run as
 directed tests on the design. DR-25 and DR-26 came from checking the
 collector's plan for release 1.1 against its floorplan and its proof, and
 DR-27 on from the review of that plan and its RTL change, given only the
-requirements, the plan and the change. DR-33 came from a review of a credit
-need that counts queued entries, whose cases were run on the RTL. Every row
+requirements, the plan and the change. DR-33 to DR-36 came from a review of a
+credit need that counts queued entries, whose cases were run on the RTL. Every row
 names the run or check that covers it. Runs are those of the top-level testbench,
 named by their ``+test`` argument.
 
@@ -275,22 +275,22 @@ named by their ``+test`` argument.
        bits (DR-14), and a credit goes round the loop in 5 cycles. That
        holds only with four busy sets. With one, two and three the slice
        gave 36, 72 and 109 broadcast copies in 128 cycles, because its heads
-       and next entries held too few credits. A slot now chains its reads, a
-       destination that two presented entries name asks for at least 6
-       while one to three sets are busy, and the slot that the decision
-       likely picks reads the entry behind its next one in the cycle of its
-       head's copy. Entries that each name a new destination are still
-       open: 36 and 72 copies in 128 cycles with one and two busy sets, and
-       110 to 127 on some lanes with three on random queues. A need that
-       counts every queued entry of a destination mends them, but its slice
-       needs an outline of 12,138 um2 against the limit of 11,000.
+       and next entries held too few credits, and entries that each name a
+       new destination gave 36 and 72 copies with one and two busy sets,
+       and 110 to 127 on some lanes with three on random queues. A slot now
+       chains its reads, the slot that the decision likely picks reads the
+       entry behind its next one in the cycle of its head's copy, and while
+       one to three sets are busy a destination's need is the number of
+       queued entries that name it, up to 7. Every case now gives 128
+       copies in 128 cycles.
      - ``+test=broadcast`` (200 broadcasts on one, two, three and four sets
-       of every slice with credits banked: 128 copies in 128 cycles each,
-       slice 0 full of broadcasts, one destination shared by a slice, and
-       the three-set drain on queues filled in order), and
+       of every slice, and 200 entries that each name the next destination
+       on one queue or random queues of one or two sets, with credits
+       banked; the three-set drain with a new destination in each entry on
+       queues filled in order and on random queues; slice 0 full of
+       broadcasts, one destination shared by a slice), and
        ``+test=workload`` (the drain with random queues: 512 records in 128
-       cycles). The open cases are run in the run record *One copy a cycle
-       with spread destinations*.
+       cycles)
    * - DR-24
      - An entry pending on destinations 3 and 7 copies 3 at the age limit
        and gives the turn with 7 left. Unless the rest is written back, the
@@ -388,10 +388,43 @@ named by their ``+test`` argument.
      - The slice keeps the last credit of every destination in each cycle
        after a read starts. With ``RETURN_TIMEOUT`` at 16, a credit granted
        against the open request of a dropped entry stays in the slice while
-       another of its sets reads, and comes back 192 cycles after its grant,
-       where the interface gives ``RETURN_TIMEOUT`` + 40 (56).
+       another of its sets reads, and comes back 161 to 192 cycles after its
+       grant, where the interface gives ``RETURN_TIMEOUT`` + 40 (56).
      - medium
-     - None yet. Keeping the credit only for a destination that a queued
-       entry names needs the count of queued entries above.
-     - open, run in the run record *One copy a cycle with spread
-       destinations*
+     - The slice keeps the last credit only for a destination that a queued
+       entry names. The credit now comes back ``RETURN_TIMEOUT`` + 6 cycles
+       after its grant, with ``RETURN_TIMEOUT`` from 13 to 98.
+     - ``+test=credits`` (the lone credit, and three stale-request rounds
+       at ``RETURN_TIMEOUT`` 16 and two values from 13 to 98)
+   * - DR-34
+     - With a need that counts queued entries, slice h holds ten entries for
+       a destination behind a head that waits for a destination never
+       granted, and the fabric grants only 4 credits of it. The slice keeps
+       them for its deep entries while the head of another slice that
+       needs the destination waits until ``DROP_LIMIT`` and is dropped.
+     - medium
+     - A destination whose open requests have waited 7 cycles without an
+       award has its need counted from the presented entries alone, so the
+       waiting slice gives the credits back and the other head is copied.
+     - ``+test=aging`` (credits of entries queued behind a waiting head)
+   * - DR-35
+     - With the same need, one set flows beside one to three sets whose
+       heads wait for a destination that is never granted. The waiting sets
+       count as busy, so the need counts queued entries and the guess of the
+       next pick points at waiting heads, and the flowing set gives 0.66
+       copies a cycle.
+     - medium
+     - A head that has had no copy and no drop for 15 cycles is stalled.
+       Its set no longer counts as busy, and the guess of the next pick
+       skips it. The flowing set gives one copy a cycle.
+     - ``+test=broadcast`` (one flowing set beside one, two and three
+       waiting sets in every slice)
+   * - DR-36
+     - With the same need and one busy set, a head gives the turn with
+       destinations left. The slice releases one credit of such a
+       destination and asks for it again a few cycles later.
+     - low
+     - None. The credit goes round the request loop once more, and every
+       bench run passes its rate and latency checks with it.
+     - the review's case, run on the RTL of the mend; the bench has no
+       check of its own for it

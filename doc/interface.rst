@@ -455,19 +455,24 @@ full (section "Where requests meet").
 Credits
 -------
 
-Within the block, credits go from the grant streams into the collector,
-which holds a 10-bit counter for each destination. A slice asks the
-collector for credits one at a time, and the collector hands them out only
-against requests that are still open. A slice asks for a destination while
-the credits it holds and has asked for are fewer than both 7 and its need for
-that destination. The need is the number of its presented heads, prefetched
-next entries and landing entry that name the destination. While one to three
-of the slice's sets are busy, a destination that two of those entries name,
-or that the slice's last copy took and one of them names, needs at least 6.
-A set is busy when its presented queue holds 4 or more entries or another of
-its queues holds entries. The slice gives a credit back when it holds more
-than its need of the cycle before, and it keeps the last credit of a
-destination in the cycle after it starts reading an entry.
+Within the block, credits go from the grant streams into the collector, which
+holds a 10-bit counter for each destination. A slice asks the collector for
+credits one at a time, and the collector hands them out only against requests
+that are still open. A slice asks for a destination while the credits it holds
+and has asked for are fewer than both 7 and its need for that destination.
+While none or all four of the slice's sets are busy, the need is the number of
+its presented heads, prefetched next entries and landing entry that name the
+destination. While one to three sets are busy, the need is the number of the
+slice's queued entries that still name the destination, up to 7. A set is busy
+when its presented queue holds 4 or more entries or another of its queues
+holds entries, unless its head has had no copy and no drop for 15 cycles.
+Where only such stalled heads leave one to three sets busy, the queued count
+takes over from the 7th cycle in a row of that state. A destination whose open
+requests have waited 7 cycles without an award has its need counted from the
+presented entries until an award comes or its requests close. The slice gives
+a credit back when it holds more than its need of the cycle before. In the
+cycle after it starts reading an entry, it keeps the last credit of each
+destination that a queued entry names.
 
 When several slices ask for one destination in a cycle, the collector awards
 every one of them if its counter, with the cycle's grant, covers them all.
@@ -556,20 +561,19 @@ queues. You measure it as follows:
 
 The result must be 4.0, which is one copy record on every lane in every
 cycle, whether a set of a slice runs dry inside the window or not. A single
-slice also issues one copy a cycle when all its entries name the same
-destinations, broadcasts included, while the collector holds credits for
-them, whether its entries lie in one, two, three or four sets. It keeps up
-to 7 credits of a destination held or asked for, and a credit goes round the
-request loop in 5 cycles. With three busy sets a slice also keeps one copy a
-cycle when its entries name different destinations and each set's queues
-fill one after another. With each entry on a random queue of its set, one or
-two lanes give 110 to 127 copies in 128 cycles in about half of such drains.
-With one or two busy sets only entries that share destinations keep that
-rate. The testbench
+slice also issues one copy a cycle while the collector holds credits for its
+entries, whether they share destinations or each names another, and whether
+they lie in one, two, three or four sets. The same holds for a set that
+flows beside sets whose heads wait for a destination that is never granted.
+A slice keeps up to 7 credits of a destination held or asked for, and a
+credit goes round the request loop in 5 cycles. The testbench runs the
+procedure above with each entry on a random queue of its slice, and with
+three busy sets in each slice and a new destination in each entry, its
+queues filled in order or each entry on a random queue of its set. It
 checks each slice with 200 broadcasts on queues of one, two, three and four
-sets and credits for every destination banked in the collector, over 128
-cycles that start 32 cycles after its lane opens, and the procedure above
-with each entry on a random queue of its slice.
+sets, and with 200 entries that each name the next destination on one or
+two sets, with credits for every destination banked in the collector, over
+128 cycles that start 32 cycles after its lane opens.
 
 Because the enqueue port admits one entry a cycle, a steady stream of
 enqueues yields about one copy a cycle. The sustained rate is therefore

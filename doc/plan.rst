@@ -208,23 +208,45 @@ bit.
 The slots keep the loop full as follows. A slot holds a head and a next
 entry, and it chains a read onto the one in flight, addressed by the next
 pointer that the descriptor RAM returns, so it walks its queue at an entry a
-cycle. With one or two busy sets those two entries per slot are fewer than
-the 5 credits the loop needs, so a destination that two presented entries
-name, or that the last copy took and one presented entry names, asks for at
-least 6 while one to three sets are busy. The entries queued behind most
-likely need it too. With four busy sets the presented entries cover the loop,
-and the rule is off so that the slices do not take credits from one another.
+cycle. With four busy sets the presented entries show each entry 6 or more
+cycles before its copy, which covers the loop, and a destination's need is
+the number of presented entries that name it. With one to three busy sets
+they show an entry only 2 to 4 cycles ahead, fewer than the loop needs when
+each entry names another destination. The need is then the number of queued
+entries that name the destination, up to 7, so that its credits are asked
+for while the entries still wait in the queue. Each destination keeps an
+8-bit count of its queued entries, which rises at each enqueue that names it
+and falls at each copy or drop that takes it. The count's registers are
+clocked only in cycles in which entries come or go.
 
-An entry is counted for credit when it lands in its slot. With four busy
+Two guards keep that rule from holding credits that another slice needs. A
+head that has had no copy and no drop for 15 cycles is stalled, which a head
+that only waits for its turn never is. Its set is not counted as busy, so a
+set that flows beside sets waiting on a destination that is never granted
+counts as the one busy set it is. Where only stalled heads leave one to
+three sets busy, the queued count takes over after 7 cycles in that state.
+At the start of a drain every head has waited for the first grant, the
+first copies free the heads one at a time, and without that delay the slice
+would ask for credits far ahead of its heads for a few cycles, which costs
+a drain with four busy sets copies. A destination whose open requests have
+waited 7 cycles without an award is scarce, and its need follows the
+presented entries alone until an award comes or its requests close. Credits
+for entries deep in a queue then go to the slice whose head waits for them.
+
+An entry is counted as presented when it lands in its slot. With four busy
 sets a slot copies every fourth cycle, and an entry read after its head's
 copy lands 6 cycles before its own copy. With three it would land only 4
-cycles before, one short of the loop. The slot that the decision will most
-likely pick, the first with a head after the last pick, therefore reads the
-entry behind its next one in the cycle of the copy, which gives 5. The guess
-uses registers only, so it adds nothing to the decision loop, and a read
-made on a wrong guess is discarded. A slice keeps a destination's last credit
-while an entry is being read, because credits are given back on the need a
-cycle old.
+cycles before. The slot that the decision will most likely pick, the first
+with a head that is not stalled after the last pick, therefore reads the
+entry behind its next one in the cycle of the copy, which keeps one copy a
+cycle while a set runs dry. The guess uses registers only, so it adds nothing
+to the decision loop, and a read made on a wrong guess is discarded.
+
+Credits are given back on the need a cycle old, which still misses an entry
+that is being read. While an entry is read, the slice therefore keeps the
+last credit of each destination that a queued entry names. A credit that no
+queued entry names, such as one that serves the open request of a dropped
+entry, goes back at once, however long another set keeps reading.
 
 Copy-lane output buffer
 ~~~~~~~~~~~~~~~~~~~~~~~
@@ -732,7 +754,7 @@ INVx1 is 0.044 um2, a NAND2xp5 0.058 um2).
      - 1,820 um2
      -
    * - cell area (synthesis, current RTL)
-     - 3,588 um2
+     - 4,281 um2
      - 4,063 um2
      - before scan and repair
    * - macro area
@@ -752,9 +774,9 @@ INVx1 is 0.044 um2, a NAND2xp5 0.058 um2).
      - 7.4%
      - placed cell area over the synthesized area with scan
    * - outline (floorplan of the current RTL)
-     - 82.944 x 131.49 um
-     - 361.584 x 28.35 um
-     - the slice's width kept from release 1.0, the collector from its placed area, at 52% and 50%
+     - 86.4 x 140.4 um
+     - 375.408 x 27.27 um
+     - the slice widened until the die's 2:1 outline holds it, the collector sized from its placed area, at 52% and 50%
 
 The collector's length is set by the slice row (4 x 63.6 + 3 x 10 =
 284.4 um), and 15 um of height gives it 4,266 um2, 17% over the estimate.
@@ -787,13 +809,16 @@ because the collector is wire-bound. The slice's growth keeps it inside its
 52% window (53.8% placed), but the collector came to 53.3%, so the script
 sizes the collector for its placed netlist, its scan area grown by 7.4%.
 
-Since release 1.1 the slices keep the width of release 1.0 (82.944 um) and
-the die its 381.456 x 190.08 um, and only the heights follow the areas: for
-the current RTL a slice of 82.944 x 131.49 um and a collector strip of
-361.584 x 28.35 um (section "Credit collector"). The slice grew from
-129.6 um when its slots took chained reads and its credit requests the rule
-for one to three busy sets, and the channel under the collector narrowed
-from 10.8 to 8.91 um. Re-measure both growth
+The script starts the slices at the width of release 1.0 (82.944 um) and
+widens them by 0.432 um at a time until the die's 2:1 outline holds the
+slice row, the collector and the strips, with a south strip of 10.8 um and a
+north strip of at least 8 um. For the current RTL that gives slices of
+86.4 x 140.4 um (12,130.6 um2), a collector strip of 375.408 x 27.27 um and
+a die of 395.28 x 196.56 um (77,696.2 um2). The queued-entry counts of the
+credit rule and its guards (section "Credit counts") add 723 flops to
+the slice, whose synthesized cells grew from 3,711 to 4,281 um2. The
+specification's outline targets are 11,000 um2 for the slice and 74,000 um2
+for the die, and both are missed by these figures. Re-measure both growth
 figures when the RTL changes, since each moves with the logic and wiring of
 its partition.
 
