@@ -62,39 +62,46 @@ and netlist the changes are these:
 Changes since release 1.1
 -------------------------
 
-Main mends seven defects at the block's ports. What the ports do now is
-stated in *Lichinga-MCS interface*, sections "Register ring", "Registers",
-"Enqueue", "Queues and copies", "Performance" and "Resets and modes". Its
-record run (``make signoff SIGNOFF_FLAGS=--record`` on a clean checkout of
-commit ``d3cd57a``, 01:39 to 03:10 UTC on 23 December 2026) passed every
-check but the area and power goals of release 1.1, which stand in the
-pending list, so every level ends in SIGNOFF OPEN. Main is not signed off,
-and release 1.0.1 remains the release to integrate. Against release
-1.1 these change for your floorplan and timing:
+Main mends seven defects at the block's ports, and each slice now issues one
+copy a cycle while credits last whether its entries share destinations or
+each names another. What the ports do now is stated in *Lichinga-MCS
+interface*, sections "Register ring", "Registers", "Enqueue", "Queues and
+copies", "Credits", "Performance" and "Resets and modes". The slice that
+keeps that rate needs a larger outline than the specification's targets
+allow (12,130.6 um2 against 11,000, and a die of 77,696.2 um2 against
+74,000). Those rows, the cell and power aims of release 1.1 and the
+collector's cell goal stand in the pending list, so every level of both
+revisions ends in SIGNOFF OPEN. Main is not signed off, and release 1.0.1
+remains the release to integrate. The record run that gives these figures
+is named in the README. Against release 1.1 these change for your floorplan
+and timing:
 
-* The block keeps its outline of 381.456 x 190.08 um and every pin. The
-  collector keeps its outline and place.
-* Each slice is 82.944 x 131.49 um, where it was 82.944 x 129.6 um, at the
-  same lower-left corners. Its north-edge pins move up with that edge, and
-  the channel under the collector narrows from 10.8 to 8.91 um.
-* The block holds 161,612 cells (26,997 in each slice, 36,691 in the
-  collector and 16,933 at the top).
-* The top's registers have an insertion delay of 540.9 ps at SS (511.7 to
-  555.3 ps) and 310.4 ps at FF (286.8 to 327.9 ps), the slice's 228.1 and
-  122.5 ps, and the collector's 280.4 and 162.7 ps (the flow's clock report
+* The block is 395.28 x 196.56 um, where it was 381.456 x 190.08 um. Every
+  pin keeps its edge, layer and order, and the positions along each edge
+  follow its new length (the top's LEF gives them).
+* Each slice is 86.4 x 140.4 um, where it was 82.944 x 129.6 um, with its
+  lower-left corners at x = 9.936, 106.272, 202.608 and 298.944 um and
+  y = 10.8 um. The channels between them stay 9.936 um.
+* The collector is 375.408 x 27.27 um at (9.936, 159.84). The channel under
+  it is 8.64 um and the north strip 9.45 um.
+* The M7 reservation has 17 bands of 8 um on the 24 um pitch, from x = 0 to
+  8 um up to 384 to 392 um, 136 um of the 395.28 um width (34.4%).
+* The IR analysis feeds the top from bumps on the 40 um grid with VDD
+  columns at x = 31.08 + 40k um and VSS columns at x = 6.08 + 40k um.
+* The top's registers have an insertion delay of 497.4 ps at SS (482.2 to
+  507.8 ps) and 284.5 ps at FF (267.4 to 291.9 ps), the slice's 244.1 and
+  132.9 ps, and the collector's 275.8 and 158.7 ps (the flow's clock report
   after routing).
+* The block holds 180,609 cells as routed (31,763 in each slice, 36,903 in
+  the collector and 16,654 at the top).
 * The top's input ports meet hold against the block's mean clock arrival
-  with its partitions' registers counted, which is 11 to 23 ps earlier
-  than the top's own registers alone give. Flat timing across the block
-  gave +10.0 ps of hold at FF and +35.1 ps of setup at SS in mode ``func``.
+  with its partitions' registers counted. Flat timing across the block gave
+  +10.6 ps of hold at FF and +11.8 ps of setup at SS in mode ``func``.
 
-The hand-offs of these layouts were written at 03:02 and 03:10 UTC by that
-run. They hold 42 files each, and both manifests passed with 90 checks and
-no fault (``runs/handoff_d3cd57a_manifest_base.txt`` and
-``runs/handoff_d3cd57a_manifest_eco.txt``). The base hand-off is byte for
-byte that of the record run of ``ecb28ad``. In the ``eco`` hand-off the
-slice's resolved constraints list two derating lines
-of ``fakeram_256x64`` in the other order, so their sha256 differ.
+The hand-offs of these layouts were written by the record run of commit
+``2f16071``. They hold 42 files each, and both manifests passed with 90
+checks and no fault (``runs/handoff_2f16071_manifest_base.txt`` and
+``runs/handoff_2f16071_manifest_eco.txt``).
 
 Levels
 ------

@@ -5,26 +5,20 @@ Both revisions of the scheduler are signed off at every level in release
 1.0.1, commit ``5365638``: the base revision and the revision ``eco``, which
 adds the aged-first pick. Release 1.0, commit ``1a645fd``, has the same
 layouts and an older bench. Main has since taken 18,974 cells out of the
-block for release 1.1, which is not released: ``signoff/pending`` holds one
-row, the collector's cell aim, and the release bars admit no open item.
+block for release 1.1, which was not released: its pending list held the
+collector's cell aim, and the release bars admit no open item.
 
 Main then mended seven defects at the block's ports, each with a bench test
-that fails without the mend (run record *Port defects*). Those mends add
-388 logic cells and 8 registers to the slice after synthesis. The record
-runs of commits ``0718e11`` and ``ecb28ad`` (22 December 2026, 18:09 to 19:41
-and 21:16 to 22:46 UTC, the same layouts, ``runs/signoff.csv``) passed every sign-off check and every own check of both
-revisions but the goals of release 1.1: the slice's cells (26,997 against
-26,500) and power (26.198 mW against 26.084), the top's power (115.922 mW
-against 115.714), and the collector's listed cell goal. The pending list
-now names those goals, and the record run of commit ``d3cd57a`` (23 December
-2026, 01:39 to 03:10 UTC, the same layouts and figures) ends in SIGNOFF OPEN
-at every level of both revisions, open on the listed goals alone and, at
-the tops, on their partitions' sign-off. The top's scan-enable
-slew and input-port hold, which failed in the record run of ``27d1891``,
-pass in both. The bench of ``ecb28ad`` catches four of the six mutant
-survivors of the first run and answers the other two in ``tests/README.rst``.
-The sections below describe release 1.1 before these
-mends.
+that fails without the mend (run record *Port defects*), and took the credit
+need that counts queued entries, which keeps one copy a cycle when entries
+each name another destination (run record *One copy a cycle with spread
+destinations, on main*). That slice needs an outline of 12,130.6 um2 at its
+52% utilization, against the target of 11,000, and the die around it
+77,696.2 um2 against 74,000. Those goals, the cell and power aims of release
+1.1, which the larger slice exceeds, and the collector's cell goal stand in
+``signoff/pending``, so every level of both revisions ends in SIGNOFF OPEN
+and main is not signed off. The README gives the record run and its
+figures. The sections below describe release 1.1 before these changes.
 
 Area recovery for release 1.1
 -----------------------------

@@ -1013,6 +1013,156 @@ area without the SRAM macros or the partitions.
      - 
      - 
      - 
+   * - 12-23 05:07
+     - slice
+     - routed
+     - +18
+     - 0
+     - +14 / +11
+     - 0
+     - 0
+     - 31,621
+     - 5,056
+   * - 12-23 05:07
+     - collector
+     - routed
+     - +32
+     - 0
+     - +14 / +11
+     - 3
+     - 0
+     - 36,903
+     - 4,676
+   * - 12-23 05:09
+     - top
+     - routed
+     - +21
+     - 0
+     - +29 / +10
+     - 0
+     - 0
+     - 16,818
+     - 2,932
+   * - 12-23 06:49
+     - slice
+     - placement
+     - +58
+     - 0
+     - 
+     - 
+     - 
+     - 30,949
+     - 4,996
+   * - 12-23 06:49
+     - collector
+     - placement
+     - +43
+     - 0
+     - 
+     - 
+     - 
+     - 36,952
+     - 4,698
+   * - 12-23 06:49
+     - slice
+     - clock tree
+     - +12
+     - 0
+     - +17 / +8
+     - 
+     - 
+     - 31,634
+     - 5,054
+   * - 12-23 06:49
+     - collector
+     - clock tree
+     - +34
+     - 0
+     - +25 / +8
+     - 
+     - 
+     - 36,831
+     - 4,654
+   * - 12-23 06:49
+     - slice
+     - global route
+     - +5
+     - 0
+     - +15 / +7
+     - 0
+     - 
+     - 31,634
+     - 5,065
+   * - 12-23 06:49
+     - collector
+     - global route
+     - +30
+     - 0
+     - +1 / +2
+     - 3
+     - 
+     - 36,875
+     - 4,674
+   * - 12-23 06:50
+     - slice
+     - routed
+     - +12
+     - 0
+     - +13 / +11
+     - 0
+     - 0
+     - 31,763
+     - 5,074
+   * - 12-23 06:50
+     - collector
+     - routed
+     - +32
+     - 0
+     - +14 / +11
+     - 3
+     - 0
+     - 36,903
+     - 4,676
+   * - 12-23 06:51
+     - top
+     - placement
+     - +45
+     - 0
+     - 
+     - 
+     - 
+     - 15,187
+     - 2,945
+   * - 12-23 06:51
+     - top
+     - clock tree
+     - +36
+     - 0
+     - 0 / -5
+     - 
+     - 
+     - 16,124
+     - 2,876
+   * - 12-23 06:52
+     - top
+     - global route
+     - +34
+     - 0
+     - -5 / -11
+     - 0
+     - 
+     - 16,135
+     - 2,877
+   * - 12-23 06:53
+     - top
+     - routed
+     - +22
+     - 0
+     - +38 / +11
+     - 0
+     - 0
+     - 16,654
+     - 2,922
 
 Releases
 --------
@@ -1163,3 +1313,10 @@ Records
   slices of 12-23 00:52 and 01:15 are the branch's commits ``43b5485`` and
   ``0faf4c1`` in a build folder of their own, and the top of 01:20 stopped at
   its floorplan, where the taller slices no longer fit the die.
+* ``2026-12-23_larger_outline.rst``: the mend on main with the wider slices
+  and die, the delay of the need's switch behind stalled heads, and the top's
+  feed points. The runs of 12-23 05:07 to 05:09 are the record run of commit
+  ``bebc2c0``, stopped after the top's IR drop failed by 0.0019 points; those
+  of 06:49 to 06:53 are the record run of ``2f16071``, with its hand-off
+  manifests ``handoff_2f16071_manifest_base.txt`` and
+  ``handoff_2f16071_manifest_eco.txt``.
