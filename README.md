@@ -110,6 +110,8 @@ Open besides:
   cycles, which the project's own proofs cover
 - the SRAM macros are abstract, with typical timing views only
 
+CI took 1,244 s on a clean checkout of commit `532c974` (35 steps passed).
+
 [doc/status.rst](doc/status.rst) gives the history of releases 1.0 to 1.1.
 
 ## Building and testing
